@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram_256x64.sv : behavioural model of the fakeram_256x64 SRAM macro
+// ============================================================================
+
+module fakeram_256x64 (
+  output logic [64-1:0] rd_out,
+  input  logic [8-1:0] addr_in,
+  input  logic          we_in,
+  input  logic [64-1:0] wd_in,
+  input  logic          clk,
+  input  logic          ce_in
+);
+
+  logic [64-1:0] memory [0:256-1];
+
+  // Writes overwrite the word, and a write cycle returns the old word.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
