@@ -173,6 +173,27 @@ sram_128x64 banks (session ``s`` row 0 at address ``2s``, row 1 at ``2s+1``,
 register. Row 0 holds k and row 1 holds u and then S, until the install record
 overwrites both.
 
+``nonce_filter`` owns the four sram_256x64 fingerprint banks. Entry ``i`` of the
+ring lies in bank ``i[1:0]`` at row ``i[9:2]``. Checks are taken one at a time,
+in the order offered.
+
+.. table:: nonce_filter ports
+
+   ==================  ====  ======  ==========================================================
+   Port                Dir   Width   Function
+   ==================  ====  ======  ==========================================================
+   clk, rst            in
+   test_mode           in
+   check_valid         in            a fingerprint to check
+   check_ready         out
+   check_session       in    6       returned with the result
+   check_fingerprint   in    64      XOR of the four nonce words
+   result_valid        out           the check has ended, and the ring is written if it passed
+   result_ready        in
+   result_session      out   6
+   result_replay       out           1: the fingerprint matched a valid entry
+   ==================  ====  ======  ==========================================================
+
 7 Register file and bridge
 ==========================
 
