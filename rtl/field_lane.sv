@@ -1,0 +1,379 @@
+// ============================================================================
+// field_lane.sv : X25519 field lane with sixteen contexts
+// ============================================================================
+
+module field_lane (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
+
+  input  logic         start_valid,
+  output logic         start_ready,
+  input  logic [3:0]   start_context,
+  input  logic [5:0]   start_session,
+  input  logic         start_kind,
+  input  logic [255:0] start_scalar,
+  input  logic [255:0] start_point,
+
+  output logic         result_valid,
+  input  logic         result_ready,
+  output logic [5:0]   result_session,
+  output logic         result_kind,
+  output logic [255:0] result_data,
+
+  output logic [15:0]  context_busy,
+  output logic         active
+);
+
+  localparam logic [2:0] OPERATION_ADD      = 3'd0;
+  localparam logic [2:0] OPERATION_SUBTRACT = 3'd1;
+  localparam logic [2:0] OPERATION_SELECT   = 3'd2;
+  localparam logic [2:0] OPERATION_MULTIPLY = 3'd3;
+  localparam logic [2:0] OPERATION_A24      = 3'd4;
+  localparam logic [2:0] OPERATION_OUTPUT   = 3'd5;
+  localparam logic [2:0] OPERATION_LOAD     = 3'd6;
+
+  localparam logic [1:0] CONSTANT_ZERO  = 2'd0;
+  localparam logic [1:0] CONSTANT_ONE   = 2'd1;
+  localparam logic [1:0] CONSTANT_POINT = 2'd2;
+
+  localparam logic [1:0] KEY_BANK = 2'd2;
+  localparam logic [1:0] KEY_WORD = 2'd0;
+
+  // 121665 as the three leading digits of B
+  localparam logic [255:0] A24_DIGITS = {8'h01, 8'hDB, 8'h41, 232'd0};
+
+  // --------------------------------------------------------------------------
+  // Sequencer
+  // --------------------------------------------------------------------------
+
+  logic       issue_valid;
+  logic [2:0] issue_operation;
+  logic [3:0] issue_context;
+  logic [3:0] issue_source_a;
+  logic [3:0] issue_source_b;
+  logic [3:0] issue_target;
+  logic [7:0] issue_step;
+  logic [1:0] issue_constant;
+  logic       start_pending;
+  logic       multiplier_retire_valid;
+  logic [7:0] multiplier_retire_tag;
+  logic       addsub_retire_valid;
+  logic [7:0] addsub_retire_tag;
+  logic       result_taken;
+  logic [3:0] result_context;
+
+  ladder_sequencer u_sequencer (
+    .clk                     (clk),
+    .rst                     (rst),
+    .start_valid             (start_valid),
+    .start_context           (start_context),
+    .start_ready             (start_ready),
+    .multiplier_retire_valid (multiplier_retire_valid),
+    .multiplier_retire_tag   (multiplier_retire_tag),
+    .addsub_retire_valid     (addsub_retire_valid),
+    .addsub_retire_tag       (addsub_retire_tag),
+    .result_taken            (result_taken),
+    .result_context          (result_context),
+    .issue_valid             (issue_valid),
+    .issue_operation         (issue_operation),
+    .issue_context           (issue_context),
+    .issue_source_a          (issue_source_a),
+    .issue_source_b          (issue_source_b),
+    .issue_target            (issue_target),
+    .issue_step              (issue_step),
+    .issue_constant          (issue_constant),
+    .context_busy            (context_busy),
+    .start_pending           (start_pending)
+  );
+
+  // --------------------------------------------------------------------------
+  // Job data
+  // --------------------------------------------------------------------------
+
+  logic         start_fire;
+  logic [255:0] job_scalar;
+  logic [255:0] job_point;
+  logic [5:0]   job_session [16];
+  logic         job_kind    [16];
+
+  assign start_fire = start_valid && start_ready;
+
+  always_ff @(posedge clk) begin
+    if (start_fire) begin
+      job_scalar                   <= start_scalar;
+      job_point                    <= {1'b0, start_point[254:0]};
+      job_session[start_context]   <= start_session;
+      job_kind[start_context]      <= start_kind;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank control
+  // --------------------------------------------------------------------------
+
+  logic         issue_reads;
+  logic         issue_load;
+  logic         multiplier_result_valid;
+  logic [7:0]   multiplier_result_tag;
+  logic [255:0] multiplier_result;
+  logic         addsub_result_valid;
+  logic [7:0]   addsub_result_tag;
+  logic [255:0] addsub_result;
+
+  logic         write_valid;
+  logic [3:0]   write_context;
+  logic [3:0]   write_target;
+  logic [255:0] write_value;
+  logic [255:0] load_value;
+
+  logic [3:0]   enable_next;
+  logic [3:0]   write_next;
+  logic [5:0]   address_next [4];
+
+  logic [3:0]   bank_enable;
+  logic [3:0]   bank_write;
+  logic [5:0]   bank_address [4];
+  logic [255:0] write_data;
+  logic [255:0] bank_rdata   [4];
+
+  assign issue_reads = issue_valid && issue_operation != OPERATION_LOAD;
+  assign issue_load  = issue_valid && issue_operation == OPERATION_LOAD;
+
+  always_comb begin
+    case (issue_constant)
+      CONSTANT_ZERO:  load_value = 256'd0;
+      CONSTANT_ONE:   load_value = 256'd1;
+      CONSTANT_POINT: load_value = job_point;
+      default:        load_value = job_scalar;
+    endcase
+
+    // One write a cycle, kept apart by the sequencer's bookings
+    write_valid = multiplier_result_valid || addsub_result_valid || issue_load;
+    if (multiplier_result_valid) begin
+      write_context = multiplier_result_tag[7:4];
+      write_target  = multiplier_result_tag[3:0];
+      write_value   = multiplier_result;
+    end else if (addsub_result_valid) begin
+      write_context = addsub_result_tag[7:4];
+      write_target  = addsub_result_tag[3:0];
+      write_value   = addsub_result;
+    end else begin
+      write_context = issue_context;
+      write_target  = issue_target;
+      write_value   = load_value;
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      enable_next[b]  = 1'b0;
+      write_next[b]   = 1'b0;
+      address_next[b] = bank_address[b];
+      if (issue_reads && issue_source_a[3:2] == 2'(b)) begin
+        enable_next[b]  = 1'b1;
+        address_next[b] = {issue_context, issue_source_a[1:0]};
+      end else if (issue_reads && issue_source_b[3:2] == 2'(b)) begin
+        enable_next[b]  = 1'b1;
+        address_next[b] = {issue_context, issue_source_b[1:0]};
+      end else if (issue_reads && issue_operation == OPERATION_SELECT && KEY_BANK == 2'(b)) begin
+        enable_next[b]  = 1'b1;
+        address_next[b] = {issue_context, KEY_WORD};
+      end
+      if (write_valid && write_target[3:2] == 2'(b)) begin
+        enable_next[b]  = 1'b1;
+        write_next[b]   = 1'b1;
+        address_next[b] = {write_context, write_target[1:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_enable <= '0;
+      bank_write  <= '0;
+    end else begin
+      bank_enable <= enable_next;
+      bank_write  <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (enable_next[b]) begin
+        bank_address[b] <= address_next[b];
+      end
+    end
+    if (write_valid) begin
+      write_data <= write_value;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (int'(multiplier_result_valid) + int'(addsub_result_valid) + int'(issue_load) <= 1)
+        else $error("field_lane: two writes in one cycle");
+      for (int b = 0; b < 4; b++) begin
+        assert (!(write_valid && write_target[3:2] == 2'(b) && issue_reads
+                  && (issue_source_a[3:2] == 2'(b) || issue_source_b[3:2] == 2'(b)
+                      || (issue_operation == OPERATION_SELECT && KEY_BANK == 2'(b)))))
+          else $error("field_lane: bank %0d read and written in one cycle", b);
+      end
+    end
+  end
+`endif
+
+  // --------------------------------------------------------------------------
+  // Banks
+  // --------------------------------------------------------------------------
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    sram_64x256 u_bank (
+      .clk       (clk),
+      .test_mode (test_mode),
+      .ce        (bank_enable[b]),
+      .we        (bank_write[b]),
+      .addr      (bank_address[b]),
+      .wdata     (write_data),
+      .rdata     (bank_rdata[b])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Read pipeline
+  // --------------------------------------------------------------------------
+
+  // The operation travels beside its read: bank cycle, then data cycle
+  logic       access_valid;
+  logic [2:0] access_operation;
+  logic [3:0] access_context;
+  logic [3:0] access_source_a;
+  logic [3:0] access_source_b;
+  logic [3:0] access_target;
+  logic [7:0] access_step;
+  logic       data_valid;
+  logic [2:0] data_operation;
+  logic [3:0] data_context;
+  logic [3:0] data_source_a;
+  logic [3:0] data_source_b;
+  logic [3:0] data_target;
+  logic [7:0] data_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid <= 1'b0;
+      data_valid   <= 1'b0;
+    end else begin
+      access_valid <= issue_reads;
+      data_valid   <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_reads) begin
+      access_operation <= issue_operation;
+      access_context   <= issue_context;
+      access_source_a  <= issue_source_a;
+      access_source_b  <= issue_source_b;
+      access_target    <= issue_target;
+      access_step      <= issue_step;
+    end
+    if (access_valid) begin
+      data_operation <= access_operation;
+      data_context   <= access_context;
+      data_source_a  <= access_source_a;
+      data_source_b  <= access_source_b;
+      data_target    <= access_target;
+      data_step      <= access_step;
+    end
+  end
+
+  // Bank select, straight into the operand registers
+  logic [255:0] operand_a;
+  logic [255:0] operand_b;
+  logic         multiplier_load;
+  logic         addsub_load;
+  logic         output_load;
+
+  always_comb begin
+    operand_a = bank_rdata[data_source_a[3:2]];
+    if (data_operation == OPERATION_A24) begin
+      operand_b = A24_DIGITS;
+    end else begin
+      operand_b = bank_rdata[data_source_b[3:2]];
+    end
+  end
+
+  assign multiplier_load = data_valid && (data_operation == OPERATION_MULTIPLY || data_operation == OPERATION_A24);
+  assign addsub_load     = data_valid && (data_operation == OPERATION_ADD || data_operation == OPERATION_SUBTRACT || data_operation == OPERATION_SELECT);
+  assign output_load     = data_valid && data_operation == OPERATION_OUTPUT;
+
+  // --------------------------------------------------------------------------
+  // Arithmetic units
+  // --------------------------------------------------------------------------
+
+  field_multiplier #(
+    .TAG_WIDTH (8)
+  ) u_multiplier (
+    .clk              (clk),
+    .rst              (rst),
+    .load_valid       (multiplier_load),
+    .load_short       (data_operation == OPERATION_A24),
+    .load_tag         ({data_context, data_target}),
+    .load_a           (operand_a),
+    .load_b           (operand_b),
+    .load_ready       (),
+    .accumulate_valid (),
+    .retire_valid     (multiplier_retire_valid),
+    .retire_tag       (multiplier_retire_tag),
+    .result_valid     (multiplier_result_valid),
+    .result_tag       (multiplier_result_tag),
+    .result           (multiplier_result)
+  );
+
+  field_addsub #(
+    .TAG_WIDTH (8)
+  ) u_addsub (
+    .clk            (clk),
+    .rst            (rst),
+    .load_valid     (addsub_load),
+    .load_operation (data_operation[1:0]),
+    .load_step      (data_step),
+    .load_tag       ({data_context, data_target}),
+    .load_a         (operand_a),
+    .load_b         (operand_b),
+    .load_key       (bank_rdata[KEY_BANK]),
+    .retire_valid   (addsub_retire_valid),
+    .retire_tag     (addsub_retire_tag),
+    .result_valid   (addsub_result_valid),
+    .result_tag     (addsub_result_tag),
+    .result         (addsub_result)
+  );
+
+  // --------------------------------------------------------------------------
+  // Result
+  // --------------------------------------------------------------------------
+
+  assign result_taken = result_valid && result_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else if (output_load) begin
+      result_valid <= 1'b1;
+    end else if (result_ready) begin
+      result_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      result_data    <= operand_a;
+      result_context <= data_context;
+      result_session <= job_session[data_context];
+      result_kind    <= job_kind[data_context];
+    end
+  end
+
+  assign active = (|context_busy) || start_valid || start_pending || result_valid;
+
+endmodule

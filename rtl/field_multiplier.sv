@@ -1,0 +1,344 @@
+// ============================================================================
+// field_multiplier.sv : digit-serial multiplier modulo 2^255 - 19
+// ============================================================================
+
+module field_multiplier #(
+  parameter int TAG_WIDTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic                 load_valid,
+  input  logic                 load_short,
+  input  logic [TAG_WIDTH-1:0] load_tag,
+  input  logic [255:0]         load_a,
+  input  logic [255:0]         load_b,
+  output logic                 load_ready,
+
+  output logic                 accumulate_valid,
+  output logic                 retire_valid,
+  output logic [TAG_WIDTH-1:0] retire_tag,
+  output logic                 result_valid,
+  output logic [TAG_WIDTH-1:0] result_tag,
+  output logic [255:0]         result
+);
+
+  localparam int ROW_WIDTH    = 264;
+  localparam int FULL_DIGITS  = 32;
+  localparam int SHORT_DIGITS = 3;
+
+  typedef struct packed {
+    logic [ROW_WIDTH-1:0] sum;
+    logic [ROW_WIDTH-1:0] carry;
+  } carry_save_t;
+
+  // Bit 264 of a carry row is dropped. No row of any tree below can reach
+  // 2^264, because every row is non-negative and the rows of a tree add up
+  // to less than 2^264.
+  function automatic carry_save_t compress(
+    input logic [ROW_WIDTH-1:0] x,
+    input logic [ROW_WIDTH-1:0] y,
+    input logic [ROW_WIDTH-1:0] z
+  );
+    carry_save_t out;
+    out.sum   = x ^ y ^ z;
+    out.carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return out;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Operand buffers
+  // --------------------------------------------------------------------------
+
+  // Two buffers alternate, so the next multiply can be loaded while the
+  // current one still consumes its digits.
+  logic [254:0]         buffer_a      [2];
+  logic [255:0]         buffer_b      [2];
+  logic [5:0]           buffer_digits [2];
+  logic                 buffer_first  [2];
+  logic [TAG_WIDTH-1:0] buffer_tag    [2];
+  logic [1:0]           buffer_valid;
+  logic                 write_index;
+  logic                 read_index;
+
+  logic                 digit_valid;
+  logic                 digit_first;
+  logic                 digit_last;
+  logic [254:0]         multiplicand;
+  logic [7:0]           digit;
+
+  assign load_ready   = ~buffer_valid[write_index];
+  assign digit_valid  = buffer_valid[read_index];
+  assign digit_first  = buffer_first[read_index];
+  assign digit_last   = buffer_digits[read_index] == 6'd1;
+  assign multiplicand = buffer_a[read_index];
+  assign digit        = buffer_b[read_index][255:248];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_valid <= '0;
+      write_index  <= 1'b0;
+      read_index   <= 1'b0;
+    end else begin
+      if (load_valid) begin
+        write_index <= ~write_index;
+      end
+      if (digit_valid && digit_last) begin
+        read_index <= ~read_index;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (load_valid && write_index == 1'(i)) begin
+          buffer_valid[i] <= 1'b1;
+        end else if (digit_valid && digit_last && read_index == 1'(i)) begin
+          buffer_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Digits leave B from the top, most significant first
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (load_valid && write_index == 1'(i)) begin
+        buffer_a[i]      <= load_a[254:0];
+        buffer_b[i]      <= load_b;
+        buffer_digits[i] <= load_short ? 6'(SHORT_DIGITS) : 6'(FULL_DIGITS);
+        buffer_first[i]  <= 1'b1;
+        buffer_tag[i]    <= load_tag;
+      end else if (digit_valid && read_index == 1'(i)) begin
+        buffer_b[i]      <= buffer_b[i] << 8;
+        buffer_digits[i] <= buffer_digits[i] - 6'd1;
+        buffer_first[i]  <= 1'b0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && load_valid) begin
+      assert (!buffer_valid[write_index] || (digit_valid && digit_last && read_index == write_index))
+        else $error("field_multiplier: operands loaded into a busy buffer");
+    end
+  end
+`endif
+
+  // --------------------------------------------------------------------------
+  // Multiplicand times digit
+  // --------------------------------------------------------------------------
+
+  logic [ROW_WIDTH-1:0] partial_rows [8];
+  carry_save_t          partial_level1 [2];
+  carry_save_t          partial_level2 [2];
+  carry_save_t          partial_level3;
+  carry_save_t          partial_level4;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      partial_rows[j] = digit[j] ? (ROW_WIDTH'(multiplicand) << j) : '0;
+    end
+    partial_level1[0] = compress(partial_rows[0], partial_rows[1], partial_rows[2]);
+    partial_level1[1] = compress(partial_rows[3], partial_rows[4], partial_rows[5]);
+    partial_level2[0] = compress(partial_level1[0].sum, partial_level1[0].carry, partial_level1[1].sum);
+    partial_level2[1] = compress(partial_level1[1].carry, partial_rows[6], partial_rows[7]);
+    partial_level3    = compress(partial_level2[0].sum, partial_level2[0].carry, partial_level2[1].sum);
+    partial_level4    = compress(partial_level3.sum, partial_level3.carry, partial_level2[1].carry);
+  end
+
+  logic                 product_valid;
+  logic                 product_first;
+  logic                 product_last;
+  logic [TAG_WIDTH-1:0] product_tag;
+  logic [ROW_WIDTH-1:0] product_sum;
+  logic [ROW_WIDTH-1:0] product_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= digit_valid;
+    end
+  end
+
+  // Datapath registers from here on load on every cycle, which keeps load
+  // enables out of the long paths. Each is read only behind its valid.
+  always_ff @(posedge clk) begin
+    product_first <= digit_first;
+    product_last  <= digit_last;
+    product_tag   <= buffer_tag[read_index];
+    product_sum   <= partial_level4.sum;
+    product_carry <= partial_level4.carry;
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulate and fold
+  // --------------------------------------------------------------------------
+
+  // The accumulator value V is kept as two rows below 2^264. Each digit
+  // gives 2^8 V + A d, with the part of 2^8 V above 2^255 folded back as
+  // 19 times bits 263:247. The new value is below
+  //   2^256 (low parts shifted) + 2 * 19 * 2^17 (folds) + 2^263 (A d) < 2^264,
+  // so the rows stay within 264 bits whatever the digits are.
+  logic [ROW_WIDTH-1:0] accumulator_sum;
+  logic [ROW_WIDTH-1:0] accumulator_carry;
+  logic [16:0]          sum_high;
+  logic [16:0]          carry_high;
+  logic [ROW_WIDTH-1:0] accumulate_rows [10];
+  carry_save_t          accumulate_level1 [3];
+  carry_save_t          accumulate_level2 [2];
+  carry_save_t          accumulate_level3;
+  carry_save_t          accumulate_level4;
+  carry_save_t          accumulate_level5;
+
+  always_comb begin
+    sum_high   = accumulator_sum[263:247];
+    carry_high = accumulator_carry[263:247];
+
+    // Rows of the one tree
+    accumulate_rows[0] = ROW_WIDTH'({accumulator_sum[246:0], 8'd0});
+    accumulate_rows[1] = ROW_WIDTH'({accumulator_carry[246:0], 8'd0});
+    accumulate_rows[2] = product_sum;
+    accumulate_rows[3] = product_carry;
+    accumulate_rows[4] = ROW_WIDTH'(sum_high);
+    accumulate_rows[5] = ROW_WIDTH'(sum_high) << 1;
+    accumulate_rows[6] = ROW_WIDTH'(sum_high) << 4;
+    accumulate_rows[7] = ROW_WIDTH'(carry_high);
+    accumulate_rows[8] = ROW_WIDTH'(carry_high) << 1;
+    accumulate_rows[9] = ROW_WIDTH'(carry_high) << 4;
+
+    // Ten rows to two in five levels
+    accumulate_level1[0] = compress(accumulate_rows[0], accumulate_rows[1], accumulate_rows[2]);
+    accumulate_level1[1] = compress(accumulate_rows[3], accumulate_rows[4], accumulate_rows[5]);
+    accumulate_level1[2] = compress(accumulate_rows[6], accumulate_rows[7], accumulate_rows[8]);
+    accumulate_level2[0] = compress(accumulate_level1[0].sum, accumulate_level1[0].carry, accumulate_level1[1].sum);
+    accumulate_level2[1] = compress(accumulate_level1[1].carry, accumulate_level1[2].sum, accumulate_level1[2].carry);
+    accumulate_level3    = compress(accumulate_level2[0].sum, accumulate_level2[0].carry, accumulate_level2[1].sum);
+    accumulate_level4    = compress(accumulate_level3.sum, accumulate_level3.carry, accumulate_level2[1].carry);
+    accumulate_level5    = compress(accumulate_level4.sum, accumulate_level4.carry, accumulate_rows[9]);
+  end
+
+  logic                 accumulate_done;
+  logic [TAG_WIDTH-1:0] accumulate_tag;
+
+  assign accumulate_valid = product_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulate_done <= 1'b0;
+    end else begin
+      accumulate_done <= product_valid && product_last;
+    end
+  end
+
+  // A first digit replaces the accumulator rather than clearing its outputs,
+  // so the select sits at the end of the loop, away from the tree's inputs.
+  always_ff @(posedge clk) begin
+    if (product_first) begin
+      accumulator_sum   <= product_sum;
+      accumulator_carry <= product_carry;
+    end else begin
+      accumulator_sum   <= accumulate_level5.sum;
+      accumulator_carry <= accumulate_level5.carry;
+    end
+    accumulate_tag <= product_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Final fold
+  // --------------------------------------------------------------------------
+
+  // Bits 263:255 of both rows fold back as 19 times their value. The two
+  // rows then add up to less than 2^256 + 2 * 19 * 2^9.
+  logic [8:0]           final_sum_high;
+  logic [8:0]           final_carry_high;
+  logic [ROW_WIDTH-1:0] fold_rows [8];
+  carry_save_t          fold_level1 [2];
+  carry_save_t          fold_level2 [2];
+  carry_save_t          fold_level3;
+  carry_save_t          fold_level4;
+
+  always_comb begin
+    final_sum_high   = accumulator_sum[263:255];
+    final_carry_high = accumulator_carry[263:255];
+    fold_rows[0] = ROW_WIDTH'(accumulator_sum[254:0]);
+    fold_rows[1] = ROW_WIDTH'(accumulator_carry[254:0]);
+    fold_rows[2] = ROW_WIDTH'(final_sum_high);
+    fold_rows[3] = ROW_WIDTH'(final_sum_high) << 1;
+    fold_rows[4] = ROW_WIDTH'(final_sum_high) << 4;
+    fold_rows[5] = ROW_WIDTH'(final_carry_high);
+    fold_rows[6] = ROW_WIDTH'(final_carry_high) << 1;
+    fold_rows[7] = ROW_WIDTH'(final_carry_high) << 4;
+    fold_level1[0] = compress(fold_rows[0], fold_rows[1], fold_rows[2]);
+    fold_level1[1] = compress(fold_rows[3], fold_rows[4], fold_rows[5]);
+    fold_level2[0] = compress(fold_level1[0].sum, fold_level1[0].carry, fold_level1[1].sum);
+    fold_level2[1] = compress(fold_level1[1].carry, fold_rows[6], fold_rows[7]);
+    fold_level3    = compress(fold_level2[0].sum, fold_level2[0].carry, fold_level2[1].sum);
+    fold_level4    = compress(fold_level3.sum, fold_level3.carry, fold_level2[1].carry);
+  end
+
+  logic                 fold_valid;
+  logic [TAG_WIDTH-1:0] fold_tag;
+  logic [256:0]         fold_sum;
+  logic [256:0]         fold_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_valid <= 1'b0;
+    end else begin
+      fold_valid <= accumulate_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fold_tag   <= accumulate_tag;
+    fold_sum   <= fold_level4.sum[256:0];
+    fold_carry <= fold_level4.carry[256:0];
+  end
+
+  assign retire_valid = fold_valid;
+  assign retire_tag   = fold_tag;
+
+  // --------------------------------------------------------------------------
+  // Carry propagation
+  // --------------------------------------------------------------------------
+
+  logic                 total_valid;
+  logic [TAG_WIDTH-1:0] total_tag;
+  logic [256:0]         total;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= fold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    total_tag <= fold_tag;
+    total     <= fold_sum + fold_carry;
+  end
+
+  // --------------------------------------------------------------------------
+  // Final reduction
+  // --------------------------------------------------------------------------
+
+  // total is below 2^256 + 2^15, so bits 256:255 are at most 2 and one fold
+  // leaves a value below 2^255 + 38. Adding 19 tells whether p must be taken
+  // off, and gives the reduced value at once.
+  logic [255:0] reduced;
+  logic [255:0] reduced_plus_19;
+
+  always_comb begin
+    reduced         = 256'(total[254:0]) + 256'(total[256:255]) * 256'd19;
+    reduced_plus_19 = 256'(total[254:0]) + (256'(total[256:255]) + 256'd1) * 256'd19;
+    if (reduced_plus_19[255]) begin
+      result = {1'b0, reduced_plus_19[254:0]};
+    end else begin
+      result = reduced;
+    end
+  end
+
+  assign result_valid = total_valid;
+  assign result_tag   = total_tag;
+
+endmodule
