@@ -232,6 +232,7 @@ clear).
    0x004    CONTROL         RW      0x0000_0000   [0] ENABLE: accept ClientHellos
    0x008    STATUS          RO/W1C  0x0000_0000   [0] BUSY (RO): a slot is in use;
                                                   [8] MALFORMED (W1C); [9] ZERO_SECRET (W1C);
+                                                  [10] REPLAY (W1C, revision B0 only, 0 in A0);
                                                   other bits read 0
    0x00C    IRQ_ENABLE      RW      0x0000_0000   [15:8] interrupt enables for STATUS[15:8]
    0x010    REPLAY_COUNT    RO      0             replayed ClientHellos rejected, wraps
@@ -246,7 +247,8 @@ clear).
    0x05C    HKDF_SALT11     RW      0             salt bytes 44 to 47
    =======  ==============  ======  ============  ===============================================
 
-Fields of absent lanes read 0. A sticky STATUS flag is set by its event and
+Fields of absent lanes read 0. In revision B0, STATUS.REPLAY is set by the
+same event that counts REPLAY_COUNT. A sticky STATUS flag is set by its event and
 cleared by writing 1 to its bit. When the event and the clearing write fall in
 the same clk_core cycle, the flag stays set. ahb_irq is high while any STATUS
 bit from 8 to 15 is set together with its IRQ_ENABLE bit, and follows a change

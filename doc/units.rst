@@ -141,7 +141,7 @@ to 3 and bank 1 row ``s`` words 4 to 7.
    sh_data_valid     out           one cycle, some cycles after the request moved
    sh_data           out   64
    th_valid          in            start the transcript hash of a session whose ServerHello
-                                   has been read out
+                                   has left on m_axis, last beat included
    th_ready          out
    th_session        in    6
    th_done           out           one-cycle pulse: TH is in the session's state row

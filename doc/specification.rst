@@ -1,0 +1,668 @@
+.. ============================================================================
+.. specification.rst : architecture, floorplan and budgets of kex_engine
+.. ============================================================================
+
+============================
+kex_engine: Specification
+============================
+
+1 Design
+========
+
+kex_engine is the responder side of the connection handshake in a
+confidential-computing RDMA NIC. It takes a ClientHello on a 64-bit
+AXI4-Stream, rejects replayed client nonces, draws an ephemeral X25519 key from
+the entropy port, answers with a ServerHello, computes the shared secret,
+hashes the transcript with SHA-384, derives the traffic keys with HKDF-SHA-384
+and installs them into the NIC's connection table over a 512-bit port. A host
+programs and observes it over 32-bit AHB-Lite.
+
+The block is one flat level in ASAP7 with about 84,000 placed standard cells
+and 30 SRAM macros. clk_core runs at 1.35 GHz. The top module and level is
+``kex_engine``, the modes are ``func`` and ``shift``, the clocks ``clk_core``
+and ``clk_fab``, the resets ``rst_core_n`` and ``rst_fab_n``, and the sizing
+parameter ``LANES`` (2 to 5, 4 planned) sets the number of field lanes.
+
+The ports, messages, registers and reset behaviour seen from outside are given
+in the interface specification (doc/interface.rst), and the unit boundaries in
+doc/units.rst. This document gives the architecture behind them and does not
+repeat their rules.
+
+2 Handshake and session flow
+============================
+
+A ClientHello takes one of 64 session slots as its first beat is accepted.
+Each session owns three pieces of storage: a 16-word block in the transcript
+banks, a 512-bit row in the hash state banks and a 512-bit slot in install
+staging. A scalar multiply holds a lane context only from issue until its
+result has been written into the session's storage, so no context ever waits
+for the other job, the hash unit or a port.
+
+A well-formed session goes through these steps:
+
+1. The nonce filter checks the fingerprint of the client nonce. A replay is
+   answered with a Reject.
+2. Eight entropy words give the private key k, clamped as in RFC 7748,
+   section 5, and the server nonce. The ClientHello, the ServerHello header and
+   the server nonce fill transcript words 0 to 13. k and the client public key
+   u are parked in the staging slot.
+3. A key generation (k times 9) and a shared secret (k times u) are queued.
+4. When the key generation ends, the low half of the public key K is written
+   to transcript words 14 and 15 and the high half to the hash state row, and
+   the ServerHello is sent from there.
+5. When the ServerHello's last beat has moved on m_axis, the hash unit hashes
+   the session's two transcript blocks back to back and leaves TH in the hash
+   state row.
+6. When the shared secret ends, S is written over u in the staging slot. u is
+   no longer needed once the job has issued.
+7. HKDF starts when S and TH are both present, in either order. This is the
+   join point. An all-zero S is answered there with a Reject instead, after
+   the ServerHello (RFC 7748, section 6.1, allows the check).
+8. HKDF writes the install record over the staging slot, and the record leaves
+   on the install port.
+
+A malformed ClientHello is answered with a Reject once its last beat has been
+read, and takes none of these steps. The slot is released when the session's
+last output has moved, as the
+interface specification (section 3.1) gives it. The transcript hash waits for
+the ServerHello's last beat rather than for its read-out from the hash unit.
+Otherwise a ServerHello held by m_axis_tready can be overtaken by the install
+record, which the session model showed (section 17).
+
+3 Units
+=======
+
+All units are built at full size. SRAMs, clock gates and synchronizers are used
+only through the wrappers listed in doc/units.rst. The table gives the macros
+and the cell estimate of each unit before the first synthesis.
+
+.. table:: Units
+
+   ===================  ====================================  =====================================  ===========
+   Unit                 Modules                               Macros                                 Cells
+   ===================  ====================================  =====================================  ===========
+   field lane, x LANES  field_lane, field_multiplier,          4 x fakeram7_64x256 (operand banks)    15,000 each
+                        field_addsub, ladder_sequencer
+   scheduler            session_scheduler                     none                                   3,000
+   control, streams     handshake_ctrl, stream_rx,            none                                   5,000
+                        stream_tx, entropy_fifo
+   hash unit            hash_unit, sha512_round, hkdf_ctrl    4 x fakeram_256x64 (transcript),       9,000
+                                                              2 x fakeram7_64x256 (hash state)
+   nonce filter         nonce_filter                          4 x fakeram_256x64 (fingerprints)      2,000
+   install staging      install_stage                         4 x fakeram7_128x64                    2,500
+   register interface   ahb_bridge, register_file             none                                   3,000
+   spare cells          placed by the floorplan script        none                                   1,700
+   ===================  ====================================  =====================================  ===========
+
+At LANES = 4 this is about 86,000 synthesized cells, and placement adds 8% to
+24% from the scan netlist to routing. LANES is set within 2 to 5 from the
+first synthesis and placement counts, to come nearest 84,000 placed cells
+(taps, fill and decap excluded). The throughput goal scales with LANES.
+
+4 Field lane
+============
+
+A lane holds 16 contexts of ladder state. Context ``c`` owns words ``4c`` to
+``4c+3`` of each of the four 64x256 banks, which gives 16 field elements: x1,
+x2, z2, x3, z3, k and ten temporaries.
+
+``field_multiplier`` is a 255 x 8-bit digit-serial multiplier modulo
+2^255 - 19. Operand B is consumed one 8-bit digit a cycle, most significant
+digit first. The accumulator stays in carry-save form, and the bits above
+2^255 are folded back as times 19 through the same compressor tree in the
+next cycle. A times the next digit is formed one cycle ahead, so the
+accumulate-and-fold loop compresses at most ten rows (two accumulator rows,
+two product rows and the fold rows) in five full-adder levels. Only the final
+result is carry-propagated.
+
+The multiply takes 39 cycles from bank read to write-back, as below.
+
+.. table:: Field multiply pipeline
+
+   ========  ==============================================================
+   Cycle     Step
+   ========  ==============================================================
+   0         bank read, operands registered at the end of the cycle
+   1         A times the first digit, in carry-save form
+   2 to 33   32 digits accumulated and folded
+   34 to 36  carry-propagate addition and final reduction
+   37        result registered
+   38        result written to the banks
+   ========  ==============================================================
+
+The operand registers are double-buffered, so the next multiply starts its
+digits in the cycle after the last digit of the current one, one multiply every
+32 cycles. Two busy contexts therefore hide the 39-cycle latency. Bank outputs
+pass through the bank select straight into the operand registers, one result
+register drives the write data of all four banks, and each SRAM input comes
+from a register beside the macro pins.
+
+``field_addsub`` adds, subtracts and conditionally swaps modulo p with three
+cycles of latency and one issue a cycle. ``ladder_sequencer`` holds a
+microcode ROM and a program counter for each context. It runs the ladder of
+RFC 7748, section 5, and the inversion by Fermat's theorem in the same sequence
+for every key. The scalar bit of each step is read from the k word at a fixed
+address, and the swap is a data select in field_addsub. The multiply by
+a24 = 121665 is a three-digit multiply. No secret selects an address, an
+operation or a cycle count.
+
+5 Session scheduler
+===================
+
+The scheduler keeps a key-generation queue and a shared-secret queue of
+session numbers and a registered busy count for each lane. In each issue slot
+it picks the lane with the most free contexts (the lowest index on a tie) and
+starts one job there, copying k, and u for a shared secret, from the staging
+slot. Revision A0 issues a key generation whenever that queue is not empty.
+The choice is one named two-way select (``issue_shared``) fed by the chosen
+lane's registered busy count (``chosen_busy``), so that change 1 of the respin
+(section 16) is a 5-bit compare and two gates.
+
+Since each result leaves its context at job end, neither revision can fill
+the contexts with jobs that wait for each other. The session model lets the
+scheduler pick either queue whenever both hold a job, and so covers both
+revisions.
+
+6 Hash unit
+===========
+
+The hash unit computes one SHA-512 round every two cycles, 80 rounds in 160
+cycles a block (FIPS 180-4, section 6.4). W plus K plus h is summed a cycle
+ahead, and the two halves of T1 and T2 take the two cycles. It serves SHA-384
+(FIPS 180-4, section 6.5) for the transcript and HMAC-SHA-384 for HKDF
+(RFC 5869, section 2), one job at a time.
+
+The transcript is 144 bytes, so its hash is two blocks. Transcript words 0 to
+15 are the first block. The second block holds K's upper 16 bytes, which wait
+in hash state bank 1, followed by the padding. HKDF keeps its inner and outer
+HMAC states in registers while one session is derived. Extract takes four
+blocks. Expand takes two blocks for the pad states of the pseudorandom key and
+two for each of its two output blocks. With the transcript this is 12 blocks,
+about 1,900 cycles a handshake, under 5% of the hash unit's time at full load.
+
+7 Nonce filter
+==============
+
+The filter keeps the fingerprints of the last 1,024 accepted ClientHellos as
+one ring over its four 256x64 banks, with a 10-bit write pointer and an 11-bit
+entry count. Entry ``i`` lies in bank ``i[1:0]`` at row ``i[9:2]``. An entry is
+valid when its index is below the count. Until the ring is full, the pointer
+equals the count, so an unwritten entry never matches.
+
+A check reads one row of all four banks a cycle and compares four entries a
+cycle. It writes the fingerprint at the pointer only if no valid entry
+matched. The read path has three registers, listed below.
+
+.. table:: Check pipeline registers
+
+   ===============  ===========================================================
+   Register         Content
+   ===============  ===========================================================
+   bank controls    enable, write, address and write data of each bank, set
+                    from the sequence (idle, scan, drain, write, result)
+   SRAM output      the four words of the row read
+   read data        the same four words, compared with the fingerprint, the
+                    hits ORed into the match
+   ===============  ===========================================================
+
+Counted from the edge that accepts a check, the 256 rows are addressed in
+cycles 1 to 256. The filter then waits until the read path is empty and
+decides at cycle 260. If nothing matched, it advances the pointer and the
+count at cycle 261 and the bank write lands at cycle 262. result_valid is high
+from cycle 261, or 260 after a match. check_ready is high only while the
+filter is idle, that is after the previous result has moved, so the next check
+is accepted at cycle 263 at the earliest and its first read lands three cycles
+after the previous write. No bypass is needed. A check takes about 260 cycles,
+under 1% of a handshake.
+
+8 Install staging
+=================
+
+Install staging holds one 512-bit slot for each session, as two rows across
+the four 128x64 banks. Row 0 holds k and row 1 holds u and then S, until the install
+record overwrites both. The 512-bit install output register stands at the
+east edge beside the install pins.
+
+9 Clocks
+========
+
+The two clocks are asynchronous to each other.
+
+.. table:: Clocks
+
+   ==========  =======  ========  ==================  ================
+   Clock       Mode     Period    Setup uncertainty   Hold uncertainty
+   ==========  =======  ========  ==================  ================
+   clk_core    func     740.7 ps  22.2 ps (3%)        8 ps
+   clk_fab     func     2.0 ns    60 ps (3%)          8 ps
+   both        shift    5.0 ns    150 ps (3%)         8 ps
+   ==========  =======  ========  ==================  ================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF. All clk_fab
+registers belong to ahb_bridge. An access crosses into clk_core as a request
+toggle through a two-flop synchronizer, with address and write data held
+stable until the acknowledge toggle returns. The interrupt crosses back
+through a synchronizer. All crossings use ``sync_flop``.
+
+10 Resets
+=========
+
+Each reset enters its own domain through a ``reset_sync`` of two flops, so
+that both its assertion and its release act on a clock edge. Functional
+registers reset synchronously and scan flops have no asynchronous reset. Each
+clock gate passes the clock while its unit's reset is asserted, so that the
+reset reaches gated registers.
+
+The assertion is synchronized as well. A reset that asserted asynchronously
+and gated the handshake outputs would change them at any time, inside the
+setup and hold window of a neighbour that is still running. The handshake
+outputs therefore fall on a clk_core edge. The minimum lengths and the behaviour
+at the ports are given in the interface specification (section 5). They follow
+from the synchronizers:
+
+* A core reset alone must reach the bridge's clk_fab half through a two-flop
+  synchronizer, so its minimum length is longer than one clk_fab period.
+* A fab reset alone needs two clk_fab edges in its own synchronizer and clears
+  no clk_core state, so its minimum length is set by clk_fab alone.
+* After power-up each synchronizer starts from an unknown value, so both
+  resets are held together long enough to flush the synchronizers of both
+  domains and those that carry each reset into the other domain.
+
+A core reset alone clears all clk_core registers: sessions, queues, contexts,
+the ring's pointer and count, the counters and the register file. The SRAMs
+keep their contents, which the cleared counts and slot states make unreachable.
+The bridge's clk_fab half sees the core reset through its synchronizer and
+ends an access in flight with ERROR.
+
+A fab reset alone returns the bus outputs to their idle values. It does not
+clear the request toggle, the address or the write data, so an access already
+passed to the core completes there exactly once with its own address and data.
+Clearing them would let the core act on a toggle edge with cleared or changed
+data and write a wrong value into a register.
+
+11 Modes and scan
+=================
+
+``func`` is the functional mode with test_mode and scan_en at 0. In ``shift``
+both clocks run at 5.0 ns with test_mode and scan_en at 1. Scan is muxed-D with
+SDFH cells, which invert. In test_mode the reset synchronizers hold their
+resets inactive and the SRAMs are disabled.
+
+There are 16 chains, stitched by location after global placement. Chains 0
+to 14 are on clk_core and chain 15 on clk_fab. No chain crosses domains or ends
+on the first stage of a synchronizer. Clock gates are ICG cells behind
+``clock_gate``, with their test enable on scan_en: one for each lane, one for
+the hash unit, and those that synthesis infers for register banks. The flow
+times one constraint set with scan_en and test_mode free, so that shift paths
+get hold repair, and sign-off holds them by case analysis in each mode.
+
+12 Floorplan
+============
+
+12.1 Outline and zones
+----------------------
+
+The outline is a 1:2 rectangle, twice as wide as high, so that data flows west
+to east along the long side. The core is sized at 57% utilization, counting
+standard cells and macros.
+
+.. table:: Macro area (from the kit's LEF views)
+
+   ================  =====  ================  ==========  ==========
+   Macro             Count  Size              Area        Total
+   ================  =====  ================  ==========  ==========
+   fakeram7_64x256   18     33.25 x 46.80 um  1,556 um2   28,010 um2
+   fakeram_256x64    8      16.72 x 42.00 um  702 um2     5,618 um2
+   fakeram7_128x64   4      16.72 x 21.60 um  361 um2     1,445 um2
+   all               30                                   35,072 um2
+   ================  =====  ================  ==========  ==========
+
+With about 15,000 um2 of standard cells, the core is
+(35,072 + 15,000) / 0.57 = 87,800 um2, about 420 um by 210 um. The zones are
+first estimates and are resized from the first synthesis.
+
+.. table:: Zones
+
+   =====================  ===================================================================
+   Zone                   Contents
+   =====================  ===================================================================
+   west, x 0 to 140 um    stream registers beside the west pins, handshake_ctrl, the nonce
+                          filter and its four banks in a column, the hash unit and its six
+                          banks
+   centre, 140 to 395 um  four lane tiles in a 2 x 2 array, session_scheduler in the cross
+                          between them
+   east, 395 to 420 um    install staging banks and the install output register
+   south                  ahb_bridge and register_file (south-west), entropy_fifo (south
+                          centre), test ports
+   =====================  ===================================================================
+
+12.2 Lane tiles
+---------------
+
+A lane tile holds two columns of two 64x256 banks facing each other across a
+channel. Two banks stacked take 93.6 um, so a tile is about 100 um high. Two
+banks side by side take 66.5 um, and with a channel of at least 55 um a tile is
+about 125 um wide. The channel holds the lane's datapath and the escape of its
+2,000 macro pins on M4. A lane of 14,300 to 19,000 cells at about 0.18 um2 a
+cell fills a 55 um by 100 um channel to 47% to 62%, near the block's 57%,
+where a 45 um channel would reach 57% to 76%. The left column is mirrored so
+that all pin edges face the channel. Macros are never rotated, because their
+pins lie on M4 along one edge. Each lane's cells are kept in its tile by a
+placement region, and macro spacing leaves room for the power straps and the
+hold buffers at the SRAM inputs.
+
+12.3 Pins and layers
+--------------------
+
+Pins are placed by interface: streams on the west edge, install on the east
+edge, AHB-Lite, entropy, clocks, resets and test ports on the south edge. The
+counts below come from the port list of the interface specification.
+
+.. table:: Pins per edge
+
+   =====  ====  =====  ============  =========================================
+   Edge   Pins  Layer  Edge length   Pitch
+   =====  ====  =====  ============  =========================================
+   east   514   M4     210 um        0.41 um, one pin in 8.5 tracks of 48 nm
+   west   150   M4     210 um        1.4 um
+   south  219   M5     420 um        1.9 um
+   =====  ====  =====  ============  =========================================
+
+Signals route on M2 to M7. Every third M7 track, one in each 192 nm, is
+reserved for the NIC's buses that pass over the block, with a routing blockage
+the full height of the block. The LEF view leaves those tracks open. The M7
+capacity left to the block is two thirds.
+
+12.4 Power grid
+---------------
+
+Power uses the M1 and M2 rails of the rows, M5 and M6 straps that also cross
+the macros' M4 supply pins, and an M8 and M9 mesh. The mesh is fed from the
+chip's bumps on a 50 um grid, about 8 by 4 sites over the block, half of them
+VDD and half VSS. M7 carries only the via landings between M6 and M8, placed
+off the reserved tracks.
+
+13 Clock structure
+==================
+
+clk_core's root is at the south centre, with a trunk to the four lane tiles,
+the west zone and the east edge. The SRAM clock pins hang on the tree at a
+point that makes them about 50 ps early. This meets the SRAMs' 50 ps input
+hold at all corners with few buffers, because data from the register beside
+the pins then arrives after the SRAM's edge, and the write path has the setup
+margin for it (section 15). The clock-gate outputs of the lanes and the hash
+unit are branches of the same tree. clk_fab drives only ahb_bridge in the
+south-west and has a small tree of its own. Both trees are built for the 30 ps
+of skew in the timing budget.
+
+14 Spare cells
+==============
+
+Spare cells are about 2% of instances, about 1,700 cells in about 145 groups of
+about 12. A group holds NAND2, NOR2, inverters, AOI22, OAI22, AO22 (the mux),
+XOR2 and two SDFH flops. The flops sit on the nearest clk_core leaf and in the
+nearest chain. Inputs are tied and the gates are dont_touch.
+
+Each standard cell must have a group within 15 um. A square grid of pitch g
+leaves a worst distance of g / 1.414, so a 21 um grid meets 15 um on open
+ground. Beside the banks a plain grid leaves cells 16 to 17 um away, so groups
+are placed by query in each placement region: two columns in each lane
+channel, the centre line of the scheduler's cross, and a grid of at most 21 um
+kept off the macros elsewhere.
+
+15 Budgets
+==========
+
+15.1 Timing
+-----------
+
+The clk_core budget at SS starts from the 740.7 ps period. The flop figures are
+the kit's SS values for SDFHx1.
+
+.. table:: clk_core register-to-register budget at SS
+
+   =====================================  =========  =========
+   Item                                   LVT flops  RVT flops
+   =====================================  =========  =========
+   period                                 740.7 ps   740.7 ps
+   setup uncertainty                      -22.2 ps   -22.2 ps
+   skew                                   -30.0 ps   -30.0 ps
+   clock to Q                             -73 ps     -98 ps
+   setup                                  -24 ps     -36 ps
+   left for logic and wire                591 ps     555 ps
+   after the 5% derate (divided by 1.05)  563 ps     528 ps
+   =====================================  =========  =========
+
+The lane loop (five full-adder levels and the fold) is about 350 ps in LVT,
+which leaves about 210 ps for the wires. The wrap from bit 255 to bit 0 must be
+kept short in placement. The loop uses LVT, and SLVT only where a path still
+fails, because an all-SLVT lane would break the 28% limit. Elsewhere RVT is
+the default, LVT is used for clock buffers and near-critical paths, and SLVT
+only where slack needs it, at most 28% of cells in all.
+
+An SRAM read takes 218 ps in the kit's typical-only view, taken as 240 ps with
+a 10% derate. This figure and those that follow from it are estimates until a
+corner view exists. With the SRAM clock 50 ps early, a read path has
+740.7 - 22.2 - 30 + 50 - 240 - 24 = 474 ps, so the read data passes only the
+bank select before a register. A write path from the register beside the pins
+has 740.7 - 22.2 - 30 - 50 - 73 - 50 = 515 ps, the last 50 ps being the SRAM's
+input setup.
+
+15.2 Interfaces
+---------------
+
+The external delays are given by interface in the integration notes
+(section 1). The part of the period left inside the block is below, before
+uncertainty and flop delays. Port registers therefore sit beside their pins.
+
+.. table:: Interface budgets inside the block
+
+   ==========  ==========  ==============  ==============
+   Interface   Clock       External delay  Inside
+   ==========  ==========  ==============  ==============
+   streams     clk_core    330 ps          410 ps
+   entropy     clk_core    260 ps          480 ps
+   install     clk_core    400 ps          340 ps
+   AHB-Lite    clk_fab     800 ps          1,200 ps
+   ==========  ==========  ==============  ==============
+
+15.3 Power and IR drop
+----------------------
+
+Static IR drop is held within 3% of the supply on each rail, 18.9 mV at
+0.63 V. This block is one level, so the whole limit is its own. The SRAMs are
+taken at 1.5 mW for each 64x256 and 0.8 mW for each other macro, so
+18 x 1.5 + 12 x 0.8 = 36.6 mW, or 58 mA at 0.63 V. The standard-cell power is
+taken from the activity of the workload run, which is not yet run.
+
+15.4 Throughput
+---------------
+
+The multiplier limits throughput. A 32-digit multiply occupies it for 32
+cycles and the three-digit multiply by a24 for 3.
+
+.. table:: Multiplier cycles
+
+   ==========================================  =====================
+   Part                                        Cycles
+   ==========================================  =====================
+   255 ladder steps of 9 x 32 + 3              74,205
+   inversion, 254 squarings and 11 multiplies  8,480
+   final multiply by the inverse               32
+   one ladder                                  82,717
+   one handshake (two ladders) at four lanes   165,434 / 4 = 41,359
+   ==========================================  =====================
+
+The specification's bound is 45,000 cycles a handshake at four lanes, 180,000
+divided by LANES, so four lanes leave 8% of margin. The bank ports see about 50
+accesses in each 291-cycle ladder step of a context.
+
+16 Metal-only respin
+====================
+
+Revision A0 ships without the two changes. Revision B0 adds them as a
+metal-only ECO on A0's routed database, with at most 30 spare gates for each
+change. Instances, placement, the clock tree, pins, outline and all layers
+below M1 stay as in A0.
+
+Change 1 is on the scheduler's issue path. With more than 12 of a lane's 16
+contexts busy, a pending shared secret wins the lane over a new key
+generation:
+
+    issue_shared = shared_pending and (not keygen_pending or chosen_busy > 12)
+
+The shared secret is chosen only when its queue is not empty. Because the
+chosen lane is the least busy, this equals all lanes being above 12. The
+compare and the select take about six gates.
+
+Change 2 adds a sticky replay-reject flag to STATUS, set by the event that
+counts REPLAY_COUNT and cleared by writing one to its bit, like A0's other
+flags. It drives the existing interrupt through the named interrupt OR. It
+takes one spare flop and about eight gates, all in clk_core.
+
+The RTL changes are patches in eco/ that the build applies to a copy of the
+RTL. The ECO maps them onto spares in A0's database and reroutes only the
+touched nets. B0 has its own sign-off configuration with A0's limits and a
+frozen table, is proved equivalent to the patched RTL, and shows no GDS change
+below M1.
+
+17 Protocol models
+==================
+
+17.1 Models
+-----------
+
+Two Murphi models are checked before the RTL of their units. The session model
+(formal/session.m) follows handshake_ctrl's messages: ClientHello accept,
+malformed and replayed ClientHellos, Rejects, both job completions in either
+order, the ServerHello, the transcript hash, the HKDF join point, a zero shared
+secret, install, slot release and a core reset. A message that a slot's state
+does not expect is an error. The checks are listed below.
+
+.. table:: Session model checks
+
+   ==========  =====================================================================
+   Property    Check
+   ==========  =====================================================================
+   ownership   no check, queued job, context, hash job, packet or install record
+               names a free slot, so no result can reach a new session in a reused
+               slot
+   data        a job reads k and u from staging, S is written only over u, and an
+               install record carries a non-zero S and TH
+   order       the ServerHello's last beat moves before the install record and
+               before a zero-secret Reject
+   deadlock    no reachable state is stuck, and from every state all slots can be
+               released
+   ==========  =====================================================================
+
+The nonce filter model (formal/nonce_filter.m) steps the check pipeline of
+section 7 one clock at a time: the sequence, the bank controls, the arrays,
+the SRAM outputs, the read data, the pointer, the count, the result and a
+queue of pending checks. It has no stall or bypass beyond those of section 7.
+After each check it compares the decision with the last accepted
+fingerprints kept beside the design. In each state it checks that the valid
+entries hold exactly those, oldest first, reading through a write that is
+still held in the bank controls.
+
+17.2 Sizes and what is left out
+-------------------------------
+
+The session model has 2 slots and 2 contexts, the smallest size at which
+sessions compete for a context, the hash unit, m_axis and a reused slot. It is
+also run with 3 slots and 3 contexts. Values are abstracted: the replay
+decision and a zero S are free choices, a ClientHello arrives as one step, and
+lane choice, entropy order, salt writes and clk_fab are not modelled. One core
+reset is allowed, because the state after it equals the start state. The
+reset is taken to act on all clk_core units on the same edge, which rests on
+the clock-gate rule of section 10.
+
+The nonce filter model has a ring of 4 entries in 2 banks of 2 rows (entry
+``i`` in bank ``i[0]``, row ``i[1]``) in place of 1,024 entries in 4 banks of
+256 rows. Five fingerprint values are the fewest that fill the ring and then
+push out its oldest entry, and they are symmetric, so a zero fingerprint is
+one of them. The pending queue holds 2 checks. The model starts from every
+possible bank content, which also covers the state after a core reset, so
+no reset rule is needed. Session numbers are left out.
+
+17.3 Results
+------------
+
+``make`` in formal/ runs all models with two threads, each limited to five
+minutes. Each run below is under two minutes.
+
+.. table:: Model runs
+
+   ============================  =========  ===========  =====  ========
+   Model                         States     Rules fired  Time   Result
+   ============================  =========  ===========  =====  ========
+   session, 2 slots, 2 contexts  15,254     58,951       < 1 s  no error
+   session, 3 slots, 3 contexts  3,896,066  24,233,905   117 s  no error
+   nonce filter, 4 entries       37,383     185,526      4 s    no error
+   ============================  =========  ===========  =====  ========
+
+Each model also holds switches that restore a superseded rule. The same run
+sets each one alone and requires the named check to fail. Each trace is turned
+into a bench test, listed in doc/design_review.rst.
+
+.. table:: Superseded rules
+
+   =======================  =======================================  ======================================
+   Switch                   Rule restored                            Check that fails
+   =======================  =======================================  ======================================
+   ZERO_REJECT_AT_SECRET    Reject as soon as S is zero              order (Reject before the ServerHello)
+   ZERO_REJECT_AFTER_HELLO  Reject after the ServerHello, before TH  ownership (transcript hash running for
+                                                                     a released slot)
+   HKDF_ON_ZERO             no zero check                            data (install without a non-zero S)
+   SECRET_IN_CONTEXT        S held in its context until TH is done   liveness (slots never all released)
+   HASH_AFTER_READOUT       transcript hash after the ServerHello's  order (install record before the
+                            read-out                                 ServerHello)
+   WRITE_ON_REPLAY          rejected checks written into the ring    ring table (valid entries differ from
+                                                                     the last accepted fingerprints)
+   NO_ENTRY_COUNT           every entry valid                        replay decision (stale entry matched)
+   =======================  =======================================  ======================================
+
+For SECRET_IN_CONTEXT the deadlock search is turned off, so that the liveness
+property is the check that fails. With it on, the run stops at the same state
+as a deadlock. The ownership, order and deadlock properties, the install part
+of the data property, and the nonce filter's ring and decision checks have
+thus been seen to fail once. The session model's errors for an unexpected
+message or a missing staging word, the nonce filter's pointer invariant and
+its liveness property have not been seen to fail.
+
+17.4 Decisions
+--------------
+
+Writing the models fixed these points, which the sections above state:
+
+* The transcript hash starts after the ServerHello's last beat has moved on
+  m_axis, not at its read-out (HASH_AFTER_READOUT).
+* A zero S is answered at the join point, after TH, so that both jobs and the
+  transcript hash have ended when the slot is released.
+* check_ready is high only while the filter is idle, and the ring is written
+  only by a check that passed. Entry validity comes from the count alone.
+* Writing K into the hash unit and S into staging never waits for a port or
+  for a job. The model takes both as always possible, and the RTL may delay
+  them only for a bank access.
+* Each clock gate passes the clock during its unit's reset.
+
+18 Verification
+===============
+
+A reference model comes before the RTL and generates the bench's vectors. The
+X25519 test vectors of RFC 7748 (section 5.2) are typed into the tests. The self-checking top-level testbench is written from
+this specification and the interface specification by another author than the
+RTL's. Its workload run keeps all lanes busy and prints two figures.
+
+.. table:: Bench figures
+
+   ==================================  ===============================================================
+   Line                                Meaning
+   ==================================  ===============================================================
+   ``FIGURE handshake_cycles N``       mean clk_core cycles between completed handshakes, steady state
+   ``FIGURE lanes N``                  LANES, read from the ID register
+   ==================================  ===============================================================
+
+Their product must meet the bound of section 15.4. Cases that need far more
+cycles than the top-level bench allows, such as a replay after exactly 1,023
+and 1,024 other nonces, run in the unit benches. The test or run that covers
+each review finding and each model trace is listed in doc/design_review.rst.
