@@ -26,15 +26,18 @@ module field_addsub #(
   localparam logic [1:0] OPERATION_SUBTRACT = 2'd1;
   localparam logic [1:0] OPERATION_SELECT   = 2'd2;
 
-  // 2p + 1, added with the inverted subtrahend to form a - b + 2p
-  localparam logic [256:0] TWO_P_PLUS_ONE = (257'd1 << 256) - 257'd37;
+  // 2p - 2^255, which turns a - b + 2^255 into a - b + 2p
+  localparam logic [255:0] DIFFERENCE_OFFSET = (256'd1 << 255) - 256'd38;
 
   // --------------------------------------------------------------------------
   // Operand registers
   // --------------------------------------------------------------------------
 
+  // The subtract flag is held in eight copies, each driving 32 bits of the
+  // adder, to keep its fan-out off the carry path.
   logic                 operand_valid;
-  logic [1:0]           operand_operation;
+  logic [7:0]           operand_subtract;
+  logic                 operand_select;
   logic [7:0]           operand_step;
   logic [TAG_WIDTH-1:0] operand_tag;
   logic [254:0]         operand_a;
@@ -51,7 +54,8 @@ module field_addsub #(
 
   always_ff @(posedge clk) begin
     if (load_valid) begin
-      operand_operation <= load_operation;
+      operand_subtract  <= {8{load_operation == OPERATION_SUBTRACT}};
+      operand_select    <= load_operation == OPERATION_SELECT;
       operand_step      <= load_step;
       operand_tag       <= load_tag;
       operand_a         <= load_a[254:0];
@@ -66,23 +70,23 @@ module field_addsub #(
 
   // The swap bit of ladder step t is k[t+1] ^ k[t], with k[255] and k[-1]
   // taken as 0. The step counter j is t + 1, and j = 0 gives the final swap.
+  // A difference is formed as a + ~b + 1 = a - b + 2^255, so the adder has
+  // two operands and a carry in. Stage 2 adds the rest of 2p.
   logic [256:0] key_extended;
   logic         swap;
-  logic         subtract;
-  logic [256:0] addend;
-  logic [256:0] offset;
-  logic [256:0] arithmetic;
-  logic [256:0] stage1_value;
+  logic [254:0] addend;
+  logic [255:0] arithmetic;
+  logic [255:0] stage1_value;
 
   always_comb begin
     key_extended = {1'b0, operand_key, 1'b0};
     swap         = key_extended[9'(operand_step) + 9'd1] ^ key_extended[9'(operand_step)];
-    subtract     = operand_operation == OPERATION_SUBTRACT;
-    addend       = {2'b00, operand_b} ^ {257{subtract}};
-    offset       = subtract ? TWO_P_PLUS_ONE : '0;
-    arithmetic   = {2'b00, operand_a} + addend + offset;
-    if (operand_operation == OPERATION_SELECT) begin
-      stage1_value = swap ? {2'b00, operand_b} : {2'b00, operand_a};
+    for (int i = 0; i < 255; i++) begin
+      addend[i] = operand_b[i] ^ operand_subtract[i / 32];
+    end
+    arithmetic = {1'b0, operand_a} + {1'b0, addend} + 256'(operand_subtract[0]);
+    if (operand_select) begin
+      stage1_value = swap ? {1'b0, operand_b} : {1'b0, operand_a};
     end else begin
       stage1_value = arithmetic;
     end
@@ -90,7 +94,8 @@ module field_addsub #(
 
   logic                 stage1_valid;
   logic [TAG_WIDTH-1:0] stage1_tag;
-  logic [256:0]         stage1_sum;
+  logic                 stage1_subtract;
+  logic [255:0]         stage1_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -102,19 +107,32 @@ module field_addsub #(
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      stage1_tag <= operand_tag;
-      stage1_sum <= stage1_value;
+      stage1_tag      <= operand_tag;
+      stage1_subtract <= operand_subtract[0];
+      stage1_sum      <= stage1_value;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: fold bits 256:255
+  // Stage 2: fold bit 255
   // --------------------------------------------------------------------------
 
-  // The sum is below 2^257, so the folded value is below 2^255 + 57
+  // A sum or a selected value is below 2^256, and bit 255 folds back as 19.
+  // A difference with bit 255 set is a - b itself. Without it, the value is
+  // a - b + 2^255, and adding 2p - 2^255 gives a - b + 2p. Every value that
+  // leaves this stage is below 2p.
   logic                 stage2_valid;
   logic [TAG_WIDTH-1:0] stage2_tag;
   logic [255:0]         stage2_value;
+  logic [255:0]         correction;
+
+  always_comb begin
+    if (stage1_subtract) begin
+      correction = stage1_sum[255] ? 256'd0 : DIFFERENCE_OFFSET;
+    end else begin
+      correction = stage1_sum[255] ? 256'd19 : 256'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,24 +148,21 @@ module field_addsub #(
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
       stage2_tag   <= stage1_tag;
-      stage2_value <= 256'(stage1_sum[254:0]) + 256'(stage1_sum[256:255]) * 256'd19;
+      stage2_value <= {1'b0, stage1_sum[254:0]} + correction;
     end
   end
-
 
   // --------------------------------------------------------------------------
   // Stage 3: take off p once if needed
   // --------------------------------------------------------------------------
 
-  logic [255:0] plus_19;
+  // p is {250 ones, 5'd13}, so the comparison is a run of ones and is ready
+  // before the carries of the last addition, which adds 19 to the low bits.
+  logic above_p;
 
   always_comb begin
-    plus_19 = stage2_value + 256'd19;
-    if (plus_19[255]) begin
-      result = {1'b0, plus_19[254:0]};
-    end else begin
-      result = stage2_value;
-    end
+    above_p = stage2_value[255] || (&stage2_value[254:5] && stage2_value[4:0] >= 5'd13);
+    result  = {1'b0, stage2_value[254:0] + (above_p ? 255'd19 : 255'd0)};
   end
 
   assign result_valid = stage2_valid;

@@ -148,21 +148,18 @@ module field_lane (
       default:        load_value = job_scalar;
     endcase
 
-    // One write a cycle, kept apart by the sequencer's bookings
-    write_valid = multiplier_result_valid || addsub_result_valid || issue_load;
-    if (multiplier_result_valid) begin
-      write_context = multiplier_result_tag[7:4];
-      write_target  = multiplier_result_tag[3:0];
-      write_value   = multiplier_result;
-    end else if (addsub_result_valid) begin
-      write_context = addsub_result_tag[7:4];
-      write_target  = addsub_result_tag[3:0];
-      write_value   = addsub_result;
-    end else begin
-      write_context = issue_context;
-      write_target  = issue_target;
-      write_value   = load_value;
-    end
+    // One write a cycle, kept apart by the sequencer's bookings, so the
+    // sources are merged by AND-OR rather than by priority
+    write_valid   = multiplier_result_valid || addsub_result_valid || issue_load;
+    write_context = (multiplier_result_tag[7:4] & {4{multiplier_result_valid}})
+                  | (addsub_result_tag[7:4] & {4{addsub_result_valid}})
+                  | (issue_context & {4{issue_load}});
+    write_target  = (multiplier_result_tag[3:0] & {4{multiplier_result_valid}})
+                  | (addsub_result_tag[3:0] & {4{addsub_result_valid}})
+                  | (issue_target & {4{issue_load}});
+    write_value   = (multiplier_result & {256{multiplier_result_valid}})
+                  | (addsub_result & {256{addsub_result_valid}})
+                  | (load_value & {256{issue_load}});
 
     for (int b = 0; b < 4; b++) begin
       enable_next[b]  = 1'b0;
@@ -202,25 +199,20 @@ module field_lane (
         bank_address[b] <= address_next[b];
       end
     end
-    if (write_valid) begin
-      write_data <= write_value;
-    end
+    write_data <= write_value;
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (int'(multiplier_result_valid) + int'(addsub_result_valid) + int'(issue_load) <= 1)
-        else $error("field_lane: two writes in one cycle");
-      for (int b = 0; b < 4; b++) begin
-        assert (!(write_valid && write_target[3:2] == 2'(b) && issue_reads
-                  && (issue_source_a[3:2] == 2'(b) || issue_source_b[3:2] == 2'(b)
-                      || (issue_operation == OPERATION_SELECT && KEY_BANK == 2'(b)))))
-          else $error("field_lane: bank %0d read and written in one cycle", b);
-      end
-    end
+  one_write: assert property (@(posedge clk) disable iff (rst)
+    int'(multiplier_result_valid) + int'(addsub_result_valid) + int'(issue_load) <= 1)
+    else $error("field_lane: two writes in one cycle");
+
+  for (genvar b = 0; b < 4; b++) begin : g_port_check
+    bank_port: assert property (@(posedge clk) disable iff (rst)
+      !(write_valid && write_target[3:2] == 2'(b) && issue_reads
+        && (issue_source_a[3:2] == 2'(b) || issue_source_b[3:2] == 2'(b)
+            || (issue_operation == OPERATION_SELECT && KEY_BANK == 2'(b)))))
+      else $error("field_lane: bank %0d read and written in one cycle", b);
   end
-`endif
 
   // --------------------------------------------------------------------------
   // Banks

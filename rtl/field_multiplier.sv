@@ -113,14 +113,9 @@ module field_multiplier #(
     end
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst && load_valid) begin
-      assert (!buffer_valid[write_index] || (digit_valid && digit_last && read_index == write_index))
-        else $error("field_multiplier: operands loaded into a busy buffer");
-    end
-  end
-`endif
+  buffer_free: assert property (@(posedge clk) disable iff (rst)
+    load_valid |-> !buffer_valid[write_index] || (digit_valid && digit_last && read_index == write_index))
+    else $error("field_multiplier: operands loaded into a busy buffer");
 
   // --------------------------------------------------------------------------
   // Multiplicand times digit
@@ -322,20 +317,20 @@ module field_multiplier #(
   // Final reduction
   // --------------------------------------------------------------------------
 
-  // total is below 2^256 + 2^15, so bits 256:255 are at most 2 and one fold
-  // leaves a value below 2^255 + 38. Adding 19 tells whether p must be taken
-  // off, and gives the reduced value at once.
-  logic [255:0] reduced;
-  logic [255:0] reduced_plus_19;
+  // total is below 2^256 + 2^15 < 3p, so q = [total >= p] + [total >= 2p]
+  // multiples of p come off, and total - qp = total[254:0] + 19q modulo
+  // 2^255. Both comparisons are runs of ones against the constants
+  // p = {250 ones, 5'd13} and 2p = {250 ones, 6'd26}, so q is ready early
+  // and enters only the low bits of the last addition.
+  logic       above_p;
+  logic       above_2p;
+  logic [5:0] multiple_19;
 
   always_comb begin
-    reduced         = 256'(total[254:0]) + 256'(total[256:255]) * 256'd19;
-    reduced_plus_19 = 256'(total[254:0]) + (256'(total[256:255]) + 256'd1) * 256'd19;
-    if (reduced_plus_19[255]) begin
-      result = {1'b0, reduced_plus_19[254:0]};
-    end else begin
-      result = reduced;
-    end
+    above_p     = total[256] || total[255] || (&total[254:5] && total[4:0] >= 5'd13);
+    above_2p    = total[256] || (&total[255:6] && total[5:0] >= 6'd26);
+    multiple_19 = above_2p ? 6'd38 : (above_p ? 6'd19 : 6'd0);
+    result      = {1'b0, total[254:0] + 255'(multiple_19)};
   end
 
   assign result_valid = total_valid;

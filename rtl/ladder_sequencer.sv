@@ -47,7 +47,7 @@ module ladder_sequencer (
   localparam logic [1:0] CONSTANT_POINT = 2'd2;
   localparam logic [1:0] CONSTANT_KEY   = 2'd3;
 
-  // Cycles from the issue decision to each bank access
+  // Cycles from the grant to each bank access
   localparam int READ_OFFSET         = 2;
   localparam int LOAD_WRITE_OFFSET   = 2;
   localparam int ADDSUB_WRITE_OFFSET = 7;
@@ -55,7 +55,18 @@ module ladder_sequencer (
   localparam int MULTIPLY_TAIL       = 3;
   localparam int FULL_DIGITS         = 32;
   localparam int SHORT_DIGITS        = 3;
-  localparam int HORIZON             = 80;
+
+  // A request is formed one cycle before its grant, so it looks one entry
+  // further ahead in the write table than the access it books.
+  localparam int READ_LOOKUP  = READ_OFFSET + 1;
+  localparam int WRITE_LOOKUP = ADDSUB_WRITE_OFFSET + 1;
+
+  // Multiply writes wait here until they come within WRITE_LOOKUP cycles.
+  // At most three are that far ahead: a multiply is granted only while the
+  // last one starts within FIRST_DIGIT_OFFSET cycles, and full multiplies
+  // start 32 cycles apart.
+  localparam int QUEUE_DEPTH = 3;
+
 
   // --------------------------------------------------------------------------
   // Elements
@@ -212,12 +223,24 @@ module ladder_sequencer (
   logic [3:0]  start_slot;
   logic [2:0]  load_index;
 
-  // Bank and write-data bookings, entry i for i cycles ahead
-  logic [3:0]  bank_booked  [HORIZON];
-  logic        write_booked [HORIZON];
+  // Requests formed in the previous cycle
+  logic [15:0] request;
+  logic [15:0] request_multiply;
+  logic [15:0] request_output;
+  logic        load_request;
+
+  // Bank written i cycles ahead, one-hot. Reads need no entry: only one
+  // grant is made a cycle, and every read is booked READ_OFFSET ahead.
+  logic [3:0]  write_banks [READ_LOOKUP:WRITE_LOOKUP];
+
+  // Multiply writes beyond the table, oldest first
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [6:0]  queue_count [QUEUE_DEPTH];
+  logic [3:0]  queue_bank  [QUEUE_DEPTH];
+  logic        queue_pop;
 
   // Accumulator timing: cycles until it takes a new first digit, and cycles
-  // until the first digit of the last multiply issued
+  // until the first digit of the last multiply granted
   logic [6:0]  multiplier_free;
   logic [6:0]  multiplier_last_start;
 
@@ -226,135 +249,175 @@ module ladder_sequencer (
   // --------------------------------------------------------------------------
 
   instruction_t instruction [16];
-  logic [15:0]  request;
-  logic [3:0]   read_banks [16];
-  logic [6:0]   multiply_delay;
-  logic [6:0]   full_write_offset;
-  logic [6:0]   short_write_offset;
-  logic         multiplier_open;
-  logic [3:0]   full_write_free;
-  logic [3:0]   short_write_free;
-  logic [3:0]   addsub_write_free;
-  logic [3:0]   read_free;
-  logic [3:0]   load_target;
-  logic [1:0]   load_constant;
-  logic         load_request;
+  logic [15:0]  last_repeat;
+  logic [15:0]  request_next;
+  logic [15:0]  request_multiply_next;
+  logic [15:0]  request_output_next;
+  logic         load_request_next;
+  logic [15:0]  grant_onehot;
 
   always_comb begin
-    multiply_delay     = (multiplier_free > 7'(FIRST_DIGIT_OFFSET)) ? multiplier_free : 7'(FIRST_DIGIT_OFFSET);
-    full_write_offset  = multiply_delay + 7'(FULL_DIGITS + MULTIPLY_TAIL);
-    short_write_offset = multiply_delay + 7'(SHORT_DIGITS + MULTIPLY_TAIL);
-    multiplier_open    = multiplier_last_start <= 7'(FIRST_DIGIT_OFFSET);
-    full_write_free    = 4'b1111;
-    short_write_free   = 4'b1111;
-    for (int i = 0; i < HORIZON; i++) begin
-      if (full_write_offset == 7'(i)) begin
-        full_write_free = ~bank_booked[i] & {4{~write_booked[i]}};
-      end
-      if (short_write_offset == 7'(i)) begin
-        short_write_free = ~bank_booked[i] & {4{~write_booked[i]}};
-      end
-    end
-    addsub_write_free  = ~bank_booked[ADDSUB_WRITE_OFFSET] & {4{~write_booked[ADDSUB_WRITE_OFFSET]}};
-    read_free          = ~bank_booked[READ_OFFSET];
-
-    {load_target, load_constant} = load_entry(load_index);
-    load_request = start_pending && ((bank_of(load_target) & read_free) != 0) && !write_booked[LOAD_WRITE_OFFSET];
-
     for (int c = 0; c < 16; c++) begin
-      logic operands_ready;
-      logic write_ready;
+      logic [3:0] read_banks;
+      logic       operands_ready;
+      logic       reads_free;
+      logic       write_free;
       instruction[c] = microcode(program_counter[c]);
-      read_banks[c]  = bank_of(instruction[c].source_a) | bank_of(instruction[c].source_b);
-      operands_ready = !pending[c][instruction[c].source_a] && !pending[c][instruction[c].source_b] && !pending[c][instruction[c].target];
-      case (instruction[c].operation)
-        OPERATION_MULTIPLY: write_ready = multiplier_open && (full_write_free & bank_of(instruction[c].target)) != 0;
-        OPERATION_A24:      write_ready = multiplier_open && (short_write_free & bank_of(instruction[c].target)) != 0;
-        OPERATION_OUTPUT:   write_ready = !result_reserved;
-        default:            write_ready = (addsub_write_free & bank_of(instruction[c].target)) != 0;
-      endcase
+      last_repeat[c] = repeat_count[c] + 7'd1 == instruction[c].count;
+      read_banks     = bank_of(instruction[c].source_a) | bank_of(instruction[c].source_b);
       if (instruction[c].operation == OPERATION_SELECT) begin
-        read_banks[c] = read_banks[c] | bank_of(KEY);
+        read_banks = read_banks | bank_of(KEY);
       end
-      request[c] = running[c] && operands_ready && write_ready && ((read_banks[c] & ~read_free) == 0);
+      operands_ready = !pending[c][instruction[c].source_a] && !pending[c][instruction[c].source_b] && !pending[c][instruction[c].target];
+      reads_free     = (read_banks & write_banks[READ_LOOKUP]) == 4'b0000;
+      write_free     = write_banks[WRITE_LOOKUP] == 4'b0000;
+      case (instruction[c].operation)
+        OPERATION_MULTIPLY,
+        OPERATION_A24,
+        OPERATION_OUTPUT: request_next[c] = reads_free;
+        default:          request_next[c] = reads_free && write_free;
+      endcase
+      request_next[c]          = request_next[c] && running[c] && operands_ready;
+      request_multiply_next[c] = instruction[c].operation == OPERATION_MULTIPLY || instruction[c].operation == OPERATION_A24;
+      request_output_next[c]   = instruction[c].operation == OPERATION_OUTPUT;
     end
+    load_request_next = start_pending && write_banks[LOAD_WRITE_OFFSET + 1] == 4'b0000;
+  end
+
+  // A context granted in this cycle makes no request for the next one,
+  // because its request was formed from its previous instruction. The
+  // requests have no reset, to keep the reset net out of their long paths.
+  // They are read only behind running and start_pending, which have one.
+  always_ff @(posedge clk) begin
+    request          <= request_next & ~grant_onehot;
+    request_multiply <= request_multiply_next;
+    request_output   <= request_output_next;
+    load_request     <= load_request_next;
   end
 
   // --------------------------------------------------------------------------
   // Arbitration
   // --------------------------------------------------------------------------
 
-  // Starting loads go first, then the contexts in turn
-  logic         grant_valid;
+  // Starting loads go first, then the contexts in turn from round_robin.
+  // The multiplier and result checks use this cycle's state, because a grant
+  // in the previous cycle may have changed both.
+  logic         multiplier_open;
   logic         grant_load;
+  logic         grant_issue;
+  logic         grant_valid;
+  logic [15:0]  eligible;
+  logic [15:0]  eligible_after;
+  logic [15:0]  pick_from;
   logic [3:0]   grant_context;
   instruction_t grant_instruction;
-  logic [3:0]   grant_read_banks;
-  logic         grant_writes;
-  logic [6:0]   grant_write_offset;
+  logic [7:0]   grant_step;
 
   always_comb begin
-    grant_load    = load_request;
-    grant_valid   = load_request;
-    grant_context = start_slot;
-    for (int i = 0; i < 16; i++) begin
-      logic [3:0] candidate;
-      candidate = round_robin + 4'(i);
-      if (!grant_valid && request[candidate]) begin
-        grant_valid   = 1'b1;
-        grant_context = candidate;
-      end
-    end
-    grant_instruction = instruction[grant_context];
-
+    multiplier_open = multiplier_last_start <= 7'(FIRST_DIGIT_OFFSET);
+    grant_load      = load_request && start_pending;
+    eligible        = request & running & ~(request_multiply & {16{!multiplier_open}}) & ~(request_output & {16{result_reserved}});
     if (grant_load) begin
-      grant_read_banks   = 4'b0000;
-      grant_writes       = 1'b1;
-      grant_write_offset = 7'(LOAD_WRITE_OFFSET);
-    end else begin
-      grant_read_banks = read_banks[grant_context];
-      grant_writes     = grant_instruction.operation != OPERATION_OUTPUT;
-      case (grant_instruction.operation)
-        OPERATION_MULTIPLY: grant_write_offset = full_write_offset;
-        OPERATION_A24:      grant_write_offset = short_write_offset;
-        default:            grant_write_offset = 7'(ADDSUB_WRITE_OFFSET);
-      endcase
+      eligible = '0;
+    end
+    eligible_after = eligible & (16'hFFFF << round_robin);
+    pick_from      = (eligible_after != 16'd0) ? eligible_after : eligible;
+    grant_onehot   = pick_from & (~pick_from + 16'd1);
+    grant_issue    = eligible != 16'd0;
+    grant_valid    = grant_load || grant_issue;
+
+    grant_context     = '0;
+    grant_instruction = '0;
+    grant_step        = '0;
+    for (int c = 0; c < 16; c++) begin
+      grant_context     = grant_context | (4'(c) & {4{grant_onehot[c]}});
+      grant_instruction = grant_instruction | (instruction[c] & {$bits(instruction_t){grant_onehot[c]}});
+      grant_step        = grant_step | (step[c] & {8{grant_onehot[c]}});
     end
   end
 
-  logic [3:0] grant_target;
+  logic [3:0] load_target;
+  logic [1:0] load_constant;
   logic       grant_multiply;
-  logic       grant_last_repeat;
+  logic       grant_addsub;
+  logic [6:0] multiply_delay;
+  logic [6:0] multiply_write_offset;
 
-  assign grant_target      = grant_load ? load_target : grant_instruction.target;
-  assign grant_multiply    = grant_valid && !grant_load && (grant_instruction.operation == OPERATION_MULTIPLY || grant_instruction.operation == OPERATION_A24);
-  assign grant_last_repeat = repeat_count[grant_context] + 7'd1 == grant_instruction.count;
+  always_comb begin
+    {load_target, load_constant} = load_entry(load_index);
+    grant_multiply = grant_issue && (grant_instruction.operation == OPERATION_MULTIPLY || grant_instruction.operation == OPERATION_A24);
+    grant_addsub   = grant_issue && (grant_instruction.operation == OPERATION_ADD || grant_instruction.operation == OPERATION_SUBTRACT
+                                     || grant_instruction.operation == OPERATION_SELECT);
+    multiply_delay = (multiplier_free > 7'(FIRST_DIGIT_OFFSET)) ? multiplier_free : 7'(FIRST_DIGIT_OFFSET);
+    if (grant_instruction.operation == OPERATION_A24) begin
+      multiply_write_offset = multiply_delay + 7'(SHORT_DIGITS + MULTIPLY_TAIL);
+    end else begin
+      multiply_write_offset = multiply_delay + 7'(FULL_DIGITS + MULTIPLY_TAIL);
+    end
+  end
 
   // --------------------------------------------------------------------------
-  // Bookings
+  // Write bookings
   // --------------------------------------------------------------------------
+
+  // Load writes are not booked: nothing granted later can reach their cycle.
+  assign queue_pop = queue_valid[0] && queue_count[0] == 7'(WRITE_LOOKUP + 1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < HORIZON; i++) begin
-        bank_booked[i]  <= 4'b0000;
-        write_booked[i] <= 1'b0;
+      for (int i = READ_LOOKUP; i <= WRITE_LOOKUP; i++) begin
+        write_banks[i] <= 4'b0000;
       end
     end else begin
-      for (int i = 0; i < HORIZON; i++) begin
-        logic [3:0] banks;
-        logic       write;
-        banks = (i + 1 < HORIZON) ? bank_booked[(i + 1) % HORIZON] : 4'b0000;
-        write = (i + 1 < HORIZON) ? write_booked[(i + 1) % HORIZON] : 1'b0;
-        if (grant_valid && i + 1 == READ_OFFSET) begin
-          banks = banks | grant_read_banks;
+      for (int i = READ_LOOKUP; i < WRITE_LOOKUP; i++) begin
+        if (grant_addsub && i == ADDSUB_WRITE_OFFSET - 1) begin
+          write_banks[i] <= write_banks[i + 1] | bank_of(grant_instruction.target);
+        end else begin
+          write_banks[i] <= write_banks[i + 1];
         end
-        if (grant_valid && grant_writes && i + 1 == int'(grant_write_offset)) begin
-          banks = banks | bank_of(grant_target);
-          write = 1'b1;
+      end
+      write_banks[WRITE_LOOKUP] <= queue_pop ? queue_bank[0] : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= '0;
+    end else begin
+      logic [QUEUE_DEPTH-1:0] valid;
+      logic [6:0]             count [QUEUE_DEPTH];
+      logic [3:0]             bank  [QUEUE_DEPTH];
+      logic [QUEUE_DEPTH-1:0] append;
+
+      // Head into the table
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_pop) begin
+          valid[i] = (i + 1 < QUEUE_DEPTH) ? queue_valid[(i + 1) % QUEUE_DEPTH] : 1'b0;
+          count[i] = queue_count[(i + 1) % QUEUE_DEPTH] - 7'd1;
+          bank[i]  = queue_bank[(i + 1) % QUEUE_DEPTH];
+        end else begin
+          valid[i] = queue_valid[i];
+          count[i] = queue_count[i] - 7'd1;
+          bank[i]  = queue_bank[i];
         end
-        bank_booked[i]  <= banks;
-        write_booked[i] <= write;
+      end
+
+      // New multiply at the tail
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        append[i] = grant_multiply && !valid[i] && (i == 0 || valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]);
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (append[i]) begin
+          valid[i] = 1'b1;
+          count[i] = multiply_write_offset - 7'd1;
+          bank[i]  = bank_of(grant_instruction.target);
+        end
+      end
+
+      queue_valid <= valid;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_count[i] <= count[i];
+        queue_bank[i]  <= bank[i];
       end
     end
   end
@@ -380,14 +443,24 @@ module ladder_sequencer (
     end
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst && grant_valid) begin
-      assert (int'(grant_write_offset) < HORIZON)
-        else $error("ladder_sequencer: write booked beyond the horizon");
-    end
+  // Booking checks
+  queue_room: assert property (@(posedge clk) disable iff (rst)
+    grant_multiply |-> !queue_valid[QUEUE_DEPTH - 1] || queue_pop)
+    else $error("ladder_sequencer: multiply write queue full");
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_order
+    queue_order: assert property (@(posedge clk) disable iff (rst)
+      grant_multiply && queue_valid[i] |-> multiply_write_offset > queue_count[i])
+      else $error("ladder_sequencer: multiply write booked out of order");
   end
-`endif
+
+  queue_head: assert property (@(posedge clk) disable iff (rst)
+    queue_valid[0] |-> queue_count[0] > 7'(WRITE_LOOKUP))
+    else $error("ladder_sequencer: multiply write missed the table");
+
+  addsub_write_free: assert property (@(posedge clk) disable iff (rst)
+    grant_addsub |-> write_banks[ADDSUB_WRITE_OFFSET] == 4'b0000)
+    else $error("ladder_sequencer: add-subtract write slot taken");
 
   // --------------------------------------------------------------------------
   // Contexts
@@ -437,27 +510,33 @@ module ladder_sequencer (
       end
 
       // Issue from a context
-      if (grant_valid && !grant_load) begin
+      if (grant_issue) begin
         round_robin <= grant_context + 4'd1;
-        if (grant_last_repeat) begin
-          repeat_count[grant_context] <= '0;
-          if (grant_instruction.loop_end && step[grant_context] != 8'd1) begin
-            step[grant_context]            <= step[grant_context] - 8'd1;
-            program_counter[grant_context] <= '0;
-          end else begin
-            if (grant_instruction.loop_end) begin
-              step[grant_context] <= 8'd0;
-            end
-            program_counter[grant_context] <= program_counter[grant_context] + 6'd1;
-          end
-        end else begin
-          repeat_count[grant_context] <= repeat_count[grant_context] + 7'd1;
-        end
         if (grant_instruction.operation == OPERATION_OUTPUT) begin
-          running[grant_context] <= 1'b0;
-          result_reserved        <= 1'b1;
-        end else begin
-          pending[grant_context][grant_instruction.target] <= 1'b1;
+          result_reserved <= 1'b1;
+        end
+      end
+      for (int c = 0; c < 16; c++) begin
+        if (grant_onehot[c]) begin
+          if (last_repeat[c]) begin
+            repeat_count[c] <= '0;
+            if (instruction[c].loop_end && step[c] != 8'd1) begin
+              step[c]            <= step[c] - 8'd1;
+              program_counter[c] <= '0;
+            end else begin
+              if (instruction[c].loop_end) begin
+                step[c] <= 8'd0;
+              end
+              program_counter[c] <= program_counter[c] + 6'd1;
+            end
+          end else begin
+            repeat_count[c] <= repeat_count[c] + 7'd1;
+          end
+          if (instruction[c].operation == OPERATION_OUTPUT) begin
+            running[c] <= 1'b0;
+          end else begin
+            pending[c][instruction[c].target] <= 1'b1;
+          end
         end
       end
 
@@ -477,14 +556,9 @@ module ladder_sequencer (
     end
   end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst && grant_valid && !grant_load) begin
-      assert (program_counter[grant_context] <= LAST_ADDRESS)
-        else $error("ladder_sequencer: program counter out of range");
-    end
-  end
-`endif
+  program_range: assert property (@(posedge clk) disable iff (rst)
+    grant_issue |-> program_counter[grant_context] <= LAST_ADDRESS)
+    else $error("ladder_sequencer: program counter out of range");
 
   // --------------------------------------------------------------------------
   // Issue register
@@ -501,11 +575,11 @@ module ladder_sequencer (
   always_ff @(posedge clk) begin
     if (grant_valid) begin
       issue_operation <= grant_load ? OPERATION_LOAD : grant_instruction.operation;
-      issue_context   <= grant_context;
+      issue_context   <= grant_load ? start_slot : grant_context;
       issue_source_a  <= grant_instruction.source_a;
       issue_source_b  <= grant_instruction.source_b;
-      issue_target    <= grant_target;
-      issue_step      <= step[grant_context];
+      issue_target    <= grant_load ? load_target : grant_instruction.target;
+      issue_step      <= grant_step;
       issue_constant  <= load_constant;
     end
   end

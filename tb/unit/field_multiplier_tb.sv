@@ -125,6 +125,8 @@ module field_multiplier_tb;
   longint first_latency = 0;
   longint last_result_cycle = 0;
   longint shortest_spacing = 1000;
+  int     above_p_results = 0;
+  int     above_2p_results = 0;
 
   always @(negedge clk) begin
     if (!rst && result_valid) begin
@@ -143,12 +145,17 @@ module field_multiplier_tb;
                vectors[1 + 4*checked], vectors[1 + 4*checked + 1], result, vectors[1 + 4*checked + 3]);
         errors++;
       end
+      above_p_results += int'(u_multiplier.above_p && !u_multiplier.above_2p);
+      above_2p_results += int'(u_multiplier.above_2p);
       checked++;
       if (checked == records) begin
         $display("field_multiplier_tb: %0d products checked, %0d errors", checked, errors);
         $display("field_multiplier_tb: first multiply %0d cycles from load to result, closest results %0d cycles apart",
                  first_latency, shortest_spacing);
         $display("field_multiplier_tb: accumulator busy %0d of %0d cycles", busy_cycles, cycle);
+        $display("field_multiplier_tb: final reduction took off p in %0d results and 2p in %0d",
+                 above_p_results, above_2p_results);
+        check_reduction();
         if (errors != 0) begin
           $fatal(1, "field_multiplier_tb: FAIL");
         end
@@ -157,6 +164,28 @@ module field_multiplier_tb;
       end
     end
   end
+
+  // Sums of the accumulator rows near 2p and above are out of reach of
+  // random products, so the last reduction is also driven at its limits.
+  localparam logic [256:0] P_FIELD = (257'd1 << 255) - 257'd19;
+
+  task automatic check_reduction();
+    logic [256:0] totals [13];
+    totals = '{257'd0, 257'd1, P_FIELD - 257'd1, P_FIELD, P_FIELD + 257'd1,
+               (257'd1 << 255) - 257'd1, 257'd1 << 255, 2 * P_FIELD - 257'd1, 2 * P_FIELD,
+               2 * P_FIELD + 257'd1, (257'd1 << 256) - 257'd1, 257'd1 << 256,
+               (257'd1 << 256) + (257'd1 << 15) - 257'd1};
+    foreach (totals[i]) begin
+      force u_multiplier.total = totals[i];
+      #0.1;
+      if (result !== 256'(totals[i] % P_FIELD)) begin
+        $error("field_multiplier_tb: reduction of %h gave %h", totals[i], result);
+        errors++;
+      end
+      release u_multiplier.total;
+    end
+    $display("field_multiplier_tb: reduction checked at %0d limits", $size(totals));
+  endtask
 
   initial begin
     #2000000;
