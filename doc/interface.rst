@@ -263,7 +263,7 @@ is allowed, and which salt such a session uses is free.
 
 Every register access crosses into clk_core. A transfer is taken when
 ahb_hsel, ahb_hready and ahb_htrans[1] are 1. Its data phase holds
-ahb_hreadyout low until the core has answered, which is about four clk_fab
+ahb_hreadyout low until the core has answered, which is four to five clk_fab
 cycles. An ERROR response takes two cycles, as AHB-Lite requires: ahb_hresp is
 1 with ahb_hreadyout low, then with ahb_hreadyout high. IDLE and BUSY transfers
 get a zero-wait OKAY. Bursts are served beat by beat. ahb_hburst, ahb_hprot and
@@ -298,9 +298,11 @@ for the state that the reset then clears. A packet in progress on m_axis is cut
 short without tlast. After the reset the first beat accepted on s_axis is taken
 as beat 0 of a new packet.
 
-A register access that reaches the core while it is in reset, or that is still
-in flight when the core reset asserts, ends with an ERROR response, and the
-reset clears any effect it had. clk_fab state is not changed.
+A register access that reaches the core while it is in reset ends with an
+ERROR response and has no effect. An access that the core had already
+performed when its reset asserted can still end with OKAY, and the reset then
+clears its effect. In both cases the register state after the reset is the
+reset state. clk_fab state is not changed.
 
 5.2 Register interface reset
 ----------------------------

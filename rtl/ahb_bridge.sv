@@ -1,0 +1,204 @@
+// ============================================================================
+// ahb_bridge.sv : AHB-Lite subordinate with clk_core register crossing
+// ============================================================================
+
+module ahb_bridge (
+  input  logic        clk_fab,
+  input  logic        rst_fab,
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic        ahb_hsel,
+  input  logic [31:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [2:0]  ahb_hburst,
+  input  logic [3:0]  ahb_hprot,
+  input  logic        ahb_hmastlock,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_irq,
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [9:0]  reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic [31:0] reg_rdata,
+  input  logic        irq_core
+);
+
+  // ahb_hburst, ahb_hprot, ahb_hmastlock and ahb_haddr[31:12] are ignored by
+  // design. Bursts are served beat by beat, so ahb_htrans[0] is not needed,
+  // and ahb_haddr[1:0] is 0 in every word access.
+
+  // --------------------------------------------------------------------------
+  // Crossing signals
+  // --------------------------------------------------------------------------
+
+  logic        req_toggle;
+  logic [9:0]  req_addr;
+  logic        req_write;
+  logic [31:0] req_wdata;
+  logic        ack_toggle;
+  logic        resp_performed;
+  logic [31:0] resp_data;
+
+  logic        ack_fab;
+  logic        core_reset_fab;
+  logic        req_core;
+
+  sync_flop #(.WIDTH(1)) u_sync_ack (
+    .clk (clk_fab),
+    .d   (ack_toggle),
+    .q   (ack_fab)
+  );
+
+  sync_flop #(.WIDTH(1)) u_sync_core_reset (
+    .clk (clk_fab),
+    .d   (rst_core),
+    .q   (core_reset_fab)
+  );
+
+  sync_flop #(.WIDTH(1)) u_sync_irq (
+    .clk (clk_fab),
+    .d   (irq_core),
+    .q   (ahb_irq)
+  );
+
+  sync_flop #(.WIDTH(1)) u_sync_req (
+    .clk (clk_core),
+    .d   (req_toggle),
+    .q   (req_core)
+  );
+
+  // --------------------------------------------------------------------------
+  // Fab half: AHB state machine
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    FAB_IDLE,
+    FAB_LAUNCH,
+    FAB_WAIT,
+    FAB_ERROR_FIRST,
+    FAB_ERROR_SECOND
+  } fab_state_t;
+
+  fab_state_t  fab_state;
+  logic [9:0]  access_addr;
+  logic        access_write;
+  logic        accept;
+  logic        pending;
+  logic        launch;
+
+  assign accept  = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign pending = req_toggle ^ ack_fab;
+  assign launch  = (fab_state == FAB_LAUNCH) & ~pending & ~rst_fab;
+
+  assign ahb_hreadyout = (fab_state == FAB_IDLE) | (fab_state == FAB_ERROR_SECOND);
+  assign ahb_hresp     = (fab_state == FAB_ERROR_FIRST) | (fab_state == FAB_ERROR_SECOND);
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      fab_state <= FAB_IDLE;
+    end else begin
+      case (fab_state)
+        FAB_IDLE, FAB_ERROR_SECOND: begin
+          if (accept && ahb_hsize == 3'd2) begin
+            fab_state <= FAB_LAUNCH;
+          end else if (accept) begin
+            fab_state <= FAB_ERROR_FIRST;
+          end else begin
+            fab_state <= FAB_IDLE;
+          end
+        end
+        FAB_LAUNCH: begin
+          if (!pending) begin
+            fab_state <= FAB_WAIT;
+          end
+        end
+        FAB_WAIT: begin
+          if (!pending && resp_performed) begin
+            fab_state <= FAB_IDLE;
+          end else if (!pending) begin
+            fab_state <= FAB_ERROR_FIRST;
+          end
+        end
+        FAB_ERROR_FIRST: begin
+          fab_state <= FAB_ERROR_SECOND;
+        end
+        default: begin
+          fab_state <= FAB_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Address phase
+  always_ff @(posedge clk_fab) begin
+    if (ahb_hreadyout && accept) begin
+      access_addr  <= ahb_haddr[11:2];
+      access_write <= ahb_hwrite;
+    end
+  end
+
+  // Read data, sampled once the acknowledge is seen
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      ahb_hrdata <= '0;
+    end else if (fab_state == FAB_WAIT && !pending && resp_performed) begin
+      ahb_hrdata <= resp_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fab half: request holding registers
+  // --------------------------------------------------------------------------
+
+  // The request is left alone by a fab reset on its own, because the core
+  // may be sampling it. It is cleared only while both resets are seen, as
+  // at power-up. If the core reset has just ended, the cleared toggle can
+  // still launch one access, which is then a read of ID and has no effect.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab && core_reset_fab) begin
+      req_toggle <= 1'b0;
+      req_addr   <= '0;
+      req_write  <= 1'b0;
+      req_wdata  <= '0;
+    end else if (launch) begin
+      req_toggle <= ~req_toggle;
+      req_addr   <= access_addr;
+      req_write  <= access_write;
+      req_wdata  <= ahb_hwdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core half
+  // --------------------------------------------------------------------------
+
+  // Address and data come straight from the fab holding registers, which
+  // are stable from before the toggle until the acknowledge.
+  assign reg_valid = (req_core ^ ack_toggle) & ~rst_core;
+  assign reg_write = req_write;
+  assign reg_addr  = req_addr;
+  assign reg_wdata = req_wdata;
+
+  // In reset a request is acknowledged without being performed. The status
+  // changes only together with the acknowledge, because the fab half may be
+  // sampling it at any other time.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      ack_toggle <= req_core;
+      if (req_core != ack_toggle) begin
+        resp_performed <= 1'b0;
+      end
+    end else if (reg_valid) begin
+      ack_toggle     <= ~ack_toggle;
+      resp_performed <= 1'b1;
+      resp_data      <= reg_rdata;
+    end
+  end
+
+endmodule
