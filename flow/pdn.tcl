@@ -1,0 +1,129 @@
+# ============================================================================
+# pdn.tcl : power grid, M1 rails to the M8 and M9 mesh
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Each M8 strap lies over an M6 strap of its own net. M9 power straps run
+# at x = 12.5 um plus multiples of 25 um, ground straps halfway between, so
+# both bump grids fall on straps of their net.
+set m6_offset 1.0
+set m8_offset [expr {$m6_offset + $m6_width / 2 - $m8_width / 2 + $m6_pitch}]
+set m9_offset [expr {$m9_pitch / 2 - $core_x - $m9_width / 2}]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
+  -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
+  -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+  -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+  -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset $m9_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+
+# The macros' supply pins run east to west on M4, under the M5 straps.
+define_pdn_grid -name sram -macro -default -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# M6 to M8 stacks
+# ----------------------------------------------------------------------------
+
+# The generator builds no stack from M6 to M8, and no M7 strap may cross the
+# NIC's tracks. Single-cut stacks are dropped where an M8 strap overlies an
+# M6 strap of its net, each on a free M7 track. The M7 landing is drawn
+# 72 nm tall to meet the layer's minimum area.
+set tech      [$db getTech]
+set via_67    [$tech findVia VIA67]
+set via_78    [$tech findVia VIA78]
+set m7        [$tech findLayer M7]
+set landing_x [expr {round(($nic_track_offset + $nic_track_pitch / 3) * $dbu)}]
+set step      [expr {round($m7_landing_pitch * $dbu)}]
+set half_w    [expr {round($nic_track_width / 2 * $dbu)}]
+set half_h    [expr {round(0.036 * $dbu)}]
+
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m6_boxes {}
+  set m8_boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      switch [[$box getTechLayer] getName] {
+        M6 { lappend m6_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        M8 { lappend m8_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+      }
+    }
+  }
+  set swire [lindex [$net getSWires] 0]
+  set stacks 0
+  foreach upper $m8_boxes {
+    lassign $upper ux0 uy0 ux1 uy1
+    foreach lower $m6_boxes {
+      lassign $lower lx0 ly0 lx1 ly1
+      if {$ly0 < $uy0 || $ly1 > $uy1} {
+        continue
+      }
+      set y  [expr {($ly0 + $ly1) / 2}]
+      set x0 [expr {max($ux0, $lx0) + 2 * $half_h}]
+      set x1 [expr {min($ux1, $lx1) - 2 * $half_h}]
+      set x  [expr {$landing_x + (($x0 - $landing_x + $step - 1) / $step) * $step}]
+      for {} {$x <= $x1} {incr x $step} {
+        odb::dbSBox_create $swire $via_67 $x $y STRIPE
+        odb::dbSBox_create $swire $via_78 $x $y STRIPE
+        odb::dbSBox_create $swire $m7 [expr {$x - $half_w}] [expr {$y - $half_h}] \
+          [expr {$x + $half_w}] [expr {$y + $half_h}] STRIPE
+        incr stacks
+      }
+    }
+  }
+  puts "pdn: $stacks M6 to M8 stacks on $net_name"
+}
+
+# ----------------------------------------------------------------------------
+# Bumps and checks
+# ----------------------------------------------------------------------------
+
+# Power bumps stand at (37.5 + 50i, 25 + 50j) um, ground bumps at
+# (50 + 50i, 50 + 50j) um, on the M9 straps. The list feeds the IR check.
+set bump_file [open $build_dir/bumps.csv w]
+puts $bump_file "net,layer,x_um,y_um"
+foreach {net_name x_start y_start} {VDD 37.5 25.0 VSS 50.0 50.0} {
+  for {set x $x_start} {$x < $core_x + $core_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $y_start} {$y < $core_y + $core_height} {set y [expr {$y + $bump_pitch}]} {
+      puts $bump_file "$net_name,M9,$x,$y"
+    }
+  }
+}
+close $bump_file
+
+check_power_grid -net VDD -floorplanning -dont_require_terminals
+check_power_grid -net VSS -floorplanning -dont_require_terminals

@@ -1,0 +1,415 @@
+# ============================================================================
+# place.tcl : scan, placement, spare cells and timing repair
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/helpers.tcl
+
+set_thread_count $::env(THREADS)
+open_stage 2_floorplan
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  foreach {plain twin} $scan_swap {
+    if {![string match $plain* $master_name]} {
+      continue
+    }
+    set suffix [string range $master_name [string length $plain] end]
+    set twin_master [$db findMaster $twin$suffix]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set group [$inst getGroup]
+    set name  [$inst getName]
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin_master $name]
+    foreach {pin net} $connections {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_en_net
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
+    incr swapped
+  }
+}
+global_connect
+puts "place: $swapped flops swapped for scan flops"
+
+# ----------------------------------------------------------------------------
+# Global placement and design repair
+# ----------------------------------------------------------------------------
+
+set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+global_placement -density $place_density -timing_driven -routability_driven
+
+estimate_parasitics -placement
+repair_design
+join_fences
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Spare cell sites
+# ----------------------------------------------------------------------------
+
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [box_of [$inst getBBox]]
+  }
+}
+
+# Two columns in each lane channel, with the lane's group
+set sites {}
+set pitch [expr {round($spare_pitch * $dbu)}]
+set column_step [expr {round(($spare_pitch * 0.75) * $dbu)}]
+foreach region [$block getRegions] {
+  set fence [lindex [$region getBoundaries] 0]
+  lassign [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]] fx0 fy0 fx1 fy1
+  set west $fx0
+  set east $fx1
+  foreach box $macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$mx0 >= $fx0 && $mx1 <= $fx1 && $my0 >= $fy0 && $my1 <= $fy1} {
+      if {$mx1 < ($fx0 + $fx1) / 2} {
+        set west [expr {max($west, $mx1)}]
+      } else {
+        set east [expr {min($east, $mx0)}]
+      }
+    }
+  }
+  set group [lindex [$region getGroups] 0]
+  foreach share {0.25 0.75} {
+    set x [expr {round($west + $share * ($east - $west))}]
+    for {set y [expr {$fy0 + $column_step / 2}]} {$y < $fy1} {incr y $column_step} {
+      lappend sites [list $x $y $group]
+    }
+  }
+}
+set lane_sites [llength $sites]
+
+# The centre lines of the cross between the lane tiles
+set lane_boxes {}
+foreach region [$block getRegions] {
+  lappend lane_boxes [box_of [lindex [$region getBoundaries] 0]]
+}
+set cross_x_min [tcl::mathfunc::min {*}[lmap box $lane_boxes {lindex $box 0}]]
+set cross_x_max [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 2}]]
+set cross_y_min [tcl::mathfunc::min {*}[lmap box $lane_boxes {lindex $box 1}]]
+set cross_y_max [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 3}]]
+set cross_x [expr {($cross_x_min + $cross_x_max) / 2}]
+set cross_y [expr {($cross_y_min + $cross_y_max) / 2}]
+for {set y [expr {$cross_y_min + $pitch / 2}]} {$y < $cross_y_max} {incr y $pitch} {
+  lappend sites [list $cross_x $y NULL]
+}
+for {set x [expr {$cross_x_min + $pitch / 2}]} {$x < $cross_x_max} {incr x $pitch} {
+  if {abs($x - $cross_x) > $pitch / 2} {
+    lappend sites [list $x $cross_y NULL]
+  }
+}
+set cross_sites [expr {[llength $sites] - $lane_sites}]
+
+# A grid elsewhere, off the macros and the lane tiles
+proc inside {x y boxes margin} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+set core [$block getCoreArea]
+set keep_off [expr {round(2 * $dbu)}]
+for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    if {![inside $x $y $macro_boxes $keep_off] && ![inside $x $y $lane_boxes 0]} {
+      lappend sites [list $x $y NULL]
+    }
+  }
+}
+
+# Sites for cells that are still out of reach. Groups are centred on their
+# site, and 2 um are kept for legalization and later repair.
+set reach  [expr {($spare_reach - 2.0) * $dbu}]
+set bucket [expr {round($spare_reach * $dbu)}]
+array set near_sites {}
+foreach site $sites {
+  lassign $site x y
+  lappend near_sites([expr {$x / $bucket}],[expr {$y / $bucket}]) [list $x $y]
+}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend cells [list [expr {$x + [$master getWidth] / 2}] $y [$inst getGroup]]
+}
+foreach cell [lsort -integer -index 0 [lsort -integer -index 1 $cells]] {
+  lassign $cell x y group
+  set bx [expr {$x / $bucket}]
+  set by [expr {$y / $bucket}]
+  set covered 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$bx + $dx}],[expr {$by + $dy}]
+      if {![info exists near_sites($key)]} {
+        continue
+      }
+      foreach site $near_sites($key) {
+        if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $reach} {
+          set covered 1
+          break
+        }
+      }
+    }
+  }
+  if {!$covered} {
+    lappend sites [list $x $y $group]
+    lappend near_sites($bx,$by) [list $x $y]
+  }
+}
+puts "place: [llength $sites] spare groups, $lane_sites in lane channels, $cross_sites on the cross"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set core_flops {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    if {[clock_root $clock] eq "clk_core"} {
+      lappend core_flops [concat [$inst getLocation] [list [$clock getNet]]]
+    }
+  }
+}
+
+set tie_master [$db findMaster [lindex $tie_lo 0]]
+set index 0
+foreach site $sites {
+  lassign $site x y group
+  set tie [odb::dbInst_create $block $tie_master spare_${index}_tie]
+  set tie_net [odb::dbNet_create $block spare_${index}_low]
+  [$tie findITerm [lindex $tie_lo 1]] connect $tie_net
+  set members [list $tie]
+
+  set nearest ""
+  set best 1e30
+  foreach flop $core_flops {
+    set distance [expr {hypot([lindex $flop 0] - $x, [lindex $flop 1] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest [lindex $flop 2]
+    }
+  }
+
+  set slot 0
+  foreach cell_name $spare_cells {
+    set cell [odb::dbInst_create $block [$db findMaster $cell_name] spare_${index}_$slot]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      switch [[$iterm getMTerm] getName] {
+        CLK     { $iterm connect $nearest }
+        SE      { $iterm connect $scan_en_net }
+        SI      {}
+        default { $iterm connect $tie_net }
+      }
+    }
+    if {[$cell findITerm CLK] eq "NULL"} {
+      $cell setDoNotTouch 1
+    }
+    lappend members $cell
+    incr slot
+  }
+  $tie setDoNotTouch 1
+
+  set span 0
+  foreach member $members {
+    incr span [[$member getMaster] getWidth]
+  }
+  set offset [expr {-$span / 2}]
+  foreach member $members {
+    $member setLocation [expr {$x + $offset}] $y
+    $member setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $member
+    }
+    incr offset [[$member getMaster] getWidth]
+  }
+  incr index
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Chains are cut by domain, then by location: clk_core flops into vertical
+# strips of equal count, each run north on its west half and back south on
+# its east half, so that both ends lie near the south pins.
+set domain_flops(clk_core) {}
+set domain_flops(clk_fab)  {}
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {![info exists domain_flops($root)]} {
+    incr unchained
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend domain_flops($root) [list $x $y $inst]
+}
+if {$unchained > 0} {
+  error "place: $unchained scan flops have no clock from a port"
+}
+
+set chains {}
+set core_list [lsort -integer -index 0 $domain_flops(clk_core)]
+set count [llength $core_list]
+for {set strip 0} {$strip < $scan_chains_core} {incr strip} {
+  set first [expr {$strip * $count / $scan_chains_core}]
+  set last  [expr {($strip + 1) * $count / $scan_chains_core - 1}]
+  set members [lrange $core_list $first $last]
+  set half [expr {[llength $members] / 2}]
+  set north [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+  set south [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+  lappend chains [concat $north $south]
+}
+set fab_list [lsort -integer -index 1 $domain_flops(clk_fab)]
+lappend chains $fab_list
+
+set chain_index 0
+foreach chain $chains {
+  set flops [lmap entry $chain {lindex $entry 2}]
+
+  # No chain may end on the first stage of a synchronizer.
+  set tail [expr {[llength $flops] - 1}]
+  while {$tail > 0 && [regexp $sync_first_stage [[lindex $flops $tail] getName]]} {
+    incr tail -1
+  }
+  set flops [concat [lrange $flops 0 [expr {$tail - 1}]] [lrange $flops [expr {$tail + 1}] end] [list [lindex $flops $tail]]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block scan_in_$chain_index]
+    $scan_in connect $previous
+  }
+  set position 0
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_${chain_index}_$position]
+      $output connect $previous
+    }
+    incr position
+  }
+
+  # The scan output's driver, a buffer of a constant, now takes the chain.
+  set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
+  set out_net  [$scan_out getNet]
+  set driver   ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set input ""
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+  }
+  if {$input ne ""} {
+    $input disconnect
+    $input connect $previous
+  } else {
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] eq $out_net} {
+          $iterm disconnect
+        }
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain_index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    set pin_box [$scan_out getBBox]
+    $buffer setLocation [$pin_box xMin] [$core yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "place: chain $chain_index has [llength $flops] flops"
+  incr chain_index
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+join_fences
+detailed_placement
+
+unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "place: %d cells, %.1f%% SLVT" $cells [expr {100.0 * $slvt / $cells}]]
+
+save_stage 3_place

@@ -1,0 +1,156 @@
+# ============================================================================
+# settings.tcl : layout settings of kex_engine, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit and libraries
+# ----------------------------------------------------------------------------
+
+set platform   $::env(PLATFORM_DIR)
+set lib_dir    $platform/lib/NLDM
+set lef_dir    $platform/lef
+set build_dir  $::env(BUILD_DIR)
+set top_name   kex_engine
+
+set tech_lef   $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_64x256 fakeram_256x64 fakeram7_128x64}
+
+# Vt flavours by Liberty tag and cell suffix
+set vt_flavours {RVT R LVT L SLVT SL}
+set lib_groups  {
+  AO_*_nldm_211120.lib.gz
+  OA_*_nldm_211120.lib.gz
+  SIMPLE_*_nldm_211120.lib.gz
+  INVBUF_*_nldm_220122.lib.gz
+  SEQ_*_nldm_220123.lib
+}
+
+# The macros ship a typical view only, which is read at both corners.
+set corner_tags {slow SS fast FF}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+set tap_master     TAPCELL_ASAP7_75t_R
+set tie_lo         {TIELOx1_ASAP7_75t_R L}
+set site_name      asap7sc7p5t
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Cells plus macros over the core, with every flop counted as its scan twin
+set start_utilization 0.57
+set aspect_ratio      0.5
+set die_margin        2.16
+
+# Zones, in um from the core's west edge
+set west_zone_width   140.0
+set east_zone_width   25.0
+set cross_width       10.0
+set south_strip       15.0
+set control_width     40.0
+set hash_channel      30.0
+set macro_gap         1.0
+set lane_channel_min  55.0
+
+# Unit instance patterns on full instance names, which keep the RTL's
+# hierarchy (g_lane[0].u_field_lane.g_bank[1].u_bank.u_macro, for example)
+set lane_pattern {^[a-z_]*lane[^0-9./]*([0-9]+)\\?\]?[./]}
+set macro_roles {
+  lane       {lane[^0-9./]*([0-9]+).*bank[^0-9./]*([0-9]+)}
+  nonce      {nonce.*bank[^0-9./]*([0-9]+)}
+  transcript {hash.*transcript[^0-9./]*([0-9]+)}
+  state      {hash.*state[^0-9./]*([0-9]+)}
+  install    {install.*bank[^0-9./]*([0-9]+)}
+}
+
+# Port sides
+set pin_sides {
+  left   {s_axis_* m_axis_*}
+  right  {install_*}
+  bottom {ahb_* entropy_* test_mode scan_* clk_fab rst_*}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M3
+
+# Routing layers, and the NIC's share of M7
+set signal_layers     {M2 M7}
+set power_layers      {M8 M9}
+set nic_layer         M7
+set nic_track_offset  0.016
+set nic_track_pitch   0.192
+set nic_track_width   0.032
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set m5_width         0.120
+set m5_pitch         5.4
+set m6_width         0.160
+set m6_pitch         5.4
+set m7_landing_pitch 0.768
+set m8_width         1.6
+set m8_pitch         27.0
+set m9_width         1.6
+set m9_pitch         25.0
+set bump_pitch       50.0
+
+# The kit gives M8 and M9 no resistance; the values are the extraction rules'.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Times in ps, the libraries' unit
+set place_density   0.62
+set tap_distance    25
+set macro_halo      1.0
+set hold_margin     5.0
+set setup_margin    0.0
+set slvt_share_max  0.28
+
+# Spare groups, one tie cell each
+set spare_pitch     20.0
+set spare_reach     15.0
+set spare_cells {
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+  AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+}
+
+# Scan
+set scan_chains_core 15
+set scan_chains_fab  1
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_
+  DFFLQNx1_ASAP7_75t_ SDFLx1_ASAP7_75t_
+  DFFLQNx2_ASAP7_75t_ SDFLx2_ASAP7_75t_
+  DFFLQNx3_ASAP7_75t_ SDFLx3_ASAP7_75t_
+}
+set sync_first_stage {[./]stage1}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer  BUFx16f_ASAP7_75t_L
+set cts_sink_cluster 20
+set sram_clock_lead  50.0
+set sram_tap_buffer  BUFx8_ASAP7_75t_L
+set sram_tap_delay   20.0
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+
+set grt_adjustment  {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.1 M7 0.15}
+set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
