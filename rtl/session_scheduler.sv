@@ -1,0 +1,296 @@
+// ============================================================================
+// session_scheduler.sv : job queues and lane choice for scalar multiplies
+// ============================================================================
+
+module session_scheduler #(
+  parameter int LANES = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+
+  input  logic                 job_valid,
+  output logic                 job_ready,
+  input  logic [5:0]           job_session,
+
+  input  logic [16*LANES-1:0]  lane_context_busy,
+  output logic [LANES-1:0]     lane_start_valid,
+  input  logic [LANES-1:0]     lane_start_ready,
+  output logic [3:0]           start_context,
+  output logic [5:0]           start_session,
+  output logic                 start_kind,
+  output logic [255:0]         start_scalar,
+  output logic [255:0]         start_point,
+
+  output logic                 stage_valid,
+  input  logic                 stage_ready,
+  output logic [6:0]           stage_row,
+  input  logic                 stage_read_valid,
+  input  logic [255:0]         stage_read_data,
+
+  output logic [5*LANES-1:0]   lane_busy_count
+);
+
+  localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // --------------------------------------------------------------------------
+  // Job queues
+  // --------------------------------------------------------------------------
+
+  logic       keygen_push_ready;
+  logic       shared_push_ready;
+  logic       keygen_pending;
+  logic       shared_pending;
+  logic [5:0] keygen_session;
+  logic [5:0] shared_session;
+  logic       keygen_pop;
+  logic       shared_pop;
+
+  assign job_ready = keygen_push_ready & shared_push_ready;
+
+  flop_queue #(
+    .WIDTH (6),
+    .DEPTH (64)
+  ) u_keygen_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .push_valid (job_valid & job_ready),
+    .push_ready (keygen_push_ready),
+    .push_data  (job_session),
+    .pop_valid  (keygen_pending),
+    .pop_ready  (keygen_pop),
+    .pop_data   (keygen_session),
+    .count      ()
+  );
+
+  flop_queue #(
+    .WIDTH (6),
+    .DEPTH (64)
+  ) u_shared_queue (
+    .clk        (clk),
+    .rst        (rst),
+    .push_valid (job_valid & job_ready),
+    .push_ready (shared_push_ready),
+    .push_data  (job_session),
+    .pop_valid  (shared_pending),
+    .pop_ready  (shared_pop),
+    .pop_data   (shared_session),
+    .count      ()
+  );
+
+  // --------------------------------------------------------------------------
+  // Lane load
+  // --------------------------------------------------------------------------
+
+  logic [4:0]  busy_count [LANES];
+  logic [15:0] free_mask  [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_load
+    logic [15:0] busy;
+    logic [4:0]  popcount;
+
+    assign busy = lane_context_busy[16*lane +: 16];
+
+    always_comb begin
+      popcount = '0;
+      for (int context_number = 0; context_number < 16; context_number++) begin
+        popcount = popcount + 5'(busy[context_number]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy_count[lane] <= '0;
+        free_mask[lane]  <= '1;
+      end else begin
+        busy_count[lane] <= popcount;
+        free_mask[lane]  <= ~busy;
+      end
+    end
+
+    assign lane_busy_count[5*lane +: 5] = busy_count[lane];
+  end
+
+  // Most free contexts wins, the lowest index on a tie. The choice is
+  // registered, so chosen_busy is the registered count of the chosen lane.
+  logic [LANE_WIDTH-1:0] least_lane;
+  logic [4:0]            least_busy;
+  logic [15:0]           least_free;
+  logic                  least_found;
+  logic [3:0]            least_context;
+  logic [LANE_WIDTH-1:0] chosen_lane;
+  logic [4:0]            chosen_busy;
+  logic                  context_found;
+  logic [3:0]            chosen_context;
+
+  always_comb begin
+    least_lane = '0;
+    least_busy = busy_count[0];
+    least_free = free_mask[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (busy_count[lane] < least_busy) begin
+        least_lane = LANE_WIDTH'(lane);
+        least_busy = busy_count[lane];
+        least_free = free_mask[lane];
+      end
+    end
+  end
+
+  priority_encoder #(
+    .WIDTH (16)
+  ) u_context (
+    .request (least_free),
+    .found   (least_found),
+    .index   (least_context)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      context_found <= 1'b0;
+      chosen_lane   <= '0;
+      chosen_busy   <= '0;
+    end else begin
+      context_found <= least_found;
+      chosen_lane   <= least_lane;
+      chosen_busy   <= least_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chosen_context <= least_context;
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue select
+  // --------------------------------------------------------------------------
+
+  // Revision A0 gives key generation precedence. The select is kept as one
+  // two-way choice on issue_shared so that a later revision can also weigh
+  // chosen_busy here.
+  logic issue_shared;
+  logic issue_any;
+
+  assign issue_shared = shared_pending & ~keygen_pending;
+  assign issue_any    = keygen_pending | shared_pending;
+
+  // --------------------------------------------------------------------------
+  // Issue sequence
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    ISSUE_IDLE   = 3'd0,
+    READ_SCALAR  = 3'd1,
+    WAIT_SCALAR  = 3'd2,
+    READ_POINT   = 3'd3,
+    WAIT_POINT   = 3'd4,
+    START        = 3'd5,
+    SETTLE       = 3'd6
+  } issue_state_t;
+
+  issue_state_t          issue_state;
+  logic [LANES-1:0]      issue_lane;
+  logic                  issue_now;
+  logic                  start_taken;
+  logic                  settle_done;
+
+  // The registered choice shows a start two cycles late, so a new issue
+  // waits two cycles in SETTLE.
+  assign issue_now   = (issue_state == ISSUE_IDLE) & issue_any & context_found;
+  assign keygen_pop  = issue_now & ~issue_shared;
+  assign shared_pop  = issue_now & issue_shared;
+  assign start_taken = |(lane_start_valid & lane_start_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_state      <= ISSUE_IDLE;
+      stage_valid      <= 1'b0;
+      lane_start_valid <= '0;
+      settle_done      <= 1'b0;
+    end else begin
+      case (issue_state)
+        ISSUE_IDLE: begin
+          if (issue_now) begin
+            issue_state <= READ_SCALAR;
+            stage_valid <= 1'b1;
+          end
+        end
+
+        READ_SCALAR: begin
+          if (stage_ready) begin
+            issue_state <= WAIT_SCALAR;
+            stage_valid <= 1'b0;
+          end
+        end
+
+        WAIT_SCALAR: begin
+          if (stage_read_valid) begin
+            if (start_kind) begin
+              issue_state <= READ_POINT;
+              stage_valid <= 1'b1;
+            end else begin
+              issue_state                  <= START;
+              lane_start_valid <= issue_lane;
+            end
+          end
+        end
+
+        READ_POINT: begin
+          if (stage_ready) begin
+            issue_state <= WAIT_POINT;
+            stage_valid <= 1'b0;
+          end
+        end
+
+        WAIT_POINT: begin
+          if (stage_read_valid) begin
+            issue_state                  <= START;
+            lane_start_valid <= issue_lane;
+          end
+        end
+
+        START: begin
+          if (start_taken) begin
+            issue_state      <= SETTLE;
+            lane_start_valid <= '0;
+            settle_done      <= 1'b0;
+          end
+        end
+
+        SETTLE: begin
+          settle_done <= 1'b1;
+          if (settle_done) begin
+            issue_state <= ISSUE_IDLE;
+          end
+        end
+
+        default: begin
+          issue_state <= ISSUE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Job fields
+  always_ff @(posedge clk) begin
+    if (issue_now) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        issue_lane[lane] <= (chosen_lane == LANE_WIDTH'(lane));
+      end
+      start_context <= chosen_context;
+      start_session <= issue_shared ? shared_session : keygen_session;
+      start_kind    <= issue_shared;
+      stage_row     <= {issue_shared ? shared_session : keygen_session, 1'b0};
+    end else if (issue_state == WAIT_SCALAR && stage_read_valid && start_kind) begin
+      stage_row <= {start_session, 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_state == WAIT_SCALAR && stage_read_valid) begin
+      start_scalar <= stage_read_data;
+      start_point  <= 256'd9;
+    end else if (issue_state == WAIT_POINT && stage_read_valid) begin
+      start_point <= stage_read_data;
+    end
+  end
+
+endmodule
