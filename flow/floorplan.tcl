@@ -24,11 +24,20 @@ proc um {value} {
 # Flops are counted as their scan twins, which replace them before placement.
 set cell_area  0.0
 set macro_area 0.0
+set lane_area  0.0
+set east_area  0.0
 set macros     {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set in_lane [regexp $lane_pattern [$inst getName]]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set macro_area [expr {$macro_area + $area}]
+    if {$in_lane} {
+      set lane_area [expr {$lane_area + $area}]
+    } elseif {[regexp [dict get $macro_roles install] [$inst getName]]} {
+      set east_area [expr {$east_area + $area}]
+    }
     lappend macros $inst
     continue
   }
@@ -39,7 +48,11 @@ foreach inst [$block getInsts] {
       set master [$db findMaster $twin$suffix]
     }
   }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {$in_lane} {
+    set lane_area [expr {$lane_area + $area}]
+  }
 }
 
 set row_height 0.27
@@ -72,22 +85,35 @@ foreach master $macro_masters {
 set bank_w $width(fakeram7_64x256)
 set bank_h $height(fakeram7_64x256)
 
+# Lane tiles stand two abreast, or alone for a single lane.
+set lane_count 0
+foreach inst $macros {
+  if {[regexp [dict get $macro_roles lane] [$inst getName] -> lane]} {
+    set lane_count [expr {max($lane_count, $lane + 1)}]
+  }
+}
+set tile_columns [expr {$lane_count > 1 ? 2 : 1}]
+set tile_rows    [expr {($lane_count + 1) / 2}]
+
+set lane_share [expr {($core_width - $east_zone_width) * $lane_area / ($cell_area + $macro_area - $east_area)}]
+set lane_least [expr {$tile_columns * (2 * $bank_w + 2 * $macro_gap + $lane_channel_min) + ($tile_columns - 1) * $cross_width}]
+set west_zone_width [expr {$core_width - $east_zone_width - max($lane_share, $lane_least)}]
 set centre_x [expr {$core_x + $west_zone_width}]
 set centre_w [expr {$core_width - $west_zone_width - $east_zone_width}]
-set tile_w   [expr {($centre_w - $cross_width) / 2}]
+set tile_w   [expr {($centre_w - ($tile_columns - 1) * $cross_width) / $tile_columns}]
 set south_h  $south_strip
-set tile_h   [expr {($core_height - $south_h - $cross_width) / 2}]
+set tile_h   [expr {($core_height - $south_h - ($tile_rows - 1) * $cross_width) / $tile_rows}]
 set channel  [expr {$tile_w - 2 * $bank_w - 2 * $macro_gap}]
-puts [format "floorplan: lane tile %.2f x %.2f um, channel %.2f um, south strip %.2f um" \
-  $tile_w $tile_h $channel $south_h]
+puts [format "floorplan: %d lanes, west zone %.2f um, lane tile %.2f x %.2f um, channel %.2f um, south strip %.2f um" \
+  $lane_count $west_zone_width $tile_w $tile_h $channel $south_h]
 if {$channel < $lane_channel_min || $tile_h < 2 * $bank_h + 2 * $macro_gap} {
   error "floorplan: the core is too small for the lane tiles"
 }
 
 proc tile_origin {lane} {
-  global centre_x core_y south_h tile_w tile_h cross_width
-  set column [expr {$lane % 2}]
-  set row    [expr {$lane / 2}]
+  global centre_x core_y south_h tile_w tile_h cross_width tile_columns
+  set column [expr {$lane % $tile_columns}]
+  set row    [expr {$lane / $tile_columns}]
   return [list \
     [expr {$centre_x + $column * ($tile_w + $cross_width)}] \
     [expr {$core_y + $south_h + $row * ($tile_h + $cross_width)}]]
@@ -100,9 +126,12 @@ proc tile_origin {lane} {
 # Every macro keeps its pins (M4, west edge in R0) towards the logic that
 # drives it: MY turns them east. None is rotated.
 set west_top     [expr {$core_y + $core_height - $macro_gap}]
+set nonce_w      $width(fakeram_256x64)
+set nonce_h      $height(fakeram_256x64)
 set nonce_x      [expr {$core_x + $control_width}]
-set transcript_x [expr {$nonce_x + $width(fakeram_256x64) + 2 * $macro_gap}]
-set state_x      [expr {$transcript_x + $width(fakeram_256x64) + $hash_channel}]
+set nonce_x2     [expr {$nonce_x + $nonce_w + $nonce_channel}]
+set transcript_x [expr {$nonce_x2 + $nonce_w + $hash_gap}]
+set hash_x2      [expr {$transcript_x + $nonce_w + $hash_channel}]
 set install_x    [expr {$core_x + $core_width - $east_zone_width + $macro_gap}]
 set install_y    [expr {$core_y + $core_height / 2 - 2 * $height(fakeram7_128x64)}]
 
@@ -131,18 +160,27 @@ foreach inst $macros {
       }
     }
     nonce {
-      set x $nonce_x
-      set y [expr {$west_top - ($first + 1) * $height($master)}]
-      set orientation R0
+      # Two columns face each other across the filter's logic
+      set column [expr {$first / 2}]
+      set x [expr {$column == 0 ? $nonce_x : $nonce_x2}]
+      set y [expr {$west_top - ($first % 2 + 1) * ($nonce_h + $macro_gap)}]
+      set orientation [expr {$column == 0 ? "MY" : "R0"}]
     }
     transcript {
-      set x $transcript_x
-      set y [expr {$west_top - ($first + 1) * $height($master)}]
-      set orientation MY
+      # Three banks west of the hash channel, the fourth heads the east column
+      if {$first < 3} {
+        set x $transcript_x
+        set y [expr {$west_top - ($first + 1) * ($nonce_h + $macro_gap)}]
+        set orientation MY
+      } else {
+        set x $hash_x2
+        set y [expr {$west_top - $nonce_h - $macro_gap}]
+        set orientation R0
+      }
     }
     state {
-      set x $state_x
-      set y [expr {$west_top - ($first + 1) * $height($master)}]
+      set x $hash_x2
+      set y [expr {$west_top - $nonce_h - ($first + 1) * ($height($master) + $macro_gap)}]
       set orientation R0
     }
     install {
@@ -220,8 +258,8 @@ dict for {side patterns} $pin_sides {
   set_io_pin_constraint -pin_names $names -region $side:*
 }
 
-# clk_core enters at the south centre, under the cross.
-set clock_x [expr {$centre_x + $tile_w + $cross_width / 2}]
+# clk_core enters at the south centre of the lane zone.
+set clock_x [expr {$centre_x + $centre_w / 2}]
 set_io_pin_constraint -pin_names clk_core \
   -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
 

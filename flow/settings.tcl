@@ -46,13 +46,15 @@ set start_utilization 0.57
 set aspect_ratio      0.5
 set die_margin        2.16
 
-# Zones, in um from the core's west edge
-set west_zone_width   140.0
+# Zones, in um. The centre zone's width follows the lanes' share of cell
+# and macro area, and the west zone takes the rest.
 set east_zone_width   25.0
 set cross_width       10.0
 set south_strip       15.0
 set control_width     40.0
 set hash_channel      30.0
+set hash_gap          4.0
+set nonce_channel     15.0
 set macro_gap         1.0
 set lane_channel_min  55.0
 

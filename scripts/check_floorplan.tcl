@@ -172,7 +172,7 @@ foreach region [$block getRegions] {
   }
 }
 set lanes [lsort -integer [array names fence]]
-verdict lanes/fences [expr {[llength $lanes] >= 2 && [$block getRegions] ne "" && \
+verdict lanes/fences [expr {[llength $lanes] >= 1 && [$block getRegions] ne "" && \
   [[lindex [$block getRegions] 0] getRegionType] eq "EXCLUSIVE"}] "exclusive fences for lanes $lanes"
 
 set bad {}
