@@ -1,0 +1,41 @@
+# ============================================================================
+# tools.mk : command lines of the implementation tools
+# ============================================================================
+
+THREADS     ?= 8
+SIM_THREADS ?= 2
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_VERSION = $(shell gatesyn --version)
+
+# $(call SYNTH_RUN,log)
+SYNTH_RUN = gatesyn $(SYNTH_SCRIPT) > $(1) 2>&1
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+PNR_VERSION = $(shell laypnr --version)
+
+# $(call PNR_RUN,log,script)
+PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null
+
+# $(call ROUTE_RESULTS,route log)
+ROUTE_RESULTS = bash tools/route_results.sh $(1)
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+
+SIM_VERSION   = $(shell poppy --version)
+SIM           = poppy sim --threads $(SIM_THREADS)
+
+EQUIV_VERSION = $(shell eqcheck --version)
+EQUIV         = eqcheck --threads $(THREADS)
+
+# $(call EQUIV_RUN,netlist,synthesis stages,work folder,log)
+EQUIV_RUN = bash tools/equiv.sh $(1) $(2) $(3) > $(4) 2>&1
