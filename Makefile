@@ -1,0 +1,195 @@
+# ============================================================================
+# Makefile : build, layout and sign-off of kex_engine
+# ============================================================================
+
+TOP            = kex_engine
+BUILD_DIR     ?= build/$(TOP)
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+PYTHON        ?= python3
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+
+include tools/tools.mk
+
+RTL_LIST     = rtl/files.f
+RTL_FILES    = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST))
+MACRO_MODELS = $(wildcard rtl/macro_models/*.sv)
+SDC_FLOW     = constraints/flow.sdc
+SDC_FUNC     = constraints/func.sdc
+SDC_SHIFT    = constraints/shift.sdc
+SDC_FILES    = $(wildcard constraints/*.sdc)
+
+LOG_DIR      = $(BUILD_DIR)/logs
+STAMP_DIR    = $(BUILD_DIR)/stamps
+
+# The constraints source the sign-off helper, which synthesis may read only
+# from a folder that it is told of.
+SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+
+export BUILD_DIR PLATFORM_DIR THREADS RTL_LIST SDC_FLOW SDC_FUNC SDC_SHIFT SIGNOFF_HOME
+
+.DELETE_ON_ERROR:
+.PHONY: all model bench synth equiv floorplan place cts route route_results finish gds early ci signoff checks clean FORCE
+
+all: route
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and the tool versions, and is
+# rewritten only when they change. Stages depend on stamps, not on file
+# times, so a fresh checkout does not redo a stage whose inputs are the same.
+define stamp
+	@mkdir -p $(@D) $(LOG_DIR)
+	@{ printf '%s\n' $(1); sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Formal models and testbench
+# ----------------------------------------------------------------------------
+
+model:
+	@if [ -f formal/Makefile ]; then $(MAKE) -C formal; else echo "model: formal/Makefile does not exist yet"; exit 1; fi
+
+# Every run of design.json's bench on the RTL, in Verilator. The clock gate
+# cell gets a plain latch model, written into the build folder.
+BENCH_DIR    = $(BUILD_DIR)/bench
+design_value = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print($(1))")
+BENCH_TOP    = $(call design_value,d['bench']['top'])
+BENCH_FILES  = $(call design_value,' '.join(d['bench']['files']))
+BENCH_RUNS   = $(call design_value,';'.join(d['bench']['plusargs']))
+BENCH_CLOCK  = $(call design_value,d['clocks'][0]['period_ns'])
+
+$(BENCH_DIR)/cell_models.sv:
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  'module ICGx2_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
+	  '  logic pass;' \
+	  '  always_latch if (!CLK) pass = ENA | SE;' \
+	  '  assign GCLK = CLK & pass;' \
+	  'endmodule' > $@
+
+bench: $(BENCH_DIR)/cell_models.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(SIM_THREADS) --Mdir $(BENCH_DIR)/obj \
+	  --top-module $(BENCH_TOP) -o $(BENCH_TOP) \
+	  $(BENCH_DIR)/cell_models.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	@failed=0; runs='$(BENCH_RUNS)'; IFS=';'; for run in $$runs; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+	  IFS=' '; $(BENCH_DIR)/obj/$(BENCH_TOP) +verilator+seed+1 $$run +period_ns=$(BENCH_CLOCK) \
+	    > $(BENCH_DIR)/$$name.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	    echo "pass $$name"; else echo "FAIL $$name, see $(BENCH_DIR)/$$name.log"; failed=1; fi; \
+	done; exit $$failed
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD_DIR)/1_synth.v
+
+$(STAMP_DIR)/1_synth: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_VERSION) $(PLATFORM_DIR))
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth
+	$(call SYNTH_RUN,$(LOG_DIR)/1_synth.log)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The synthesized netlist against the RTL, with scan held off
+EQUIV_NETLIST ?= $(BUILD_DIR)/1_synth.v
+
+equiv: $(EQUIV_NETLIST)
+	$(call EQUIV_RUN,$(EQUIV_NETLIST),$(BUILD_DIR)/synth_stages,$(BUILD_DIR)/equiv,$(LOG_DIR)/equiv.log)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# Each stage reads the previous stage's database and writes its own, with a
+# DEF beside it.
+STAGE_SCRIPTS = flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl
+FLOW_SHARED   = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+
+# $(call layout_stage,stage,previous result,script)
+define layout_stage
+$$(STAMP_DIR)/$(1): $(2) $(3) $$(FLOW_SHARED) $$(SDC_FILES) tools/tools.mk FORCE
+	$$(call stamp,$$(PNR_VERSION) $$(PLATFORM_DIR))
+
+$$(BUILD_DIR)/$(1).odb: $$(STAMP_DIR)/$(1)
+	$$(call PNR_RUN,$$(LOG_DIR)/$(1).log,$(3))
+
+$$(BUILD_DIR)/$(1).def: $$(BUILD_DIR)/$(1).odb
+	@test -f $$@
+endef
+
+$(eval $(call layout_stage,2_floorplan,$(BUILD_DIR)/1_synth.v,flow/floorplan.tcl))
+$(eval $(call layout_stage,3_place,$(BUILD_DIR)/2_floorplan.odb,flow/place.tcl))
+$(eval $(call layout_stage,4_cts,$(BUILD_DIR)/3_place.odb,flow/cts.tcl))
+$(eval $(call layout_stage,5_route,$(BUILD_DIR)/4_cts.odb,flow/route.tcl))
+$(eval $(call layout_stage,6_final,$(BUILD_DIR)/5_route.odb,flow/finish.tcl))
+
+# Router DRC and slack after routing, against signoff/pending
+route_results: $(BUILD_DIR)/5_route.odb
+	$(call ROUTE_RESULTS,$(LOG_DIR)/5_route.log)
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place:     $(BUILD_DIR)/3_place.odb
+cts:       $(BUILD_DIR)/4_cts.odb
+route:     $(BUILD_DIR)/5_route.odb
+finish:    $(BUILD_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The SRAM macros have no GDS in the kit, so their cells stay empty.
+GDS_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(foreach sram,fakeram7_64x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(sram).lef)
+GDS_CELLS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early: $(BUILD_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+ci:
+	bash .ci/run
+
+# The whole design from a clean checkout to GDS, then every sign-off check
+# and the project's own checks.
+signoff: $(BUILD_DIR)/6_final.gds
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) checks || status=1; exit $$status
+
+# The project's own checks on the layout
+CHECKS ?= $(wildcard scripts/check_*)
+
+checks:
+	@mkdir -p $(LOG_DIR)
+	@status=0; for check in $(CHECKS); do \
+	  log=$(LOG_DIR)/$$(basename $$check).log; echo "$$check"; \
+	  case $$check in \
+	    *.tcl) $(call PNR_RUN,$$log,$$check); result=$$?; cat $$log ;; \
+	    *.py) $(PYTHON) $$check; result=$$? ;; \
+	    *) bash $$check; result=$$? ;; \
+	  esac; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
+clean:
+	rm -rf $(BUILD_DIR)
