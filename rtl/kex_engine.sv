@@ -346,10 +346,24 @@ module kex_engine #(
   logic [5:0]   kd_done_session;
   logic [447:0] kd_okm;
   logic         hash_active;
+  logic         hash_active_held;
   logic         hash_enable;
   logic         hash_clk;
 
-  assign hash_enable = rst | tw_valid | kw_valid | sh_valid | th_valid | kd_valid | hash_active;
+  // The gate's enable is taken from a register on the free-running clock,
+  // because the unit's own registers launch a whole gated tree later than
+  // the gate samples. The unit can only turn busy through one of its input
+  // valids, which reach the gate directly, so the held copy of active is
+  // never a cycle too late. It keeps the clock one cycle longer at the end.
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      hash_active_held <= 1'b1;
+    end else begin
+      hash_active_held <= hash_active;
+    end
+  end
+
+  assign hash_enable = rst | tw_valid | kw_valid | sh_valid | th_valid | kd_valid | hash_active_held;
 
   clock_gate u_hash_gate (
     .clk         (clk_core),
@@ -441,10 +455,21 @@ module kex_engine #(
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_active_held;
     logic lane_enable;
     logic lane_clk;
 
-    assign lane_enable = rst | lane_start_valid[lane] | lane_active[lane];
+    // Held on the free-running clock for the gate's timing, as for the hash
+    // unit. A lane turns busy only through its start port.
+    always_ff @(posedge clk_core) begin
+      if (rst) begin
+        lane_active_held <= 1'b1;
+      end else begin
+        lane_active_held <= lane_active[lane];
+      end
+    end
+
+    assign lane_enable = rst | lane_start_valid[lane] | lane_active_held;
 
     clock_gate u_gate (
       .clk         (clk_core),
