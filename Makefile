@@ -168,6 +168,11 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def
 early: $(BUILD_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
+# The test command: sign-off checks on the sources beside the flow at full
+# size, the early sign-off run and the floorplan check
+test:
+	bash scripts/test.sh
+
 ci:
 	bash .ci/run
 

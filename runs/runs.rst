@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst : table of layout runs of kex_engine
+.. ============================================================================
+
+======================
+kex_engine: Layout runs
+======================
+
+Each run below was made at full size with the flow in flow/ and the
+synthesis script in tools/. Slack is the flow's own figure at SS (0.63 V,
+100 C) with the flow's constraints, in ps, after the stage's repair. Hold is
+the worst hold slack at the last stage reached. Overflow is the global
+router's total overflow in tracks. DRC is the router's violation count after
+detailed routing. Area is the core area. Figures of sign-off itself are in
+the sign-off reports, not here.
+
+.. table:: Layout runs
+
+   ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
+   No.  Run                          Stage     WNS      TNS        Hold        Overflow  DRC     Area (um2)      Record
+   ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
+   1    four lanes, first flow       route     -643.9   n/a        -427.6      10,386    2,041   484 x 242       trial_synthesis.rst
+   2    one lane                     route     -40.7    -1,494     +1.8        45        6       334 x 167       one_lane_layout.rst
+   3    one lane, gate enables held  route     -0.7     -0.7       -3.1        69        8       334 x 167       one_lane_layout.rst
+   ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
+
+Run 1 was made on an earlier version of the flow scripts and is not
+repeated. Its TNS was not recorded.
