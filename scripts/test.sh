@@ -57,6 +57,13 @@ skip() {
 ) &
 sources_job=$!
 
+# Unit benches, beside the flow as well
+(
+  bash scripts/units.sh > "$CI_DIR/units.log" 2>&1
+  echo $? > "$CI_DIR/units.status"
+) &
+units_job=$!
+
 # The flow at full size, as far as its stage scripts exist
 flow_ok=1
 step synth make synth || flow_ok=0
@@ -103,6 +110,10 @@ elif [ ! -f "$BUILD_DIR/3_place.odb" ]; then
 else
   step check_floorplan make checks CHECKS="$floorplan_check"
 fi
+
+echo "---- units"
+wait $units_job
+verdict units "$(cat "$CI_DIR/units.status" 2> /dev/null || echo 1)"
 
 echo "---- signoff_sources"
 wait $sources_job

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ============================================================================
+# units.sh : unit benches in two-state simulation
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD_DIR:-build/kex_engine}/units
+threads=${SIM_THREADS:-2}
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+# unit NAME TOP 'PLUSARGS' FILE... builds one bench and runs it once.
+unit() {
+  local name=$1 top=$2 plusargs=$3
+  shift 3
+  local log=$build/$name.log
+  if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+       --top-module "$top" --Mdir "$build/$name" -o "$top" "$@" > "$build/$name.build.log" 2>&1; then
+    echo "FAIL $name: the bench does not build, see $build/$name.build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  # shellcheck disable=SC2086
+  timeout 600 "$build/$name/$top" $plusargs > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q -E 'BENCH PASS|: PASS$|[1-9][0-9]* passed, 0 failed' "$log" \
+     && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    echo "pass $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (exit $status), see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Field lane
+unit field_multiplier field_multiplier_tb '' \
+  rtl/field_multiplier.sv tb/unit/field_multiplier_tb.sv
+unit field_lane field_lane_tb '+jobs=2 +concurrent=2' \
+  -f tb/unit/field_lane_files.f
+
+# Hash unit
+unit sha512_round sha512_round_tb '' \
+  rtl/sha512_round.sv tb/unit/sha512_round_tb.sv
+unit hash_unit hash_unit_tb '+seed=1' \
+  rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fakeram7_64x256.sv rtl/sram_256x64.sv rtl/sram_64x256.sv \
+  rtl/sha512_round.sv rtl/hkdf_ctrl.sv rtl/hash_unit.sv tb/unit/hash_unit_tb.sv
+
+# Register interface
+unit ahb_bridge ahb_bridge_tb '' \
+  rtl/sync_flop.sv rtl/reset_sync.sv rtl/ahb_bridge.sv rtl/register_file.sv tb/unit/ahb_bridge_tb.sv
+
+# Nonce filter
+unit nonce_filter nonce_filter_tb '' \
+  rtl/macro_models/fakeram_256x64.sv rtl/sram_256x64.sv rtl/nonce_filter.sv tb/unit/nonce_filter_tb.sv
+unit nonce_filter_smoke nonce_filter_smoke_tb '' \
+  rtl/macro_models/fakeram_256x64.sv rtl/sram_256x64.sv rtl/nonce_filter.sv tb/unit/nonce_filter_smoke_tb.sv
+
+# Control
+unit stream_rx control_stream_rx_tb '' \
+  rtl/flop_queue.sv rtl/stream_rx.sv tb/unit/control_stream_rx_tb.sv
+unit stream_tx control_stream_tx_tb '' \
+  rtl/flop_queue.sv rtl/stream_tx.sv tb/unit/control_stream_tx_tb.sv
+unit entropy_fifo control_entropy_fifo_tb '' \
+  rtl/flop_queue.sv rtl/entropy_fifo.sv tb/unit/control_entropy_fifo_tb.sv
+unit install_stage control_install_stage_tb '' \
+  rtl/macro_models/fakeram7_128x64.sv rtl/sram_128x64.sv rtl/install_stage.sv tb/unit/control_install_stage_tb.sv
+unit session_scheduler control_session_scheduler_tb '' \
+  rtl/flop_queue.sv rtl/priority_encoder.sv rtl/session_scheduler.sv tb/unit/control_session_scheduler_tb.sv
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
