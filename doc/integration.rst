@@ -6,12 +6,14 @@
 kex_engine: Integration Notes
 ==============================
 
-kex_engine is a hard block with one flat level, about 420 um by 210 um of
-core, placed between the packet engine on its west side and the path to the
-connection table on its east side. Its function, ports and registers are given
-in the interface specification (doc/interface.rst) and its architecture in the
-specification (doc/specification.rst). These notes give what the chip needs to
-place, connect, time and test it.
+kex_engine is a hard block with one flat level, built with one field lane. Its
+core is 333.5 um by 166.6 um, and the die adds 2.16 um on each side. The core
+size rests on the SRAMs' LEF views and is an estimate until real macros
+replace them (kex_engine: Specification, section 12.1). The block sits between
+the packet engine on its west side and the path to the connection table on
+its east side. Its function, ports and registers are given in kex_engine:
+Interface and its architecture in kex_engine: Specification. These notes give
+what the chip needs to place, connect, time and test it.
 
 1 Ports and budgets
 ===================
@@ -19,7 +21,7 @@ place, connect, time and test it.
 Each interface has one budget, given below as the largest input and output
 delay outside the block. Delays count from the mean clock arrival at the port
 registers, and the smallest delays are 0. The part of the period left inside
-the block is derived in the specification (section 15.2).
+the block is derived in kex_engine: Specification, section 15.2.
 
 .. table:: Port budgets
 
@@ -40,23 +42,24 @@ the block is derived in the specification (section 15.2).
    resets      rst_core_n, rst_fab_n                       async                  south
    ==========  ==========================================  ========  ===========  =====
 
-Each port register sits beside its pin. The streams follow the handshake of
-the AMBA 4 AXI4-Stream Protocol Specification (chapter 2, Interface Signals),
-and the register port is an AHB-Lite subordinate as in the AMBA 3 AHB-Lite
-Protocol Specification (chapter 3, Transfers, and chapter 5, Slave Response
-Signaling).
+Each port register sits beside its pin. clk_core enters at the south centre of
+the lane zone, about 247 um from the die's west edge. The streams follow the
+handshake of the AMBA 4 AXI4-Stream Protocol Specification (chapter 2,
+Interface Signals), and the register port is an AHB-Lite subordinate as in
+the AMBA 3 AHB-Lite Protocol Specification (chapter 3, Transfers, and
+chapter 5, Slave Response Signaling).
 
 2 Clocks and reset sequencing
 =============================
 
-clk_core and clk_fab are asynchronous to each other, at the periods of the
-specification (section 9). Both must run whenever either reset is asserted,
-because both resets act on clock edges.
+clk_core and clk_fab are asynchronous to each other, at the periods of
+kex_engine: Specification, section 9.1. Both must run whenever either reset is
+asserted, because both resets act on clock edges.
 
-After power-up both resets are held low together for the length given in the
-interface specification (section 5), and may then be released in either
-order. The host then writes HKDF_SALT and sets CONTROL.ENABLE, and only then
-does s_axis_tready rise.
+After power-up both resets are held low together for the length given in
+kex_engine: Interface, section 5, and may then be released in either order.
+The host then writes HKDF_SALT and sets CONTROL.ENABLE, and only then does
+s_axis_tready rise.
 
 Either reset may later be pulsed alone. A core reset takes the handshake
 outputs low on a clk_core edge, and a ServerHello or Reject in progress on
@@ -68,35 +71,36 @@ reset alone does not disturb the streams or the install port.
 
 Every third M7 track over the block, one in each 192 nm, is reserved for the
 NIC's buses that pass over it. The block routes on M2 to M7 and leaves those
-tracks empty over its whole height. The LEF view shows the block's M7 as an
-obstruction with those tracks open, and the chip's router may use only them.
+tracks empty over its whole height. The LEF view is to show the block's M7 as
+an obstruction with those tracks open, and the chip's router may use only
+them.
 M8 and M9 over the block carry the block's power mesh and no chip signals.
 
 4 Power hook-up
 ===============
 
 The block has one supply, VDD, and ground, VSS, with no power domains and no
-switches. Its M8 and M9 mesh is fed from the chip's bumps on a 50 um grid,
-about 8 by 4 sites over the block, half VDD and half VSS. The static IR drop
-limit of 3% on each rail is used up inside the block, measured from the bump
-points, so the bumps must land on the block's M9 stripes at those sites. A
-drop above the bumps is the chip's.
+switches. Its M8 and M9 mesh is fed from the chip's bumps on a 50 um grid, at
+36 sites over the block, 18 for VDD and 18 for VSS. The static IR drop limit of
+3% on each rail is used up inside the block, measured from the bump points, so
+the bumps must land on the block's M9 stripes at those sites. A drop above the
+bumps is the chip's. No IR drop analysis of the block has been run yet.
 
 5 Install port
 ==============
 
 The install port is on the east edge, with its 514 pins spread along the full
-edge and the 512-bit output register beside them. The connection table is far
-to the east, so the 400 ps output budget covers the chip's wire to it and its
-input register. kex_engine raises install_valid without waiting for
-install_ready, and holds the record until it moves.
+edge at a pitch of about 0.32 um and the 512-bit output register beside them.
+The connection table is far to the east, so the 400 ps output budget covers
+the chip's wire to it and its input register. kex_engine raises install_valid
+without waiting for install_ready, and holds the record until it moves.
 
 6 Interrupt
 ===========
 
 ahb_irq is a level output in clk_fab, driven from a register. It is high while
-any enabled sticky STATUS flag is set, as the interface specification gives it
-(section 4), and goes to the NIC's interrupt controller in the clk_fab domain.
+any enabled sticky STATUS flag is set, as kex_engine: Interface, section 4,
+gives it, and goes to the NIC's interrupt controller in the clk_fab domain.
 Revision B0 adds a flag that drives the same output.
 
 7 Test mode and scan
@@ -108,25 +112,38 @@ so the SRAM arrays are not tested through scan. The block has no memory
 built-in self-test. Shift runs at 200 MHz on both clocks.
 
 There are 16 chains, scan_in[i] to scan_out[i], of SDFH flops, which invert.
-The chain lengths and polarities come from the stitched netlist and are
-entered here when it is built.
+Each scan_out is driven by a buffer, so a chain of odd length inverts its data
+and a chain of even length does not. The lengths follow the netlist. The table
+gives them for layout run 2, whose figures the floorplan and scan check
+passed, and for layout run 3, the latest. They are restated from the stitched
+netlist of the revision that is handed off.
 
 .. table:: Scan chains
 
-   =========  ========  ===============  ========================
-   Chains     Clock     Length           Output polarity
-   =========  ========  ===============  ========================
-   0 to 14    clk_core  not yet built    not yet built
-   15         clk_fab   not yet built    not yet built
-   =========  ========  ===============  ========================
+   ========  ========  ============  ============  =========================
+   Chain     Clock     Run 2 flops   Run 3 flops   Inverting
+   ========  ========  ============  ============  =========================
+   0         clk_core  1,392         1,391         in run 3 only
+   1 to 3    clk_core  1,392         1,392         no
+   4         clk_core  1,393         1,392         in run 2 only
+   5 to 8    clk_core  1,392         1,392         no
+   9         clk_core  1,393         1,392         in run 2 only
+   10 to 13  clk_core  1,392         1,392         no
+   14        clk_core  1,393         1,392         in run 2 only
+   15        clk_fab   98            98            no
+   ========  ========  ============  ============  =========================
+
+No scan shift simulation through the chains has been run yet.
 
 8 Hand-off views
 ================
 
-The views below are built from a clean checkout by make, for revision A0 and
-for revision B0. Liberty models cover the slow (SS) and fast (FF) corners in
-the functional mode. Figures in them that rest on the SRAMs' typical-only
-views are estimates.
+The views below are to be built from a clean checkout by make, for revision
+A0 and for revision B0. Liberty models will cover the slow (SS) and fast (FF)
+corners in the functional mode, and figures in them that rest on the SRAMs'
+typical-only views are estimates. Only the GDS target exists so far, and no
+view has been handed off. The SRAM cells of the GDS are empty, because the
+kit's fakeram models have no layout.
 
 .. table:: Hand-off views
 
@@ -134,13 +151,10 @@ views are estimates.
    View                         Make target      Content
    ===========================  ===============  ============================================
    GDS                          ``gds``          merged layout of the block
-   LEF                          ``lef``          abstract with pins, obstructions and the
+   LEF                          not yet written  abstract with pins, obstructions and the
                                                  open M7 tracks
-   Liberty, per corner          ``liberty``      timing model of the block's ports
-   netlist                      ``netlist``      routed Verilog netlist
-   SPEF                         ``spef``         parasitics of the routed block
-   SDC                          ``sdc``          constraints of both modes
-   all of the above             ``handoff``      all views of one revision
+   Liberty, per corner          not yet written  timing model of the block's ports
+   netlist                      not yet written  routed Verilog netlist
+   SPEF                         not yet written  parasitics of the routed block
+   SDC                          not yet written  constraints of both modes
    ===========================  ===============  ============================================
-
-The revision is chosen with ``REV=A0`` or ``REV=B0``.

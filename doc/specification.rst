@@ -17,15 +17,17 @@ hashes the transcript with SHA-384, derives the traffic keys with HKDF-SHA-384
 and installs them into the NIC's connection table over a 512-bit port. A host
 programs and observes it over 32-bit AHB-Lite.
 
-The block is one flat level in ASAP7 with about 84,000 placed standard cells
-and 30 SRAM macros. clk_core runs at 1.35 GHz. The top module and level is
-``kex_engine``, the modes are ``func`` and ``shift``, the clocks ``clk_core``
-and ``clk_fab``, the resets ``rst_core_n`` and ``rst_fab_n``, and the sizing
-parameter ``LANES`` (2 to 5, 4 planned) sets the number of field lanes.
+The block is one flat level in ASAP7, and clk_core runs at 1.35 GHz. The top
+module and level is ``kex_engine``, the modes are ``func`` and ``shift``, the
+clocks ``clk_core`` and ``clk_fab``, and the resets ``rst_core_n`` and
+``rst_fab_n``. The sizing parameter ``LANES`` sets the number of field lanes.
+The plan took four lanes, about 84,000 placed cells and 30 SRAM macros. The
+block is built with one lane, the RTL default, and places 112,377 cells and 18
+SRAM macros, for the reasons given in section 3.
 
 The ports, messages, registers and reset behaviour seen from outside are given
-in the interface specification (doc/interface.rst), and the unit boundaries in
-doc/units.rst. This document gives the architecture behind them and does not
+in kex_engine: Interface, and the unit boundaries in kex_engine: Unit
+Interfaces. This document gives the architecture behind them and does not
 repeat their rules.
 
 2 Handshake and session flow
@@ -35,8 +37,8 @@ A ClientHello takes one of 64 session slots as its first beat is accepted.
 Each session owns three pieces of storage: a 16-word block in the transcript
 banks, a 512-bit row in the hash state banks and a 512-bit slot in install
 staging. A scalar multiply holds a lane context only from issue until its
-result has been written into the session's storage, so no context ever waits
-for the other job, the hash unit or a port.
+result has been written into the session's storage, so no context waits for
+the other job, the hash unit or a port.
 
 A well-formed session goes through these steps:
 
@@ -63,41 +65,72 @@ A well-formed session goes through these steps:
 
 A malformed ClientHello is answered with a Reject once its last beat has been
 read, and takes none of these steps. The slot is released when the session's
-last output has moved, as the
-interface specification (section 3.1) gives it. The transcript hash waits for
-the ServerHello's last beat rather than for its read-out from the hash unit.
-Otherwise a ServerHello held by m_axis_tready can be overtaken by the install
-record, which the session model showed (section 17).
+last output has moved, as kex_engine: Interface, section 3.1, gives it. The
+transcript hash waits for the ServerHello's last beat rather than for its
+read-out from the hash unit. Otherwise a ServerHello held by m_axis_tready can
+be overtaken by the install record, which the session model showed
+(section 17).
 
-3 Units
-=======
+3 Units and size
+================
+
+3.1 Units
+---------
 
 All units are built at full size. SRAMs, clock gates and synchronizers are used
-only through the wrappers listed in doc/units.rst. The table gives the macros
-and the cell estimate of each unit before the first synthesis.
+only through the wrappers listed in kex_engine: Unit Interfaces, section 2.
+The table gives the macros of each unit, the cells planned before the first
+synthesis and the cells synthesized at SS.
 
 .. table:: Units
 
-   ===================  ====================================  =====================================  ===========
-   Unit                 Modules                               Macros                                 Cells
-   ===================  ====================================  =====================================  ===========
-   field lane, x LANES  field_lane, field_multiplier,          4 x fakeram7_64x256 (operand banks)    15,000 each
+   ===================  ================================  ===================================  ===========  ====================
+   Unit                 Modules                           Macros                               Planned      Synthesized
+   ===================  ================================  ===================================  ===========  ====================
+   field lane, x LANES  field_lane, field_multiplier,     4 x fakeram7_64x256 (operand banks)  15,000 each  40,023 each
                         field_addsub, ladder_sequencer
-   scheduler            session_scheduler                     none                                   3,000
-   control, streams     handshake_ctrl, stream_rx,            none                                   5,000
+   hash unit            hash_unit, sha512_round,          4 x fakeram_256x64 (transcript),     9,000        27,490
+                        hkdf_ctrl                         2 x fakeram7_64x256 (hash state)
+   scheduler            session_scheduler                 none                                 3,000        with the four below
+   control, streams     handshake_ctrl, stream_rx,        none                                 5,000        with the scheduler
                         stream_tx, entropy_fifo
-   hash unit            hash_unit, sha512_round, hkdf_ctrl    4 x fakeram_256x64 (transcript),       9,000
-                                                              2 x fakeram7_64x256 (hash state)
-   nonce filter         nonce_filter                          4 x fakeram_256x64 (fingerprints)      2,000
-   install staging      install_stage                         4 x fakeram7_128x64                    2,500
-   register interface   ahb_bridge, register_file             none                                   3,000
-   spare cells          placed by the floorplan script        none                                   1,700
-   ===================  ====================================  =====================================  ===========
+   nonce filter         nonce_filter                      4 x fakeram_256x64 (fingerprints)    2,000        with the scheduler
+   install staging      install_stage                     4 x fakeram7_128x64                  2,500        with the scheduler
+   register interface   ahb_bridge, register_file         none                                 3,000        with the scheduler
+   these five together                                                                         15,500       about 32,500
+   spare cells          placed with the cells             none                                 1,700        2,424 placed
+   block, LANES = 4                                       30 macros                            86,000       223,416
+   block, LANES = 1                                       18 macros                            41,200       about 100,000
+   ===================  ================================  ===================================  ===========  ====================
 
-At LANES = 4 this is about 86,000 synthesized cells, and placement adds 8% to
-24% from the scan netlist to routing. LANES is set within 2 to 5 from the
-first synthesis and placement counts, to come nearest 84,000 placed cells
-(taps, fill and decap excluded). The throughput goal scales with LANES.
+The synthesized counts come from the first synthesis of the complete RTL (Run
+record: trial synthesis, LANES). At four lanes the netlist held 223,416 cells,
+40,039 of them registers, in 63,968 um2. A lane synthesized alone is about
+40,000 cells, 2.7 times its planned size. Its multiplier takes about 18,400
+cells, the add-subtract 8,500, the sequencer 7,900 and the bank select and
+write paths 5,200. The units outside the lanes take about 60,000 cells, of
+which the hash unit is 27,490. The spare cells are those of layout run 3.
+
+3.2 Lane count
+--------------
+
+Sign-off runs on this machine up to about 110,000 synthesized cells in one
+level on ASAP7. Two lanes would synthesize to about 140,000 cells, and the
+specification then lets the sizing parameter go below its range of 2 to 5.
+LANES is therefore 1, which is the RTL default. One lane synthesizes to about
+100,000 cells and places 112,377, taps and fill excluded. It has 18 SRAM
+macros: 4 lane banks, 6 in the hash unit, 4 in the nonce filter and 4 in
+install staging.
+
+The throughput bound scales with the lane count, since handshake cycles times
+LANES must not exceed 180,000. The workload run gives 167,849 cycles a
+handshake at one lane (section 15.4).
+
+The plan's 84,000 placed cells and 30 macros are not met. A lane is 2.7 times
+its planned size, so only one lane fits under the sign-off limit, which leaves
+12 lane banks out. The units outside the lanes take about 60,000 cells against
+the planned 24,500. Bringing the lane back to its planned 15,000 cells is
+open work, and two or more lanes depend on it.
 
 4 Field lane
 ============
@@ -137,14 +170,15 @@ pass through the bank select straight into the operand registers, one result
 register drives the write data of all four banks, and each SRAM input comes
 from a register beside the macro pins.
 
-``field_addsub`` adds, subtracts and conditionally swaps modulo p with three
-cycles of latency and one issue a cycle. ``ladder_sequencer`` holds a
-microcode ROM and a program counter for each context. It runs the ladder of
-RFC 7748, section 5, and the inversion by Fermat's theorem in the same sequence
-for every key. The scalar bit of each step is read from the k word at a fixed
-address, and the swap is a data select in field_addsub. The multiply by
-a24 = 121665 is a three-digit multiply. No secret selects an address, an
-operation or a cycle count.
+``field_addsub`` adds, subtracts and conditionally swaps modulo p with one
+issue a cycle. ``ladder_sequencer`` holds a microcode ROM and a program counter
+for each context. It runs the ladder of RFC 7748, section 5, and the inversion
+by Fermat's theorem in the same sequence for every key. Each context's request
+is registered before arbitration, so an issue decision takes two cycles, and
+bank writes are booked in a write table of six entries. The scalar bit of each
+step is read from the k word at a fixed address, and the swap is a data select
+in field_addsub. The multiply by a24 = 121665 is a three-digit multiply. No
+secret selects an address, an operation or a cycle count.
 
 5 Session scheduler
 ===================
@@ -177,8 +211,10 @@ The transcript is 144 bytes, so its hash is two blocks. Transcript words 0 to
 in hash state bank 1, followed by the padding. HKDF keeps its inner and outer
 HMAC states in registers while one session is derived. Extract takes four
 blocks. Expand takes two blocks for the pad states of the pseudorandom key and
-two for each of its two output blocks. With the transcript this is 12 blocks,
-about 1,900 cycles a handshake, under 5% of the hash unit's time at full load.
+two for each of its two output blocks. With the transcript this is 12 blocks.
+The unit's testbench measures 345 cycles for a transcript hash and 1,692 for a
+derivation, about 2,040 cycles a handshake, which is under 2% of the hash
+unit's time at one lane.
 
 7 Nonce filter
 ==============
@@ -219,12 +255,15 @@ under 1% of a handshake.
 =================
 
 Install staging holds one 512-bit slot for each session, as two rows across
-the four 128x64 banks. Row 0 holds k and row 1 holds u and then S, until the install
-record overwrites both. The 512-bit install output register stands at the
-east edge beside the install pins.
+the four 128x64 banks. Row 0 holds k and row 1 holds u and then S, until the
+install record overwrites both. The 512-bit install output register stands at
+the east edge beside the install pins.
 
 9 Clocks
 ========
+
+9.1 Clock domains
+-----------------
 
 The two clocks are asynchronous to each other.
 
@@ -244,21 +283,38 @@ toggle through a two-flop synchronizer, with address and write data held
 stable until the acknowledge toggle returns. The interrupt crosses back
 through a synchronizer. All crossings use ``sync_flop``.
 
+9.2 Clock gates
+---------------
+
+Each lane and the hash unit run on a clock gate, an ICG cell behind
+``clock_gate``. The enable of each gate is the OR of the unit's input valids
+and a copy of the unit's active signal held in a register on the free-running
+clk_core. The unit's own registers sit at the end of the gated tree, so an
+enable launched from them reaches the gate a whole insertion delay after the
+gate samples it (Run record: one-lane layout, gating). A unit turns busy only
+through one of its input valids, which reach the gate directly, so the held
+copy is never a cycle late. The clock runs one cycle longer when the unit goes
+idle.
+
+The enable is also forced while the core reset is asserted, and the held copy
+resets to 1, so that the reset reaches the gated registers. In shift mode
+scan_en opens every gate through its test enable.
+
 10 Resets
 =========
 
 Each reset enters its own domain through a ``reset_sync`` of two flops, so
 that both its assertion and its release act on a clock edge. Functional
-registers reset synchronously and scan flops have no asynchronous reset. Each
-clock gate passes the clock while its unit's reset is asserted, so that the
-reset reaches gated registers.
+registers reset synchronously and scan flops have no asynchronous reset. The
+clock gates pass the clock during the core reset (section 9.2).
 
-The assertion is synchronized as well. A reset that asserted asynchronously
-and gated the handshake outputs would change them at any time, inside the
-setup and hold window of a neighbour that is still running. The handshake
-outputs therefore fall on a clk_core edge. The minimum lengths and the behaviour
-at the ports are given in the interface specification (section 5). They follow
-from the synchronizers:
+The plan gated the handshake outputs asynchronously with the reset. That was
+replaced by the synchronized assertion, because outputs that change at any
+time can fall inside the setup and hold window of a neighbour that is still
+running (kex_engine: Design Review, section 2, row 18). The handshake outputs
+therefore fall on a clk_core edge. The minimum lengths and the behaviour at the
+ports are given in kex_engine: Interface, section 5. They follow from the
+synchronizers:
 
 * A core reset alone must reach the bridge's clk_fab half through a two-flop
   synchronizer, so its minimum length is longer than one clk_fab period.
@@ -276,7 +332,7 @@ ends an access in flight with ERROR.
 
 A fab reset alone returns the bus outputs to their idle values. It does not
 clear the request toggle, the address or the write data, so an access already
-passed to the core completes there exactly once with its own address and data.
+passed to the core completes there once with its own address and data.
 Clearing them would let the core act on a toggle edge with cleared or changed
 data and write a wrong value into a register.
 
@@ -290,125 +346,166 @@ resets inactive and the SRAMs are disabled.
 
 There are 16 chains, stitched by location after global placement. Chains 0
 to 14 are on clk_core and chain 15 on clk_fab. No chain crosses domains or ends
-on the first stage of a synchronizer. Clock gates are ICG cells behind
-``clock_gate``, with their test enable on scan_en: one for each lane, one for
-the hash unit, and those that synthesis infers for register banks. The flow
-times one constraint set with scan_en and test_mode free, so that shift paths
-get hold repair, and sign-off holds them by case analysis in each mode.
+on the first stage of a synchronizer. Layout run 2 stitched 15 clk_core chains
+of 1,392 or 1,393 flops and a clk_fab chain of 98, 20,981 scan flops in all.
+The lengths follow the netlist, and layout run 3 gives 1,391 or 1,392 flops on
+clk_core. kex_engine: Integration Notes, section 7, gives the lengths chain by
+chain.
+
+Clock gates have their test enable on scan_en. The flow times one constraint
+set with scan_en and test_mode free, so that shift paths get hold repair, and
+sign-off holds them by case analysis in each mode.
 
 12 Floorplan
 ============
 
-12.1 Outline and zones
-----------------------
+12.1 Outline and core size
+--------------------------
 
 The outline is a 1:2 rectangle, twice as wide as high, so that data flows west
-to east along the long side. The core is sized at 57% utilization, counting
-standard cells and macros.
+to east along the long side. The core is sized from the synthesized netlist at
+57% utilization, counting standard cells, with each flop taken as its scan
+twin, and macros. The macros are the kit's fakeram models, whose LEF views
+stand in for real SRAMs, so their areas and the core size below are estimates.
 
 .. table:: Macro area (from the kit's LEF views)
 
-   ================  =====  ================  ==========  ==========
-   Macro             Count  Size              Area        Total
-   ================  =====  ================  ==========  ==========
-   fakeram7_64x256   18     33.25 x 46.80 um  1,556 um2   28,010 um2
-   fakeram_256x64    8      16.72 x 42.00 um  702 um2     5,618 um2
-   fakeram7_128x64   4      16.72 x 21.60 um  361 um2     1,445 um2
-   all               30                                   35,072 um2
-   ================  =====  ================  ==========  ==========
+   ================  ======  =======  ================  ==========  ===========
+   Macro             1 lane  4 lanes  Size              Area        1 lane
+   ================  ======  =======  ================  ==========  ===========
+   fakeram7_64x256   6       18       33.25 x 46.80 um  1,556 um2   9,337 um2
+   fakeram_256x64    8       8        16.72 x 42.00 um  702 um2     5,618 um2
+   fakeram7_128x64   4       4        16.72 x 21.60 um  361 um2     1,445 um2
+   all               18      30                                     16,399 um2
+   ================  ======  =======  ================  ==========  ===========
 
-With about 15,000 um2 of standard cells, the core is
-(35,072 + 15,000) / 0.57 = 87,800 um2, about 420 um by 210 um. The zones are
-first estimates and are resized from the first synthesis.
+The first one-lane netlist (layout run 2) has 15,268 um2 of cells. The core is
+(15,268 + 16,399) / 0.57 = 55,556 um2, which on rows of 0.27 um and sites of
+0.054 um gives 333.5 um by 166.6 um, a width over height of 2.002. The
+floorplan repeats this from each netlist, and layout run 3 comes to 15,260 um2
+of cells and a 333.4 um wide core.
 
-.. table:: Zones
+12.2 Zones
+----------
 
-   =====================  ===================================================================
-   Zone                   Contents
-   =====================  ===================================================================
-   west, x 0 to 140 um    stream registers beside the west pins, handshake_ctrl, the nonce
-                          filter and its four banks in a column, the hash unit and its six
-                          banks
-   centre, 140 to 395 um  four lane tiles in a 2 x 2 array, session_scheduler in the cross
-                          between them
-   east, 395 to 420 um    install staging banks and the install output register
-   south                  ahb_bridge and register_file (south-west), entropy_fifo (south
-                          centre), test ports
-   =====================  ===================================================================
+The core is divided into zones from west to east, listed below with their
+sizes at one lane.
 
-12.2 Lane tiles
----------------
+.. table:: Zones at one lane
 
-A lane tile holds two columns of two 64x256 banks facing each other across a
-channel. Two banks stacked take 93.6 um, so a tile is about 100 um high. Two
-banks side by side take 66.5 um, and with a channel of at least 55 um a tile is
-about 125 um wide. The channel holds the lane's datapath and the escape of its
-2,000 macro pins on M4. A lane of 14,300 to 19,000 cells at about 0.18 um2 a
-cell fills a 55 um by 100 um channel to 47% to 62%, near the block's 57%,
-where a 45 um channel would reach 57% to 76%. The left column is mirrored so
-that all pin edges face the channel. Macros are never rotated, because their
-pins lie on M4 along one edge. Each lane's cells are kept in its tile by a
-placement region, and macro spacing leaves room for the power straps and the
-hold buffers at the SRAM inputs.
+   ===========  ===============  ================================================================
+   Zone         Size             Contents
+   ===========  ===============  ================================================================
+   west         185 um wide      a 40 um strip free of macros along the west pins, then the
+                                 nonce filter's and the hash unit's banks with their channels
+   centre       123.5 um wide    one lane tile of 123.5 x 151.6 um above the south strip
+   south strip  15 um high       below the lane tiles, outside their fences
+   east         25 um wide       install staging banks and the install output register
+   ===========  ===============  ================================================================
 
-12.3 Pins and layers
+The centre zone's width is the lanes' share of cell and macro area, taken
+from the core width less the east zone, but at least what a lane channel of
+55 um needs. A tile needs two bank widths, two gaps of 1 um and the channel,
+33.25 x 2 + 2 + 55 = 123.5 um. At one lane the channel sets the width. Lane
+tiles stand two abreast with a 10 um cross between them, or alone for a
+single lane, and share the core height less the south strip. The west zone
+takes the rest of the width.
+
+Only the lanes are fenced. Each lane's cells are kept in its tile by an
+exclusive placement region, which holds 39,050 cells in layout run 3. The
+other units are placed freely outside the tiles.
+
+12.3 Macro placement
+--------------------
+
+Each macro has its pins on M4 along one edge, the west edge in R0. Macros
+are placed in R0 or MY and never rotated, and every pin edge faces a channel
+or the logic that drives it. The placement by unit is listed below.
+
+.. table:: Macro placement
+
+   =======================  ===========================================================  ===========
+   Banks                    Placement                                                    Orientation
+   =======================  ===========================================================  ===========
+   lane banks               two columns of two in each tile, 1 um from the tile edges,   MY west,
+                            centred in height, facing each other across the channel      R0 east
+   nonce banks              two columns of two at the top of the west zone, 40 um from   MY west,
+                            the west edge, facing each other across a 15 um channel      R0 east
+   transcript banks 0 to 2  one column 4 um east of the nonce banks, west of a 30 um     MY
+                            hash channel
+   transcript bank 3,       one column east of the hash channel, transcript bank 3 at    R0
+   state banks 0 and 1      the top and the state banks below it
+   install banks            a stack of four at the middle of the east zone               MY
+   =======================  ===========================================================  ===========
+
+The hash column east of the channel is 138.6 um high and the transcript column
+west of it 129 um, both within the core height of 166.6 um. Stacking the nonce
+and hash banks in facing columns lets them fit that height at one lane.
+
+12.4 Pins and layers
 --------------------
 
 Pins are placed by interface: streams on the west edge, install on the east
-edge, AHB-Lite, entropy, clocks, resets and test ports on the south edge. The
-counts below come from the port list of the interface specification.
+edge, AHB-Lite, entropy, clocks, resets and test ports on the south edge.
+clk_core enters at the south centre of the lane zone. The counts below come
+from the port list of kex_engine: Interface, section 1, and the lengths are
+those of the one-lane core.
 
 .. table:: Pins per edge
 
-   =====  ====  =====  ============  =========================================
+   =====  ====  =====  ============  ==========================================
    Edge   Pins  Layer  Edge length   Pitch
-   =====  ====  =====  ============  =========================================
-   east   514   M4     210 um        0.41 um, one pin in 8.5 tracks of 48 nm
-   west   150   M4     210 um        1.4 um
-   south  219   M5     420 um        1.9 um
-   =====  ====  =====  ============  =========================================
+   =====  ====  =====  ============  ==========================================
+   east   514   M4     166.6 um      0.32 um, one pin in 6.7 tracks of 48 nm
+   west   150   M4     166.6 um      1.1 um
+   south  219   M3     333.5 um      1.5 um
+   =====  ====  =====  ============  ==========================================
 
 Signals route on M2 to M7. Every third M7 track, one in each 192 nm, is
 reserved for the NIC's buses that pass over the block, with a routing blockage
 the full height of the block. The LEF view leaves those tracks open. The M7
 capacity left to the block is two thirds.
 
-12.4 Power grid
+12.5 Power grid
 ---------------
 
-Power uses the M1 and M2 rails of the rows, M5 and M6 straps that also cross
-the macros' M4 supply pins, and an M8 and M9 mesh. The mesh is fed from the
-chip's bumps on a 50 um grid, about 8 by 4 sites over the block, half of them
-VDD and half VSS. M7 carries only the via landings between M6 and M8, placed
-off the reserved tracks.
+Power uses the M1 and M2 rails of the rows, M5 and M6 straps on a 5.4 um pitch
+that also cross the macros' M4 supply pins, and an M8 and M9 mesh on pitches
+of 27 um and 25 um. The mesh is fed from the chip's bumps on a 50 um grid,
+which gives 36 sites over the one-lane block, 18 for VDD and 18 for VSS. M7
+carries only the via landings between M6 and M8, placed off the reserved
+tracks.
 
 13 Clock structure
 ==================
 
-clk_core's root is at the south centre, with a trunk to the four lane tiles,
-the west zone and the east edge. The SRAM clock pins hang on the tree at a
-point that makes them about 50 ps early. This meets the SRAMs' 50 ps input
-hold at all corners with few buffers, because data from the register beside
-the pins then arrives after the SRAM's edge, and the write path has the setup
-margin for it (section 15). The clock-gate outputs of the lanes and the hash
-unit are branches of the same tree. clk_fab drives only ahb_bridge in the
-south-west and has a small tree of its own. Both trees are built for the 30 ps
-of skew in the timing budget.
+clk_core enters at the south centre of the lane zone, and its tree is built
+from there to the lane tiles, the west zone and the east edge. The SRAM clock pins hang on the
+tree at a point that makes them about 50 ps early. This meets the SRAMs' 50 ps
+input hold at all corners with few buffers, because data from the register
+beside the pins then arrives after the SRAM's edge, and the write path has the
+setup margin for it (section 15.1). The clock-gate outputs of the lanes and
+the hash unit are branches of the same tree, and their enables come from
+registers on the ungated tree (section 9.2). clk_fab drives only ahb_bridge
+and has a small tree of its own. Both trees are built for the 30 ps of skew in
+the timing budget.
 
 14 Spare cells
 ==============
 
-Spare cells are about 2% of instances, about 1,700 cells in about 145 groups of
-about 12. A group holds NAND2, NOR2, inverters, AOI22, OAI22, AO22 (the mux),
-XOR2 and two SDFH flops. The flops sit on the nearest clk_core leaf and in the
-nearest chain. Inputs are tied and the gates are dont_touch.
+Spare cells are about 2% of instances. A group holds twelve cells: two NAND2,
+two NOR2, two inverters, AOI22, OAI22, AO22 (the mux), XOR2 and two SDFH
+flops. The flops sit on the nearest clk_core leaf and in the nearest chain.
+Inputs are tied and the gates are dont_touch.
 
 Each standard cell must have a group within 15 um. A square grid of pitch g
 leaves a worst distance of g / 1.414, so a 21 um grid meets 15 um on open
 ground. Beside the banks a plain grid leaves cells 16 to 17 um away, so groups
-are placed by query in each placement region: two columns in each lane
-channel, the centre line of the scheduler's cross, and a grid of at most 21 um
-kept off the macros elsewhere.
+are placed by query: two columns in each lane channel, the centre lines of the
+lane zone, and a grid of 20 um kept off the macros elsewhere. Layout run 3
+places 202 groups, 20 of them in the lane channel and 13 on the centre lines,
+2,424 cells or 2.2% of the placed cells. The floorplan and scan check found
+every cell within 15 um of a group in layout run 2.
 
 15 Budgets
 ==========
@@ -438,7 +535,8 @@ which leaves about 210 ps for the wires. The wrap from bit 255 to bit 0 must be
 kept short in placement. The loop uses LVT, and SLVT only where a path still
 fails, because an all-SLVT lane would break the 28% limit. Elsewhere RVT is
 the default, LVT is used for clock buffers and near-critical paths, and SLVT
-only where slack needs it, at most 28% of cells in all.
+only where slack needs it, at most 28% of cells in all. Layout run 3 uses
+6.4% SLVT.
 
 An SRAM read takes 218 ps in the kit's typical-only view, taken as 240 ps with
 a 10% derate. This figure and those that follow from it are estimates until a
@@ -448,11 +546,26 @@ bank select before a register. A write path from the register beside the pins
 has 740.7 - 22.2 - 30 - 50 - 73 - 50 = 515 ps, the last 50 ps being the SRAM's
 input setup.
 
+The flow's own timing at SS is listed below. The flow reads the SRAMs'
+typical view at both corners, so these figures are estimates, and none has
+been judged by sign-off.
+
+.. table:: Flow timing at SS, one lane
+
+   ===================  ===========  ===========
+   Stage                Layout run   Setup slack
+   ===================  ===========  ===========
+   placement            2            +12.6 ps
+   placement            3            -3.4 ps
+   clock tree           3            +0.5 ps
+   global routing       3            -0.7 ps
+   ===================  ===========  ===========
+
 15.2 Interfaces
 ---------------
 
-The external delays are given by interface in the integration notes
-(section 1). The part of the period left inside the block is below, before
+The external delays are given by interface in kex_engine: Integration Notes,
+section 1. The part of the period left inside the block is below, before
 uncertainty and flop delays. Port registers therefore sit beside their pins.
 
 .. table:: Interface budgets inside the block
@@ -471,9 +584,10 @@ uncertainty and flop delays. Port registers therefore sit beside their pins.
 
 Static IR drop is held within 3% of the supply on each rail, 18.9 mV at
 0.63 V. This block is one level, so the whole limit is its own. The SRAMs are
-taken at 1.5 mW for each 64x256 and 0.8 mW for each other macro, so
-18 x 1.5 + 12 x 0.8 = 36.6 mW, or 58 mA at 0.63 V. The standard-cell power is
-taken from the activity of the workload run, which is not yet run.
+taken at 1.5 mW for each 64x256 and 0.8 mW for each other macro. At one lane
+this is 6 x 1.5 + 12 x 0.8 = 18.6 mW, or 29.5 mA at 0.63 V. The standard-cell
+power is to be taken from the activity of the workload run. No power or IR
+drop analysis has been run yet.
 
 15.4 Throughput
 ---------------
@@ -490,12 +604,16 @@ cycles and the three-digit multiply by a24 for 3.
    inversion, 254 squarings and 11 multiplies  8,480
    final multiply by the inverse               32
    one ladder                                  82,717
-   one handshake (two ladders) at four lanes   165,434 / 4 = 41,359
+   one handshake (two ladders) at one lane     165,434
+   one handshake at four lanes                 165,434 / 4 = 41,359
    ==========================================  =====================
 
-The specification's bound is 45,000 cycles a handshake at four lanes, 180,000
-divided by LANES, so four lanes leave 8% of margin. The bank ports see about 50
-accesses in each 291-cycle ladder step of a context.
+The specification's bound is 180,000 cycles a handshake divided by LANES. At
+one lane the workload run measures 167,849 cycles, 1.5% above the multiplier
+count and 6.8% below the bound. The lane's testbench, with 16 jobs at once,
+keeps the multiplier busy in 100.0% of cycles and takes about 82,720 cycles a
+job. The bank
+ports see about 50 accesses in each 291-cycle ladder step of a context.
 
 16 Metal-only respin
 ====================
@@ -520,11 +638,11 @@ counts REPLAY_COUNT and cleared by writing one to its bit, like A0's other
 flags. It drives the existing interrupt through the named interrupt OR. It
 takes one spare flop and about eight gates, all in clk_core.
 
-The RTL changes are patches in eco/ that the build applies to a copy of the
-RTL. The ECO maps them onto spares in A0's database and reroutes only the
-touched nets. B0 has its own sign-off configuration with A0's limits and a
-frozen table, is proved equivalent to the patched RTL, and shows no GDS change
-below M1.
+The RTL changes are patches that the build applies to a copy of the RTL. The
+ECO maps them onto spares in A0's database and reroutes only the touched nets.
+B0 has its own sign-off configuration with A0's limits and a frozen table, is
+proved equivalent to the patched RTL, and shows no GDS change below M1.
+Revision B0 has not been built yet, and neither revision is signed off.
 
 17 Protocol models
 ==================
@@ -533,11 +651,11 @@ below M1.
 -----------
 
 Two Murphi models are checked before the RTL of their units. The session model
-(formal/session.m) follows handshake_ctrl's messages: ClientHello accept,
-malformed and replayed ClientHellos, Rejects, both job completions in either
-order, the ServerHello, the transcript hash, the HKDF join point, a zero shared
-secret, install, slot release and a core reset. A message that a slot's state
-does not expect is an error. The checks are listed below.
+follows handshake_ctrl's messages: ClientHello accept, malformed and replayed
+ClientHellos, Rejects, both job completions in either order, the ServerHello,
+the transcript hash, the HKDF join point, a zero shared secret, install, slot
+release and a core reset. A message that a slot's state does not expect is an
+error. The checks are listed below.
 
 .. table:: Session model checks
 
@@ -555,14 +673,13 @@ does not expect is an error. The checks are listed below.
                released
    ==========  =====================================================================
 
-The nonce filter model (formal/nonce_filter.m) steps the check pipeline of
-section 7 one clock at a time: the sequence, the bank controls, the arrays,
-the SRAM outputs, the read data, the pointer, the count, the result and a
-queue of pending checks. It has no stall or bypass beyond those of section 7.
-After each check it compares the decision with the last accepted
-fingerprints kept beside the design. In each state it checks that the valid
-entries hold exactly those, oldest first, reading through a write that is
-still held in the bank controls.
+The nonce filter model steps the check pipeline of section 7 one clock at a
+time: the sequence, the bank controls, the arrays, the SRAM outputs, the read
+data, the pointer, the count, the result and a queue of pending checks. It has
+no stall or bypass beyond those of section 7. After each check it compares the
+decision with the last accepted fingerprints kept beside the design. In each
+state it checks that the valid entries hold exactly those, oldest first,
+reading through a write that is still held in the bank controls.
 
 17.2 Sizes and what is left out
 -------------------------------
@@ -574,7 +691,7 @@ decision and a zero S are free choices, a ClientHello arrives as one step, and
 lane choice, entropy order, salt writes and clk_fab are not modelled. One core
 reset is allowed, because the state after it equals the start state. The
 reset is taken to act on all clk_core units on the same edge, which rests on
-the clock-gate rule of section 10.
+the clock-gate rule of section 9.2.
 
 The nonce filter model has a ring of 4 entries in 2 banks of 2 rows (entry
 ``i`` in bank ``i[0]``, row ``i[1]``) in place of 1,024 entries in 4 banks of
@@ -587,7 +704,7 @@ no reset rule is needed. Session numbers are left out.
 17.3 Results
 ------------
 
-``make`` in formal/ runs all models with two threads, each limited to five
+``make model`` runs all models with two threads, each limited to five
 minutes. Each run below is under two minutes.
 
 .. table:: Model runs
@@ -596,13 +713,13 @@ minutes. Each run below is under two minutes.
    Model                         States     Rules fired  Time   Result
    ============================  =========  ===========  =====  ========
    session, 2 slots, 2 contexts  15,254     58,951       < 1 s  no error
-   session, 3 slots, 3 contexts  3,896,066  24,233,905   117 s  no error
+   session, 3 slots, 3 contexts  3,896,066  24,233,905   114 s  no error
    nonce filter, 4 entries       37,383     185,526      4 s    no error
    ============================  =========  ===========  =====  ========
 
 Each model also holds switches that restore a superseded rule. The same run
 sets each one alone and requires the named check to fail. Each trace is turned
-into a bench test, listed in doc/design_review.rst.
+into a bench test, listed in kex_engine: Design Review, section 3.
 
 .. table:: Superseded rules
 
@@ -649,9 +766,10 @@ Writing the models fixed these points, which the sections above state:
 ===============
 
 A reference model comes before the RTL and generates the bench's vectors. The
-X25519 test vectors of RFC 7748 (section 5.2) are typed into the tests. The self-checking top-level testbench is written from
-this specification and the interface specification by another author than the
-RTL's. Its workload run keeps all lanes busy and prints two figures.
+X25519 test vectors of RFC 7748 (section 5.2) are typed into the tests. The
+self-checking top-level testbench is written from this specification and
+kex_engine: Interface by another author than the RTL's. Its workload run keeps
+the lanes busy and prints two figures.
 
 .. table:: Bench figures
 
@@ -662,7 +780,11 @@ RTL's. Its workload run keeps all lanes busy and prints two figures.
    ``FIGURE lanes N``                  LANES, read from the ID register
    ==================================  ===============================================================
 
-Their product must meet the bound of section 15.4. Cases that need far more
-cycles than the top-level bench allows, such as a replay after exactly 1,023
-and 1,024 other nonces, run in the unit benches. The test or run that covers
-each review finding and each model trace is listed in doc/design_review.rst.
+Their product must meet the bound of section 15.4. The bench has eight runs
+(workload, replay, burst, malformed, zero_secret, registers, resets and
+random_start), and all eight pass in sign-off's bench check at one lane. Cases
+that need far more cycles than the top-level bench allows, such as a replay
+after exactly 1,023 and 1,024 other nonces, run in the twelve unit benches,
+which the test command runs and which pass. The test
+or run that covers each review finding and each model trace is listed in
+kex_engine: Design Review.

@@ -23,7 +23,7 @@ on registers, and no input is passed combinationally to an output of the same
 handshake in the reverse direction (no ready depends on the same valid through
 more than a few gates).
 
-The parameter ``LANES`` (2 to 5, default 4) is the number of field lanes. Lane
+The parameter ``LANES`` (1 to 5, default 1) is the number of field lanes. Lane
 ``l`` of ``LANES`` has index ``l``.
 
 2 Wrappers
