@@ -28,7 +28,7 @@ SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 export BUILD_DIR PLATFORM_DIR THREADS RTL_LIST SDC_FLOW SDC_FUNC SDC_SHIFT SIGNOFF_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: all model bench synth equiv floorplan place cts route route_results finish gds early ci signoff checks clean FORCE
+.PHONY: all model bench synth equiv floorplan place cts route route_results finish gds early test ci signoff checks check-floorplan check-clocks clean FORCE
 
 all: route
 
@@ -182,19 +182,29 @@ signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) checks || status=1; exit $$status
 
 # The project's own checks on the layout
-CHECKS ?= $(wildcard scripts/check_*)
+CHECKS ?= check-floorplan check-clocks
 
 checks:
+	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD_DIR)/3_place.odb
 	@mkdir -p $(LOG_DIR)
-	@status=0; for check in $(CHECKS); do \
-	  log=$(LOG_DIR)/$$(basename $$check).log; echo "$$check"; \
-	  case $$check in \
-	    *.tcl) $(call PNR_RUN,$$log,$$check); result=$$?; cat $$log ;; \
-	    *.py) $(PYTHON) $$check; result=$$? ;; \
-	    *) bash $$check; result=$$? ;; \
-	  esac; \
-	  [ $$result -eq 0 ] || status=1; \
-	done; exit $$status
+	@$(call PNR_RUN,$(LOG_DIR)/check_floorplan.log,scripts/check_floorplan.tcl); status=$$?; \
+	  grep -E '^(pass|FAIL) |passed, ' $(LOG_DIR)/check_floorplan.log; exit $$status
+
+# Skew, insertion delay and SRAM offset on the final layout, one mode and
+# corner a session, with the parasitics of the last sign-off run
+CHECK_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+
+check-clocks: $(BUILD_DIR)/6_final.def
+	@mkdir -p $(LOG_DIR)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  log=$(LOG_DIR)/check_clocks_$${mode}_$${corner}.log; \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF_DIR=$(CHECK_SPEF_DIR) \
+	    $(call PNR_RUN,$$log,scripts/check_clocks.tcl) || status=1; \
+	  grep -E '^(pass|FAIL) |registers, insertion|passed, ' $$log; \
+	done; done; exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

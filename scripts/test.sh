@@ -108,7 +108,7 @@ if [ -z "$floorplan_check" ]; then
 elif [ ! -f "$BUILD_DIR/3_place.odb" ]; then
   skip check_floorplan "the design was not placed"
 else
-  step check_floorplan make checks CHECKS="$floorplan_check"
+  step check_floorplan make check-floorplan
 fi
 
 echo "---- units"
