@@ -39,3 +39,17 @@ EQUIV         = eqcheck --threads $(THREADS)
 
 # $(call EQUIV_RUN,netlist,synthesis stages,work folder,log)
 EQUIV_RUN = bash tools/equiv.sh $(1) $(2) $(3) > $(4) 2>&1
+
+# ----------------------------------------------------------------------------
+# Simulation checks
+# ----------------------------------------------------------------------------
+
+# $(call CHECK_SIM_RUN,file list,top,plusargs)
+CHECK_SIM_RUN   = $(SIM) --build-threads $(SIM_THREADS) --seed 1 --top $(2) -f $(1) $(3)
+
+# Netlists run in zero delay, with the cells' specify blocks off.
+# $(call NETLIST_SIM_RUN,file list,top,plusargs)
+NETLIST_SIM_RUN = $(SIM) --build-threads $(SIM_THREADS) -nospecify --seed 1 --top $(2) -f $(1) $(3)
+
+# $(call CHECK_PNR_RUN,log,script)
+CHECK_PNR_RUN   = laypnr -threads $(SIM_THREADS) -no_splash -exit -log $(1) $(2) > /dev/null
