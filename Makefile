@@ -162,6 +162,30 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/6_gds.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Project checks: simulations
+# ----------------------------------------------------------------------------
+
+# RESET_UNITS lists RTL files that stand in for those of the same name, and
+# SCAN_NETLIST a netlist to flush in place of the one written from the final
+# database.
+SIM_DIR   ?= $(BUILD_DIR)/sims
+RESET_DIR  = $(SIM_DIR)/reset
+SCAN_DIR   = $(SIM_DIR)/scan
+
+.PHONY: check-reset check-scan
+
+check-reset:
+	@RESET_DIR=$(RESET_DIR) \
+	  RESET_SIM_COMMAND='$(call CHECK_SIM_RUN,$(RESET_DIR)/files.f,reset_xprop_tb)' \
+	  bash scripts/check_reset.sh $(RESET_UNITS)
+
+check-scan: $(BUILD_DIR)/6_final.odb
+	@SCAN_DIR=$(SCAN_DIR) \
+	  SCAN_NETLIST_COMMAND='$(call CHECK_PNR_RUN,$(SCAN_DIR)/netlist.log,scripts/scan_netlist.tcl)' \
+	  SCAN_SIM_COMMAND='$(call NETLIST_SIM_RUN,$(SCAN_DIR)/files.f,scan_flush_tb,+chains=$(SCAN_DIR)/chains.hex +cells=$(SCAN_DIR)/cells.hex)' \
+	  bash scripts/check_scan.sh $(SCAN_NETLIST)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -182,7 +206,7 @@ signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) checks || status=1; exit $$status
 
 # The project's own checks on the layout
-CHECKS ?= check-floorplan check-clocks
+CHECKS ?= check-floorplan check-clocks check-reset check-scan
 
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

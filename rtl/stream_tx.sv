@@ -222,6 +222,14 @@ module stream_tx (
   always_ff @(posedge clk) begin
     if (output_load) begin
       m_axis_tdata <= buffer_head[63:0];
+    end
+  end
+
+  // tlast is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+    end else if (output_load) begin
       m_axis_tlast <= buffer_head[64];
     end
   end

@@ -67,7 +67,7 @@ units_job=$!
 # The flow at full size, as far as its stage scripts exist
 flow_ok=1
 step synth make synth || flow_ok=0
-for stage in floorplan place cts route; do
+for stage in floorplan place cts route finish; do
   if [ $flow_ok -eq 0 ]; then
     skip "$stage" "an earlier stage failed"
   elif [ ! -f "flow/$stage.tcl" ]; then
@@ -109,6 +109,16 @@ elif [ ! -f "$BUILD_DIR/3_place.odb" ]; then
   skip check_floorplan "the design was not placed"
 else
   step check_floorplan make check-floorplan
+fi
+
+# Reset from an unknown state, on the RTL
+step check_reset make check-reset
+
+# Scan flush through every chain of the final netlist
+if [ -f "$BUILD_DIR/6_final.odb" ]; then
+  step check_scan make check-scan
+else
+  skip check_scan "the design was not finished"
 fi
 
 echo "---- units"
