@@ -218,23 +218,26 @@ def replay(repeats):
     return scenario
 
 
-def burst(handshakes, total):
-    scenario = Scenario("burst", 303, handshakes)
+def burst(positions, total):
+    scenario = Scenario("burst", 303, len(positions))
+
+    # Slots are taken lowest first, so a handshake at position n of the burst
+    # holds slot n. Slots 43 and 47 share a group of eight in the engine's
+    # slot pickers, and the fourth handshake runs in contexts 6 and 7 of a
+    # lane. Replays between them repeat only earlier nonces.
     nonces = []
-    for _ in range(handshakes):
-        nonce = scenario.nonce()
-        nonces.append(nonce)
-        scenario.add(scenario.hello(nonce))
     malformed = []
-    index = 0
-    while len(scenario.packets) < total:
-        if index % 2 == 0:
-            scenario.add(scenario.hello(nonces[(index // 2) % handshakes]))
+    for position in range(total):
+        if position in positions:
+            nonce = scenario.nonce()
+            nonces.append(nonce)
+            scenario.add(scenario.hello(nonce))
+        elif position % 2 == 0:
+            scenario.add(scenario.hello(nonces[(position // 2) % len(nonces)]))
         else:
             if not malformed:
                 malformed = malformed_set(scenario)
             scenario.add(malformed.pop(0))
-        index += 1
 
     # Waits for a free slot
     scenario.add(scenario.hello(nonces[0]))
@@ -341,7 +344,7 @@ def main():
     scenarios = [
         workload(sessions=15),
         replay(repeats=1030),
-        burst(handshakes=2, total=64),
+        burst(positions=(0, 1, 43, 47), total=64),
         malformed(),
         zero_secret(),
         registers(sweep=41),
