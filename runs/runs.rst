@@ -25,4 +25,6 @@ the sign-off reports, not here.
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 1 was made on an earlier version of the flow scripts and is not
-repeated. Its TNS was not recorded.
+repeated. Its TNS was not recorded. Run 3 was also judged by the first
+whole sign-off run (first_signoff.rst): setup met at every corner, +14.6 ps
+at SS, and hold -1.8 ps at FF on one path.

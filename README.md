@@ -14,29 +14,35 @@ The picture shows layout run 3 of runs/runs.rst after detailed routing: the
 hash, nonce-filter and control zone in the west, the lane tile with its two
 facing bank columns in the centre and install staging at the east edge.
 
-**The design is not signed off.** No whole sign-off run has been made yet,
-and the open items are listed in signoff/pending.
+**The design is not signed off.** The first whole sign-off run
+(runs/first_signoff.rst) leaves slack, routing, LVS, grid, IR drop,
+electrical and clock checks open, and signoff/pending lists each with its
+figure.
 
 ## Targets and results
 
 The table gives the specification's targets against the latest measured
-figures. Every figure comes from commit 'Clock gate enables from registers
-on the free-running clock' or its successors, which change no RTL.
+figures. The layout figures come from layout run 3 (runs/runs.rst), made at
+commit 'Clock gate enables from registers on the free-running clock', and
+its sign-off from the first whole sign-off run on that layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| clk_core at SS, 0.63 V, 100 C | 740.7 ps | -0.7 ps setup, -3.1 ps hold (flow estimate) | layout run 3, global route |
-| Router violations | 0 | 8 | layout run 3 |
-| Placed cells | about 84,000 | 112,377 at one lane | layout run 3, placement |
+| Setup, clk_core 740.7 ps at SS, 0.63 V, 100 C | met | met, +14.6 ps | first sign-off run |
+| Hold at SS and FF | met | SS +2.5 ps; FF -1.8 ps on one path | first sign-off run |
+| Router and sign-off routing violations | 0 | 8 markers and one short, at SRAM pins | first sign-off run |
+| Placed cells | about 84,000 | 112,377 at one lane | layout run 3 |
 | SRAM macros | 30 at four lanes | 18 at one lane | floorplan |
-| Multiplier lanes | 4 planned, 2 to 5 accepted | 1 (see below) | trial synthesis record |
+| Multiplier lanes | 4 planned, 2 to 5 accepted | 1 (see below) | runs/trial_synthesis.rst |
 | Handshake throughput | cycles x lanes at most 180,000 | 167,849 x 1 | bench run workload |
-| Starting utilization | 57% | 57.0% | floorplan check |
-| Outline | 1:2 | 333.5 x 166.6 um core (2.002) | floorplan check |
+| Starting utilization | 57% | 57.0% | check-floorplan |
+| Outline | 1:2 | 333.5 x 166.6 um core (2.002) | check-floorplan |
 | SLVT share | at most 28% | 6.4% | placement |
-| Spare cells | about 2%, within 15 um | 2.2%, all cells within 15 um | floorplan check |
-| Static IR drop | 3% a rail | not measured | |
-| Hold at SS and FF | met | not measured by sign-off | |
+| Spare cells | about 2%, a group within 15 um | 2.2%, every cell within 15 um | check-floorplan |
+| Scan chains | 16, none crossing domains | 15 on clk_core (1,391 to 1,392), 1 on clk_fab (98) | check-scan |
+| Clock skew budget | 30 ps | 76.5 ps at SS, 53.1 ps at FF | check-clocks |
+| Static IR drop | 3% a rail | not measured: no power sources given yet | first sign-off run |
+| Bench, coverage, mutants | sign-off's bars | pass; 99.1% lines, 29 of 30 and 17 of 20 mutants | sign-off |
 
 The first synthesis at four lanes gave 223,000 cells, about 40,000 a lane, so
 two lanes come to about 140,000 cells, above the 110,000 that sign-off can run
@@ -48,15 +54,15 @@ open work (runs/trial_synthesis.rst).
 
 Closed: the specification, the review table and the integration notes
 (doc/), two Murphi protocol models, the reference model, the whole RTL at
-full size, unit benches of every unit, the top-level bench with eight runs
-that pass in sign-off's bench check, constraints for the modes func and
-shift, and a flow that takes the design through detailed routing with scan,
-spare cells, the M7 track reservation and the power grid.
+full size, twelve unit benches, the top-level bench with eight runs that
+pass in sign-off's bench check, constraints for the modes func and shift,
+a flow that takes the design to GDS with scan, spare cells, the M7 track
+reservation and the power grid, and the project's floorplan, clock,
+four-state reset and scan flush checks.
 
-Open: router violations and the last few ps of setup and hold, the first
-whole sign-off run, hand-off views, coverage and mutants at their bars, the
-RTL freeze, and the metal-only respin (revision B0). signoff/pending lists
-each with its figure.
+Open: the sign-off items above, hand-off views (LEF, Liberty, SPEF, SDC
+from make), the RTL freeze, and the metal-only respin (revision B0).
+signoff/pending lists each miss with its figure.
 
 ## Building and testing
 
@@ -67,11 +73,11 @@ part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench and mutants checks beside the flow at full size, the early sign-off run on the placed design and the floorplan check |
+| `make test` | the test command: sign-off's lock, design, bench and mutants checks and the unit benches beside the flow at full size through the finish stage, the early sign-off run, equivalence of the synthesized netlist, and the floorplan, reset and scan checks |
 | `make bench` | every bench run on the RTL in Verilator |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `make place`, `make route` | the flow up to a stage |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks (`make checks`) |
 
 CI runs `.ci/run`, which installs what it uses and runs `make test`.
 
