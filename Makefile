@@ -21,7 +21,7 @@ SDC_FILES    = $(wildcard constraints/*.sdc)
 LOG_DIR      = $(BUILD_DIR)/logs
 STAMP_DIR    = $(BUILD_DIR)/stamps
 
-# The constraints source the sign-off helper, which synthesis may read only
+# The constraints source sign-off's SDC procedures, which synthesis may read only
 # from a folder that it is told of.
 SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 

@@ -13,7 +13,7 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
-# The sign-off helper for port budgets stands beside the sign-off command.
+# Sign-off's SDC procedures for port budgets stand beside its command.
 if {[info exists ::env(SIGNOFF_HOME)]} {
   set signoff_home $::env(SIGNOFF_HOME)
 } else {

@@ -52,7 +52,7 @@ estimate_parasitics -placement
 # slows no tree net. The buffer's input takes the tree net, behind the
 # SRAM's former clock net, whose arrival plus 0.5 ps a micron of wire comes
 # closest to an aim, each micron costing another 0.2 ps. The aim starts at
-# the registers' mean less the lead and the buffer, and three passes
+# the registers' mean less the early offset and the buffer, and three passes
 # correct it by what the SRAM missed.
 proc tree_nets {root} {
   set nets [list $root]
