@@ -24,7 +24,9 @@ figure.
 The table gives the specification's targets against the latest measured
 figures. The layout figures come from layout run 3 (runs/runs.rst), made at
 commit 'Clock gate enables from registers on the free-running clock', and
-its sign-off from the first whole sign-off run on that layout.
+its sign-off from the first whole sign-off run on that layout. The current
+RTL differs only in the reset of m_axis_tlast, and its CI layout (run 4)
+routes with 6 router violations and -43.9 ps of setup in the flow's estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
