@@ -4,7 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
-source $flow_dir/helpers.tcl
+source $flow_dir/procedures.tcl
 
 set_thread_count $::env(THREADS)
 open_stage 1_synth

@@ -4,7 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
-source $flow_dir/helpers.tcl
+source $flow_dir/procedures.tcl
 
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1

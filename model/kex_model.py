@@ -123,7 +123,7 @@ def hkdf(salt, ikm, info, length, hash_name="sha384"):
 
 
 # ----------------------------------------------------------------------------
-# Word and byte helpers
+# Word and byte conversion
 # ----------------------------------------------------------------------------
 
 def words_to_bytes(words):

@@ -4,7 +4,7 @@
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
-source $flow_dir/helpers.tcl
+source $flow_dir/procedures.tcl
 
 set floorplan_db $build_dir/2_floorplan.odb
 set placed_db    $build_dir/3_place.odb

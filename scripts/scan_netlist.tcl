@@ -3,7 +3,7 @@
 # ============================================================================
 
 set root_dir [file dirname [file dirname [file normalize [info script]]]]
-source $root_dir/flow/helpers.tcl
+source $root_dir/flow/procedures.tcl
 
 set build_dir $::env(BUILD_DIR)
 set out_dir   $::env(SCAN_DIR)
