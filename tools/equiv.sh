@@ -4,6 +4,8 @@
 # ============================================================================
 
 # Usage: tools/equiv.sh NETLIST STAGES WORK_DIR, from the project's root.
+# EQUIV_REMOVED_PORTS names outputs left out of both designs, such as the
+# scan outputs of a stitched netlist.
 
 set -euo pipefail
 
@@ -44,10 +46,80 @@ for lib in "${libs[@]}"; do
   lib_words+=(--lib "$lib")
 done
 
-gatesyn ref --top $top "${lib_words[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" \
-  $rtl_files > "$work/ref.log" 2>&1
-cp "$netlist" "$work/in/net.v"
+removed_ports=(${EQUIV_REMOVED_PORTS:-})
+remove_words=()
+for port in "${removed_ports[@]}"; do
+  remove_words+=(--remove-port "$port")
+done
+
+gatesyn ref --top $top "${lib_words[@]}" "${remove_words[@]}" -o "$work/in/ref.v" \
+  --findings "$work/in/ref.findings" $rtl_files > "$work/ref.log" 2>&1
 cp -r "$stages" "$work/in/stages"
+
+# A removed output stays in the netlist as a wire, so that its driver is
+# kept. Each must be found once in the header and once as a declaration.
+if [ ${#removed_ports[@]} -eq 0 ]; then
+  cp "$netlist" "$work/in/net.v"
+else
+  awk -v ports="${removed_ports[*]}" '
+    BEGIN {
+      count = split(ports, list, " ")
+      for (i = 1; i <= count; i++) {
+        removed[list[i]] = 1
+      }
+    }
+
+    !done && /^module / {
+      header = 1
+    }
+    header {
+      text = text $0
+      if ($0 !~ /\);/) {
+        next
+      }
+      header = 0
+      done = 1
+      start = index(text, "(")
+      body = substr(text, start + 1)
+      sub(/\);.*$/, "", body)
+      count = split(body, names, ",")
+      kept = ""
+      for (i = 1; i <= count; i++) {
+        name = names[i]
+        gsub(/ /, "", name)
+        if (name in removed) {
+          listed[name]++
+        } else {
+          kept = kept (kept == "" ? "" : ",\n    ") name
+        }
+      }
+      print substr(text, 1, start) kept ");"
+      next
+    }
+
+    /^ *output / {
+      name = $NF
+      sub(/;$/, "", name)
+      if (name in removed) {
+        declared[name]++
+        sub(/output/, "wire")
+      }
+    }
+    {
+      print
+    }
+
+    END {
+      for (name in removed) {
+        if (listed[name] != 1 || declared[name] != 1) {
+          print "equiv.sh: output " name " is not a port of the netlist" > "/dev/stderr"
+          failed = 1
+        }
+      }
+      exit failed
+    }
+  ' "$netlist" > "$work/in/net.v"
+fi
 
 # An x in the reference may take any value where the RTL leaves values open.
 golden_x=free
@@ -59,6 +131,7 @@ fi
 # Job
 # ----------------------------------------------------------------------------
 
+budget=${EQUIV_BUDGET_S:-3600}
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -77,10 +150,12 @@ fi
   echo "constants: {scan_en: 0, test_mode: 0}"
   echo "hints: ['in/stages']"
   echo "threads: ${THREADS:-8}"
-  echo "budget_wall_s: ${EQUIV_BUDGET_S:-3600}"
+  echo "budget_wall_s: $budget"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$work/job.yaml"
 
+# A hard limit stands behind the checker's own budget, so that a run that
+# hangs fails as well.
 cd "$work"
-eqcheck --config job.yaml
+timeout $((budget + 600)) eqcheck --config job.yaml

@@ -21,6 +21,16 @@ SYNTH_RUN = gatesyn $(SYNTH_SCRIPT) > $(1) 2>&1
 
 PNR_VERSION = $(shell laypnr --version)
 
+# Options of the tree builder's own, read by flow/cts.tcl: a bound on skew
+# within the specification's 30 ps budget (the builder otherwise spends skew
+# on timing), a clock pin slew aim under sign-off's 60 ps, in ps, and no
+# wide-spaced rule on the tree's upper nets. With the rule, the lane's
+# branch came out 40 ps later than the rest once routed.
+export CTS_ARGS = -max_skew 25 -max_sink_slew 55 -apply_ndr none
+
+# Router commands of its own, sourced by each stage as it opens
+export PNR_STAGE_HOOK = tools/stage_hook.tcl
+
 # $(call PNR_RUN,log,script)
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null
 
