@@ -28,7 +28,7 @@ SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 export BUILD_DIR PLATFORM_DIR THREADS RTL_LIST SDC_FLOW SDC_FUNC SDC_SHIFT SIGNOFF_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: all model bench synth equiv floorplan place cts route route_results finish gds early test ci signoff checks check-floorplan check-clocks clean FORCE
+.PHONY: all model bench synth equiv floorplan place cts route eco route_results finish gds early test ci signoff checks check-floorplan check-clocks check-bumps bump-sources clean FORCE
 
 all: route
 
@@ -111,12 +111,12 @@ equiv: $(EQUIV_NETLIST)
 
 # Each stage reads the previous stage's database and writes its own, with a
 # DEF beside it.
-STAGE_SCRIPTS = flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/finish.tcl
-FLOW_SHARED   = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+STAGE_SCRIPTS = flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl
+FLOW_SHARED   = flow/settings.tcl flow/procedures.tcl flow/picture.tcl
 
 # $(call layout_stage,stage,previous result,script)
 define layout_stage
-$$(STAMP_DIR)/$(1): $(2) $(3) $$(FLOW_SHARED) $$(SDC_FILES) tools/tools.mk FORCE
+$$(STAMP_DIR)/$(1): $(2) $(3) $$(FLOW_SHARED) $$(SDC_FILES) tools/tools.mk $$(PNR_STAGE_HOOK) FORCE
 	$$(call stamp,$$(PNR_VERSION) $$(PLATFORM_DIR))
 
 $$(BUILD_DIR)/$(1).odb: $$(STAMP_DIR)/$(1)
@@ -130,16 +130,18 @@ $(eval $(call layout_stage,2_floorplan,$(BUILD_DIR)/1_synth.v,flow/floorplan.tcl
 $(eval $(call layout_stage,3_place,$(BUILD_DIR)/2_floorplan.odb,flow/place.tcl))
 $(eval $(call layout_stage,4_cts,$(BUILD_DIR)/3_place.odb,flow/cts.tcl))
 $(eval $(call layout_stage,5_route,$(BUILD_DIR)/4_cts.odb,flow/route.tcl))
-$(eval $(call layout_stage,6_final,$(BUILD_DIR)/5_route.odb,flow/finish.tcl))
+$(eval $(call layout_stage,5_eco,$(BUILD_DIR)/5_route.odb,flow/eco.tcl))
+$(eval $(call layout_stage,6_final,$(BUILD_DIR)/5_eco.odb,flow/finish.tcl))
 
-# Router DRC and slack after routing, against signoff/pending
-route_results: $(BUILD_DIR)/5_route.odb
-	$(call ROUTE_RESULTS,$(LOG_DIR)/5_route.log)
+# Router DRC and extracted slack after the last repair, against signoff/pending
+route_results: $(BUILD_DIR)/5_eco.odb
+	$(call ROUTE_RESULTS,$(LOG_DIR)/5_eco.log)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
+eco:       $(BUILD_DIR)/5_eco.odb
 finish:    $(BUILD_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------------

@@ -29,15 +29,38 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The RTL's gates are the kit's ICGx2, too weak to drive the root of a
+# subtree of several thousand registers: routed, the hash unit's gate output
+# reached 305 ps of slew and put its registers 120 ps behind the rest.
+# Each gate becomes the strongest plain ICG before the tree is built.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && $master ne $clock_gate_cell} {
+    $inst swapMaster $gate_master
+    incr resized
+  }
+}
+puts "cts: $resized clock gates resized to $clock_gate_cell"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# CTS_ARGS adds options of the tree builder in use, for skew and clock pin
+# slew.
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $cts_sink_cluster \
-  -balance_levels
+  -balance_levels \
+  {*}$cts_args
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
@@ -54,67 +77,6 @@ estimate_parasitics -placement
 # closest to an aim, each micron costing another 0.2 ps. The aim starts at
 # the registers' mean less the early offset and the buffer, and three passes
 # correct it by what the SRAM missed.
-proc tree_nets {root} {
-  set nets [list $root]
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-        lappend queue [$output getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-proc pin_arrival {inst pin} {
-  set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    return ""
-  }
-  return $arrival
-}
-
-proc best_tap {root x y target} {
-  global dbu
-  set candidates {}
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      set arrival [pin_arrival $driver [[$iterm getMTerm] getName]]
-      if {$arrival eq ""} {
-        continue
-      }
-      lassign [$driver getLocation] driver_x driver_y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      lappend candidates [list $net 0.0 $distance $arrival]
-    }
-  }
-  set best [list $root 1e30 0.0 0.0]
-  foreach candidate $candidates {
-    lassign $candidate net error distance arrival
-    set cost [expr {abs($arrival + 0.5 * $distance - $target) + 0.2 * $distance}]
-    if {$cost < [lindex $best 1]} {
-      set best [list $net $cost $distance $arrival]
-    }
-  }
-  return $best
-}
-
 set register_arrivals {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"] {
   set arrival [get_property $pin arrival_max_rise]

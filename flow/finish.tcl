@@ -8,7 +8,7 @@ source $flow_dir/procedures.tcl
 
 set_thread_count $::env(THREADS)
 set ::clock_tree_built 1
-open_stage 5_route
+open_stage 5_eco
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -106,7 +106,7 @@ set tile_h   [expr {($core_height - $south_h - ($tile_rows - 1) * $cross_width) 
 set channel  [expr {$tile_w - 2 * $bank_w - 2 * $macro_gap}]
 puts [format "floorplan: %d lanes, west zone %.2f um, lane tile %.2f x %.2f um, channel %.2f um, south strip %.2f um" \
   $lane_count $west_zone_width $tile_w $tile_h $channel $south_h]
-if {$channel < $lane_channel_min || $tile_h < 2 * $bank_h + 2 * $macro_gap} {
+if {$channel < $lane_channel_min || $tile_h < 2 * $bank_h + 3 * $macro_gap} {
   error "floorplan: the core is too small for the lane tiles"
 }
 
@@ -124,7 +124,9 @@ proc tile_origin {lane} {
 # ----------------------------------------------------------------------------
 
 # Every macro keeps its pins (M4, west edge in R0) towards the logic that
-# drives it: MY turns them east. None is rotated.
+# drives it: MY turns them east. None is rotated. Stacked macros stand a gap
+# apart, because a pin 48 nm from the edge, accessed on M4, breaks the wide
+# spacing to a neighbour's obstruction when the two abut.
 set west_top     [expr {$core_y + $core_height - $macro_gap}]
 set nonce_w      $width(fakeram_256x64)
 set nonce_h      $height(fakeram_256x64)
@@ -133,7 +135,7 @@ set nonce_x2     [expr {$nonce_x + $nonce_w + $nonce_channel}]
 set transcript_x [expr {$nonce_x2 + $nonce_w + $hash_gap}]
 set hash_x2      [expr {$transcript_x + $nonce_w + $hash_channel}]
 set install_x    [expr {$core_x + $core_width - $east_zone_width + $macro_gap}]
-set install_y    [expr {$core_y + $core_height / 2 - 2 * $height(fakeram7_128x64)}]
+set install_y    [expr {$core_y + $core_height / 2 - 2 * $height(fakeram7_128x64) - 1.5 * $macro_gap}]
 
 set placed 0
 foreach inst $macros {
@@ -150,7 +152,7 @@ foreach inst $macros {
     lane {
       lassign [tile_origin $first] tile_x tile_y
       set slot [expr {$second % 2}]
-      set y [expr {$tile_y + ($tile_h - 2 * $bank_h) / 2 + $slot * $bank_h}]
+      set y [expr {$tile_y + ($tile_h - 2 * $bank_h - $macro_gap) / 2 + $slot * ($bank_h + $macro_gap)}]
       if {$second < 2} {
         set x [expr {$tile_x + $macro_gap}]
         set orientation MY
@@ -180,12 +182,12 @@ foreach inst $macros {
     }
     state {
       set x $hash_x2
-      set y [expr {$west_top - $nonce_h - ($first + 1) * ($height($master) + $macro_gap)}]
+      set y [expr {$west_top - $nonce_h - $macro_gap - ($first + 1) * ($height($master) + $macro_gap)}]
       set orientation R0
     }
     install {
       set x $install_x
-      set y [expr {$install_y + $first * $height($master)}]
+      set y [expr {$install_y + $first * ($height($master) + $macro_gap)}]
       set orientation MY
     }
     default {

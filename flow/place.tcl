@@ -57,6 +57,10 @@ puts "place: $swapped flops swapped for scan flops"
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 global_placement -density $place_density -timing_driven -routability_driven
 
+# Every port gets a buffer of its own, so that the outside sees one known
+# load or driver.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 join_fences

@@ -46,6 +46,11 @@ proc open_stage {previous} {
   set_layer_rc -layer M8 -resistance $m8_resistance
   set_layer_rc -layer M9 -resistance $m9_resistance
   set_dont_use $dont_use_cells
+
+  # Settings of the router in use, from the make include of the tools
+  if {[info exists ::env(PNR_STAGE_HOOK)]} {
+    source $::env(PNR_STAGE_HOOK)
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -120,4 +125,74 @@ proc clock_root {iterm} {
     set net $next
   }
   return ""
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree taps
+# ----------------------------------------------------------------------------
+
+# The nets of a clock tree from its root down through buffers, without the
+# SRAM taps and without the branches behind clock gates.
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_arrival {inst pin} {
+  set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+# The tree net whose driver's arrival plus 0.5 ps a micron of wire to
+# (x, y) comes closest to a target arrival, each micron costing another
+# 0.2 ps.
+proc best_tap {root x y target} {
+  global dbu
+  set candidates {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set arrival [pin_arrival $driver [[$iterm getMTerm] getName]]
+      if {$arrival eq ""} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      lappend candidates [list $net 0.0 $distance $arrival]
+    }
+  }
+  set best [list $root 1e30 0.0 0.0]
+  foreach candidate $candidates {
+    lassign $candidate net error distance arrival
+    set cost [expr {abs($arrival + 0.5 * $distance - $target) + 0.2 * $distance}]
+    if {$cost < [lindex $best 1]} {
+      set best [list $net $cost $distance $arrival]
+    }
+  }
+  return $best
 }

@@ -31,7 +31,10 @@ dict for {layer adjustment} $grt_adjustment {
 
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
+# Slew and capacitance first, so that setup repair sizes the buffers that
+# this adds on long nets.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 join_fences

@@ -113,7 +113,7 @@ set m9_resistance 8.9e-3
 set place_density   0.62
 set tap_distance    25
 set macro_halo      1.0
-set hold_margin     5.0
+set hold_margin     10.0
 set setup_margin    0.0
 set slvt_share_max  0.28
 
@@ -143,8 +143,9 @@ set sync_first_stage {[./]stage1}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_buffers      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_gate_cell  ICGx5_ASAP7_75t_L
 set cts_sink_cluster 20
 set sram_clock_lead  50.0
 set sram_tap_buffer  BUFx8_ASAP7_75t_L
@@ -155,4 +156,12 @@ set sram_tap_delay   20.0
 # ----------------------------------------------------------------------------
 
 set grt_adjustment  {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.1 M7 0.15}
+
+# Repair on extracted parasitics of the routed design, in ps
+set eco_setup_margin 15.0
+set eco_hold_margin  5.0
+set gate_balance_min 10.0
+set gate_balance_passes 2
+set gate_delay_buffer BUFx4_ASAP7_75t_L
+set gate_delay_step  20.0
 set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

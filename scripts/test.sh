@@ -67,7 +67,7 @@ units_job=$!
 # The flow at full size, as far as its stage scripts exist
 flow_ok=1
 step synth make synth || flow_ok=0
-for stage in floorplan place cts route finish; do
+for stage in floorplan place cts route eco finish; do
   if [ $flow_ok -eq 0 ]; then
     skip "$stage" "an earlier stage failed"
   elif [ ! -f "flow/$stage.tcl" ]; then
@@ -79,7 +79,7 @@ for stage in floorplan place cts route finish; do
 done
 
 # Router DRC and slack against signoff/pending
-if [ -f "$BUILD_DIR/5_route.odb" ]; then
+if [ -f "$BUILD_DIR/5_eco.odb" ]; then
   step route_results make route_results
 else
   skip route_results "the design was not routed"
