@@ -207,8 +207,17 @@ ci:
 signoff: $(BUILD_DIR)/6_final.gds
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) checks || status=1; exit $$status
 
+# IR feed points for sign-off, from the bump list that the power grid writes
+BUMP_SOURCES = signoff/$(TOP).bumps.toml
+
+bump-sources: $(BUILD_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/bump_sources.py $(BUILD_DIR)/bumps.csv $(BUMP_SOURCES)
+
+check-bumps: $(BUILD_DIR)/2_floorplan.odb
+	@$(PYTHON) scripts/bump_sources.py $(BUILD_DIR)/bumps.csv $(BUMP_SOURCES) --check
+
 # The project's own checks on the layout
-CHECKS ?= check-floorplan check-clocks check-reset check-scan
+CHECKS ?= check-floorplan check-bumps check-clocks check-reset check-scan
 
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status

@@ -111,6 +111,13 @@ else
   step check_floorplan make check-floorplan
 fi
 
+# IR feed points of the sign-off configuration against the power grid's bumps
+if [ -f "$BUILD_DIR/bumps.csv" ]; then
+  step check_bumps make check-bumps
+else
+  skip check_bumps "the power grid was not built"
+fi
+
 # Reset from an unknown state, on the RTL
 step check_reset make check-reset
 

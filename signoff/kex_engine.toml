@@ -2,7 +2,7 @@
 # kex_engine.toml : sign-off configuration of kex_engine, revision A0
 # ============================================================================
 
-include  = "signoff/kex_engine.limits.toml"
+include  = ["signoff/kex_engine.limits.toml", "signoff/kex_engine.bumps.toml"]
 design   = "design.json"
 patience = 3
 
