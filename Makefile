@@ -105,6 +105,24 @@ EQUIV_NETLIST ?= $(BUILD_DIR)/1_synth.v
 equiv: $(EQUIV_NETLIST)
 	$(call EQUIV_RUN,$(EQUIV_NETLIST),$(BUILD_DIR)/synth_stages,$(BUILD_DIR)/equiv,$(LOG_DIR)/equiv.log)
 
+# The final netlist against the RTL, with scan held off. The scan outputs
+# are left out of both designs, because the RTL ties them low and the
+# netlist drives them from the chains.
+FINAL_NETLIST        = $(BUILD_DIR)/6_final.v
+EQUIV_FINAL_NETLIST ?= $(FINAL_NETLIST)
+
+.PHONY: equiv-final
+
+$(FINAL_NETLIST): $(BUILD_DIR)/6_final.odb scripts/final_netlist.tcl
+	@mkdir -p $(LOG_DIR)
+	FINAL_NETLIST=$@ $(call CHECK_PNR_RUN,$(LOG_DIR)/final_netlist.log,scripts/final_netlist.tcl)
+	@grep -h '^final_netlist: ' $(LOG_DIR)/final_netlist.log
+
+equiv-final: $(EQUIV_FINAL_NETLIST)
+	@EQUIV_REMOVED_PORTS=scan_out \
+	  $(call EQUIV_RUN,$(EQUIV_FINAL_NETLIST),$(BUILD_DIR)/synth_stages,$(BUILD_DIR)/equiv_final,$(LOG_DIR)/equiv_final.log); \
+	  status=$$?; grep -h 'Verdict: ' $(LOG_DIR)/equiv_final.log; exit $$status
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------

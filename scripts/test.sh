@@ -92,6 +92,13 @@ else
   skip equiv "no netlist was built"
 fi
 
+# The final netlist against the RTL
+if [ -f "$BUILD_DIR/6_final.odb" ]; then
+  step equiv_final make equiv-final
+else
+  skip equiv_final "the design was not finished"
+fi
+
 # Constraints and taps on the placed design, else on the netlist
 if [ -f "$BUILD_DIR/3_place.def" ]; then
   step early signoff run signoff/kex_engine.toml --early "$BUILD_DIR/3_place.def"
