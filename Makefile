@@ -261,3 +261,61 @@ check-clocks: $(BUILD_DIR)/6_final.def
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Liberty and SPEF come one corner a session. The SDC of each mode is
+# written with the SS parasitics in place.
+VIEW_DIR     = $(BUILD_DIR)/views
+VIEW_CORNERS = SS FF TT
+VIEW_MODES   = func shift
+VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl
+VIEW_FILES   = $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+
+.PHONY: views check-lef
+
+views: $(VIEW_FILES) check-lef
+
+$(VIEW_DIR)/$(TOP).lef: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS)
+	@mkdir -p $(LOG_DIR)
+	VIEW_KIND=abstract $(call PNR_RUN,$(LOG_DIR)/views_abstract.log,flow/views.tcl)
+
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v &: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS)
+	@mkdir -p $(LOG_DIR)
+	VIEW_KIND=netlist $(call PNR_RUN,$(LOG_DIR)/views_netlist.log,flow/views.tcl)
+
+$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(LOG_DIR)
+	VIEW_KIND=timing VIEW_CORNER=$* $(call PNR_RUN,$(LOG_DIR)/views_$*.log,flow/views.tcl)
+
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_SS.spef $(VIEW_SCRIPTS) $(SDC_FILES)
+	@mkdir -p $(LOG_DIR)
+	VIEW_KIND=constraints VIEW_CORNER=SS VIEW_MODE=$* $(call PNR_RUN,$(LOG_DIR)/views_$*.log,flow/views.tcl)
+
+# The NIC's M7 tracks open and the block's own blocked, in the LEF
+check-lef: $(VIEW_DIR)/$(TOP).lef
+	@tclsh scripts/check_lef_tracks.tcl $<
+
+# ----------------------------------------------------------------------------
+# Congestion picture
+# ----------------------------------------------------------------------------
+
+# The open global router routes the clock tree stage's DEF with the route
+# stage's layers and adjustments, and draws its congestion map over the
+# layout. The clock tree stage is read because its clock nets carry their
+# tree and rules, as the route stage sees them.
+CONGESTION_DEF ?= $(BUILD_DIR)/4_cts.def
+
+.PHONY: congestion
+
+congestion: $(BUILD_DIR)/congestion.png
+
+$(BUILD_DIR)/congestion.png $(BUILD_DIR)/congestion.txt &: $(CONGESTION_DEF) flow/congestion_picture.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(CONGESTION_DEF) \
+	  openroad -threads $(THREADS) -no_splash -exit flow/congestion_picture.tcl > $(LOG_DIR)/congestion.log 2>&1
+	@sed '/^Zone boxes/,$$d' $(BUILD_DIR)/congestion.txt

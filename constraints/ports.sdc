@@ -10,7 +10,11 @@
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views set ideal_port_drivers, so that no driving cell's delay
+# enters the arcs of the block's model.
+if {![info exists ::ideal_port_drivers] || !$::ideal_port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # Sign-off's SDC procedures for port budgets stand beside its command.

@@ -138,12 +138,19 @@ No scan shift simulation through the chains has been run yet.
 8 Hand-off views
 ================
 
-The views below are to be built from a clean checkout by make, for revision
-A0 and for revision B0. Liberty models will cover the slow (SS) and fast (FF)
-corners in the functional mode, and figures in them that rest on the SRAMs'
-typical-only views are estimates. Only the GDS target exists so far, and no
-view has been handed off. The SRAM cells of the GDS are empty, because the
-kit's fakeram models have no layout.
+The views below are built from a clean checkout by ``make gds`` and
+``make views``, into the build folder's views/ directory, for revision A0.
+Revision B0 will get the same set. Each Liberty model and SPEF file is
+written in a session of its own with only its corner's libraries loaded, so
+no corner's delays leak into another's model. The models are written from
+the functional mode's constraints without the port driving cells, so that a
+driver's delay is not counted into every arc, and they carry the block's 5%
+derates (10% on the SRAMs), so a top level must not derate them again. The
+model leaves out the path exceptions between clk_core and clk_fab, which
+makes those arcs tighter than the block. Figures that rest on the SRAMs'
+typical-only views are estimates. The extraction rules have one model, so
+the three SPEF files hold the same parasitics. The SRAM cells of the GDS are
+empty, because the kit's fakeram models have no layout.
 
 .. table:: Hand-off views
 
@@ -151,10 +158,13 @@ kit's fakeram models have no layout.
    View                         Make target      Content
    ===========================  ===============  ============================================
    GDS                          ``gds``          merged layout of the block
-   LEF                          not yet written  abstract with pins, obstructions and the
-                                                 open M7 tracks
-   Liberty, per corner          not yet written  timing model of the block's ports
-   netlist                      not yet written  routed Verilog netlist
-   SPEF                         not yet written  parasitics of the routed block
-   SDC                          not yet written  constraints of both modes
+   LEF                          ``views``        abstract with pins and obstructions, every
+                                                 reserved M7 track open and the block's own
+                                                 M7 tracks blocked (``make check-lef``)
+   Liberty, SS, FF and TT       ``views``        timing model of the block's ports, mode func
+   netlist                      ``views``        routed Verilog netlist, with and without
+                                                 supply pins
+   SPEF, SS, FF and TT          ``views``        parasitics of the routed block
+   SDC, func and shift          ``views``        constraints of both modes as read on the
+                                                 final layout at SS
    ===========================  ===============  ============================================
