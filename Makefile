@@ -222,8 +222,9 @@ ci:
 
 # The whole design from a clean checkout to GDS, then every sign-off check
 # and the project's own checks.
+# SIGNOFF_ARGS passes options such as -j 4 or --record.
 signoff: $(BUILD_DIR)/6_final.gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; $(MAKE) checks || status=1; exit $$status
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) checks || status=1; exit $$status
 
 # IR feed points for sign-off, from the bump list that the power grid writes
 BUMP_SOURCES = signoff/$(TOP).bumps.toml

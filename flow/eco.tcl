@@ -183,13 +183,13 @@ set_dont_touch [get_nets -quiet {clknet_* sram_clock_*}]
 set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_*}]
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Hold buffers and the cells that make room for them lengthen some routes,
 # so slew is checked once more.
-repair_design
+repair_design -slew_margin $eco_slew_margin
 join_fences
 detailed_placement
 check_placement -verbose

@@ -319,12 +319,21 @@ foreach chain $chains {
   }
   set flops [concat [lrange $flops 0 [expr {$tail - 1}]] [lrange $flops [expr {$tail + 1}] end] [list [lindex $flops $tail]]]
 
+  # The scan input was unconnected when the ports got their buffers, so it
+  # gets one now, at its pin, to drive the way to the chain's first flop.
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in_$chain_index]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block scan_in_$chain_index]
+    $scan_in connect $port_net
   }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] scan_in_buffer_$chain_index]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain_index]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
+  set pin_box [$scan_in getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round($pin_buffer_offset * $dbu)}]
+  $buffer setPlacementStatus PLACED
   set position 0
   foreach flop $flops {
     [$flop findITerm SI] connect $previous

@@ -138,6 +138,8 @@ set scan_swap {
   DFFLQNx3_ASAP7_75t_ SDFLx3_ASAP7_75t_
 }
 set sync_first_stage {[./]stage1}
+set scan_port_buffer  BUFx4_ASAP7_75t_R
+set pin_buffer_offset 2.5
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -160,6 +162,9 @@ set grt_adjustment  {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.1 M7 0.15}
 # Repair on extracted parasitics of the routed design, in ps
 set eco_setup_margin 15.0
 set eco_hold_margin  5.0
+
+# Share of the slew limit, in percent, kept for what routing adds
+set eco_slew_margin  15
 set gate_balance_min 10.0
 set gate_balance_passes 2
 set gate_delay_buffer BUFx4_ASAP7_75t_L
