@@ -151,8 +151,9 @@ for {set pass 1} {$pass <= $gate_balance_passes} {incr pass} {
       set count [expr {max(1, round(-$offset / $gate_delay_step))}]
       set net $source
       for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_buffer] gate_delay_${pass}_${index}_[$inst getId]]
-        set output [odb::dbNet_create $block gate_delay_${pass}_${index}_[$inst getId]]
+        set name   gate_delay_${pass}_${index}_[$inst getId]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_buffer] $name]
+        set output [odb::dbNet_create $block ${name}_out]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
