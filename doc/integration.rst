@@ -80,11 +80,13 @@ M8 and M9 over the block carry the block's power mesh and no chip signals.
 ===============
 
 The block has one supply, VDD, and ground, VSS, with no power domains and no
-switches. Its M8 and M9 mesh is fed from the chip's bumps on a 50 um grid, at
-36 sites over the block, 18 for VDD and 18 for VSS. The static IR drop limit of
-3% on each rail is used up inside the block, measured from the bump points, so
-the bumps must land on the block's M9 stripes at those sites. A drop above the
-bumps is the chip's. No IR drop analysis of the block has been run yet.
+switches. Its M8 and M9 mesh is fed from the chip's bumps, 16 um pads in seven
+columns 50 um apart centred on the core, VDD on four rows and VSS on the three
+rows between, 49 sites in all. The static IR drop limit of 3% on each rail is
+used up inside the block, measured from the bump points, so the bumps must
+land on the block's M9 straps at those sites. The feed points that sign-off
+uses are listed in signoff/kex_engine.bumps.toml, generated from the layout.
+A drop above the bumps is the chip's.
 
 5 Install port
 ==============

@@ -438,6 +438,11 @@ or the logic that drives it. The placement by unit is listed below.
    install banks            a stack of four at the middle of the east zone               MY
    =======================  ===========================================================  ===========
 
+Banks stacked in one column stand 1 um apart. The lowest pin of a bank lies
+48 nm above its edge, and with two banks abutting its M4 access broke the
+wide-metal spacing to the lower bank's obstruction (Run record: clock tree and
+closure, runs 5 to 9, section 1).
+
 The hash column east of the channel is 138.6 um high and the transcript column
 west of it 129 um, both within the core height of 166.6 um. Stacking the nonce
 and hash banks in facing columns lets them fit that height at one lane.
@@ -470,11 +475,20 @@ capacity left to the block is two thirds.
 ---------------
 
 Power uses the M1 and M2 rails of the rows, M5 and M6 straps on a 5.4 um pitch
-that also cross the macros' M4 supply pins, and an M8 and M9 mesh on pitches
-of 27 um and 25 um. The mesh is fed from the chip's bumps on a 50 um grid,
-which gives 36 sites over the one-lane block, 18 for VDD and 18 for VSS. M7
-carries only the via landings between M6 and M8, placed off the reserved
-tracks.
+that also cross the macros' M4 supply pins, and an M8 and M9 mesh of 1.6 um
+straps on the same 5.4 um pitch, VDD and VSS alternating. M8 and M9 carry no
+signals, so their straps are as wide and as dense as the layers' 2 um maximum
+width and 1 um wide-metal spacing allow. Each M8 strap lies over an M6 strap
+of its net. M7 carries only the via landings between M6 and M8, one every
+0.768 um along each M6 strap, placed off the reserved tracks.
+
+The mesh is fed from the chip's bumps, 16 um pads in seven columns 50 um
+apart, centred on the core. VDD bumps stand on four rows 50 um apart and VSS
+bumps on the three rows between them, 28 and 21 sites over the one-lane
+block. Each pad feeds the M9 straps of its net that it covers. A first mesh of
+1.6 um straps on pitches of 27 um (M8) and 25 um (M9), fed at 18 sites a net
+that left the east edge without a bump, dropped 17.4% on VDD and 9.3% on VSS
+at sign-off (layout run 9), against the specification's 3%.
 
 13 Clock structure
 ==================
@@ -488,7 +502,17 @@ setup margin for it (section 15.1). The clock-gate outputs of the lanes and
 the hash unit are branches of the same tree, and their enables come from
 registers on the ungated tree (section 9.2). clk_fab drives only ahb_bridge
 and has a small tree of its own. Both trees are built for the 30 ps of skew in
-the timing budget.
+the timing budget, with buffers of BUFx8 and up in LVT.
+
+In the layout each gate is an ICGx5 in LVT. The RTL's ICGx2 could not drive
+the root of a subtree of several thousand registers and put the hash unit's
+registers 120 ps late once routed. The tree builder balances the gated
+branches on estimated wires, and routed they came out 35 ps apart from the
+ungated registers. After routing, the repair stage therefore measures each
+gate's registers against the ungated ones on extracted parasitics and moves
+the gate's clock input, to an earlier tree net or behind delay buffers, until
+the means agree within 10 ps. The spread left inside the branches keeps the
+skew above the budget (Run record: clock tree and closure, runs 5 to 9).
 
 14 Spare cells
 ==============

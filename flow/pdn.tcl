@@ -15,12 +15,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Each M8 strap lies over an M6 strap of its own net. M9 power straps run
-# at x = 12.5 um plus multiples of 25 um, ground straps halfway between, so
-# both bump grids fall on straps of their net.
+# Each M8 strap lies over an M6 strap of its own net. M9 carries nothing
+# but power, so its straps are as dense as the wide-metal spacing allows,
+# and the bumps feed them directly. M8 stays sparse: straps on the pitch of
+# M6 put 5 times as many via landings on M7 and metal over its wires, and
+# cost 80 ps of clock insertion and 25 ps of setup (layout run 10).
 set m6_offset 1.0
 set m8_offset [expr {$m6_offset + $m6_width / 2 - $m8_width / 2 + $m6_pitch}]
-set m9_offset [expr {$m9_pitch / 2 - $core_x - $m9_width / 2}]
+set m9_offset 1.0
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
@@ -112,16 +114,55 @@ foreach net_name {VDD VSS} {
 # Bumps and checks
 # ----------------------------------------------------------------------------
 
-# Power bumps stand at (37.5 + 50i, 25 + 50j) um, ground bumps at
-# (50 + 50i, 50 + 50j) um, on the M9 straps. The list feeds the IR check.
+# The bumps of both nets stand in columns 50 um apart, centred on the core,
+# power bumps on rows 50 um apart and ground bumps on the rows between. Each
+# 16 um pad feeds the M9 straps of its net that it covers, at points 3 um
+# apart along them. The list of feed points is the IR check's.
+set columns [expr {int($core_width / $bump_pitch) + 1}]
+set rows    [expr {int($core_height / $bump_pitch) + 1}]
+set first_x [expr {$core_x + ($core_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {$core_y + ($core_height - ($rows - 1) * $bump_pitch) / 2}]
+set feed_reach [expr {floor(($bump_pad - $m9_width) / 2 / $bump_feed_step) * $bump_feed_step}]
+
 set bump_file [open $build_dir/bumps.csv w]
 puts $bump_file "net,layer,x_um,y_um"
-foreach {net_name x_start y_start} {VDD 37.5 25.0 VSS 50.0 50.0} {
-  for {set x $x_start} {$x < $core_x + $core_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $y_start} {$y < $core_y + $core_height} {set y [expr {$y + $bump_pitch}]} {
-      puts $bump_file "$net_name,M9,$x,$y"
+foreach {net_name row_shift} {VDD 0.0 VSS 0.5} {
+  # M9 straps as drawn, since the generator trims them past the last M8
+  # strap that they meet
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
     }
   }
+  set points 0
+  for {set row -1} {$row <= $rows} {incr row} {
+    set y [expr {$first_y + ($row + $row_shift) * $bump_pitch}]
+    if {$y - $bump_pad / 2 < $core_y || $y + $bump_pad / 2 > $core_y + $core_height} {
+      continue
+    }
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$first_x + $column * $bump_pitch}]
+      foreach strap $straps {
+        lassign $strap strap_x strap_bottom strap_top
+        if {abs($strap_x - $x) > ($bump_pad - $m9_width) / 2} {
+          continue
+        }
+        for {set feed [expr {-$feed_reach}]} {$feed <= $feed_reach} {set feed [expr {$feed + $bump_feed_step}]} {
+          set feed_y [expr {$y + $feed}]
+          if {$feed_y - $m9_width / 2 < $strap_bottom || $feed_y + $m9_width / 2 > $strap_top} {
+            continue
+          }
+          puts $bump_file [format "%s,M9,%.3f,%.3f" $net_name $strap_x $feed_y]
+          incr points
+        }
+      }
+    }
+  }
+  puts "pdn: $points feed points on $net_name"
 }
 close $bump_file
 
