@@ -49,10 +49,10 @@ skip() {
   skipped=$((skipped + 1))
 }
 
-# Sign-off checks on the sources, beside the flow. Coverage joins them from
-# RTL freeze on.
+# Sign-off checks on the sources, beside the flow, coverage among them since
+# the RTL freeze
 (
-  signoff run signoff/kex_engine.toml --only lock,design,bench,mutants > "$CI_DIR/signoff_sources.log" 2>&1
+  signoff run signoff/kex_engine.toml --only lock,design,bench,coverage,mutants > "$CI_DIR/signoff_sources.log" 2>&1
   echo $? > "$CI_DIR/signoff_sources.status"
 ) &
 sources_job=$!
