@@ -130,7 +130,7 @@ equiv-final: $(EQUIV_FINAL_NETLIST)
 # Each stage reads the previous stage's database and writes its own, with a
 # DEF beside it.
 STAGE_SCRIPTS = flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl flow/finish.tcl
-FLOW_SHARED   = flow/settings.tcl flow/procedures.tcl flow/picture.tcl
+FLOW_SHARED   = flow/settings.tcl flow/procedures.tcl flow/pdn.tcl flow/picture.tcl
 
 # $(call layout_stage,stage,previous result,script)
 define layout_stage
