@@ -66,10 +66,10 @@ The findings of the review of the plan are listed below.
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 5   | The first ClientHello after reset is     | medium   | The entry count makes all unwritten    | nonce filter model (all start contents), | Model run, no error.       |
    |     | compared with unwritten words. The       |          | entries invalid. Models that overwrite | nonce_filter_tb (zero fingerprint first  | nonce_filter_tb and replay |
-   |     | decision is X in four-state simulation,  |          | stand behind each SRAM wrapper.        | after reset), replay (two nonces whose   | pass. Four-state           |
-   |     | and zeroed banks would reject a nonce    |          |                                        | words XOR to zero), four-state reset     | simulation not yet run.    |
-   |     | whose words XOR to zero. The kit's macro |          |                                        | simulation with a ClientHello in the     |                            |
-   |     | models OR their writes or hold nothing.  |          |                                        | first cycle after reset                  |                            |
+   |     | decision is X in four-state simulation,  |          | stand behind each SRAM wrapper.        | after reset), replay (two nonces whose   | pass. check-reset (four-   |
+   |     | and zeroed banks would reject a nonce    |          |                                        | words XOR to zero), four-state reset     | state, a ClientHello from  |
+   |     | whose words XOR to zero. The kit's macro |          |                                        | simulation with a ClientHello in the     | the first cycle after      |
+   |     | models OR their writes or hold nothing.  |          |                                        | first cycle after reset                  | reset) passes in CI.       |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 6   | rst_core_n falls 100 ps after an edge    | medium   | Replaced by row 18. The handshake      | resets (core reset with a ServerHello in | resets passes.             |
    |     | while s_axis_tready is 1. The registers  |          | outputs fall on a clock edge, a        | progress and with a ClientHello half in, |                            |
@@ -83,32 +83,31 @@ The findings of the review of the plan are listed below.
    |     | write to STATUS clears all flags. The    |          | wins. Change 2 uses the same form.     | the flag), on A0 and B0                  |                            |
    |     | new event and ahb_irq are lost.          |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 8   | The budget took 50 ps clock to Q and 20  | high     | A times the digit is formed in         | placed timing at SS with scan flops and  | Flow estimate at SS, +12.6 |
-   |     | ps setup, where the kit's SS figures for |          | carry-save form a cycle ahead, so the  | clock gates, and the SLVT share check    | ps at placement (run 2)    |
-   |     | SDFHx1 are 98 and 36 ps (RVT) and 73 and |          | loop compresses at most ten rows in    | (kex_engine: Layout runs)                | and -0.7 ps at global      |
-   |     | 24 ps (LVT). The planned loop was about  |          | five levels. LVT in the loop, SLVT     |                                          | routing (run 3). SLVT      |
-   |     | 260 ps over in RVT and tight in LVT, and |          | only where a path fails. The budget is |                                          | 6.4%. Sign-off timing not  |
-   |     | an all-SLVT loop breaks the 28% limit.   |          | restated in kex_engine: Specification, |                                          | yet run.                   |
+   | 8   | The budget took 50 ps clock to Q and 20  | high     | A times the digit is formed in         | placed timing at SS with scan flops and  | Sign-off on layout run 11: |
+   |     | ps setup, where the kit's SS figures for |          | carry-save form a cycle ahead, so the  | clock gates, and the SLVT share check    | setup +26.2 ps at SS, hold |
+   |     | SDFHx1 are 98 and 36 ps (RVT) and 73 and |          | loop compresses at most ten rows in    | (kex_engine: Layout runs)                | +4.1 ps at FF, in func and |
+   |     | 24 ps (LVT). The planned loop was about  |          | five levels. LVT in the loop, SLVT     |                                          | shift. SLVT 7.3%. Met.     |
+   |     | 260 ps over in RVT and tight in LVT, and |          | only where a path fails. The budget is |                                          |                            |
+   |     | an all-SLVT loop breaks the 28% limit.   |          | restated in kex_engine: Specification, |                                          |                            |
    |     |                                          |          | section 15.1.                          |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 9   | A plain 21 um spare grid without the     | high     | Spare groups are placed by query: two  | floorplan and scan check (each cell      | Passes on the placed       |
-   |     | points over macros leaves cells at a     |          | columns in each lane channel, the      | within 15 um of a group) on the placed   | database of layout run 2.  |
-   |     | lane channel's edge 16 to 17 um from a   |          | centre lines of the lane zone and a    | and final databases                      | Final database not yet     |
-   |     | group, and cells in the scheduler's      |          | grid off the macros elsewhere. Layout  |                                          | checked.                   |
-   |     | cross 16.3 um away. Change 1 lands in    |          | run 3 places 202 groups of 12.         |                                          |                            |
+   |     | points over macros leaves cells at a     |          | columns in each lane channel, the      | within 15 um of a group) on the placed   | database of layout run 11, |
+   |     | lane channel's edge 16 to 17 um from a   |          | centre lines of the lane zone and a    | and final databases                      | 2,424 spare cells (2.1%).  |
+   |     | group, and cells in the scheduler's      |          | grid off the macros elsewhere. Layout  |                                          | Final database not         |
+   |     | cross 16.3 um away. Change 1 lands in    |          | run 3 places 202 groups of 12.         |                                          | checked.                   |
    |     | that cross.                              |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 10  | A 45 um lane channel holds at least      | medium   | Channel of at least 55 um. The centre  | global-route overflow and router         | Run 1 at four lanes        |
-   |     | 4,600 scan flops' worth of registers and |          | zone takes the lanes' share of area,   | violations of layout runs 1 to 3         | overflowed by 10,386       |
-   |     | 5,500 more cells at 62% to 78% local     |          | at least what the channel needs, so    | (kex_engine: Layout runs)                | tracks and left 2,041      |
-   |     | density, while escaping 2,084 macro pins |          | the one-lane tile is 123.5 by 151.6    |                                          | violations, worst at the   |
-   |     | on M4.                                   |          | um.                                    |                                          | centre column of lane      |
-   |     |                                          |          |                                        |                                          | banks. At one lane, runs 2 |
-   |     |                                          |          |                                        |                                          | and 3 overflow by 45 and   |
-   |     |                                          |          |                                        |                                          | 69 and leave 6 and 8       |
-   |     |                                          |          |                                        |                                          | violations, mostly M4      |
-   |     |                                          |          |                                        |                                          | spacing at SRAM pins.      |
-   |     |                                          |          |                                        |                                          | Open.                      |
+   | 10  | A 45 um lane channel holds at least      | medium   | Channel of at least 55 um. The centre  | global-route overflow and congestion     | runs/congestion.rst        |
+   |     | 4,600 scan flops' worth of registers and |          | zone takes the lanes' share of area,   | picture (Run record: routing             | (layout run 5): no         |
+   |     | 5,500 more cells at 62% to 78% local     |          | at least what the channel needs, so    | congestion), router violations of layout | overflow in OpenROAD's     |
+   |     | density, while escaping 2,084 macro pins |          | the one-lane tile is 123.5 by 151.6    | runs 1 to 9 (kex_engine: Layout runs)    | global route, 134 tracks   |
+   |     | on M4.                                   |          | um.                                    |                                          | in the flow's router, most |
+   |     |                                          |          |                                        |                                          | at the west face of the    |
+   |     |                                          |          |                                        |                                          | lane banks. No router      |
+   |     |                                          |          |                                        |                                          | violation since run 5,     |
+   |     |                                          |          |                                        |                                          | once stacked macros stood  |
+   |     |                                          |          |                                        |                                          | apart. Met at one lane.    |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 11  | The cell table counted spares twice and  | medium   | Bank outputs go through the bank       | first synthesis and placement counts     | Synthesis and placement    |
    |     | left out 8% to 24% of growth from scan   |          | select straight into the operand       | (Run record: trial synthesis, LANES)     | run. A lane is about       |
@@ -119,11 +118,11 @@ The findings of the review of the plan are listed below.
    |     |                                          |          | 3.2).                                  |                                          | 84,000 and 30. Not met,    |
    |     |                                          |          |                                        |                                          | open.                      |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 12  | In shift mode scan_en is 1 by case       | medium   | The flow times one constraint set with | sign-off timing in mode shift at FF,     | not yet run                |
-   |     | analysis and drives all clock gates'     |          | scan_en and test_mode free. Sign-off's | hold                                     |                            |
-   |     | test enables, so the flow times no edge  |          | modes set them by case analysis.       |                                          |                            |
-   |     | through the gates and never repairs      |          |                                        |                                          |                            |
-   |     | shift hold. A QN to SI pair with 30 ps   |          |                                        |                                          |                            |
+   | 12  | In shift mode scan_en is 1 by case       | medium   | The flow times one constraint set with | sign-off timing in mode shift at FF,     | Sign-off on layout run 11, |
+   |     | analysis and drives all clock gates'     |          | scan_en and test_mode free. Sign-off's | hold                                     | mode shift at FF: hold     |
+   |     | test enables, so the flow times no edge  |          | modes set them by case analysis.       |                                          | +4.1 ps, the same path as  |
+   |     | through the gates and never repairs      |          |                                        |                                          | in func (Run record: whole |
+   |     | shift hold. A QN to SI pair with 30 ps   |          |                                        |                                          | sign-off runs). Met.       |
    |     | of skew fails hold at FF.                |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 13  | The cycle count left out the final       | low      | Corrected in kex_engine:               | field_lane_tb (cycles of one ladder),    | field_lane_tb passes with  |
@@ -174,8 +173,8 @@ findings are listed below.
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 18  | rst_core_n asserts asynchronously and    | high     | The assertion is synchronized through  | resets (the four handshake outputs       | Fixed in the design.       |
    |     | gates s_axis_tready, m_axis_tvalid,      |          | reset_sync, so the handshake outputs   | checked at 0 while the internal reset is | resets and random_start    |
-   |     | entropy_ready and install_valid at any   |          | change only on a clk_core edge, two    | active, core reset at minimum length),   | pass. Four-state           |
-   |     | time, inside the setup and hold window   |          | edges after rst_core_n falls.          | random_start, four-state reset           | simulation not yet run.    |
+   |     | entropy_ready and install_valid at any   |          | change only on a clk_core edge, two    | active, core reset at minimum length),   | pass. check-reset passes   |
+   |     | time, inside the setup and hold window   |          | edges after rst_core_n falls.          | random_start, four-state reset           | in CI.                     |
    |     | of a neighbour that is still running.    |          |                                        | simulation                               |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 

@@ -8,11 +8,13 @@ kex_engine: Layout runs
 
 Each run below was made at full size with the flow in flow/ and the
 synthesis script in tools/. Slack is the flow's own figure at SS (0.63 V,
-100 C) with the flow's constraints, in ps, after the stage's repair. Hold is
-the worst hold slack at the last stage reached. Overflow is the global
-router's total overflow in tracks. DRC is the router's violation count after
-detailed routing. Area is the core area. Figures of sign-off itself are in
-the sign-off reports, not here.
+100 C) with the flow's constraints, in ps, after the stage's repair: on
+estimated wires at global routing up to run 5, and on extracted parasitics
+after the repair stage (eco) from run 6 on. Hold is the worst hold slack at
+the last stage reached. Overflow is the global router's total overflow in
+tracks after repair. DRC is the router's violation count after detailed
+routing. Area is the core area. Figures of sign-off itself are in the run
+records, not here.
 
 .. table:: Layout runs
 
@@ -23,6 +25,14 @@ the sign-off reports, not here.
    2    one lane                     route     -40.7    -1,494     +1.8        45        6       334 x 167       one_lane_layout.rst
    3    one lane, gate enables held  route     -0.7     -0.7       -3.1        69        8       334 x 167       one_lane_layout.rst
    4    m_axis_tlast reset (CI)      route     -43.9    n/a        -2.8        n/a       6       334 x 167       this table
+   5    macro gaps, skew bound       route     -198.1   -7,710.3   -37.4       134       0       334 x 167       timing_closure.rst
+   6    extraction rules, eco stage  eco       -32.9    -43.6      +5.2        n/a       0       334 x 167       timing_closure.rst
+   7    ICGx5 gates, no tree rule    eco       +6.2     0          +8.5        33        0       334 x 167       timing_closure.rst
+   8    gate balancing               eco       +15.5    0          +6.6        33        0       334 x 167       timing_closure.rst
+   9    scan input buffers           eco       +15.0    0          +7.2        36        0       334 x 167       signoff.rst
+   10   M8 and M9 straps 5.4 um      eco       -3.6     -70.5      +5.2        22        0       334 x 167       signoff.rst
+   11   M9 straps 5.4 um, bumps      eco       +20.4    0          +5.9        32        0       334 x 167       signoff.rst
+        centred
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 1 was made on an earlier version of the flow scripts and is not
@@ -36,3 +46,15 @@ from run 3 only in the reset of m_axis_tlast. The small change moved
 placement enough to cost 43 ps at global routing in the flow's estimate,
 which shows how little margin the flow's own timing has. Its TNS and
 overflow were not read.
+
+Runs 5 to 12 were made on the RTL of the freeze. Run 6's overflow was not
+read before the next run replaced its logs. Run 7 is given after its repair
+stage was rerun with the constraints read again on the extracted
+parasitics (+7.5 ps before). Run 9 was judged by a whole sign-off run
+that stopped at its IR drop (signoff.rst); a rerun that only renamed its
+gate delay nets gave the same figures. Runs 10 to 12 change the power grid
+alone. Run 11 is the layout of the whole sign-off run in signoff.rst. Its
+list of IR feed points was written before the power grid stage kept the
+points to the drawn extent of the M9 straps, which the generator trims past
+the last M8 strap. The committed list, 133 VDD points shorter, comes from
+the CI run of a clean checkout of the same flow.
