@@ -2,9 +2,9 @@
 .. runs.rst : table of layout runs of kex_engine
 .. ============================================================================
 
-======================
+=======================
 kex_engine: Layout runs
-======================
+=======================
 
 Each run below was made at full size with the flow in flow/ and the
 synthesis script in tools/. Slack is the flow's own figure at SS (0.63 V,

@@ -2,9 +2,9 @@
 .. timing_closure.rst : clock tree and timing closure, layout runs 5 to 9
 .. ============================================================================
 
-==============================================
+===============================================
 Run record: clock tree and closure, runs 5 to 9
-==============================================
+===============================================
 
 Layout runs 5 to 9 took the one-lane design from the first whole sign-off
 run (first_signoff.rst, on run 3) to a layout that met every timing and

@@ -8,43 +8,42 @@ hashes the transcript with SHA-384, derives the traffic keys with HKDF and
 installs them into the NIC's connection table over a 512-bit port. A host
 programs it over AHB-Lite. It is one flat block in ASAP7, clocked at 1.35 GHz.
 
-![kex_engine after detailed routing, one lane](runs/routed_lanes1.png)
+![kex_engine after detailed routing, one lane](runs/routed_run11.png)
 
-The picture shows layout run 3 of runs/runs.rst after detailed routing: the
+The picture shows layout run 11 of runs/runs.rst after detailed routing: the
 hash, nonce-filter and control zone in the west, the lane tile with its two
 facing bank columns in the centre and install staging at the east edge.
 
-**The design is not signed off.** The first whole sign-off run
-(runs/first_signoff.rst) leaves slack, routing, LVS, grid, IR drop,
-electrical and clock checks open, and signoff/pending lists each with its
-figure.
+**The design is not signed off.** The whole sign-off run on layout run 11
+ended SIGNOFF FAIL: 26 checks passed, the port skew of two port registers
+failed sign-off's clocks check, and the static IR drop is open
+(runs/signoff.rst). signoff/pending lists each miss with its figure.
 
 ## Targets and results
 
-The table gives the specification's targets against the latest measured
-figures. The layout figures come from layout run 3 (runs/runs.rst), made at
-commit 'Clock gate enables from registers on the free-running clock', and
-its sign-off from the first whole sign-off run on that layout. The current
-RTL differs only in the reset of m_axis_tlast, and its CI layout (run 4)
-routes with 6 router violations and -43.9 ps of setup in the flow's estimate.
+The table gives the specification's targets against the measured figures.
+
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, clk_core 740.7 ps at SS, 0.63 V, 100 C | met | met, +14.6 ps | first sign-off run |
-| Hold at SS and FF | met | SS +2.5 ps; FF -1.8 ps on one path | first sign-off run |
-| Router and sign-off routing violations | 0 | 8 markers and one short, at SRAM pins | first sign-off run |
-| Placed cells | about 84,000 | 112,377 at one lane | layout run 3 |
+| Setup, clk_core 740.7 ps at SS, 0.63 V, 100 C | met | met, +26.2 ps | whole sign-off run, layout run 11 |
+| Hold at SS and FF, both modes | met | met, +4.1 ps at FF | whole sign-off run, layout run 11 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met | whole sign-off run, layout run 11 |
+| Port skew (sign-off's clocks check) | within 5% of the period | 42.7 ps on 2 of 1,098 port registers, against 37.0 | whole sign-off run, layout run 11 |
+| Static IR drop | 3% a rail | VSS 5.6%; VDD not measured (17.4% on run 9) | whole sign-off runs, runs/signoff.rst |
+| Router and sign-off routing violations | 0 | router 0; sign-off's routing check met | layout run 11 |
+| DRC, LVS | no error beyond a stock block's | DRC met (no marker beyond the stock rules); LVS met | whole sign-off run, layout run 11 |
+| Placed cells | about 84,000 | 124,188 at one lane (112,792 after placement) | whole sign-off run, layout run 11 |
 | SRAM macros | 30 at four lanes | 18 at one lane | floorplan |
 | Multiplier lanes | 4 planned, 2 to 5 accepted | 1 (see below) | runs/trial_synthesis.rst |
 | Handshake throughput | cycles x lanes at most 180,000 | 167,849 x 1 | bench run workload |
-| Starting utilization | 57% | 57.0% | check-floorplan |
-| Outline | 1:2 | 333.5 x 166.6 um core (2.002) | check-floorplan |
-| SLVT share | at most 28% | 6.4% | placement |
-| Spare cells | about 2%, a group within 15 um | 2.2%, every cell within 15 um | check-floorplan |
-| Scan chains | 16, none crossing domains | 15 on clk_core (1,391 to 1,392), 1 on clk_fab (98) | check-scan |
-| Clock skew budget | 30 ps | 76.5 ps at SS, 53.1 ps at FF | check-clocks |
-| Static IR drop | 3% a rail | not measured: no power sources given yet | first sign-off run |
-| Bench, coverage, mutants | sign-off's bars | pass; 99.1% lines, 29 of 30 and 17 of 20 mutants | sign-off |
+| Starting utilization | 57% | 57.0% | check-floorplan, layout run 11 |
+| Outline | 1:2 | 333.4 x 166.6 um core (2.000) | check-floorplan, layout run 11 |
+| SLVT share | at most 28% | 7.3% | check-floorplan, layout run 11 |
+| Spare cells | about 2%, a group within 15 um | 2.1%, every cell within 15 um | check-floorplan, layout run 11 |
+| Scan chains | 16, none crossing domains | 15 on clk_core (1,391 to 1,392), 1 on clk_fab (98) | check-floorplan and check-scan, layout run 11 |
+| Clock skew budget | 30 ps | 79.6 ps at SS, 72.7 ps at FF | check-clocks, layout run 11 |
+| Bench, coverage, mutants | sign-off's bars | pass; 99.1% lines, 97.2% branches, 29 of 30 and 17 of 20 mutants | whole sign-off run |
 
 The first synthesis at four lanes gave 223,000 cells, about 40,000 a lane, so
 two lanes come to about 140,000 cells, above the 110,000 that sign-off can run
@@ -52,19 +51,27 @@ on this machine. LANES is 1 for that reason, as the specification allows, and
 the throughput goal scales with it. Bringing the lane to the plan's size is
 open work (runs/trial_synthesis.rst).
 
+## RTL freeze
+
+The RTL (rtl/) is frozen as it stands since commit 'Rename the layout
+procedures file and reword three comments', at LANES = 1. From here on an RTL
+change needs a reason from a report, a review or a failing test, and the
+change and its reason are recorded in its commit. The outline is fixed with
+it: a core of 333.4 um by 166.6 um in a die of 337.7 um by 170.9 um.
+
 ## Status
 
 Closed: the specification, the review table and the integration notes
 (doc/), two Murphi protocol models, the reference model, the whole RTL at
-full size, twelve unit benches, the top-level bench with eight runs that
-pass in sign-off's bench check, constraints for the modes func and shift,
-a flow that takes the design to GDS with scan, spare cells, the M7 track
-reservation and the power grid, and the project's floorplan, clock,
-four-state reset and scan flush checks.
+full size, twelve unit benches, the top-level bench with eight runs,
+constraints for the modes func and shift, and a flow that takes the design
+to GDS with scan, spare cells, the M7 track reservation, the power grid, a
+repair stage on extracted parasitics and the hand-off views (GDS, LEF,
+Liberty for SS, FF and TT, netlist, SPEF and SDC).
 
-Open: the sign-off items above, hand-off views (LEF, Liberty, SPEF, SDC
-from make), the RTL freeze, and the metal-only respin (revision B0).
-signoff/pending lists each miss with its figure.
+Open: the items of signoff/pending (the static IR drop, the lane count, the
+placed cell and macro counts, and the clock skew budget), and the metal-only
+respin (revision B0).
 
 ## Building and testing
 
@@ -75,11 +82,13 @@ part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench and mutants checks and the unit benches beside the flow at full size through the finish stage, the early sign-off run, equivalence of the synthesized netlist, and the floorplan, reset and scan checks |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks and the unit benches beside the flow at full size through the finish stage, the early sign-off run, equivalence of the synthesized and the final netlists, and the floorplan, bump, reset and scan checks |
 | `make bench` | every bench run on the RTL in Verilator |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make synth`, `make place`, `make route` | the flow up to a stage |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off and the project's own checks (`make checks`) |
+| `make synth`, `make place`, `make route`, `make eco`, `make finish` | the flow up to a stage |
+| `make gds`, `make views` | the GDS, and the LEF, Liberty, netlist, SPEF and SDC views |
+| `make congestion` | the open global router's congestion map and overflow of the clock tree stage |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off (`SIGNOFF_ARGS` passes options such as `-j 4 --record`) and the project's own checks (`make checks`) |
 
 CI runs `.ci/run`, which installs what it uses and runs `make test`.
 
@@ -89,7 +98,7 @@ CI runs `.ci/run`, which installs what it uses and runs `make test`.
   the derived sizes and margins
 - doc/interface.rst: ports, messages, registers and resets, for verification
 - doc/units.rst: unit boundaries
-- doc/integration.rst: integration notes
+- doc/integration.rst: integration notes and hand-off views
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of layout runs and a record of each run that decided
   something
