@@ -21,8 +21,9 @@ failed sign-off's clocks check, and the static IR drop is open
 
 ## Targets and results
 
-The table gives the specification's targets against the measured figures.
-
+The table gives the specification's targets against the measured figures,
+from layout run 11 (runs/runs.rst) and the whole sign-off run on it
+(runs/signoff.rst). Power on the workload is 115.3 mW at TT.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -69,9 +70,10 @@ to GDS with scan, spare cells, the M7 track reservation, the power grid, a
 repair stage on extracted parasitics and the hand-off views (GDS, LEF,
 Liberty for SS, FF and TT, netlist, SPEF and SDC).
 
-Open: the items of signoff/pending (the static IR drop, the lane count, the
-placed cell and macro counts, and the clock skew budget), and the metal-only
-respin (revision B0).
+Open: the items of signoff/pending (the static IR drop, the port skew of two
+port registers, the lane count, the placed cell and macro counts, the clock
+skew budget and one SRAM clocked after the registers' mean), and the
+metal-only respin (revision B0).
 
 ## Building and testing
 
