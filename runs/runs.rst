@@ -27,6 +27,8 @@ records, not here.
    4    m_axis_tlast reset (CI)      route     -43.9    n/a        -2.8        n/a       6       334 x 167       this table
    5    macro gaps, skew bound       route     -198.1   -7,710.3   -37.4       134       0       334 x 167       timing_closure.rst
    6    extraction rules, eco stage  eco       -32.9    -43.6      +5.2        n/a       0       334 x 167       timing_closure.rst
+   6a   trial: no tree rule          eco       +21.4    0          +9.0        n/a       n/a     334 x 167       timing_closure.rst
+   6c   trial: gate cloning asked    eco       +10.6    0          +4.8        n/a       n/a     334 x 167       timing_closure.rst
    7    ICGx5 gates, no tree rule    eco       +6.2     0          +8.5        33        0       334 x 167       timing_closure.rst
    8    gate balancing               eco       +15.5    0          +6.6        33        0       334 x 167       timing_closure.rst
    9    scan input buffers           eco       +15.0    0          +7.2        36        0       334 x 167       signoff.rst
@@ -47,7 +49,11 @@ placement enough to cost 43 ps at global routing in the flow's estimate,
 which shows how little margin the flow's own timing has. Its TNS and
 overflow were not read.
 
-Runs 5 to 12 were made on the RTL of the freeze. Run 6's overflow was not
+Runs 5 to 11 were made on the RTL of the freeze. Trials 6a and 6c took
+run 6's placement through the clock tree, routing and repair stages with
+BUFx8 tree buffers, 6a without the tree builder's wide-spaced rule and 6c
+with it and the gate cloning option, which changed nothing; their overflow
+and router counts were not read. Run 6's overflow was not
 read before the next run replaced its logs. Run 7 is given after its repair
 stage was rerun with the constraints read again on the extracted
 parasitics (+7.5 ps before). Run 9 was judged by a whole sign-off run

@@ -23,7 +23,12 @@ failed sign-off's clocks check, and the static IR drop is open
 
 The table gives the specification's targets against the measured figures,
 from layout run 11 (runs/runs.rst) and the whole sign-off run on it
-(runs/signoff.rst). Power on the workload is 115.3 mW at TT.
+(runs/signoff.rst). Layout run 11 was made by the flow of commit 'Power
+grid: dense M9 mesh and bumps centred on the core', and a clean checkout of
+commit 'Power grid script back among the layout stages' inputs; feed points
+on drawn straps' rebuilt it in CI with the same figures. The bench and
+coverage figures are those of the RTL of the freeze. Power on the workload
+is 115.3 mW at TT.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
