@@ -28,7 +28,7 @@ SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 export BUILD_DIR PLATFORM_DIR THREADS RTL_LIST SDC_FLOW SDC_FUNC SDC_SHIFT SIGNOFF_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: all model bench synth equiv floorplan place cts route eco route_results finish gds early test ci signoff checks check-floorplan check-clocks check-bumps bump-sources clean FORCE
+.PHONY: placement-picture all model bench synth equiv floorplan place cts route eco route_results finish gds early test ci signoff checks check-floorplan check-clocks check-bumps bump-sources clean FORCE
 
 all: route
 
@@ -54,7 +54,13 @@ model:
 
 # Every run of design.json's bench on the RTL, in Verilator. The clock gate
 # cell gets a plain latch model, written into the build folder.
-BENCH_DIR    = $(BUILD_DIR)/bench
+# BENCH_LANES builds the bench at another lane count than the RTL default,
+# in a folder of its own, for example make bench BENCH_LANES=2. The bench
+# passes no parameter to the design, so the top level is built from a copy
+# with that default, and the bench's own LANES is set to match.
+BENCH_LANES ?=
+BENCH_DIR    = $(BUILD_DIR)/bench$(if $(BENCH_LANES),_lanes$(BENCH_LANES))
+BENCH_RTL    = $(if $(BENCH_LANES),$(filter-out rtl/kex_engine.sv,$(RTL_FILES)) $(BENCH_DIR)/kex_engine.sv,$(RTL_FILES))
 design_value = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print($(1))")
 BENCH_TOP    = $(call design_value,d['bench']['top'])
 BENCH_FILES  = $(call design_value,' '.join(d['bench']['files']))
@@ -70,11 +76,16 @@ $(BENCH_DIR)/cell_models.sv:
 	  '  assign GCLK = CLK & pass;' \
 	  'endmodule' > $@
 
-bench: $(BENCH_DIR)/cell_models.sv
+$(BENCH_DIR)/kex_engine.sv: rtl/kex_engine.sv FORCE
+	@mkdir -p $(@D)
+	@sed -e 's/parameter int LANES = [0-9]*/parameter int LANES = $(BENCH_LANES)/' $< > $@
+	@grep -q 'parameter int LANES = $(BENCH_LANES)$$' $@
+
+bench: $(BENCH_DIR)/cell_models.sv $(if $(BENCH_LANES),$(BENCH_DIR)/kex_engine.sv)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique -j $(SIM_THREADS) --Mdir $(BENCH_DIR)/obj \
-	  --top-module $(BENCH_TOP) -o $(BENCH_TOP) \
-	  $(BENCH_DIR)/cell_models.sv $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+	  --top-module $(BENCH_TOP) -o $(BENCH_TOP) $(if $(BENCH_LANES),-GLANES=$(BENCH_LANES)) \
+	  $(BENCH_DIR)/cell_models.sv $(MACRO_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
 	@failed=0; runs='$(BENCH_RUNS)'; IFS=';'; for run in $$runs; do \
 	  name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
 	  IFS=' '; $(BENCH_DIR)/obj/$(BENCH_TOP) +verilator+seed+1 $$run +period_ns=$(BENCH_CLOCK) \
@@ -300,6 +311,22 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_SS.spef $(VIEW_SCRIPTS) $(SDC_FILES
 # The NIC's M7 tracks open and the block's own blocked, in the LEF
 check-lef: $(VIEW_DIR)/$(TOP).lef
 	@tclsh scripts/check_lef_tracks.tcl $<
+
+# ----------------------------------------------------------------------------
+# Placement picture
+# ----------------------------------------------------------------------------
+
+# Placed cells coloured by unit, with the macros and lane fences outlined and
+# the power grid left out
+PLACEMENT_DEF ?= $(BUILD_DIR)/3_place.def
+
+placement-picture: $(BUILD_DIR)/placement.png
+
+$(BUILD_DIR)/placement.png: $(PLACEMENT_DEF) flow/placement_picture.py
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(PLACEMENT_DEF) -rd lef_files="$(GDS_LEFS)" \
+	  -rd out_file=$@ -r flow/placement_picture.py > $(LOG_DIR)/placement_picture.log 2>&1
+	@grep '^placement_picture: ' $(LOG_DIR)/placement_picture.log
 
 # ----------------------------------------------------------------------------
 # Congestion picture

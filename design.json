@@ -7,7 +7,6 @@
     "rtl/sram_64x256.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",
-    "rtl/flop_queue.sv",
     "rtl/priority_encoder.sv",
     "rtl/round_robin_picker.sv",
     "rtl/ahb_bridge.sv",
@@ -56,6 +55,7 @@
   "bench": {
     "top": "kex_engine_tb",
     "files": [
+      "tb/bench_host.sv",
       "tb/kex_engine_tb.sv"
     ],
     "inc": [],

@@ -15,61 +15,39 @@ module entropy_fifo (
   output logic [63:0] word_data
 );
 
-  localparam int DEPTH = 4;
-
-  // Port registers
-  logic        ready_q;
-  logic        in_valid;
-  logic [63:0] in_data;
+  // One word is held in the port register until it is taken. Ready is
+  // registered, so it falls in the cycle after a word moves.
+  logic ready_q;
+  logic word_full;
+  logic word_moved;
+  logic word_taken;
 
   assign entropy_ready = ready_q & ~rst;
+  assign word_valid    = word_full;
+  assign word_moved    = entropy_valid & entropy_ready;
+  assign word_taken    = word_full & word_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_valid <= 1'b0;
+      ready_q   <= 1'b0;
+      word_full <= 1'b0;
     end else begin
-      in_valid <= entropy_valid & entropy_ready;
+      ready_q <= ~word_moved & (~word_full | word_taken);
+      if (word_moved) begin
+        word_full <= 1'b1;
+      end else if (word_taken) begin
+        word_full <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    in_data <= entropy_data;
-  end
-
-  // Word buffer
-  logic       push_ready;
-  logic [2:0] count;
-
-  flop_queue #(
-    .WIDTH (64),
-    .DEPTH (DEPTH)
-  ) u_words (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (in_valid),
-    .push_ready (push_ready),
-    .push_data  (in_data),
-    .pop_valid  (word_valid),
-    .pop_ready  (word_ready),
-    .pop_data   (word_data),
-    .count      (count)
-  );
-
-  // Ready is decided a cycle ahead, so room is kept for the word in the port
-  // register and for one more that may move while ready is still high.
-  logic [3:0] claimed;
-
-  assign claimed = {1'b0, count} + 4'(in_valid) + 4'(ready_q);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= (claimed < 4'(DEPTH));
+    if (word_moved) begin
+      word_data <= entropy_data;
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(in_valid && !push_ready))
-    else $error("entropy_fifo: buffer overflow");
+  no_overwrite: assert property (@(posedge clk) disable iff (rst) !(word_moved && word_full))
+    else $error("entropy_fifo: word overwritten before it was taken");
 
 endmodule

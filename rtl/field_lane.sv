@@ -36,6 +36,7 @@ module field_lane (
   localparam logic [1:0] CONSTANT_ZERO  = 2'd0;
   localparam logic [1:0] CONSTANT_ONE   = 2'd1;
   localparam logic [1:0] CONSTANT_POINT = 2'd2;
+  localparam logic [1:0] CONSTANT_KEY   = 2'd3;
 
   localparam logic [1:0] KEY_BANK = 2'd2;
   localparam logic [1:0] KEY_WORD = 2'd0;
@@ -56,6 +57,7 @@ module field_lane (
   logic [7:0] issue_step;
   logic [1:0] issue_constant;
   logic       start_pending;
+  logic       start_fire;
   logic       multiplier_retire_valid;
   logic [7:0] multiplier_retire_tag;
   logic       addsub_retire_valid;
@@ -69,6 +71,7 @@ module field_lane (
     .start_valid             (start_valid),
     .start_context           (start_context),
     .start_ready             (start_ready),
+    .start_fire              (start_fire),
     .multiplier_retire_valid (multiplier_retire_valid),
     .multiplier_retire_tag   (multiplier_retire_tag),
     .addsub_retire_valid     (addsub_retire_valid),
@@ -91,20 +94,17 @@ module field_lane (
   // Job data
   // --------------------------------------------------------------------------
 
-  logic         start_fire;
-  logic [255:0] job_scalar;
-  logic [255:0] job_point;
-  logic [5:0]   job_session [16];
-  logic         job_kind    [16];
+  // The key and the point are taken from the start port by the starting
+  // loads, which end before start_ready.
+  localparam logic [254:0] P_FIELD = 255'((256'd1 << 255) - 256'd19);
 
-  assign start_fire = start_valid && start_ready;
+  logic [5:0] job_session [16];
+  logic       job_kind    [16];
 
   always_ff @(posedge clk) begin
     if (start_fire) begin
-      job_scalar                   <= start_scalar;
-      job_point                    <= {1'b0, start_point[254:0]};
-      job_session[start_context]   <= start_session;
-      job_kind[start_context]      <= start_kind;
+      job_session[start_context] <= start_session;
+      job_kind[start_context]    <= start_kind;
     end
   end
 
@@ -112,6 +112,10 @@ module field_lane (
   // Bank control
   // --------------------------------------------------------------------------
 
+  // A write is set up one cycle ahead of its data. The units retire a result
+  // one cycle before they present it, and a load takes its data from the
+  // start port in the cycle after its issue. The write data goes to the
+  // banks without a register.
   logic         issue_reads;
   logic         issue_load;
   logic         multiplier_result_valid;
@@ -124,8 +128,6 @@ module field_lane (
   logic         write_valid;
   logic [3:0]   write_context;
   logic [3:0]   write_target;
-  logic [255:0] write_value;
-  logic [255:0] load_value;
 
   logic [3:0]   enable_next;
   logic [3:0]   write_next;
@@ -141,30 +143,20 @@ module field_lane (
   assign issue_load  = issue_valid && issue_operation == OPERATION_LOAD;
 
   always_comb begin
-    case (issue_constant)
-      CONSTANT_ZERO:  load_value = 256'd0;
-      CONSTANT_ONE:   load_value = 256'd1;
-      CONSTANT_POINT: load_value = job_point;
-      default:        load_value = job_scalar;
-    endcase
-
     // One write a cycle, kept apart by the sequencer's bookings, so the
     // sources are merged by AND-OR rather than by priority
-    write_valid   = multiplier_result_valid || addsub_result_valid || issue_load;
-    write_context = (multiplier_result_tag[7:4] & {4{multiplier_result_valid}})
-                  | (addsub_result_tag[7:4] & {4{addsub_result_valid}})
+    write_valid   = multiplier_retire_valid || addsub_retire_valid || issue_load;
+    write_context = (multiplier_retire_tag[7:4] & {4{multiplier_retire_valid}})
+                  | (addsub_retire_tag[7:4] & {4{addsub_retire_valid}})
                   | (issue_context & {4{issue_load}});
-    write_target  = (multiplier_result_tag[3:0] & {4{multiplier_result_valid}})
-                  | (addsub_result_tag[3:0] & {4{addsub_result_valid}})
+    write_target  = (multiplier_retire_tag[3:0] & {4{multiplier_retire_valid}})
+                  | (addsub_retire_tag[3:0] & {4{addsub_retire_valid}})
                   | (issue_target & {4{issue_load}});
-    write_value   = (multiplier_result & {256{multiplier_result_valid}})
-                  | (addsub_result & {256{addsub_result_valid}})
-                  | (load_value & {256{issue_load}});
 
     for (int b = 0; b < 4; b++) begin
       enable_next[b]  = 1'b0;
       write_next[b]   = 1'b0;
-      address_next[b] = bank_address[b];
+      address_next[b] = {issue_context, issue_source_a[1:0]};
       if (issue_reads && issue_source_a[3:2] == 2'(b)) begin
         enable_next[b]  = 1'b1;
         address_next[b] = {issue_context, issue_source_a[1:0]};
@@ -193,18 +185,60 @@ module field_lane (
     end
   end
 
+  // Addresses load on every cycle, and a bank reads them only when enabled
+  logic       load_write;
+  logic [1:0] load_constant;
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (enable_next[b]) begin
-        bank_address[b] <= address_next[b];
-      end
+      bank_address[b] <= address_next[b];
     end
-    write_data <= write_value;
+    load_write    <= issue_load;
+    load_constant <= issue_constant;
   end
 
+  // A point at or above p has ones in bits 254:5, so its reduction clears
+  // them and takes 13 off bits 4:0. The banks hold values below p only.
+  logic         point_above_p;
+  logic         select_point_high;
+  logic         select_point;
+  logic         select_key;
+  logic         select_one;
+  logic [4:0]   point_low;
+  logic [255:0] load_value;
+
+  always_comb begin
+    point_above_p     = &start_point[254:5] && start_point[4:0] >= 5'd13;
+    point_low         = point_above_p ? start_point[4:0] - 5'd13 : start_point[4:0];
+    select_point      = load_write && load_constant == CONSTANT_POINT;
+    select_point_high = select_point && !point_above_p;
+    select_key        = load_write && load_constant == CONSTANT_KEY;
+    select_one        = load_write && load_constant == CONSTANT_ONE;
+    load_value[255]   = start_scalar[255] & select_key;
+    load_value[254:5] = (start_point[254:5] & {250{select_point_high}}) | (start_scalar[254:5] & {250{select_key}});
+    load_value[4:0]   = (point_low & {5{select_point}}) | (start_scalar[4:0] & {5{select_key}}) | {4'd0, select_one};
+    write_data        = (multiplier_result & {256{multiplier_result_valid}})
+                      | (addsub_result & {256{addsub_result_valid}})
+                      | load_value;
+  end
+
+  // Every field element written to the banks is fully reduced
+  write_reduced: assert property (@(posedge clk) disable iff (rst)
+    multiplier_result_valid || addsub_result_valid || (load_write && load_constant != CONSTANT_KEY)
+    |-> write_data < {1'b0, P_FIELD})
+    else $error("field_lane: value written to the banks not below p");
+
   one_write: assert property (@(posedge clk) disable iff (rst)
-    int'(multiplier_result_valid) + int'(addsub_result_valid) + int'(issue_load) <= 1)
+    int'(multiplier_retire_valid) + int'(addsub_retire_valid) + int'(issue_load) <= 1)
     else $error("field_lane: two writes in one cycle");
+
+  write_data_source: assert property (@(posedge clk) disable iff (rst)
+    int'(multiplier_result_valid) + int'(addsub_result_valid) + int'(load_write) <= 1)
+    else $error("field_lane: two sources of write data in one cycle");
+
+  write_data_follows: assert property (@(posedge clk) disable iff (rst)
+    (multiplier_result_valid || addsub_result_valid || load_write) == (|bank_write))
+    else $error("field_lane: write data without its bank write");
 
   for (genvar b = 0; b < 4; b++) begin : g_port_check
     bank_port: assert property (@(posedge clk) disable iff (rst)
@@ -238,15 +272,15 @@ module field_lane (
   logic       access_valid;
   logic [2:0] access_operation;
   logic [3:0] access_context;
-  logic [3:0] access_source_a;
-  logic [3:0] access_source_b;
+  logic [1:0] access_bank_a;
+  logic [1:0] access_bank_b;
   logic [3:0] access_target;
   logic [7:0] access_step;
   logic       data_valid;
   logic [2:0] data_operation;
   logic [3:0] data_context;
-  logic [3:0] data_source_a;
-  logic [3:0] data_source_b;
+  logic [1:0] data_bank_a;
+  logic [1:0] data_bank_b;
   logic [3:0] data_target;
   logic [7:0] data_step;
 
@@ -260,23 +294,20 @@ module field_lane (
     end
   end
 
+  // Loaded on every cycle and read only behind the valids
   always_ff @(posedge clk) begin
-    if (issue_reads) begin
-      access_operation <= issue_operation;
-      access_context   <= issue_context;
-      access_source_a  <= issue_source_a;
-      access_source_b  <= issue_source_b;
-      access_target    <= issue_target;
-      access_step      <= issue_step;
-    end
-    if (access_valid) begin
-      data_operation <= access_operation;
-      data_context   <= access_context;
-      data_source_a  <= access_source_a;
-      data_source_b  <= access_source_b;
-      data_target    <= access_target;
-      data_step      <= access_step;
-    end
+    access_operation <= issue_operation;
+    access_context   <= issue_context;
+    access_bank_a    <= issue_source_a[3:2];
+    access_bank_b    <= issue_source_b[3:2];
+    access_target    <= issue_target;
+    access_step      <= issue_step;
+    data_operation   <= access_operation;
+    data_context     <= access_context;
+    data_bank_a      <= access_bank_a;
+    data_bank_b      <= access_bank_b;
+    data_target      <= access_target;
+    data_step        <= access_step;
   end
 
   // Bank select, straight into the operand registers
@@ -287,12 +318,22 @@ module field_lane (
   logic         output_load;
 
   always_comb begin
-    operand_a = bank_rdata[data_source_a[3:2]];
+    operand_a = bank_rdata[data_bank_a];
     if (data_operation == OPERATION_A24) begin
       operand_b = A24_DIGITS;
     end else begin
-      operand_b = bank_rdata[data_source_b[3:2]];
+      operand_b = bank_rdata[data_bank_b];
     end
+  end
+
+  // Swap bit of the step, k[j] ^ k[j-1] with k[-1] and k[255] taken as 0,
+  // from the key word as it is read. Only a select uses it.
+  logic [256:0] key_extended;
+  logic         load_swap;
+
+  always_comb begin
+    key_extended = {1'b0, bank_rdata[KEY_BANK][254:0], 1'b0};
+    load_swap    = key_extended[9'(data_step) + 9'd1] ^ key_extended[9'(data_step)];
   end
 
   assign multiplier_load = data_valid && (data_operation == OPERATION_MULTIPLY || data_operation == OPERATION_A24);
@@ -329,11 +370,10 @@ module field_lane (
     .rst            (rst),
     .load_valid     (addsub_load),
     .load_operation (data_operation[1:0]),
-    .load_step      (data_step),
+    .load_swap      (load_swap),
     .load_tag       ({data_context, data_target}),
     .load_a         (operand_a),
     .load_b         (operand_b),
-    .load_key       (bank_rdata[KEY_BANK]),
     .retire_valid   (addsub_retire_valid),
     .retire_tag     (addsub_retire_tag),
     .result_valid   (addsub_result_valid),
@@ -366,6 +406,7 @@ module field_lane (
     end
   end
 
-  assign active = (|context_busy) || start_valid || start_pending || result_valid;
+  // start_valid opens the lane's clock gate at the top
+  assign active = (|context_busy) || start_pending || result_valid;
 
 endmodule

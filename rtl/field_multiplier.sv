@@ -47,75 +47,55 @@ module field_multiplier #(
   endfunction
 
   // --------------------------------------------------------------------------
-  // Operand buffers
+  // Operand registers
   // --------------------------------------------------------------------------
 
-  // Two buffers alternate, so the next multiply can be loaded while the
-  // current one still consumes its digits.
-  logic [254:0]         buffer_a      [2];
-  logic [255:0]         buffer_b      [2];
-  logic [5:0]           buffer_digits [2];
-  logic                 buffer_first  [2];
-  logic [TAG_WIDTH-1:0] buffer_tag    [2];
-  logic [1:0]           buffer_valid;
-  logic                 write_index;
-  logic                 read_index;
-
+  // One set of operands. The sequencer loads the next multiply in the cycle
+  // of the current one's last digit at the earliest, so A is held for the
+  // digits and B shifts on every cycle.
+  logic [254:0]         multiplicand;
+  logic [255:0]         digits;
+  logic [5:0]           digits_left;
   logic                 digit_valid;
   logic                 digit_first;
   logic                 digit_last;
-  logic [254:0]         multiplicand;
+  logic [TAG_WIDTH-1:0] operand_tag;
   logic [7:0]           digit;
 
-  assign load_ready   = ~buffer_valid[write_index];
-  assign digit_valid  = buffer_valid[read_index];
-  assign digit_first  = buffer_first[read_index];
-  assign digit_last   = buffer_digits[read_index] == 6'd1;
-  assign multiplicand = buffer_a[read_index];
-  assign digit        = buffer_b[read_index][255:248];
+  assign digit_last = digits_left == 6'd1;
+  assign load_ready = !digit_valid || digit_last;
+  assign digit      = digits[255:248];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buffer_valid <= '0;
-      write_index  <= 1'b0;
-      read_index   <= 1'b0;
+      digit_valid <= 1'b0;
     end else begin
-      if (load_valid) begin
-        write_index <= ~write_index;
-      end
-      if (digit_valid && digit_last) begin
-        read_index <= ~read_index;
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (load_valid && write_index == 1'(i)) begin
-          buffer_valid[i] <= 1'b1;
-        end else if (digit_valid && digit_last && read_index == 1'(i)) begin
-          buffer_valid[i] <= 1'b0;
-        end
-      end
+      digit_valid <= load_valid || (digit_valid && !digit_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      multiplicand <= load_a[254:0];
+      operand_tag  <= load_tag;
     end
   end
 
   // Digits leave B from the top, most significant first
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (load_valid && write_index == 1'(i)) begin
-        buffer_a[i]      <= load_a[254:0];
-        buffer_b[i]      <= load_b;
-        buffer_digits[i] <= load_short ? 6'(SHORT_DIGITS) : 6'(FULL_DIGITS);
-        buffer_first[i]  <= 1'b1;
-        buffer_tag[i]    <= load_tag;
-      end else if (digit_valid && read_index == 1'(i)) begin
-        buffer_b[i]      <= buffer_b[i] << 8;
-        buffer_digits[i] <= buffer_digits[i] - 6'd1;
-        buffer_first[i]  <= 1'b0;
-      end
+    digit_first <= load_valid;
+    if (load_valid) begin
+      digits      <= load_b;
+      digits_left <= load_short ? 6'(SHORT_DIGITS) : 6'(FULL_DIGITS);
+    end else begin
+      digits      <= digits << 8;
+      digits_left <= digits_left - 6'd1;
     end
   end
 
-  buffer_free: assert property (@(posedge clk) disable iff (rst)
-    load_valid |-> !buffer_valid[write_index] || (digit_valid && digit_last && read_index == write_index))
-    else $error("field_multiplier: operands loaded into a busy buffer");
+  operands_free: assert property (@(posedge clk) disable iff (rst)
+    load_valid |-> load_ready)
+    else $error("field_multiplier: operands loaded before the last digit");
 
   // --------------------------------------------------------------------------
   // Multiplicand times digit
@@ -139,12 +119,14 @@ module field_multiplier #(
     partial_level4    = compress(partial_level3.sum, partial_level3.carry, partial_level2[1].carry);
   end
 
+  // A d is below 2^263, so the carry row of the product never reaches bit
+  // 263 and the sum row never reaches bit 263.
   logic                 product_valid;
   logic                 product_first;
   logic                 product_last;
   logic [TAG_WIDTH-1:0] product_tag;
-  logic [ROW_WIDTH-1:0] product_sum;
-  logic [ROW_WIDTH-1:0] product_carry;
+  logic [262:0]         product_sum;
+  logic [262:1]         product_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -159,10 +141,14 @@ module field_multiplier #(
   always_ff @(posedge clk) begin
     product_first <= digit_first;
     product_last  <= digit_last;
-    product_tag   <= buffer_tag[read_index];
-    product_sum   <= partial_level4.sum;
-    product_carry <= partial_level4.carry;
+    product_tag   <= operand_tag;
+    product_sum   <= partial_level4.sum[262:0];
+    product_carry <= partial_level4.carry[262:1];
   end
+
+  product_range: assert property (@(posedge clk) disable iff (rst)
+    digit_valid |-> partial_level4.sum[263] == 1'b0 && partial_level4.carry[263] == 1'b0)
+    else $error("field_multiplier: digit product above 2^263");
 
   // --------------------------------------------------------------------------
   // Accumulate and fold
@@ -173,8 +159,9 @@ module field_multiplier #(
   // 19 times bits 263:247. The new value is below
   //   2^256 (low parts shifted) + 2 * 19 * 2^17 (folds) + 2^263 (A d) < 2^264,
   // so the rows stay within 264 bits whatever the digits are.
-  logic [ROW_WIDTH-1:0] accumulator_sum;
-  logic [ROW_WIDTH-1:0] accumulator_carry;
+  logic [263:0]         accumulator_sum;
+  logic [263:1]         accumulator_carry;
+  logic [ROW_WIDTH-1:0] accumulator_carry_row;
   logic [16:0]          sum_high;
   logic [16:0]          carry_high;
   logic [ROW_WIDTH-1:0] accumulate_rows [10];
@@ -185,14 +172,15 @@ module field_multiplier #(
   carry_save_t          accumulate_level5;
 
   always_comb begin
+    accumulator_carry_row = {accumulator_carry, 1'b0};
     sum_high   = accumulator_sum[263:247];
-    carry_high = accumulator_carry[263:247];
+    carry_high = accumulator_carry_row[263:247];
 
     // Rows of the one tree
     accumulate_rows[0] = ROW_WIDTH'({accumulator_sum[246:0], 8'd0});
-    accumulate_rows[1] = ROW_WIDTH'({accumulator_carry[246:0], 8'd0});
-    accumulate_rows[2] = product_sum;
-    accumulate_rows[3] = product_carry;
+    accumulate_rows[1] = ROW_WIDTH'({accumulator_carry_row[246:0], 8'd0});
+    accumulate_rows[2] = ROW_WIDTH'(product_sum);
+    accumulate_rows[3] = ROW_WIDTH'({product_carry, 1'b0});
     accumulate_rows[4] = ROW_WIDTH'(sum_high);
     accumulate_rows[5] = ROW_WIDTH'(sum_high) << 1;
     accumulate_rows[6] = ROW_WIDTH'(sum_high) << 4;
@@ -200,15 +188,17 @@ module field_multiplier #(
     accumulate_rows[8] = ROW_WIDTH'(carry_high) << 1;
     accumulate_rows[9] = ROW_WIDTH'(carry_high) << 4;
 
-    // Ten rows to two in five levels
+    // Ten rows to two in five levels. The six fold rows are narrow, so they
+    // are brought down apart from the four wide rows and join them late,
+    // which leaves the upper bits with two full adders and one half adder.
     accumulate_level1[0] = compress(accumulate_rows[0], accumulate_rows[1], accumulate_rows[2]);
-    accumulate_level1[1] = compress(accumulate_rows[3], accumulate_rows[4], accumulate_rows[5]);
-    accumulate_level1[2] = compress(accumulate_rows[6], accumulate_rows[7], accumulate_rows[8]);
-    accumulate_level2[0] = compress(accumulate_level1[0].sum, accumulate_level1[0].carry, accumulate_level1[1].sum);
-    accumulate_level2[1] = compress(accumulate_level1[1].carry, accumulate_level1[2].sum, accumulate_level1[2].carry);
-    accumulate_level3    = compress(accumulate_level2[0].sum, accumulate_level2[0].carry, accumulate_level2[1].sum);
-    accumulate_level4    = compress(accumulate_level3.sum, accumulate_level3.carry, accumulate_level2[1].carry);
-    accumulate_level5    = compress(accumulate_level4.sum, accumulate_level4.carry, accumulate_rows[9]);
+    accumulate_level1[1] = compress(accumulate_rows[4], accumulate_rows[5], accumulate_rows[6]);
+    accumulate_level1[2] = compress(accumulate_rows[7], accumulate_rows[8], accumulate_rows[9]);
+    accumulate_level2[0] = compress(accumulate_level1[0].sum, accumulate_level1[0].carry, accumulate_rows[3]);
+    accumulate_level2[1] = compress(accumulate_level1[1].sum, accumulate_level1[1].carry, accumulate_level1[2].sum);
+    accumulate_level3    = compress(accumulate_level2[1].sum, accumulate_level2[1].carry, accumulate_level1[2].carry);
+    accumulate_level4    = compress(accumulate_level2[0].sum, accumulate_level3.sum, accumulate_level3.carry);
+    accumulate_level5    = compress(accumulate_level4.sum, accumulate_level4.carry, accumulate_level2[0].carry);
   end
 
   logic                 accumulate_done;
@@ -228,73 +218,33 @@ module field_multiplier #(
   // so the select sits at the end of the loop, away from the tree's inputs.
   always_ff @(posedge clk) begin
     if (product_first) begin
-      accumulator_sum   <= product_sum;
-      accumulator_carry <= product_carry;
+      accumulator_sum   <= 264'(product_sum);
+      accumulator_carry <= 263'(product_carry);
     end else begin
       accumulator_sum   <= accumulate_level5.sum;
-      accumulator_carry <= accumulate_level5.carry;
+      accumulator_carry <= accumulate_level5.carry[263:1];
     end
     accumulate_tag <= product_tag;
   end
 
+  assign retire_valid = accumulate_done;
+  assign retire_tag   = accumulate_tag;
+
   // --------------------------------------------------------------------------
-  // Final fold
+  // Final fold and carry propagation
   // --------------------------------------------------------------------------
 
   // Bits 263:255 of both rows fold back as 19 times their value. The two
-  // rows then add up to less than 2^256 + 2 * 19 * 2^9.
-  logic [8:0]           final_sum_high;
-  logic [8:0]           final_carry_high;
-  logic [ROW_WIDTH-1:0] fold_rows [8];
-  carry_save_t          fold_level1 [2];
-  carry_save_t          fold_level2 [2];
-  carry_save_t          fold_level3;
-  carry_save_t          fold_level4;
+  // rows then add up to less than 2^256 + 2 * 19 * 2^9, and the sum is
+  // propagated in the same cycle. The fold enters only the low 15 bits, so
+  // the upper bits take the two rows alone.
+  logic [9:0]  final_high;
+  logic [14:0] final_fold;
 
   always_comb begin
-    final_sum_high   = accumulator_sum[263:255];
-    final_carry_high = accumulator_carry[263:255];
-    fold_rows[0] = ROW_WIDTH'(accumulator_sum[254:0]);
-    fold_rows[1] = ROW_WIDTH'(accumulator_carry[254:0]);
-    fold_rows[2] = ROW_WIDTH'(final_sum_high);
-    fold_rows[3] = ROW_WIDTH'(final_sum_high) << 1;
-    fold_rows[4] = ROW_WIDTH'(final_sum_high) << 4;
-    fold_rows[5] = ROW_WIDTH'(final_carry_high);
-    fold_rows[6] = ROW_WIDTH'(final_carry_high) << 1;
-    fold_rows[7] = ROW_WIDTH'(final_carry_high) << 4;
-    fold_level1[0] = compress(fold_rows[0], fold_rows[1], fold_rows[2]);
-    fold_level1[1] = compress(fold_rows[3], fold_rows[4], fold_rows[5]);
-    fold_level2[0] = compress(fold_level1[0].sum, fold_level1[0].carry, fold_level1[1].sum);
-    fold_level2[1] = compress(fold_level1[1].carry, fold_rows[6], fold_rows[7]);
-    fold_level3    = compress(fold_level2[0].sum, fold_level2[0].carry, fold_level2[1].sum);
-    fold_level4    = compress(fold_level3.sum, fold_level3.carry, fold_level2[1].carry);
+    final_high = 10'(accumulator_sum[263:255]) + 10'(accumulator_carry_row[263:255]);
+    final_fold = 15'(final_high) * 15'd19;
   end
-
-  logic                 fold_valid;
-  logic [TAG_WIDTH-1:0] fold_tag;
-  logic [256:0]         fold_sum;
-  logic [256:0]         fold_carry;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fold_valid <= 1'b0;
-    end else begin
-      fold_valid <= accumulate_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fold_tag   <= accumulate_tag;
-    fold_sum   <= fold_level4.sum[256:0];
-    fold_carry <= fold_level4.carry[256:0];
-  end
-
-  assign retire_valid = fold_valid;
-  assign retire_tag   = fold_tag;
-
-  // --------------------------------------------------------------------------
-  // Carry propagation
-  // --------------------------------------------------------------------------
 
   logic                 total_valid;
   logic [TAG_WIDTH-1:0] total_tag;
@@ -304,13 +254,13 @@ module field_multiplier #(
     if (rst) begin
       total_valid <= 1'b0;
     end else begin
-      total_valid <= fold_valid;
+      total_valid <= accumulate_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    total_tag <= fold_tag;
-    total     <= fold_sum + fold_carry;
+    total_tag <= accumulate_tag;
+    total     <= 257'(accumulator_sum[254:0]) + 257'(accumulator_carry_row[254:0]) + 257'(final_fold);
   end
 
   // --------------------------------------------------------------------------
@@ -321,7 +271,8 @@ module field_multiplier #(
   // multiples of p come off, and total - qp = total[254:0] + 19q modulo
   // 2^255. Both comparisons are runs of ones against the constants
   // p = {250 ones, 5'd13} and 2p = {250 ones, 6'd26}, so q is ready early
-  // and enters only the low bits of the last addition.
+  // and enters only the low bits of the last addition. The result goes
+  // straight to the lane's write register.
   logic       above_p;
   logic       above_2p;
   logic [5:0] multiple_19;

@@ -4,7 +4,6 @@ rtl/clock_gate.sv
 rtl/sram_64x256.sv
 rtl/sram_256x64.sv
 rtl/sram_128x64.sv
-rtl/flop_queue.sv
 rtl/priority_encoder.sv
 rtl/round_robin_picker.sv
 rtl/ahb_bridge.sv

@@ -42,7 +42,6 @@ module handshake_ctrl #(
   input  logic                  kd_done_valid,
   output logic                  kd_done_ready,
   input  logic [5:0]            kd_done_session,
-  input  logic [447:0]          kd_okm,
 
   // Replay check
   output logic                  check_valid,
@@ -97,11 +96,10 @@ module handshake_ctrl #(
   input  logic [255:0]          stage_read_data,
 
   // Install port
-  output logic                  install_request_valid,
-  input  logic                  install_request_ready,
-  output logic [5:0]            install_request_session,
+  output logic                  record_valid,
+  input  logic                  record_ready,
+  output logic [39:0]           record_identity,
   input  logic                  install_moved,
-  input  logic [5:0]            install_moved_session,
 
   // Register file
   output logic                  event_replay,
@@ -118,11 +116,22 @@ module handshake_ctrl #(
   // number as the tag.
   localparam int CLIENT_RX      = 0;
   localparam int CLIENT_CHECK   = 1;
-  localparam int CLIENT_ENTROPY = 2;
-  localparam int CLIENT_RESULT  = 3;
-  localparam int CLIENT_SECRET  = 4;
-  localparam int CLIENT_RECORD  = 5;
-  localparam int CLIENTS        = 6;
+  localparam int CLIENT_LINK    = 2;
+  localparam int CLIENT_DRAW    = 3;
+  localparam int CLIENT_ENTROPY = 4;
+  localparam int CLIENT_RESULT  = 5;
+  localparam int CLIENT_SECRET  = 6;
+  localparam int CLIENTS        = 7;
+
+  logic [CLIENTS-1:0] stage_request;
+  logic [CLIENTS-1:0] stage_grant;
+  logic               check_return;
+  logic               draw_return;
+  logic               secret_return;
+
+  assign check_return  = stage_read_valid & (stage_read_tag == 3'(CLIENT_CHECK));
+  assign draw_return   = stage_read_valid & (stage_read_tag == 3'(CLIENT_DRAW));
+  assign secret_return = stage_read_valid & (stage_read_tag == 3'(CLIENT_SECRET));
 
   // ==========================================================================
   // Session slots
@@ -135,15 +144,13 @@ module handshake_ctrl #(
   logic        release_reject;
   logic        release_install;
 
-  // Per-slot progress
+  // Per-slot progress. A slot that has one of S and TH sets half_joined,
+  // and the other moves it on to derive_wait.
   logic [63:0] hello_wait;
   logic [63:0] reject_wait;
   logic [1:0]  reject_reason [64];
-  logic [63:0] hash_wait;
-  logic [63:0] hash_done;
-  logic [63:0] secret_present;
-  logic [63:0] derive_taken;
-  logic [63:0] install_wait;
+  logic [63:0] half_joined;
+  logic [63:0] derive_wait;
 
   priority_encoder #(
     .WIDTH (64)
@@ -154,7 +161,6 @@ module handshake_ctrl #(
   );
 
   assign release_reject  = sent_valid & sent_reject;
-  assign release_install = install_moved;
   assign slots_released  = 2'(release_reject) + 2'(release_install);
 
   always_ff @(posedge clk) begin
@@ -169,103 +175,162 @@ module handshake_ctrl #(
         slot_in_use[sent_session] <= 1'b0;
       end
       if (release_install) begin
-        slot_in_use[install_moved_session] <= 1'b0;
+        slot_in_use[kd_done_session] <= 1'b0;
       end
       sessions_in_use <= sessions_in_use + 7'(allocate) - 7'(release_reject) - 7'(release_install);
     end
   end
 
   // ==========================================================================
-  // ClientHello beats
+  // Rejects
   // ==========================================================================
 
-  logic        rx_valid;
-  logic [63:0] rx_data;
-  logic [3:0]  rx_index;
-  logic        rx_malformed;
-  logic [63:0] rx_fingerprint;
-  logic [5:0]  rx_slot;
-  logic        rx_need_word;
-  logic        rx_need_header;
-  logic        rx_need_u;
-  logic        rx_need_fingerprint;
-  logic        rx_need_finish;
-  logic        rx_take;
-  logic        rx_word_request;
-  logic        rx_word_accept;
-  logic        rx_stage_request;
-  logic        rx_stage_accept;
-  logic        rx_finish;
-  logic        rx_check_push;
-  logic        check_queue_ready;
+  // Malformed, replayed and zero-secret sessions share one path into the
+  // slot flags. Each source waits for its turn.
+  logic       reject_rx;
+  logic       reject_replay;
+  logic       reject_zero;
+  logic       reject_set;
+  logic [5:0] reject_session;
+  logic [1:0] reject_code;
+  logic       grant_reject_rx;
+  logic       grant_reject_replay;
+  logic       grant_reject_zero;
+  logic [5:0] rx_slot;
+  logic [5:0] zero_session;
 
-  assign beat_ready = ~rx_valid;
-  assign rx_take    = beat_valid & beat_ready;
-  assign allocate   = rx_take & beat_start;
+  assign grant_reject_rx     = reject_rx;
+  assign grant_reject_replay = reject_replay & ~reject_rx;
+  assign grant_reject_zero   = reject_zero & ~reject_rx & ~reject_replay;
+  assign reject_set          = reject_rx | reject_replay | reject_zero;
 
-  // Beats 0 to 8 go to the transcript, beat 0 also as the ServerHello header
-  assign rx_word_request  = rx_valid & (rx_need_word | rx_need_header);
-  assign rx_stage_request = rx_valid & (rx_need_u | rx_need_fingerprint);
-
-  // The end is handled once every write of the packet has been accepted
-  assign rx_finish     = rx_valid & rx_need_finish & ~rx_need_word & ~rx_need_header
-                       & ~rx_need_u & ~rx_need_fingerprint
-                       & (rx_malformed | check_queue_ready);
-  assign rx_check_push = rx_finish & ~rx_malformed;
+  always_comb begin
+    if (reject_rx) begin
+      reject_session = rx_slot;
+      reject_code    = REASON_MALFORMED;
+    end else if (reject_replay) begin
+      reject_session = nonce_result_session;
+      reject_code    = REASON_REPLAY;
+    end else begin
+      reject_session = zero_session;
+      reject_code    = REASON_ZERO;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rx_valid            <= 1'b0;
-      rx_need_word        <= 1'b0;
-      rx_need_header      <= 1'b0;
-      rx_need_u           <= 1'b0;
-      rx_need_fingerprint <= 1'b0;
-      rx_need_finish      <= 1'b0;
-    end else if (rx_take) begin
-      rx_valid            <= 1'b1;
-      rx_need_word        <= (beat_index <= 4'd8);
-      rx_need_header      <= beat_start;
-      rx_need_u           <= (beat_index >= 4'd5) & (beat_index <= 4'd8);
-      rx_need_fingerprint <= beat_end & ~beat_malformed;
-      rx_need_finish      <= beat_end;
+      event_replay      <= 1'b0;
+      event_malformed   <= 1'b0;
+      event_zero_secret <= 1'b0;
     end else begin
-      if (rx_word_accept) begin
-        if (rx_need_word) begin
-          rx_need_word <= 1'b0;
+      event_replay      <= grant_reject_replay;
+      event_malformed   <= grant_reject_rx;
+      event_zero_secret <= grant_reject_zero;
+    end
+  end
+
+  assign event_install = install_moved;
+
+  // ==========================================================================
+  // ClientHello beats
+  // ==========================================================================
+
+  // A beat stays in stream_rx until each of its writes has been accepted.
+  // The done flags clear when it moves on.
+  logic rx_allocated;
+  logic rx_word_done;
+  logic rx_header_done;
+  logic rx_u_done;
+  logic rx_fingerprint_done;
+  logic rx_finish_done;
+  logic rx_go;
+  logic need_word;
+  logic need_u;
+  logic need_fingerprint;
+  logic word_request;
+  logic header_request;
+  logic u_request;
+  logic fingerprint_request;
+  logic link_request;
+  logic rx_tw_request;
+  logic rx_tw_accept;
+  logic rx_stage_accept;
+  logic check_append;
+  logic rx_finish;
+  logic pop;
+
+  logic [5:0] check_head;
+  logic [5:0] check_tail;
+  logic [6:0] check_count;
+
+  assign need_word        = (beat_index <= 4'd8);
+  assign need_u           = (beat_index >= 4'd5) & (beat_index <= 4'd8);
+  assign need_fingerprint = beat_end & ~beat_malformed;
+
+  assign allocate = beat_valid & beat_start & ~rx_allocated;
+  assign rx_go    = beat_valid & (~beat_start | rx_allocated);
+
+  assign word_request        = rx_go & need_word & ~rx_word_done;
+  assign header_request      = rx_go & beat_start & ~rx_header_done;
+  assign u_request           = rx_go & need_u & ~rx_u_done;
+  assign fingerprint_request = rx_go & need_fingerprint & ~rx_fingerprint_done;
+  assign rx_tw_request       = word_request | header_request;
+
+  // A passing ClientHello joins the check list after its fingerprint is
+  // written. The list is linked through word 1 of each waiting slot's row 0.
+  assign link_request  = rx_go & need_fingerprint & rx_fingerprint_done & ~rx_finish_done
+                       & (check_count != '0);
+  assign check_append  = rx_go & need_fingerprint & rx_fingerprint_done & ~rx_finish_done
+                       & ((check_count == '0) | rx_stage_accept);
+  assign reject_rx     = rx_go & beat_end & beat_malformed & ~rx_finish_done;
+  assign rx_finish     = check_append | grant_reject_rx;
+
+  assign stage_request[CLIENT_RX] = u_request | fingerprint_request | link_request;
+  assign rx_stage_accept          = stage_grant[CLIENT_RX];
+
+  assign beat_ready = beat_valid
+                    & (~beat_start | (rx_allocated & rx_header_done))
+                    & (~need_word | rx_word_done)
+                    & (~need_u | rx_u_done)
+                    & (~need_fingerprint | rx_fingerprint_done)
+                    & (~beat_end | rx_finish_done);
+  assign pop = beat_valid & beat_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || pop) begin
+      rx_allocated        <= 1'b0;
+      rx_word_done        <= 1'b0;
+      rx_header_done      <= 1'b0;
+      rx_u_done           <= 1'b0;
+      rx_fingerprint_done <= 1'b0;
+      rx_finish_done      <= 1'b0;
+    end else begin
+      if (allocate) begin
+        rx_allocated <= 1'b1;
+      end
+      if (rx_tw_accept) begin
+        if (word_request) begin
+          rx_word_done <= 1'b1;
         end else begin
-          rx_need_header <= 1'b0;
+          rx_header_done <= 1'b1;
         end
       end
       if (rx_stage_accept) begin
-        if (rx_need_u) begin
-          rx_need_u <= 1'b0;
-        end else begin
-          rx_need_fingerprint <= 1'b0;
+        if (u_request) begin
+          rx_u_done <= 1'b1;
+        end else if (fingerprint_request) begin
+          rx_fingerprint_done <= 1'b1;
         end
       end
       if (rx_finish) begin
-        rx_need_finish <= 1'b0;
-      end
-      if (rx_valid
-          && !(rx_need_word && !rx_word_accept)
-          && !(rx_need_header && !(rx_word_accept && !rx_need_word))
-          && !(rx_need_u && !rx_stage_accept)
-          && !(rx_need_fingerprint && !(rx_stage_accept && !rx_need_u))
-          && !(rx_need_finish && !rx_finish)) begin
-        rx_valid <= 1'b0;
+        rx_finish_done <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rx_take) begin
-      rx_data        <= beat_data;
-      rx_index       <= beat_index;
-      rx_malformed   <= beat_malformed;
-      rx_fingerprint <= beat_fingerprint;
-      if (beat_start) begin
-        rx_slot <= allocate_slot;
-      end
+    if (allocate) begin
+      rx_slot <= allocate_slot;
     end
   end
 
@@ -273,65 +338,44 @@ module handshake_ctrl #(
   // Replay check
   // ==========================================================================
 
-  logic       check_pending;
-  logic [5:0] check_head;
-  logic       check_pop;
-
-  flop_queue #(
-    .WIDTH (6),
-    .DEPTH (64)
-  ) u_check_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (rx_check_push),
-    .push_ready (check_queue_ready),
-    .push_data  (rx_slot),
-    .pop_valid  (check_pending),
-    .pop_ready  (check_pop),
-    .pop_data   (check_head),
-    .count      ()
-  );
-
-  // The fingerprint waits in staging row 0, word 0, until k is written there
+  // Checks keep the order in which ClientHellos ended. The head's row 0
+  // returns its fingerprint in word 0 and the next slot in word 1.
   typedef enum logic [1:0] {
-    CHECK_IDLE  = 2'd0,
-    CHECK_READ  = 2'd1,
-    CHECK_WAIT  = 2'd2,
-    CHECK_OFFER = 2'd3
+    CHECK_IDLE = 2'd0,
+    CHECK_READ = 2'd1,
+    CHECK_WAIT = 2'd2
   } check_state_t;
 
   check_state_t check_state;
-  logic         check_stage_request;
-  logic         check_stage_accept;
-  logic         check_read_return;
+  logic         check_follow;
+  logic         check_pop;
 
-  assign check_pop           = (check_state == CHECK_IDLE) & check_pending;
-  assign check_stage_request = (check_state == CHECK_READ);
-  assign check_read_return   = stage_read_valid & (stage_read_tag == 3'(CLIENT_CHECK));
-  assign check_valid         = (check_state == CHECK_OFFER);
+  assign stage_request[CLIENT_CHECK] = (check_state == CHECK_READ);
+  assign check_pop                   = stage_grant[CLIENT_CHECK];
+
+  // The filter is idle whenever check_ready is high and only this port can
+  // start it, so the check is offered for exactly one cycle.
+  assign check_valid       = (check_state == CHECK_WAIT) & check_return;
+  assign check_fingerprint = stage_read_data[63:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       check_state <= CHECK_IDLE;
+      check_count <= '0;
     end else begin
       case (check_state)
         CHECK_IDLE: begin
-          if (check_pop) begin
+          if (check_count != '0 && check_ready) begin
             check_state <= CHECK_READ;
           end
         end
         CHECK_READ: begin
-          if (check_stage_accept) begin
+          if (check_pop) begin
             check_state <= CHECK_WAIT;
           end
         end
         CHECK_WAIT: begin
-          if (check_read_return) begin
-            check_state <= CHECK_OFFER;
-          end
-        end
-        CHECK_OFFER: begin
-          if (check_ready) begin
+          if (check_return) begin
             check_state <= CHECK_IDLE;
           end
         end
@@ -339,77 +383,84 @@ module handshake_ctrl #(
           check_state <= CHECK_IDLE;
         end
       endcase
+      check_count <= check_count + 7'(check_append) - 7'(check_pop);
     end
   end
 
+  // The head may be replaced by an append while its read is out, so the
+  // session under check has its own register.
   always_ff @(posedge clk) begin
     if (check_pop) begin
       check_session <= check_head;
+      check_follow  <= (check_count != 7'd1);
     end
-    if (check_state == CHECK_WAIT && check_read_return) begin
-      check_fingerprint <= stage_read_data[63:0];
+    if (check_append) begin
+      check_tail <= rx_slot;
+    end
+    if (check_append && check_count == '0) begin
+      check_head <= rx_slot;
+    end else if (check_state == CHECK_WAIT && check_return && check_follow) begin
+      check_head <= stage_read_data[69:64];
     end
   end
-
-  // Check results
-  logic       entropy_queue_ready;
-  logic       nonce_result_take;
-  logic       draw_push;
-
-  assign nonce_result_ready = entropy_queue_ready;
-  assign nonce_result_take  = nonce_result_valid & nonce_result_ready;
-  assign draw_push          = nonce_result_take & ~nonce_result_replay;
 
   // ==========================================================================
   // Entropy draw
   // ==========================================================================
 
-  logic       draw_pending;
-  logic [5:0] draw_slot;
+  // Passing sessions draw in the order of their results, by a second list
+  // linked through word 0 of row 0, which the check no longer needs.
+  logic       draw_append;
+  logic       link_accept;
+  logic [5:0] draw_head;
+  logic [5:0] draw_tail;
+  logic [6:0] draw_count;
+  logic       draw_follow;
   logic       draw_pop;
 
-  flop_queue #(
-    .WIDTH (6),
-    .DEPTH (64)
-  ) u_draw_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (draw_push),
-    .push_ready (entropy_queue_ready),
-    .push_data  (nonce_result_session),
-    .pop_valid  (draw_pending),
-    .pop_ready  (draw_pop),
-    .pop_data   (draw_slot),
-    .count      ()
-  );
+  assign reject_replay              = nonce_result_valid & nonce_result_replay;
+  assign stage_request[CLIENT_LINK] = nonce_result_valid & ~nonce_result_replay & (draw_count != '0);
+  assign link_accept                = stage_grant[CLIENT_LINK];
+  assign draw_append                = nonce_result_valid & ~nonce_result_replay
+                                    & ((draw_count == '0) | link_accept);
+  assign nonce_result_ready         = draw_append | grant_reject_replay;
 
-  // Words 0 to 3 are k, words 4 to 7 the server nonce
-  logic        draw_word_valid;
-  logic [63:0] draw_word;
-  logic [2:0]  draw_count;
-  logic        draw_jobs;
-  logic        draw_word_take;
-  logic        draw_stage_request;
+  typedef enum logic [2:0] {
+    DRAW_IDLE  = 3'd0,
+    DRAW_READ  = 3'd1,
+    DRAW_WAIT  = 3'd2,
+    DRAW_WORDS = 3'd3,
+    DRAW_JOBS  = 3'd4
+  } draw_state_t;
+
+  draw_state_t draw_state;
+  logic [5:0]  draw_slot;
+  logic [2:0]  draw_word;
   logic        draw_stage_accept;
   logic        draw_nonce_request;
   logic        draw_nonce_accept;
+  logic        draw_key_request;
   logic [63:0] clamped_word;
 
-  assign word_ready         = draw_pending & ~draw_word_valid & ~draw_jobs;
-  assign draw_word_take     = word_valid & word_ready;
-  assign draw_stage_request = draw_word_valid & ~draw_count[2];
-  assign draw_nonce_request = draw_word_valid & draw_count[2];
-  assign job_valid          = draw_jobs;
-  assign job_session        = draw_slot;
-  assign draw_pop           = draw_jobs & job_ready;
+  assign stage_request[CLIENT_DRAW] = (draw_state == DRAW_READ);
+  assign draw_pop                   = stage_grant[CLIENT_DRAW];
+
+  // Words 0 to 3 are k, words 4 to 7 the server nonce
+  assign draw_key_request              = (draw_state == DRAW_WORDS) & word_valid & ~draw_word[2];
+  assign draw_nonce_request            = (draw_state == DRAW_WORDS) & word_valid & draw_word[2];
+  assign stage_request[CLIENT_ENTROPY] = draw_key_request;
+  assign draw_stage_accept             = stage_grant[CLIENT_ENTROPY];
+  assign word_ready                    = draw_stage_accept | draw_nonce_accept;
+  assign job_valid                     = (draw_state == DRAW_JOBS);
+  assign job_session                   = draw_slot;
 
   // Clamp: byte 0 &= 248, byte 31 &= 127, byte 31 |= 64
   always_comb begin
-    clamped_word = draw_word;
-    if (draw_count == 3'd0) begin
+    clamped_word = word_data;
+    if (draw_word == 3'd0) begin
       clamped_word[2:0] = 3'b000;
     end
-    if (draw_count == 3'd3) begin
+    if (draw_word == 3'd3) begin
       clamped_word[63] = 1'b0;
       clamped_word[62] = 1'b1;
     end
@@ -417,28 +468,60 @@ module handshake_ctrl #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      draw_word_valid <= 1'b0;
-      draw_count      <= '0;
-      draw_jobs       <= 1'b0;
+      draw_state <= DRAW_IDLE;
+      draw_count <= '0;
+      draw_word  <= '0;
     end else begin
-      if (draw_word_take) begin
-        draw_word_valid <= 1'b1;
-      end else if (draw_stage_accept || draw_nonce_accept) begin
-        draw_word_valid <= 1'b0;
-        draw_count      <= draw_count + 1'b1;
-        if (draw_count == 3'd7) begin
-          draw_jobs <= 1'b1;
+      case (draw_state)
+        DRAW_IDLE: begin
+          if (draw_count != '0) begin
+            draw_state <= DRAW_READ;
+          end
         end
-      end
-      if (draw_pop) begin
-        draw_jobs <= 1'b0;
-      end
+        DRAW_READ: begin
+          if (draw_pop) begin
+            draw_state <= DRAW_WAIT;
+          end
+        end
+        DRAW_WAIT: begin
+          if (draw_return) begin
+            draw_state <= DRAW_WORDS;
+            draw_word  <= '0;
+          end
+        end
+        DRAW_WORDS: begin
+          if (word_ready) begin
+            draw_word <= draw_word + 1'b1;
+            if (draw_word == 3'd7) begin
+              draw_state <= DRAW_JOBS;
+            end
+          end
+        end
+        DRAW_JOBS: begin
+          if (job_ready) begin
+            draw_state <= DRAW_IDLE;
+          end
+        end
+        default: begin
+          draw_state <= DRAW_IDLE;
+        end
+      endcase
+      draw_count <= draw_count + 7'(draw_append) - 7'(draw_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (draw_word_take) begin
-      draw_word <= word_data;
+    if (draw_pop) begin
+      draw_slot   <= draw_head;
+      draw_follow <= (draw_count != 7'd1);
+    end
+    if (draw_append) begin
+      draw_tail <= nonce_result_session;
+    end
+    if (draw_append && draw_count == '0) begin
+      draw_head <= nonce_result_session;
+    end else if (draw_state == DRAW_WAIT && draw_return && draw_follow) begin
+      draw_head <= stage_read_data[5:0];
     end
   end
 
@@ -448,19 +531,23 @@ module handshake_ctrl #(
 
   localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
 
-  logic                  result_valid;
-  logic [5:0]            result_session;
-  logic                  result_kind;
-  logic [255:0]          result_data;
+  // The lane holds its result until it sees ready, so the result is used
+  // straight from the lane's port and acknowledged once it has been written.
+  typedef enum logic [1:0] {
+    RESULT_IDLE  = 2'd0,
+    RESULT_OFFER = 2'd1,
+    RESULT_ACK   = 2'd2
+  } result_state_t;
+
+  result_state_t         result_state;
   logic                  lane_pick_valid;
   logic [LANE_WIDTH-1:0] lane_pick;
   logic [LANES-1:0]      lane_pick_select;
   logic                  lane_pick_take;
-  logic                  result_moved;
-  logic [5:0]            moved_session;
-  logic                  moved_kind;
-  logic [255:0]          moved_data;
-  logic                  result_stage_request;
+  logic [LANES-1:0]      result_lane;
+  logic [5:0]            result_session;
+  logic                  result_kind;
+  logic [255:0]          result_data;
   logic                  result_stage_accept;
   logic                  result_done;
 
@@ -475,99 +562,99 @@ module handshake_ctrl #(
     .pick_index (lane_pick)
   );
 
-  // One lane at a time is offered a registered ready. The pick is a cycle
-  // old and its lane may have moved its result since, so it is checked.
+  // The pick is a cycle old, so its lane is checked again
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_pick_select[lane] = (lane_pick == LANE_WIDTH'(lane));
     end
   end
 
-  assign lane_pick_take = ~result_valid & ~|lane_result_ready & lane_pick_valid
+  assign lane_pick_take = (result_state == RESULT_IDLE) & lane_pick_valid
                         & |(lane_pick_select & lane_result_valid);
-  assign result_moved   = |(lane_result_ready & lane_result_valid);
 
   always_comb begin
-    moved_session = '0;
-    moved_kind    = 1'b0;
-    moved_data    = '0;
+    result_session = '0;
+    result_kind    = 1'b0;
+    result_data    = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_result_ready[lane]) begin
-        moved_session = moved_session | lane_result_session[6*lane +: 6];
-        moved_kind    = moved_kind | lane_result_kind[lane];
-        moved_data    = moved_data | lane_result_data[256*lane +: 256];
+      if (result_lane[lane]) begin
+        result_session = result_session | lane_result_session[6*lane +: 6];
+        result_kind    = result_kind | lane_result_kind[lane];
+        result_data    = result_data | lane_result_data[256*lane +: 256];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lane_result_ready <= '0;
-      result_valid      <= 1'b0;
-    end else begin
-      if (lane_pick_take) begin
-        lane_result_ready <= lane_pick_select;
-      end
-      if (result_moved) begin
-        lane_result_ready <= '0;
-        result_valid      <= 1'b1;
-      end else if (result_done) begin
-        result_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (result_moved) begin
-      result_session <= moved_session;
-      result_kind    <= moved_kind;
-      result_data    <= moved_data;
     end
   end
 
   // K goes to the transcript, S to staging row 1
-  assign kw_valid             = result_valid & ~result_kind;
-  assign kw_session           = result_session;
-  assign kw_data              = result_data;
-  assign result_stage_request = result_valid & result_kind;
-  assign result_done          = (kw_valid & kw_ready) | result_stage_accept;
+  assign kw_valid                     = (result_state == RESULT_OFFER) & ~result_kind;
+  assign kw_session                   = result_session;
+  assign kw_data                      = result_data;
+  assign stage_request[CLIENT_RESULT] = (result_state == RESULT_OFFER) & result_kind;
+  assign result_stage_accept          = stage_grant[CLIENT_RESULT];
+  assign result_done                  = (kw_valid & kw_ready) | result_stage_accept;
+  assign lane_result_ready            = (result_state == RESULT_ACK) ? result_lane : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_state <= RESULT_IDLE;
+    end else begin
+      case (result_state)
+        RESULT_IDLE: begin
+          if (lane_pick_take) begin
+            result_state <= RESULT_OFFER;
+          end
+        end
+        RESULT_OFFER: begin
+          if (result_done) begin
+            result_state <= RESULT_ACK;
+          end
+        end
+        RESULT_ACK: begin
+          result_state <= RESULT_IDLE;
+        end
+        default: begin
+          result_state <= RESULT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_pick_take) begin
+      result_lane <= lane_pick_select;
+    end
+  end
 
   // ==========================================================================
   // Output packets
   // ==========================================================================
 
-  logic       packet_pick_valid;
-  logic [5:0] packet_pick;
-  logic       packet_load;
+  // A pointer steps round the slots and rests on a waiting packet until it
+  // moves. A ServerHello waits until the previous one has handed its
+  // transcript hash to the hash unit.
+  typedef enum logic [1:0] {
+    TH_IDLE    = 2'd0,
+    TH_HELLO   = 2'd1,
+    TH_PENDING = 2'd2
+  } th_state_t;
+
+  th_state_t  th_state;
+  logic [5:0] packet_slot;
+  logic       packet_hello;
   logic       packet_take;
 
-  assign packet_load = ~packet_valid | packet_ready;
-  assign packet_take = packet_load & packet_pick_valid;
-
-  round_robin_picker #(
-    .WIDTH (64)
-  ) u_packet_picker (
-    .clk        (clk),
-    .rst        (rst),
-    .request    (hello_wait | reject_wait),
-    .take       (packet_take),
-    .pick_valid (packet_pick_valid),
-    .pick_index (packet_pick)
-  );
+  assign packet_hello   = hello_wait[packet_slot];
+  assign packet_reject  = reject_wait[packet_slot];
+  assign packet_reason  = reject_reason[packet_slot];
+  assign packet_session = packet_slot;
+  assign packet_valid   = packet_reject | (packet_hello & (th_state == TH_IDLE));
+  assign packet_take    = packet_valid & packet_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      packet_valid <= 1'b0;
-    end else if (packet_load) begin
-      packet_valid <= packet_pick_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (packet_take) begin
-      packet_session <= packet_pick;
-      packet_reject  <= ~hello_wait[packet_pick];
-      packet_reason  <= reject_reason[packet_pick];
+      packet_slot <= '0;
+    end else if (packet_take || !(packet_hello || packet_reject)) begin
+      packet_slot <= packet_slot + 1'b1;
     end
   end
 
@@ -575,36 +662,47 @@ module handshake_ctrl #(
   // Transcript hash
   // ==========================================================================
 
-  logic       hash_pick_valid;
-  logic [5:0] hash_pick;
-  logic       hash_load;
-  logic       hash_take;
+  logic derive_claim;
+  logic th_take;
 
-  assign hash_load = ~th_valid | th_ready;
-  assign hash_take = hash_load & hash_pick_valid;
-
-  round_robin_picker #(
-    .WIDTH (64)
-  ) u_hash_picker (
-    .clk        (clk),
-    .rst        (rst),
-    .request    (hash_wait),
-    .take       (hash_take),
-    .pick_valid (hash_pick_valid),
-    .pick_index (hash_pick)
-  );
+  assign th_take = th_valid & th_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      th_state <= TH_IDLE;
       th_valid <= 1'b0;
-    end else if (hash_load) begin
-      th_valid <= hash_pick_valid;
+    end else begin
+      case (th_state)
+        TH_IDLE: begin
+          if (packet_take && !packet_reject) begin
+            th_state <= TH_HELLO;
+          end
+        end
+        TH_HELLO: begin
+          if (sent_valid && !sent_reject) begin
+            th_state <= TH_PENDING;
+          end
+        end
+        TH_PENDING: begin
+          if (th_take) begin
+            th_state <= TH_IDLE;
+          end
+        end
+        default: begin
+          th_state <= TH_IDLE;
+        end
+      endcase
+      if (th_take) begin
+        th_valid <= 1'b0;
+      end else if (th_state == TH_PENDING && !derive_claim) begin
+        th_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hash_take) begin
-      th_session <= hash_pick;
+    if (packet_take && !packet_reject && th_state == TH_IDLE) begin
+      th_session <= packet_slot;
     end
   end
 
@@ -612,68 +710,85 @@ module handshake_ctrl #(
   // Key derivation start
   // ==========================================================================
 
-  // HKDF may start once both S and TH are present, in either order
+  // S is read twice, once for the zero check and once into the hash unit.
+  // The unit commits to a derivation in the cycle kd_valid rises and takes S
+  // two cycles later, so kd_valid rises with the grant of the second read and
+  // the word comes back in the take cycle. The read waits until th_ready
+  // shows the unit idle, and from DERIVE_LOCK on no transcript hash is
+  // offered, so nothing else can start it first.
   typedef enum logic [2:0] {
-    DERIVE_IDLE  = 3'd0,
-    DERIVE_READ  = 3'd1,
-    DERIVE_WAIT  = 3'd2,
-    DERIVE_CHECK = 3'd3,
-    DERIVE_OFFER = 3'd4
+    DERIVE_IDLE   = 3'd0,
+    DERIVE_CHECK  = 3'd1,
+    DERIVE_VERIFY = 3'd2,
+    DERIVE_DECIDE = 3'd3,
+    DERIVE_REJECT = 3'd4,
+    DERIVE_LOCK   = 3'd5,
+    DERIVE_READ   = 3'd6,
+    DERIVE_WAIT   = 3'd7
   } derive_state_t;
 
   derive_state_t derive_state;
-  logic          derive_pick_valid;
-  logic [5:0]    derive_pick;
+  logic [5:0]    derive_slot;
   logic          derive_take;
-  logic          derive_stage_request;
-  logic          derive_stage_accept;
-  logic          derive_read_return;
+  logic          derive_read_accept;
   logic          secret_zero;
-  logic          derive_zero;
 
-  assign derive_take          = (derive_state == DERIVE_IDLE) & derive_pick_valid;
-  assign derive_stage_request = (derive_state == DERIVE_READ);
-  assign derive_read_return   = stage_read_valid & (stage_read_tag == 3'(CLIENT_SECRET));
-  assign secret_zero          = ~|kd_secret;
-  assign derive_zero          = (derive_state == DERIVE_CHECK) & secret_zero;
-  assign kd_valid             = (derive_state == DERIVE_OFFER);
+  assign derive_take                  = (derive_state == DERIVE_IDLE) & derive_wait[derive_slot];
+  assign stage_request[CLIENT_SECRET] = (derive_state == DERIVE_CHECK) | (derive_state == DERIVE_READ);
+  assign derive_read_accept           = stage_grant[CLIENT_SECRET];
+  assign reject_zero                  = (derive_state == DERIVE_REJECT);
+  assign zero_session                 = kd_session;
+  assign kd_valid                     = ((derive_state == DERIVE_READ) & derive_read_accept) | (derive_state == DERIVE_WAIT);
+  assign kd_secret                    = stage_read_data;
 
-  round_robin_picker #(
-    .WIDTH (64)
-  ) u_derive_picker (
-    .clk        (clk),
-    .rst        (rst),
-    .request    (secret_present & hash_done & ~derive_taken),
-    .take       (derive_take),
-    .pick_valid (derive_pick_valid),
-    .pick_index (derive_pick)
-  );
+  // A pending OKM keeps the hash unit from a new derivation, so no claim is
+  // made then and transcript hashes go on.
+  assign derive_claim = (derive_state == DERIVE_READ) | (derive_state == DERIVE_WAIT)
+                      | ((derive_state == DERIVE_LOCK) & ~kd_done_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       derive_state <= DERIVE_IDLE;
+      derive_slot  <= '0;
     end else begin
       case (derive_state)
         DERIVE_IDLE: begin
           if (derive_take) begin
+            derive_state <= DERIVE_CHECK;
+          end else begin
+            derive_slot <= derive_slot + 1'b1;
+          end
+        end
+        DERIVE_CHECK: begin
+          if (derive_read_accept) begin
+            derive_state <= DERIVE_VERIFY;
+          end
+        end
+        DERIVE_VERIFY: begin
+          if (secret_return) begin
+            derive_state <= DERIVE_DECIDE;
+          end
+        end
+        DERIVE_DECIDE: begin
+          derive_state <= secret_zero ? DERIVE_REJECT : DERIVE_LOCK;
+        end
+        DERIVE_REJECT: begin
+          if (grant_reject_zero) begin
+            derive_state <= DERIVE_IDLE;
+          end
+        end
+        DERIVE_LOCK: begin
+          if (th_ready && !th_valid) begin
             derive_state <= DERIVE_READ;
           end
         end
         DERIVE_READ: begin
-          if (derive_stage_accept) begin
+          if (derive_read_accept) begin
             derive_state <= DERIVE_WAIT;
           end
         end
         DERIVE_WAIT: begin
-          if (derive_read_return) begin
-            derive_state <= DERIVE_CHECK;
-          end
-        end
-        DERIVE_CHECK: begin
-          derive_state <= secret_zero ? DERIVE_IDLE : DERIVE_OFFER;
-        end
-        DERIVE_OFFER: begin
-          if (kd_ready) begin
+          if (secret_return) begin
             derive_state <= DERIVE_IDLE;
           end
         end
@@ -686,10 +801,10 @@ module handshake_ctrl #(
 
   always_ff @(posedge clk) begin
     if (derive_take) begin
-      kd_session <= derive_pick;
+      kd_session <= derive_slot;
     end
-    if (derive_state == DERIVE_WAIT && derive_read_return) begin
-      kd_secret <= stage_read_data;
+    if (derive_state == DERIVE_VERIFY && secret_return) begin
+      secret_zero <= ~|stage_read_data;
     end
   end
 
@@ -697,26 +812,24 @@ module handshake_ctrl #(
   // Install record
   // ==========================================================================
 
-  // Tag and handle come back from the ServerHello header, transcript word 9
-  typedef enum logic [2:0] {
-    RECORD_IDLE   = 3'd0,
-    RECORD_HEADER = 3'd1,
-    RECORD_WAIT   = 3'd2,
-    RECORD_LOW    = 3'd3,
-    RECORD_HIGH   = 3'd4,
-    RECORD_DONE   = 3'd5
+  // The OKM stays in the hash unit until the record has left the install
+  // port. Tag and handle come back from the ServerHello header, transcript
+  // word 9, and go to record bits 487:472 and 471:448.
+  typedef enum logic [1:0] {
+    RECORD_IDLE    = 2'd0,
+    RECORD_HEADER  = 2'd1,
+    RECORD_WAIT    = 2'd2,
+    RECORD_INSTALL = 2'd3
   } record_state_t;
 
   record_state_t record_state;
-  logic [5:0]    record_slot;
-  logic [39:0]   record_identity;
-  logic          record_stage_request;
-  logic          record_stage_accept;
 
-  assign header_valid         = (record_state == RECORD_HEADER);
-  assign header_session       = record_slot;
-  assign record_stage_request = (record_state == RECORD_LOW) | (record_state == RECORD_HIGH);
-  assign kd_done_ready        = (record_state == RECORD_DONE);
+  assign header_valid    = (record_state == RECORD_HEADER);
+  assign header_session  = kd_done_session;
+  assign record_valid    = (record_state == RECORD_WAIT) & header_data_valid;
+  assign record_identity = {header_data[31:16], header_data[55:32]};
+  assign release_install = (record_state == RECORD_INSTALL) & install_moved;
+  assign kd_done_ready   = release_install;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -724,7 +837,7 @@ module handshake_ctrl #(
     end else begin
       case (record_state)
         RECORD_IDLE: begin
-          if (kd_done_valid) begin
+          if (kd_done_valid && record_ready) begin
             record_state <= RECORD_HEADER;
           end
         end
@@ -735,21 +848,13 @@ module handshake_ctrl #(
         end
         RECORD_WAIT: begin
           if (header_data_valid) begin
-            record_state <= RECORD_LOW;
+            record_state <= RECORD_INSTALL;
           end
         end
-        RECORD_LOW: begin
-          if (record_stage_accept) begin
-            record_state <= RECORD_HIGH;
+        RECORD_INSTALL: begin
+          if (install_moved) begin
+            record_state <= RECORD_IDLE;
           end
-        end
-        RECORD_HIGH: begin
-          if (record_stage_accept) begin
-            record_state <= RECORD_DONE;
-          end
-        end
-        RECORD_DONE: begin
-          record_state <= RECORD_IDLE;
         end
         default: begin
           record_state <= RECORD_IDLE;
@@ -758,128 +863,56 @@ module handshake_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_state == RECORD_IDLE && kd_done_valid) begin
-      record_slot <= kd_done_session;
-    end
-    if (record_state == RECORD_WAIT && header_data_valid) begin
-      record_identity <= header_data[55:16];
-    end
-  end
-
-  // Install port
-  logic       install_pick_valid;
-  logic [5:0] install_pick;
-  logic       install_load;
-  logic       install_take;
-
-  assign install_load = ~install_request_valid | install_request_ready;
-  assign install_take = install_load & install_pick_valid;
-
-  round_robin_picker #(
-    .WIDTH (64)
-  ) u_install_picker (
-    .clk        (clk),
-    .rst        (rst),
-    .request    (install_wait),
-    .take       (install_take),
-    .pick_valid (install_pick_valid),
-    .pick_index (install_pick)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      install_request_valid <= 1'b0;
-    end else if (install_load) begin
-      install_request_valid <= install_pick_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (install_take) begin
-      install_request_session <= install_pick;
-    end
-  end
-
   // ==========================================================================
   // Per-slot progress
   // ==========================================================================
 
+  logic secret_staged;
+
+  assign secret_staged = result_stage_accept;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      hello_wait     <= '0;
-      reject_wait    <= '0;
-      hash_wait      <= '0;
-      hash_done      <= '0;
-      secret_present <= '0;
-      derive_taken   <= '0;
-      install_wait   <= '0;
+      hello_wait  <= '0;
+      reject_wait <= '0;
+      half_joined <= '0;
+      derive_wait <= '0;
     end else begin
-      // Sets
-      if (rx_finish && rx_malformed) begin
-        reject_wait[rx_slot] <= 1'b1;
-      end
-      if (nonce_result_take && nonce_result_replay) begin
-        reject_wait[nonce_result_session] <= 1'b1;
-      end
-      if (derive_zero) begin
-        reject_wait[kd_session] <= 1'b1;
+      if (reject_set) begin
+        reject_wait[reject_session] <= 1'b1;
       end
       if (kw_valid && kw_ready) begin
         hello_wait[result_session] <= 1'b1;
       end
-      if (result_stage_accept) begin
-        secret_present[result_session] <= 1'b1;
-      end
-      if (sent_valid && !sent_reject) begin
-        hash_wait[sent_session] <= 1'b1;
-      end
-      if (th_done) begin
-        hash_done[th_done_session] <= 1'b1;
+      if (packet_take) begin
+        hello_wait[packet_slot]  <= 1'b0;
+        reject_wait[packet_slot] <= 1'b0;
       end
       if (derive_take) begin
-        derive_taken[derive_pick] <= 1'b1;
-      end
-      if (record_state == RECORD_DONE) begin
-        install_wait[record_slot] <= 1'b1;
+        derive_wait[derive_slot] <= 1'b0;
       end
 
-      // Hand-overs
-      // A slot never waits for a ServerHello and a Reject at once
-      if (packet_take) begin
-        hello_wait[packet_pick]  <= 1'b0;
-        reject_wait[packet_pick] <= 1'b0;
-      end
-      if (hash_take) begin
-        hash_wait[hash_pick] <= 1'b0;
-      end
-      if (install_take) begin
-        install_wait[install_pick] <= 1'b0;
-      end
-
-      // Release
-      if (release_reject) begin
-        hash_done[sent_session]      <= 1'b0;
-        secret_present[sent_session] <= 1'b0;
-        derive_taken[sent_session]   <= 1'b0;
-      end
-      if (release_install) begin
-        hash_done[install_moved_session]      <= 1'b0;
-        secret_present[install_moved_session] <= 1'b0;
-        derive_taken[install_moved_session]   <= 1'b0;
+      // Join of S and TH, in either order or together
+      for (int slot = 0; slot < 64; slot++) begin
+        logic secret_here;
+        logic hash_here;
+        secret_here = secret_staged & (result_session == 6'(slot));
+        hash_here   = th_done & (th_done_session == 6'(slot));
+        if (secret_here || hash_here) begin
+          if ((secret_here && hash_here) || half_joined[slot]) begin
+            half_joined[slot] <= 1'b0;
+            derive_wait[slot] <= 1'b1;
+          end else begin
+            half_joined[slot] <= 1'b1;
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rx_finish && rx_malformed) begin
-      reject_reason[rx_slot] <= REASON_MALFORMED;
-    end
-    if (nonce_result_take && nonce_result_replay) begin
-      reject_reason[nonce_result_session] <= REASON_REPLAY;
-    end
-    if (derive_zero) begin
-      reject_reason[kd_session] <= REASON_ZERO;
+    if (reject_set) begin
+      reject_reason[reject_session] <= reject_code;
     end
   end
 
@@ -889,34 +922,38 @@ module handshake_ctrl #(
 
   // ServerHello header: type 0x02, reason 0, tag and handle copied, version 0x01
   logic [63:0] hello_header;
-  logic        word_load;
-  logic        word_from_rx;
-  logic        word_from_draw;
+  logic        tw_draw;
+  logic        tw_draw_held;
 
-  assign hello_header   = {8'h01, rx_data[55:16], 8'h00, 8'h02};
-  assign word_load      = ~tw_valid | tw_ready;
-  assign word_from_rx   = word_load & rx_word_request;
-  assign word_from_draw = word_load & ~rx_word_request & draw_nonce_request;
-  assign rx_word_accept    = word_from_rx;
-  assign draw_nonce_accept = word_from_draw;
+  // A draw word offered and not taken keeps the port, so that the word
+  // does not change under a valid.
+  assign hello_header      = {8'h01, beat_data[55:16], 8'h00, 8'h02};
+  assign tw_draw           = draw_nonce_request & (~rx_tw_request | tw_draw_held);
+  assign tw_valid          = rx_tw_request | draw_nonce_request;
+  assign rx_tw_accept      = tw_ready & rx_tw_request & ~tw_draw;
+  assign draw_nonce_accept = tw_ready & tw_draw;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tw_valid <= 1'b0;
-    end else if (word_load) begin
-      tw_valid <= rx_word_request | draw_nonce_request;
+      tw_draw_held <= 1'b0;
+    end else begin
+      tw_draw_held <= tw_draw & ~tw_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_from_rx) begin
-      tw_session <= rx_slot;
-      tw_word    <= rx_need_word ? rx_index : 4'd9;
-      tw_data    <= rx_need_word ? rx_data : hello_header;
-    end else if (word_from_draw) begin
-      tw_session <= draw_slot;
-      tw_word    <= 4'd6 + {1'b0, draw_count};
-      tw_data    <= draw_word;
+  always_comb begin
+    if (tw_draw) begin
+      tw_session = draw_slot;
+      tw_word    = 4'd6 + {1'b0, draw_word};
+      tw_data    = word_data;
+    end else if (word_request) begin
+      tw_session = rx_slot;
+      tw_word    = beat_index;
+      tw_data    = beat_data;
+    end else begin
+      tw_session = rx_slot;
+      tw_word    = 4'd9;
+      tw_data    = hello_header;
     end
   end
 
@@ -924,99 +961,59 @@ module handshake_ctrl #(
   // Staging requests
   // ==========================================================================
 
-  logic [CLIENTS-1:0] stage_request;
-  logic [CLIENTS-1:0] stage_grant;
-  logic               stage_load;
+  // install_stage takes a control request in the cycle it is made
+  assign stage_grant = stage_ready ? (stage_request & (~stage_request + 1'b1)) : '0;
+  assign stage_valid = |stage_request;
 
-  assign stage_request[CLIENT_RX]      = rx_stage_request;
-  assign stage_request[CLIENT_CHECK]   = check_stage_request;
-  assign stage_request[CLIENT_ENTROPY] = draw_stage_request;
-  assign stage_request[CLIENT_RESULT]  = result_stage_request;
-  assign stage_request[CLIENT_SECRET]  = derive_stage_request;
-  assign stage_request[CLIENT_RECORD]  = record_stage_request;
-
-  assign stage_load  = ~stage_valid | stage_ready;
-  assign stage_grant = stage_load ? (stage_request & (~stage_request + 1'b1)) : '0;
-
-  assign rx_stage_accept     = stage_grant[CLIENT_RX];
-  assign check_stage_accept  = stage_grant[CLIENT_CHECK];
-  assign draw_stage_accept   = stage_grant[CLIENT_ENTROPY];
-  assign result_stage_accept = stage_grant[CLIENT_RESULT];
-  assign derive_stage_accept = stage_grant[CLIENT_SECRET];
-  assign record_stage_accept = stage_grant[CLIENT_RECORD];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-    end else if (stage_load) begin
-      stage_valid <= |stage_request;
-    end
-  end
-
-  // Install record: OKM in bits 447:0, handle in 471:448, tag in 487:472
-  always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_write <= 1'b1;
-      stage_mask  <= 4'hF;
-      stage_tag   <= '0;
-      if (stage_request[CLIENT_RX]) begin
-        stage_tag <= 3'(CLIENT_RX);
-        if (rx_need_u) begin
-          stage_row  <= {rx_slot, 1'b1};
-          stage_mask <= 4'b0001 << (rx_index - 4'd5);
-          stage_data <= {4{rx_data}};
-        end else begin
-          stage_row  <= {rx_slot, 1'b0};
-          stage_mask <= 4'b0001;
-          stage_data <= {4{rx_fingerprint}};
-        end
-      end else if (stage_request[CLIENT_CHECK]) begin
-        stage_write <= 1'b0;
-        stage_tag   <= 3'(CLIENT_CHECK);
-        stage_row   <= {check_session, 1'b0};
-      end else if (stage_request[CLIENT_ENTROPY]) begin
-        stage_tag  <= 3'(CLIENT_ENTROPY);
-        stage_row  <= {draw_slot, 1'b0};
-        stage_mask <= 4'b0001 << draw_count[1:0];
-        stage_data <= {4{clamped_word}};
-      end else if (stage_request[CLIENT_RESULT]) begin
-        stage_tag  <= 3'(CLIENT_RESULT);
-        stage_row  <= {result_session, 1'b1};
-        stage_data <= result_data;
-      end else if (stage_request[CLIENT_SECRET]) begin
-        stage_write <= 1'b0;
-        stage_tag   <= 3'(CLIENT_SECRET);
-        stage_row   <= {kd_session, 1'b1};
-      end else if (stage_request[CLIENT_RECORD]) begin
-        stage_tag <= 3'(CLIENT_RECORD);
-        if (record_state == RECORD_LOW) begin
-          stage_row  <= {record_slot, 1'b0};
-          stage_data <= kd_okm[255:0];
-        end else begin
-          stage_row  <= {record_slot, 1'b1};
-          stage_data <= {24'd0, record_identity[15:0], record_identity[39:16], kd_okm[447:256]};
-        end
+  always_comb begin
+    logic [63:0] word;
+    stage_write = 1'b1;
+    stage_mask  = 4'b0001;
+    stage_tag   = '0;
+    stage_row   = '0;
+    word        = word_data;
+    if (stage_request[CLIENT_RX]) begin
+      stage_tag = 3'(CLIENT_RX);
+      if (u_request) begin
+        stage_row  = {rx_slot, 1'b1};
+        stage_mask = 4'b0001 << (beat_index - 4'd5);
+        word       = beat_data;
+      end else if (fingerprint_request) begin
+        stage_row = {rx_slot, 1'b0};
+        word      = beat_fingerprint;
+      end else begin
+        stage_row  = {check_tail, 1'b0};
+        stage_mask = 4'b0010;
+        word       = 64'(rx_slot);
       end
-    end
-  end
-
-  // ==========================================================================
-  // Events
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      event_replay      <= 1'b0;
-      event_malformed   <= 1'b0;
-      event_zero_secret <= 1'b0;
+    end else if (stage_request[CLIENT_CHECK]) begin
+      stage_write = 1'b0;
+      stage_tag   = 3'(CLIENT_CHECK);
+      stage_row   = {check_head, 1'b0};
+    end else if (stage_request[CLIENT_LINK]) begin
+      stage_tag = 3'(CLIENT_LINK);
+      stage_row = {draw_tail, 1'b0};
+      word      = 64'(nonce_result_session);
+    end else if (stage_request[CLIENT_DRAW]) begin
+      stage_write = 1'b0;
+      stage_tag   = 3'(CLIENT_DRAW);
+      stage_row   = {draw_head, 1'b0};
+    end else if (stage_request[CLIENT_ENTROPY]) begin
+      stage_tag  = 3'(CLIENT_ENTROPY);
+      stage_row  = {draw_slot, 1'b0};
+      stage_mask = 4'b0001 << draw_word[1:0];
+      word       = clamped_word;
+    end else if (stage_request[CLIENT_RESULT]) begin
+      stage_tag  = 3'(CLIENT_RESULT);
+      stage_row  = {result_session, 1'b1};
+      stage_mask = 4'hF;
     end else begin
-      event_replay      <= nonce_result_take & nonce_result_replay;
-      event_malformed   <= rx_finish & rx_malformed;
-      event_zero_secret <= derive_zero;
+      stage_write = 1'b0;
+      stage_tag   = 3'(CLIENT_SECRET);
+      stage_row   = {kd_session, 1'b1};
     end
+    stage_data = stage_grant[CLIENT_RESULT] ? result_data : {4{word}};
   end
-
-  assign event_install = install_moved;
 
   // ==========================================================================
   // Checks
@@ -1028,10 +1025,31 @@ module handshake_ctrl #(
   hash_slot_in_use: assert property (@(posedge clk) disable iff (rst) !(th_done && !slot_in_use[th_done_session]))
     else $error("handshake_ctrl: transcript hash done for a free slot");
 
-  derive_slot_in_use: assert property (@(posedge clk) disable iff (rst) !(kd_done_valid && record_state == RECORD_IDLE && !slot_in_use[kd_done_session]))
+  derive_slot_in_use: assert property (@(posedge clk) disable iff (rst) !(kd_done_valid && !slot_in_use[kd_done_session]))
     else $error("handshake_ctrl: key derivation done for a free slot");
 
   one_answer: assert property (@(posedge clk) disable iff (rst) !(|(hello_wait & reject_wait)))
     else $error("handshake_ctrl: a slot waits for a ServerHello and a Reject");
+
+  check_taken: assert property (@(posedge clk) disable iff (rst) check_valid |-> check_ready)
+    else $error("handshake_ctrl: check offered while the nonce filter was busy");
+
+  derive_taken: assert property (@(posedge clk) disable iff (rst) kd_ready == ((derive_state == DERIVE_WAIT) && secret_return))
+    else $error("handshake_ctrl: S returned outside the hash unit's take cycle");
+
+  hello_in_order: assert property (@(posedge clk) disable iff (rst)
+                                   (sent_valid && !sent_reject) |-> (th_state == TH_HELLO && sent_session == th_session))
+    else $error("handshake_ctrl: ServerHello sent out of turn");
+
+  check_link: assert property (@(posedge clk) disable iff (rst)
+                               (check_state == CHECK_WAIT && check_return && check_follow) |-> slot_in_use[stage_read_data[69:64]])
+    else $error("handshake_ctrl: check list links to a free slot");
+
+  draw_link: assert property (@(posedge clk) disable iff (rst)
+                              (draw_state == DRAW_WAIT && draw_return && draw_follow) |-> slot_in_use[stage_read_data[5:0]])
+    else $error("handshake_ctrl: draw list links to a free slot");
+
+  okm_for_record: assert property (@(posedge clk) disable iff (rst) (record_state != RECORD_IDLE) |-> kd_done_valid)
+    else $error("handshake_ctrl: install record without a pending key derivation");
 
 endmodule

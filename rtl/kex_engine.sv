@@ -3,7 +3,7 @@
 // ============================================================================
 
 module kex_engine #(
-  parameter int LANES = 1
+  parameter int LANES = 3
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -75,6 +75,18 @@ module kex_engine #(
     .rst         (rst_fab)
   );
 
+  // handshake_ctrl, the scheduler, the nonce filter and the register file
+  // enter the reset one edge after the rest and leave it on the same edge.
+  // Their state then stays off the reset net that gates the port valids.
+  logic rst_held;
+  logic rst_state;
+
+  always_ff @(posedge clk_core) begin
+    rst_held <= rst;
+  end
+
+  assign rst_state = rst & rst_held;
+
   // ==========================================================================
   // Register interface
   // ==========================================================================
@@ -126,7 +138,7 @@ module kex_engine #(
     .LANES (LANES)
   ) u_register_file (
     .clk               (clk_core),
-    .rst               (rst),
+    .rst               (rst_state),
     .reg_valid         (reg_valid),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -255,7 +267,7 @@ module kex_engine #(
 
   nonce_filter u_nonce_filter (
     .clk               (clk_core),
-    .rst               (rst),
+    .rst               (rst_state),
     .test_mode         (test_mode),
     .check_valid       (check_valid),
     .check_ready       (check_ready),
@@ -285,11 +297,11 @@ module kex_engine #(
   logic [6:0]   scheduler_stage_row;
   logic         scheduler_read_valid;
   logic [255:0] stage_read_data;
-  logic         install_request_valid;
-  logic         install_request_ready;
-  logic [5:0]   install_request_session;
+  logic         record_valid;
+  logic         record_ready;
+  logic [39:0]  record_identity;
+  logic [447:0] kd_okm;
   logic         install_moved;
-  logic [5:0]   install_moved_session;
 
   install_stage u_install_stage (
     .clk                     (clk_core),
@@ -309,11 +321,11 @@ module kex_engine #(
     .scheduler_row           (scheduler_stage_row),
     .scheduler_read_valid    (scheduler_read_valid),
     .read_data               (stage_read_data),
-    .install_request_valid   (install_request_valid),
-    .install_request_ready   (install_request_ready),
-    .install_request_session (install_request_session),
+    .record_valid            (record_valid),
+    .record_ready            (record_ready),
+    .record_identity         (record_identity),
+    .record_okm              (kd_okm),
     .install_moved           (install_moved),
-    .install_moved_session   (install_moved_session),
     .install_data            (install_data),
     .install_valid           (install_valid),
     .install_ready           (install_ready)
@@ -344,7 +356,6 @@ module kex_engine #(
   logic         kd_done_valid;
   logic         kd_done_ready;
   logic [5:0]   kd_done_session;
-  logic [447:0] kd_okm;
   logic         hash_active;
   logic         hash_active_held;
   logic         hash_enable;
@@ -353,13 +364,14 @@ module kex_engine #(
   // The gate's enable is taken from a register on the free-running clock,
   // because the unit's own registers launch a whole gated tree later than
   // the gate samples. The unit can only turn busy through one of its input
-  // valids, which reach the gate directly, so the held copy of active is
-  // never a cycle too late. It keeps the clock one cycle longer at the end.
+  // valids, which reach the gate directly. A valid can fall in the cycle
+  // that the unit takes it, before active shows the new job, so the valids
+  // also enter the held copy, which is then never a cycle too late.
   always_ff @(posedge clk_core) begin
     if (rst) begin
       hash_active_held <= 1'b1;
     end else begin
-      hash_active_held <= hash_active;
+      hash_active_held <= hash_active | tw_valid | kw_valid | sh_valid | th_valid | kd_valid;
     end
   end
 
@@ -434,7 +446,7 @@ module kex_engine #(
     .LANES (LANES)
   ) u_session_scheduler (
     .clk               (clk_core),
-    .rst               (rst),
+    .rst               (rst_state),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_session       (job_session),
@@ -507,7 +519,7 @@ module kex_engine #(
     .LANES (LANES)
   ) u_handshake_ctrl (
     .clk                     (clk_core),
-    .rst                     (rst),
+    .rst                     (rst_state),
     .beat_valid              (beat_valid),
     .beat_ready              (beat_ready),
     .beat_data               (beat_data),
@@ -539,7 +551,6 @@ module kex_engine #(
     .kd_done_valid           (kd_done_valid),
     .kd_done_ready           (kd_done_ready),
     .kd_done_session         (kd_done_session),
-    .kd_okm                  (kd_okm),
     .check_valid             (check_valid),
     .check_ready             (check_ready),
     .check_session           (check_session),
@@ -582,11 +593,10 @@ module kex_engine #(
     .stage_read_valid        (stage_read_valid),
     .stage_read_tag          (stage_read_tag),
     .stage_read_data         (stage_read_data),
-    .install_request_valid   (install_request_valid),
-    .install_request_ready   (install_request_ready),
-    .install_request_session (install_request_session),
+    .record_valid            (record_valid),
+    .record_ready            (record_ready),
+    .record_identity         (record_identity),
     .install_moved           (install_moved),
-    .install_moved_session   (install_moved_session),
     .event_replay            (event_replay),
     .event_malformed         (event_malformed),
     .event_zero_secret       (event_zero_secret),

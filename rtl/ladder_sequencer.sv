@@ -9,6 +9,7 @@ module ladder_sequencer (
   input  logic        start_valid,
   input  logic [3:0]  start_context,
   output logic        start_ready,
+  output logic        start_fire,
 
   input  logic        multiplier_retire_valid,
   input  logic [7:0]  multiplier_retire_tag,
@@ -50,9 +51,9 @@ module ladder_sequencer (
   // Cycles from the grant to each bank access
   localparam int READ_OFFSET         = 2;
   localparam int LOAD_WRITE_OFFSET   = 2;
-  localparam int ADDSUB_WRITE_OFFSET = 7;
+  localparam int ADDSUB_WRITE_OFFSET = 5;
   localparam int FIRST_DIGIT_OFFSET  = 5;
-  localparam int MULTIPLY_TAIL       = 3;
+  localparam int MULTIPLY_TAIL       = 1;
   localparam int FULL_DIGITS         = 32;
   localparam int SHORT_DIGITS        = 3;
 
@@ -62,8 +63,8 @@ module ladder_sequencer (
   localparam int WRITE_LOOKUP = ADDSUB_WRITE_OFFSET + 1;
 
   // Multiply writes wait here until they come within WRITE_LOOKUP cycles.
-  // At most three are that far ahead: a multiply is granted only while the
-  // last one starts within FIRST_DIGIT_OFFSET cycles, and full multiplies
+  // At most three are that far ahead: a multiply is granted only once the
+  // accumulator frees within FIRST_DIGIT_OFFSET cycles, and full multiplies
   // start 32 cycles apart.
   localparam int QUEUE_DEPTH = 3;
 
@@ -118,6 +119,10 @@ module ladder_sequencer (
   // Microcode
   // --------------------------------------------------------------------------
 
+  // An instruction waits until at most multiplies_open multiplies and
+  // addsubs_open add-subtract operations of its context are outstanding.
+  // Each unit retires in order, so this holds back exactly the results
+  // that the instruction reads or overwrites; 3 does not wait.
   typedef struct packed {
     logic [2:0] operation;
     logic [3:0] target;
@@ -125,6 +130,8 @@ module ladder_sequencer (
     logic [3:0] source_b;
     logic [6:0] count;
     logic       loop_end;
+    logic [1:0] multiplies_open;
+    logic [1:0] addsubs_open;
   } instruction_t;
 
   localparam logic [5:0] LAST_ADDRESS = 6'd51;
@@ -132,66 +139,68 @@ module ladder_sequencer (
   function automatic instruction_t microcode(input logic [5:0] address);
     case (address)
       // Ladder step
-      6'd0:    return '{OPERATION_ADD,      A0,   X2,   Z2,   7'd1,  1'b0};
-      6'd1:    return '{OPERATION_SUBTRACT, B0,   X2,   Z2,   7'd1,  1'b0};
-      6'd2:    return '{OPERATION_ADD,      C0,   X3,   Z3,   7'd1,  1'b0};
-      6'd3:    return '{OPERATION_SUBTRACT, D0,   X3,   Z3,   7'd1,  1'b0};
-      6'd4:    return '{OPERATION_SELECT,   AS,   A0,   C0,   7'd1,  1'b0};
-      6'd5:    return '{OPERATION_SELECT,   BS,   B0,   D0,   7'd1,  1'b0};
-      6'd6:    return '{OPERATION_MULTIPLY, DA,   D0,   A0,   7'd1,  1'b0};
-      6'd7:    return '{OPERATION_MULTIPLY, CB,   C0,   B0,   7'd1,  1'b0};
-      6'd8:    return '{OPERATION_MULTIPLY, AA,   AS,   AS,   7'd1,  1'b0};
-      6'd9:    return '{OPERATION_MULTIPLY, BB,   BS,   BS,   7'd1,  1'b0};
-      6'd10:   return '{OPERATION_ADD,      SUM,  DA,   CB,   7'd1,  1'b0};
-      6'd11:   return '{OPERATION_SUBTRACT, DIFF, DA,   CB,   7'd1,  1'b0};
-      6'd12:   return '{OPERATION_MULTIPLY, X3,   SUM,  SUM,  7'd1,  1'b0};
-      6'd13:   return '{OPERATION_MULTIPLY, S2,   DIFF, DIFF, 7'd1,  1'b0};
-      6'd14:   return '{OPERATION_SUBTRACT, EE,   AA,   BB,   7'd1,  1'b0};
-      6'd15:   return '{OPERATION_A24,      A24E, EE,   EE,   7'd1,  1'b0};
-      6'd16:   return '{OPERATION_MULTIPLY, X2,   AA,   BB,   7'd1,  1'b0};
-      6'd17:   return '{OPERATION_ADD,      UU,   AA,   A24E, 7'd1,  1'b0};
-      6'd18:   return '{OPERATION_MULTIPLY, Z2,   EE,   UU,   7'd1,  1'b0};
-      6'd19:   return '{OPERATION_MULTIPLY, Z3,   X1,   S2,   7'd1,  1'b1};
+      6'd0:    return '{OPERATION_ADD,      A0,   X2,   Z2,   7'd1,  1'b0, 2'd1, 2'd3};
+      6'd1:    return '{OPERATION_SUBTRACT, B0,   X2,   Z2,   7'd1,  1'b0, 2'd1, 2'd3};
+      6'd2:    return '{OPERATION_ADD,      C0,   X3,   Z3,   7'd1,  1'b0, 2'd0, 2'd3};
+      6'd3:    return '{OPERATION_SUBTRACT, D0,   X3,   Z3,   7'd1,  1'b0, 2'd0, 2'd3};
+      6'd4:    return '{OPERATION_SELECT,   AS,   A0,   C0,   7'd1,  1'b0, 2'd3, 2'd1};
+      6'd5:    return '{OPERATION_SELECT,   BS,   B0,   D0,   7'd1,  1'b0, 2'd3, 2'd1};
+      6'd6:    return '{OPERATION_MULTIPLY, DA,   D0,   A0,   7'd1,  1'b0, 2'd3, 2'd2};
+      6'd7:    return '{OPERATION_MULTIPLY, CB,   C0,   B0,   7'd1,  1'b0, 2'd3, 2'd3};
+      6'd8:    return '{OPERATION_MULTIPLY, AA,   AS,   AS,   7'd1,  1'b0, 2'd3, 2'd1};
+      6'd9:    return '{OPERATION_MULTIPLY, BB,   BS,   BS,   7'd1,  1'b0, 2'd3, 2'd0};
+      6'd10:   return '{OPERATION_ADD,      SUM,  DA,   CB,   7'd1,  1'b0, 2'd2, 2'd1};
+      6'd11:   return '{OPERATION_SUBTRACT, DIFF, DA,   CB,   7'd1,  1'b0, 2'd2, 2'd1};
+      6'd12:   return '{OPERATION_MULTIPLY, X3,   SUM,  SUM,  7'd1,  1'b0, 2'd3, 2'd1};
+      6'd13:   return '{OPERATION_MULTIPLY, S2,   DIFF, DIFF, 7'd1,  1'b0, 2'd3, 2'd0};
+      6'd14:   return '{OPERATION_SUBTRACT, EE,   AA,   BB,   7'd1,  1'b0, 2'd2, 2'd3};
+      6'd15:   return '{OPERATION_A24,      A24E, EE,   EE,   7'd1,  1'b0, 2'd3, 2'd0};
+      6'd16:   return '{OPERATION_MULTIPLY, X2,   AA,   BB,   7'd1,  1'b0, 2'd3, 2'd3};
+      6'd17:   return '{OPERATION_ADD,      UU,   AA,   A24E, 7'd1,  1'b0, 2'd1, 2'd2};
+      6'd18:   return '{OPERATION_MULTIPLY, Z2,   EE,   UU,   7'd1,  1'b0, 2'd3, 2'd0};
+      6'd19:   return '{OPERATION_MULTIPLY, Z3,   X1,   S2,   7'd1,  1'b1, 2'd3, 2'd3};
 
       // Final swap
-      6'd20:   return '{OPERATION_SELECT,   XF,   X2,   X3,   7'd1,  1'b0};
-      6'd21:   return '{OPERATION_SELECT,   ZF,   Z2,   Z3,   7'd1,  1'b0};
+      6'd20:   return '{OPERATION_SELECT,   XF,   X2,   X3,   7'd1,  1'b0, 2'd2, 2'd1};
+      6'd21:   return '{OPERATION_SELECT,   ZF,   Z2,   Z3,   7'd1,  1'b0, 2'd0, 2'd3};
 
       // z^(p-2)
-      6'd22:   return '{OPERATION_MULTIPLY, ZSQ,  ZF,   ZF,   7'd1,  1'b0};
-      6'd23:   return '{OPERATION_MULTIPLY, TT,   ZSQ,  ZSQ,  7'd1,  1'b0};
-      6'd24:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd1,  1'b0};
-      6'd25:   return '{OPERATION_MULTIPLY, Z9,   TT,   ZF,   7'd1,  1'b0};
-      6'd26:   return '{OPERATION_MULTIPLY, Z11,  Z9,   ZSQ,  7'd1,  1'b0};
-      6'd27:   return '{OPERATION_MULTIPLY, TT,   Z11,  Z11,  7'd1,  1'b0};
-      6'd28:   return '{OPERATION_MULTIPLY, Z5,   TT,   Z9,   7'd1,  1'b0};
-      6'd29:   return '{OPERATION_MULTIPLY, TT,   Z5,   Z5,   7'd1,  1'b0};
-      6'd30:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd4,  1'b0};
-      6'd31:   return '{OPERATION_MULTIPLY, Z10,  TT,   Z5,   7'd1,  1'b0};
-      6'd32:   return '{OPERATION_MULTIPLY, TT,   Z10,  Z10,  7'd1,  1'b0};
-      6'd33:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd9,  1'b0};
-      6'd34:   return '{OPERATION_MULTIPLY, Z20,  TT,   Z10,  7'd1,  1'b0};
-      6'd35:   return '{OPERATION_MULTIPLY, TT,   Z20,  Z20,  7'd1,  1'b0};
-      6'd36:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd19, 1'b0};
-      6'd37:   return '{OPERATION_MULTIPLY, TT,   TT,   Z20,  7'd1,  1'b0};
-      6'd38:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd10, 1'b0};
-      6'd39:   return '{OPERATION_MULTIPLY, Z50,  TT,   Z10,  7'd1,  1'b0};
-      6'd40:   return '{OPERATION_MULTIPLY, TT,   Z50,  Z50,  7'd1,  1'b0};
-      6'd41:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd49, 1'b0};
-      6'd42:   return '{OPERATION_MULTIPLY, Z100, TT,   Z50,  7'd1,  1'b0};
-      6'd43:   return '{OPERATION_MULTIPLY, TT,   Z100, Z100, 7'd1,  1'b0};
-      6'd44:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd99, 1'b0};
-      6'd45:   return '{OPERATION_MULTIPLY, TT,   TT,   Z100, 7'd1,  1'b0};
-      6'd46:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd50, 1'b0};
-      6'd47:   return '{OPERATION_MULTIPLY, TT,   TT,   Z50,  7'd1,  1'b0};
-      6'd48:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd5,  1'b0};
-      6'd49:   return '{OPERATION_MULTIPLY, TT,   TT,   Z11,  7'd1,  1'b0};
+      6'd22:   return '{OPERATION_MULTIPLY, ZSQ,  ZF,   ZF,   7'd1,  1'b0, 2'd3, 2'd0};
+      6'd23:   return '{OPERATION_MULTIPLY, TT,   ZSQ,  ZSQ,  7'd1,  1'b0, 2'd0, 2'd2};
+      6'd24:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd1,  1'b0, 2'd0, 2'd3};
+      6'd25:   return '{OPERATION_MULTIPLY, Z9,   TT,   ZF,   7'd1,  1'b0, 2'd0, 2'd0};
+      6'd26:   return '{OPERATION_MULTIPLY, Z11,  Z9,   ZSQ,  7'd1,  1'b0, 2'd0, 2'd2};
+      6'd27:   return '{OPERATION_MULTIPLY, TT,   Z11,  Z11,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd28:   return '{OPERATION_MULTIPLY, Z5,   TT,   Z9,   7'd1,  1'b0, 2'd0, 2'd3};
+      6'd29:   return '{OPERATION_MULTIPLY, TT,   Z5,   Z5,   7'd1,  1'b0, 2'd0, 2'd3};
+      6'd30:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd4,  1'b0, 2'd0, 2'd3};
+      6'd31:   return '{OPERATION_MULTIPLY, Z10,  TT,   Z5,   7'd1,  1'b0, 2'd0, 2'd3};
+      6'd32:   return '{OPERATION_MULTIPLY, TT,   Z10,  Z10,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd33:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd9,  1'b0, 2'd0, 2'd3};
+      6'd34:   return '{OPERATION_MULTIPLY, Z20,  TT,   Z10,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd35:   return '{OPERATION_MULTIPLY, TT,   Z20,  Z20,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd36:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd19, 1'b0, 2'd0, 2'd3};
+      6'd37:   return '{OPERATION_MULTIPLY, TT,   TT,   Z20,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd38:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd10, 1'b0, 2'd0, 2'd3};
+      6'd39:   return '{OPERATION_MULTIPLY, Z50,  TT,   Z10,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd40:   return '{OPERATION_MULTIPLY, TT,   Z50,  Z50,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd41:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd49, 1'b0, 2'd0, 2'd3};
+      6'd42:   return '{OPERATION_MULTIPLY, Z100, TT,   Z50,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd43:   return '{OPERATION_MULTIPLY, TT,   Z100, Z100, 7'd1,  1'b0, 2'd0, 2'd3};
+      6'd44:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd99, 1'b0, 2'd0, 2'd3};
+      6'd45:   return '{OPERATION_MULTIPLY, TT,   TT,   Z100, 7'd1,  1'b0, 2'd0, 2'd3};
+      6'd46:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd50, 1'b0, 2'd0, 2'd3};
+      6'd47:   return '{OPERATION_MULTIPLY, TT,   TT,   Z50,  7'd1,  1'b0, 2'd0, 2'd3};
+      6'd48:   return '{OPERATION_MULTIPLY, TT,   TT,   TT,   7'd5,  1'b0, 2'd0, 2'd3};
+      6'd49:   return '{OPERATION_MULTIPLY, TT,   TT,   Z11,  7'd1,  1'b0, 2'd0, 2'd3};
 
       // x2 / z2 and the result
-      6'd50:   return '{OPERATION_MULTIPLY, RR,   XF,   TT,   7'd1,  1'b0};
-      default: return '{OPERATION_OUTPUT,   RR,   RR,   RR,   7'd1,  1'b0};
+      6'd50:   return '{OPERATION_MULTIPLY, RR,   XF,   TT,   7'd1,  1'b0, 2'd0, 2'd1};
+      default: return '{OPERATION_OUTPUT,   RR,   RR,   RR,   7'd1,  1'b0, 2'd0, 2'd3};
     endcase
   endfunction
+
+  localparam instruction_t FIRST = microcode(6'd0);
 
   // Job start: the point, the key and the ladder's starting values
   function automatic logic [5:0] load_entry(input logic [2:0] index);
@@ -209,28 +218,46 @@ module ladder_sequencer (
     return 4'b0001 << element[3:2];
   endfunction
 
+  localparam logic [1:0] KIND_ADDSUB   = 2'd0;
+  localparam logic [1:0] KIND_MULTIPLY = 2'd1;
+  localparam logic [1:0] KIND_SHORT    = 2'd2;
+  localparam logic [1:0] KIND_OUTPUT   = 2'd3;
+
+  function automatic logic [1:0] kind_of(input logic [2:0] operation);
+    case (operation)
+      OPERATION_MULTIPLY: return KIND_MULTIPLY;
+      OPERATION_A24:      return KIND_SHORT;
+      OPERATION_OUTPUT:   return KIND_OUTPUT;
+      default:            return KIND_ADDSUB;
+    endcase
+  endfunction
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
 
+  // The ladder step counts down in count and the inversion's repeats count
+  // up in it, since the ladder's instructions are never repeated and the
+  // ladder leaves the count at 0. kind and the two wait limits are those
+  // of the instruction at the program counter.
   logic [15:0] running;
   logic [5:0]  program_counter [16];
-  logic [7:0]  step            [16];
-  logic [6:0]  repeat_count    [16];
-  logic [15:0] pending         [16];
+  logic [7:0]  count           [16];
+  logic [1:0]  kind            [16];
+  logic [1:0]  multiplies_open [16];
+  logic [1:0]  addsubs_open    [16];
+  logic [1:0]  multiplies_out  [16];
+  logic [1:0]  addsubs_out     [16];
   logic [3:0]  round_robin;
   logic        result_reserved;
-  logic [3:0]  start_slot;
   logic [2:0]  load_index;
+  logic        load_finished;
 
   // Requests formed in the previous cycle
   logic [15:0] request;
-  logic [15:0] request_multiply;
-  logic [15:0] request_output;
   logic        load_request;
 
-  // Bank written i cycles ahead, one-hot. Reads need no entry: only one
-  // grant is made a cycle, and every read is booked READ_OFFSET ahead.
+  // Bank written i cycles ahead, one-hot
   logic [3:0]  write_banks [READ_LOOKUP:WRITE_LOOKUP];
 
   // Multiply writes beyond the table, oldest first
@@ -239,60 +266,47 @@ module ladder_sequencer (
   logic [3:0]  queue_bank  [QUEUE_DEPTH];
   logic        queue_pop;
 
-  // Accumulator timing: cycles until it takes a new first digit, and cycles
-  // until the first digit of the last multiply granted
+  // Cycles until the accumulator takes a new first digit. The multiplier
+  // holds one set of operands, so a multiply is granted only when its first
+  // digit can follow the last one in the accumulator.
   logic [6:0]  multiplier_free;
-  logic [6:0]  multiplier_last_start;
 
   // --------------------------------------------------------------------------
   // Requests
   // --------------------------------------------------------------------------
 
-  instruction_t instruction [16];
-  logic [15:0]  last_repeat;
-  logic [15:0]  request_next;
-  logic [15:0]  request_multiply_next;
-  logic [15:0]  request_output_next;
-  logic         load_request_next;
-  logic [15:0]  grant_onehot;
+  // A read that meets a booked write in its bank cycle holds back every
+  // request, whatever its banks. Writes are few, so this costs little.
+  logic        reads_free;
+  logic        write_free;
+  logic [15:0] is_multiply;
+  logic [15:0] is_output;
+  logic [15:0] request_next;
+  logic        load_request_next;
+  logic        last_load;
+  logic [15:0] grant_onehot;
+  logic [15:0] refresh_onehot;
 
   always_comb begin
+    reads_free = write_banks[READ_LOOKUP] == 4'b0000;
+    write_free = write_banks[WRITE_LOOKUP] == 4'b0000;
     for (int c = 0; c < 16; c++) begin
-      logic [3:0] read_banks;
-      logic       operands_ready;
-      logic       reads_free;
-      logic       write_free;
-      instruction[c] = microcode(program_counter[c]);
-      last_repeat[c] = repeat_count[c] + 7'd1 == instruction[c].count;
-      read_banks     = bank_of(instruction[c].source_a) | bank_of(instruction[c].source_b);
-      if (instruction[c].operation == OPERATION_SELECT) begin
-        read_banks = read_banks | bank_of(KEY);
-      end
-      operands_ready = !pending[c][instruction[c].source_a] && !pending[c][instruction[c].source_b] && !pending[c][instruction[c].target];
-      reads_free     = (read_banks & write_banks[READ_LOOKUP]) == 4'b0000;
-      write_free     = write_banks[WRITE_LOOKUP] == 4'b0000;
-      case (instruction[c].operation)
-        OPERATION_MULTIPLY,
-        OPERATION_A24,
-        OPERATION_OUTPUT: request_next[c] = reads_free;
-        default:          request_next[c] = reads_free && write_free;
-      endcase
-      request_next[c]          = request_next[c] && running[c] && operands_ready;
-      request_multiply_next[c] = instruction[c].operation == OPERATION_MULTIPLY || instruction[c].operation == OPERATION_A24;
-      request_output_next[c]   = instruction[c].operation == OPERATION_OUTPUT;
+      is_multiply[c]  = kind[c] == KIND_MULTIPLY || kind[c] == KIND_SHORT;
+      is_output[c]    = kind[c] == KIND_OUTPUT;
+      request_next[c] = running[c] && reads_free && (kind[c] != KIND_ADDSUB || write_free)
+                        && multiplies_out[c] <= multiplies_open[c] && addsubs_out[c] <= addsubs_open[c];
     end
-    load_request_next = start_pending && write_banks[LOAD_WRITE_OFFSET + 1] == 4'b0000;
+    load_request_next = start_valid && !start_ready && !load_finished && !last_load && load_index != 3'd6
+                        && write_banks[LOAD_WRITE_OFFSET + 1] == 4'b0000;
   end
 
-  // A context granted in this cycle makes no request for the next one,
-  // because its request was formed from its previous instruction. The
-  // requests have no reset, to keep the reset net out of their long paths.
-  // They are read only behind running and start_pending, which have one.
+  // A context granted in this cycle or the last makes no request for the
+  // next one, because its request was formed from its previous instruction.
+  // The requests have no reset, to keep the reset net out of their long
+  // paths. They are read only behind running and start_valid.
   always_ff @(posedge clk) begin
-    request          <= request_next & ~grant_onehot;
-    request_multiply <= request_multiply_next;
-    request_output   <= request_output_next;
-    load_request     <= load_request_next;
+    request      <= request_next & ~grant_onehot & ~refresh_onehot;
+    load_request <= load_request_next;
   end
 
   // --------------------------------------------------------------------------
@@ -302,21 +316,33 @@ module ladder_sequencer (
   // Starting loads go first, then the contexts in turn from round_robin.
   // The multiplier and result checks use this cycle's state, because a grant
   // in the previous cycle may have changed both.
-  logic         multiplier_open;
-  logic         grant_load;
-  logic         grant_issue;
-  logic         grant_valid;
-  logic [15:0]  eligible;
-  logic [15:0]  eligible_after;
-  logic [15:0]  pick_from;
-  logic [3:0]   grant_context;
-  instruction_t grant_instruction;
-  logic [7:0]   grant_step;
+  logic        multiplier_open;
+  logic        multiplier_due;
+  logic        grant_load;
+  logic        grant_issue;
+  logic        grant_multiply;
+  logic        grant_short;
+  logic        grant_output;
+  logic [15:0] eligible;
+  logic [15:0] eligible_multiply;
+  logic [15:0] eligible_after;
+  logic [15:0] pick_from;
+  logic [3:0]  grant_context;
+  logic [7:0]  grant_step;
+  logic [5:0]  grant_counter;
 
   always_comb begin
-    multiplier_open = multiplier_last_start <= 7'(FIRST_DIGIT_OFFSET);
-    grant_load      = load_request && start_pending;
-    eligible        = request & running & ~(request_multiply & {16{!multiplier_open}}) & ~(request_output & {16{result_reserved}});
+    multiplier_open   = multiplier_free <= 7'(FIRST_DIGIT_OFFSET);
+    multiplier_due    = multiplier_free == 7'(FIRST_DIGIT_OFFSET);
+    grant_load        = load_request && start_valid && !start_ready;
+    last_load         = grant_load && load_index == 3'd5;
+    eligible          = request & running & ~(is_multiply & {16{!multiplier_open}}) & ~(is_output & {16{result_reserved}});
+    eligible_multiply = eligible & is_multiply;
+
+    // A multiply goes first in the cycle that keeps the accumulator busy
+    if (multiplier_due && eligible_multiply != 16'd0) begin
+      eligible = eligible_multiply;
+    end
     if (grant_load) begin
       eligible = '0;
     end
@@ -324,43 +350,145 @@ module ladder_sequencer (
     pick_from      = (eligible_after != 16'd0) ? eligible_after : eligible;
     grant_onehot   = pick_from & (~pick_from + 16'd1);
     grant_issue    = eligible != 16'd0;
-    grant_valid    = grant_load || grant_issue;
 
-    grant_context     = '0;
-    grant_instruction = '0;
-    grant_step        = '0;
+    grant_context  = '0;
+    grant_multiply = 1'b0;
+    grant_short    = 1'b0;
+    grant_output   = 1'b0;
+    grant_step     = '0;
+    grant_counter  = '0;
     for (int c = 0; c < 16; c++) begin
-      grant_context     = grant_context | (4'(c) & {4{grant_onehot[c]}});
-      grant_instruction = grant_instruction | (instruction[c] & {$bits(instruction_t){grant_onehot[c]}});
-      grant_step        = grant_step | (step[c] & {8{grant_onehot[c]}});
+      grant_context  = grant_context | (4'(c) & {4{grant_onehot[c]}});
+      grant_multiply = grant_multiply | (grant_onehot[c] && is_multiply[c]);
+      grant_short    = grant_short | (grant_onehot[c] && kind[c] == KIND_SHORT);
+      grant_output   = grant_output | (grant_onehot[c] && is_output[c]);
+      grant_step     = grant_step | (count[c] & {8{grant_onehot[c]}});
+      grant_counter  = grant_counter | (program_counter[c] & {6{grant_onehot[c]}});
     end
   end
 
-  logic [3:0] load_target;
-  logic [1:0] load_constant;
-  logic       grant_multiply;
-  logic       grant_addsub;
-  logic [6:0] multiply_delay;
-  logic [6:0] multiply_write_offset;
+  // --------------------------------------------------------------------------
+  // Issue register
+  // --------------------------------------------------------------------------
+
+  // The granted instruction is read from the one ROM in the cycle after the
+  // grant, and its context's next instruction from the same table.
+  logic       issue_instruction;
+  logic       issue_load;
+  logic [5:0] issue_counter;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_instruction <= 1'b0;
+      issue_load        <= 1'b0;
+    end else begin
+      issue_instruction <= grant_issue;
+      issue_load        <= grant_load;
+    end
+  end
+
+  // Loaded on every cycle and read only behind the valids
+  always_ff @(posedge clk) begin
+    issue_context <= grant_load ? start_context : grant_context;
+    issue_counter <= grant_load ? 6'(load_index) : grant_counter;
+    issue_step    <= grant_step;
+  end
+
+  instruction_t current;
+  logic [3:0]   load_target;
 
   always_comb begin
-    {load_target, load_constant} = load_entry(load_index);
-    grant_multiply = grant_issue && (grant_instruction.operation == OPERATION_MULTIPLY || grant_instruction.operation == OPERATION_A24);
-    grant_addsub   = grant_issue && (grant_instruction.operation == OPERATION_ADD || grant_instruction.operation == OPERATION_SUBTRACT
-                                     || grant_instruction.operation == OPERATION_SELECT);
-    multiply_delay = (multiplier_free > 7'(FIRST_DIGIT_OFFSET)) ? multiplier_free : 7'(FIRST_DIGIT_OFFSET);
-    if (grant_instruction.operation == OPERATION_A24) begin
-      multiply_write_offset = multiply_delay + 7'(SHORT_DIGITS + MULTIPLY_TAIL);
-    end else begin
-      multiply_write_offset = multiply_delay + 7'(FULL_DIGITS + MULTIPLY_TAIL);
+    current = microcode(issue_counter);
+    {load_target, issue_constant} = load_entry(issue_counter[2:0]);
+    issue_valid     = issue_instruction || issue_load;
+    issue_operation = issue_load ? OPERATION_LOAD : current.operation;
+    issue_source_a  = current.source_a;
+    issue_source_b  = current.source_b;
+    issue_target    = issue_load ? load_target : current.target;
+  end
+
+  // --------------------------------------------------------------------------
+  // Program counter and count
+  // --------------------------------------------------------------------------
+
+  logic         last_repeat;
+  logic [5:0]   next_counter;
+  logic [7:0]   next_count;
+  instruction_t next;
+
+  always_comb begin
+    last_repeat  = current.count == 7'd1 || issue_step + 8'd1 == 8'(current.count);
+    next_counter = issue_counter + 6'd1;
+    next_count   = issue_step;
+    if (!last_repeat) begin
+      next_counter = issue_counter;
+      next_count   = issue_step + 8'd1;
+    end else if (current.loop_end && issue_step != 8'd1) begin
+      next_counter = '0;
+      next_count   = issue_step - 8'd1;
+    end else if (current.loop_end || current.count != 7'd1) begin
+      next_count   = '0;
+    end
+    next           = microcode(next_counter);
+    refresh_onehot = {15'd0, issue_instruction} << issue_context;
+  end
+
+  // These are read only while the context runs, and a start sets them.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (start_fire && start_context == 4'(c)) begin
+        program_counter[c] <= '0;
+        count[c]           <= 8'd255;
+        kind[c]            <= kind_of(FIRST.operation);
+        multiplies_open[c] <= FIRST.multiplies_open;
+        addsubs_open[c]    <= FIRST.addsubs_open;
+      end else if (refresh_onehot[c]) begin
+        program_counter[c] <= next_counter;
+        count[c]           <= next_count;
+        kind[c]            <= kind_of(next.operation);
+        multiplies_open[c] <= next.multiplies_open;
+        addsubs_open[c]    <= next.addsubs_open;
+      end
     end
   end
+
+  // The ladder's instructions are never repeated, so its step stays in count
+  ladder_once: assert property (@(posedge clk) disable iff (rst)
+    issue_instruction && issue_counter <= 6'd21 |-> current.count == 7'd1)
+    else $error("ladder_sequencer: repeated ladder instruction");
+
+  repeat_from_zero: assert property (@(posedge clk) disable iff (rst)
+    issue_instruction && issue_counter > 6'd21 |-> issue_step < 8'(current.count))
+    else $error("ladder_sequencer: repeat count out of range");
+
+  program_range: assert property (@(posedge clk) disable iff (rst)
+    issue_instruction |-> issue_counter <= LAST_ADDRESS)
+    else $error("ladder_sequencer: program counter out of range");
+
+  kind_current: assert property (@(posedge clk) disable iff (rst)
+    issue_instruction |-> $past(grant_multiply) == (kind_of(current.operation) != KIND_ADDSUB && kind_of(current.operation) != KIND_OUTPUT))
+    else $error("ladder_sequencer: granted kind differs from the instruction");
 
   // --------------------------------------------------------------------------
   // Write bookings
   // --------------------------------------------------------------------------
 
-  // Load writes are not booked: nothing granted later can reach their cycle.
+  // Bookings are made from the instruction, one cycle after the grant. Load
+  // writes are not booked: nothing granted later can reach their cycle.
+  logic       book_addsub;
+  logic       book_multiply;
+  logic [6:0] multiply_write_offset;
+
+  always_comb begin
+    book_addsub   = issue_instruction && kind_of(current.operation) == KIND_ADDSUB;
+    book_multiply = issue_instruction && (current.operation == OPERATION_MULTIPLY || current.operation == OPERATION_A24);
+    if (current.operation == OPERATION_A24) begin
+      multiply_write_offset = 7'(FIRST_DIGIT_OFFSET + SHORT_DIGITS + MULTIPLY_TAIL);
+    end else begin
+      multiply_write_offset = 7'(FIRST_DIGIT_OFFSET + FULL_DIGITS + MULTIPLY_TAIL);
+    end
+  end
+
   assign queue_pop = queue_valid[0] && queue_count[0] == 7'(WRITE_LOOKUP + 1);
 
   always_ff @(posedge clk) begin
@@ -370,8 +498,8 @@ module ladder_sequencer (
       end
     end else begin
       for (int i = READ_LOOKUP; i < WRITE_LOOKUP; i++) begin
-        if (grant_addsub && i == ADDSUB_WRITE_OFFSET - 1) begin
-          write_banks[i] <= write_banks[i + 1] | bank_of(grant_instruction.target);
+        if (book_addsub && i == ADDSUB_WRITE_OFFSET - 2) begin
+          write_banks[i] <= write_banks[i + 1] | bank_of(current.target);
         end else begin
           write_banks[i] <= write_banks[i + 1];
         end
@@ -385,38 +513,38 @@ module ladder_sequencer (
       queue_valid <= '0;
     end else begin
       logic [QUEUE_DEPTH-1:0] valid;
-      logic [6:0]             count [QUEUE_DEPTH];
-      logic [3:0]             bank  [QUEUE_DEPTH];
+      logic [6:0]             count_left [QUEUE_DEPTH];
+      logic [3:0]             bank       [QUEUE_DEPTH];
       logic [QUEUE_DEPTH-1:0] append;
 
       // Head into the table
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (queue_pop) begin
-          valid[i] = (i + 1 < QUEUE_DEPTH) ? queue_valid[(i + 1) % QUEUE_DEPTH] : 1'b0;
-          count[i] = queue_count[(i + 1) % QUEUE_DEPTH] - 7'd1;
-          bank[i]  = queue_bank[(i + 1) % QUEUE_DEPTH];
+          valid[i]      = (i + 1 < QUEUE_DEPTH) ? queue_valid[(i + 1) % QUEUE_DEPTH] : 1'b0;
+          count_left[i] = queue_count[(i + 1) % QUEUE_DEPTH] - 7'd1;
+          bank[i]       = queue_bank[(i + 1) % QUEUE_DEPTH];
         end else begin
-          valid[i] = queue_valid[i];
-          count[i] = queue_count[i] - 7'd1;
-          bank[i]  = queue_bank[i];
+          valid[i]      = queue_valid[i];
+          count_left[i] = queue_count[i] - 7'd1;
+          bank[i]       = queue_bank[i];
         end
       end
 
       // New multiply at the tail
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        append[i] = grant_multiply && !valid[i] && (i == 0 || valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]);
+        append[i] = book_multiply && !valid[i] && (i == 0 || valid[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]);
       end
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (append[i]) begin
-          valid[i] = 1'b1;
-          count[i] = multiply_write_offset - 7'd1;
-          bank[i]  = bank_of(grant_instruction.target);
+          valid[i]      = 1'b1;
+          count_left[i] = multiply_write_offset - 7'd2;
+          bank[i]       = bank_of(current.target);
         end
       end
 
       queue_valid <= valid;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_count[i] <= count[i];
+        queue_count[i] <= count_left[i];
         queue_bank[i]  <= bank[i];
       end
     end
@@ -424,33 +552,26 @@ module ladder_sequencer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      multiplier_free       <= '0;
-      multiplier_last_start <= '0;
+      multiplier_free <= '0;
     end else if (grant_multiply) begin
-      multiplier_last_start <= multiply_delay - 7'd1;
-      if (grant_instruction.operation == OPERATION_A24) begin
-        multiplier_free <= multiply_delay + 7'(SHORT_DIGITS - 1);
+      if (grant_short) begin
+        multiplier_free <= 7'(FIRST_DIGIT_OFFSET + SHORT_DIGITS - 1);
       end else begin
-        multiplier_free <= multiply_delay + 7'(FULL_DIGITS - 1);
+        multiplier_free <= 7'(FIRST_DIGIT_OFFSET + FULL_DIGITS - 1);
       end
-    end else begin
-      if (multiplier_free != 0) begin
-        multiplier_free <= multiplier_free - 7'd1;
-      end
-      if (multiplier_last_start != 0) begin
-        multiplier_last_start <= multiplier_last_start - 7'd1;
-      end
+    end else if (multiplier_free != 0) begin
+      multiplier_free <= multiplier_free - 7'd1;
     end
   end
 
   // Booking checks
   queue_room: assert property (@(posedge clk) disable iff (rst)
-    grant_multiply |-> !queue_valid[QUEUE_DEPTH - 1] || queue_pop)
+    book_multiply |-> !queue_valid[QUEUE_DEPTH - 1] || queue_pop)
     else $error("ladder_sequencer: multiply write queue full");
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_order
     queue_order: assert property (@(posedge clk) disable iff (rst)
-      grant_multiply && queue_valid[i] |-> multiply_write_offset > queue_count[i])
+      book_multiply && queue_valid[i] |-> multiply_write_offset - 7'd1 > queue_count[i])
       else $error("ladder_sequencer: multiply write booked out of order");
   end
 
@@ -459,17 +580,17 @@ module ladder_sequencer (
     else $error("ladder_sequencer: multiply write missed the table");
 
   addsub_write_free: assert property (@(posedge clk) disable iff (rst)
-    grant_addsub |-> write_banks[ADDSUB_WRITE_OFFSET] == 4'b0000)
+    book_addsub |-> write_banks[ADDSUB_WRITE_OFFSET - 1] == 4'b0000)
     else $error("ladder_sequencer: add-subtract write slot taken");
 
   // --------------------------------------------------------------------------
   // Contexts
   // --------------------------------------------------------------------------
 
-  logic start_fire;
-
-  assign start_ready = !start_pending;
-  assign start_fire  = start_valid && start_ready;
+  // The start port holds its fields until start_ready, so the starting
+  // loads take the context and the data from it. The last load writes two
+  // cycles after its grant, from the port, so start_ready follows then.
+  assign start_fire = start_valid && start_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -477,75 +598,35 @@ module ladder_sequencer (
       context_busy    <= '0;
       round_robin     <= '0;
       result_reserved <= 1'b0;
+      start_ready     <= 1'b0;
       start_pending   <= 1'b0;
-      start_slot      <= '0;
+      load_finished   <= 1'b0;
       load_index      <= '0;
-      for (int c = 0; c < 16; c++) begin
-        program_counter[c] <= '0;
-        step[c]            <= '0;
-        repeat_count[c]    <= '0;
-        pending[c]         <= '0;
-      end
     end else begin
+
+      // Starting loads
+      load_finished <= last_load;
+      start_ready   <= load_finished;
+      if (grant_load) begin
+        start_pending <= 1'b1;
+        load_index    <= load_index + 3'd1;
+      end
 
       // Job start
       if (start_fire) begin
-        start_pending               <= 1'b1;
-        start_slot                  <= start_context;
+        start_pending               <= 1'b0;
         load_index                  <= '0;
+        running[start_context]      <= 1'b1;
         context_busy[start_context] <= 1'b1;
-        pending[start_context]      <= '0;
-      end
-
-      // Starting loads
-      if (grant_load) begin
-        load_index <= load_index + 3'd1;
-        if (load_index == 3'd5) begin
-          start_pending               <= 1'b0;
-          running[start_slot]         <= 1'b1;
-          program_counter[start_slot] <= '0;
-          step[start_slot]            <= 8'd255;
-          repeat_count[start_slot]    <= '0;
-        end
       end
 
       // Issue from a context
       if (grant_issue) begin
         round_robin <= grant_context + 4'd1;
-        if (grant_instruction.operation == OPERATION_OUTPUT) begin
-          result_reserved <= 1'b1;
-        end
       end
-      for (int c = 0; c < 16; c++) begin
-        if (grant_onehot[c]) begin
-          if (last_repeat[c]) begin
-            repeat_count[c] <= '0;
-            if (instruction[c].loop_end && step[c] != 8'd1) begin
-              step[c]            <= step[c] - 8'd1;
-              program_counter[c] <= '0;
-            end else begin
-              if (instruction[c].loop_end) begin
-                step[c] <= 8'd0;
-              end
-              program_counter[c] <= program_counter[c] + 6'd1;
-            end
-          end else begin
-            repeat_count[c] <= repeat_count[c] + 7'd1;
-          end
-          if (instruction[c].operation == OPERATION_OUTPUT) begin
-            running[c] <= 1'b0;
-          end else begin
-            pending[c][instruction[c].target] <= 1'b1;
-          end
-        end
-      end
-
-      // Results on their way to the banks
-      if (multiplier_retire_valid) begin
-        pending[multiplier_retire_tag[7:4]][multiplier_retire_tag[3:0]] <= 1'b0;
-      end
-      if (addsub_retire_valid) begin
-        pending[addsub_retire_tag[7:4]][addsub_retire_tag[3:0]] <= 1'b0;
+      if (grant_output) begin
+        result_reserved        <= 1'b1;
+        running[grant_context] <= 1'b0;
       end
 
       // Result moved
@@ -556,32 +637,40 @@ module ladder_sequencer (
     end
   end
 
-  program_range: assert property (@(posedge clk) disable iff (rst)
-    grant_issue |-> program_counter[grant_context] <= LAST_ADDRESS)
-    else $error("ladder_sequencer: program counter out of range");
-
-  // --------------------------------------------------------------------------
-  // Issue register
-  // --------------------------------------------------------------------------
-
+  // Results outstanding, by unit. A context's counts are back at zero when
+  // its output is granted.
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_valid <= 1'b0;
+      for (int c = 0; c < 16; c++) begin
+        multiplies_out[c] <= '0;
+        addsubs_out[c]    <= '0;
+      end
     end else begin
-      issue_valid <= grant_valid;
+      for (int c = 0; c < 16; c++) begin
+        multiplies_out[c] <= multiplies_out[c] + 2'(grant_onehot[c] && is_multiply[c])
+                             - 2'(multiplier_retire_valid && multiplier_retire_tag[7:4] == 4'(c));
+        addsubs_out[c]    <= addsubs_out[c] + 2'(grant_onehot[c] && kind[c] == KIND_ADDSUB)
+                             - 2'(addsub_retire_valid && addsub_retire_tag[7:4] == 4'(c));
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      issue_operation <= grant_load ? OPERATION_LOAD : grant_instruction.operation;
-      issue_context   <= grant_load ? start_slot : grant_context;
-      issue_source_a  <= grant_instruction.source_a;
-      issue_source_b  <= grant_instruction.source_b;
-      issue_target    <= grant_load ? load_target : grant_instruction.target;
-      issue_step      <= grant_step;
-      issue_constant  <= load_constant;
-    end
+  for (genvar c = 0; c < 16; c++) begin : g_context_check
+    multiplies_room: assert property (@(posedge clk) disable iff (rst)
+      grant_onehot[c] && is_multiply[c] |-> multiplies_out[c] != 2'd3 || (multiplier_retire_valid && multiplier_retire_tag[7:4] == 4'(c)))
+      else $error("ladder_sequencer: context %0d has four multiplies outstanding", c);
+
+    addsubs_room: assert property (@(posedge clk) disable iff (rst)
+      grant_onehot[c] && kind[c] == KIND_ADDSUB |-> addsubs_out[c] != 2'd3 || (addsub_retire_valid && addsub_retire_tag[7:4] == 4'(c)))
+      else $error("ladder_sequencer: context %0d has four add-subtract operations outstanding", c);
+
+    output_clear: assert property (@(posedge clk) disable iff (rst)
+      grant_onehot[c] && is_output[c] |-> multiplies_out[c] == 2'd0 && addsubs_out[c] == 2'd0)
+      else $error("ladder_sequencer: context %0d ends with results outstanding", c);
   end
+
+  load_while_free: assert property (@(posedge clk) disable iff (rst)
+    grant_load |-> !context_busy[start_context])
+    else $error("ladder_sequencer: starting load into a busy context");
 
 endmodule

@@ -39,9 +39,7 @@ module nonce_filter (
 
   // Read pipeline: address register, macro output, data register
   logic        issued_valid;
-  logic [7:0]  issued_row;
   logic        returned_valid;
-  logic [7:0]  returned_row;
   logic        compare_valid;
   logic [7:0]  compare_row;
   logic [63:0] compare_data [4];
@@ -75,6 +73,7 @@ module nonce_filter (
         end
 
         DRAIN: begin
+          scan_row <= scan_row + 1'b1;
           if (!issued_valid && !returned_valid && !compare_valid) begin
             state <= (match_found || compare_match) ? RESULT : WRITE;
           end
@@ -122,42 +121,43 @@ module nonce_filter (
   // Fingerprint banks
   // --------------------------------------------------------------------------
 
-  logic        bank_enable [4];
-  logic        bank_write  [4];
-  logic [7:0]  bank_address [4];
-  logic [63:0] bank_data    [4];
-  logic [63:0] bank_read    [4];
+  // The fingerprint register holds the write data of all four banks, since
+  // it is stable from the accept to the result.
+  logic [3:0]  bank_enable;
+  logic        bank_write;
+  logic [7:0]  bank_address;
+  logic [63:0] bank_read [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_enable <= '0;
+      bank_write  <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_enable[bank] <= (state == SCAN) | ((state == WRITE) & (write_pointer[1:0] == 2'(bank)));
+      end
+      bank_write <= (state == WRITE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_address <= (state == WRITE) ? write_pointer[9:2] : scan_row[7:0];
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        bank_enable[bank] <= 1'b0;
-        bank_write[bank]  <= 1'b0;
-      end else begin
-        bank_enable[bank] <= (state == SCAN) | ((state == WRITE) & (write_pointer[1:0] == 2'(bank)));
-        bank_write[bank]  <= (state == WRITE) & (write_pointer[1:0] == 2'(bank));
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      bank_address[bank] <= (state == WRITE) ? write_pointer[9:2] : scan_row[7:0];
-      bank_data[bank]    <= fingerprint;
-    end
-
     sram_256x64 u_sram (
       .clk       (clk),
       .test_mode (test_mode),
       .ce        (bank_enable[bank]),
-      .we        (bank_write[bank]),
-      .addr      (bank_address[bank]),
-      .wdata     (bank_data[bank]),
+      .we        (bank_write),
+      .addr      (bank_address),
+      .wdata     (fingerprint),
       .rdata     (bank_read[bank])
     );
 
+    // Read only behind compare_valid
     always_ff @(posedge clk) begin
-      if (returned_valid) begin
-        compare_data[bank] <= bank_read[bank];
-      end
+      compare_data[bank] <= bank_read[bank];
     end
   end
 
@@ -177,11 +177,9 @@ module nonce_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    issued_row   <= scan_row[7:0];
-    returned_row <= issued_row;
-    compare_row  <= returned_row;
-  end
+  // The row under compare was addressed three cycles ago, and the row
+  // counter runs on through the drain.
+  assign compare_row = 8'(scan_row - 9'd3);
 
   // Entry i is valid below the count, which saturates at 1,024
   logic [3:0] entry_hit;

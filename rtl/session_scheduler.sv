@@ -33,56 +33,49 @@ module session_scheduler #(
   localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
 
   // --------------------------------------------------------------------------
-  // Job queues
+  // Waiting jobs
   // --------------------------------------------------------------------------
 
-  logic       keygen_push_ready;
-  logic       shared_push_ready;
-  logic       keygen_pending;
-  logic       shared_pending;
-  logic [5:0] keygen_session;
-  logic [5:0] shared_session;
-  logic       keygen_pop;
-  logic       shared_pop;
+  // A session pushes its two jobs once, so each job kind is one bit a slot.
+  // The order of issue is free, and a pointer that steps round the slots
+  // serves them in turn.
+  logic [63:0] keygen_wait;
+  logic [63:0] shared_wait;
+  logic        keygen_pending;
+  logic        shared_pending;
+  logic [5:0]  scan_slot;
+  logic        keygen_pop;
+  logic        shared_pop;
+  logic        job_push;
 
-  assign job_ready = keygen_push_ready & shared_push_ready;
+  assign job_ready      = 1'b1;
+  assign job_push       = job_valid & job_ready;
+  assign keygen_pending = |keygen_wait;
+  assign shared_pending = |shared_wait;
 
-  flop_queue #(
-    .WIDTH (6),
-    .DEPTH (64)
-  ) u_keygen_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (job_valid & job_ready),
-    .push_ready (keygen_push_ready),
-    .push_data  (job_session),
-    .pop_valid  (keygen_pending),
-    .pop_ready  (keygen_pop),
-    .pop_data   (keygen_session),
-    .count      ()
-  );
-
-  flop_queue #(
-    .WIDTH (6),
-    .DEPTH (64)
-  ) u_shared_queue (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (job_valid & job_ready),
-    .push_ready (shared_push_ready),
-    .push_data  (job_session),
-    .pop_valid  (shared_pending),
-    .pop_ready  (shared_pop),
-    .pop_data   (shared_session),
-    .count      ()
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keygen_wait <= '0;
+      shared_wait <= '0;
+    end else begin
+      if (keygen_pop) begin
+        keygen_wait[scan_slot] <= 1'b0;
+      end
+      if (shared_pop) begin
+        shared_wait[scan_slot] <= 1'b0;
+      end
+      if (job_push) begin
+        keygen_wait[job_session] <= 1'b1;
+        shared_wait[job_session] <= 1'b1;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Lane load
   // --------------------------------------------------------------------------
 
-  logic [4:0]  busy_count [LANES];
-  logic [15:0] free_mask  [LANES];
+  logic [4:0] busy_count [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_load
     logic [15:0] busy;
@@ -100,10 +93,8 @@ module session_scheduler #(
     always_ff @(posedge clk) begin
       if (rst) begin
         busy_count[lane] <= '0;
-        free_mask[lane]  <= '1;
       end else begin
         busy_count[lane] <= popcount;
-        free_mask[lane]  <= ~busy;
       end
     end
 
@@ -112,6 +103,7 @@ module session_scheduler #(
 
   // Most free contexts wins, the lowest index on a tie. The choice is
   // registered, so chosen_busy is the registered count of the chosen lane.
+  // The free context is taken from the lane's present busy bits.
   logic [LANE_WIDTH-1:0] least_lane;
   logic [4:0]            least_busy;
   logic [15:0]           least_free;
@@ -125,12 +117,19 @@ module session_scheduler #(
   always_comb begin
     least_lane = '0;
     least_busy = busy_count[0];
-    least_free = free_mask[0];
     for (int lane = 1; lane < LANES; lane++) begin
       if (busy_count[lane] < least_busy) begin
         least_lane = LANE_WIDTH'(lane);
         least_busy = busy_count[lane];
-        least_free = free_mask[lane];
+      end
+    end
+  end
+
+  always_comb begin
+    least_free = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (least_lane == LANE_WIDTH'(lane)) begin
+        least_free = ~lane_context_busy[16*lane +: 16];
       end
     end
   end
@@ -167,10 +166,10 @@ module session_scheduler #(
   // two-way choice on issue_shared so that a later revision can also weigh
   // chosen_busy here.
   logic issue_shared;
-  logic issue_any;
+  logic issue_candidate;
 
-  assign issue_shared = shared_pending & ~keygen_pending;
-  assign issue_any    = keygen_pending | shared_pending;
+  assign issue_shared    = shared_pending & ~keygen_pending;
+  assign issue_candidate = issue_shared ? shared_wait[scan_slot] : keygen_wait[scan_slot];
 
   // --------------------------------------------------------------------------
   // Issue sequence
@@ -194,10 +193,19 @@ module session_scheduler #(
 
   // The registered choice shows a start two cycles late, so a new issue
   // waits two cycles in SETTLE.
-  assign issue_now   = (issue_state == ISSUE_IDLE) & issue_any & context_found;
+  assign issue_now   = (issue_state == ISSUE_IDLE) & issue_candidate & context_found;
   assign keygen_pop  = issue_now & ~issue_shared;
   assign shared_pop  = issue_now & issue_shared;
   assign start_taken = |(lane_start_valid & lane_start_ready);
+
+  // The pointer rests on a waiting job until it issues
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_slot <= '0;
+    end else if (issue_state == ISSUE_IDLE && !issue_candidate) begin
+      scan_slot <= scan_slot + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -227,7 +235,7 @@ module session_scheduler #(
               issue_state <= READ_POINT;
               stage_valid <= 1'b1;
             end else begin
-              issue_state                  <= START;
+              issue_state      <= START;
               lane_start_valid <= issue_lane;
             end
           end
@@ -242,7 +250,7 @@ module session_scheduler #(
 
         WAIT_POINT: begin
           if (stage_read_valid) begin
-            issue_state                  <= START;
+            issue_state      <= START;
             lane_start_valid <= issue_lane;
           end
         end
@@ -276,14 +284,15 @@ module session_scheduler #(
         issue_lane[lane] <= (chosen_lane == LANE_WIDTH'(lane));
       end
       start_context <= chosen_context;
-      start_session <= issue_shared ? shared_session : keygen_session;
+      start_session <= scan_slot;
       start_kind    <= issue_shared;
-      stage_row     <= {issue_shared ? shared_session : keygen_session, 1'b0};
-    end else if (issue_state == WAIT_SCALAR && stage_read_valid && start_kind) begin
-      stage_row <= {start_session, 1'b1};
     end
   end
 
+  assign stage_row = {start_session, (issue_state == READ_POINT)};
+
+  // The lane loads straight from these two registers until it takes the
+  // start, so they hold from the read until then.
   always_ff @(posedge clk) begin
     if (issue_state == WAIT_SCALAR && stage_read_valid) begin
       start_scalar <= stage_read_data;
@@ -292,5 +301,16 @@ module session_scheduler #(
       start_point <= stage_read_data;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  one_push: assert property (@(posedge clk) disable iff (rst) !(job_push && (keygen_wait[job_session] || shared_wait[job_session])))
+    else $error("session_scheduler: jobs pushed for a session whose jobs still wait");
+
+  start_held: assert property (@(posedge clk) disable iff (rst)
+                               (|lane_start_valid && !start_taken) |=> ($stable(start_scalar) && $stable(start_point)))
+    else $error("session_scheduler: start payload changed before the lane took it");
 
 endmodule

@@ -5,31 +5,19 @@
 module sha512_round (
   input  logic         clk,
   input  logic         rst,
-  input  logic         load,
-  input  logic [255:0] load_words,
+  input  logic         fill,
+  input  logic         shift,
+  input  logic         add,
+  input  logic [63:0]  word,
   input  logic         start,
-  input  logic         use_iv,
-  input  logic [511:0] chain,
   output logic         busy,
   output logic         done,
-  output logic [511:0] digest
+  output logic [447:0] state
 );
 
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
-
-  // SHA-384 initial hash value, word 0 first
-  localparam logic [511:0] SHA384_IV = {
-    64'h47b5481dbefa4fa4,
-    64'hdb0c2e0d64f98fa7,
-    64'h8eb44a8768581511,
-    64'h67332667ffc00b31,
-    64'h152fecd8f70e5939,
-    64'h9159015a3070dd17,
-    64'h629a292a367cd507,
-    64'hcbbb9d5dc1059ed8
-  };
 
   function automatic logic [63:0] round_constant(input logic [6:0] index);
     logic [63:0] value;
@@ -155,58 +143,36 @@ module sha512_round (
   // Sequencer
   // --------------------------------------------------------------------------
 
-  // PREPARE and ROUND_SECOND do the same precomputation for the next round.
-  typedef enum logic [2:0] {
-    IDLE,
-    PREPARE,
-    ROUND_FIRST,
-    ROUND_SECOND,
-    FINISH
-  } phase_t;
-
-  phase_t     phase;
-  logic [6:0] round;
+  // A round takes two cycles. The count rests at 1 between jobs and moves
+  // at the end of each first cycle, so it holds t + 2 in the second cycle of
+  // round t.
+  logic       first;
+  logic       second;
+  logic       running;
+  logic [6:0] count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase <= IDLE;
-      round <= '0;
-      done  <= 1'b0;
+      first  <= 1'b0;
+      second <= 1'b0;
+      count  <= 7'd1;
+      done   <= 1'b0;
     end else begin
-      done <= 1'b0;
-      case (phase)
-        IDLE: begin
-          if (start) begin
-            phase <= PREPARE;
-          end
-        end
-        PREPARE: begin
-          round <= '0;
-          phase <= ROUND_FIRST;
-        end
-        ROUND_FIRST: begin
-          phase <= ROUND_SECOND;
-        end
-        ROUND_SECOND: begin
-          if (round == 7'd79) begin
-            phase <= FINISH;
-          end else begin
-            round <= round + 7'd1;
-            phase <= ROUND_FIRST;
-          end
-        end
-        FINISH: begin
-          done  <= 1'b1;
-          phase <= IDLE;
-        end
-        default: begin
-          phase <= IDLE;
-        end
-      endcase
+      done   <= 1'b0;
+      first  <= (start & ~running) | (second && count != 7'd81);
+      second <= first;
+      if (first) begin
+        count <= count + 7'd1;
+      end
+      if (second && count == 7'd81) begin
+        count <= 7'd1;
+        done  <= 1'b1;
+      end
     end
   end
 
-  assign busy = (phase != IDLE);
+  assign running = first | second;
+  assign busy    = running;
 
   // --------------------------------------------------------------------------
   // Datapath
@@ -220,145 +186,154 @@ module sha512_round (
   logic [63:0] f;
   logic [63:0] g;
   logic [63:0] h;
-  logic [63:0] hash_value [8];
-  logic [63:0] schedule [16];
-
-  // Carried between the two cycles of a round
+  logic [63:0] key_word;
   logic [63:0] temp1_sum;
   logic [63:0] temp1_carry;
   logic [63:0] temp2;
+  logic [63:0] schedule [16];
 
-  // Precomputed for the next round
-  logic [63:0] key_word;
+  // K is looked up in two steps, from the count of two cycles before, so it
+  // is K(t+1) in the second cycle of round t.
+  function automatic logic [63:0] key_table(input logic [10:0] high, input logic [7:0] low);
+    logic [63:0] value;
+    value = '0;
+    for (int n = 0; n < 80; n++) begin
+      if (high[n/8] && low[n%8]) begin
+        value = value | round_constant(7'(n));
+      end
+    end
+    return value;
+  endfunction
+
+  logic [10:0] key_high;
+  logic [7:0]  key_low;
   logic [63:0] round_key;
-  logic [63:0] schedule_partial;
-  logic [63:0] schedule_sigma1;
 
-  logic [511:0] start_value;
+  always_ff @(posedge clk) begin
+    key_high  <= 11'b1 << count[6:3];
+    key_low   <= 8'b1 << count[2:0];
+    round_key <= key_table(key_high, key_low);
+  end
 
-  assign start_value = use_iv ? SHA384_IV : chain;
+  // h + K + W of the next round. It is taken in every cycle and read in the
+  // first cycle of a round: for round 0 it was formed from h and K(0)
+  // between jobs, after that from g in the second cycle of the previous
+  // round.
+  logic [63:0] k_in0;
+  logic [63:0] k_in1;
+  logic [63:0] k_sum;
+  logic [63:0] k_carry;
 
-  // First cycle: T1 stays in carry-save form, T2 is added
-  logic [63:0] sigma1_e;
-  logic [63:0] choose_efg;
-  logic [63:0] level1_sum;
-  logic [63:0] level1_carry;
-  logic [63:0] level2_sum;
-  logic [63:0] level2_carry;
-  logic [63:0] next_temp2;
-  logic [63:0] next_schedule;
+  assign k_in0   = running ? g : h;
+  assign k_in1   = running ? round_key : round_constant(7'd0);
+  assign k_sum   = k_in0 ^ k_in1 ^ schedule[0];
+  assign k_carry = majority(k_in0, k_in1, schedule[0]) << 1;
 
-  assign sigma1_e     = big_sigma1(e);
-  assign choose_efg   = choose(e, f, g);
-  assign level1_sum   = key_word ^ h ^ sigma1_e;
-  assign level1_carry = majority(key_word, h, sigma1_e) << 1;
-  assign level2_sum   = level1_sum ^ level1_carry ^ choose_efg;
-  assign level2_carry = majority(level1_sum, level1_carry, choose_efg) << 1;
-  assign next_temp2   = big_sigma0(a) + majority(a, b, c);
-  assign next_schedule = schedule_partial + schedule[9] + schedule_sigma1;
+  always_ff @(posedge clk) begin
+    key_word <= k_sum + k_carry;
+  end
 
-  // Second cycle: one carry-save level ahead of each adder
+  // T1 in carry-save form and T2 in the first cycle of a round, read in the
+  // second
+  always_ff @(posedge clk) begin
+    temp1_sum   <= key_word ^ choose(e, f, g) ^ big_sigma1(e);
+    temp1_carry <= majority(key_word, choose(e, f, g), big_sigma1(e)) << 1;
+    temp2       <= big_sigma0(a) + majority(a, b, c);
+  end
+
+  // New a and e in the second cycle. On a shift the e adder adds the input
+  // word to h or to 0.
   logic [63:0] a_sum;
   logic [63:0] a_carry;
+  logic [63:0] a_total;
+  logic [63:0] e_in0;
+  logic [63:0] e_in1;
+  logic [63:0] e_in2;
   logic [63:0] e_sum;
   logic [63:0] e_carry;
-  logic [63:0] next_a;
-  logic [63:0] next_e;
+  logic [63:0] e_total;
 
   assign a_sum   = temp1_sum ^ temp1_carry ^ temp2;
   assign a_carry = majority(temp1_sum, temp1_carry, temp2) << 1;
-  assign e_sum   = temp1_sum ^ temp1_carry ^ d;
-  assign e_carry = majority(temp1_sum, temp1_carry, d) << 1;
-  assign next_a  = a_sum + a_carry;
-  assign next_e  = e_sum + e_carry;
+  assign a_total = a_sum + a_carry;
 
-  // Working variables and intermediate hash value
+  assign e_in0   = shift ? word : temp1_sum;
+  assign e_in1   = {64{~shift}} & temp1_carry;
+  assign e_in2   = ({64{~shift}} & d) | ({64{shift & add}} & h);
+  assign e_sum   = e_in0 ^ e_in1 ^ e_in2;
+  assign e_carry = majority(e_in0, e_in1, e_in2) << 1;
+  assign e_total = e_sum + e_carry;
+
+  // Working variables. Eight shifts with word 7 first load a chaining value,
+  // or with add set add it to the working variables.
   always_ff @(posedge clk) begin
-    case (phase)
-      IDLE: begin
-        if (start) begin
-          a <= start_value[63:0];
-          b <= start_value[127:64];
-          c <= start_value[191:128];
-          d <= start_value[255:192];
-          e <= start_value[319:256];
-          f <= start_value[383:320];
-          g <= start_value[447:384];
-          h <= start_value[511:448];
-          for (int i = 0; i < 8; i++) begin
-            hash_value[i] <= start_value[64*i +: 64];
-          end
-        end
-      end
-      ROUND_FIRST: begin
-        temp1_sum   <= level2_sum;
-        temp1_carry <= level2_carry;
-        temp2       <= next_temp2;
-      end
-      ROUND_SECOND: begin
-        a <= next_a;
-        b <= a;
-        c <= b;
-        d <= c;
-        e <= next_e;
-        f <= e;
-        g <= f;
-        h <= g;
-      end
-      FINISH: begin
-        hash_value[0] <= hash_value[0] + a;
-        hash_value[1] <= hash_value[1] + b;
-        hash_value[2] <= hash_value[2] + c;
-        hash_value[3] <= hash_value[3] + d;
-        hash_value[4] <= hash_value[4] + e;
-        hash_value[5] <= hash_value[5] + f;
-        hash_value[6] <= hash_value[6] + g;
-        hash_value[7] <= hash_value[7] + h;
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  // Message schedule and next-round precomputation.
-  // The schedule moves on in the first cycle of a round, so schedule[0] holds
-  // W of the next round in the second cycle, where key_word = K + W is formed.
-  always_ff @(posedge clk) begin
-    case (phase)
-      IDLE: begin
-        if (load) begin
-          for (int i = 0; i < 12; i++) begin
-            schedule[i] <= schedule[i+4];
-          end
-          for (int i = 0; i < 4; i++) begin
-            schedule[12+i] <= load_words[64*i +: 64];
-          end
-        end
-        if (start) begin
-          round_key <= round_constant(7'd0);
-        end
-      end
-      ROUND_FIRST: begin
-        for (int i = 0; i < 15; i++) begin
-          schedule[i] <= schedule[i+1];
-        end
-        schedule[15] <= next_schedule;
-        round_key    <= round_constant(round + 7'd1);
-      end
-      PREPARE, ROUND_SECOND: begin
-        key_word         <= round_key + schedule[0];
-        schedule_partial <= schedule[0] + small_sigma0(schedule[1]);
-        schedule_sigma1  <= small_sigma1(schedule[14]);
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      digest[64*i +: 64] = hash_value[i];
+    if (second) begin
+      a <= a_total;
+      e <= e_total;
+    end else if (shift) begin
+      a <= e_total;
+      e <= d;
+    end
+    if (second || shift) begin
+      b <= a;
+      c <= b;
+      d <= c;
+      f <= e;
+      g <= f;
+      h <= g;
     end
   end
+
+  // Message schedule. A block is filled with words 0 to 15. The window moves
+  // at the end of each first cycle, so it holds W(t) to W(t+15) in the first
+  // cycle of round t and W(t+1) to W(t+16) in the second. The new word is
+  // kept in carry-save form in the two cycles in which the window stands,
+  // and added up as it enters the window.
+  logic [63:0] w_in0;
+  logic [63:0] w_in1;
+  logic [63:0] w_in2;
+  logic [63:0] w_in3;
+  logic [63:0] w_sum1;
+  logic [63:0] w_carry1;
+  logic [63:0] word_sum;
+  logic [63:0] word_carry;
+
+  assign w_in0    = schedule[0];
+  assign w_in1    = small_sigma0(schedule[1]);
+  assign w_in2    = schedule[9];
+  assign w_in3    = small_sigma1(schedule[14]);
+  assign w_sum1   = w_in0 ^ w_in1 ^ w_in2;
+  assign w_carry1 = majority(w_in0, w_in1, w_in2) << 1;
+
+  always_ff @(posedge clk) begin
+    word_sum   <= w_sum1 ^ w_carry1 ^ w_in3;
+    word_carry <= majority(w_sum1, w_carry1, w_in3) << 1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (first || fill) begin
+      for (int i = 0; i < 15; i++) begin
+        schedule[i] <= schedule[i+1];
+      end
+      schedule[15] <= fill ? word : word_sum + word_carry;
+    end
+  end
+
+  assign state = {g, f, e, d, c, b, a};
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  commands_idle: assert property (@(posedge clk) disable iff (rst) !(running && (fill || shift || start)))
+    else $error("sha512_round: command while the rounds run");
+
+  phases_exclusive: assert property (@(posedge clk) disable iff (rst) !(first && second))
+    else $error("sha512_round: two phases at once");
+
+  // The new word and the sum h + K + W are formed in the cycle before they
+  // are taken.
+  window_stood: assert property (@(posedge clk) disable iff (rst) first |-> !$past(first || fill))
+    else $error("sha512_round: round started on a moving window");
 
 endmodule

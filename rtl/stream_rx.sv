@@ -25,56 +25,43 @@ module stream_rx (
 );
 
   // --------------------------------------------------------------------------
-  // Port registers
+  // Port register
   // --------------------------------------------------------------------------
 
+  // The port register holds one beat until handshake_ctrl has taken it.
+  // Ready is registered, so it falls in the cycle after a beat moves.
   logic        ready_q;
+  logic        beat_moved;
   logic        in_valid;
-  logic [63:0] in_data;
-  logic [7:0]  in_keep;
+  logic        in_keep_full;
   logic        in_last;
+  logic        pop;
 
   assign s_axis_tready = ready_q & ~rst;
+  assign beat_moved    = s_axis_tvalid & s_axis_tready;
+  assign pop           = beat_valid & beat_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_valid <= 1'b0;
+      beat_valid <= 1'b0;
+      in_valid   <= 1'b0;
     end else begin
-      in_valid <= s_axis_tvalid & s_axis_tready;
+      in_valid <= beat_moved;
+      if (beat_moved) begin
+        beat_valid <= 1'b1;
+      end else if (pop) begin
+        beat_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    in_data <= s_axis_tdata;
-    in_keep <= s_axis_tkeep;
-    in_last <= s_axis_tlast;
+    if (beat_moved) begin
+      beat_data    <= s_axis_tdata;
+      in_keep_full <= (s_axis_tkeep == 8'hFF);
+      in_last      <= s_axis_tlast;
+    end
   end
-
-  // --------------------------------------------------------------------------
-  // Beat buffer
-  // --------------------------------------------------------------------------
-
-  localparam int BUFFER_DEPTH = 4;
-
-  logic [65:0] buffer_head;
-  logic        buffer_push_ready;
-  logic [2:0]  buffer_count;
-  logic        pop;
-
-  flop_queue #(
-    .WIDTH (66),
-    .DEPTH (BUFFER_DEPTH)
-  ) u_buffer (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (in_valid),
-    .push_ready (buffer_push_ready),
-    .push_data  ({in_last, (in_keep == 8'hFF), in_data}),
-    .pop_valid  (beat_valid),
-    .pop_ready  (beat_ready),
-    .pop_data   (buffer_head),
-    .count      (buffer_count)
-  );
 
   // --------------------------------------------------------------------------
   // Ready and slot credit
@@ -90,7 +77,6 @@ module stream_rx (
   logic       start_possible;
   logic [6:0] slot_credit;
   logic       slot_room;
-  logic [3:0] buffer_claimed;
   logic       ready_next;
 
   assign next_is_start     = in_valid ? in_last : expect_start;
@@ -105,8 +91,7 @@ module stream_rx (
     endcase
   end
 
-  assign buffer_claimed = {1'b0, buffer_count} + 4'(in_valid) + 4'(ready_q);
-  assign ready_next     = enable & slot_room & (buffer_claimed < 4'(BUFFER_DEPTH));
+  assign ready_next = enable & slot_room & ~beat_moved & (~beat_valid | pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,12 +118,10 @@ module stream_rx (
   logic        malformed_seen;
   logic [63:0] fingerprint_sum;
 
-  assign head_last      = buffer_head[65];
-  assign head_keep_full = buffer_head[64];
-  assign beat_data      = buffer_head[63:0];
+  assign head_last      = in_last;
+  assign head_keep_full = in_keep_full;
   assign beat_start     = (beat_index == 4'd0);
   assign beat_end       = head_last;
-  assign pop            = beat_valid & beat_ready;
 
   // Type 0x01, reason 0, version 0x01
   assign header_good = (beat_data[15:0] == 16'h0001) & (beat_data[63:56] == 8'h01);
@@ -174,7 +157,7 @@ module stream_rx (
   // Checks
   // --------------------------------------------------------------------------
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(in_valid && !buffer_push_ready))
-    else $error("stream_rx: beat buffer overflow");
+  no_overwrite: assert property (@(posedge clk) disable iff (rst) !(beat_moved && beat_valid))
+    else $error("stream_rx: beat overwritten before it was taken");
 
 endmodule

@@ -36,8 +36,6 @@ module stream_tx (
   input  logic        m_axis_tready
 );
 
-  localparam int BEAT_DEPTH = 4;
-
   // --------------------------------------------------------------------------
   // Packet in progress
   // --------------------------------------------------------------------------
@@ -52,77 +50,56 @@ module stream_tx (
   assign packet_ready = ~packet_active;
 
   // --------------------------------------------------------------------------
-  // Read request register
+  // Read requests
   // --------------------------------------------------------------------------
 
-  // Reads for the packet are limited by the room left in the beat buffer, so
-  // that every returned word can be stored without a ready.
-  logic       request_load;
-  logic       take_header;
-  logic       take_beat;
-  logic       request_header;
-  logic       request_last;
-  logic [2:0] beats_reserved;
-  logic [2:0] beat_count;
-  logic       beat_room;
+  // One read is outstanding at a time. A beat is read only while the output
+  // register is empty, so that the returned word always finds room there.
+  logic read_open;
+  logic read_header;
+  logic output_valid;
+  logic take_header;
+  logic take_beat;
+  logic returned_header;
+  logic returned_beat;
 
-  assign beat_room     = ({1'b0, beats_reserved} + {1'b0, beat_count}) < 4'(BEAT_DEPTH);
-  assign request_load  = ~sh_valid | sh_ready;
-  assign take_header   = request_load & header_valid;
-  assign take_beat     = request_load & ~header_valid & packet_active & ~reads_done & beat_room;
-  assign header_ready  = take_header;
+  assign take_header  = ~read_open & header_valid;
+  assign take_beat    = ~read_open & ~header_valid & packet_active & ~reads_done & ~output_valid;
+  assign header_ready = take_header;
+
+  assign returned_header   = sh_data_valid & read_header;
+  assign returned_beat     = sh_data_valid & ~read_header;
+  assign header_data_valid = returned_header;
+  assign header_data       = sh_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sh_valid <= 1'b0;
-    end else if (request_load) begin
-      sh_valid <= take_header | take_beat;
+      sh_valid  <= 1'b0;
+      read_open <= 1'b0;
+    end else begin
+      if (take_header || take_beat) begin
+        sh_valid  <= 1'b1;
+        read_open <= 1'b1;
+      end else if (sh_ready) begin
+        sh_valid <= 1'b0;
+      end
+      if (sh_data_valid) begin
+        read_open <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_header) begin
-      sh_session     <= header_session;
-      sh_index       <= 4'd0;
-      request_header <= 1'b1;
-      request_last   <= 1'b1;
+      sh_session  <= header_session;
+      sh_index    <= 4'd0;
+      read_header <= 1'b1;
     end else if (take_beat) begin
-      sh_session     <= active_session;
-      sh_index       <= next_index;
-      request_header <= 1'b0;
-      request_last   <= active_reject | (next_index == 4'd8);
+      sh_session  <= active_session;
+      sh_index    <= next_index;
+      read_header <= 1'b0;
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Order of outstanding reads
-  // --------------------------------------------------------------------------
-
-  logic       owner_push_ready;
-  logic       owner_valid;
-  logic [1:0] owner_head;
-  logic       returned_header;
-  logic       returned_beat;
-
-  flop_queue #(
-    .WIDTH (2),
-    .DEPTH (8)
-  ) u_owner (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (sh_valid & sh_ready),
-    .push_ready (owner_push_ready),
-    .push_data  ({request_header, request_last}),
-    .pop_valid  (owner_valid),
-    .pop_ready  (sh_data_valid),
-    .pop_data   (owner_head),
-    .count      ()
-  );
-
-  assign returned_header   = sh_data_valid & owner_head[1];
-  assign returned_beat     = sh_data_valid & ~owner_head[1];
-  assign header_data_valid = returned_header;
-  assign header_data       = sh_data;
 
   // --------------------------------------------------------------------------
   // Packet state
@@ -133,10 +110,9 @@ module stream_tx (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      packet_active  <= 1'b0;
-      reads_done     <= 1'b0;
-      next_index     <= '0;
-      beats_reserved <= '0;
+      packet_active <= 1'b0;
+      reads_done    <= 1'b0;
+      next_index    <= '0;
     end else begin
       if (packet_valid && packet_ready) begin
         packet_active <= 1'b1;
@@ -152,12 +128,6 @@ module stream_tx (
           reads_done <= 1'b1;
         end
       end
-
-      if (take_beat && !returned_beat) begin
-        beats_reserved <= beats_reserved + 1'b1;
-      end else if (!take_beat && returned_beat) begin
-        beats_reserved <= beats_reserved - 1'b1;
-      end
     end
   end
 
@@ -170,40 +140,13 @@ module stream_tx (
   end
 
   // --------------------------------------------------------------------------
-  // Beat buffer
-  // --------------------------------------------------------------------------
-
-  logic [63:0] beat_word;
-  logic        buffer_push_ready;
-  logic        buffer_valid;
-  logic [64:0] buffer_head;
-  logic        output_load;
-
-  // A Reject is the ServerHello header with its type and reason replaced
-  assign beat_word = active_reject ? {sh_data[63:16], 6'd0, active_reason, 8'h03} : sh_data;
-
-  flop_queue #(
-    .WIDTH (65),
-    .DEPTH (BEAT_DEPTH)
-  ) u_beats (
-    .clk        (clk),
-    .rst        (rst),
-    .push_valid (returned_beat),
-    .push_ready (buffer_push_ready),
-    .push_data  ({owner_head[0], beat_word}),
-    .pop_valid  (buffer_valid),
-    .pop_ready  (output_load),
-    .pop_data   (buffer_head),
-    .count      (beat_count)
-  );
-
-  // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
 
-  logic output_valid;
+  // A Reject is the ServerHello header with its type and reason replaced
+  logic [63:0] beat_word;
 
-  assign output_load   = buffer_valid & (~output_valid | m_axis_tready);
+  assign beat_word     = active_reject ? {sh_data[63:16], 6'd0, active_reason, 8'h03} : sh_data;
   assign beat_sent     = output_valid & m_axis_tready;
   assign last_sent     = beat_sent & m_axis_tlast;
   assign m_axis_tvalid = output_valid & ~rst;
@@ -212,7 +155,7 @@ module stream_tx (
   always_ff @(posedge clk) begin
     if (rst) begin
       output_valid <= 1'b0;
-    end else if (output_load) begin
+    end else if (returned_beat) begin
       output_valid <= 1'b1;
     end else if (beat_sent) begin
       output_valid <= 1'b0;
@@ -220,8 +163,8 @@ module stream_tx (
   end
 
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      m_axis_tdata <= buffer_head[63:0];
+    if (returned_beat) begin
+      m_axis_tdata <= beat_word;
     end
   end
 
@@ -229,8 +172,8 @@ module stream_tx (
   always_ff @(posedge clk) begin
     if (rst) begin
       m_axis_tlast <= 1'b0;
-    end else if (output_load) begin
-      m_axis_tlast <= buffer_head[64];
+    end else if (returned_beat) begin
+      m_axis_tlast <= reads_done;
     end
   end
 
@@ -254,13 +197,10 @@ module stream_tx (
   // Checks
   // --------------------------------------------------------------------------
 
-  reads_bounded: assert property (@(posedge clk) disable iff (rst) !(sh_valid && sh_ready && !owner_push_ready))
-    else $error("stream_tx: too many reads outstanding");
-
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(returned_beat && !buffer_push_ready))
-    else $error("stream_tx: beat buffer overflow");
-
-  data_requested: assert property (@(posedge clk) disable iff (rst) !(sh_data_valid && !owner_valid))
+  data_requested: assert property (@(posedge clk) disable iff (rst) !(sh_data_valid && !read_open))
     else $error("stream_tx: read data without a request");
+
+  output_free: assert property (@(posedge clk) disable iff (rst) !(returned_beat && output_valid))
+    else $error("stream_tx: beat returned into a full output register");
 
 endmodule

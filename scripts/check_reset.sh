@@ -51,6 +51,7 @@ printf '%s\n' \
     done
     echo "$source"
   done
+  echo tb/bench_host.sv
   echo tb/reset_xprop_tb.sv
 } > "$RESET_DIR/files.f"
 

@@ -43,6 +43,11 @@ unit field_multiplier field_multiplier_tb '' \
 unit field_lane field_lane_tb '+jobs=2 +concurrent=2' \
   -f tb/unit/field_lane_files.f
 
+# A lone job has no other context to hide its own result latency, so only
+# this run sees a dependence limit set one too high.
+unit field_lane_single field_lane_tb '+jobs=1 +concurrent=1' \
+  -f tb/unit/field_lane_files.f
+
 # Hash unit
 unit sha512_round sha512_round_tb '' \
   rtl/sha512_round.sv tb/unit/sha512_round_tb.sv
@@ -62,15 +67,28 @@ unit nonce_filter_smoke nonce_filter_smoke_tb '' \
 
 # Control
 unit stream_rx control_stream_rx_tb '' \
-  rtl/flop_queue.sv rtl/stream_rx.sv tb/unit/control_stream_rx_tb.sv
+  rtl/stream_rx.sv tb/unit/control_stream_rx_tb.sv
 unit stream_tx control_stream_tx_tb '' \
-  rtl/flop_queue.sv rtl/stream_tx.sv tb/unit/control_stream_tx_tb.sv
+  rtl/stream_tx.sv tb/unit/control_stream_tx_tb.sv
 unit entropy_fifo control_entropy_fifo_tb '' \
-  rtl/flop_queue.sv rtl/entropy_fifo.sv tb/unit/control_entropy_fifo_tb.sv
+  rtl/entropy_fifo.sv tb/unit/control_entropy_fifo_tb.sv
 unit install_stage control_install_stage_tb '' \
   rtl/macro_models/fakeram7_128x64.sv rtl/sram_128x64.sv rtl/install_stage.sv tb/unit/control_install_stage_tb.sv
 unit session_scheduler control_session_scheduler_tb '' \
-  rtl/flop_queue.sv rtl/priority_encoder.sv rtl/session_scheduler.sv tb/unit/control_session_scheduler_tb.sv
+  rtl/priority_encoder.sv rtl/session_scheduler.sv tb/unit/control_session_scheduler_tb.sv
+
+# Top-level bench at two lanes, where the lane choice shows. The workload
+# run must report the lane count asked for, or the override did not act.
+lanes=2
+log=$build/bench_lanes$lanes.log
+if make --no-print-directory bench BENCH_LANES=$lanes SIM_THREADS="$threads" > "$log" 2>&1 \
+   && grep -q -x "FIGURE lanes $lanes" "${BUILD_DIR:-build/kex_engine}/bench_lanes$lanes/test=workload.log" 2> /dev/null; then
+  echo "pass bench_lanes$lanes"
+  passed=$((passed + 1))
+else
+  echo "FAIL bench_lanes$lanes, see $log"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -6,6 +6,8 @@
 
 module reset_xprop_tb;
 
+  import bench_pkg::*;
+
   localparam real CORE_PERIOD_NS = 0.7407;
   localparam real FAB_PERIOD_NS  = 2.0;
 
@@ -32,18 +34,14 @@ module reset_xprop_tb;
   logic clk_core;
   logic clk_fab;
 
-  initial begin
-    clk_core = 1'b0;
-    forever #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
-  end
-
-  // The fabric clock is offset so that no edge of either clock meets an
-  // edge of the other.
-  initial begin
-    clk_fab = 1'b0;
-    #0.318;
-    forever #(FAB_PERIOD_NS / 2.0) clk_fab = ~clk_fab;
-  end
+  bench_clocks #(
+    .CORE_PERIOD_NS (CORE_PERIOD_NS),
+    .FAB_PERIOD_NS  (FAB_PERIOD_NS),
+    .FAB_DELAY_NS   (0.318)
+  ) u_clocks (
+    .clk_core (clk_core),
+    .clk_fab  (clk_fab)
+  );
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -87,6 +85,27 @@ module reset_xprop_tb;
   logic [15:0]  scan_out;
 
   assign ahb_hready = ahb_hreadyout;
+
+  // Undefined bus signals are driven unknown, so that the design is seen
+  // not to depend on them.
+  bench_ahb_master #(
+    .IDLE_UNKNOWN (1'b1)
+  ) u_host (
+    .clk_fab   (clk_fab),
+    .rst_fab_n (rst_fab_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hmastlock (ahb_hmastlock),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
 
   kex_engine dut (
     .clk_core      (clk_core),
@@ -313,54 +332,6 @@ module reset_xprop_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Bus master
-  // --------------------------------------------------------------------------
-
-  task automatic bus_idle();
-    ahb_hsel      = 1'b0;
-    ahb_htrans    = 2'b00;
-    ahb_haddr     = 'x;
-    ahb_hwrite    = 'x;
-    ahb_hsize     = 'x;
-    ahb_hburst    = 'x;
-    ahb_hprot     = 'x;
-    ahb_hmastlock = 'x;
-  endtask
-
-  // A single NONSEQ write, driven on falling edges. Returns at the rising
-  // edge that ends the data phase, with the response.
-  task automatic bus_write(input logic [31:0] address, input logic [31:0] value, output bit okay);
-    int waits;
-    @(negedge clk_fab);
-    ahb_hsel      = 1'b1;
-    ahb_haddr     = address;
-    ahb_htrans    = 2'b10;
-    ahb_hwrite    = 1'b1;
-    ahb_hsize     = 3'd2;
-    ahb_hburst    = 3'd0;
-    ahb_hprot     = 4'd3;
-    ahb_hmastlock = 1'b0;
-    do @(posedge clk_fab); while (ahb_hreadyout !== 1'b1);
-    @(negedge clk_fab);
-    bus_idle();
-    ahb_hwdata = value;
-    waits = 0;
-    forever begin
-      @(posedge clk_fab);
-      if (ahb_hreadyout === 1'b1) break;
-      waits++;
-      if (waits > 50) begin
-        fail($sformatf("write of %03h never ended", address));
-        okay = 1'b0;
-        return;
-      end
-    end
-    okay = ahb_hresp === 1'b0;
-    @(negedge clk_fab);
-    ahb_hwdata = 'x;
-  endtask
-
-  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -378,7 +349,8 @@ module reset_xprop_tb;
   end
 
   initial begin : run
-    bit okay;
+    logic [31:0] unused;
+    int          response;
 
     // Assertions in the design are held off while its reset is unknown.
     $assertoff;
@@ -400,13 +372,14 @@ module reset_xprop_tb;
     entropy_valid = 1'b0;
     entropy_data = 'x;
     install_ready = 1'b1;
-    ahb_hwdata = 'x;
-    bus_idle();
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 'x;
 
-    // Power-up reset, both low together
+    // Power-up reset, both low together. The clocks' settling at time zero
+    // can read as a falling edge, so the count starts after the first rising
+    // one.
+    @(posedge clk_fab);
     repeat (POWER_UP_FAB_CYCLES) @(negedge clk_fab);
     $asserton;
     in_reset = 1'b0;
@@ -419,8 +392,8 @@ module reset_xprop_tb;
     // Enable, then the first ClientHello at once
     repeat (2) @(posedge clk_fab);
     enable_sent = 1'b1;
-    bus_write(REG_CONTROL, 32'h1, okay);
-    if (!okay) fail("CONTROL write did not end with OKAY");
+    u_host.transfer(1'b1, REG_CONTROL, 32'h1, 3'd2, unused, response);
+    if (response != RESP_OKAY) fail($sformatf("CONTROL write ended with response %0d, not OKAY", response));
     offer = 1'b1;
     $display("CONTROL.ENABLE written at %0.3f ns, core cycle %0d", $realtime, core_cycle);
 

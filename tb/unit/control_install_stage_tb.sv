@@ -27,11 +27,11 @@ module control_install_stage_tb;
   logic [6:0]   scheduler_row = '0;
   logic         scheduler_read_valid;
   logic [255:0] read_data;
-  logic         install_request_valid = 1'b0;
-  logic         install_request_ready;
-  logic [5:0]   install_request_session = '0;
+  logic         record_valid = 1'b0;
+  logic         record_ready;
+  logic [39:0]  record_identity = '0;
+  logic [447:0] record_okm = '0;
   logic         install_moved;
-  logic [5:0]   install_moved_session;
   logic [511:0] install_data;
   logic         install_valid;
   logic         install_ready = 1'b0;
@@ -44,8 +44,6 @@ module control_install_stage_tb;
   // Reference contents
   // --------------------------------------------------------------------------
 
-  // Rows 0 to 63 take random traffic, rows 64 to 127 (sessions 32 to 63)
-  // hold install records.
   logic [255:0] rows [128];
   logic [3:0]   written [128];
 
@@ -73,9 +71,6 @@ module control_install_stage_tb;
   // --------------------------------------------------------------------------
 
   logic       traffic_on = 1'b0;
-  logic       record_write_pending = 1'b0;
-  logic [5:0] record_session;
-  logic       record_half;
 
   always @(posedge clk) begin
     cycle++;
@@ -104,15 +99,9 @@ module control_install_stage_tb;
 
     if (!(control_valid && !control_ready)) begin
       control_valid <= 1'b0;
-      if (record_write_pending) begin
-        control_valid <= 1'b1;
-        control_write <= 1'b1;
-        control_row   <= {record_session, record_half};
-        control_mask  <= 4'hF;
-        control_data  <= random_row();
-      end else if (traffic_on && accesses < ACCESSES && $urandom_range(0, 2) != 0) begin
+      if (traffic_on && accesses < ACCESSES && $urandom_range(0, 2) != 0) begin
         logic [6:0] row;
-        row = 7'($urandom_range(0, 63));
+        row = 7'($urandom());
         control_valid <= 1'b1;
         control_row   <= row;
         control_tag   <= 3'($urandom());
@@ -130,7 +119,7 @@ module control_install_stage_tb;
       scheduler_valid <= 1'b0;
       if (traffic_on && $urandom_range(0, 4) == 0) begin
         logic [6:0] row;
-        row = 7'($urandom_range(0, 63));
+        row = 7'($urandom());
         if (written[row] == 4'hF) begin
           scheduler_valid <= 1'b1;
           scheduler_row   <= row;
@@ -169,17 +158,17 @@ module control_install_stage_tb;
   // Install records
   // --------------------------------------------------------------------------
 
-  logic [5:0]   install_expected [$];
+  logic [511:0] install_expected [$];
   logic         held_valid = 1'b0;
   logic [511:0] held_data;
   int           records_moved = 0;
-  logic [5:0]   moved_expected [$];
+  int           moved_expected = 0;
 
   always @(posedge clk) begin
     install_ready <= ($urandom_range(0, 3) == 0);
 
-    if (install_request_valid && install_request_ready) begin
-      install_expected.push_back(install_request_session);
+    if (record_valid && record_ready) begin
+      install_expected.push_back({24'd0, record_identity, record_okm});
     end
 
     if (held_valid && (!install_valid || install_data !== held_data)) begin
@@ -190,43 +179,41 @@ module control_install_stage_tb;
     held_data  <= install_data;
 
     if (install_valid && install_ready) begin
-      logic [5:0] session;
-      session = install_expected.pop_front();
-      if (install_data !== {rows[{session, 1'b1}], rows[{session, 1'b0}]}) begin
-        $display("cycle %0d: install record of session %0d differs", cycle, session);
+      logic [511:0] want;
+      want = install_expected.pop_front();
+      if (install_data !== want) begin
+        $display("cycle %0d: install record %0d differs", cycle, records_moved);
         errors++;
       end
-      moved_expected.push_back(session);
+      moved_expected++;
       records_moved++;
     end
 
     if (install_moved) begin
-      logic [5:0] session;
-      session = moved_expected.pop_front();
-      if (install_moved_session !== session) begin
-        $display("cycle %0d: moved session %0d, expected %0d", cycle, install_moved_session, session);
+      if (moved_expected == 0) begin
+        $display("cycle %0d: install_moved without a record moved", cycle);
         errors++;
+      end else begin
+        moved_expected--;
       end
     end
   end
 
-  // Records: write both rows, then ask for the install. The request is
-  // driven and its ready read at the falling edge.
-  task automatic make_record(input logic [5:0] session);
-    for (int half = 0; half < 2; half++) begin
-      record_session = session;
-      record_half = half[0];
-      record_write_pending = 1'b1;
-      @(negedge clk);
-      while (!(control_valid && control_ready && control_row == {session, half[0]})) @(negedge clk);
-      record_write_pending = 1'b0;
-      @(negedge clk);
-    end
-    install_request_valid   = 1'b1;
-    install_request_session = session;
-    while (!install_request_ready) @(negedge clk);
+  // Records as the hash unit gives them: OKM is held from before the record
+  // is offered until install_moved has been seen, and the identity changes
+  // as soon as the record has been taken. The record is driven and its ready
+  // read at the falling edge.
+  task automatic make_record();
+    for (int word = 0; word < 14; word++) record_okm[32*word +: 32] = $urandom();
+    repeat ($urandom_range(1, 4)) @(negedge clk);
+    while (!record_ready) @(negedge clk);
+    record_valid    = 1'b1;
+    record_identity = {$urandom(), 8'($urandom())};
     @(negedge clk);
-    install_request_valid = 1'b0;
+    record_valid    = 1'b0;
+    record_identity = {$urandom(), 8'($urandom())};
+    while (!install_moved) @(negedge clk);
+    @(negedge clk);
   endtask
 
   initial begin
@@ -235,14 +222,11 @@ module control_install_stage_tb;
     rst <= 1'b0;
     traffic_on <= 1'b1;
     for (int n = 0; n < RECORDS; n++) begin
-      logic [5:0] session;
-      session = 6'(32 + (n % 32));
-      // Rows of a record are not rewritten before it has moved
-      while (install_expected.size() != 0 || install_valid) @(posedge clk);
-      make_record(session);
+      make_record();
       repeat ($urandom_range(0, 30)) @(posedge clk);
     end
     while ((accesses < ACCESSES || records_moved < RECORDS) && cycle < 400000) @(posedge clk);
+    traffic_on <= 1'b0;
     repeat (20) @(posedge clk);
     if (records_moved != RECORDS || control_expected.size() != 0 || scheduler_expected.size() != 0) begin
       $display("incomplete: %0d records, %0d control reads and %0d scheduler reads missing", records_moved,

@@ -107,6 +107,7 @@ module control_session_scheduler_tb;
   int issued_keygen [64];
   int issued_shared [64];
   int sessions_pushed [64];
+  int jobs_waiting [64];
 
   always @(posedge clk) begin
     cycle++;
@@ -117,9 +118,30 @@ module control_session_scheduler_tb;
     if (!(job_valid && !job_ready)) begin
       job_valid <= 1'b0;
       if (!rst && pushed < JOBS && $urandom_range(0, 99) < 3) begin
-        job_valid   <= 1'b1;
-        job_session <= 6'($urandom());
+        int first;
+        first = $urandom_range(0, 63);
+        // A session pushes again only once both of its jobs have issued
+        for (int step = 0; step < 64; step++) begin
+          int session;
+          session = (first + step) % 64;
+          if (jobs_waiting[session] == 0 && !(job_valid && job_session == 6'(session))) begin
+            job_valid   <= 1'b1;
+            job_session <= 6'(session);
+            break;
+          end
+        end
       end
+    end
+  end
+
+  // Jobs of each session not yet issued
+  int early_pushes = 0;
+
+  always @(posedge clk) begin
+    if (dut.issue_now) jobs_waiting[dut.scan_slot]--;
+    if (job_valid && job_ready) begin
+      jobs_waiting[job_session] += 2;
+      if (dut.issue_state != 0 && job_session == start_session) early_pushes++;
     end
   end
 
@@ -184,6 +206,7 @@ module control_session_scheduler_tb;
 
   initial begin
     for (int session = 0; session < 64; session++) begin
+      jobs_waiting[session] = 0;
       issued_keygen[session] = 0;
       issued_shared[session] = 0;
       sessions_pushed[session] = 0;
@@ -202,7 +225,8 @@ module control_session_scheduler_tb;
         errors++;
       end
     end
-    $display("control_session_scheduler_tb: %0d jobs, %0d starts over %0d lanes", pushed, starts, LANES);
+    $display("control_session_scheduler_tb: %0d jobs, %0d starts over %0d lanes, %0d pushes before the last start", pushed,
+             starts, LANES, early_pushes);
     $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
     if (errors != 0) $fatal(1, "control_session_scheduler_tb: %0d errors", errors);
     $finish;

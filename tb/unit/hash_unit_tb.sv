@@ -14,8 +14,8 @@ module hash_unit_tb;
   // Falling edges from a request to its result, as built. Port traffic never
   // delays a job, so the job times are exact upper bounds.
   localparam longint SH_LATENCY = 3;
-  localparam longint TH_CYCLES  = 345;
-  localparam longint KD_CYCLES  = 1692;
+  localparam longint TH_CYCLES  = 419;
+  localparam longint KD_CYCLES  = 2034;
 
   // Record offsets
   localparam int SESSION = 0;
@@ -75,10 +75,19 @@ module hash_unit_tb;
   logic [447:0] kd_okm;
   logic         active;
 
-  // The unit runs on a clock gated by its own active output, as in the chip.
+  // The unit runs on a clock gated as in the chip: by its input valids and by
+  // a copy of its active output and those valids, registered on the
+  // free-running clock. A job that turns active without a valid would lose a
+  // clock edge here.
+  logic active_held;
+
+  always @(posedge clk) begin
+    active_held <= rst | active | tw_valid | kw_valid | sh_valid | th_valid | kd_valid;
+  end
+
   always_latch begin
     if (!clk) begin
-      gate_enable = active | rst;
+      gate_enable = rst | tw_valid | kw_valid | sh_valid | th_valid | kd_valid | active_held;
     end
   end
 
@@ -424,6 +433,10 @@ module hash_unit_tb;
     if (kd_done_session !== session) begin
       fail($sformatf("kd_done_session %0d, expected %0d", kd_done_session, session));
     end
+    // The install record reads the ServerHello header after the derivation
+    if (dut.u_transcript_bank1.u_macro.memory[{session, 2'd2}] !== field(job, BEATS + 9)) begin
+      fail($sformatf("job %0d session %0d: ServerHello header lost by the derivation", job, session));
+    end
     for (int i = 0; i < 7; i++) begin
       if (kd_okm[64*i +: 64] !== field(job, OKM + i)) begin
         fail($sformatf("job %0d session %0d: OKM word %0d %016h, expected %016h", job, session, i, kd_okm[64*i +: 64], field(job, OKM + i)));
@@ -462,8 +475,11 @@ module hash_unit_tb;
     if (dut.sh_stage1_valid && !dut.bank_busy) begin
       fail("ServerHello read pending with no bank access");
     end
-    if (dut.job_idle && (dut.engine_busy || dut.load_valid || dut.feed_stage1_valid || dut.feed_stage2_valid
-                         || dut.th_stage1_valid || dut.th_stage2_valid)) begin
+    if (kd_done_valid && !dut.kd_busy) begin
+      fail("derivation result pending with no derivation");
+    end
+    if (dut.job_idle && (dut.engine_busy || dut.engine_stage1 != 4'd0 || dut.engine_stage2 != 4'd0
+                         || dut.engine_stage3 != 4'd0)) begin
       fail("engine or feed activity with no job");
     end
   endtask

@@ -8,7 +8,7 @@ module sha512_round_tb;
   localparam int MAX_RECORDS  = 64;
 
   // Fixed by the round engine: start edge to done
-  localparam int COMPRESSION_CYCLES = 163;
+  localparam int COMPRESSION_CYCLES = 161;
 
   logic clk;
   logic rst;
@@ -18,27 +18,32 @@ module sha512_round_tb;
     forever #5 clk = ~clk;
   end
 
-  logic         load;
-  logic [255:0] load_words;
+  logic         fill;
+  logic         shift;
+  logic         add;
+  logic [63:0]  word;
   logic         start;
-  logic         use_iv;
-  logic [511:0] chain;
   logic         busy;
   logic         done;
-  logic [511:0] digest;
+  logic [447:0] state;
 
   sha512_round dut (
-    .clk        (clk),
-    .rst        (rst),
-    .load       (load),
-    .load_words (load_words),
-    .start      (start),
-    .use_iv     (use_iv),
-    .chain      (chain),
-    .busy       (busy),
-    .done       (done),
-    .digest     (digest)
+    .clk   (clk),
+    .rst   (rst),
+    .fill  (fill),
+    .shift (shift),
+    .add   (add),
+    .word  (word),
+    .start (start),
+    .busy  (busy),
+    .done  (done),
+    .state (state)
   );
+
+  localparam logic [511:0] SHA384_IV = {
+    64'h47b5481dbefa4fa4, 64'hdb0c2e0d64f98fa7, 64'h8eb44a8768581511, 64'h67332667ffc00b31,
+    64'h152fecd8f70e5939, 64'h9159015a3070dd17, 64'h629a292a367cd507, 64'hcbbb9d5dc1059ed8
+  };
 
   logic [63:0] vectors [1 + RECORD_WORDS * MAX_RECORDS];
   string       vector_file;
@@ -61,40 +66,51 @@ module sha512_round_tb;
 
   task automatic run_record(input int record, input int gap);
     int cycles;
+    logic [511:0] chain;
 
-    // Quarter blocks, with idle cycles between them
-    for (int group = 0; group < 4; group++) begin
+    // Message words 0 to 15, with idle cycles between them
+    for (int i = 0; i < 16; i++) begin
       @(negedge clk);
-      load = 1'b1;
-      for (int i = 0; i < 4; i++) begin
-        load_words[64*i +: 64] = field(record, 9 + 4 * group + i);
-      end
+      fill = 1'b1;
+      word = field(record, 9 + i);
       @(negedge clk);
-      load = 1'b0;
-      load_words = '1;
+      fill = 1'b0;
+      word = '1;
       repeat (gap) @(negedge clk);
     end
 
-    use_iv = (field(record, 0) != 64'd0);
-    for (int i = 0; i < 8; i++) begin
-      chain[64*i +: 64] = field(record, 1 + i);
+    // Chaining value, word 7 first
+    chain = (field(record, 0) != 64'd0) ? SHA384_IV : '0;
+    if (field(record, 0) == 64'd0) begin
+      for (int i = 0; i < 8; i++) begin
+        chain[64*i +: 64] = field(record, 1 + i);
+      end
     end
+    for (int i = 7; i >= 0; i--) begin
+      @(negedge clk);
+      shift = 1'b1;
+      add   = 1'b0;
+      word  = chain[64*i +: 64];
+    end
+    @(negedge clk);
+    shift = 1'b0;
+    word  = '1;
+    repeat (gap) @(negedge clk);
+
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
-    chain = '1;
-    use_iv = 1'b0;
 
-    // Inputs that must be ignored while busy
+    // Data inputs that must be ignored while busy. A command would be an
+    // assertion failure in the round, so none is given.
     cycles = 1;
     while (!done) begin
-      load = ($urandom_range(0, 3) == 0);
-      load_words = {8{$urandom()}};
-      start = ($urandom_range(0, 7) == 0);
       if (!busy) begin
         $error("record %0d: busy low before done", record);
         errors++;
       end
+      add  = ($urandom_range(0, 1) == 0);
+      word = {$urandom(), $urandom()};
       @(negedge clk);
       cycles++;
       if (cycles > 400) begin
@@ -103,18 +119,46 @@ module sha512_round_tb;
         break;
       end
     end
-    load = 1'b0;
-    start = 1'b0;
 
     if (cycles != COMPRESSION_CYCLES) begin
       $error("record %0d: %0d cycles from start to done, expected %0d", record, cycles, COMPRESSION_CYCLES);
       errors++;
     end
-    for (int i = 0; i < 8; i++) begin
-      if (digest[64*i +: 64] !== field(record, 25 + i)) begin
-        $error("record %0d: H%0d = %016h, expected %016h", record, i, digest[64*i +: 64], field(record, 25 + i));
+
+    // Feed-forward, word 7 first
+    for (int i = 7; i >= 0; i--) begin
+      shift = 1'b1;
+      add   = 1'b1;
+      word  = chain[64*i +: 64];
+      @(negedge clk);
+    end
+    shift = 1'b0;
+    add   = 1'b0;
+    word  = '1;
+
+    for (int i = 0; i < 7; i++) begin
+      if (state[64*i +: 64] !== field(record, 25 + i)) begin
+        $error("record %0d: H%0d = %016h, expected %016h", record, i, state[64*i +: 64], field(record, 25 + i));
         errors++;
       end
+    end
+
+    // H7 is not a port: one rotation brings it to word a
+    @(negedge clk);
+    shift = 1'b1;
+    add   = 1'b1;
+    word  = '0;
+    @(negedge clk);
+    shift = 1'b0;
+    add   = 1'b0;
+    word  = '1;
+    if (state[63:0] !== field(record, 32)) begin
+      $error("record %0d: H7 = %016h, expected %016h", record, state[63:0], field(record, 32));
+      errors++;
+    end
+    if (state[127:64] !== field(record, 25)) begin
+      $error("record %0d: rotation lost H0", record);
+      errors++;
     end
   endtask
 
@@ -123,11 +167,11 @@ module sha512_round_tb;
 
     errors     = 0;
     rst        = 1'b1;
-    load       = 1'b0;
+    fill       = 1'b0;
+    shift      = 1'b0;
+    add        = 1'b0;
     start      = 1'b0;
-    use_iv     = 1'b0;
-    load_words = '0;
-    chain      = '0;
+    word       = '0;
     if (!$value$plusargs("vectors=%s", vector_file)) begin
       vector_file = "tests/cases/hash_unit/sha512_blocks.hex";
     end
