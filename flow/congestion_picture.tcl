@@ -156,7 +156,7 @@ foreach inst [$block getInsts] {
       lappend lane_banks($first,y) $y0 $y1
     }
     transcript - state {
-      set side [expr {$role eq "transcript" && $first < 3 ? "west" : "east"}]
+      set side [expr {[$inst getOrient] eq "MY" ? "west" : "east"}]
       lappend hash_banks($side) $x0 $x1
     }
     nonce {

@@ -24,20 +24,11 @@ proc um {value} {
 # Flops are counted as their scan twins, which replace them before placement.
 set cell_area  0.0
 set macro_area 0.0
-set lane_area  0.0
-set east_area  0.0
 set macros     {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set in_lane [regexp $lane_pattern [$inst getName]]
   if {[$master isBlock]} {
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    set macro_area [expr {$macro_area + $area}]
-    if {$in_lane} {
-      set lane_area [expr {$lane_area + $area}]
-    } elseif {[regexp [dict get $macro_roles install] [$inst getName]]} {
-      set east_area [expr {$east_area + $area}]
-    }
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     lappend macros $inst
     continue
   }
@@ -48,11 +39,7 @@ foreach inst [$block getInsts] {
       set master [$db findMaster $twin$suffix]
     }
   }
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  set cell_area [expr {$cell_area + $area}]
-  if {$in_lane} {
-    set lane_area [expr {$lane_area + $area}]
-  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
 set row_height 0.27
@@ -74,7 +61,7 @@ initialize_floorplan \
 source $platform/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
-# Macro sizes and zones
+# Macro sizes
 # ----------------------------------------------------------------------------
 
 foreach master $macro_masters {
@@ -82,41 +69,70 @@ foreach master $macro_masters {
   set width($master)  [um [$lef_master getWidth]]
   set height($master) [um [$lef_master getHeight]]
 }
-set bank_w $width(fakeram7_64x256)
-set bank_h $height(fakeram7_64x256)
+set bank_w  $width(fakeram7_64x256)
+set bank_h  $height(fakeram7_64x256)
+set nonce_w $width(fakeram_256x64)
+set nonce_h $height(fakeram_256x64)
 
-# Lane tiles stand two abreast, or alone for a single lane.
+# ----------------------------------------------------------------------------
+# West zone
+# ----------------------------------------------------------------------------
+
+# Stacked: nonce banks face west onto the stream logic, transcript banks
+# east onto the hash channel, the two columns back to back. Paired: the
+# nonce banks face each other across their own channel, and transcript
+# bank 3 heads the state column.
+set stacked [expr {4 * ($nonce_h + $macro_gap) + $south_strip <= $core_height}]
+if {$stacked} {
+  set nonce_x      [expr {$core_x + $stacked_strip}]
+  set transcript_x [expr {$nonce_x + $nonce_w + 2 * $macro_gap}]
+} else {
+  set nonce_x      [expr {$core_x + $control_width}]
+  set nonce_x2     [expr {$nonce_x + $nonce_w + $nonce_channel}]
+  set transcript_x [expr {$nonce_x2 + $nonce_w + $hash_gap}]
+}
+set state_x         [expr {$transcript_x + $nonce_w + $hash_channel}]
+set west_zone_width [expr {$state_x + $bank_w - $core_x}]
+
+# ----------------------------------------------------------------------------
+# Lane zone
+# ----------------------------------------------------------------------------
+
+# Lane tiles stand in one row, each a full-height column of four banks
+# beside its channel. Even lanes keep their banks west of the channel (MY)
+# and odd lanes east of it (R0). An even lane's channel thus faces the next
+# lane's across the scheduler strip, and an odd lane's banks stand back to
+# back with those of the lane after it. The channels share what the west
+# and east zones leave.
 set lane_count 0
 foreach inst $macros {
   if {[regexp [dict get $macro_roles lane] [$inst getName] -> lane]} {
     set lane_count [expr {max($lane_count, $lane + 1)}]
   }
 }
-set tile_columns [expr {$lane_count > 1 ? 2 : 1}]
-set tile_rows    [expr {($lane_count + 1) / 2}]
+set strip_count [expr {$lane_count / 2}]
+set column_w    [expr {$bank_w + 2 * $macro_gap}]
+set column_h    [expr {4 * $bank_h + 5 * $macro_gap}]
+set centre_x    [expr {$core_x + $west_zone_width}]
+set centre_w    [expr {$core_width - $west_zone_width - $east_zone_width}]
+set channel     [expr {($centre_w - $strip_count * $scheduler_width) / $lane_count - $column_w}]
+set tile_w      [expr {$column_w + $channel}]
+set column_y    [expr {$core_y + ($core_height - $column_h) / 2 + $macro_gap}]
+puts [format "floorplan: %d lanes in one row, west zone %.2f um (%s), lane zone %.2f um, east zone %.2f um" \
+  $lane_count $west_zone_width [expr {$stacked ? "stacked" : "paired"}] $centre_w $east_zone_width]
+puts [format "floorplan: lane tile %.2f x %.2f um, channel %.2f um, scheduler strip %.2f um" \
+  $tile_w $core_height $channel $scheduler_width]
 
-set lane_share [expr {($core_width - $east_zone_width) * $lane_area / ($cell_area + $macro_area - $east_area)}]
-set lane_least [expr {$tile_columns * (2 * $bank_w + 2 * $macro_gap + $lane_channel_min) + ($tile_columns - 1) * $cross_width}]
-set west_zone_width [expr {$core_width - $east_zone_width - max($lane_share, $lane_least)}]
-set centre_x [expr {$core_x + $west_zone_width}]
-set centre_w [expr {$core_width - $west_zone_width - $east_zone_width}]
-set tile_w   [expr {($centre_w - ($tile_columns - 1) * $cross_width) / $tile_columns}]
-set south_h  $south_strip
-set tile_h   [expr {($core_height - $south_h - ($tile_rows - 1) * $cross_width) / $tile_rows}]
-set channel  [expr {$tile_w - 2 * $bank_w - 2 * $macro_gap}]
-puts [format "floorplan: %d lanes, west zone %.2f um, lane tile %.2f x %.2f um, channel %.2f um, south strip %.2f um" \
-  $lane_count $west_zone_width $tile_w $tile_h $channel $south_h]
-if {$channel < $lane_channel_min || $tile_h < 2 * $bank_h + 3 * $macro_gap} {
-  error "floorplan: the core is too small for the lane tiles"
+if {$channel < $lane_channel_min} {
+  error [format "floorplan: lane channel %.2f um, below %.2f um" $channel $lane_channel_min]
+}
+if {$column_h > $core_height} {
+  error [format "floorplan: a bank column needs %.2f um, the core is %.2f um high" $column_h $core_height]
 }
 
-proc tile_origin {lane} {
-  global centre_x core_y south_h tile_w tile_h cross_width tile_columns
-  set column [expr {$lane % $tile_columns}]
-  set row    [expr {$lane / $tile_columns}]
-  return [list \
-    [expr {$centre_x + $column * ($tile_w + $cross_width)}] \
-    [expr {$core_y + $south_h + $row * ($tile_h + $cross_width)}]]
+proc tile_x {lane} {
+  global centre_x tile_w scheduler_width
+  return [expr {$centre_x + $lane * $tile_w + (($lane + 1) / 2) * $scheduler_width}]
 }
 
 # ----------------------------------------------------------------------------
@@ -127,15 +143,9 @@ proc tile_origin {lane} {
 # drives it: MY turns them east. None is rotated. Stacked macros stand a gap
 # apart, because a pin 48 nm from the edge, accessed on M4, breaks the wide
 # spacing to a neighbour's obstruction when the two abut.
-set west_top     [expr {$core_y + $core_height - $macro_gap}]
-set nonce_w      $width(fakeram_256x64)
-set nonce_h      $height(fakeram_256x64)
-set nonce_x      [expr {$core_x + $control_width}]
-set nonce_x2     [expr {$nonce_x + $nonce_w + $nonce_channel}]
-set transcript_x [expr {$nonce_x2 + $nonce_w + $hash_gap}]
-set hash_x2      [expr {$transcript_x + $nonce_w + $hash_channel}]
-set install_x    [expr {$core_x + $core_width - $east_zone_width + $macro_gap}]
-set install_y    [expr {$core_y + $core_height / 2 - 2 * $height(fakeram7_128x64) - 1.5 * $macro_gap}]
+set west_top  [expr {$core_y + $core_height - $macro_gap}]
+set install_x [expr {$core_x + $core_width - $east_zone_width + $macro_gap}]
+set install_y [expr {$core_y + $core_height / 2 - 2 * $height(fakeram7_128x64) - 1.5 * $macro_gap}]
 
 set placed 0
 foreach inst $macros {
@@ -150,10 +160,9 @@ foreach inst $macros {
   }
   switch $role {
     lane {
-      lassign [tile_origin $first] tile_x tile_y
-      set slot [expr {$second % 2}]
-      set y [expr {$tile_y + ($tile_h - 2 * $bank_h - $macro_gap) / 2 + $slot * ($bank_h + $macro_gap)}]
-      if {$second < 2} {
+      set tile_x [tile_x $first]
+      set y [expr {$column_y + $second * ($bank_h + $macro_gap)}]
+      if {$first % 2 == 0} {
         set x [expr {$tile_x + $macro_gap}]
         set orientation MY
       } else {
@@ -162,27 +171,32 @@ foreach inst $macros {
       }
     }
     nonce {
-      # Two columns face each other across the filter's logic
-      set column [expr {$first / 2}]
-      set x [expr {$column == 0 ? $nonce_x : $nonce_x2}]
-      set y [expr {$west_top - ($first % 2 + 1) * ($nonce_h + $macro_gap)}]
-      set orientation [expr {$column == 0 ? "MY" : "R0"}]
+      if {$stacked} {
+        set x $nonce_x
+        set y [expr {$west_top - ($first + 1) * ($nonce_h + $macro_gap)}]
+        set orientation R0
+      } else {
+        set column [expr {$first / 2}]
+        set x [expr {$column == 0 ? $nonce_x : $nonce_x2}]
+        set y [expr {$west_top - ($first % 2 + 1) * ($nonce_h + $macro_gap)}]
+        set orientation [expr {$column == 0 ? "MY" : "R0"}]
+      }
     }
     transcript {
-      # Three banks west of the hash channel, the fourth heads the east column
-      if {$first < 3} {
+      if {$stacked || $first < 3} {
         set x $transcript_x
         set y [expr {$west_top - ($first + 1) * ($nonce_h + $macro_gap)}]
         set orientation MY
       } else {
-        set x $hash_x2
+        set x $state_x
         set y [expr {$west_top - $nonce_h - $macro_gap}]
         set orientation R0
       }
     }
     state {
-      set x $hash_x2
-      set y [expr {$west_top - $nonce_h - $macro_gap - ($first + 1) * ($height($master) + $macro_gap)}]
+      set head [expr {$stacked ? 0.0 : $nonce_h + $macro_gap}]
+      set x $state_x
+      set y [expr {$west_top - $head - ($first + 1) * ($height($master) + $macro_gap)}]
       set orientation R0
     }
     install {
@@ -221,12 +235,12 @@ foreach inst [$block getInsts] {
   }
 }
 foreach lane [lsort -integer [array names members]] {
-  lassign [tile_origin $lane] tile_x tile_y
+  set tile_x [tile_x $lane]
   set region [odb::dbRegion_create $block lane_$lane]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region \
-    [expr {round($tile_x * $dbu)}] [expr {round($tile_y * $dbu)}] \
-    [expr {round(($tile_x + $tile_w) * $dbu)}] [expr {round(($tile_y + $tile_h) * $dbu)}]
+    [expr {round($tile_x * $dbu)}] [expr {round($core_y * $dbu)}] \
+    [expr {round(($tile_x + $tile_w) * $dbu)}] [expr {round(($core_y + $core_height) * $dbu)}]
   set group [odb::dbGroup_create $region lane_$lane]
   set logic 0
   foreach inst $members($lane) {
@@ -257,11 +271,18 @@ dict for {side patterns} $pin_sides {
       lappend names [get_name $port]
     }
   }
-  set_io_pin_constraint -pin_names $names -region $side:*
+  set region $side:*
+  if {$side eq "bottom"} {
+    set region bottom:$core_x-$centre_x
+  }
+  set_io_pin_constraint -pin_names $names -region $region
 }
 
-# clk_core enters at the south centre of the lane zone.
+# clk_core enters under the scheduler strip.
 set clock_x [expr {$centre_x + $centre_w / 2}]
+if {$lane_count > 1} {
+  set clock_x [expr {[tile_x 1] - $scheduler_width / 2}]
+}
 set_io_pin_constraint -pin_names clk_core \
   -region bottom:[expr {$clock_x - 2}]-[expr {$clock_x + 2}]
 

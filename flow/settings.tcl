@@ -41,22 +41,36 @@ set site_name      asap7sc7p5t
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Cells plus macros over the core, with every flop counted as its scan twin
+# Cells plus macros over the core, with every flop counted as its scan twin.
+# A trial netlist of another size can be laid out at the planned outline by
+# setting START_UTILIZATION.
 set start_utilization 0.57
+if {[info exists ::env(START_UTILIZATION)]} {
+  set start_utilization $::env(START_UTILIZATION)
+}
 set aspect_ratio      0.5
 set die_margin        2.16
 
-# Zones, in um. The centre zone's width follows the lanes' share of cell
-# and macro area, and the west zone takes the rest.
+# Zones, in um. The west zone is as wide as its bank columns and channels,
+# the east zone holds the install banks and their staging, and the lane
+# channels share the rest equally. A lane's channel runs the full core
+# height beside its four banks, so it needs less width than one facing two
+# banks on each side: 36 um holds a lane's cells at the placement density
+# with a fifth to spare for repair and spares.
 set east_zone_width   25.0
-set cross_width       10.0
 set south_strip       15.0
+set scheduler_width   12.0
+set lane_channel_min  36.0
+set macro_gap         1.0
+
+# West zone. Where four banks fit in one column above the south strip, the
+# nonce and transcript banks stand in columns of four back to back, else
+# the nonce banks face each other in two columns of two.
 set control_width     40.0
+set stacked_strip     20.0
 set hash_channel      30.0
 set hash_gap          4.0
 set nonce_channel     15.0
-set macro_gap         1.0
-set lane_channel_min  55.0
 
 # Unit instance patterns on full instance names, which keep the RTL's
 # hierarchy (g_lane[0].u_field_lane.g_bank[1].u_bank.u_macro, for example)
@@ -68,8 +82,9 @@ set macro_roles {
   state      {hash.*state[^0-9./]*([0-9]+)}
   install    {install.*bank[^0-9./]*([0-9]+)}
 }
+set scheduler_pattern {^u_session_scheduler[./]}
 
-# Port sides
+# Port sides. The south ports stand under the west zone.
 set pin_sides {
   left   {s_axis_* m_axis_*}
   right  {install_*}

@@ -175,37 +175,162 @@ set lanes [lsort -integer [array names fence]]
 verdict lanes/fences [expr {[llength $lanes] >= 1 && [$block getRegions] ne "" && \
   [[lindex [$block getRegions] 0] getRegionType] eq "EXCLUSIVE"}] "exclusive fences for lanes $lanes"
 
+# A lane's banks, by name, and the channel that they face: from the pin
+# edges of its MY banks, or the fence's west edge, to those of its R0 banks,
+# or the fence's east edge.
+array set banks {}
+foreach macro $macros {
+  if {[regexp [dict get $macro_roles lane] [$macro getName] -> lane]} {
+    lappend banks($lane) $macro
+  }
+}
+array set channel {}
+set widths {}
 set bad {}
 foreach lane $lanes {
   set box $fence($lane)
-  set west {}
-  set east {}
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach macro $macros {
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {![info exists banks($lane)]} {
+    set banks($lane) {}
+  }
+  foreach macro $banks($lane) {
     set macro_box [$macro getBBox]
     if {[$macro_box xMin] < [$box xMin] || [$macro_box xMax] > [$box xMax] || \
         [$macro_box yMin] < [$box yMin] || [$macro_box yMax] > [$box yMax]} {
-      continue
-    }
-    if {[$macro_box xMax] <= $centre && [$macro getOrient] eq "MY"} {
-      lappend west [$macro_box xMax]
-    } elseif {[$macro_box xMin] >= $centre && [$macro getOrient] eq "R0"} {
-      lappend east [$macro_box xMin]
+      lappend bad "[$macro getName] outside the tile of lane $lane"
+    } elseif {[$macro getOrient] eq "MY"} {
+      set x0 [expr {max($x0, [$macro_box xMax])}]
     } else {
-      lappend bad "[$macro getName] does not face the channel"
+      set x1 [expr {min($x1, [$macro_box xMin])}]
     }
   }
-  if {[llength $west] != 2 || [llength $east] != 2} {
-    lappend bad "lane $lane has [llength $west] west and [llength $east] east banks facing the channel"
-    continue
-  }
-  set channel [expr {([tcl::mathfunc::min {*}$east] - [tcl::mathfunc::max {*}$west]) / $dbu}]
-  if {$channel < $lane_channel_min} {
-    lappend bad [format "lane %d channel %.1f um" $lane $channel]
+  set channel($lane) [list $x0 $x1]
+  set width [expr {($x1 - $x0) / $dbu}]
+  if {[llength $banks($lane)] != 4} {
+    lappend bad "lane $lane has [llength $banks($lane)] banks"
+  } elseif {$width < $lane_channel_min} {
+    lappend bad [format "lane %d channel %.1f um" $lane $width]
+  } else {
+    lappend widths [format %.1f $width]
   }
 }
 verdict lanes/channels [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? [join $bad ", "] : "banks face channels of $lane_channel_min um or more"}]
+  [expr {[llength $bad] ? [join [lrange $bad 0 2] ", "] : "banks face channels of [join $widths {, }] um, at least $lane_channel_min um"}]
+
+# No two lanes share a bank column or a channel. Bank columns of two lanes
+# may stand back to back, since the pin edge check keeps their pins apart.
+set bad {}
+set closest ""
+foreach first $lanes {
+  foreach second $lanes {
+    if {$first >= $second} {
+      continue
+    }
+    foreach a $banks($first) {
+      foreach b $banks($second) {
+        set a_box [$a getBBox]
+        set b_box [$b getBBox]
+        set gap_x [expr {max([$b_box xMin] - [$a_box xMax], [$a_box xMin] - [$b_box xMax]) / $dbu}]
+        set gap_y [expr {max([$b_box yMin] - [$a_box yMax], [$a_box yMin] - [$b_box yMax]) / $dbu}]
+        if {$gap_x < 0 && $gap_y < 0} {
+          lappend bad "banks of lanes $first and $second overlap"
+        } elseif {$gap_y < 0 && ($closest eq "" || $gap_x < $closest)} {
+          set closest $gap_x
+        }
+      }
+    }
+    lassign $channel($first) a0 a1
+    lassign $channel($second) b0 b1
+    if {$a0 < $b1 && $b0 < $a1} {
+      lappend bad "lanes $first and $second share a channel"
+    }
+  }
+}
+verdict lanes/separation [expr {[llength $bad] == 0 && [array size banks] == [llength $lanes]}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 2] ", "] : \
+    "banks of two lanes side by side [expr {$closest eq {} ? {never} : [format {%.1f um apart} $closest]}]"}]
+
+# Each channel is open at both ends: no macro stands in its width over the
+# core's height.
+set bad {}
+foreach lane $lanes {
+  lassign $channel($lane) x0 x1
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend bad "[$macro getName] in the channel of lane $lane"
+    }
+  }
+}
+verdict lanes/channel_ends [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 2] ", "] : "every lane channel open to the core's north and south"}]
+
+# ----------------------------------------------------------------------------
+# Zones
+# ----------------------------------------------------------------------------
+
+set lane_x0 [tcl::mathfunc::min {*}[lmap lane $lanes {$fence($lane) xMin}]]
+set lane_x1 [tcl::mathfunc::max {*}[lmap lane $lanes {$fence($lane) xMax}]]
+set lane_y0 [tcl::mathfunc::min {*}[lmap lane $lanes {$fence($lane) yMin}]]
+set lane_y1 [tcl::mathfunc::max {*}[lmap lane $lanes {$fence($lane) yMax}]]
+set bad {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  foreach {role pattern} $macro_roles {
+    if {![regexp $pattern [$macro getName]]} {
+      continue
+    }
+    if {$role in {nonce transcript state} && [$box xMax] > $lane_x0} {
+      lappend bad "[$macro getName] east of the lane zone's west edge"
+    } elseif {$role eq "install" && [$box xMin] < $lane_x1} {
+      lappend bad "[$macro getName] west of the lane zone's east edge"
+    }
+    break
+  }
+}
+verdict zones/macros [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 2] ", "] : "hash and nonce banks west of the lanes, install banks east"}]
+
+# The scheduler is centred on the lane zone. Its control sits in the strip
+# between lanes 0 and 1, its operand registers by the install banks whose
+# unregistered read data they load, and its job interface by the handshake
+# control, so the check is on the centre of its cells.
+if {[llength $lanes] > 1} {
+  set count 0
+  set sum_x 0.0
+  array set zone {west 0 strip 0 east 0 lanes 0}
+  set strip_x0 [$fence(0) xMax]
+  set strip_x1 [$fence(1) xMin]
+  foreach inst $cells {
+    if {![regexp $scheduler_pattern [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    incr count
+    set sum_x [expr {$sum_x + $x}]
+    if {$x < $lane_x0} {
+      incr zone(west)
+    } elseif {$x >= $strip_x0 && $x < $strip_x1} {
+      incr zone(strip)
+    } elseif {$x >= $lane_x1} {
+      incr zone(east)
+    } else {
+      incr zone(lanes)
+    }
+  }
+  if {$count == 0} {
+    verdict zones/scheduler 0 "no cell matches $scheduler_pattern"
+  } else {
+    set mean_x [expr {$sum_x / $count}]
+    verdict zones/scheduler [expr {$mean_x >= $lane_x0 && $mean_x < $lane_x1}] \
+      [format "%d cells centred at x %.1f um, lane zone x %.1f to %.1f um; %d in the strip, %d by the lanes, %d east, %d west" \
+        $count [expr {$mean_x / $dbu}] [expr {$lane_x0 / $dbu}] [expr {$lane_x1 / $dbu}] \
+        $zone(strip) $zone(lanes) $zone(east) $zone(west)]
+  }
+} else {
+  puts "skip  zones/scheduler: a single lane tile leaves no strip between lanes"
+}
 
 # Buffers that repair adds on a lane's nets may stand outside its tile.
 set outside 0
@@ -363,11 +488,26 @@ foreach bterm [$block getBTerms] {
 verdict pins/sides [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? "[llength $wrong] pins off their side, such as [lindex $wrong 0]" : "every pin on its side"}]
 
-set west_lanes [lmap lane $lanes {expr {[$fence($lane) xMax]}}]
-set east_lanes [lmap lane $lanes {expr {[$fence($lane) xMin]}}]
-set cross [expr {([tcl::mathfunc::min {*}$west_lanes] + [tcl::mathfunc::max {*}$east_lanes]) / 2}]
-verdict pins/clock [expr {$clock_x ne "" && abs($clock_x - $cross) <= 5 * $dbu}] \
-  "clk_core [expr {$clock_x eq {} ? {missing} : [format %.1f [expr {$clock_x / $dbu}]]}] um, cross at [format %.1f [expr {$cross / $dbu}]] um"
+set bad {}
+foreach pattern [dict get $pin_sides bottom] {
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [[$bterm getBBox] xMax] > $lane_x0} {
+      lappend bad [$bterm getName]
+    }
+  }
+}
+verdict pins/south_zone [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? "[llength $bad] south ports east of the west zone, such as [lindex $bad 0]" : "south ports under the west zone"}]
+
+# clk_core enters under the scheduler strip, between the fences of lanes 0
+# and 1, or under the middle of a single lane.
+if {[llength $lanes] > 1} {
+  set strip [expr {([$fence(0) xMax] + [$fence(1) xMin]) / 2}]
+} else {
+  set strip [expr {([$fence(0) xMin] + [$fence(0) xMax]) / 2}]
+}
+verdict pins/clock [expr {$clock_x ne "" && abs($clock_x - $strip) <= 5 * $dbu}] \
+  "clk_core [expr {$clock_x eq {} ? {missing} : [format %.1f [expr {$clock_x / $dbu}]]}] um, scheduler strip at [format %.1f [expr {$strip / $dbu}]] um"
 
 # ----------------------------------------------------------------------------
 # Scan chains
