@@ -12,8 +12,10 @@ shown with a failing case, and the plan was fixed. The decisions that later
 changed the interface were reviewed in the same way. The tables keep each
 finding with its severity, its fix and the test or run that covers it.
 
-The later changes of the architecture, one lane instead of four and clock-gate
-enables held on the free-running clock, have not had such a review yet.
+The revision of the units to bring the block back to several lanes was
+reviewed in the same way, from the requirements and the revised sections
+alone (section 4). Clock-gate enables held on the free-running clock have not
+had such a review.
 
 The bench run names are those of the top-level testbench, whose eight runs
 pass in sign-off's bench check at one lane. The unit benches are named after
@@ -223,3 +225,96 @@ switch gives a trace, and each trace becomes a bench test, listed below.
    |                          | rejected.                                    | be accepted. resets: a nonce accepted again after    |                          |
    |                          |                                              | each core reset.                                     |                          |
    +--------------------------+----------------------------------------------+------------------------------------------------------+--------------------------+
+
+4 Review of the revised units
+=============================
+
+The units were revised to about a third of their first size, and the lane
+count was set again from the synthesized cells (Run record: where the cells
+go at four lanes). Two reviews worked cases through the revised sections of
+the specification and the requirements, with the budgets recomputed. The
+first reviewer's report was cut off after its third finding, and a second
+reviewer was then told those three and asked for the others. Two rows come
+from integration and from the hash unit's testbench. The findings are listed
+below.
+
+.. table:: Findings on the revised units
+
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | No. | Failing case                             | Severity | Fix                                    | Covered by                               | Status                     |
+   +=====+==========================================+==========+========================================+==========================================+============================+
+   | 19  | A multiply's result and an add-subtract  | high     | The write table books one write a      | field_lane_tb (1, 2 and 16 jobs), the    | Fixed in the design.       |
+   |     | result booked for different banks load   |          | cycle for the lane, whatever the bank, | lane's one-write assertion in every      | field_lane_tb passes.      |
+   |     | the lane's one set of write data in the  |          | and an assertion allows one write      | bench run                                |                            |
+   |     | same cycle. One result is lost and the   |          | source a cycle.                        |                                          |                            |
+   |     | other is written to both banks.          |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 20  | HKDF reuses the transcript block while   | high     | A derivation starts only when S and TH | burst (m_axis_tready held low over       | Fixed in the design. burst |
+   |     | the ServerHello is still being sent from |          | are both present, and TH is taken only | ServerHellos), hash_unit_tb (word 9      | and hash_unit_tb pass.     |
+   |     | it, or starts Extract on S alone before  |          | after the ServerHello's last beat has  | checked at every derivation result)      |                            |
+   |     | the transcript is hashed, and corrupts   |          | moved. Word 9, which the install       |                                          |                            |
+   |     | the transcript or sends key material as  |          | record reads, is never written.        |                                          |                            |
+   |     | ServerHello beats.                       |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 21  | The budgets cannot be met from the       | high     | The datapath is kept. LANES is chosen  | Run record: where the cells go at four   | Miss listed: a lane is     |
+   |     | register and adder lists: a lane is at   |          | from the synthesized count, and the    | lanes                                    | 23,052 cells, and LANES is |
+   |     | least about 16,000 cells with this       |          | misses are listed.                     |                                          | 3.                         |
+   |     | datapath, against 13,000.                |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 22  | The request rule checks operands and     | high     | A multiply is granted only when the    | field_lane_tb (16 jobs at once), the     | Fixed in the design.       |
+   |     | bank ports but not the multiplier or the |          | multiplier frees within five cycles,   | multiplier's operand assertion           | field_lane_tb passes.      |
+   |     | result register. A second multiply       |          | and an output only when the result     |                                          |                            |
+   |     | reloads the one operand set in the       |          | register is empty.                     |                                          |                            |
+   |     | middle of the first, or an output        |          |                                        |                                          |                            |
+   |     | overwrites a result not yet taken.       |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 23  | Back-to-back multiplies: the accumulator | low      | A first digit replaces the             | field_multiplier_tb (400 products, back  | Fixed in the design.       |
+   |     | still holds the previous total when the  |          | accumulator.                           | to back, with a24)                       | field_multiplier_tb        |
+   |     | next first digit arrives.                |          |                                        |                                          | passes.                    |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 24  | The one-cycle final fold with the        | medium   | The add-subtract is two stages (one    | Placed timing at SS of the next layout   | Open until that run.       |
+   |     | 257-bit carry-propagate addition, the    |          | stage missed by 164 ps in synthesis).  | run                                      |                            |
+   |     | one-cycle add-subtract and the reduction |          | The fold and addition stay in one      |                                          |                            |
+   |     | do not close at SS within the SLVT       |          | cycle and are judged on placed timing. |                                          |                            |
+   |     | share.                                   |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 25  | The key is loaded unclamped, so RFC 7748 | low      | The handshake control clamps k as it   | workload and unit benches with the RFC   | Fixed in the design.       |
+   |     | vector 1 gives a different result.       |          | is drawn (section 2).                  | 7748 vectors                             | Benches pass.              |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 26  | The first check after reset reads        | medium   | An entry count limits the compare to   | nonce_filter_tb, four-state reset        | Fixed in the design. Both  |
+   |     | unwritten fingerprints, and the reject   |          | written entries (section 7).           | simulation (check-reset)                 | pass.                      |
+   |     | flag goes unknown.                       |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 27  | Secrets stay in scan flops after use and | medium   | None in this revision. Clearing each   | none                                     | Open, listed as a          |
+   |     | after a reset (result register, operand  |          | register costs a gate a bit. Access to |                                          | weakness.                  |
+   |     | set, hash working words), and scan shift |          | scan belongs to the chip's test        |                                          |                            |
+   |     | unloads them.                            |          | security.                              |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 28  | In A0 nothing reads chosen_busy, so      | medium   | B0 compares every lane's registered    | Gate count of the respin's ECO           | Open, for the respin.      |
+   |     | synthesis removes it, and change 1 would |          | busy count with 12, which equals the   |                                          |                            |
+   |     | need a 5-bit multiplexer of spare gates. |          | chosen lane's compare because the      |                                          |                            |
+   |     |                                          |          | least busy lane is chosen.             |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 29  | HKDF's bank time is understated, because | low      | The figures are taken from the unit's  | hash_unit_tb cycle bounds                | Fixed in the               |
+   |     | the chaining value is read again for the |          | testbench: 2,034 cycles a derivation,  |                                          | specification.             |
+   |     | final addition.                          |          | banks busy in 139.                     |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 30  | Found at integration: on the derivation  | high     | Handshake control raises kd_valid with | workload, burst, zero_secret, resets     | Fixed in the design. All   |
+   |     | port each side waited for the other,     |          | the grant of the S read and waits for  |                                          | eight runs pass.           |
+   |     | handshake control for kd_ready and the   |          | th_ready, and an assertion holds       |                                          |                            |
+   |     | hash unit for kd_valid, so no key was    |          | kd_ready to the return of S.           |                                          |                            |
+   |     | ever installed.                          |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 31  | Found by the hash unit's testbench: with | low      | The input valids also enter the held   | hash_unit_tb with the top level's gate   | Fixed in the design.       |
+   |     | the input valids out of the hash unit's  |          | copy in the top level.                 | model (latency bounds)                   |                            |
+   |     | active, the held copy that opens its     |          |                                        |                                          |                            |
+   |     | clock gate is one cycle late after a     |          |                                        |                                          |                            |
+   |     | request is taken from idle.              |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+
+
+The reviewers also recomputed, and found sound, the ladder's 82,717 multiplier
+cycles, the accumulator bound below 2^264 and the final total below 3p, the
+ten-row loop in five full-adder levels, the SRAM read path into the operand
+registers, the round-robin bound of 63 waits in the scheduler, and the hash
+unit's and nonce filter's share of a handshake.

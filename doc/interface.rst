@@ -70,6 +70,11 @@ which valid and ready are both 1, and valid, once raised, stays up with its
 data unchanged until the word moves. kex_engine never waits for m_axis_tready
 or install_ready before raising valid.
 
+Each port has one word of buffering. s_axis_tready is low while an accepted
+beat waits, so s_axis takes at most one beat every three cycles, and
+entropy_ready takes at most one word every two cycles. m_axis_tvalid can be
+low for a few cycles between the beats of a packet, as AXI4-Stream allows.
+
 2 Messages
 ==========
 
@@ -205,13 +210,19 @@ sessions the order of ServerHellos, Rejects and install records is free: it
 follows the order in which scalar multiplies and hashes end, which depends on
 the load of the lanes. A test must match outputs to sessions by session tag.
 
+A ServerHello is offered only after the hash unit has taken the transcript of
+the previous ServerHello. Install records leave in the order in which their
+derivations end. The keys of a record stay in the hash unit until the record
+has moved, so while a record waits for install_ready the hash unit starts no
+derivation and no transcript hash, and at most one more ServerHello is sent.
+
 3.5 Throughput
 --------------
 
 The multiplier lanes limit throughput. With every lane busy, one handshake
-takes about 41,400 cycles of clk_core divided by LANES/4, which is the
-specification's bound of 45,000 cycles at four lanes (180,000 divided by the
-lane count).
+takes about 165,400 cycles of clk_core divided by LANES, within the
+specification's bound of 180,000 cycles divided by LANES: 60,000 at the
+default three lanes.
 
 4 Registers
 ===========
@@ -289,9 +300,9 @@ release act on a clock edge. Both clocks must run while a reset is asserted.
 5.1 Core reset
 --------------
 
-Two clk_core edges after rst_core_n falls, every clk_core register returns to
+Three clk_core edges after rst_core_n falls, every clk_core register is at
 its reset value: sessions, lanes, queues, the nonce ring, the counters and the
-register file. From the same edge s_axis_tready, m_axis_tvalid, entropy_ready
+register file. From the second edge s_axis_tready, m_axis_tvalid, entropy_ready
 and install_valid are 0 until two edges after rst_core_n rises. A transfer on
 the edge at which the synchronized reset asserts still completes, and counts
 for the state that the reset then clears. A packet in progress on m_axis is cut

@@ -22,8 +22,8 @@ module and level is ``kex_engine``, the modes are ``func`` and ``shift``, the
 clocks ``clk_core`` and ``clk_fab``, and the resets ``rst_core_n`` and
 ``rst_fab_n``. The sizing parameter ``LANES`` sets the number of field lanes.
 The plan took four lanes, about 84,000 placed cells and 30 SRAM macros. The
-block is built with one lane, the RTL default, and places 112,377 cells and 18
-SRAM macros, for the reasons given in section 3.
+block is built with three lanes, the RTL default, and 26 SRAM macros, for the
+reasons given in section 3.
 
 The ports, messages, registers and reset behaviour seen from outside are given
 in kex_engine: Interface, and the unit boundaries in kex_engine: Unit
@@ -60,8 +60,8 @@ A well-formed session goes through these steps:
 7. HKDF starts when S and TH are both present, in either order. This is the
    join point. An all-zero S is answered there with a Reject instead, after
    the ServerHello (RFC 7748, section 6.1, allows the check).
-8. HKDF writes the install record over the staging slot, and the record leaves
-   on the install port.
+8. The install record leaves on the install port, its keys straight from the
+   hash unit, which starts no other job until the record has moved.
 
 A malformed ClientHello is answered with a Reject once its last beat has been
 read, and takes none of these steps. The slot is released when the session's
@@ -79,118 +79,179 @@ be overtaken by the install record, which the session model showed
 
 All units are built at full size. SRAMs, clock gates and synchronizers are used
 only through the wrappers listed in kex_engine: Unit Interfaces, section 2.
-The table gives the macros of each unit, the cells planned before the first
-synthesis and the cells synthesized at SS.
+The table gives the macros of each unit, its budget and the cells synthesized
+at SS before and after the revision of the units (Run record: where the cells
+go at four lanes).
 
 .. table:: Units
 
-   ===================  ================================  ===================================  ===========  ====================
-   Unit                 Modules                           Macros                               Planned      Synthesized
-   ===================  ================================  ===================================  ===========  ====================
-   field lane, x LANES  field_lane, field_multiplier,     4 x fakeram7_64x256 (operand banks)  15,000 each  40,023 each
+   ===================  ================================  ===================================  ========  ===========  ===========
+   Unit                 Modules                           Macros                               Budget    Before       Synthesized
+   ===================  ================================  ===================================  ========  ===========  ===========
+   field lane, x LANES  field_lane, field_multiplier,     4 x fakeram7_64x256 (operand banks)  13,000    38,136 each  23,052 each
                         field_addsub, ladder_sequencer
-   hash unit            hash_unit, sha512_round,          4 x fakeram_256x64 (transcript),     9,000        27,490
+   hash unit            hash_unit, sha512_round,          4 x fakeram_256x64 (transcript),     9,000     29,434       11,355
                         hkdf_ctrl                         2 x fakeram7_64x256 (hash state)
-   scheduler            session_scheduler                 none                                 3,000        with the four below
-   control, streams     handshake_ctrl, stream_rx,        none                                 5,000        with the scheduler
+   scheduler            session_scheduler                 none                                 3,000     5,295        2,177
+   control, streams     handshake_ctrl, stream_rx,        none                                 5,500     17,738       3,733
                         stream_tx, entropy_fifo
-   nonce filter         nonce_filter                      4 x fakeram_256x64 (fingerprints)    2,000        with the scheduler
-   install staging      install_stage                     4 x fakeram7_128x64                  2,500        with the scheduler
-   register interface   ahb_bridge, register_file         none                                 3,000        with the scheduler
-   these five together                                                                         15,500       about 32,500
-   spare cells          placed with the cells             none                                 1,700        2,424 placed
-   block, LANES = 4                                       30 macros                            86,000       223,416
-   block, LANES = 1                                       18 macros                            41,200       about 100,000
-   ===================  ================================  ===================================  ===========  ====================
+   nonce filter         nonce_filter                      4 x fakeram_256x64 (fingerprints)    2,000     2,173        1,098
+   install staging      install_stage                     4 x fakeram7_128x64                  2,500     2,321        1,637
+   register interface   ahb_bridge, register_file         none                                 2,000     1,955        2,010
+   top level            kex_engine                        none                                 500       3,330        3,404
+   block, LANES = 3                                       26 macros                            63,500    176,654      94,567
+   block, LANES = 4                                       30 macros                            76,500    214,790      121,438
+   ===================  ================================  ===================================  ========  ===========  ===========
 
-The synthesized counts come from the first synthesis of the complete RTL (Run
-record: trial synthesis, LANES). At four lanes the netlist held 223,416 cells,
-40,039 of them registers, in 63,968 um2. A lane synthesized alone is about
-40,000 cells, 2.7 times its planned size. Its multiplier takes about 18,400
-cells, the add-subtract 8,500, the sequencer 7,900 and the bank select and
-write paths 5,200. The units outside the lanes take about 60,000 cells, of
-which the hash unit is 27,490. The spare cells are those of layout run 3.
+Registers decide the size in this kit. Every flop is a DFFHQNx1, whose output
+is inverted, so a register that keeps its RTL polarity costs an inverter as
+well, and one with a load enable an AO32 hold multiplexer too. The revision
+therefore removed registers that copied bank or port data, pipeline stages
+that the clock did not need, queues of session numbers and the HMAC states
+held in registers, and let datapath registers that are read only behind a
+valid load on every cycle. The budgets come from about 14,000 placed cells a
+lane and 28,000 outside the lanes. The units outside the lanes came within 4%
+of theirs. A lane came to 23,052 cells, 77% above its budget, because the
+one-cycle accumulate-and-fold loop with its registered digit product needs
+about 1,860 registers and 2,300 full and half adders in the multiplier alone.
 
 3.2 Lane count
 --------------
 
 Sign-off runs on this machine up to about 110,000 synthesized cells in one
-level on ASAP7. Two lanes would synthesize to about 140,000 cells, and the
-specification then lets the sizing parameter go below its range of 2 to 5.
-LANES is therefore 1, which is the RTL default. One lane synthesizes to about
-100,000 cells and places 112,377, taps and fill excluded. It has 18 SRAM
-macros: 4 lane banks, 6 in the hash unit, 4 in the nonce filter and 4 in
-install staging.
+level on ASAP7. Four lanes synthesize to 121,438 cells and three to 94,567, so
+LANES is 3, the largest count in the accepted range of 2 to 5 that fits. The
+block then has 26 SRAM macros: 12 lane banks, 6 in the hash unit, 4 in the
+nonce filter and 4 in install staging.
 
 The throughput bound scales with the lane count, since handshake cycles times
-LANES must not exceed 180,000. The workload run gives 167,849 cycles a
-handshake at one lane (section 15.4).
-
-The plan's 84,000 placed cells and 30 macros are not met. A lane is 2.7 times
-its planned size, so only one lane fits under the sign-off limit, which leaves
-12 lane banks out. The units outside the lanes take about 60,000 cells against
-the planned 24,500. Bringing the lane back to its planned 15,000 cells is
-open work, and two or more lanes depend on it.
+LANES must not exceed 180,000, which is 60,000 cycles a handshake at three
+lanes (section 15.4). The plan's four lanes and 30 macros are not met, and
+are listed as a miss. The placed cell count is given with the layout runs.
 
 4 Field lane
 ============
 
 A lane holds 16 contexts of ladder state. Context ``c`` owns words ``4c`` to
 ``4c+3`` of each of the four 64x256 banks, which gives 16 field elements: x1,
-x2, z2, x3, z3, k and ten temporaries.
+x2, z2, x3, z3, k and ten temporaries. Every element in the banks is below p,
+except the key.
+
+4.1 Multiplier
+--------------
 
 ``field_multiplier`` is a 255 x 8-bit digit-serial multiplier modulo
 2^255 - 19. Operand B is consumed one 8-bit digit a cycle, most significant
-digit first. The accumulator stays in carry-save form, and the bits above
-2^255 are folded back as times 19 through the same compressor tree in the
-next cycle. A times the next digit is formed one cycle ahead, so the
-accumulate-and-fold loop compresses at most ten rows (two accumulator rows,
-two product rows and the fold rows) in five full-adder levels. Only the final
-result is carry-propagated.
+digit first. A times the digit is formed one cycle ahead, in carry-save form,
+and held in the product register. The accumulator stays in carry-save form.
+In each digit cycle it takes 2^8 times itself plus the product, and the bits
+above 2^255 are folded back as 19 times their value through the same tree.
+That loop compresses ten rows (two accumulator rows, two product rows and six
+narrow fold rows) in five full-adder levels. The fold rows are reduced apart
+and join the wide rows late, so the upper bits pass two full adders and one
+half adder. A first digit replaces the accumulator, so the select sits at the
+end of the loop.
 
-The multiply takes 39 cycles from bank read to write-back, as below.
+There is one set of operand registers. A is held for the digits, and B
+shifts by a digit on every cycle. The sequencer issues the next multiply's
+bank read so that its operands arrive in the cycle of the current multiply's
+last digit at the earliest. After the last digit, the bits above 2^255 are
+folded and the carry-propagate addition is made in one cycle, into the
+257-bit total register. The final reduction takes off 0, p or 2p and drives
+the banks' write data directly. The multiply takes 37 cycles from bank read
+to write-back, within the bound of 39, as below.
 
 .. table:: Field multiply pipeline
 
    ========  ==============================================================
    Cycle     Step
    ========  ==============================================================
-   0         bank read, operands registered at the end of the cycle
-   1         A times the first digit, in carry-save form
-   2 to 33   32 digits accumulated and folded
-   34 to 36  carry-propagate addition and final reduction
-   37        result registered
-   38        result written to the banks
+   0         bank read, address registered beside the macro
+   1         bank select into the operand registers
+   2         A times the first digit, into the product register
+   3 to 34   32 digits accumulated and folded
+   35        final fold and carry-propagate addition, into the total
+             register
+   36        final reduction, written to the target bank
    ========  ==============================================================
 
-The operand registers are double-buffered, so the next multiply starts its
-digits in the cycle after the last digit of the current one, one multiply every
-32 cycles. Two busy contexts therefore hide the 39-cycle latency. Bank outputs
-pass through the bank select straight into the operand registers, one result
-register drives the write data of all four banks, and each SRAM input comes
-from a register beside the macro pins.
+The multiply by a24 = 121665 is a three-digit multiply on the same path.
 
-``field_addsub`` adds, subtracts and conditionally swaps modulo p with one
-issue a cycle. ``ladder_sequencer`` holds a microcode ROM and a program counter
-for each context. It runs the ladder of RFC 7748, section 5, and the inversion
-by Fermat's theorem in the same sequence for every key. Each context's request
-is registered before arbitration, so an issue decision takes two cycles, and
-bank writes are booked in a write table of six entries. The scalar bit of each
-step is read from the k word at a fixed address, and the swap is a data select
-in field_addsub. The multiply by a24 = 121665 is a three-digit multiply. No
-secret selects an address, an operation or a cycle count.
+4.2 Add-subtract
+----------------
+
+``field_addsub`` adds, subtracts and selects modulo p. Its operand registers
+load from the bank select on every cycle and are read only behind a valid. A
+difference is formed as the complement of ~a + b, so one adder serves both.
+The sum, difference or selected operand is registered in the first stage, and
+the fold of bit 255 and the complement then drive the write data in the
+second. A result is written four cycles after its bank read. The swap bit of
+ladder step t is k[t+1] xor k[t], taken from the key word as it passes the
+bank select in the read of a select operation and registered as one bit. No
+copy of the key is kept. A single-stage form with two adders in parallel
+missed the clock by 164 ps in synthesis.
+
+4.3 Sequencer
+-------------
+
+``ladder_sequencer`` runs the ladder of RFC 7748, section 5, and the
+inversion by Fermat's theorem in the same sequence of 52 microcode words for
+every key. Each context keeps a program counter, one 8-bit count that serves
+as the ladder step and the repeat count, a running flag, a two-bit count of
+its multiplies in flight and a two-bit count of its add-subtract operations
+in flight. Each unit retires in order, so a microcode word carries two
+limits: how many multiplies and how many add-subtract operations of its own
+context may still be in flight when it issues. The limits follow from the
+operand dependences of the fixed program, so an instruction waits exactly for
+the results that it reads or overwrites. The context's operation class is
+kept beside the limits, and the rest of the instruction is read from the one
+ROM at issue.
+
+Requests are registered, and one context is granted a cycle in round-robin
+order. A multiply is granted only when the multiplier frees within five
+cycles, so its operands never overwrite a multiply in progress, and the output
+operation only when the result register is empty. Bank writes are booked in a
+write table, one write a cycle for the lane, because the one set of write data
+serves all four banks. A read is never granted into a bank cycle that holds a
+write.
+
+4.4 Job start and result
+------------------------
+
+The scheduler holds the start words (k, and u or 9) from start_valid until the
+start is taken. The lane writes x1, x3, the key, x2 = 1, z2 = 0 and z3 = 1 by
+six load operations straight from its start ports, with bit 255 of the point
+cleared and a point at or above p reduced on the way in. It raises
+start_ready two cycles after its last load is granted. The output operation
+reads the result word into the 256-bit result register, which is held until
+the handshake control takes it, and the context is freed then.
+
+The ladder is constant pattern. The scalar bit of each step is read from the
+k word at a fixed address, and the swap is a data select. No secret selects
+an address, an operation or a cycle count.
 
 5 Session scheduler
 ===================
 
-The scheduler keeps a key-generation queue and a shared-secret queue of
-session numbers and a registered busy count for each lane. In each issue slot
-it picks the lane with the most free contexts (the lowest index on a tie) and
-starts one job there, copying k, and u for a shared secret, from the staging
-slot. Revision A0 issues a key generation whenever that queue is not empty.
-The choice is one named two-way select (``issue_shared``) fed by the chosen
-lane's registered busy count (``chosen_busy``), so that change 1 of the respin
-(section 16) is a 5-bit compare and two gates.
+The scheduler keeps two 64-bit masks of sessions with a job waiting, one for
+key generations and one for shared secrets, and a registered busy count for
+each lane. One pointer steps round the 64 slots and serves the next session
+with a job in the chosen mask, so no session waits for more than 63 others of
+its kind. In each issue slot the scheduler picks the lane with the most free
+contexts (the lowest index on a tie) and starts one job there, with k, and u
+for a shared secret, read from the staging slot into two 256-bit start
+registers that hold until the lane takes the start. Revision A0 issues a key
+generation whenever that mask is not empty. The choice is one named two-way
+select (``issue_shared``) fed by the chosen lane's registered busy count
+(``chosen_busy``), so that change 1 of the respin (section 16) is a 5-bit
+compare and two gates.
+
+The handshake control keeps no queue of its own in registers. Checks of the
+nonce filter and entropy draws are served in the order of the ports, so each
+is a list linked through a staging word that is free at that point (row 0,
+word 1 for checks and word 0 for draws), with a head, a tail and a count.
+Packets, derivations and installs are picked by pointers over masks of
+sessions.
 
 Since each result leaves its context at job end, neither revision can fill
 the contexts with jobs that wait for each other. The session model lets the
@@ -201,20 +262,38 @@ revisions.
 ===========
 
 The hash unit computes one SHA-512 round every two cycles, 80 rounds in 160
-cycles a block (FIPS 180-4, section 6.4). W plus K plus h is summed a cycle
-ahead, and the two halves of T1 and T2 take the two cycles. It serves SHA-384
-(FIPS 180-4, section 6.5) for the transcript and HMAC-SHA-384 for HKDF
-(RFC 5869, section 2), one job at a time.
+cycles a block (FIPS 180-4, section 6.4). It serves SHA-384 (FIPS 180-4,
+section 6.5) for the transcript and HMAC-SHA-384 for HKDF (RFC 5869, section
+2), one job at a time. The round keeps the eight working words and the
+16-word message schedule window in registers, and nothing else that a bank
+holds. In the first cycle of a round, T1 = (h + K + W) + Ch + Sigma1 is
+registered in carry-save form and T2 = Sigma0 + Maj is registered. In the
+second, the new a is T1 + T2 and the new e is T1 + d. h + K + W is formed a
+cycle ahead, and the K table is read through a registered one-hot decode of
+the round count. No phase flag selects an adder operand, because its fan-out
+cost about 400 ps in synthesis. A block is filled one word a cycle, and the
+chaining value is loaded and added one word a cycle from the banks or the IV
+table, so no second copy of the state is kept.
 
 The transcript is 144 bytes, so its hash is two blocks. Transcript words 0 to
 15 are the first block. The second block holds K's upper 16 bytes, which wait
-in hash state bank 1, followed by the padding. HKDF keeps its inner and outer
-HMAC states in registers while one session is derived. Extract takes four
-blocks. Expand takes two blocks for the pad states of the pseudorandom key and
-two for each of its two output blocks. With the transcript this is 12 blocks.
-The unit's testbench measures 345 cycles for a transcript hash and 1,692 for a
-derivation, about 2,040 cycles a handshake, which is under 2% of the hash
-unit's time at one lane.
+in hash state bank 1, followed by the padding.
+
+HKDF keeps its HMAC states and working values in the banks, not in registers.
+A derivation starts only when S and TH are both present, and TH is taken
+only after the ServerHello's last beat has moved, so the session's transcript
+block is free by then, except word 9, which holds the ServerHello header that
+the install record reads. The salt goes into the hash-state row and S into
+transcript row 1 in the cycle that the derivation is taken, so a host write
+of the salt can never give a mixed value. The inner HMAC states then live in
+transcript rows 1 and 3, the outer states in the hash-state row, and T(1)
+replaces TH there. The output keys stay in the engine registers until the
+install record has moved. Extract takes four blocks, and Expand two for the
+pad states of the pseudorandom key and two for each of its two output blocks.
+With the transcript this is 12 blocks. The banks are busy in 139 of the 2,034
+cycles of a derivation, and in 31 of the 419 of a transcript hash. These are
+the upper bounds that the unit's testbench checks, about 2,450 cycles a
+handshake, 4% of the 60,000 cycles that three lanes allow.
 
 7 Nonce filter
 ==============
@@ -234,8 +313,10 @@ matched. The read path has three registers, listed below.
    ===============  ===========================================================
    Register         Content
    ===============  ===========================================================
-   bank controls    enable, write, address and write data of each bank, set
-                    from the sequence (idle, scan, drain, write, result)
+   bank controls    an enable for each bank and one write flag and address
+                    for all four, set from the sequence (idle, scan, drain,
+                    write, result). The fingerprint register, stable from
+                    the accept to the result, is the write data.
    SRAM output      the four words of the row read
    read data        the same four words, compared with the fingerprint, the
                     hits ORed into the match
@@ -255,9 +336,14 @@ under 1% of a handshake.
 =================
 
 Install staging holds one 512-bit slot for each session, as two rows across
-the four 128x64 banks. Row 0 holds k and row 1 holds u and then S, until the
-install record overwrites both. The 512-bit install output register stands at
-the east edge beside the install pins.
+the four 128x64 banks. Row 0 holds k and row 1 holds u and then S. Words 0 and
+1 of row 0 also carry the links of the draw and check lists (section 5) while
+the session waits in them. The derived keys are not written back to staging.
+They stay in the hash unit's engine registers until the record has moved, and
+the install output register at the east edge, beside the install pins,
+reloads from them on every cycle. Only the tag and the connection handle (40
+bits) are loaded into it from the header read, so the register holds 448 bits
+of keys without an enable and 40 bits with one.
 
 9 Clocks
 ========
@@ -292,9 +378,12 @@ and a copy of the unit's active signal held in a register on the free-running
 clk_core. The unit's own registers sit at the end of the gated tree, so an
 enable launched from them reaches the gate a whole insertion delay after the
 gate samples it (Run record: one-lane layout, gating). A unit turns busy only
-through one of its input valids, which reach the gate directly, so the held
-copy is never a cycle late. The clock runs one cycle longer when the unit goes
-idle.
+through one of its input valids, which reach the gate directly. The hash unit
+can take a request in the cycle that its valid falls, before its active
+signal shows the job, so its held copy also takes the input valids. A lane
+raises start_ready only after its starting loads have set its active signal,
+so the lane's held copy takes active alone. The clock runs one cycle longer
+when a unit goes idle.
 
 The enable is also forced while the core reset is asserted, and the held copy
 resets to 1, so that the reset reaches the gated registers. In shift mode
@@ -323,6 +412,11 @@ synchronizers:
 * After power-up each synchronizer starts from an unknown value, so both
   resets are held together long enough to flush the synchronizers of both
   domains and those that carry each reset into the other domain.
+
+The handshake control, the scheduler, the nonce filter and the register file
+take the core reset one clk_core edge after the rest, from the AND of the
+synchronized reset and a copy of it one cycle later, and leave it on the same
+edge. Their reset loads then stay off the net that gates the port valids.
 
 A core reset alone clears all clk_core registers: sessions, queues, contexts,
 the ring's pointer and count, the counters and the register file. The SRAMs
@@ -370,50 +464,62 @@ stand in for real SRAMs, so their areas and the core size below are estimates.
 
 .. table:: Macro area (from the kit's LEF views)
 
-   ================  ======  =======  ================  ==========  ===========
-   Macro             1 lane  4 lanes  Size              Area        1 lane
-   ================  ======  =======  ================  ==========  ===========
-   fakeram7_64x256   6       18       33.25 x 46.80 um  1,556 um2   9,337 um2
-   fakeram_256x64    8       8        16.72 x 42.00 um  702 um2     5,618 um2
-   fakeram7_128x64   4       4        16.72 x 21.60 um  361 um2     1,445 um2
-   all               18      30                                     16,399 um2
-   ================  ======  =======  ================  ==========  ===========
+   ================  =======  =======  ================  ==========  ===========
+   Macro             3 lanes  4 lanes  Size              Area        3 lanes
+   ================  =======  =======  ================  ==========  ===========
+   fakeram7_64x256   14       18       33.25 x 46.80 um  1,556 um2   21,785 um2
+   fakeram_256x64    8        8        16.72 x 42.00 um  702 um2     5,618 um2
+   fakeram7_128x64   4        4        16.72 x 21.60 um  361 um2     1,445 um2
+   all               26       30                                     28,848 um2
+   ================  =======  =======  ================  ==========  ===========
 
-The first one-lane netlist (layout run 2) has 15,268 um2 of cells. The core is
-(15,268 + 16,399) / 0.57 = 55,556 um2, which on rows of 0.27 um and sites of
-0.054 um gives 333.5 um by 166.6 um, a width over height of 2.002. The
-floorplan repeats this from each netlist, and layout run 3 comes to 15,260 um2
-of cells and a 333.4 um wide core.
+The three-lane netlist has 14,303 um2 of cells with flops counted as scan
+twins. The core is (14,303 + 28,848) / 0.57 = 75,703 um2, which on rows of
+0.27 um and sites of 0.054 um gives 388.9 um by 194.7 um. The floorplan
+repeats this from each netlist.
 
 12.2 Zones
 ----------
 
 The core is divided into zones from west to east, listed below with their
-sizes at one lane.
+sizes at three lanes (layout run 12).
 
-.. table:: Zones at one lane
+.. table:: Zones at three lanes
 
-   ===========  ===============  ================================================================
-   Zone         Size             Contents
-   ===========  ===============  ================================================================
-   west         185 um wide      a 40 um strip free of macros along the west pins, then the
-                                 nonce filter's and the hash unit's banks with their channels
-   centre       123.5 um wide    one lane tile of 123.5 x 151.6 um above the south strip
-   south strip  15 um high       below the lane tiles, outside their fences
-   east         25 um wide       install staging banks and the install output register
-   ===========  ===============  ================================================================
+   ================  ===============  ===========================================================
+   Zone              Size             Contents
+   ================  ===============  ===========================================================
+   west              118.7 um wide    a 20 um strip along the west pins, the nonce and transcript
+                                      bank columns back to back, a 30 um hash channel and the
+                                      state banks
+   lane 0            77.7 um wide     its bank column (MY) and a 42.5 um channel east of it
+   scheduler strip   12 um wide       the clk_core entry at the south edge
+   lane 1            77.7 um wide     a 42.5 um channel and its bank column (R0) east of it
+   lane 2            77.7 um wide     its bank column (MY), back to back with lane 1's, and its
+                                      channel
+   east              25 um wide       install staging banks and the install output register
+   ================  ===============  ===========================================================
 
-The centre zone's width is the lanes' share of cell and macro area, taken
-from the core width less the east zone, but at least what a lane channel of
-55 um needs. A tile needs two bank widths, two gaps of 1 um and the channel,
-33.25 x 2 + 2 + 55 = 123.5 um. At one lane the channel sets the width. Lane
-tiles stand two abreast with a 10 um cross between them, or alone for a
-single lane, and share the core height less the south strip. The west zone
-takes the rest of the width.
+The core is 194.7 um high, which holds one column of four lane banks
+(4 x 46.8 um and three gaps of 1 um). Each lane tile is therefore one
+full-height bank column beside its channel, fenced over the core height. Two
+tiles in a row of a 2 x 2 array, as the plan had them, need a 96.6 um tile
+height each and leave no room between the rows at this core height, and the
+west zone's banks no longer fit beside them.
 
-Only the lanes are fenced. Each lane's cells are kept in its tile by an
-exclusive placement region, which holds 39,050 cells in layout run 3. The
-other units are placed freely outside the tiles.
+The channel is narrower than the plan's 55 um, because it is twice as high.
+A 42.5 x 194.7 um channel holds 8,270 um2, against 5,313 um2 in a 55 x 96.6 um
+one, and a lane's cells take about 3,490 um2 with scan flops counted, 42% of
+the channel. A lane's 2,084 bank pins leave along 187 um of one edge, about
+11 pins per um, where the two-sided tile packed 21.6. The cost is that the
+write data and read buses run vertically for up to 140 um, about 770 wires
+across mid-height against about 2,100 vertical tracks on M3, M5 and M7 in the
+channel. The floorplan stops with an error below 36 um, the width that holds
+a lane's cells and a fifth more at the placement density of 0.62.
+
+Only the lanes are fenced. The other units are placed freely outside the
+tiles, so the scheduler spreads between the strip, where its lane starts
+leave, and the install banks, whose read data it loads directly.
 
 12.3 Macro placement
 --------------------
@@ -424,28 +530,24 @@ or the logic that drives it. The placement by unit is listed below.
 
 .. table:: Macro placement
 
-   =======================  ===========================================================  ===========
-   Banks                    Placement                                                    Orientation
-   =======================  ===========================================================  ===========
-   lane banks               two columns of two in each tile, 1 um from the tile edges,   MY west,
-                            centred in height, facing each other across the channel      R0 east
-   nonce banks              two columns of two at the top of the west zone, 40 um from   MY west,
-                            the west edge, facing each other across a 15 um channel      R0 east
-   transcript banks 0 to 2  one column 4 um east of the nonce banks, west of a 30 um     MY
-                            hash channel
-   transcript bank 3,       one column east of the hash channel, transcript bank 3 at    R0
-   state banks 0 and 1      the top and the state banks below it
-   install banks            a stack of four at the middle of the east zone               MY
-   =======================  ===========================================================  ===========
+   ===================  ===========================================================  ===========
+   Banks                Placement                                                    Orientation
+   ===================  ===========================================================  ===========
+   lane banks           one column of four in each tile, 1 um from the tile edge,    MY for
+                        facing the lane's channel                                    lanes 0, 2,
+                                                                                     R0 for 1
+   nonce banks          one column of four, 20 um from the west edge, facing west    R0
+                        onto the stream strip
+   transcript banks     one column of four, back to back with the nonce banks,      MY
+                        facing east onto the hash channel
+   state banks          two at the top of the west zone, east of the hash channel    R0
+   install banks        a stack of four at the middle of the east zone               MY
+   ===================  ===========================================================  ===========
 
 Banks stacked in one column stand 1 um apart. The lowest pin of a bank lies
 48 nm above its edge, and with two banks abutting its M4 access broke the
 wide-metal spacing to the lower bank's obstruction (Run record: clock tree and
 closure, runs 5 to 9, section 1).
-
-The hash column east of the channel is 138.6 um high and the transcript column
-west of it 129 um, both within the core height of 166.6 um. Stacking the nonce
-and hash banks in facing columns lets them fit that height at one lane.
 
 12.4 Pins and layers
 --------------------
@@ -485,7 +587,8 @@ of its net. M7 carries only the via landings between M6 and M8, one every
 The mesh is fed from the chip's bumps, 16 um pads in seven columns 50 um
 apart, centred on the core. VDD bumps stand on four rows 50 um apart and VSS
 bumps on the three rows between them, 28 and 21 sites over the one-lane
-block. Each pad feeds the M9 straps of its net that it covers. A first mesh of
+block, and the bump array follows the core at other lane counts. Each pad
+feeds the M9 straps of its net that it covers. A first mesh of
 1.6 um straps on pitches of 27 um (M8) and 25 um (M9), fed at 18 sites a net
 that left the east edge without a bump, dropped 17.4% on VDD and 9.3% on VSS
 at sign-off (layout run 9), against the specification's 3%.
@@ -493,8 +596,9 @@ at sign-off (layout run 9), against the specification's 3%.
 13 Clock structure
 ==================
 
-clk_core enters at the south centre of the lane zone, and its tree is built
-from there to the lane tiles, the west zone and the east edge. The SRAM clock pins hang on the
+clk_core enters at the south edge under the scheduler strip, between lanes 0
+and 1, and its tree is built from there to the lane tiles, the west zone and
+the east edge. The SRAM clock pins hang on the
 tree at a point that makes them about 50 ps early. This meets the SRAMs' 50 ps
 input hold at all corners with few buffers, because data from the register
 beside the pins then arrives after the SRAM's edge, and the write path has the
@@ -629,15 +733,17 @@ cycles and the three-digit multiply by a24 for 3.
    final multiply by the inverse               32
    one ladder                                  82,717
    one handshake (two ladders) at one lane     165,434
+   one handshake at three lanes                165,434 / 3 = 55,145
    one handshake at four lanes                 165,434 / 4 = 41,359
    ==========================================  =====================
 
-The specification's bound is 180,000 cycles a handshake divided by LANES. At
-one lane the workload run measures 167,849 cycles, 1.5% above the multiplier
-count and 6.8% below the bound. The lane's testbench, with 16 jobs at once,
-keeps the multiplier busy in 100.0% of cycles and takes about 82,720 cycles a
-job. The bank
-ports see about 50 accesses in each 291-cycle ladder step of a context.
+The specification's bound is 180,000 cycles a handshake divided by LANES,
+60,000 at three lanes. The workload run measures 55,731 cycles at three
+lanes, 1.1% above the multiplier count and 7.1% below the bound, and 41,337
+at four lanes. The lane's testbench, with 16 jobs at once, keeps the
+multiplier busy in 100.0% of cycles. The bank ports see about 50 accesses in
+each 291-cycle ladder step of a context. The hash unit takes about 2,450
+cycles a handshake and the nonce filter about 263, both beside the lanes.
 
 16 Metal-only respin
 ====================
