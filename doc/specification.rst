@@ -156,10 +156,11 @@ There is one set of operand registers. A is held for the digits, and B
 shifts by a digit on every cycle. The sequencer issues the next multiply's
 bank read so that its operands arrive in the cycle of the current multiply's
 last digit at the earliest. After the last digit, the bits above 2^255 are
-folded and the carry-propagate addition is made in one cycle, into the
-257-bit total register. The final reduction takes off 0, p or 2p and drives
-the banks' write data directly. The multiply takes 37 cycles from bank read
-to write-back, within the bound of 39, as below.
+folded while the two low rows are added, and the next cycle adds the two into
+the 257-bit total register. The final reduction takes off 0, p or 2p into the
+lane's write-data register, which drives the write data of all four banks.
+The multiply takes 39 cycles from bank read to write-back, the bound, as
+below.
 
 .. table:: Field multiply pipeline
 
@@ -170,10 +171,15 @@ to write-back, within the bound of 39, as below.
    1         bank select into the operand registers
    2         A times the first digit, into the product register
    3 to 34   32 digits accumulated and folded
-   35        final fold and carry-propagate addition, into the total
-             register
-   36        final reduction, written to the target bank
+   35        fold of bits 263:255 and addition of the two low rows
+   36        the two added into the total register
+   37        final reduction, into the write-data register
+   38        written to the target bank
    ========  ==============================================================
+
+A layout with the fold and the addition in one cycle and the write data
+driven straight from the reduction missed setup by 94 ps and 361 ps at global
+routing (layout run 12), so both have a register of their own.
 
 The multiply by a24 = 121665 is a three-digit multiply on the same path.
 
@@ -184,8 +190,9 @@ The multiply by a24 = 121665 is a three-digit multiply on the same path.
 load from the bank select on every cycle and are read only behind a valid. A
 difference is formed as the complement of ~a + b, so one adder serves both.
 The sum, difference or selected operand is registered in the first stage, and
-the fold of bit 255 and the complement then drive the write data in the
-second. A result is written four cycles after its bank read. The swap bit of
+the fold of bit 255 and the complement then load the lane's write-data
+register in the second. A result is written in the fourth cycle after its
+bank read. The swap bit of
 ladder step t is k[t+1] xor k[t], taken from the key word as it passes the
 bank select in the read of a select operation and registered as one bit. No
 copy of the key is kept. A single-stage form with two adders in parallel

@@ -104,16 +104,18 @@ when it moves.
 
 The sequence of bank accesses, multiplies and add-subtracts that a context
 makes is the same for every k and u. The time between its operations may vary
-only with the other contexts' activity. A multiply takes 37 cycles from bank
+only with the other contexts' activity. A multiply takes 39 cycles from bank
 read to write-back, both cycles counted, and the multiplier can start a new
 multiply every 32 cycles.
 
 Inside the lane, ladder_sequencer grants one operation a cycle and gives
 ``start_fire`` in the cycle in which the start moves. field_multiplier and
 field_addsub announce each result on ``retire_valid`` and ``retire_tag`` ({context,
-element}) one cycle before it stands on ``result``, so the bank write is set up
-a cycle ahead. Results and load values drive the write data of the four banks
-directly, with no write-data register. For a select, the lane reads the k word
+element}) ahead of it, two cycles for a multiply and one for an add-subtract,
+and every retired result has its write booked in the sequencer's table. Results
+and load values enter one write-data register, which drives the write data of
+the four banks, and the bank enables, write flags and addresses are registered
+in the same cycle, so the write follows one cycle later. For a select, the lane reads the k word
 beside the two operands, forms the swap bit of the ladder step and passes it to
 field_addsub as ``load_swap``.
 

@@ -112,10 +112,10 @@ module field_lane (
   // Bank control
   // --------------------------------------------------------------------------
 
-  // A write is set up one cycle ahead of its data. The units retire a result
-  // one cycle before they present it, and a load takes its data from the
-  // start port in the cycle after its issue. The write data goes to the
-  // banks without a register.
+  // A write is set up in the cycle its data enters the write register, and
+  // the bank controls and the data leave registers together. Results are
+  // taken when the units present them. A load takes its data from the start
+  // port in its issue cycle, so it writes two cycles after its grant.
   logic         issue_reads;
   logic         issue_load;
   logic         multiplier_result_valid;
@@ -136,6 +136,7 @@ module field_lane (
   logic [3:0]   bank_enable;
   logic [3:0]   bank_write;
   logic [5:0]   bank_address [4];
+  logic [255:0] write_value;
   logic [255:0] write_data;
   logic [255:0] bank_rdata   [4];
 
@@ -145,12 +146,12 @@ module field_lane (
   always_comb begin
     // One write a cycle, kept apart by the sequencer's bookings, so the
     // sources are merged by AND-OR rather than by priority
-    write_valid   = multiplier_retire_valid || addsub_retire_valid || issue_load;
-    write_context = (multiplier_retire_tag[7:4] & {4{multiplier_retire_valid}})
-                  | (addsub_retire_tag[7:4] & {4{addsub_retire_valid}})
+    write_valid   = multiplier_result_valid || addsub_result_valid || issue_load;
+    write_context = (multiplier_result_tag[7:4] & {4{multiplier_result_valid}})
+                  | (addsub_result_tag[7:4] & {4{addsub_result_valid}})
                   | (issue_context & {4{issue_load}});
-    write_target  = (multiplier_retire_tag[3:0] & {4{multiplier_retire_valid}})
-                  | (addsub_retire_tag[3:0] & {4{addsub_retire_valid}})
+    write_target  = (multiplier_result_tag[3:0] & {4{multiplier_result_valid}})
+                  | (addsub_result_tag[3:0] & {4{addsub_result_valid}})
                   | (issue_target & {4{issue_load}});
 
     for (int b = 0; b < 4; b++) begin
@@ -185,20 +186,19 @@ module field_lane (
     end
   end
 
-  // Addresses load on every cycle, and a bank reads them only when enabled
-  logic       load_write;
-  logic [1:0] load_constant;
-
+  // Addresses and write data load on every cycle, and a bank takes them
+  // only when enabled. The one write register drives all four banks.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       bank_address[b] <= address_next[b];
     end
-    load_write    <= issue_load;
-    load_constant <= issue_constant;
+    write_data <= write_value;
   end
 
   // A point at or above p has ones in bits 254:5, so its reduction clears
   // them and takes 13 off bits 4:0. The banks hold values below p only.
+  // The comparison is registered a cycle ahead of the load, from the port
+  // that holds until start_ready, to keep the wide AND out of the write path.
   logic         point_above_p;
   logic         select_point_high;
   logic         select_point;
@@ -207,38 +207,51 @@ module field_lane (
   logic [4:0]   point_low;
   logic [255:0] load_value;
 
+  always_ff @(posedge clk) begin
+    point_above_p <= &start_point[254:5] && start_point[4:0] >= 5'd13;
+  end
+
   always_comb begin
-    point_above_p     = &start_point[254:5] && start_point[4:0] >= 5'd13;
     point_low         = point_above_p ? start_point[4:0] - 5'd13 : start_point[4:0];
-    select_point      = load_write && load_constant == CONSTANT_POINT;
+    select_point      = issue_load && issue_constant == CONSTANT_POINT;
     select_point_high = select_point && !point_above_p;
-    select_key        = load_write && load_constant == CONSTANT_KEY;
-    select_one        = load_write && load_constant == CONSTANT_ONE;
+    select_key        = issue_load && issue_constant == CONSTANT_KEY;
+    select_one        = issue_load && issue_constant == CONSTANT_ONE;
     load_value[255]   = start_scalar[255] & select_key;
     load_value[254:5] = (start_point[254:5] & {250{select_point_high}}) | (start_scalar[254:5] & {250{select_key}});
     load_value[4:0]   = (point_low & {5{select_point}}) | (start_scalar[4:0] & {5{select_key}}) | {4'd0, select_one};
-    write_data        = (multiplier_result & {256{multiplier_result_valid}})
+    write_value       = (multiplier_result & {256{multiplier_result_valid}})
                       | (addsub_result & {256{addsub_result_valid}})
                       | load_value;
   end
 
   // Every field element written to the banks is fully reduced
   write_reduced: assert property (@(posedge clk) disable iff (rst)
-    multiplier_result_valid || addsub_result_valid || (load_write && load_constant != CONSTANT_KEY)
-    |-> write_data < {1'b0, P_FIELD})
+    multiplier_result_valid || addsub_result_valid || (issue_load && issue_constant != CONSTANT_KEY)
+    |-> write_value < {1'b0, P_FIELD})
     else $error("field_lane: value written to the banks not below p");
 
   one_write: assert property (@(posedge clk) disable iff (rst)
-    int'(multiplier_retire_valid) + int'(addsub_retire_valid) + int'(issue_load) <= 1)
+    $onehot0(bank_write))
     else $error("field_lane: two writes in one cycle");
 
   write_data_source: assert property (@(posedge clk) disable iff (rst)
-    int'(multiplier_result_valid) + int'(addsub_result_valid) + int'(load_write) <= 1)
+    int'(multiplier_result_valid) + int'(addsub_result_valid) + int'(issue_load) <= 1)
     else $error("field_lane: two sources of write data in one cycle");
 
   write_data_follows: assert property (@(posedge clk) disable iff (rst)
-    (multiplier_result_valid || addsub_result_valid || load_write) == (|bank_write))
+    $past(multiplier_result_valid || addsub_result_valid || issue_load) == (|bank_write))
     else $error("field_lane: write data without its bank write");
+
+  point_held: assert property (@(posedge clk) disable iff (rst)
+    issue_load |-> $stable(start_point))
+    else $error("field_lane: start port changed during a load");
+
+  // A read that depends on a result comes four cycles after its retire at
+  // the earliest, so every write must land within three cycles of it.
+  retire_lead: assert property (@(posedge clk) disable iff (rst)
+    multiplier_result_valid == $past(multiplier_retire_valid, 2) && addsub_result_valid == $past(addsub_retire_valid))
+    else $error("field_lane: result later than its retire allows");
 
   for (genvar b = 0; b < 4; b++) begin : g_port_check
     bank_port: assert property (@(posedge clk) disable iff (rst)

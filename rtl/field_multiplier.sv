@@ -231,21 +231,40 @@ module field_multiplier #(
   assign retire_tag   = accumulate_tag;
 
   // --------------------------------------------------------------------------
-  // Final fold and carry propagation
+  // Final fold
   // --------------------------------------------------------------------------
 
-  // Bits 263:255 of both rows fold back as 19 times their value. The two
-  // rows then add up to less than 2^256 + 2 * 19 * 2^9, and the sum is
-  // propagated in the same cycle. The fold enters only the low 15 bits, so
-  // the upper bits take the two rows alone.
-  logic [9:0]  final_high;
-  logic [14:0] final_fold;
+  // Bits 263:255 of both rows fold back as 19 times their value, and the low
+  // parts of the two rows are added beside the fold. The fold goes into the
+  // low bits in the next cycle, which splits the long carry from the fold.
+  logic [9:0]           final_high;
+  logic                 fold_valid;
+  logic [TAG_WIDTH-1:0] fold_tag;
+  logic [255:0]         low_sum;
+  logic [14:0]          fold_value;
 
-  always_comb begin
-    final_high = 10'(accumulator_sum[263:255]) + 10'(accumulator_carry_row[263:255]);
-    final_fold = 15'(final_high) * 15'd19;
+  assign final_high = 10'(accumulator_sum[263:255]) + 10'(accumulator_carry_row[263:255]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_valid <= 1'b0;
+    end else begin
+      fold_valid <= accumulate_done;
+    end
   end
 
+  always_ff @(posedge clk) begin
+    fold_tag   <= accumulate_tag;
+    low_sum    <= 256'(accumulator_sum[254:0]) + 256'(accumulator_carry_row[254:0]);
+    fold_value <= 15'(final_high) * 15'd19;
+  end
+
+  // --------------------------------------------------------------------------
+  // Carry propagation
+  // --------------------------------------------------------------------------
+
+  // The two rows add up to less than 2^256 + 2 * 19 * 2^9, so the fold
+  // carries into the upper bits as an increment.
   logic                 total_valid;
   logic [TAG_WIDTH-1:0] total_tag;
   logic [256:0]         total;
@@ -254,13 +273,13 @@ module field_multiplier #(
     if (rst) begin
       total_valid <= 1'b0;
     end else begin
-      total_valid <= accumulate_done;
+      total_valid <= fold_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    total_tag <= accumulate_tag;
-    total     <= 257'(accumulator_sum[254:0]) + 257'(accumulator_carry_row[254:0]) + 257'(final_fold);
+    total_tag <= fold_tag;
+    total     <= 257'(low_sum) + 257'(fold_value);
   end
 
   // --------------------------------------------------------------------------

@@ -97,7 +97,6 @@ module handshake_ctrl #(
 
   // Install port
   output logic                  record_valid,
-  input  logic                  record_ready,
   output logic [39:0]           record_identity,
   input  logic                  install_moved,
 
@@ -349,14 +348,31 @@ module handshake_ctrl #(
   check_state_t check_state;
   logic         check_follow;
   logic         check_pop;
+  logic         check_offer;
+  logic [63:0]  check_word;
 
   assign stage_request[CLIENT_CHECK] = (check_state == CHECK_READ);
   assign check_pop                   = stage_grant[CLIENT_CHECK];
 
-  // The filter is idle whenever check_ready is high and only this port can
-  // start it, so the check is offered for exactly one cycle.
-  assign check_valid       = (check_state == CHECK_WAIT) & check_return;
-  assign check_fingerprint = stage_read_data[63:0];
+  // The fingerprint is registered on its way from the staging banks to the
+  // filter, so the check is offered the cycle after the return. The filter
+  // is idle whenever check_ready is high and only this port can start it,
+  // so the check is offered for exactly one cycle, and no new read starts
+  // while it is out.
+  assign check_valid       = check_offer;
+  assign check_fingerprint = check_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_offer <= 1'b0;
+    end else begin
+      check_offer <= (check_state == CHECK_WAIT) & check_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_word <= stage_read_data[63:0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -365,7 +381,7 @@ module handshake_ctrl #(
     end else begin
       case (check_state)
         CHECK_IDLE: begin
-          if (check_count != '0 && check_ready) begin
+          if (check_count != '0 && check_ready && !check_offer) begin
             check_state <= CHECK_READ;
           end
         end
@@ -531,12 +547,15 @@ module handshake_ctrl #(
 
   localparam int LANE_WIDTH = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // The lane holds its result until it sees ready, so the result is used
-  // straight from the lane's port and acknowledged once it has been written.
+  // The lane holds its result until it sees ready, and it is acknowledged
+  // once it has been written. The result is registered on its way from the
+  // lanes to the hash unit and the staging banks, which stand on opposite
+  // sides of the die, so RESULT_LOAD gives the register a cycle to fill.
   typedef enum logic [1:0] {
     RESULT_IDLE  = 2'd0,
-    RESULT_OFFER = 2'd1,
-    RESULT_ACK   = 2'd2
+    RESULT_LOAD  = 2'd1,
+    RESULT_OFFER = 2'd2,
+    RESULT_ACK   = 2'd3
   } result_state_t;
 
   result_state_t         result_state;
@@ -545,6 +564,9 @@ module handshake_ctrl #(
   logic [LANES-1:0]      lane_pick_select;
   logic                  lane_pick_take;
   logic [LANES-1:0]      result_lane;
+  logic [5:0]            picked_session;
+  logic                  picked_kind;
+  logic [255:0]          picked_data;
   logic [5:0]            result_session;
   logic                  result_kind;
   logic [255:0]          result_data;
@@ -573,16 +595,22 @@ module handshake_ctrl #(
                         & |(lane_pick_select & lane_result_valid);
 
   always_comb begin
-    result_session = '0;
-    result_kind    = 1'b0;
-    result_data    = '0;
+    picked_session = '0;
+    picked_kind    = 1'b0;
+    picked_data    = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (result_lane[lane]) begin
-        result_session = result_session | lane_result_session[6*lane +: 6];
-        result_kind    = result_kind | lane_result_kind[lane];
-        result_data    = result_data | lane_result_data[256*lane +: 256];
+        picked_session = picked_session | lane_result_session[6*lane +: 6];
+        picked_kind    = picked_kind | lane_result_kind[lane];
+        picked_data    = picked_data | lane_result_data[256*lane +: 256];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    result_session <= picked_session;
+    result_kind    <= picked_kind;
+    result_data    <= picked_data;
   end
 
   // K goes to the transcript, S to staging row 1
@@ -601,8 +629,11 @@ module handshake_ctrl #(
       case (result_state)
         RESULT_IDLE: begin
           if (lane_pick_take) begin
-            result_state <= RESULT_OFFER;
+            result_state <= RESULT_LOAD;
           end
+        end
+        RESULT_LOAD: begin
+          result_state <= RESULT_OFFER;
         end
         RESULT_OFFER: begin
           if (result_done) begin
@@ -731,6 +762,7 @@ module handshake_ctrl #(
   logic [5:0]    derive_slot;
   logic          derive_take;
   logic          derive_read_accept;
+  logic [3:0]    secret_word_set;
   logic          secret_zero;
 
   assign derive_take                  = (derive_state == DERIVE_IDLE) & derive_wait[derive_slot];
@@ -803,17 +835,25 @@ module handshake_ctrl #(
     if (derive_take) begin
       kd_session <= derive_slot;
     end
-    if (derive_state == DERIVE_VERIFY && secret_return) begin
-      secret_zero <= ~|stage_read_data;
+  end
+
+  // Each 64-bit word of the returned row is reduced beside the banks, and
+  // DERIVE_DECIDE joins the four flags in the cycle after the return.
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 4; word++) begin
+      secret_word_set[word] <= |stage_read_data[64*word +: 64];
     end
   end
+
+  assign secret_zero = ~|secret_word_set;
 
   // ==========================================================================
   // Install record
   // ==========================================================================
 
   // The OKM stays in the hash unit until the record has left the install
-  // port. Tag and handle come back from the ServerHello header, transcript
+  // port. A record is offered only after install_moved has shown the port
+  // empty, so install_stage always takes it. Tag and handle come back from the ServerHello header, transcript
   // word 9, and go to record bits 487:472 and 471:448.
   typedef enum logic [1:0] {
     RECORD_IDLE    = 2'd0,
@@ -837,7 +877,7 @@ module handshake_ctrl #(
     end else begin
       case (record_state)
         RECORD_IDLE: begin
-          if (kd_done_valid && record_ready) begin
+          if (kd_done_valid) begin
             record_state <= RECORD_HEADER;
           end
         end

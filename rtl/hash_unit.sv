@@ -145,15 +145,11 @@ module hash_unit (
   localparam logic [4:0] CONST_SECOND_BITS = 5'd10;
   localparam logic [4:0] CONST_IV          = 5'd16;
 
-  // Write sources
+  // Write data sources
   localparam logic [1:0] WRITE_PORT   = 2'd0;
-  localparam logic [1:0] WRITE_KEY    = 2'd1;
+  localparam logic [1:0] WRITE_SALT   = 2'd1;
   localparam logic [1:0] WRITE_SECRET = 2'd2;
   localparam logic [1:0] WRITE_ENGINE = 2'd3;
-
-  localparam logic [1:0] STATE_ENGINE = 2'd0;
-  localparam logic [1:0] STATE_SALT   = 2'd1;
-  localparam logic [1:0] STATE_KEY    = 2'd2;
 
   function automatic logic [63:0] constant_word(input logic [4:0] code);
     logic [63:0] value;
@@ -185,6 +181,11 @@ module hash_unit (
   // Job programs
   // --------------------------------------------------------------------------
 
+  // A store registers its words at issue, so it follows a fill, a wait of
+  // two after an add, or a rotate and a wait of one, whose last shift is
+  // still in flight. A fill that does not read the stored words goes
+  // between an add and its store.
+
   // Transcript hash: two blocks, TH left in the state row and in the th place
   function automatic logic [7:0] th_program(input logic [6:0] index);
     logic [7:0] step;
@@ -193,24 +194,23 @@ module hash_unit (
       7'd1:    step = {STEP_LOAD,   CHAIN_IV};
       7'd2:    step = {STEP_RUN,    4'd0};
       7'd3:    step = {STEP_ADD,    CHAIN_IV};
-      7'd4:    step = {STEP_WAIT,   4'd1};
+      7'd4:    step = {STEP_FILL,   MSG_KEY_UPPER};
       7'd5:    step = {STEP_STORE,  PLACE_ROW1};
       7'd6:    step = {STEP_ROTATE, 4'd3};
       7'd7:    step = {STEP_WAIT,   4'd1};
       7'd8:    step = {STEP_STORE,  PLACE_ROW3};
       7'd9:    step = {STEP_ROTATE, 4'd3};
-      7'd10:   step = {STEP_FILL,   MSG_KEY_UPPER};
-      7'd11:   step = {STEP_RUN,    4'd0};
-      7'd12:   step = {STEP_ADD,    CHAIN_PAIR};
+      7'd10:   step = {STEP_RUN,    4'd0};
+      7'd11:   step = {STEP_ADD,    CHAIN_PAIR};
+      7'd12:   step = {STEP_ROTATE, 4'd3};
       7'd13:   step = {STEP_WAIT,   4'd1};
-      7'd14:   step = {STEP_STORE,  PLACE_TH};
-      7'd15:   step = {STEP_ROTATE, 4'd3};
+      7'd14:   step = {STEP_STORE,  PLACE_STATE1};
+      7'd15:   step = {STEP_ROTATE, 4'd1};
       7'd16:   step = {STEP_WAIT,   4'd1};
-      7'd17:   step = {STEP_STORE,  PLACE_STATE1};
+      7'd17:   step = {STEP_STORE,  PLACE_ROW2_HIGH};
       7'd18:   step = {STEP_ROTATE, 4'd1};
       7'd19:   step = {STEP_WAIT,   4'd1};
-      7'd20:   step = {STEP_STORE,  PLACE_ROW2_HIGH};
-      7'd21:   step = {STEP_WAIT,   4'd1};
+      7'd20:   step = {STEP_STORE,  PLACE_TH};
       default: step = {STEP_END,    4'd0};
     endcase
     return step;
@@ -245,70 +245,68 @@ module hash_unit (
       7'd10:   step = {STEP_ROTATE,  4'd3};
       7'd11:   step = {STEP_RUN,     4'd0};
       7'd12:   step = {STEP_ADD,     CHAIN_PAIR};
-      7'd13:   step = {STEP_WAIT,    4'd1};
+      7'd13:   step = {STEP_FILL,    MSG_SALT_OUTER};
       7'd14:   step = {STEP_STORE,   PLACE_ROW1};
       7'd15:   step = {STEP_ROTATE,  4'd3};
       7'd16:   step = {STEP_WAIT,    4'd1};
       7'd17:   step = {STEP_STORE,   PLACE_ROW3_HALF};
-      7'd18:   step = {STEP_FILL,    MSG_SALT_OUTER};
-      7'd19:   step = {STEP_LOAD,    CHAIN_IV};
-      7'd20:   step = {STEP_RUN,     4'd0};
-      7'd21:   step = {STEP_ADD,     CHAIN_IV};
-      7'd22:   step = {STEP_FILL,    MSG_STORED};
-      7'd23:   step = {STEP_STORE,   PLACE_STATE0};
-      7'd24:   step = {STEP_ROTATE,  4'd3};
-      7'd25:   step = {STEP_WAIT,    4'd1};
-      7'd26:   step = {STEP_STORE,   PLACE_STATE1};
-      7'd27:   step = {STEP_ROTATE,  4'd3};
-      7'd28:   step = {STEP_RUN,     4'd0};
-      7'd29:   step = {STEP_ADD,     CHAIN_ROW};
-      7'd30:   step = {STEP_WAIT,    4'd1};
-      7'd31:   step = {STEP_STORE,   PLACE_ROW1};
-      7'd32:   step = {STEP_ROTATE,  4'd3};
-      7'd33:   step = {STEP_WAIT,    4'd1};
-      7'd34:   step = {STEP_STORE,   PLACE_ROW3_HALF};
-      7'd35:   step = {STEP_FILL,    MSG_PRK_OUTER};
-      7'd36:   step = {STEP_LOAD,    CHAIN_IV};
-      7'd37:   step = {STEP_RUN,     4'd0};
-      7'd38:   step = {STEP_ADD,     CHAIN_IV};
-      7'd39:   step = {STEP_WAIT,    4'd1};
-      7'd40:   step = {STEP_STORE,   PLACE_STATE0};
-      7'd41:   step = {STEP_ROTATE,  4'd3};
-      7'd42:   step = {STEP_WAIT,    4'd1};
-      7'd43:   step = {STEP_STORE,   PLACE_STATE1};
-      7'd44:   step = {STEP_FILL,    MSG_PRK_INNER};
-      7'd45:   step = {STEP_LOAD,    CHAIN_IV};
-      7'd46:   step = {STEP_RUN,     4'd0};
-      7'd47:   step = {STEP_ADD,     CHAIN_IV};
-      7'd48:   step = {STEP_FILL,    MSG_FIRST_INFO};
-      7'd49:   step = {STEP_STORE,   PLACE_ROW1};
-      7'd50:   step = {STEP_ROTATE,  4'd3};
-      7'd51:   step = {STEP_WAIT,    4'd1};
-      7'd52:   step = {STEP_STORE,   PLACE_ROW3};
-      7'd53:   step = {STEP_ROTATE,  4'd3};
-      7'd54:   step = {STEP_RUN,     4'd0};
-      7'd55:   step = {STEP_ADD,     CHAIN_PAIR};
-      7'd56:   step = {STEP_WAIT,    4'd0};
-      7'd57:   step = {STEP_FILL,    MSG_DIGEST};
-      7'd58:   step = {STEP_LOAD,    CHAIN_ROW};
-      7'd59:   step = {STEP_RUN,     4'd0};
-      7'd60:   step = {STEP_ADD,     CHAIN_ROW};
-      7'd61:   step = {STEP_WAIT,    4'd0};
-      7'd62:   step = {STEP_FILL,    MSG_SECOND_INFO};
-      7'd63:   step = {STEP_STORE,   PLACE_ROW0};
-      7'd64:   step = {STEP_ROTATE,  4'd5};
-      7'd65:   step = {STEP_WAIT,    4'd1};
-      7'd66:   step = {STEP_STORE,   PLACE_ROW2_HIGH};
-      7'd67:   step = {STEP_LOAD,    CHAIN_PAIR};
-      7'd68:   step = {STEP_RUN,     4'd0};
-      7'd69:   step = {STEP_ADD,     CHAIN_PAIR};
-      7'd70:   step = {STEP_WAIT,    4'd0};
-      7'd71:   step = {STEP_FILL,    MSG_DIGEST};
-      7'd72:   step = {STEP_LOAD,    CHAIN_ROW};
-      7'd73:   step = {STEP_RUN,     4'd0};
-      7'd74:   step = {STEP_ADD,     CHAIN_ROW};
-      7'd75:   step = {STEP_LOAD,    CHAIN_OKM};
-      7'd76:   step = {STEP_WAIT,    4'd1};
+      7'd18:   step = {STEP_LOAD,    CHAIN_IV};
+      7'd19:   step = {STEP_RUN,     4'd0};
+      7'd20:   step = {STEP_ADD,     CHAIN_IV};
+      7'd21:   step = {STEP_FILL,    MSG_STORED};
+      7'd22:   step = {STEP_STORE,   PLACE_STATE0};
+      7'd23:   step = {STEP_ROTATE,  4'd3};
+      7'd24:   step = {STEP_WAIT,    4'd1};
+      7'd25:   step = {STEP_STORE,   PLACE_STATE1};
+      7'd26:   step = {STEP_ROTATE,  4'd3};
+      7'd27:   step = {STEP_RUN,     4'd0};
+      7'd28:   step = {STEP_ADD,     CHAIN_ROW};
+      7'd29:   step = {STEP_WAIT,    4'd2};
+      7'd30:   step = {STEP_STORE,   PLACE_ROW1};
+      7'd31:   step = {STEP_ROTATE,  4'd3};
+      7'd32:   step = {STEP_WAIT,    4'd1};
+      7'd33:   step = {STEP_STORE,   PLACE_ROW3_HALF};
+      7'd34:   step = {STEP_FILL,    MSG_PRK_OUTER};
+      7'd35:   step = {STEP_LOAD,    CHAIN_IV};
+      7'd36:   step = {STEP_RUN,     4'd0};
+      7'd37:   step = {STEP_ADD,     CHAIN_IV};
+      7'd38:   step = {STEP_FILL,    MSG_PRK_INNER};
+      7'd39:   step = {STEP_STORE,   PLACE_STATE0};
+      7'd40:   step = {STEP_ROTATE,  4'd3};
+      7'd41:   step = {STEP_WAIT,    4'd1};
+      7'd42:   step = {STEP_STORE,   PLACE_STATE1};
+      7'd43:   step = {STEP_LOAD,    CHAIN_IV};
+      7'd44:   step = {STEP_RUN,     4'd0};
+      7'd45:   step = {STEP_ADD,     CHAIN_IV};
+      7'd46:   step = {STEP_FILL,    MSG_FIRST_INFO};
+      7'd47:   step = {STEP_STORE,   PLACE_ROW1};
+      7'd48:   step = {STEP_ROTATE,  4'd3};
+      7'd49:   step = {STEP_WAIT,    4'd1};
+      7'd50:   step = {STEP_STORE,   PLACE_ROW3};
+      7'd51:   step = {STEP_ROTATE,  4'd3};
+      7'd52:   step = {STEP_RUN,     4'd0};
+      7'd53:   step = {STEP_ADD,     CHAIN_PAIR};
+      7'd54:   step = {STEP_WAIT,    4'd0};
+      7'd55:   step = {STEP_FILL,    MSG_DIGEST};
+      7'd56:   step = {STEP_LOAD,    CHAIN_ROW};
+      7'd57:   step = {STEP_RUN,     4'd0};
+      7'd58:   step = {STEP_ADD,     CHAIN_ROW};
+      7'd59:   step = {STEP_WAIT,    4'd0};
+      7'd60:   step = {STEP_FILL,    MSG_SECOND_INFO};
+      7'd61:   step = {STEP_STORE,   PLACE_ROW0};
+      7'd62:   step = {STEP_ROTATE,  4'd5};
+      7'd63:   step = {STEP_WAIT,    4'd1};
+      7'd64:   step = {STEP_STORE,   PLACE_ROW2_HIGH};
+      7'd65:   step = {STEP_LOAD,    CHAIN_PAIR};
+      7'd66:   step = {STEP_RUN,     4'd0};
+      7'd67:   step = {STEP_ADD,     CHAIN_PAIR};
+      7'd68:   step = {STEP_WAIT,    4'd0};
+      7'd69:   step = {STEP_FILL,    MSG_DIGEST};
+      7'd70:   step = {STEP_LOAD,    CHAIN_ROW};
+      7'd71:   step = {STEP_RUN,     4'd0};
+      7'd72:   step = {STEP_ADD,     CHAIN_ROW};
+      7'd73:   step = {STEP_LOAD,    CHAIN_OKM};
+      7'd74:   step = {STEP_WAIT,    4'd1};
       default: step = {STEP_END,     4'd0};
     endcase
     return step;
@@ -580,7 +578,6 @@ module hash_unit (
   logic [1:0]  op_write_source;
   logic [1:0]  op_state_read;
   logic [1:0]  op_state_write;
-  logic [1:0]  op_state_source;
   logic [4:0]  op_feed;
   logic [4:0]  op_constant;
   logic        op_fill;
@@ -593,8 +590,7 @@ module hash_unit (
     op_write        = 4'b0000;
     op_state_write  = 2'b00;
     op_row          = 2'd0;
-    op_write_source = WRITE_ENGINE;
-    op_state_source = STATE_ENGINE;
+    op_write_source = WRITE_PORT;
     op_fill         = 1'b0;
     op_shift        = 1'b0;
     op_add          = 1'b0;
@@ -618,6 +614,7 @@ module hash_unit (
         op_start = (count == 4'd0);
       end
       STEP_STORE: begin
+        op_write_source = WRITE_ENGINE;
         case (argument)
           PLACE_ROW0: begin
             op_write = 4'b1111;
@@ -651,15 +648,21 @@ module hash_unit (
         endcase
       end
       STEP_CAPTURE: begin
-        op_row          = 2'd1;
-        op_write        = 4'b1111;
-        op_write_source = WRITE_SECRET;
         op_state_write  = 2'b11;
-        op_state_source = STATE_SALT;
+        op_write_source = WRITE_SALT;
       end
       default: begin
       end
     endcase
+
+    // S is valid at the port only in the cycle in which kd_ready is high, the
+    // first of the step after the capture, so its store is issued then. That
+    // step reads no transcript bank in its first cycle.
+    if (kd_ready) begin
+      op_row          = 2'd1;
+      op_write        = 4'b1111;
+      op_write_source = WRITE_SECRET;
+    end
 
     op_read       = source[17:14];
     op_state_read = source[11:10];
@@ -675,9 +678,9 @@ module hash_unit (
   // --------------------------------------------------------------------------
 
   // The engine's operations never wait. A port write is chosen in a free
-  // cycle and taken in the next, so that its data still stands at the bank
-  // pins when the macro samples them. A port read also needs the feed
-  // register, which every fill or shift uses.
+  // cycle, in which its data is registered, and taken in the next, in which
+  // the macro samples it. A port read also needs the feed register, which
+  // every fill or shift uses.
   logic slot_free;
   logic kw_waiting;
   logic tw_waiting;
@@ -718,16 +721,14 @@ module hash_unit (
   // Bank input registers
   // --------------------------------------------------------------------------
 
-  // Control pins come from registers beside the macros. Write data comes from
-  // the port or engine registers through the source select.
+  // Every macro input comes from a register beside the macros, loaded in
+  // the cycle in which the access is issued.
   logic [3:0] transcript_ce;
   logic       transcript_we;
   logic [7:0] transcript_addr;
-  logic [1:0] transcript_source;
   logic [1:0] state_ce;
   logic       state_we;
   logic [5:0] state_addr;
-  logic [1:0] state_source;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -754,24 +755,19 @@ module hash_unit (
   end
 
   always_ff @(posedge clk) begin
-    transcript_we     <= (op_write != 4'b0000);
-    transcript_addr   <= {job_session, op_row};
-    transcript_source <= op_write_source;
-    state_we          <= (op_state_write != 2'b00);
-    state_addr        <= job_session;
-    state_source      <= op_state_source;
+    transcript_we   <= (op_write != 4'b0000);
+    transcript_addr <= {job_session, op_row};
+    state_we        <= (op_state_write != 2'b00);
+    state_addr      <= job_session;
     if (kw_serve) begin
-      transcript_we     <= 1'b1;
-      transcript_addr   <= {kw_session, 2'd3};
-      transcript_source <= WRITE_KEY;
-      state_we          <= 1'b1;
-      state_addr        <= kw_session;
-      state_source      <= STATE_KEY;
+      transcript_we   <= 1'b1;
+      transcript_addr <= {kw_session, 2'd3};
+      state_we        <= 1'b1;
+      state_addr      <= kw_session;
     end
     if (tw_serve) begin
-      transcript_we     <= 1'b1;
-      transcript_addr   <= {tw_session, tw_word[3:2]};
-      transcript_source <= WRITE_PORT;
+      transcript_we   <= 1'b1;
+      transcript_addr <= {tw_session, tw_word[3:2]};
     end
     if (sh_take) begin
       transcript_we   <= 1'b0;
@@ -781,38 +777,21 @@ module hash_unit (
     end
   end
 
-  // Write data
+  // Word i of the write register drives transcript bank i and, byte
+  // swapped, word i of state bank 0. Words 0 and 1 of the register also
+  // drive words 2 and 3 of state bank 1, whose words 0 and 1 have a register
+  // of their own.
   logic [447:0] engine_state;
-  logic [63:0]  transcript_wdata [4];
   logic [63:0]  transcript_rdata [4];
-  logic [255:0] state_wdata [2];
   logic [255:0] state_rdata [2];
+  logic [63:0]  write_data [4];
+  logic [255:0] write_data_swapped;
+  logic [127:0] state_low_data;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      case (transcript_source)
-        WRITE_PORT:   transcript_wdata[i] = tw_data;
-        WRITE_KEY:    transcript_wdata[i] = kw_data[64*(i%2) +: 64];
-        WRITE_SECRET: transcript_wdata[i] = kd_secret[64*i +: 64];
-        default:      transcript_wdata[i] = byte_swap(engine_state[64*i +: 64]);
-      endcase
+      write_data_swapped[64*i +: 64] = byte_swap(write_data[i]);
     end
-
-    state_wdata[0] = engine_state[255:0];
-    state_wdata[1] = engine_state[255:0];
-    case (state_source)
-      STATE_SALT: begin
-        for (int i = 0; i < 4; i++) begin
-          state_wdata[0][64*i +: 64] = byte_swap(kd_salt[64*i +: 64]);
-        end
-        state_wdata[1] = {128'd0, byte_swap(kd_salt[383:320]), byte_swap(kd_salt[319:256])};
-      end
-      STATE_KEY: begin
-        state_wdata[1] = {128'd0, kw_data[255:128]};
-      end
-      default: begin
-      end
-    endcase
   end
 
   // --------------------------------------------------------------------------
@@ -825,7 +804,7 @@ module hash_unit (
     .ce        (transcript_ce[0]),
     .we        (transcript_we),
     .addr      (transcript_addr),
-    .wdata     (transcript_wdata[0]),
+    .wdata     (write_data[0]),
     .rdata     (transcript_rdata[0])
   );
 
@@ -835,7 +814,7 @@ module hash_unit (
     .ce        (transcript_ce[1]),
     .we        (transcript_we),
     .addr      (transcript_addr),
-    .wdata     (transcript_wdata[1]),
+    .wdata     (write_data[1]),
     .rdata     (transcript_rdata[1])
   );
 
@@ -845,7 +824,7 @@ module hash_unit (
     .ce        (transcript_ce[2]),
     .we        (transcript_we),
     .addr      (transcript_addr),
-    .wdata     (transcript_wdata[2]),
+    .wdata     (write_data[2]),
     .rdata     (transcript_rdata[2])
   );
 
@@ -855,7 +834,7 @@ module hash_unit (
     .ce        (transcript_ce[3]),
     .we        (transcript_we),
     .addr      (transcript_addr),
-    .wdata     (transcript_wdata[3]),
+    .wdata     (write_data[3]),
     .rdata     (transcript_rdata[3])
   );
 
@@ -865,7 +844,7 @@ module hash_unit (
     .ce        (state_ce[0]),
     .we        (state_we),
     .addr      (state_addr),
-    .wdata     (state_wdata[0]),
+    .wdata     (write_data_swapped),
     .rdata     (state_rdata[0])
   );
 
@@ -875,7 +854,7 @@ module hash_unit (
     .ce        (state_ce[1]),
     .we        (state_we),
     .addr      (state_addr),
-    .wdata     (state_wdata[1]),
+    .wdata     ({write_data_swapped[127:0], state_low_data}),
     .rdata     (state_rdata[1])
   );
 
@@ -960,18 +939,20 @@ module hash_unit (
   // --------------------------------------------------------------------------
 
   logic         engine_busy;
+  logic [63:0]  engine_h;
 
   sha512_round u_round (
-    .clk   (clk),
-    .rst   (rst),
-    .fill  (engine_stage3[3]),
-    .shift (engine_stage3[2]),
-    .add   (engine_stage3[1]),
-    .word  (feed_word),
-    .start (engine_stage3[0]),
-    .busy  (engine_busy),
-    .done  (engine_done),
-    .state (engine_state)
+    .clk     (clk),
+    .rst     (rst),
+    .fill    (engine_stage3[3]),
+    .shift   (engine_stage3[2]),
+    .add     (engine_stage3[1]),
+    .word    (feed_word),
+    .start   (engine_stage3[0]),
+    .busy    (engine_busy),
+    .done    (engine_done),
+    .state   (engine_state),
+    .state_h (engine_h)
   );
 
   // The last step shifts T(1) into words a to f, which moves the first word
@@ -980,6 +961,46 @@ module hash_unit (
     for (int i = 0; i < 7; i++) begin
       kd_okm[64*i +: 64] = byte_swap(engine_state[64*i +: 64]);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write data
+  // --------------------------------------------------------------------------
+
+  // No access writes two users of a shared word with different data. A key
+  // write leaves words 0 and 1 of the register at zero for the upper half of
+  // state bank 1, and S is written a cycle after the salt. The capture leaves
+  // words 2 and 3 of state bank 1 undefined. The registers load in every
+  // cycle, and only a cycle that issues a write needs them.
+  //
+  // A store registers words a to d as they will stand after the operation in
+  // the last engine stage, which is at most a rotate and moves h into a.
+  logic         pending_rotate;
+  logic [255:0] store_words;
+  logic [255:0] store_order;
+
+  always_ff @(posedge clk) begin
+    pending_rotate <= engine_stage2[2] & engine_stage2[1];
+  end
+
+  assign store_words = pending_rotate ? {engine_state[191:0], engine_h} : engine_state[255:0];
+  assign store_order = (argument == PLACE_STATE1) ? {store_words[255:128], store_words[255:128]} : store_words;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      case (op_write_source)
+        WRITE_SALT:   write_data[i] <= kd_salt[64*i +: 64];
+        WRITE_SECRET: write_data[i] <= kd_secret[64*i +: 64];
+        WRITE_ENGINE: write_data[i] <= byte_swap(store_order[64*i +: 64]);
+        default:      write_data[i] <= kw_waiting ? ((i >= 2) ? kw_data[64*(i%2) +: 64] : 64'd0) : tw_data;
+      endcase
+    end
+
+    case (op_write_source)
+      WRITE_SALT:   state_low_data <= {byte_swap(kd_salt[383:320]), byte_swap(kd_salt[319:256])};
+      WRITE_ENGINE: state_low_data <= store_words[127:0];
+      default:      state_low_data <= kw_data[255:128];
+    endcase
   end
 
   // --------------------------------------------------------------------------
@@ -1008,12 +1029,21 @@ module hash_unit (
   engine_in_job: assert property (@(posedge clk) disable iff (rst) !(job_idle && (engine_busy || engine_stage1 != 4'd0 || engine_stage2 != 4'd0 || engine_stage3 != 4'd0)))
     else $error("hash_unit: engine activity with no job");
 
-  // A store samples words a to d one cycle after issue, and a fill reads
-  // them two cycles after issue. A shift acts three cycles after issue.
+  // A store registers words a to d at issue as they will stand a cycle
+  // later, and a fill reads them two cycles after issue. A shift acts three
+  // cycles after issue.
   store_after_shift: assert property (@(posedge clk) disable iff (rst)
-    !((((op_write != 4'b0000) && op_write_source == WRITE_ENGINE) || ((op_state_write != 2'b00) && op_state_source == STATE_ENGINE))
+    !(((op_write != 4'b0000) || (op_state_write != 2'b00)) && op_write_source == WRITE_ENGINE
       && (engine_stage1[2] || engine_stage2[2])))
     else $error("hash_unit: store issued before a shift has acted");
+
+  store_predicted: assert property (@(posedge clk) disable iff (rst)
+    !(((op_write != 4'b0000) || (op_state_write != 2'b00)) && op_write_source == WRITE_ENGINE
+      && (engine_busy || (engine_stage3[2] && !(engine_stage3[1] && feed_word == 64'd0)))))
+    else $error("hash_unit: store issued while the rounds, a load or an add change words a to d");
+
+  secret_slot: assert property (@(posedge clk) disable iff (rst) !(kd_ready && (op_read != 4'b0000 || kind == STEP_STORE || kind == STEP_CAPTURE)))
+    else $error("hash_unit: the store of S met a transcript access of the job");
 
   digest_after_shift: assert property (@(posedge clk) disable iff (rst)
     !(op_feed >= SOURCE_ENGINE && engine_stage1[2]))
@@ -1028,7 +1058,7 @@ module hash_unit (
   one_port_a_cycle: assert property (@(posedge clk) disable iff (rst) !((kw_serve && tw_serve) || ((kw_serve || tw_serve) && sh_take)))
     else $error("hash_unit: two port accesses in one cycle");
 
-  word9_kept: assert property (@(posedge clk) disable iff (rst) !(transcript_we && transcript_ce[1] && transcript_addr[1:0] == 2'd2 && transcript_source != WRITE_PORT))
+  word9_kept: assert property (@(posedge clk) disable iff (rst) !(transcript_we && transcript_ce[1] && transcript_addr[1:0] == 2'd2 && !tw_ready))
     else $error("hash_unit: a job wrote transcript word 9");
 
 endmodule

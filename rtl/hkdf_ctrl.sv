@@ -18,9 +18,9 @@ module hkdf_ctrl (
   input  logic       done_ready
 );
 
-  // The unit commits to a derivation while kd_valid waits. S and the salt are
-  // written straight from the ports by the capture step, and kd_ready rises
-  // in the cycle in which those writes land.
+  // The unit commits to a derivation while kd_valid waits. The capture step
+  // registers the salt, which lands as kd_ready rises, and S is registered
+  // in the kd_ready cycle and lands in the next.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy       <= 1'b0;

@@ -131,34 +131,51 @@ module install_stage (
   // Install output register
   // --------------------------------------------------------------------------
 
-  // OKM follows the hash unit's result every cycle. The hash unit holds it
-  // until the record has moved, because handshake_ctrl takes the result
-  // only then.
+  // The record crosses the die in two registered steps. The middle stage
+  // follows the identity and OKM every cycle and is marked by
+  // record_staged, and the output register beside the pins loads from it a
+  // cycle later. OKM needs no enable, because the hash unit holds it from
+  // the accept cycle until handshake_ctrl has seen install_moved.
+  logic         record_staged;
+  logic [39:0]  staged_identity;
+  logic [447:0] staged_okm;
   logic         install_full;
   logic [447:0] install_okm;
   logic [39:0]  install_identity;
+  logic         install_taken;
 
-  assign record_ready  = ~install_full;
+  // install_full has no load away from the pins, so the reset gate on
+  // install_valid is placed beside them too. The gate keeps install_valid
+  // low from the edge at which the reset asserts.
+  assign record_ready  = ~install_full & ~record_staged;
   assign install_valid = install_full & ~rst;
   assign install_data  = {24'd0, install_identity, install_okm};
 
   always_ff @(posedge clk) begin
-    install_okm <= record_okm;
+    staged_identity <= record_identity;
+    staged_okm      <= record_okm;
+    install_okm     <= staged_okm;
   end
 
   always_ff @(posedge clk) begin
-    if (record_valid && record_ready) begin
-      install_identity <= record_identity;
+    if (record_staged) begin
+      install_identity <= staged_identity;
     end
   end
 
+  // install_taken stays beside the pins, and install_moved carries it
+  // across to handshake_ctrl a cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
+      record_staged <= 1'b0;
       install_full  <= 1'b0;
+      install_taken <= 1'b0;
       install_moved <= 1'b0;
     end else begin
-      install_moved <= install_full & install_ready;
-      if (record_valid && record_ready) begin
+      record_staged <= record_valid & record_ready;
+      install_taken <= install_full & install_ready;
+      install_moved <= install_taken;
+      if (record_staged) begin
         install_full <= 1'b1;
       end else if (install_ready) begin
         install_full <= 1'b0;
@@ -166,7 +183,10 @@ module install_stage (
     end
   end
 
-  okm_held: assert property (@(posedge clk) disable iff (rst) install_full |-> $stable(record_okm))
+  okm_held: assert property (@(posedge clk) disable iff (rst) (record_staged || install_full) |-> $stable(record_okm))
     else $error("install_stage: OKM changed under a record in the output register");
+
+  record_taken: assert property (@(posedge clk) disable iff (rst) record_valid |-> record_ready)
+    else $error("install_stage: record offered while the previous one was still in the port");
 
 endmodule

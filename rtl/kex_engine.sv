@@ -594,7 +594,6 @@ module kex_engine #(
     .stage_read_tag          (stage_read_tag),
     .stage_read_data         (stage_read_data),
     .record_valid            (record_valid),
-    .record_ready            (record_ready),
     .record_identity         (record_identity),
     .install_moved           (install_moved),
     .event_replay            (event_replay),

@@ -51,9 +51,9 @@ module ladder_sequencer (
   // Cycles from the grant to each bank access
   localparam int READ_OFFSET         = 2;
   localparam int LOAD_WRITE_OFFSET   = 2;
-  localparam int ADDSUB_WRITE_OFFSET = 5;
+  localparam int ADDSUB_WRITE_OFFSET = 6;
   localparam int FIRST_DIGIT_OFFSET  = 5;
-  localparam int MULTIPLY_TAIL       = 1;
+  localparam int MULTIPLY_TAIL       = 3;
   localparam int FULL_DIGITS         = 32;
   localparam int SHORT_DIGITS        = 3;
 
@@ -579,6 +579,16 @@ module ladder_sequencer (
     queue_valid[0] |-> queue_count[0] > 7'(WRITE_LOOKUP))
     else $error("ladder_sequencer: multiply write missed the table");
 
+  // A multiply retires three cycles ahead of its bank write and an
+  // add-subtract two, which the lane checks, so each write has been booked
+  multiply_write_booked: assert property (@(posedge clk) disable iff (rst)
+    multiplier_retire_valid |-> (write_banks[READ_LOOKUP] & bank_of(multiplier_retire_tag[3:0])) != 4'b0000)
+    else $error("ladder_sequencer: multiply write not booked");
+
+  addsub_write_booked: assert property (@(posedge clk) disable iff (rst)
+    addsub_retire_valid |-> ($past(write_banks[READ_LOOKUP]) & bank_of(addsub_retire_tag[3:0])) != 4'b0000)
+    else $error("ladder_sequencer: add-subtract write not booked");
+
   addsub_write_free: assert property (@(posedge clk) disable iff (rst)
     book_addsub |-> write_banks[ADDSUB_WRITE_OFFSET - 1] == 4'b0000)
     else $error("ladder_sequencer: add-subtract write slot taken");
@@ -588,8 +598,9 @@ module ladder_sequencer (
   // --------------------------------------------------------------------------
 
   // The start port holds its fields until start_ready, so the starting
-  // loads take the context and the data from it. The last load writes two
-  // cycles after its grant, from the port, so start_ready follows then.
+  // loads take the context and the data from it. The last load takes its
+  // data from the port one cycle after its grant, so start_ready follows a
+  // cycle later.
   assign start_fire = start_valid && start_ready;
 
   always_ff @(posedge clk) begin

@@ -77,9 +77,12 @@ module session_scheduler #(
 
   logic [4:0] busy_count [LANES];
 
+  // Each lane's count is registered beside the lane and again in the
+  // scheduler, because the lanes' busy bits start up to two lanes away.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_load
     logic [15:0] busy;
     logic [4:0]  popcount;
+    logic [4:0]  lane_load;
 
     assign busy = lane_context_busy[16*lane +: 16];
 
@@ -92,9 +95,11 @@ module session_scheduler #(
 
     always_ff @(posedge clk) begin
       if (rst) begin
+        lane_load        <= '0;
         busy_count[lane] <= '0;
       end else begin
-        busy_count[lane] <= popcount;
+        lane_load        <= popcount;
+        busy_count[lane] <= lane_load;
       end
     end
 
@@ -189,10 +194,10 @@ module session_scheduler #(
   logic [LANES-1:0]      issue_lane;
   logic                  issue_now;
   logic                  start_taken;
-  logic                  settle_done;
+  logic [1:0]            settle_count;
 
-  // The registered choice shows a start two cycles late, so a new issue
-  // waits two cycles in SETTLE.
+  // The registered choice shows a start three cycles late, so a new issue
+  // waits three cycles in SETTLE.
   assign issue_now   = (issue_state == ISSUE_IDLE) & issue_candidate & context_found;
   assign keygen_pop  = issue_now & ~issue_shared;
   assign shared_pop  = issue_now & issue_shared;
@@ -212,7 +217,7 @@ module session_scheduler #(
       issue_state      <= ISSUE_IDLE;
       stage_valid      <= 1'b0;
       lane_start_valid <= '0;
-      settle_done      <= 1'b0;
+      settle_count     <= '0;
     end else begin
       case (issue_state)
         ISSUE_IDLE: begin
@@ -259,13 +264,13 @@ module session_scheduler #(
           if (start_taken) begin
             issue_state      <= SETTLE;
             lane_start_valid <= '0;
-            settle_done      <= 1'b0;
+            settle_count     <= '0;
           end
         end
 
         SETTLE: begin
-          settle_done <= 1'b1;
-          if (settle_done) begin
+          settle_count <= settle_count + 1'b1;
+          if (settle_count == 2'd2) begin
             issue_state <= ISSUE_IDLE;
           end
         end

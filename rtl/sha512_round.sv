@@ -12,7 +12,8 @@ module sha512_round (
   input  logic         start,
   output logic         busy,
   output logic         done,
-  output logic [447:0] state
+  output logic [447:0] state,
+  output logic [63:0]  state_h
 );
 
   // --------------------------------------------------------------------------
@@ -319,7 +320,8 @@ module sha512_round (
     end
   end
 
-  assign state = {g, f, e, d, c, b, a};
+  assign state   = {g, f, e, d, c, b, a};
+  assign state_h = h;
 
   // --------------------------------------------------------------------------
   // Assertions

@@ -75,6 +75,7 @@ module control_session_scheduler_tb;
   int unsigned finish_cycle [LANES][16];
   logic [15:0] busy_before [LANES];
   logic [15:0] busy_before_two [LANES];
+  logic [15:0] busy_before_three [LANES];
   int          job_length = 400;
 
   always @(posedge clk) begin
@@ -83,6 +84,7 @@ module control_session_scheduler_tb;
       busy = lane_context_busy[16*lane +: 16];
       busy_before[lane]     <= busy;
       busy_before_two[lane] <= busy_before[lane];
+      busy_before_three[lane] <= busy_before_two[lane];
       for (int context_number = 0; context_number < 16; context_number++) begin
         if (busy[context_number] && finish_cycle[lane][context_number] == cycle) begin
           busy[context_number] = 1'b0;
@@ -145,18 +147,18 @@ module control_session_scheduler_tb;
     end
   end
 
-  // Choice at issue: the least busy lane by the counts registered two cycles
-  // before, lowest first
+  // Choice at issue: the least busy lane by the counts registered three
+  // cycles before, lowest first
   always @(posedge clk) begin
     if (dut.issue_now) begin
       int best_lane;
       int best_count;
       best_lane  = 0;
-      best_count = $countones(busy_before_two[0]);
+      best_count = $countones(busy_before_three[0]);
       for (int lane = 1; lane < LANES; lane++) begin
-        if ($countones(busy_before_two[lane]) < best_count) begin
+        if ($countones(busy_before_three[lane]) < best_count) begin
           best_lane  = lane;
-          best_count = $countones(busy_before_two[lane]);
+          best_count = $countones(busy_before_three[lane]);
         end
       end
       if (int'(dut.chosen_lane) != best_lane || int'(dut.chosen_busy) != best_count) begin
@@ -196,9 +198,9 @@ module control_session_scheduler_tb;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst && lane_busy_count[5*lane +: 5] !== 5'($countones(busy_before[lane]))) begin
+      if (!rst && lane_busy_count[5*lane +: 5] !== 5'($countones(busy_before_two[lane]))) begin
         $display("cycle %0d: lane %0d busy count %0d, expected %0d", cycle, lane,
-                 lane_busy_count[5*lane +: 5], $countones(busy_before[lane]));
+                 lane_busy_count[5*lane +: 5], $countones(busy_before_two[lane]));
         errors++;
       end
     end
