@@ -66,6 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=contexts",
       "+test=replay",
       "+test=burst",
       "+test=malformed",

@@ -917,9 +917,12 @@ the lanes busy and prints two figures.
    ``FIGURE lanes N``                  LANES, read from the ID register
    ==================================  ===============================================================
 
-Their product must meet the bound of section 15.4. The bench has eight runs
-(workload, replay, burst, malformed, zero_secret, registers, resets and
-random_start), and all eight pass in sign-off's bench check at one lane. Cases
+Their product must meet the bound of section 15.4. The bench has nine runs
+(workload, contexts, replay, burst, malformed, zero_secret, registers, resets
+and random_start), and all nine pass in sign-off's bench check at three lanes,
+and with make bench at two and four. The contexts run starts seven sessions a
+lane at once and requires every output within 90,000 cycles for each job on
+the fullest lane, half the specification's bound. Cases
 that need far more cycles than the top-level bench allows, such as a replay
 after exactly 1,023 and 1,024 other nonces, run in the twelve unit benches,
 which the test command runs and which pass. The test

@@ -342,7 +342,7 @@ def main():
     kex_model.self_test(iterations=1)
     os.makedirs(OUT_DIR, exist_ok=True)
     scenarios = [
-        workload(sessions=15),
+        workload(sessions=21),
         replay(repeats=1030),
         burst(positions=(0, 1, 43, 47), total=64),
         malformed(),

@@ -128,9 +128,29 @@ module handshake_ctrl #(
   logic               draw_return;
   logic               secret_return;
 
-  assign check_return  = stage_read_valid & (stage_read_tag == 3'(CLIENT_CHECK));
-  assign draw_return   = stage_read_valid & (stage_read_tag == 3'(CLIENT_DRAW));
-  assign secret_return = stage_read_valid & (stage_read_tag == 3'(CLIENT_SECRET));
+  // Read return register, placed mid-die between the staging banks in the
+  // east and its readers in the west. Every reader samples it in the cycle
+  // of return_valid.
+  logic         return_valid;
+  logic [2:0]   return_tag;
+  logic [255:0] return_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= stage_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_tag  <= stage_read_tag;
+    return_data <= stage_read_data;
+  end
+
+  assign check_return  = return_valid & (return_tag == 3'(CLIENT_CHECK));
+  assign draw_return   = return_valid & (return_tag == 3'(CLIENT_DRAW));
+  assign secret_return = return_valid & (return_tag == 3'(CLIENT_SECRET));
 
   // ==========================================================================
   // Session slots
@@ -371,7 +391,7 @@ module handshake_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    check_word <= stage_read_data[63:0];
+    check_word <= return_data[63:0];
   end
 
   always_ff @(posedge clk) begin
@@ -416,7 +436,7 @@ module handshake_ctrl #(
     if (check_append && check_count == '0) begin
       check_head <= rx_slot;
     end else if (check_state == CHECK_WAIT && check_return && check_follow) begin
-      check_head <= stage_read_data[69:64];
+      check_head <= return_data[69:64];
     end
   end
 
@@ -537,7 +557,7 @@ module handshake_ctrl #(
     if (draw_append && draw_count == '0) begin
       draw_head <= nonce_result_session;
     end else if (draw_state == DRAW_WAIT && draw_return && draw_follow) begin
-      draw_head <= stage_read_data[5:0];
+      draw_head <= return_data[5:0];
     end
   end
 
@@ -743,10 +763,11 @@ module handshake_ctrl #(
 
   // S is read twice, once for the zero check and once into the hash unit.
   // The unit commits to a derivation in the cycle kd_valid rises and takes S
-  // two cycles later, so kd_valid rises with the grant of the second read and
-  // the word comes back in the take cycle. The read waits until th_ready
-  // shows the unit idle, and from DERIVE_LOCK on no transcript hash is
-  // offered, so nothing else can start it first.
+  // two cycles later. A read returns five cycles after its grant, so
+  // kd_valid rises in the third cycle of DERIVE_WAIT and the word comes back
+  // in the take cycle. The read waits until th_ready shows the unit idle,
+  // and from DERIVE_LOCK on no transcript hash is offered, so nothing else
+  // can start it first.
   typedef enum logic [2:0] {
     DERIVE_IDLE   = 3'd0,
     DERIVE_CHECK  = 3'd1,
@@ -764,14 +785,15 @@ module handshake_ctrl #(
   logic          derive_read_accept;
   logic [3:0]    secret_word_set;
   logic          secret_zero;
+  logic [1:0]    secret_delay;
 
   assign derive_take                  = (derive_state == DERIVE_IDLE) & derive_wait[derive_slot];
   assign stage_request[CLIENT_SECRET] = (derive_state == DERIVE_CHECK) | (derive_state == DERIVE_READ);
   assign derive_read_accept           = stage_grant[CLIENT_SECRET];
   assign reject_zero                  = (derive_state == DERIVE_REJECT);
   assign zero_session                 = kd_session;
-  assign kd_valid                     = ((derive_state == DERIVE_READ) & derive_read_accept) | (derive_state == DERIVE_WAIT);
-  assign kd_secret                    = stage_read_data;
+  assign kd_valid                     = (derive_state == DERIVE_WAIT) & (secret_delay == 2'd2);
+  assign kd_secret                    = return_data;
 
   // A pending OKM keeps the hash unit from a new derivation, so no claim is
   // made then and transcript hashes go on.
@@ -837,11 +859,19 @@ module handshake_ctrl #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (derive_state != DERIVE_WAIT) begin
+      secret_delay <= '0;
+    end else if (secret_delay != 2'd2) begin
+      secret_delay <= secret_delay + 2'd1;
+    end
+  end
+
   // Each 64-bit word of the returned row is reduced beside the banks, and
   // DERIVE_DECIDE joins the four flags in the cycle after the return.
   always_ff @(posedge clk) begin
     for (int word = 0; word < 4; word++) begin
-      secret_word_set[word] <= |stage_read_data[64*word +: 64];
+      secret_word_set[word] <= |return_data[64*word +: 64];
     end
   end
 
@@ -1001,58 +1031,81 @@ module handshake_ctrl #(
   // Staging requests
   // ==========================================================================
 
-  // install_stage takes a control request in the cycle it is made
-  assign stage_grant = stage_ready ? (stage_request & (~stage_request + 1'b1)) : '0;
-  assign stage_valid = |stage_request;
+  // The granted request is registered mid-die on its way to the banks in the
+  // east. install_stage takes a request in the cycle it arrives, so a grant
+  // needs no ready.
+  logic         request_write;
+  logic [6:0]   request_row;
+  logic [3:0]   request_mask;
+  logic [255:0] request_data;
+  logic [2:0]   request_tag;
+
+  assign stage_grant = stage_request & (~stage_request + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= |stage_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_write <= request_write;
+    stage_row   <= request_row;
+    stage_mask  <= request_mask;
+    stage_data  <= request_data;
+    stage_tag   <= request_tag;
+  end
 
   always_comb begin
     logic [63:0] word;
-    stage_write = 1'b1;
-    stage_mask  = 4'b0001;
-    stage_tag   = '0;
-    stage_row   = '0;
-    word        = word_data;
+    request_write = 1'b1;
+    request_mask  = 4'b0001;
+    request_tag   = '0;
+    request_row   = '0;
+    word          = word_data;
     if (stage_request[CLIENT_RX]) begin
-      stage_tag = 3'(CLIENT_RX);
+      request_tag = 3'(CLIENT_RX);
       if (u_request) begin
-        stage_row  = {rx_slot, 1'b1};
-        stage_mask = 4'b0001 << (beat_index - 4'd5);
-        word       = beat_data;
+        request_row  = {rx_slot, 1'b1};
+        request_mask = 4'b0001 << (beat_index - 4'd5);
+        word         = beat_data;
       end else if (fingerprint_request) begin
-        stage_row = {rx_slot, 1'b0};
-        word      = beat_fingerprint;
+        request_row = {rx_slot, 1'b0};
+        word        = beat_fingerprint;
       end else begin
-        stage_row  = {check_tail, 1'b0};
-        stage_mask = 4'b0010;
-        word       = 64'(rx_slot);
+        request_row  = {check_tail, 1'b0};
+        request_mask = 4'b0010;
+        word         = 64'(rx_slot);
       end
     end else if (stage_request[CLIENT_CHECK]) begin
-      stage_write = 1'b0;
-      stage_tag   = 3'(CLIENT_CHECK);
-      stage_row   = {check_head, 1'b0};
+      request_write = 1'b0;
+      request_tag   = 3'(CLIENT_CHECK);
+      request_row   = {check_head, 1'b0};
     end else if (stage_request[CLIENT_LINK]) begin
-      stage_tag = 3'(CLIENT_LINK);
-      stage_row = {draw_tail, 1'b0};
-      word      = 64'(nonce_result_session);
+      request_tag = 3'(CLIENT_LINK);
+      request_row = {draw_tail, 1'b0};
+      word        = 64'(nonce_result_session);
     end else if (stage_request[CLIENT_DRAW]) begin
-      stage_write = 1'b0;
-      stage_tag   = 3'(CLIENT_DRAW);
-      stage_row   = {draw_head, 1'b0};
+      request_write = 1'b0;
+      request_tag   = 3'(CLIENT_DRAW);
+      request_row   = {draw_head, 1'b0};
     end else if (stage_request[CLIENT_ENTROPY]) begin
-      stage_tag  = 3'(CLIENT_ENTROPY);
-      stage_row  = {draw_slot, 1'b0};
-      stage_mask = 4'b0001 << draw_word[1:0];
-      word       = clamped_word;
+      request_tag  = 3'(CLIENT_ENTROPY);
+      request_row  = {draw_slot, 1'b0};
+      request_mask = 4'b0001 << draw_word[1:0];
+      word         = clamped_word;
     end else if (stage_request[CLIENT_RESULT]) begin
-      stage_tag  = 3'(CLIENT_RESULT);
-      stage_row  = {result_session, 1'b1};
-      stage_mask = 4'hF;
+      request_tag  = 3'(CLIENT_RESULT);
+      request_row  = {result_session, 1'b1};
+      request_mask = 4'hF;
     end else begin
-      stage_write = 1'b0;
-      stage_tag   = 3'(CLIENT_SECRET);
-      stage_row   = {kd_session, 1'b1};
+      request_write = 1'b0;
+      request_tag   = 3'(CLIENT_SECRET);
+      request_row   = {kd_session, 1'b1};
     end
-    stage_data = stage_grant[CLIENT_RESULT] ? result_data : {4{word}};
+    request_data = stage_grant[CLIENT_RESULT] ? result_data : {4{word}};
   end
 
   // ==========================================================================
@@ -1082,12 +1135,15 @@ module handshake_ctrl #(
     else $error("handshake_ctrl: ServerHello sent out of turn");
 
   check_link: assert property (@(posedge clk) disable iff (rst)
-                               (check_state == CHECK_WAIT && check_return && check_follow) |-> slot_in_use[stage_read_data[69:64]])
+                               (check_state == CHECK_WAIT && check_return && check_follow) |-> slot_in_use[return_data[69:64]])
     else $error("handshake_ctrl: check list links to a free slot");
 
   draw_link: assert property (@(posedge clk) disable iff (rst)
-                              (draw_state == DRAW_WAIT && draw_return && draw_follow) |-> slot_in_use[stage_read_data[5:0]])
+                              (draw_state == DRAW_WAIT && draw_return && draw_follow) |-> slot_in_use[return_data[5:0]])
     else $error("handshake_ctrl: draw list links to a free slot");
+
+  request_taken: assert property (@(posedge clk) disable iff (rst) stage_valid |-> stage_ready)
+    else $error("handshake_ctrl: staging request not taken on arrival");
 
   okm_for_record: assert property (@(posedge clk) disable iff (rst) (record_state != RECORD_IDLE) |-> kd_done_valid)
     else $error("handshake_ctrl: install record without a pending key derivation");

@@ -98,34 +98,41 @@ module install_stage (
   // Read return
   // --------------------------------------------------------------------------
 
-  // The read word is valid only in the cycle after the macro read, and every
-  // reader registers it there.
+  // The macros drive only this register, which is placed beside them. It
+  // loads in every cycle, and the word is valid in the cycle of a read valid.
   logic       issued_read;
   logic       issued_control;
   logic [2:0] issued_tag;
+  logic       fetched_read;
+  logic       fetched_control;
+  logic [2:0] fetched_tag;
   logic       returned_read;
   logic       returned_control;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issued_read   <= 1'b0;
+      fetched_read  <= 1'b0;
       returned_read <= 1'b0;
     end else begin
       issued_read   <= access_valid & ~access_write;
-      returned_read <= issued_read;
+      fetched_read  <= issued_read;
+      returned_read <= fetched_read;
     end
   end
 
   always_ff @(posedge clk) begin
     issued_control   <= access_control;
     issued_tag       <= control_tag;
-    returned_control <= issued_control;
-    control_read_tag <= issued_tag;
+    fetched_control  <= issued_control;
+    fetched_tag      <= issued_tag;
+    returned_control <= fetched_control;
+    control_read_tag <= fetched_tag;
+    read_data        <= bank_read;
   end
 
   assign control_read_valid   = returned_read & returned_control;
   assign scheduler_read_valid = returned_read & ~returned_control;
-  assign read_data            = bank_read;
 
   // --------------------------------------------------------------------------
   // Install output register
