@@ -122,6 +122,9 @@ lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 # Lane tiles
 set tiles {}
 foreach region [$block getRegions] {
+  if {![string match lane_* [$region getName]]} {
+    continue
+  }
   foreach boundary [$region getBoundaries] {
     lappend tiles [box_um $boundary]
   }

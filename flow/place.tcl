@@ -85,7 +85,14 @@ foreach inst [$block getInsts] {
 set sites {}
 set pitch [expr {round($spare_pitch * $dbu)}]
 set column_step [expr {round(($spare_pitch * 0.75) * $dbu)}]
+# Only the lane fences; the register fences hold no spares.
+set lane_regions {}
 foreach region [$block getRegions] {
+  if {[string match lane_* [$region getName]]} {
+    lappend lane_regions $region
+  }
+}
+foreach region $lane_regions {
   set fence [lindex [$region getBoundaries] 0]
   lassign [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]] fx0 fy0 fx1 fy1
   set west $fx0
@@ -112,7 +119,7 @@ set lane_sites [llength $sites]
 
 # The centre lines of the cross between the lane tiles
 set lane_boxes {}
-foreach region [$block getRegions] {
+foreach region $lane_regions {
   lappend lane_boxes [box_of [lindex [$region getBoundaries] 0]]
 }
 set cross_x_min [tcl::mathfunc::min {*}[lmap box $lane_boxes {lindex $box 0}]]

@@ -74,6 +74,9 @@ proc join_fences {} {
   set block [ord::get_db_block]
   set fences {}
   foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
     set box [lindex [$region getBoundaries] 0]
     lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
   }

@@ -1,0 +1,119 @@
+.. ============================================================================
+.. three_lane_layout.rst : first layouts of the three-lane design
+.. ============================================================================
+
+==========================================
+Run record: first layouts at three lanes
+==========================================
+
+Layout run 12 took the revised RTL at LANES = 3 (commit 'Units at a third of
+their size, LANES = 3') through the flow with the floorplan of commit
+'Floorplan for three lanes: full-height bank columns, placement picture', at
+eight threads. Synthesis gave 94,567 cells, and the floorplan a core of
+388.9 x 194.7 um. The run is the first full pass at the new size, and it
+failed at the repair stage.
+
+1 Run 12
+========
+
+The flow's figures by stage are listed below, setup and hold in ps at SS on
+the flow's estimate of the wires up to global routing.
+
+.. table:: Layout run 12
+
+   ================  ========  =========  ======  ===================================
+   Stage             Setup     TNS        Hold    Other
+   ================  ========  =========  ======  ===================================
+   placement         +6.8      0          n/a     110,831 cells, 15.2% SLVT
+   clock tree        -125.2    -153,714   +1.1    latency 287 to 305 ps, skew 18 ps
+   global routing    -293.8    n/a        -2.8    overflow 1,194 tracks, 169 after
+                                                  repair
+   detailed routing  n/a       n/a        n/a     57 violations
+   repair (eco)      stopped   n/a        n/a     extraction refused 89 shorts
+   ================  ========  =========  ======  ===================================
+
+Setup at global routing failed on 3,030 endpoints. A timing report of the
+stage's database grouped them as follows (worst slack in ps).
+
+.. table:: Failing endpoints at global routing, run 12
+
+   ==================================================  =========  =======
+   Endpoints                                           Count      Worst
+   ==================================================  =========  =======
+   lane banks' write data (wd_in)                      2,706      -361.0
+   hash unit banks' write data                         59         -284.7
+   install_data outputs and the install register       216        -265.1
+   install_valid                                       1          -195.3
+   handshake control, scheduler, nonce filter,         about 20   -167.5
+   install staging control
+   multiplier total register                           2          -94.0
+   ==================================================  =========  =======
+
+The revision had removed the registers in front of the SRAM write data, so the
+lane's write data ran from the multiplier's reduction, the add-subtract or the
+start port through a select to four macros up to 140 um away, against an SRAM
+clock hung about 50 ps early and a 50 ps setup. The install keys ran from the
+hash unit's engine registers in the west to the install register beside the
+east pins, about 300 um, in one cycle, and several control signals crossed the
+die in one cycle too. The multiplier's final fold and carry-propagate addition
+in one cycle missed as the review had predicted (kex_engine: Design Review,
+section 4, row 24).
+
+The overflow at global routing and all 57 router violations (49 shorts) lie at
+the three bank columns' pin edges and along the core's south edge under the
+columns. Lane 1's and lane 2's bank columns stand back to back, a 66.5 um wall
+that the traffic of lane 2 and of the east zone can cross only on M6, because
+the macros block M1 to M4 and M5 and M7 run vertically.
+
+2 Fixes for the next runs
+=========================
+
+The RTL fixes, each measured in synthesis before the next run:
+
+- the lane's write-data register back, beside the macros, with the final
+  fold and the addition in two stages, so a multiply takes 39 cycles, the
+  bound;
+- a register at every hash unit SRAM input (384 write-data flops that load on
+  every cycle);
+- the install keys moved east in two registered steps, the lane result
+  registered in the handshake control, and the cross-die control signals
+  registered.
+
+Two floorplan changes were tried on run 12's netlist through the clock tree
+and a global route, and both were dropped: mirroring lane 2 so that its
+channel lies beside lane 1's banks put lane 2's bank wall between the east
+zone and the scheduler and install cells placed there (32,371 tracks of
+overflow), and a 4 um keep-out at the pin edges with a passage through each
+column tripled the overflow at the pin edges (290 tracks against 168).
+
+3 Run 13
+========
+
+Run 13 took the RTL with the registers above (commit 'Registers at the SRAM
+inputs and on cross-die paths') through the same floorplan, at six threads up
+to routing and eight for the repair stage.
+
+.. table:: Layout run 13
+
+   ================  ========  =========  ======  ===================================
+   Stage             Setup     TNS        Hold    Other
+   ================  ========  =========  ======  ===================================
+   synthesis         met       n/a        n/a     97,568 cells
+   placement         +1.2      0          n/a     116,622 cells, 9.5% SLVT
+   clock tree        +2.7      0          +10.0   latency 291 to 306 ps, skew 15 ps
+   global routing    -271.2    -20,824    -0.7    overflow 1,301 tracks after repair
+   detailed routing  n/a       n/a        n/a     0 violations
+   repair (eco)      -379.0    -46,775    +5.8    extracted parasitics
+   ================  ========  =========  ======  ===================================
+
+The router ended with no violation, so the pin-edge shorts of run 12 came from
+run 12's wiring and not from the floorplan alone, though the global router
+still counted 1,301 tracks of overflow. On extracted parasitics the worst
+groups were the install_data outputs (-379.0 ps, 353 endpoints), whose
+registers the placer had put about 285 um from the east pins; the install
+banks' read data, which drove five far-apart loads (the scheduler's start
+words, the handshake control's checks and the hash unit's S) straight from
+the macro pins, 120 fF and about 720 ps of wire (-350.1 ps); the lanes' write
+registers loading the scheduler's start words from up to 170 um away
+(-311.9 ps); and the lane results on their way to the install banks
+(-187.2 ps). Every one of them crosses most of the die in a cycle.
