@@ -234,9 +234,10 @@ count was set again from the synthesized cells (Run record: where the cells
 go at four lanes). Two reviews worked cases through the revised sections of
 the specification and the requirements, with the budgets recomputed. The
 first reviewer's report was cut off after its third finding, and a second
-reviewer was then told those three and asked for the others. Two rows come
-from integration and from the hash unit's testbench. The findings are listed
-below.
+reviewer was then told those three and asked for the others. Rows 30 and 31
+come from integration and from the hash unit's testbench, and rows 32 to 37
+are findings on the design as it had landed before the revision. The
+findings are listed below.
 
 .. table:: Findings on the revised units
 
@@ -310,6 +311,38 @@ below.
    |     | active, the held copy that opens its     |          |                                        |                                          |                            |
    |     | clock gate is one cycle late after a     |          |                                        |                                          |                            |
    |     | request is taken from idle.              |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 32  | Found on the landed design: the README's | low      | A placement picture with the grid      | The README's pictures                    | Fixed. The README shows    |
+   |     | layout picture shows mostly the power    |          | hidden, the macros and fences outlined |                                          | both.                      |
+   |     | mesh, so no macro, unit or lane can be   |          | and each unit's cells in its own       |                                          |                            |
+   |     | told apart.                              |          | colour (make placement-picture),       |                                          |                            |
+   |     |                                          |          | beside the routed one.                 |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 33  | Found on the landed design: placed and   | medium   | The placement target keeps 5% of the   | Placed timing of each layout run (runs/) | Open: the last layout      |
+   |     | synthesized figures move by about 40 ps  |          | period (37 ps). Synthesis's own        |                                          | placed at +11.8 ps and     |
+   |     | with small netlist changes, so a         |          | estimate is read with the same margin. |                                          | missed after routing (Run  |
+   |     | placement that just meets the clock can  |          |                                        |                                          | record: first layouts at   |
+   |     | miss later.                              |          |                                        |                                          | three lanes).              |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 34  | Found on the landed design: the AHB-Lite | low      | One shared bench file holds them for   | make bench, check-reset, check-scan      | Fixed.                     |
+   |     | master tasks and clocks were written     |          | the top-level, reset and scan benches. |                                          |                            |
+   |     | three times in the benches.              |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 35  | Found on the landed design: the clock    | low      | None yet: the shared procedure loads   | check-clocks                             | Open.                      |
+   |     | check reads the cell Liberty with a loop |          | both corners and a database, and the   |                                          |                            |
+   |     | of its own instead of a shared           |          | check needs one corner and a DEF; a    |                                          |                            |
+   |     | procedure.                               |          | shared one-corner procedure is needed. |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 36  | Found on the landed design: the input    | low      | The lane and the hash unit no longer   | make bench, hash_unit_tb with the gate   | Fixed.                     |
+   |     | valids were ORed twice into the clock-   |          | put their input valids into active;    | model                                    |                            |
+   |     | gate enables, once in the units' active  |          | the top level ORs them once (row 31    |                                          |                            |
+   |     | and once in the top level.               |          | for the hash unit's held copy).        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 37  | Found on the landed design: a mutant     | medium   | The bench checks the spread of jobs    | make bench BENCH_LANES=2 (in the unit    | Fixed: three lane-choice   |
+   |     | that breaks the lane choice survived     |          | over the lanes against the scheduler's | run), sign-off's mutants                 | mutants fail at two lanes; |
+   |     | because the bench ran one lane.          |          | rule, and runs at 2 and 4 lanes as     |                                          | a tie-order mutant         |
+   |     |                                          |          | well as the default 3.                 |                                          | survives at two lanes and  |
+   |     |                                          |          |                                        |                                          | fails at four.             |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 
 

@@ -235,28 +235,28 @@ clear).
 
 .. table:: Register map
 
-   =======  ==============  ======  ============  ===============================================
-   Offset   Name            Access  Reset         Content
-   =======  ==============  ======  ============  ===============================================
-   0x000    ID              RO      see below     [7:0] LANES, [15:8] contexts per lane (16),
-                                                  [23:16] session slots (64), [31:24] 0x01
-   0x004    CONTROL         RW      0x0000_0000   [0] ENABLE: accept ClientHellos
-   0x008    STATUS          RO/W1C  0x0000_0000   [0] BUSY (RO): a slot is in use;
-                                                  [8] MALFORMED (W1C); [9] ZERO_SECRET (W1C);
-                                                  [10] REPLAY (W1C, revision B0 only, 0 in A0);
-                                                  other bits read 0
-   0x00C    IRQ_ENABLE      RW      0x0000_0000   [15:8] interrupt enables for STATUS[15:8]
-   0x010    REPLAY_COUNT    RO      0             replayed ClientHellos rejected, wraps
-   0x014    MALFORMED_COUNT RO      0             malformed ClientHellos rejected, wraps
-   0x018    INSTALL_COUNT   RO      0             records installed, wraps
-   0x01C    SESSIONS        RO      0             [6:0] session slots in use
-   0x020    LANE_STATUS0    RO      0             busy contexts of lanes 0 to 3, in
-                                                  [4:0], [12:8], [20:16], [28:24]
-   0x024    LANE_STATUS1    RO      0             [4:0] busy contexts of lane 4
-   0x030    HKDF_SALT0      RW      0             salt bytes 0 to 3, byte 0 in [7:0]
-   ...      ...             RW      0             HKDF_SALTn holds bytes 4n to 4n+3
-   0x05C    HKDF_SALT11     RW      0             salt bytes 44 to 47
-   =======  ==============  ======  ============  ===============================================
+   =======  ================  ======  ============  ===============================================
+   Offset   Name              Access  Reset         Content
+   =======  ================  ======  ============  ===============================================
+   0x000    ID                RO      see below     [7:0] LANES, [15:8] contexts per lane (16),
+                                                    [23:16] session slots (64), [31:24] 0x01
+   0x004    CONTROL           RW      0x0000_0000   [0] ENABLE: accept ClientHellos
+   0x008    STATUS            RO/W1C  0x0000_0000   [0] BUSY (RO): a slot is in use;
+                                                    [8] MALFORMED (W1C); [9] ZERO_SECRET (W1C);
+                                                    [10] REPLAY (W1C, revision B0 only, 0 in A0);
+                                                    other bits read 0
+   0x00C    IRQ_ENABLE        RW      0x0000_0000   [15:8] interrupt enables for STATUS[15:8]
+   0x010    REPLAY_COUNT      RO      0             replayed ClientHellos rejected, wraps
+   0x014    MALFORMED_COUNT   RO      0             malformed ClientHellos rejected, wraps
+   0x018    INSTALL_COUNT     RO      0             records installed, wraps
+   0x01C    SESSIONS          RO      0             [6:0] session slots in use
+   0x020    LANE_STATUS0      RO      0             busy contexts of lanes 0 to 3, in
+                                                    [4:0], [12:8], [20:16], [28:24]
+   0x024    LANE_STATUS1      RO      0             [4:0] busy contexts of lane 4
+   0x030    HKDF_SALT0        RW      0             salt bytes 0 to 3, byte 0 in [7:0]
+   ...      ...               RW      0             HKDF_SALTn holds bytes 4n to 4n+3
+   0x05C    HKDF_SALT11       RW      0             salt bytes 44 to 47
+   =======  ================  ======  ============  ===============================================
 
 Fields of absent lanes read 0. In revision B0, STATUS.REPLAY is set by the
 same event that counts REPLAY_COUNT. A sticky STATUS flag is set by its event and

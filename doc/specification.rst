@@ -545,7 +545,7 @@ or the logic that drives it. The placement by unit is listed below.
                                                                                      R0 for 1
    nonce banks          one column of four, 20 um from the west edge, facing west    R0
                         onto the stream strip
-   transcript banks     one column of four, back to back with the nonce banks,      MY
+   transcript banks     one column of four, back to back with the nonce banks,       MY
                         facing east onto the hash channel
    state banks          two at the top of the west zone, east of the hash channel    R0
    install banks        a stack of four at the middle of the east zone               MY

@@ -261,52 +261,6 @@ foreach lane [lsort -integer [array names members]] {
 }
 
 # ----------------------------------------------------------------------------
-# Register fences
-# ----------------------------------------------------------------------------
-
-# Registers at the ends of the die's long transfers are held in their zone,
-# since the placer otherwise pulls them towards the far end of their input
-# and the port or the next stage then misses the cycle. The fences are
-# exclusive, as the lanes' are, because the placer keeps only those.
-set zone_boxes [dict create \
-  east  [list [expr {$core_x + $core_width - $east_zone_width}] $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
-  strip [list [expr {[tile_x 1] - $scheduler_width}] $core_y [tile_x 1] [expr {$core_y + $core_height}]]]
-
-dict for {name fence} $register_fences {
-  lassign [dict get $zone_boxes [dict get $fence zone]] x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst [$block getInsts] {
-    set name_of [$inst getName]
-    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    set wanted 0
-    foreach pattern [dict get $fence cells] {
-      if {[string match $pattern $name_of]} {
-        set wanted 1
-      }
-    }
-    foreach pattern [dict get $fence except] {
-      if {[string match $pattern $name_of]} {
-        set wanted 0
-      }
-    }
-    if {$wanted} {
-      $group addInst $inst
-    }
-  }
-  set count [llength [$group getInsts]]
-  puts "floorplan: fence $name holds $count cells in the [dict get $fence zone] zone"
-  if {$count == 0} {
-    error "floorplan: fence $name matches no cell"
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -57,6 +57,28 @@ puts "place: $swapped flops swapped for scan flops"
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 global_placement -density $place_density -timing_driven -routability_driven
 
+# The install port's registers go beside the east pins. The placer pulls
+# them towards their 448-bit input from the middle of the die, and the port
+# budget then fails; detailed placement legalizes them where they are put.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set east_x [expr {[$core xMax] - round($east_zone_width / 2 * $dbu)}]
+set pinned 0
+foreach inst [$block getInsts] {
+  foreach pattern $east_pinned {
+    if {[string match $pattern [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation $east_x $y
+      incr pinned
+      break
+    }
+  }
+}
+puts "place: $pinned install port registers moved beside the east pins"
+if {$pinned == 0} {
+  error "place: no install port register found"
+}
+
 # Every port gets a buffer of its own, so that the outside sees one known
 # load or driver.
 buffer_ports

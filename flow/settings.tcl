@@ -59,7 +59,7 @@ set die_margin        2.16
 # with a fifth to spare for repair and spares.
 set east_zone_width   25.0
 set south_strip       15.0
-set scheduler_width   24.0
+set scheduler_width   12.0
 set lane_channel_min  36.0
 set macro_gap         1.0
 
@@ -84,12 +84,14 @@ set macro_roles {
 }
 set scheduler_pattern {^u_session_scheduler[./]}
 
-# Cells fenced into a zone, by instance name: install staging beside the east
-# pins and banks. The middle stages of the transfers between the west and
-# east zones (keys, staging reads and writes) stay free, so that the placer
-# puts each between its two ends.
-set register_fences {
-  install_stage {zone east cells {u_install_stage.*} except {u_install_stage.staged_* u_install_stage.record_staged*}}
+# The install port's registers, moved beside the east pins after global
+# placement
+set east_pinned {
+  u_install_stage.install_okm*
+  u_install_stage.install_identity*
+  u_install_stage.install_full*
+  u_install_stage.install_taken*
+  u_install_stage.install_moved*
 }
 
 # Port sides. The south ports stand under the west zone.

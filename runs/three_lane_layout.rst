@@ -117,3 +117,31 @@ the macro pins, 120 fF and about 720 ps of wire (-350.1 ps); the lanes' write
 registers loading the scheduler's start words from up to 170 um away
 (-311.9 ps); and the lane results on their way to the install banks
 (-187.2 ps). Every one of them crosses most of the die in a cycle.
+
+4 Run 14: register fences
+=========================
+
+Run 14 took the RTL of commit 'Staging reads registered beside the banks;
+bench run for full lanes' (100,474 cells in synthesis) and tried to hold the
+ends of the long transfers in their zones by placement fences.
+
+.. table:: Fence trials of run 14
+
+   =========================================  ===========  ==========================================
+   Fences                                     Placement    Result
+   =========================================  ===========  ==========================================
+   install port registers (inclusive, east),  failed       923 cells could not be legalized, mostly
+   middle stages (inclusive, 24 um strip)                  the keys' middle stage
+   install staging (exclusive, east), middle  -977.5 ps    a 24 um strip fence cost up to 1.4 ns
+   stages (exclusive, strip)
+   install staging (exclusive, east)          +11.8 ps     clock tree and global routing failed
+   =========================================  ===========  ==========================================
+
+With install staging alone fenced into the east zone, placement met setup, but
+the clock tree builder made 5,845 buffers, 4,617 of them for one sink each,
+with 795,558 um of clock wire against 53,753 in run 13 and 123.5 ps of skew,
+and global routing then found 39% of the die above capacity and stopped. The
+tree's buffers join no fence, and the builder could not cluster the sinks
+inside the exclusive east fence. The cause was not traced further. The fences
+were dropped, and run 15 moves only the install port's registers beside the
+east pins after global placement, for detailed placement to legalize there.
