@@ -35,6 +35,9 @@ records, not here.
    10   M8 and M9 straps 5.4 um      eco       -3.6     -70.5      +5.2        22        0       334 x 167       signoff.rst
    11   M9 straps 5.4 um, bumps      eco       +20.4    0          +5.9        32        0       334 x 167       signoff.rst
         centred
+   12   three lanes, first pass      route     -293.8   n/a        -2.8        169       57      389 x 195       three_lane_layout.rst
+   13   SRAM input registers         eco       -379.0   -46,775    +5.8        1,301     0       389 x 195       three_lane_layout.rst
+   14   register fences              route     n/a      n/a        n/a         failed    n/a     395 x 198       three_lane_layout.rst
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 1 was made on an earlier version of the flow scripts and is not
@@ -58,9 +61,16 @@ read before the next run replaced its logs. Run 7 is given after its repair
 stage was rerun with the constraints read again on the extracted
 parasitics (+7.5 ps before). Run 9 was judged by a whole sign-off run
 that stopped at its IR drop (signoff.rst); a rerun that only renamed its
-gate delay nets gave the same figures. Runs 10 to 12 change the power grid
+gate delay nets gave the same figures. Runs 10 and 11 change the power grid
 alone. Run 11 is the layout of the whole sign-off run in signoff.rst. Its
 list of IR feed points was written before the power grid stage kept the
 points to the drawn extent of the M9 straps, which the generator trims past
 the last M8 strap. The committed list, 133 VDD points shorter, comes from
 the CI run of a clean checkout of the same flow.
+
+Runs 12 to 14 are the first layouts at three lanes, on the revised RTL
+(cell_budget.rst). Run 12 stopped at its repair stage, because extraction
+refused the router's 57 violations. Run 13's overflow is the global
+router's count after repair; its detailed routing ended clean. Run 14's
+global routing stopped after a degenerate clock tree, so its later figures
+do not exist.

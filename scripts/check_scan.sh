@@ -113,7 +113,6 @@ done
   ls rtl/macro_models/*.sv
   echo "$netlist"
   echo "$SCAN_DIR/scan_cell_probe.sv"
-  echo tb/bench_host.sv
   echo tb/scan_flush_tb.sv
 } > "$SCAN_DIR/files.f"
 

@@ -34,20 +34,19 @@ module scan_flush_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  // Shift runs at 200 MHz on both clocks, in phase. No chain crosses
-  // between the clocks, so the order of their edges within a time step does
-  // not matter.
+  // Shift runs at 200 MHz on both clocks, in phase
   logic clk_core;
   logic clk_fab;
 
-  bench_clocks #(
-    .CORE_PERIOD_NS (PERIOD_NS),
-    .FAB_PERIOD_NS  (PERIOD_NS),
-    .FAB_DELAY_NS   (0.0)
-  ) u_clocks (
-    .clk_core (clk_core),
-    .clk_fab  (clk_fab)
-  );
+  initial begin
+    clk_core = 1'b0;
+    clk_fab  = 1'b0;
+    forever begin
+      #(PERIOD_NS / 2.0);
+      clk_core = ~clk_core;
+      clk_fab  = ~clk_fab;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Device under test

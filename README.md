@@ -8,76 +8,73 @@ hashes the transcript with SHA-384, derives the traffic keys with HKDF and
 installs them into the NIC's connection table over a 512-bit port. A host
 programs it over AHB-Lite. It is one flat block in ASAP7, clocked at 1.35 GHz.
 
-![kex_engine after detailed routing, one lane](runs/routed_run11.png)
+![kex_engine after placement, three lanes, units coloured](runs/placed_run15.png)
 
-The picture shows layout run 11 of runs/runs.rst after detailed routing: the
-hash, nonce-filter and control zone in the west, the lane tile with its two
-facing bank columns in the centre and install staging at the east edge.
+The picture shows layout run 15 of runs/runs.rst after placement, with the
+power grid hidden and each unit's cells in its own colour: the nonce and
+transcript bank columns, the hash unit and the handshake control in the west,
+the three lane tiles (each a full-height column of four banks beside its
+channel) with the scheduler strip between lanes 0 and 1, and install staging
+at the east edge. The routed layout of the same run is in
+runs/routed_run15.png.
 
-**The design is not signed off.** The whole sign-off run on layout run 11
-ended SIGNOFF FAIL: 26 checks passed, the port skew of two port registers
-failed sign-off's clocks check, and the static IR drop is open
-(runs/signoff.rst). signoff/pending lists each miss with its figure.
+**The design is not signed off.** The units were revised to a third of their
+size this time, and LANES is 3. The last layout, run 15, routes with no
+router violation but misses setup by 78.1 ps on extracted parasitics, on
+paths that cross the die in one cycle. No whole sign-off run has been made
+on the three-lane design; the last one, on the one-lane layout of run 11,
+is in runs/signoff.rst. signoff/pending lists each miss with its figure.
 
 ## Targets and results
 
-The table gives the specification's targets against the measured figures,
-from layout run 11 (runs/runs.rst) and the whole sign-off run on it
-(runs/signoff.rst). Layout run 11 was made by the flow of commit 'Power
-grid: dense M9 mesh and bumps centred on the core', and a clean checkout of
-commit 'Power grid script back among the layout stages' inputs; feed points
-on drawn straps' rebuilt it in CI with the same figures. The bench and
-coverage figures are those of the RTL of the freeze. Power on the workload
-is 115.3 mW at TT.
+The table gives the specification's targets against the measured figures of
+layout run 15 (runs/runs.rst, runs/three_lane_layout.rst), made by the flow
+of commit 'Install port registers moved beside the east pins after
+placement' at eight threads, and of the bench and synthesis of that commit's
+RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, clk_core 740.7 ps at SS, 0.63 V, 100 C | met | met, +26.2 ps | whole sign-off run, layout run 11 |
-| Hold at SS and FF, both modes | met | met, +4.1 ps at FF | whole sign-off run, layout run 11 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met | whole sign-off run, layout run 11 |
-| Port skew (sign-off's clocks check) | within 5% of the period | 42.7 ps on 2 of 1,098 port registers, against 37.0 | whole sign-off run, layout run 11 |
-| Static IR drop | 3% a rail | VSS 5.6%; VDD not measured (17.4% on run 9) | whole sign-off runs, runs/signoff.rst |
-| Router and sign-off routing violations | 0 | router 0; sign-off's routing check met | layout run 11 |
-| DRC, LVS | no error beyond a stock block's | DRC met (no marker beyond the stock rules); LVS met | whole sign-off run, layout run 11 |
-| Placed cells | about 84,000 | 124,188 at one lane (112,792 after placement) | whole sign-off run, layout run 11 |
-| SRAM macros | 30 at four lanes | 18 at one lane | floorplan |
-| Multiplier lanes | 4 planned, 2 to 5 accepted | 1 (see below) | runs/trial_synthesis.rst |
-| Handshake throughput | cycles x lanes at most 180,000 | 167,849 x 1 | bench run workload |
-| Starting utilization | 57% | 57.0% | check-floorplan, layout run 11 |
-| Outline | 1:2 | 333.4 x 166.6 um core (2.000) | check-floorplan, layout run 11 |
-| SLVT share | at most 28% | 7.3% | check-floorplan, layout run 11 |
-| Spare cells | about 2%, a group within 15 um | 2.1%, every cell within 15 um | check-floorplan, layout run 11 |
-| Scan chains | 16, none crossing domains | 15 on clk_core (1,391 to 1,392), 1 on clk_fab (98) | check-floorplan and check-scan, layout run 11 |
-| Clock skew budget | 30 ps | 79.6 ps at SS, 72.7 ps at FF | check-clocks, layout run 11 |
-| Bench, coverage, mutants | sign-off's bars | pass; 99.1% lines, 97.2% branches, 29 of 30 and 17 of 20 mutants | whole sign-off run |
-
-The first synthesis at four lanes gave 223,000 cells, about 40,000 a lane, so
-two lanes come to about 140,000 cells, above the 110,000 that sign-off can run
-on this machine. LANES is 1 for that reason, as the specification allows, and
-the throughput goal scales with it. Bringing the lane to the plan's size is
-open work (runs/trial_synthesis.rst).
+| Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity: four synthesize to 121,438 cells | runs/cell_budget.rst |
+| SRAM macros | 30 at four lanes | 26 at three lanes | floorplan |
+| Synthesized cells | at most about 110,000 for sign-off | 100,474 | synthesis, run 15 |
+| Placed cells | about 84,000 | 115,685 after placement, 134,480 after routing and repair, taps and fill excluded | layout run 15 |
+| Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload |
+| Setup, clk_core 740.7 ps at SS | met | -78.1 ps (TNS -2,920 ps) on extracted parasitics after the repair stage; +12.5 ps after placement | layout run 15 |
+| Hold at SS and FF | met | +6.6 ps at SS after the repair stage | layout run 15 |
+| Router violations | 0 | 0 | layout run 15 |
+| Starting utilization | 57% | 57.0% | check-floorplan, run 15 |
+| Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | check-floorplan, run 15 |
+| SLVT share | at most 28% | 6.6% | check-floorplan, run 15 |
+| Spare cells | about 2%, a group within 15 um | 3,000 cells, 2.6%, every cell within 15 um | check-floorplan, run 15 |
+| Scan chains | 16, none crossing domains | 15 on clk_core (1,368 to 1,369 flops), 1 on clk_fab (98), all flushed | check-floorplan and check-scan, run 15 |
+| Equivalence | the final netlist equal to the RTL | equal | equiv-final, run 15 |
+| Static IR drop | 3% a rail | not measured at three lanes (one lane: VSS 5.6%) | runs/signoff.rst |
+| Clock skew budget | 30 ps | not measured at three lanes (one lane: 79.6 ps at SS) | runs/timing_closure.rst |
 
 ## RTL freeze
 
-The RTL (rtl/) is frozen as it stands since commit 'Rename the layout
-procedures file and reword three comments', at LANES = 1. From here on an RTL
-change needs a reason from a report, a review or a failing test, and the
-change and its reason are recorded in its commit. The outline is fixed with
-it: a core of 333.4 um by 166.6 um in a die of 337.7 um by 170.9 um.
+The freeze of the one-lane RTL was lifted for the revision of the units and
+the return to several lanes (runs/cell_budget.rst). The revised RTL is not
+frozen yet, because the setup misses of layout run 15 lie on paths that
+cross the die in one cycle and need register stages, and the outline will
+join the locked limits when it is frozen.
 
 ## Status
 
 Closed: the specification, the review table and the integration notes
 (doc/), two Murphi protocol models, the reference model, the whole RTL at
-full size, twelve unit benches, the top-level bench with eight runs,
+full size and three lanes, twelve unit benches, the top-level bench with
+nine runs at three lanes (and at two and four with make bench BENCH_LANES=N),
 constraints for the modes func and shift, and a flow that takes the design
 to GDS with scan, spare cells, the M7 track reservation, the power grid, a
 repair stage on extracted parasitics and the hand-off views (GDS, LEF,
 Liberty for SS, FF and TT, netlist, SPEF and SDC).
 
-Open: the items of signoff/pending (the static IR drop, the port skew of two
-port registers, the lane count, the placed cell and macro counts, the clock
-skew budget and one SRAM clocked after the registers' mean), and the
+Open: the items of signoff/pending (setup on the three-lane layout, the lane
+and macro counts, the placed cell count, the static IR drop, port skew, the
+clock skew budget and the SRAM clock offset, the last four not yet measured
+at three lanes), a whole sign-off run of the three-lane design, and the
 metal-only respin (revision B0).
 
 ## Building and testing
@@ -90,7 +87,8 @@ part of the repository.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks and the unit benches beside the flow at full size through the finish stage, the early sign-off run, equivalence of the synthesized and the final netlists, and the floorplan, bump, reset and scan checks |
-| `make bench` | every bench run on the RTL in Verilator |
+| `make bench` | every bench run on the RTL in Verilator (`BENCH_LANES=N` at another lane count) |
+| `make placement-picture` | the placement picture with each unit's cells in its own colour |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `make place`, `make route`, `make eco`, `make finish` | the flow up to a stage |
 | `make gds`, `make views` | the GDS, and the LEF, Liberty, netlist, SPEF and SDC views |
@@ -108,4 +106,5 @@ CI runs `.ci/run`, which installs what it uses and runs `make test`.
 - doc/integration.rst: integration notes and hand-off views
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of layout runs and a record of each run that decided
-  something
+  something, among them the cells by module before and after the revision
+  (cell_budget.rst) and the three-lane layouts (three_lane_layout.rst)
