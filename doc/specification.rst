@@ -685,16 +685,19 @@ The flow's own timing at SS is listed below. The flow reads the SRAMs'
 typical view at both corners, so these figures are estimates, and none has
 been judged by sign-off.
 
-.. table:: Flow timing at SS, one lane
+.. table:: Flow timing at SS, three lanes
 
    ===================  ===========  ===========
    Stage                Layout run   Setup slack
    ===================  ===========  ===========
-   placement            2            +12.6 ps
-   placement            3            -3.4 ps
-   clock tree           3            +0.5 ps
-   global routing       3            -0.7 ps
+   placement            15           +12.5 ps
+   clock tree           15           -86.9 ps
+   global routing       15           -160.2 ps
+   repair (extracted)   15           -78.1 ps
    ===================  ===========  ===========
+
+The misses of run 15 lie on paths that cross the die in one cycle
+(Run record: first layouts at three lanes, section 5).
 
 15.2 Interfaces
 ---------------
@@ -719,10 +722,11 @@ uncertainty and flop delays. Port registers therefore sit beside their pins.
 
 Static IR drop is held within 3% of the supply on each rail, 18.9 mV at
 0.63 V. This block is one level, so the whole limit is its own. The SRAMs are
-taken at 1.5 mW for each 64x256 and 0.8 mW for each other macro. At one lane
-this is 6 x 1.5 + 12 x 0.8 = 18.6 mW, or 29.5 mA at 0.63 V. The standard-cell
-power is to be taken from the activity of the workload run. No power or IR
-drop analysis has been run yet.
+taken at 1.5 mW for each 64x256 and 0.8 mW for each other macro. At three
+lanes this is 14 x 1.5 + 12 x 0.8 = 30.6 mW, or 48.6 mA at 0.63 V. The
+standard-cell power is taken from the activity of the workload run. At one
+lane sign-off read 115.3 mW and a static drop of 5.6% on VSS (Run record:
+whole sign-off runs); the three-lane design has not been analysed yet.
 
 15.4 Throughput
 ---------------

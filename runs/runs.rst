@@ -38,6 +38,7 @@ records, not here.
    12   three lanes, first pass      route     -293.8   n/a        -2.8        169       57      389 x 195       three_lane_layout.rst
    13   SRAM input registers         eco       -379.0   -46,775    +5.8        1,301     0       389 x 195       three_lane_layout.rst
    14   register fences              route     n/a      n/a        n/a         failed    n/a     395 x 198       three_lane_layout.rst
+   15   install port registers east  eco       -78.1    -2,920     +6.6        102       0       395 x 198       three_lane_layout.rst
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 1 was made on an earlier version of the flow scripts and is not

@@ -145,3 +145,34 @@ tree's buffers join no fence, and the builder could not cluster the sinks
 inside the exclusive east fence. The cause was not traced further. The fences
 were dropped, and run 15 moves only the install port's registers beside the
 east pins after global placement, for detailed placement to legalize there.
+
+5 Run 15
+========
+
+Run 15 took the same RTL with the install port's registers moved beside the
+east pins after global placement and no register fence (commit 'Install port
+registers moved beside the east pins after placement'), at eight threads.
+
+.. table:: Layout run 15
+
+   ================  ========  =========  ======  ===================================
+   Stage             Setup     TNS        Hold    Other
+   ================  ========  =========  ======  ===================================
+   synthesis         met       n/a        n/a     100,474 cells
+   placement         +12.5     0          n/a     115,685 cells, 6.6% SLVT
+   clock tree        -86.9     -706       +9.8    latency 312 to 327 ps, skew 15 ps
+   global routing    -160.2    -2,981     -26.2   overflow 102 tracks after repair
+   detailed routing  n/a       n/a        n/a     0 violations
+   repair (eco)      -78.1     -2,920     +6.6    extracted parasitics
+   ================  ========  =========  ======  ===================================
+
+The worst groups on extracted parasitics after the repair stage (worst slack
+in ps) are the install keys' last step into the port register (-78.1), the
+registered lane result (-70.5), the install_data outputs (-70.3), the
+scheduler's start words (-69.5), the install banks' write data (-56.4),
+install_valid (-53.7) and the scheduler's lane counts (-53.3). The handshake
+control is placed in the west zone and install staging in the east, so its
+registered results and requests still cross about 250 um in a cycle. These
+are the next closure work. The project's checks on run 15: check-floorplan
+30 of 30, equiv-final equal, check-scan every chain flushed, check-bumps
+matched.
