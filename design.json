@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=contexts",
+      "+test=late_session",
       "+test=replay",
       "+test=burst",
       "+test=malformed",

@@ -921,12 +921,15 @@ the lanes busy and prints two figures.
    ``FIGURE lanes N``                  LANES, read from the ID register
    ==================================  ===============================================================
 
-Their product must meet the bound of section 15.4. The bench has nine runs
-(workload, contexts, replay, burst, malformed, zero_secret, registers, resets
-and random_start), and all nine pass in sign-off's bench check at three lanes,
-and with make bench at two and four. The contexts run starts seven sessions a
-lane at once and requires every output within 90,000 cycles for each job on
-the fullest lane, half the specification's bound. Cases
+Their product must meet the bound of section 15.4. The bench has ten runs
+(workload, contexts, late_session, replay, burst, malformed, zero_secret,
+registers, resets and random_start), and all ten pass with make bench at
+three lanes, two and four. The contexts run starts seven sessions a lane at
+once and requires every output within 90,000 cycles for each job on the
+fullest lane, half the specification's bound. The late_session run starts
+thirteen sessions at once and a fourteenth when they are about three
+quarters through, so that its jobs take the next free contexts and run alone
+after the others end. Cases
 that need far more cycles than the top-level bench allows, such as a replay
 after exactly 1,023 and 1,024 other nonces, run in the twelve unit benches,
 which the test command runs and which pass. The test
