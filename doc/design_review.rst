@@ -273,11 +273,12 @@ findings are listed below.
    |     | still holds the previous total when the  |          | accumulator.                           | to back, with a24)                       | field_multiplier_tb        |
    |     | next first digit arrives.                |          |                                        |                                          | passes.                    |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 24  | The one-cycle final fold with the        | medium   | The add-subtract is two stages (one    | Placed timing at SS of the next layout   | Open until that run.       |
-   |     | 257-bit carry-propagate addition, the    |          | stage missed by 164 ps in synthesis).  | run                                      |                            |
-   |     | one-cycle add-subtract and the reduction |          | The fold and addition stay in one      |                                          |                            |
-   |     | do not close at SS within the SLVT       |          | cycle and are judged on placed timing. |                                          |                            |
-   |     | share.                                   |          |                                        |                                          |                            |
+   | 24  | The one-cycle final fold with the        | medium   | The add-subtract is two stages (one    | Placed timing at SS of the next layout   | Open: layout run 15 ends   |
+   |     | 257-bit carry-propagate addition, the    |          | stage missed by 164 ps in synthesis).  | run                                      | at -24.8 ps on the fold    |
+   |     | one-cycle add-subtract and the reduction |          | After layout run 12 missed by 94 ps on |                                          | stage and -37.4 ps on the  |
+   |     | do not close at SS within the SLVT       |          | the multiplier's total, the fold and   |                                          | digit register, among      |
+   |     | share.                                   |          | the addition have a stage each, and a  |                                          | larger misses elsewhere.   |
+   |     |                                          |          | multiply takes 39 cycles.              |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 25  | The key is loaded unclamped, so RFC 7748 | low      | The handshake control clamps k as it   | workload and unit benches with the RFC   | Fixed in the design.       |
    |     | vector 1 gives a different result.       |          | is drawn (section 2).                  | 7748 vectors                             | Benches pass.              |
@@ -318,11 +319,11 @@ findings are listed below.
    |     | told apart.                              |          | colour (make placement-picture),       |                                          |                            |
    |     |                                          |          | beside the routed one.                 |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 33  | Found on the landed design: placed and   | medium   | The placement target keeps 5% of the   | Placed timing of each layout run (runs/) | Open: the last layout      |
-   |     | synthesized figures move by about 40 ps  |          | period (37 ps). Synthesis's own        |                                          | placed at +11.8 ps and     |
-   |     | with small netlist changes, so a         |          | estimate is read with the same margin. |                                          | missed after routing (Run  |
-   |     | placement that just meets the clock can  |          |                                        |                                          | record: first layouts at   |
-   |     | miss later.                              |          |                                        |                                          | three lanes).              |
+   | 33  | Found on the landed design: placed and   | medium   | The placement target keeps 5% of the   | Placed timing of each layout run (runs/) | Open: layout run 15 placed |
+   |     | synthesized figures move by about 40 ps  |          | period (37 ps). Synthesis's own        |                                          | at +12.5 ps and ends at    |
+   |     | with small netlist changes, so a         |          | estimate is read with the same margin. |                                          | -78.1 ps after routing and |
+   |     | placement that just meets the clock can  |          |                                        |                                          | repair (Run record: first  |
+   |     | miss later.                              |          |                                        |                                          | layouts at three lanes).   |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 34  | Found on the landed design: the AHB-Lite | low      | One shared bench file holds them for   | make bench, check-reset, check-scan      | Fixed.                     |
    |     | master tasks and clocks were written     |          | the top-level, reset and scan benches. |                                          |                            |
