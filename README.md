@@ -40,8 +40,9 @@ RTL.
 | Synthesized cells | at most about 110,000 for sign-off | 100,474 | synthesis, run 15 |
 | Placed cells | about 84,000 | 115,685 after placement, 134,480 after routing and repair, taps and fill excluded | layout run 15 |
 | Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload |
-| Setup, clk_core 740.7 ps at SS | met | -78.1 ps (TNS -2,920 ps) on extracted parasitics after the repair stage; +12.5 ps after placement | layout run 15 |
-| Hold at SS and FF | met | +6.6 ps at SS after the repair stage | layout run 15 |
+| Setup, clk_core 740.7 ps at SS | met | -63.3 ps on 121 of 45,305 endpoints, outputs -28.8 ps (sign-off); -78.1 ps in the flow after repair; +12.5 ps after placement | sign-off's slack check and layout run 15 |
+| Hold at SS and FF, both modes | met | met | sign-off's slack check, run 15 |
+| Slew, capacitance | Liberty and SDC limits | slew over on 86 pins at SS, worst 590 ps against 320 | sign-off's electrical check, run 15 |
 | Router violations | 0 | 0 | layout run 15 |
 | Starting utilization | 57% | 57.0% | check-floorplan, run 15 |
 | Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | check-floorplan, run 15 |
@@ -50,7 +51,8 @@ RTL.
 | Scan chains | 16, none crossing domains | 15 on clk_core (1,368 to 1,369 flops), 1 on clk_fab (98), all flushed | check-floorplan and check-scan, run 15 |
 | Equivalence | the final netlist equal to the RTL | equal | equiv-final, run 15 |
 | Static IR drop | 3% a rail | not measured at three lanes (one lane: VSS 5.6%) | runs/signoff.rst |
-| Clock skew budget | 30 ps | not measured at three lanes (one lane: 79.6 ps at SS) | runs/timing_closure.rst |
+| Clock skew budget | 30 ps | 96.4 ps at SS, 89.5 ps at FF, both modes | check-clocks on run 15 with sign-off's parasitics |
+| SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 44 to 341 ps ahead at SS, 4 to 201 ps at FF | check-clocks on run 15 |
 
 ## RTL freeze
 
@@ -72,9 +74,9 @@ repair stage on extracted parasitics and the hand-off views (GDS, LEF,
 Liberty for SS, FF and TT, netlist, SPEF and SDC).
 
 Open: the items of signoff/pending (setup on the three-lane layout, the lane
-and macro counts, the placed cell count, the static IR drop, port skew, the
-clock skew budget and the SRAM clock offset, the last four not yet measured
-at three lanes), a whole sign-off run of the three-lane design, and the
+and macro counts, the placed cell count, the static IR drop, port skew and the
+clock skew budget, the IR drop and port skew not yet measured at three
+lanes), a whole sign-off run of the three-lane design, and the
 metal-only respin (revision B0).
 
 ## Building and testing
