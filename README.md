@@ -50,6 +50,7 @@ RTL.
 | Spare cells | about 2%, a group within 15 um | 3,000 cells, 2.6%, every cell within 15 um | check-floorplan, run 15 |
 | Scan chains | 16, none crossing domains | 15 on clk_core (1,368 to 1,369 flops), 1 on clk_fab (98), all flushed | check-floorplan and check-scan, run 15 |
 | Equivalence | the final netlist equal to the RTL | equal | equiv-final, run 15 |
+| Bench, coverage, mutants | sign-off's bars | bench and coverage pass; mutants 25 of 30 (83.3%, bar 85%) and 18 of 20 | sign-off's source checks on commit 'Bench: a late session that runs alone in its context at the end' |
 | Static IR drop | 3% a rail | not measured at three lanes (one lane: VSS 5.6%) | runs/signoff.rst |
 | Clock skew budget | 30 ps | 96.4 ps at SS, 89.5 ps at FF, both modes | check-clocks on run 15 with sign-off's parasitics |
 | SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 44 to 341 ps ahead at SS, 4 to 201 ps at FF | check-clocks on run 15 |
@@ -73,11 +74,11 @@ to GDS with scan, spare cells, the M7 track reservation, the power grid, a
 repair stage on extracted parasitics and the hand-off views (GDS, LEF,
 Liberty for SS, FF and TT, netlist, SPEF and SDC).
 
-Open: the items of signoff/pending (setup on the three-lane layout, the lane
-and macro counts, the placed cell count, the static IR drop, port skew and the
-clock skew budget, the IR drop and port skew not yet measured at three
-lanes), a whole sign-off run of the three-lane design, and the
-metal-only respin (revision B0).
+Open: the items of signoff/pending (setup and slew on the three-lane
+layout, the mutant draw, the lane and macro counts, the placed cell count,
+the clock skew budget, and the static IR drop and port skew, which are not
+yet measured at three lanes), a whole sign-off run of the three-lane design,
+and the metal-only respin (revision B0).
 
 ## Building and testing
 
