@@ -107,7 +107,7 @@ foreach inst [$block getInsts] {
 set sites {}
 set pitch [expr {round($spare_pitch * $dbu)}]
 set column_step [expr {round(($spare_pitch * 0.75) * $dbu)}]
-# Only the lane fences; the register fences hold no spares.
+# Spare columns go in the lane fences alone.
 set lane_regions {}
 foreach region [$block getRegions] {
   if {[string match lane_* [$region getName]]} {
