@@ -6,8 +6,9 @@
 kex_engine: Integration Notes
 ==============================
 
-kex_engine is a hard block with one flat level, built with one field lane. Its
-core is 333.5 um by 166.6 um, and the die adds 2.16 um on each side. The core
+kex_engine is a hard block with one flat level, built with three field lanes.
+Its core is 395.4 um by 197.6 um (layout run 15), and the die adds 2.16 um on
+each side. The outline is not frozen yet. The core
 size rests on the SRAMs' LEF views and is an estimate until real macros
 replace them (kex_engine: Specification, section 12.1). The block sits between
 the packet engine on its west side and the path to the connection table on
@@ -42,8 +43,9 @@ the block is derived in kex_engine: Specification, section 15.2.
    resets      rst_core_n, rst_fab_n                       async                  south
    ==========  ==========================================  ========  ===========  =====
 
-Each port register sits beside its pin. clk_core enters at the south centre of
-the lane zone, about 247 um from the die's west edge. The streams follow the
+Each port register sits beside its pin. clk_core enters at the south edge
+under the scheduler strip between lanes 0 and 1, about 207 um from the die's
+west edge. The streams follow the
 handshake of the AMBA 4 AXI4-Stream Protocol Specification (chapter 2,
 Interface Signals), and the register port is an AHB-Lite subordinate as in
 the AMBA 3 AHB-Lite Protocol Specification (chapter 3, Transfers, and
@@ -81,8 +83,8 @@ M8 and M9 over the block carry the block's power mesh and no chip signals.
 
 The block has one supply, VDD, and ground, VSS, with no power domains and no
 switches. Its M8 and M9 mesh is fed from the chip's bumps, 16 um pads in seven
-columns 50 um apart centred on the core, VDD on four rows and VSS on the three
-rows between, 49 sites in all. The static IR drop limit of 3% on each rail is
+columns 50 um apart centred on the core (eight at three lanes), VDD on four
+rows and VSS on the three rows between, 56 sites in all at three lanes. The static IR drop limit of 3% on each rail is
 used up inside the block, measured from the bump points, so the bumps must
 land on the block's M9 straps at those sites. The feed points that sign-off
 uses are listed in signoff/kex_engine.bumps.toml, generated from the layout.
@@ -116,26 +118,21 @@ built-in self-test. Shift runs at 200 MHz on both clocks.
 There are 16 chains, scan_in[i] to scan_out[i], of SDFH flops, which invert.
 Each scan_out is driven by a buffer, so a chain of odd length inverts its data
 and a chain of even length does not. The lengths follow the netlist. The table
-gives them for layout run 2, whose figures the floorplan and scan check
-passed, and for layout run 3, the latest. They are restated from the stitched
-netlist of the revision that is handed off.
+gives them for layout run 15. They are restated from the stitched netlist of
+the revision that is handed off.
 
-.. table:: Scan chains
+.. table:: Scan chains, layout run 15
 
-   ========  ========  ============  ============  =========================
-   Chain     Clock     Run 2 flops   Run 3 flops   Inverting
-   ========  ========  ============  ============  =========================
-   0         clk_core  1,392         1,391         in run 3 only
-   1 to 3    clk_core  1,392         1,392         no
-   4         clk_core  1,393         1,392         in run 2 only
-   5 to 8    clk_core  1,392         1,392         no
-   9         clk_core  1,393         1,392         in run 2 only
-   10 to 13  clk_core  1,392         1,392         no
-   14        clk_core  1,393         1,392         in run 2 only
-   15        clk_fab   98            98            no
-   ========  ========  ============  ============  =========================
+   ========  ========  ============  =========================
+   Chain     Clock     Flops         Inverting
+   ========  ========  ============  =========================
+   0 to 13   clk_core  1,368         no
+   14        clk_core  1,369         yes
+   15        clk_fab   98            no
+   ========  ========  ============  =========================
 
-No scan shift simulation through the chains has been run yet.
+check-scan shifts a pattern through every chain of the final netlist of run 15
+in simulation, and every chain delivers it.
 
 8 Hand-off views
 ================
