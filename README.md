@@ -18,8 +18,8 @@ channel) with the scheduler strip between lanes 0 and 1, and install staging
 at the east edge. The routed layout of the same run is in
 runs/routed_run15.png.
 
-**The design is not signed off.** The units were revised to a third of their
-size this time, and LANES is 3. The last layout, run 15, routes with no
+**The design is not signed off.** The units were revised to about a third of
+their first size, and LANES is 3. The last layout, run 15, routes with no
 router violation but misses setup by 78.1 ps on extracted parasitics, on
 paths that cross the die in one cycle. No whole sign-off run has been made
 on the three-lane design; the last one, on the one-lane layout of run 11,
