@@ -13,6 +13,7 @@ UNITS = [
     ("lane 1",             r"^g_lane\[1\]\.",                   0x2ca02c),
     ("lane 2",             r"^g_lane\[2\]\.",                   0x9467bd),
     ("lane 3",             r"^g_lane\[3\]\.",                   0x17becf),
+    ("lane 4",             r"^g_lane\[4\]\.",                   0x7f7f00),
     ("hash unit",          r"^u_hash_(unit|gate)\.",            0xd62728),
     ("nonce filter",       r"^u_nonce_filter\.",                0x8c564b),
     ("install staging",    r"^u_install_stage\.",               0xe377c2),
@@ -159,6 +160,6 @@ view.max_hier()
 view.zoom_box(frame)
 view.save_image(out_file, width, round(width * frame.height() / frame.width()))
 
-for (label, _, _), count in zip(UNITS, counts):
-    print("placement_picture: %-20s %7d cells" % (label, count))
+for index in shown:
+    print("placement_picture: %-20s %7d cells" % (UNITS[index][0], counts[index]))
 print("placement_picture: %d macros, %d components without a location" % (macros, unplaced))
