@@ -176,3 +176,28 @@ registered results and requests still cross about 250 um in a cycle. These
 are the next closure work. The project's checks on run 15: check-floorplan
 30 of 30, equiv-final equal, check-scan every chain flushed, check-bumps
 matched.
+
+Sign-off's slack, electrical and clocks checks were run on run 15's layout
+(`signoff run --only slack,electrical,clocks`, two jobs). Slack and
+electrical ended as below; the clocks check was still running when the
+session stopped and was ended, so port skew at three lanes is not measured.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1233 s
+           fail slew/func/SS: 86 pins over; worst load_slew52287/A 0.5896 ns (at most 0.32),
+                sram_clock_buffer_18/A 0.532 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed, 1234 s
+           fail setup/func/SS: -0.06332 ns (at least 0), u_install_stage.staged_okm[314] to
+                u_install_stage.install_okm[314]; 121 of 45305 endpoints miss, by 1.445 ns in all
+           fail output_setup/func/SS: -0.028805 ns (at least 0), u_install_stage.install_okm[305]
+                to install_data[305]; 3 of 608 endpoints miss, by 0.0582 ns in all
+
+check-clocks with sign-off's parasitics of the same run, func mode at SS
+(shift mode gives the same figures):
+
+.. code-block:: text
+
+   FAIL  func/SS/clk_core/skew: 96.4 ps over the registers, limit 30.0 ps
+   pass  func/SS/clk_core/sram_offset: 26 SRAMs 44.3 to 340.9 ps ahead of the register mean
+   pass  func/SS/clk_fab/skew: 1.9 ps over the registers, limit 30.0 ps

@@ -39,7 +39,7 @@ RTL.
 | SRAM macros | 30 at four lanes | 26 at three lanes | floorplan |
 | Synthesized cells | at most about 110,000 for sign-off | 100,474 | synthesis, run 15 |
 | Placed cells | about 84,000 | 115,685 after placement, 134,480 after routing and repair, taps and fill excluded | layout run 15 |
-| Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload |
+| Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload, commit 'Bench: a late session that runs alone in its context at the end' |
 | Setup, clk_core 740.7 ps at SS | met | -63.3 ps on 121 of 45,305 endpoints, outputs -28.8 ps (sign-off); -78.1 ps in the flow after repair; +12.5 ps after placement | sign-off's slack check and layout run 15 |
 | Hold at SS and FF, both modes | met | met | sign-off's slack check, run 15 |
 | Slew, capacitance | Liberty and SDC limits | slew over on 86 pins at SS, worst 590 ps against 320 | sign-off's electrical check, run 15 |
@@ -52,6 +52,7 @@ RTL.
 | Equivalence | the final netlist equal to the RTL | equal | equiv-final, run 15 |
 | Bench, coverage, mutants | sign-off's bars | bench and coverage pass; mutants 25 of 30 (83.3%, bar 85%) and 18 of 20 | sign-off's source checks on commit 'Bench: a late session that runs alone in its context at the end' |
 | Static IR drop | 3% a rail | not measured at three lanes (one lane: VSS 5.6%) | runs/signoff.rst |
+| Port skew (sign-off's clocks check) | within 5% of the period | not measured at three lanes (one lane: 42.7 ps against 37.0) | runs/signoff.rst |
 | Clock skew budget | 30 ps | 96.4 ps at SS, 89.5 ps at FF, both modes | check-clocks on run 15 with sign-off's parasitics |
 | SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 44 to 341 ps ahead at SS, 4 to 201 ps at FF | check-clocks on run 15 |
 
