@@ -48,13 +48,187 @@ foreach inst [$block getInsts] {
 puts "cts: $resized clock gates resized to $clock_gate_cell"
 
 # ----------------------------------------------------------------------------
-# Clock trees
+# Clock branches
+# ----------------------------------------------------------------------------
+
+# clk_core has one branch for each clock gate (a lane or the hash unit) and
+# one for each zone of ungated registers (west of the lanes, between them,
+# east of them). A trunk of placed buffers feeds the branch roots from the
+# clock pin, and the tree builder builds only the branches.
+set clock_net  [[$block findBTerm clk_core] getNet]
+set trunk_cell [[ord::get_db] findMaster $clock_trunk_buffer]
+
+proc sink_centroid {iterms} {
+  global dbu
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# A clock cell that would land on a macro goes to the nearer side of it,
+# so that legalization moves it by no more than a site or two.
+proc place_clock_cell {inst x y} {
+  global block dbu macro_halo
+  set margin [expr {round(($macro_halo + 1.0) * $dbu)}]
+  set width  [[$inst getMaster] getWidth]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    if {$x + $width > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      set left  [expr {[$box xMin] - $margin - $width}]
+      set right [expr {[$box xMax] + $margin}]
+      set x [expr {$x - $left < $right - $x ? $left : $right}]
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_cell {master name input output x y} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  place_clock_cell $inst $x $y
+  return $inst
+}
+
+proc clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Lane and hash gates stand at their registers' centroid.
+set branches {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend sinks $load
+    }
+  }
+  lassign [sink_centroid $sinks] x y
+  place_clock_cell $inst $x $y
+  lappend branches [list [$inst getName] $iterm $x $y]
+}
+
+# Ungated registers by zone, with the lane banks' outer edges as bounds
+set lane_left  1e12
+set lane_right -1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp $lane_pattern [$inst getName]]} {
+    set lane_left  [expr {min($lane_left, [[$inst getBBox] xMin])}]
+    set lane_right [expr {max($lane_right, [[$inst getBBox] xMax])}]
+  }
+}
+set zone_sinks {west {} middle {} east {}}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set zone [expr {$x < $lane_left ? "west" : ($x > $lane_right ? "east" : "middle")}]
+  dict lappend zone_sinks $zone $iterm
+}
+dict for {zone sinks} $zone_sinks {
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  lassign [sink_centroid $sinks] x y
+  set net [clock_net clock_zone_$zone]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set input [clock_net clock_zone_${zone}_in]
+  set inst [clock_cell $trunk_cell clock_zone_$zone $input $net $x $y]
+  lappend branches [list [$inst getName] [$inst findITerm A] $x $y]
+  puts "cts: zone $zone, [llength $sinks] ungated registers"
+}
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# The root buffer stands over the pin and drives a centre buffer at the
+# core's middle height. The centre feeds the branch roots within
+# clock_centre_reach of it, and one spine buffer for each side, placed at
+# the mean of the farther roots on that side, feeds those.
+set pin_box   [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core_box  [$block getCoreArea]
+set centre_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set centre_y  [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set root_net  [clock_net clock_trunk_root]
+set centre_net [clock_net clock_trunk_centre]
+$clock_net setSigType CLOCK
+set root_inst [odb::dbInst_create $block $trunk_cell clock_root]
+[$root_inst findITerm A] connect $clock_net
+[$root_inst findITerm Y] connect $root_net
+place_clock_cell $root_inst $centre_x [expr {[$core_box yMin] + round(2 * $dbu)}]
+clock_cell $trunk_cell clock_centre $root_net $centre_net $centre_x $centre_y
+
+set reach [expr {round($clock_centre_reach * $dbu)}]
+foreach side {centre west east} {
+  set roots {}
+  foreach branch $branches {
+    lassign $branch name iterm x y
+    set near [expr {abs($x - $centre_x) <= $reach}]
+    if {($side eq "centre" && $near) || (!$near && ($side eq "west") == ($x < $centre_x) && $side ne "centre")} {
+      lappend roots $branch
+    }
+  }
+  if {[llength $roots] == 0} {
+    continue
+  }
+  if {$side eq "centre"} {
+    set feed_net $centre_net
+  } else {
+    set mean_x [expr {round([tcl::mathop::+ {*}[lmap root $roots {lindex $root 2}]] / double([llength $roots]))}]
+    set feed_net [clock_net clock_spine_$side]
+    clock_cell $trunk_cell clock_spine_$side $centre_net $feed_net $mean_x $centre_y
+  }
+  foreach root $roots {
+    lassign $root name iterm
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+  puts "cts: [$feed_net getName] feeds [join [lmap root $roots {lindex $root 0}] {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Branch trees
 # ----------------------------------------------------------------------------
 
 # CTS_ARGS adds options of the tree builder in use, for skew and clock pin
-# slew.
+# slew. Only the branches and clk_fab are built, so the trunk stays as
+# placed.
+set branch_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    lappend branch_nets [[$inst findITerm GCLK] getNet]
+  } elseif {[string match clock_zone_* [$inst getName]]} {
+    lappend branch_nets [[$inst findITerm Y] getNet]
+  }
+}
+lappend branch_nets [[$block findBTerm clk_fab] getNet]
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis \
+  -clk_nets [lmap net $branch_nets {$net getName}] \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
@@ -72,27 +246,36 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Each SRAM gets a buffer beside its clock pin, so that its 25 fF load
-# slows no tree net. The buffer's input takes the tree net, behind the
-# SRAM's former clock net, whose arrival plus 0.5 ps a micron of wire comes
-# closest to an aim, each micron costing another 0.2 ps. The aim starts at
-# the registers' mean less the early offset and the buffer, and three passes
-# correct it by what the SRAM missed.
-set register_arrivals {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-    lappend register_arrivals $arrival
-  }
+# slows no tree net. The buffer takes its clock from the net of its own
+# branch's root, which reaches every register of the branch, so the wire
+# that it adds there delays the whole branch alike. A tap on a deeper net
+# slowed only part of a lane (100 ps at one level in run 16). The SRAMs
+# are then one branch's depth ahead of its registers, and the taps come
+# before the branch balance, which moves each SRAM with its branch.
+proc branch_root_output {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  return [[$inst findITerm $pin] getNet]
 }
-set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set target [expr {$mean_arrival - $sram_clock_lead}]
-puts [format "cts: register mean arrival %.1f ps, SRAM target %.1f ps" $mean_arrival $target]
 
-set db [ord::get_db]
-set tap_master [$db findMaster $sram_tap_buffer]
+# A gated SRAM belongs to its gate, an ungated one to its zone.
+proc sram_branch {inst former_net} {
+  global block lane_left lane_right
+  foreach iterm [$former_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  set x [[$inst getBBox] xMin]
+  set zone [expr {$x < $lane_left ? "west" : ($x > $lane_right ? "east" : "middle")}]
+  return [$block findInst clock_zone_$zone]
+}
+
+set tap_master [[ord::get_db] findMaster $sram_tap_buffer]
 set index 0
+set sram_buffers {}
 foreach tap $sram_taps {
-  lassign $tap inst root
+  lassign $tap inst former_net
+  set root [sram_branch $inst $former_net]
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MY"} {
     set x [expr {[$box xMax] + round($macro_halo * $dbu)}]
@@ -105,41 +288,44 @@ foreach tap $sram_taps {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set aim [expr {$target - $sram_tap_delay}]
-  lassign [best_tap $root $x $y $aim] tap_net
-  [$buffer findITerm A] connect $tap_net
-  lappend sram_buffers [list $inst $buffer $root $x $y $aim]
+  [$buffer findITerm A] connect [branch_root_output $root]
+  place_clock_cell $buffer $x $y
+  lappend sram_buffers $inst
   incr index
 }
 global_connect
-
-for {set pass 0} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set updated {}
-  foreach entry $sram_buffers {
-    lassign $entry inst buffer root x y aim
-    set arrival [pin_arrival $inst clk]
-    if {$arrival ne ""} {
-      set aim [expr {$aim - ($arrival - $target)}]
-      [$buffer findITerm A] disconnect
-      lassign [best_tap $root $x $y $aim] tap_net
-      [$buffer findITerm A] connect $tap_net
-    }
-    lappend updated [list $inst $buffer $root $x $y $aim]
-  }
-  set sram_buffers $updated
-}
 estimate_parasitics -placement
 
-set sram_arrivals {}
-foreach entry $sram_buffers {
-  lassign $entry inst buffer
-  lappend sram_arrivals [pin_arrival $inst clk]
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# Each branch root gets a chain of trim buffers in front of it that brings
+# its registers' mean arrival to that of the latest branch. The first pass
+# takes the step from the settings, and later passes the step seen on each
+# branch.
+set trim_steps {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set before [branch_means]
+  set counts [dict map {root mean} $before {trim_count $root}]
+  if {[balance_branches "cts: pass $pass" $trim_steps $clock_trim_step] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set trim_steps [trim_steps_seen $trim_steps $before $counts [branch_means]]
 }
-puts [format "cts: SRAM clock arrivals %.1f to %.1f ps" \
-  [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+dict for {root mean} [branch_means] {
+  puts [format "cts: branch %s mean arrival %.1f ps with %d trim buffers" $root $mean [trim_count $root]]
+}
+
+# SRAM offsets after the balance
+set register_mean [expr {[tcl::mathop::+ {*}[dict values [branch_means]]] / double([dict size [branch_means]])}]
+set leads {}
+foreach inst $sram_buffers {
+  lappend leads [expr {$register_mean - [pin_arrival $inst clk]}]
+}
+puts [format "cts: SRAM clocks %.1f to %.1f ps ahead of the branches' mean" \
+  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -147,8 +333,8 @@ puts [format "cts: SRAM clock arrivals %.1f to %.1f ps" \
 
 # Repair keeps off the tree, which it would otherwise rebalance, moving the
 # SRAM taps back.
-set_dont_touch [get_nets -quiet {clknet_* sram_clock_*}]
-set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_*}]
+set_dont_touch [get_nets -quiet {clknet_* sram_clock_* clock_*}]
+set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_* clock_*}]
 
 # Tree buffers inside a fence join its group before repair, which
 # legalizes as it goes.

@@ -53,125 +53,39 @@ proc route_changes {drc_report} {
 extract_and_report 5_route
 
 # ----------------------------------------------------------------------------
-# Clock gate branches
+# Clock branch balance
 # ----------------------------------------------------------------------------
 
-# The tree builder balances the branches behind the clock gates on
-# estimated wires. Routed, a gate's registers came out up to 35 ps from the
-# mean of the ungated ones, so each gate's clock input moves to the tree net
-# whose arrival takes its registers' mean to the ungated mean.
+# The trim chains in front of the branch roots were set on estimated wires.
+# Routed, the branches drift apart by a few trim steps, so the chains are
+# set again on extracted parasitics and only the touched nets are routed
+# again. Each pass after the first takes, for each branch, the step that it
+# saw a trim buffer add there, since routed trims are slower than estimated
+# ones and slowest in front of the lane gates.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set clock_root [[$block findBTerm clk_core] getNet]
-
-proc branch_gate {net} {
-  global branch_of
-  set path {}
-  set gate ""
-  while {$net ne "NULL"} {
-    set id [$net getId]
-    if {[info exists branch_of($id)]} {
-      set gate $branch_of($id)
-      break
-    }
-    lappend path $id
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set gate [$driver getName]
-      break
-    }
-    if {![string match BUF* $master]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  foreach id $path {
-    set branch_of($id) $gate
-  }
-  return $gate
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Two passes, because the first move is judged on estimated wires.
-for {set pass 1} {$pass <= $gate_balance_passes} {incr pass} {
-  array unset branch_of
-  set branch_arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk_core] -edge_triggered] -filter "is_register_clock==1"] {
-    set iterm [$block findITerm [get_full_name $pin]]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      dict lappend branch_arrivals [branch_gate [$iterm getNet]] $arrival
-    }
-  }
-  set ungated_mean [mean [dict get $branch_arrivals ""]]
-  puts [format "eco: ungated registers' mean clock arrival %.1f ps" $ungated_mean]
-
+set trim_steps {}
+for {set pass 1} {$pass <= $branch_balance_passes} {incr pass} {
+  set ::trim_touched {}
+  set before [branch_means]
+  set counts [dict map {root mean} $before {trim_count $root}]
   global_route -start_incremental
-  dict for {gate arrivals} $branch_arrivals {
-    if {$gate eq ""} {
-      continue
+  if {[balance_branches "eco: pass $pass" $trim_steps $clock_trim_step] == 0} {
+    global_route -end_incremental
+    break
+  }
+  foreach name [lsort -unique $::trim_touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set offset [expr {[mean $arrivals] - $ungated_mean}]
-    puts [format "eco: %s: %d registers, %+.1f ps from the ungated mean" $gate [llength $arrivals] $offset]
-    if {abs($offset) < $gate_balance_min} {
-      continue
-    }
-    set inst   [$block findInst $gate]
-    set clock  [$inst findITerm CLK]
-    set source [$clock getNet]
-    lassign [$inst getLocation] x y
-    $source setDoNotTouch 0
-
-    # A late branch takes an earlier tree net. An early one gets buffers in
-    # front of its gate, since the later nets of the tree lie in other zones.
-    if {$offset > 0} {
-      set target [expr {[pin_arrival $inst CLK] - $offset}]
-      lassign [best_tap $clock_root $x $y $target] tap_net cost distance arrival
-      $tap_net setDoNotTouch 0
-      $clock disconnect
-      $clock connect $tap_net
-      $tap_net setDoNotTouch 1
-      puts [format "eco: %s clock input moved to %s (%.1f ps, %.0f um away)" $gate [$tap_net getName] $arrival $distance]
-    } else {
-      set count [expr {max(1, round(-$offset / $gate_delay_step))}]
-      set net $source
-      for {set index 0} {$index < $count} {incr index} {
-        set name   gate_delay_${pass}_${index}_[$inst getId]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_buffer] $name]
-        set output [odb::dbNet_create $block ${name}_out]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $output
-      }
-      $clock disconnect
-      $clock connect $net
-      puts [format "eco: %s clock input delayed by %d %s" $gate $count $gate_delay_buffer]
-    }
-    $source setDoNotTouch 1
   }
   global_connect
   detailed_placement
   global_route -end_incremental
-  route_changes $report_dir/eco_gates_drc.rpt
-  extract_and_report 5_gates_$pass
+  route_changes $report_dir/eco_branches_drc.rpt
+  extract_and_report 5_branches_$pass
+
+  set trim_steps [trim_steps_seen $trim_steps $before $counts [branch_means]]
 }
 
 # ----------------------------------------------------------------------------
@@ -180,17 +94,18 @@ for {set pass 1} {$pass <= $gate_balance_passes} {incr pass} {
 
 # The tree stays as built. Only new and resized cells move, and only the
 # nets that they touch are routed again.
-set_dont_touch [get_nets -quiet {clknet_* sram_clock_*}]
-set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_*}]
+set_dont_touch [get_nets -quiet {clknet_* sram_clock_* clock_*}]
+set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_* clock_*}]
 
+# Setup and hold alone are repaired here. Slew repair on the routed design
+# put buffers on the long nets across the die that cost the start words
+# 130 ps, which setup repair did not win back (run 16: -25.4 ps before the
+# repair, -158.6 ps after it with slew repair first, -96.3 ps with it
+# between two setup repairs, -23.3 ps without it). Slew is repaired at
+# global routing, and what routing adds is left to the electrical check.
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-
-# Hold buffers and the cells that make room for them lengthen some routes,
-# so slew is checked once more.
-repair_design -slew_margin $eco_slew_margin
 join_fences
 detailed_placement
 check_placement -verbose

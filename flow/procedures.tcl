@@ -134,32 +134,6 @@ proc clock_root {iterm} {
 # Clock tree taps
 # ----------------------------------------------------------------------------
 
-# The nets of a clock tree from its root down through buffers, without the
-# SRAM taps and without the branches behind clock gates.
-proc tree_nets {root} {
-  set nets [list $root]
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-        lappend queue [$output getNet]
-      }
-    }
-  }
-  return $nets
-}
-
 proc pin_arrival {inst pin} {
   set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -168,34 +142,193 @@ proc pin_arrival {inst pin} {
   return $arrival
 }
 
-# The tree net whose driver's arrival plus 0.5 ps a micron of wire to
-# (x, y) comes closest to a target arrival, each micron costing another
-# 0.2 ps.
-proc best_tap {root x y target} {
-  global dbu
-  set candidates {}
-  foreach net [tree_nets $root] {
+# ----------------------------------------------------------------------------
+# Clock branches
+# ----------------------------------------------------------------------------
+
+# A branch root is a clock gate or a zone buffer of the clock trunk. The
+# mean clock arrival of each root's registers, in a dict by root name.
+proc branch_means {} {
+  set block [ord::get_db_block]
+  array set root_of {}
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk_core] -edge_triggered] -filter "is_register_clock==1"] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set net [$iterm getNet]
+    set path {}
+    set root ""
+    while {$net ne "NULL"} {
+      set id [$net getId]
+      if {[info exists root_of($id)]} {
+        set root $root_of($id)
+        break
+      }
+      lappend path $id
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set name [$driver getName]
+      if {[string match ICG* [[$driver getMaster] getName]] || [string match clock_zone_* $name]} {
+        set root $name
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    foreach id $path {
+      set root_of($id) $root
+    }
+    if {$root ne ""} {
+      dict lappend arrivals $root $arrival
+    }
+  }
+  set means {}
+  dict for {root values} $arrivals {
+    dict set means $root [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  return $means
+}
+
+proc branch_root_input {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [$inst findITerm $pin]
+}
+
+# Trim buffers stand in a chain in front of a branch root, beside it. The
+# chain is lengthened or shortened at the root's end to count buffers.
+proc set_trim {root count} {
+  global clock_trim_buffer
+  set block  [ord::get_db_block]
+  set inst   [$block findInst $root]
+  set input  [branch_root_input $inst]
+  set present [trim_count $root]
+  set source [$input getNet]
+  foreach held [list $inst $source] {
+    $held setDoNotTouch 0
+  }
+  for {set index 0} {$index < $present} {incr index} {
+    set buffer [$block findInst clock_trim_[trim_prefix $root]_$index]
+    $buffer setDoNotTouch 0
+    [[$buffer findITerm A] getNet] setDoNotTouch 0
+    [[$buffer findITerm Y] getNet] setDoNotTouch 0
+  }
+  $input disconnect
+  lappend ::trim_touched [$source getName]
+
+  for {set index $present} {$index > $count} {incr index -1} {
+    set buffer [$block findInst clock_trim_[trim_prefix $root]_[expr {$index - 1}]]
+    set output [[$buffer findITerm Y] getNet]
+    set source [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    lappend ::trim_touched [$source getName]
+  }
+
+  set master [[ord::get_db] findMaster $clock_trim_buffer]
+  lassign [$inst getLocation] x y
+  for {set index $present} {$index < $count} {incr index} {
+    set name   clock_trim_[trim_prefix $root]_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $output
+  }
+  $input connect $source
+
+  $inst setDoNotTouch 1
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [$block findInst clock_trim_[trim_prefix $root]_$index]
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
+# Trim counts that bring every branch to the latest untrimmed arrival. A
+# trim buffer is taken at the step that steps holds for its branch, else at
+# the default. Prints each branch and returns the number of branches
+# changed.
+proc balance_branches {label steps default} {
+  set means [branch_means]
+  set untrimmed {}
+  dict for {root mean} $means {
+    set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $default}]
+    dict set untrimmed $root [expr {$mean - [trim_count $root] * $step}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $untrimmed]]
+  set changed 0
+  dict for {root mean} $means {
+    set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $default}]
+    set present [trim_count $root]
+    set count [expr {max(0, int(($latest - [dict get $untrimmed $root]) / $step + 0.5))}]
+    puts [format "%s: branch %s mean %.1f ps, %+.1f ps from the latest, trim %d to %d at %.1f ps" \
+      $label $root $mean [expr {$mean - [tcl::mathfunc::max {*}[dict values $means]]}] $present $count $step]
+    if {$count != $present} {
+      set_trim $root $count
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# The delay that one trim buffer was seen to add to each branch whose chain
+# changed between two measurements, net of the shift of the branches whose
+# chains stayed as they were, merged into the steps known before.
+proc trim_steps_seen {steps before counts after} {
+  set steady {}
+  dict for {root mean} $after {
+    if {[trim_count $root] == [dict get $counts $root]} {
+      lappend steady [expr {$mean - [dict get $before $root]}]
+    }
+  }
+  set common [expr {[llength $steady] ? [tcl::mathop::+ {*}$steady] / double([llength $steady]) : 0.0}]
+  dict for {root mean} $after {
+    set added [expr {[trim_count $root] - [dict get $counts $root]}]
+    if {$added != 0} {
+      set step [expr {($mean - [dict get $before $root] - $common) / $added}]
+      if {$step > 5.0} {
+        dict set steps $root $step
+      }
+    }
+  }
+  return $steps
+}
+
+proc trim_prefix {root} {
+  return [string trim [regsub -all {[^A-Za-z0-9]+} $root _] _]
+}
+
+proc trim_count {root} {
+  set block [ord::get_db_block]
+  set net   [[branch_root_input [$block findInst $root]] getNet]
+  set count 0
+  while {$net ne "NULL"} {
+    set driver ""
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
-      set driver [$iterm getInst]
-      set arrival [pin_arrival $driver [[$iterm getMTerm] getName]]
-      if {$arrival eq ""} {
-        continue
-      }
-      lassign [$driver getLocation] driver_x driver_y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-      lappend candidates [list $net 0.0 $distance $arrival]
     }
-  }
-  set best [list $root 1e30 0.0 0.0]
-  foreach candidate $candidates {
-    lassign $candidate net error distance arrival
-    set cost [expr {abs($arrival + 0.5 * $distance - $target) + 0.2 * $distance}]
-    if {$cost < [lindex $best 1]} {
-      set best [list $net $cost $distance $arrival]
+    if {$driver eq "" || ![string match clock_trim_* [$driver getName]]} {
+      break
     }
+    incr count
+    set net [[$driver findITerm A] getNet]
   }
-  return $best
+  return $count
 }

@@ -94,6 +94,23 @@ set east_pinned {
   u_install_stage.install_moved*
 }
 
+# Registers half way between the west zone and install staging, and the
+# scheduler's start words, which its control in the middle loads from the
+# staging banks in the east, moved to the middle of the die after global
+# placement
+set middle_pinned {
+  u_install_stage.staged_okm*
+  u_handshake_ctrl.stage_valid*
+  u_handshake_ctrl.stage_write*
+  u_handshake_ctrl.stage_row*
+  u_handshake_ctrl.stage_mask*
+  u_handshake_ctrl.stage_data*
+  u_handshake_ctrl.stage_tag*
+  u_handshake_ctrl.return_data*
+  u_session_scheduler.start_scalar*
+  u_session_scheduler.start_point*
+}
+
 # Port sides. The south ports stand under the west zone.
 set pin_sides {
   left   {s_axis_* m_axis_*}
@@ -172,13 +189,17 @@ set pin_buffer_offset 2.5
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set cts_buffers      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cts_root_buffer  BUFx16f_ASAP7_75t_L
-set clock_gate_cell  ICGx5_ASAP7_75t_L
-set cts_sink_cluster 20
-set sram_clock_lead  50.0
-set sram_tap_buffer  BUFx8_ASAP7_75t_L
-set sram_tap_delay   20.0
+set cts_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer    BUFx16f_ASAP7_75t_L
+set cts_sink_cluster   20
+set clock_gate_cell    ICGx5_ASAP7_75t_L
+set sram_tap_buffer    BUFx8_ASAP7_75t_L
+
+# Trunk and branch balance; times in ps, the centre's reach in um
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trim_buffer  BUFx4_ASAP7_75t_L
+set clock_trim_step    25.0
+set clock_centre_reach 60.0
 
 # ----------------------------------------------------------------------------
 # Routing and finish
@@ -190,10 +211,7 @@ set grt_adjustment  {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.1 M7 0.15}
 set eco_setup_margin 15.0
 set eco_hold_margin  5.0
 
-# Share of the slew limit, in percent, kept for what routing adds
-set eco_slew_margin  15
-set gate_balance_min 10.0
-set gate_balance_passes 2
-set gate_delay_buffer BUFx4_ASAP7_75t_L
-set gate_delay_step  20.0
+# Rounds of clock branch balance on the routed design
+set branch_balance_passes 3
+
 set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
