@@ -57,26 +57,56 @@ puts "place: $swapped flops swapped for scan flops"
 set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 global_placement -density $place_density -timing_driven -routability_driven
 
-# The install port's registers go beside the east pins. The placer pulls
-# them towards their 448-bit input from the middle of the die, and the port
-# budget then fails; detailed placement legalizes them where they are put.
+# The install port's registers go beside the east pins, and the staging
+# registers of the paths between the west zone and install staging to the
+# middle of the die, so that each half of such a path has its own cycle.
+# The placer pulls each group towards its wide input, and the port budget
+# or the crossing then fails; detailed placement legalizes them where they
+# are put.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set east_x [expr {[$core xMax] - round($east_zone_width / 2 * $dbu)}]
-set pinned 0
+
+proc pin_column {patterns x label} {
+  global block
+  set pinned 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] old_x y
+        $inst setLocation $x $y
+        incr pinned
+        break
+      }
+    }
+  }
+  puts "place: $pinned $label"
+  if {$pinned == 0} {
+    error "place: no register found for $label"
+  }
+}
+
+pin_column $east_pinned [expr {[$core xMax] - round($east_zone_width / 2 * $dbu)}] \
+  "install port registers moved beside the east pins"
+pin_column $middle_pinned [expr {([$core xMin] + [$core xMax]) / 2}] \
+  "staging registers moved to the middle of the die"
+
+# The moved registers' input logic stays where the first placement put it,
+# half a die away (run 16: install_ready reached its register through two
+# long hops, -170 ps). The moved registers are held while the rest is
+# placed again from where it stands.
+set held {}
 foreach inst [$block getInsts] {
-  foreach pattern $east_pinned {
+  foreach pattern [concat $east_pinned $middle_pinned] {
     if {[string match $pattern [$inst getName]]} {
-      lassign [$inst getLocation] x y
-      $inst setLocation $east_x $y
-      incr pinned
+      $inst setPlacementStatus FIRM
+      lappend held $inst
       break
     }
   }
 }
-puts "place: $pinned install port registers moved beside the east pins"
-if {$pinned == 0} {
-  error "place: no install port register found"
+global_placement -incremental -density $place_density -timing_driven -routability_driven
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 # Every port gets a buffer of its own, so that the outside sees one known
