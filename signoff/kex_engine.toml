@@ -159,3 +159,13 @@ reason = "AHB-Lite inputs that the interface ignores. A transfer is taken on ahb
 what   = "constant_output"
 names  = ["m_axis_tkeep"]
 reason = "m_axis_tkeep is always all ones"
+
+[[allow]]
+what   = "constant_output"
+names  = ["install_data[488]", "install_data[489]", "install_data[490]", "install_data[491]",
+          "install_data[492]", "install_data[493]", "install_data[494]", "install_data[495]",
+          "install_data[496]", "install_data[497]", "install_data[498]", "install_data[499]",
+          "install_data[500]", "install_data[501]", "install_data[502]", "install_data[503]",
+          "install_data[504]", "install_data[505]", "install_data[506]", "install_data[507]",
+          "install_data[508]", "install_data[509]", "install_data[510]", "install_data[511]"]
+reason = "bits 511:488 of the install record are reserved and always 0"
