@@ -259,25 +259,21 @@ proc set_trim {root count} {
   }
 }
 
-# Trim counts that bring every branch to the latest untrimmed arrival. A
-# trim buffer is taken at the step that steps holds for its branch, else at
-# the default. Prints each branch and returns the number of branches
-# changed.
+# Trim buffers added to every branch to bring it to the latest branch's
+# mean arrival. A trim buffer is taken at the step that steps holds for its
+# branch, else at the default. Chains only grow, because a step read too
+# large on one branch would otherwise pull the others back with it. Prints
+# each branch and returns the number of branches changed.
 proc balance_branches {label steps default} {
-  set means [branch_means]
-  set untrimmed {}
-  dict for {root mean} $means {
-    set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $default}]
-    dict set untrimmed $root [expr {$mean - [trim_count $root] * $step}]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $untrimmed]]
+  set means  [branch_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
   set changed 0
   dict for {root mean} $means {
     set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $default}]
     set present [trim_count $root]
-    set count [expr {max(0, int(($latest - [dict get $untrimmed $root]) / $step + 0.5))}]
+    set count [expr {$present + int(($latest - $mean) / $step + 0.5)}]
     puts [format "%s: branch %s mean %.1f ps, %+.1f ps from the latest, trim %d to %d at %.1f ps" \
-      $label $root $mean [expr {$mean - [tcl::mathfunc::max {*}[dict values $means]]}] $present $count $step]
+      $label $root $mean [expr {$mean - $latest}] $present $count $step]
     if {$count != $present} {
       set_trim $root $count
       incr changed
@@ -288,8 +284,10 @@ proc balance_branches {label steps default} {
 
 # The delay that one trim buffer was seen to add to each branch whose chain
 # changed between two measurements, net of the shift of the branches whose
-# chains stayed as they were, merged into the steps known before.
+# chains stayed as they were. A branch's step is the mean of all that were
+# seen on it, since one rerouted chain can read 25 ps or 55 ps.
 proc trim_steps_seen {steps before counts after} {
+  global trim_seen
   set steady {}
   dict for {root mean} $after {
     if {[trim_count $root] == [dict get $counts $root]} {
@@ -302,7 +300,8 @@ proc trim_steps_seen {steps before counts after} {
     if {$added != 0} {
       set step [expr {($mean - [dict get $before $root] - $common) / $added}]
       if {$step > 5.0} {
-        dict set steps $root $step
+        lappend trim_seen($root) $step
+        dict set steps $root [expr {[tcl::mathop::+ {*}$trim_seen($root)] / double([llength $trim_seen($root)])}]
       }
     }
   }

@@ -212,6 +212,6 @@ set eco_setup_margin 15.0
 set eco_hold_margin  5.0
 
 # Rounds of clock branch balance on the routed design
-set branch_balance_passes 3
+set branch_balance_passes 4
 
 set fill_cells      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
