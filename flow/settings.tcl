@@ -94,10 +94,11 @@ set east_pinned {
   u_install_stage.install_moved*
 }
 
-# Registers half way between the west zone and install staging, and the
+# Registers half way between the west zone and install staging, the
 # scheduler's start words, which its control in the middle loads from the
-# staging banks in the east, moved to the middle of the die after global
-# placement
+# staging banks in the east, and the core reset's synchronizer, which gates
+# port handshakes on the west and east edges, moved to the middle of the die
+# after global placement
 set middle_pinned {
   u_install_stage.staged_okm*
   u_handshake_ctrl.stage_valid*
@@ -109,6 +110,7 @@ set middle_pinned {
   u_handshake_ctrl.return_data*
   u_session_scheduler.start_scalar*
   u_session_scheduler.start_point*
+  u_core_reset.stage*
 }
 
 # Port sides. The south ports stand under the west zone.
