@@ -347,3 +347,13 @@ $(BUILD_DIR)/congestion.png $(BUILD_DIR)/congestion.txt &: $(CONGESTION_DEF) flo
 	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(CONGESTION_DEF) \
 	  openroad -threads $(THREADS) -no_splash -exit flow/congestion_picture.tcl > $(LOG_DIR)/congestion.log 2>&1
 	@sed '/^Zone boxes/,$$d' $(BUILD_DIR)/congestion.txt
+
+# ----------------------------------------------------------------------------
+# Revision B0
+# ----------------------------------------------------------------------------
+
+# Patched sources, bench and design description, then the metal-only layout
+# on A0's final database and its checks. These come last, since they use the
+# variables above.
+include eco/b0.mk
+include eco/layout.mk

@@ -1,0 +1,78 @@
+# ============================================================================
+# layout.mk : revision B0 layout, netlist, GDS and base layer check
+# ============================================================================
+
+# Included at the end of the Makefile, whose layout and GDS variables the
+# rules below use.
+ifndef FLOW_SHARED
+$(error eco/layout.mk is included before the Makefile sets FLOW_SHARED)
+endif
+
+B0_DIR         ?= $(BUILD_DIR)/b0
+B0_LOG_DIR      = $(B0_DIR)/logs
+A0_FINAL        = $(BUILD_DIR)/6_final
+LAYER_MAP      ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+.PHONY: b0-layout b0-netlist b0-gds b0-xor b0-equiv
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# A0's final database is read as it stands and is never remade from here,
+# since B0 must start from the database that A0's masks were made from.
+# Its hash is part of the stamp, so a new A0 layout makes B0 again.
+$(B0_DIR)/stamps/layout: flow/eco_b0.tcl $(FLOW_SHARED) $(SDC_FILES) tools/tools.mk $(PNR_STAGE_HOOK) FORCE
+	@test -f $(A0_FINAL).odb || { echo "FAIL $(A0_FINAL).odb, A0's final database, does not exist" >&2; exit 1; }
+	$(call stamp,$(PNR_VERSION) $(PLATFORM_DIR) $$(sha256sum $(A0_FINAL).odb))
+
+$(B0_DIR)/6_final.odb: $(B0_DIR)/stamps/layout
+	@mkdir -p $(B0_LOG_DIR)
+	@$(call PNR_RUN,$(B0_LOG_DIR)/eco_b0.log,flow/eco_b0.tcl); status=$$?; \
+	  grep -h '^eco_b0: ' $(B0_LOG_DIR)/eco_b0.log | grep -v ' free '; exit $$status
+
+$(B0_DIR)/6_final.def: $(B0_DIR)/6_final.odb
+	@test -f $@
+
+b0-layout: $(B0_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Netlist and GDS
+# ----------------------------------------------------------------------------
+
+$(B0_DIR)/6_final.v: $(B0_DIR)/6_final.odb scripts/final_netlist.tcl
+	@mkdir -p $(B0_LOG_DIR)
+	BUILD_DIR=$(B0_DIR) FINAL_NETLIST=$@ $(call CHECK_PNR_RUN,$(B0_LOG_DIR)/final_netlist.log,scripts/final_netlist.tcl)
+	@grep -h '^final_netlist: ' $(B0_LOG_DIR)/final_netlist.log
+
+b0-netlist: $(B0_DIR)/6_final.v
+
+# As the Makefile's gds rule, with the technology file beside B0's DEF,
+# since its LEF paths count from the DEF's folder
+$(B0_DIR)/6_final.gds: $(B0_DIR)/6_final.def
+	@mkdir -p $(B0_LOG_DIR)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(B0_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(B0_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$@ -rd tech_file=$(B0_DIR)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B0_LOG_DIR)/6_gds.log 2>&1
+
+b0-gds: $(B0_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Every layer below M1 of B0's GDS against A0's. A0's GDS is not remade
+# from here either, and the check fails if it is missing.
+b0-xor: $(B0_DIR)/6_final.gds
+	$(KLAYOUT_PYTHON) scripts/gds_xor.py --layer-map $(LAYER_MAP) --threads $(THREADS) $(A0_FINAL).gds $<
+
+# B0's netlist against the patched RTL, with scan held off, as equiv-final
+# does for A0. Synthesis of A0 gives the stage hints.
+b0-equiv: $(B0_DIR)/6_final.v $(B0_DIR)/rtl/files.f
+	@mkdir -p $(B0_LOG_DIR)
+	@EQUIV_REMOVED_PORTS=scan_out RTL_LIST=$(B0_DIR)/rtl/files.f \
+	  $(call EQUIV_RUN,$<,$(BUILD_DIR)/synth_stages,$(B0_DIR)/equiv,$(B0_LOG_DIR)/equiv.log) \
+	  && echo "b0-equiv: pass" || { echo "b0-equiv: FAIL, see $(B0_LOG_DIR)/equiv.log"; exit 1; }
