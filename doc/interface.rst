@@ -333,3 +333,69 @@ by clk_core and chain 15 by clk_fab. Each chain holds flops that invert
 between scan input and output, so a chain of odd length inverts its data. The
 length and polarity of each chain are given in the integration notes, as built.
 In functional use test_mode and scan_en are 0.
+
+7 Revision B0
+=============
+
+Revision B0 is revision A0 with the two changes below, made in metal only.
+Everything else in this document holds for both revisions. The ID register
+reads the same in both.
+
+7.1 Issue order
+---------------
+
+Each session queues two jobs: a key generation and a shared secret. In each
+issue slot the scheduler takes the lane with the most free contexts (the
+lowest lane on a tie) and starts one job there. Which job it starts is given
+below, where *every lane above 12* means that the registered busy count of
+each lane (the count that LANE_STATUS shows) is 13 or more in the issue cycle.
+This is the same as the least busy lane having more than 12 of its 16
+contexts busy in that cycle.
+
+.. table:: Job chosen in an issue slot
+
+   ==================  ==================  ========================  ========================
+   Key generations     Shared secrets      Revision A0               Revision B0
+   waiting             waiting
+   ==================  ==================  ========================  ========================
+   none                none                no issue                  no issue
+   some                none                key generation            key generation
+   none                some                shared secret             shared secret
+   some                some                key generation            shared secret if every
+                                                                     lane is above 12, else
+                                                                     key generation
+   ==================  ==================  ========================  ========================
+
+No job is started while the chosen lane has no free context. Within one kind,
+jobs are served by a pointer that steps round the 64 session slots, so a
+waiting job is passed by at most 63 others of its kind. Neither kind waits for
+good. In A0 a shared secret waits only while key generations are queued, and a
+key generation is queued only for a session that holds one of the 64 slots.
+In B0 a key generation waits only while every lane is above 12 and shared
+secrets are queued, and at most 64 shared secrets can be queued, since each
+belongs to a slot. The order of jobs is not visible at the ports except
+through the order of outputs, which section 3.4 leaves free, and through
+LANE_STATUS.
+
+7.2 Replay flag
+---------------
+
+STATUS[10] (REPLAY) is a sticky flag in clk_core, as in the register map.
+
+.. table:: STATUS.REPLAY
+
+   ==============================================  ==========================================
+   Event                                           Outcome
+   ==============================================  ==========================================
+   core reset                                      0
+   a ClientHello rejected as a replay              1, in the cycle that REPLAY_COUNT counts
+   STATUS written with bit 10 at 1                 0 in the next cycle
+   STATUS written with bit 10 at 0                 unchanged
+   replay and a write of 1 to bit 10, same cycle   stays 1
+   register interface reset alone                  unchanged
+   ==============================================  ==========================================
+
+ahb_irq is high while STATUS[10] and IRQ_ENABLE[10] are both 1, or any other
+STATUS bit from 8 to 15 is set with its enable, as in section 4. The flag
+reaches ahb_irq through the same interrupt register and synchronizer as the
+other flags. In A0, STATUS[10] reads 0 and IRQ_ENABLE[10] is a plain RW bit.

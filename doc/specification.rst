@@ -249,9 +249,8 @@ contexts (the lowest index on a tie) and starts one job there, with k, and u
 for a shared secret, read from the staging slot into two 256-bit start
 registers that hold until the lane takes the start. Revision A0 issues a key
 generation whenever that mask is not empty. The choice is one named two-way
-select (``issue_shared``) fed by the chosen lane's registered busy count
-(``chosen_busy``), so that change 1 of the respin (section 16) is a 5-bit
-compare and two gates.
+select (``issue_shared``), so that change 1 of the respin (section 16) is a
+compare of the lanes' registered busy counts and a few gates in front of it.
 
 The handshake control keeps no queue of its own in registers. Checks of the
 nonce filter and entropy draws are served in the order of the ports, so each
@@ -604,26 +603,37 @@ at sign-off (layout run 9), against the specification's 3%.
 ==================
 
 clk_core enters at the south edge under the scheduler strip, between lanes 0
-and 1, and its tree is built from there to the lane tiles, the west zone and
-the east edge. The SRAM clock pins hang on the
-tree at a point that makes them about 50 ps early. This meets the SRAMs' 50 ps
-input hold at all corners with few buffers, because data from the register
-beside the pins then arrives after the SRAM's edge, and the write path has the
-setup margin for it (section 15.1). The clock-gate outputs of the lanes and
-the hash unit are branches of the same tree, and their enables come from
-registers on the ungated tree (section 9.2). clk_fab drives only ahb_bridge
-and has a small tree of its own. Both trees are built for the 30 ps of skew in
-the timing budget, with buffers of BUFx8 and up in LVT.
+and 1. Its tree follows the data flow: one branch for each lane's clock gate,
+one for the hash unit's gate, and one for each zone of ungated registers
+(west of the lanes, between them, and east of them). The branch roots are
+placed cells. Each clock gate stands at the centroid of its registers, and
+each zone buffer at the centroid of its zone's registers. A trunk of placed
+BUFx16f cells feeds the roots: a root buffer over the pin, a centre buffer at
+the core's middle height, which feeds the roots within 60 um of it (lanes 0
+and 1 and the middle zone), and one spine buffer on each side for the far
+roots (the hash unit and the west zone, lane 2 and the east zone). The tree
+builder builds only the branches below the roots, and clk_fab's small tree.
+
+The branches are balanced by design rather than by the builder. A chain of
+trim buffers (BUFx4 in LVT) stands in front of each root, and its length
+brings the branch's mean register arrival to that of the latest branch. The
+chains are set after the tree is built, on estimated wires, and set again
+after routing on extracted parasitics, where a trim buffer adds 25 to 55 ps
+depending on what it drives. Each branch takes the step that was seen on it.
+
+Each SRAM has a BUFx8 beside its clock pin, fed from the net of its own
+branch's root, so the SRAM clock is about one branch depth (50 to 100 ps)
+ahead of the registers. This meets the SRAMs' 50 ps input hold at all
+corners, because data from the register beside the pins then arrives after
+the SRAM's edge, and the write path has the setup margin for it (section
+15.1). The tap's wire loads the root's net, which every register of the
+branch shares, so it moves the whole branch alike and the balance takes it
+in. A tap deeper in a branch slowed only part of a lane, by up to 100 ps at
+one level once routed (layout run 16).
 
 In the layout each gate is an ICGx5 in LVT. The RTL's ICGx2 could not drive
-the root of a subtree of several thousand registers and put the hash unit's
-registers 120 ps late once routed. The tree builder balances the gated
-branches on estimated wires, and routed they came out 35 ps apart from the
-ungated registers. After routing, the repair stage therefore measures each
-gate's registers against the ungated ones on extracted parasitics and moves
-the gate's clock input, to an earlier tree net or behind delay buffers, until
-the means agree within 10 ps. The spread left inside the branches keeps the
-skew above the budget (Run record: clock tree and closure, runs 5 to 9).
+the root of a subtree of several thousand registers. The gates' enables come
+from registers on the ungated tree (section 9.2).
 
 14 Spare cells
 ==============
@@ -768,16 +778,21 @@ Change 1 is on the scheduler's issue path. With more than 12 of a lane's 16
 contexts busy, a pending shared secret wins the lane over a new key
 generation:
 
-    issue_shared = shared_pending and (not keygen_pending or chosen_busy > 12)
+    issue_shared = shared_pending and (not keygen_pending or every lane's busy_count > 12)
 
-The shared secret is chosen only when its queue is not empty. Because the
-chosen lane is the least busy, this equals all lanes being above 12. The
-compare and the select take about six gates.
+The shared secret is chosen only when its queue is not empty. The compare
+reads the registered busy counts that LANE_STATUS shows, because A0's
+registered count of the chosen lane (``chosen_busy``) has no load there and
+synthesis removes it, and a metal-only change can add no register. Because
+the chosen lane is the least busy, every lane above 12 is the same as the
+least busy lane above 12. The change takes a 5-bit compare for each lane, an
+AND over the lanes and an OR into the select, about 17 gates at three lanes.
 
 Change 2 adds a sticky replay-reject flag to STATUS, set by the event that
 counts REPLAY_COUNT and cleared by writing one to its bit, like A0's other
-flags. It drives the existing interrupt through the named interrupt OR. It
-takes one spare flop and about eight gates, all in clk_core.
+flags. It drives the existing interrupt register through the interrupt OR
+under IRQ_ENABLE[10]. It takes one spare scan flop and about ten gates, all
+in clk_core.
 
 The RTL changes are patches that the build applies to a copy of the RTL. The
 ECO maps them onto spares in A0's database and reroutes only the touched nets.

@@ -160,12 +160,15 @@ order of the pointer rather than in the order of the pushes.
 The scheduler registers the busy count of every lane and picks the lane with
 the most free contexts (the lowest index on a tie), and in it the lowest free
 context. Revision A0 issues a key generation whenever that mask is not empty,
-else a shared secret. The registered busy count of the chosen lane
-(``chosen_busy``, 5 bits) and the single select between the two masks
+else a shared secret. The registered busy counts of the lanes
+(``busy_count``, 5 bits each) and the single select between the two masks
 (``issue_shared``) are named signals, so that the respin can change the choice
 to
 
-    issue_shared = shared_pending and (not keygen_pending or chosen_busy > 12)
+    issue_shared = shared_pending and (not keygen_pending or every busy_count > 12)
+
+The registered count of the chosen lane (``chosen_busy``) has no load in A0,
+so synthesis removes it, and the respin cannot use it.
 
 At issue, the scheduler reads k from staging row 0 and, for a shared secret, u
 from row 1, raises start_valid of the chosen lane and holds the start fields
