@@ -13,6 +13,8 @@ B0_RTL_PATCHES   := $(sort $(wildcard eco/change*_rtl.patch))
 B0_BENCH_PATCHES := $(sort $(wildcard eco/change*_bench.patch))
 B0_TB_SOURCES    := $(sort $(shell find tb -type f))
 B0_MACRO_MODELS   = $(addprefix $(B0_DIR)/,$(MACRO_MODELS))
+B0_RUNS_FILE      = eco/bench_b0_runs.txt
+B0_BENCH_RUNS     = $(shell grep -v '^\#' $(B0_RUNS_FILE) | paste -sd';')
 
 .PHONY: b0-rtl b0-tb b0-bench b0-design
 
@@ -79,9 +81,10 @@ $(B0_DIR)/stamps/tb_copy: $(B0_DIR)/stamps/tb
 # Bench
 # ----------------------------------------------------------------------------
 
-# The Makefile's bench target on the copies, at the RTL's own lane count
+# The Makefile's bench target on the copies, at the RTL's own lane count,
+# with B0's run list
 b0-bench: b0-rtl b0-tb
-	@$(MAKE) --no-print-directory bench BENCH_LANES= BENCH_DIR=$(B0_DIR)/bench \
+	@$(MAKE) --no-print-directory bench BENCH_LANES= BENCH_DIR=$(B0_DIR)/bench BENCH_RUNS='$(B0_BENCH_RUNS)' \
 	  RTL_LIST=$(B0_DIR)/rtl/files.f MACRO_MODELS='$(B0_MACRO_MODELS)' \
 	  BENCH_FILES='$(addprefix $(B0_DIR)/,$(BENCH_FILES))'
 
@@ -89,14 +92,14 @@ b0-bench: b0-rtl b0-tb
 # Design description
 # ----------------------------------------------------------------------------
 
-# design.json with the RTL list of the patched copy and the bench files of
-# the bench copy. Every other entry is kept.
+# design.json with the RTL list of the patched copy, the bench files of the
+# bench copy and B0's run list. Every other entry is kept.
 define B0_DESIGN_SCRIPT
 import json
 import os
 import sys
 
-design_path, rtl_list, copy_dir, output = sys.argv[1:]
+design_path, rtl_list, copy_dir, runs_file, output = sys.argv[1:]
 with open(design_path) as source:
     design = json.load(source)
 
@@ -108,8 +111,14 @@ missing = [path for path in rtl_files + bench_files if not os.path.isfile(path)]
 if missing:
     sys.exit('FAIL missing from the B0 copy: ' + ' '.join(missing))
 
+with open(runs_file) as source:
+    runs = [line.strip() for line in source if line.strip() and not line.startswith('#')]
+if not runs:
+    sys.exit('FAIL no bench run listed in ' + runs_file)
+
 design['files'] = rtl_files
 design['bench']['files'] = bench_files
+design['bench']['plusargs'] = runs
 with open(output + '.new', 'w') as target:
     json.dump(design, target, indent=2)
     target.write('\n')
@@ -119,6 +128,6 @@ export B0_DESIGN_SCRIPT
 
 b0-design: $(B0_DIR)/design.json
 
-$(B0_DIR)/design.json: design.json $(B0_DIR)/rtl/files.f $(B0_DIR)/stamps/tb_copy
-	@$(PYTHON) -c "$$B0_DESIGN_SCRIPT" design.json $(B0_DIR)/rtl/files.f $(B0_DIR) $@
+$(B0_DIR)/design.json: design.json $(B0_DIR)/rtl/files.f $(B0_DIR)/stamps/tb_copy $(B0_RUNS_FILE)
+	@$(PYTHON) -c "$$B0_DESIGN_SCRIPT" design.json $(B0_DIR)/rtl/files.f $(B0_DIR) $(B0_RUNS_FILE) $@
 	@echo "b0-design: $@"
