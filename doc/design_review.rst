@@ -345,6 +345,22 @@ findings are listed below.
    |     |                                          |          | well as the default 3.                 |                                          | survives at two lanes and  |
    |     |                                          |          |                                        |                                          | fails at four.             |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 38  | Found in the ECO trial of revision B0 on | high     | None in A0 yet. A metal-only change    | Timing of the ECO stage on A0's final    | Open.                      |
+   |     | layout run 15: change 1 reads the lanes' |          | cannot move cells, so A0 must place    | database                                 |                            |
+   |     | busy counts in the scheduler strip and   |          | the issue select beside the busy       |                                          |                            |
+   |     | drives the issue select, whose gates     |          | counts, with spare groups there,       |                                          |                            |
+   |     | stand about 200 um away in the south-    |          | before B0 is cut.                      |                                          |                            |
+   |     | west, so the new term crosses the die    |          |                                        |                                          |                            |
+   |     | through x1 spare gates and setup misses  |          |                                        |                                          |                            |
+   |     | by 417.5 ps.                             |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 511 ps, skew     |
+   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | 62.3 ps against 30 ps:     |
+   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | open.                      |
+   |     | gate inputs to nets up to 148 um away,   |          | on their branch's root net and trim    |                                          |                            |
+   |     | so upper clock nets ran across the die   |          | chains in front of the roots.          |                                          |                            |
+   |     | and insertion reached 665 ps.            |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 
 
 The reviewers also recomputed, and found sound, the ladder's 82,717 multiplier

@@ -88,6 +88,7 @@ below was judged at the stage that it touched.
          again
    d     routed repair: setup and hold only           +25.7       -20.4       -23.3     98.6
    e     balance: chains only grow, mean step         +25.7       -20.4       -41.8     69.0
+   f     reset synchronizer moved mid-die             +7.9        n/a         -19.6     62.3
    ====  ===========================================  ==========  ==========  ========  =========
 
 Slack is in ps and skew is check-clocks over every register of clk_core at
@@ -121,16 +122,25 @@ the latest branch, and each branch takes the mean of the steps seen on it.
 After four rounds the branch means lie within 17 ps, at a mean insertion of
 453 ps.
 
+Step f moved the core reset's synchronizer to the middle of the die, since
+its second stage gates the port handshakes on both edges and install_valid
+had missed by 41.8 ps from the south-west. Placed slack was +18.0 ps, the
+clock tree stage +7.9 ps, and the repair stage -19.6 ps (TNS -337 ps, hold
++5.0 ps, 0 router violations). CI's clean checkout of the same flow gave the
+same figures.
+
 4 What is left
 ==============
 
-Skew over the registers is 69.0 ps against the budget's 30 ps. Inside the
-lane branches the builder's leaf buffers stand up to 54 um from their
+Skew over the registers is 62.3 ps against the budget's 30 ps, at 511 ps
+mean insertion, with the SRAMs 62 to 112 ps ahead of the registers. Inside
+the lane branches the builder's leaf buffers stand up to 54 um from their
 registers, because the lane channels are full and the legalizer puts the
 buffers in the scheduler strip, and one spare flop in lane 2's channel hangs
-on lane 1's clock. The remaining setup misses after step e are install_valid
-(-41.8 ps), whose reset gate takes the synchronized core reset from the
-south-west, and one lane write data bit (-7.8 ps).
+on lane 1's clock. The setup misses left on the flow's extraction after step
+f are install_valid (-19.6 ps), 22 bits of the entropy buffer's word
+register (-14.8 ps), and a few lane sequencer, write data and gate enable
+ends, 47 endpoints in all.
 
 5 Power grid trials
 ===================

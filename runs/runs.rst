@@ -39,7 +39,16 @@ records, not here.
    13   SRAM input registers         eco       -379.0   -46,775    +5.8        1,301     0       389 x 195       three_lane_layout.rst
    14   register fences              route     n/a      n/a        n/a         failed    n/a     395 x 198       three_lane_layout.rst
    15   install port registers east  eco       -78.1    -2,920     +6.6        102       0       395 x 198       three_lane_layout.rst
+   16   designed clock tree, staging eco       -19.6    -337       +5.0        83        0       395 x 198       clock_structure.rst
+        registers mid-die
+   17   denser M5 and M6 straps      route     n/a      n/a        n/a         4,143     162     395 x 198       clock_structure.rst
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
+
+Run 16's figures are those of its last step (runs/clock_structure.rst), and
+CI's clean checkout of commit 'Specification: revision B0's issue order and
+replay flag, the outcome where requests meet, and the clock structure as
+built' gave the same figures. Run 17 was stopped in detailed routing; its
+DRC figure is the router's count after eight rounds.
 
 Run 1 was made on an earlier version of the flow scripts and is not
 repeated. Its TNS was not recorded. Run 3 was also judged by the first
