@@ -149,7 +149,7 @@ dict for {zone sinks} $zone_sinks {
     continue
   }
   lassign [sink_centroid $sinks] x y
-  set net [clock_net clock_zone_$zone]
+  set net [clock_net clock_zone_${zone}_out]
   foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $net
@@ -198,7 +198,7 @@ foreach side {centre west east} {
     set feed_net $centre_net
   } else {
     set mean_x [expr {round([tcl::mathop::+ {*}[lmap root $roots {lindex $root 2}]] / double([llength $roots]))}]
-    set feed_net [clock_net clock_spine_$side]
+    set feed_net [clock_net clock_spine_${side}_out]
     clock_cell $trunk_cell clock_spine_$side $centre_net $feed_net $mean_x $centre_y
   }
   foreach root $roots {

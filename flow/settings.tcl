@@ -96,9 +96,10 @@ set east_pinned {
 
 # Registers half way between the west zone and install staging, the
 # scheduler's start words, which its control in the middle loads from the
-# staging banks in the east, and the core reset's synchronizer, which gates
-# port handshakes on the west and east edges, moved to the middle of the die
-# after global placement
+# staging banks in the east, its job masks and slot pointer, whose issue
+# select revision B0 gates with the lanes' busy counts, and the core reset's
+# synchronizer, which gates port handshakes on the west and east edges,
+# moved to the middle of the die after global placement
 set middle_pinned {
   u_install_stage.staged_okm*
   u_handshake_ctrl.stage_valid*
@@ -111,6 +112,9 @@ set middle_pinned {
   u_session_scheduler.start_scalar*
   u_session_scheduler.start_point*
   u_core_reset.stage*
+  u_session_scheduler.keygen_wait*
+  u_session_scheduler.shared_wait*
+  u_session_scheduler.scan_slot*
 }
 
 # Port sides. The south ports stand under the west zone.
