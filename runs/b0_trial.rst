@@ -69,3 +69,23 @@ The equivalence check of the B0 netlist with the patched RTL was run on the
 first trial (run 15's layout) and gave no answer, which is not a pass. It was
 not run on the second. Sign-off of B0 (signoff/kex_engine_b0.toml) was run
 only for its frozen check on the first trial, which passed 5 of 5 items.
+
+4 A third trial
+===============
+
+On layout run 18, with the scheduler's job masks placed beside the busy
+counts, the ECO stage stopped before its first edit with this message,
+because synthesis and repair had shared a part of the OR of the 64
+key-generation flags with other logic, so the single net that change 1 gates
+does not exist there:
+
+.. code-block:: text
+
+   eco_b0: keygen_pending over 64 keygen_wait registers: net44882 (-)
+   Error: eco_b0.tcl, 535 eco_b0: u_session_scheduler._0566_, a part of the
+          keygen_wait OR, is read outside it by u_session_scheduler._2701_
+
+The stage must find another point to gate, such as the select's output, or
+A0 must keep the OR whole (a dont_touch on its cells), before B0 is cut on
+that layout.
+

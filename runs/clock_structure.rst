@@ -129,20 +129,49 @@ clock tree stage +7.9 ps, and the repair stage -19.6 ps (TNS -337 ps, hold
 +5.0 ps, 0 router violations). CI's clean checkout of the same flow gave the
 same figures.
 
-4 What is left
+4 Run 18: the scheduler's job masks mid-die
+============================================
+
+Layout run 18 is CI's clean checkout of commit 'Clock trunk nets named apart
+from their buffers; the scheduler's job masks and slot pointer placed
+mid-die', at eight threads. Two things changed from run 16. The zone and spine
+buffers had shared their names with their output nets, so the final netlist
+held a cell and a wire of one name, and the whole sign-off run started on run
+16 stopped with an error in every check that reads that netlist; the nets
+now end in ``_out``. The scheduler's job masks and slot pointer, which feed
+the issue select that revision B0 gates with the busy counts, were also
+moved beside the busy counts in the middle of the die.
+
+.. table:: Layout run 18, SS
+
+   ================  ========  =========  ======  ==============================================
+   Stage             Setup     TNS        Hold    Other
+   ================  ========  =========  ======  ==============================================
+   placement         +8.2      0          n/a     117,106 cells, 7.0% SLVT
+   clock tree        -51.1     -1,083     +1.6    branch means within 14 ps on estimated wires
+   repair (eco)      +7.6      0          +5.1    extracted parasitics, 0 router violations
+   finish            n/a       n/a        n/a     126,305 cells, taps and fill excluded
+   ================  ========  =========  ======  ==============================================
+
+Setup is met on the flow's extraction for the first time at three lanes.
+check-clocks on the flow's extraction reads 86.7 ps of skew at 510 to 597 ps
+of insertion, with the SRAMs 64 to 135 ps ahead of the registers. The
+branch balance did not settle: after its fourth round lane 0 stood 47.5 ps
+early on the derated arrivals, because a trim buffer in front of a lane gate
+read 29 to 55 ps from one round to the next, and that round's change is not
+measured again before the repair.
+
+5 What is left
 ==============
 
-Skew over the registers is 62.3 ps against the budget's 30 ps, at 511 ps
-mean insertion, with the SRAMs 62 to 112 ps ahead of the registers. Inside
-the lane branches the builder's leaf buffers stand up to 54 um from their
-registers, because the lane channels are full and the legalizer puts the
-buffers in the scheduler strip, and one spare flop in lane 2's channel hangs
-on lane 1's clock. The setup misses left on the flow's extraction after step
-f are install_valid (-19.6 ps), 22 bits of the entropy buffer's word
-register (-14.8 ps), and a few lane sequencer, write data and gate enable
-ends, 47 endpoints in all.
+Skew over the registers is 62.3 ps on run 16 and 86.7 ps on run 18 against
+the budget's 30 ps. Inside the lane branches the builder's leaf buffers stand
+up to 54 um from their registers, because the lane channels are full and the
+legalizer puts the buffers in the scheduler strip, and the balance of the
+lane branches moves by a trim step from one routed round to the next. A
+spare flop in lane 2's channel hangs on lane 1's clock.
 
-5 Power grid trials
+6 Power grid trials
 ===================
 
 The drop was studied with the flow's own analysis on run 16's final

@@ -42,6 +42,7 @@ records, not here.
    16   designed clock tree, staging eco       -19.6    -337       +5.0        83        0       395 x 198       clock_structure.rst
         registers mid-die
    17   denser M5 and M6 straps      route     n/a      n/a        n/a         4,143     162     395 x 198       clock_structure.rst
+   18   job masks mid-die (CI)       eco       +7.6     0          +5.1        n/a       0       395 x 198       clock_structure.rst
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 16's figures are those of its last step (runs/clock_structure.rst), and
