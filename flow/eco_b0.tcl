@@ -425,6 +425,22 @@ proc literal {name candidates polarity} {
   return [add_gate INV ${name}_[expr {$polarity eq "+" ? "high" : "low"}] [list A $other]]
 }
 
+# The candidate that a literal reads, itself or through a spare inverter
+proc literal_source {net candidates} {
+  foreach candidate $candidates {
+    if {[[lindex $candidate 0] getId] == [$net getId]} {
+      return $candidate
+    }
+  }
+  set input [[[[driver_of $net] getInst] findITerm A] getNet]
+  foreach candidate $candidates {
+    if {[[lindex $candidate 0] getId] == [$input getId]} {
+      return $candidate
+    }
+  }
+  error "eco_b0: [$net getName] reads none of its candidates"
+}
+
 # Mean place of instances
 proc centre_of {insts} {
   set sum_x 0
@@ -491,53 +507,123 @@ foreach table $tables {
   set any_waiting [expr {$any_waiting | $table}]
 }
 set pending [matching_nets $any_waiting]
-if {[llength $pending] == 0} {
-  error "eco_b0: no net carries keygen_pending"
-}
 note "keygen_pending over [llength $keygen_wait] keygen_wait registers: [describe $pending]"
+
+# Loads outside the valued cone. Nets that carry one variable alone, nets
+# listed in skip and tied nets are passed by.
+proc outside_loads {tables skip_name} {
+  global value_of mask
+  upvar $skip_name skip
+  array set single_bit {}
+  foreach table $tables {
+    set single_bit($table) 1
+    set single_bit([expr {$mask ^ $table}]) 1
+  }
+  set block [ord::get_db_block]
+  set found {}
+  foreach id [array names value_of] {
+    if {[info exists single_bit($value_of($id))] || [info exists skip($id)]} {
+      continue
+    }
+    set net [odb::dbNet_getNet $block $id]
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inside 0
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [info exists value_of([[$output getNet] getId])]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend found [list $net $load]
+      }
+    }
+  }
+  return $found
+}
 
 # Copies of a single keygen_wait bit feed its own next state and the
 # issue candidate, and are passed by.
-array set single_bit {}
-foreach table $tables {
-  set single_bit($table) 1
-  set single_bit([expr {$mask ^ $table}]) 1
-}
+array set no_skip {}
 set pending_ids [lmap candidate $pending {[lindex $candidate 0] getId}]
 set readers {}
-foreach id [array names value_of] {
-  if {[info exists single_bit($value_of($id))]} {
-    continue
+set shared_parts {}
+foreach entry [outside_loads $tables no_skip] {
+  lassign $entry net load
+  set index [lsearch $pending_ids [$net getId]]
+  if {$index < 0} {
+    lappend shared_parts $entry
+  } else {
+    lappend readers [list $load [lindex $pending $index 1] pending]
   }
-  set net [odb::dbNet_getNet $block $id]
-  set driver [driver_of $net]
-  if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-    continue
+}
+
+# Synthesis and repair can share inner nodes of the OR with the select, so
+# that no single net carries keygen_pending to it. The select's own nets are
+# gated then: each gate that reads issue_shared = shared_pending &
+# ~keygen_pending outside the select takes issue_shared | (shared_pending &
+# every lane above 12). Readers of shared_pending alone keep A0's function,
+# which B0 does not change.
+if {[llength $shared_parts] > 0} {
+  lassign [lindex $shared_parts 0] net load
+  note "[$net getName], a part of the keygen_wait OR, is read outside it by [[$load getInst] getName]"
+
+  set shared_wait [find_registers {u_session_scheduler\.shared_wait\[[0-9]+\]}]
+  set tables [set_patterns $shared_wait]
+  set any_shared 0
+  foreach table $tables {
+    set any_shared [expr {$any_shared | $table}]
   }
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
+  set shared [matching_nets $any_shared]
+  if {[llength $shared] == 0} {
+    error "eco_b0: no net carries shared_pending"
+  }
+  note "shared_pending over [llength $shared_wait] shared_wait registers: [describe $shared]"
+  array set shared_only {}
+  foreach id [array names value_of] {
+    set shared_only($id) 1
+  }
+
+  set tables [set_patterns [concat $keygen_wait $shared_wait]]
+  set any_waiting 0
+  set any_shared 0
+  foreach table [lrange $tables 0 [llength $keygen_wait]-1] {
+    set any_waiting [expr {$any_waiting | $table}]
+  }
+  foreach table [lrange $tables [llength $keygen_wait] end] {
+    set any_shared [expr {$any_shared | $table}]
+  }
+  set issue [matching_nets [expr {$any_shared & ($mask ^ $any_waiting)}]]
+  if {[llength $issue] == 0} {
+    error "eco_b0: no net carries issue_shared"
+  }
+  note "issue_shared over both queues, $pattern_count patterns: [describe $issue]"
+
+  set issue_ids [lmap candidate $issue {[lindex $candidate 0] getId}]
+  set readers {}
+  foreach entry [outside_loads $tables shared_only] {
+    lassign $entry net load
+    set id [$net getId]
+    if {[set index [lsearch $issue_ids $id]] >= 0} {
+      lappend readers [list $load [lindex $issue $index 1] issue]
+    } elseif {[set index [lsearch $pending_ids $id]] >= 0} {
+      lappend readers [list $load [lindex $pending $index 1] pending]
+    } else {
+      error "eco_b0: [$net getName], over the keygen_wait bits, is read outside the issue select by [[$load getInst] getName]"
     }
-    set inside 0
-    foreach output [[$load getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [info exists value_of([[$output getNet] getId])]} {
-        set inside 1
-      }
-    }
-    if {$inside} {
-      continue
-    }
-    if {$id ni $pending_ids} {
-      error "eco_b0: [$net getName], a part of the keygen_wait OR, is read outside it by [[$load getInst] getName]"
-    }
-    lappend readers [list $load [lindex $pending [lsearch $pending_ids $id] 1]]
   }
 }
 if {[llength $readers] == 0} {
   error "eco_b0: keygen_pending has no reader"
 }
 set reader_insts [lmap reader $readers {[lindex $reader 0] getInst}]
-note "keygen_pending read by [join [lmap reader $readers {format %s/%s [[[lindex $reader 0] getInst] getName] [[[lindex $reader 0] getMTerm] getName]}] {, }]"
+note "readers: [join [lmap reader $readers {format "%s/%s (%s %s)" [[[lindex $reader 0] getInst] getName] [[[lindex $reader 0] getMTerm] getName] [lindex $reader 2] [lindex $reader 1]}] {, }]"
 
 # Busy counts by lane and bit
 set busy_insts [find_registers {u_session_scheduler\.busy_count\[[0-9]+\]\[[0-9]+\]}]
@@ -589,20 +675,37 @@ if {[llength $lanes] == 1} {
 set change_point $reader_point
 
 # keygen_pending held back while every lane is above 12. An AO22 with its
-# B inputs left tied low serves as the AND.
-set gated(+) ""
-set gated(-) ""
+# B inputs left tied low serves as the AND. issue_shared is let through also
+# when every lane is above 12 and a shared secret waits.
 foreach reader $readers {
-  lassign $reader load polarity
-  if {$gated($polarity) eq ""} {
-    set high [literal keygen_pending $pending +]
-    if {$polarity eq "+"} {
-      set gated(+) [add_gate AO22 keygen_pending_gated [list A1 $high A2 $some_lane_free]]
+  lassign $reader load polarity kind
+  if {![info exists gated($kind$polarity)]} {
+    if {![info exists high($kind)]} {
+      set signal [expr {$kind eq "pending" ? "keygen_pending" : "issue_shared"}]
+      set high($kind) [literal $signal [set $kind] +]
+      set source($kind) [literal_source $high($kind) [set $kind]]
+    }
+    if {$kind eq "pending"} {
+      if {$polarity eq "+"} {
+        set gated(pending+) [add_gate AO22 keygen_pending_gated [list A1 $high(pending) A2 $some_lane_free]]
+      } else {
+        set gated(pending-) [add_gate NAND2 keygen_pending_gated_low [list A $high(pending) B $some_lane_free]]
+      }
     } else {
-      set gated(-) [add_gate NAND2 keygen_pending_gated_low [list A $high B $some_lane_free]]
+      if {![info exists shared_crowded]} {
+        set shared_low [literal shared_pending $shared -]
+        set source(shared) [literal_source $shared_low $shared]
+        set shared_crowded [add_gate NOR2 shared_when_crowded [list A $shared_low B $some_lane_free]]
+      }
+      set connections [list A1 $shared_crowded A2 $shared_crowded B1 $high(issue) B2 $high(issue)]
+      if {$polarity eq "+"} {
+        set gated(issue+) [add_gate AO22 issue_shared_b0 $connections]
+      } else {
+        set gated(issue-) [add_gate AOI22 issue_shared_b0_low $connections]
+      }
     }
   }
-  rewire $load $gated($polarity)
+  rewire $load $gated($kind$polarity)
 }
 
 # ----------------------------------------------------------------------------
@@ -753,7 +856,9 @@ proc count_at_most {bits limit} {
   return $any
 }
 
-# Change 1: keygen_pending & (some lane at 12 or fewer)
+# Change 1: keygen_pending & (some lane at 12 or fewer) where keygen_pending
+# is read, and issue_shared | (shared_pending & every lane above 12) where
+# issue_shared is read. The A0 nets that the new gates read are variables.
 set variables {}
 foreach lane $lanes {
   foreach bit {0 1 2 3 4} {
@@ -761,17 +866,28 @@ foreach lane $lanes {
   }
 }
 foreach reader $readers {
-  lassign $reader load polarity
-  set pending_net [lindex [lsearch -inline -index 1 $pending $polarity] 0]
-  set tables [set_patterns [concat $variables [list net:[$pending_net getName]]]]
+  lassign $reader load polarity kind
+  set inputs [list $source($kind)]
+  if {$kind eq "issue"} {
+    lappend inputs $source(shared)
+  }
+  set tables [set_patterns [concat $variables [lmap input $inputs {format net:%s [[lindex $input 0] getName]}]]]
   set some_free 0
   for {set first 0} {$first < 5 * [llength $lanes]} {incr first 5} {
     set some_free [expr {$some_free | [count_at_most [lrange $tables $first [expr {$first + 4}]] 12]}]
   }
-  set pending_high [expr {$polarity eq "+" ? [lindex $tables end] : $mask ^ [lindex $tables end]}]
-  set gated_high [expr {$pending_high & $some_free}]
-  check_logic "keygen_pending at [[$load getInst] getName]" [$load getNet] \
-    [expr {$polarity eq "+" ? $gated_high : $mask ^ $gated_high}]
+  set input_high {}
+  foreach input $inputs table [lrange $tables [llength $variables] end] {
+    lappend input_high [expr {[lindex $input 1] eq "+" ? $table : $mask ^ $table}]
+  }
+  if {$kind eq "pending"} {
+    set gated_high [expr {[lindex $input_high 0] & $some_free}]
+  } else {
+    lassign $input_high issue_high shared_high
+    set gated_high [expr {$issue_high | ($shared_high & ($mask ^ $some_free))}]
+  }
+  check_logic "[expr {$kind eq "pending" ? "keygen_pending" : "issue_shared"}] at [[$load getInst] getName]" \
+    [$load getNet] [expr {$polarity eq "+" ? $gated_high : $mask ^ $gated_high}]
 }
 
 # Change 2: the flag's next state, with rst_core = stage2 & ~test_mode

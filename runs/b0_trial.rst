@@ -89,3 +89,69 @@ The stage must find another point to gate, such as the select's output, or
 A0 must keep the OR whole (a dont_touch on its cells), before B0 is cut on
 that layout.
 
+
+5 The select gated on run 18
+============================
+
+The ECO stage now gates the select itself where no single net carries
+keygen_pending to it. It first looks for the OR's net as before. When an
+inner node of the OR is read outside it, the stage finds shared_pending over
+the 64 shared_wait registers and issue_shared over both queues by their
+values, and each gate that reads an issue_shared net outside the select takes
+issue_shared | (shared_pending & every lane above 12) instead. A net over the
+keygen_wait bits that is read elsewhere, other than the OR's own net or an
+issue_shared net, stops the stage. Readers of shared_pending alone keep A0's
+function, which B0 does not change.
+
+The stage was run on a copy of layout run 18 (CI's clean checkout of commit
+'Clock trunk nets named apart from their buffers; the scheduler's job masks
+and slot pointer placed mid-die') with ``make b0-layout b0-netlist b0-gds
+b0-xor`` at four threads. It found the nets below.
+
+.. code-block:: text
+
+   eco_b0: keygen_pending over 64 keygen_wait registers: net44882 (-)
+   eco_b0: u_session_scheduler._0566_, a part of the keygen_wait OR, is read outside it by u_session_scheduler._2701_
+   eco_b0: shared_pending over 64 shared_wait registers: u_session_scheduler._0924_ (+)
+   eco_b0: issue_shared over both queues, 193 patterns: net18018 (-), net18019 (-), u_session_scheduler._1125_ (+)
+
+Six inputs of four gates were rewired, and each matched B0's expression over
+all 131,072 patterns of the busy counts, issue_shared and shared_pending. A
+copy of the stage with the shared_pending term wired wrongly into the new
+AOI22 stopped at that check. The table gives the spares used.
+
+.. table:: ECO of B0 on run 18's layout
+
+   ========  ======  =====  =====================================================
+   Change    Gates   Flops  Spares
+   ========  ======  =====  =====================================================
+   1         15      0      NAND2, NOR2 and AO22 of groups 120, 166 and 168 for
+                            the compare, 10 to 19 um from the busy counts, and
+                            INV, NOR2, AOI22 and AO22 of group 128 beside the
+                            select, 6 to 7 um from it
+   2         9       1      SDFHx1 spare_128_10, with gates of groups 123, 127,
+                            128 and 173
+   ========  ======  =====  =====================================================
+
+61 nets were routed again with no router violation, every instance, master,
+place and clock net equals A0's, and the GDS comparison passed.
+
+.. code-block:: text
+
+   gds_xor: pass, 35 layers below M1 equal
+
+Setup on the flow's extraction of B0 is -430.0 ps (TNS -57.5 ns), against
++7.6 ps on A0, and hold is +5.1 ps. The worst path runs from busy_count[1][2]
+through the compare and the select to shared_wait[62], and loses 218 ps on
+the wire from spare_168_8 near the busy counts to spare_128_3 beside the
+select. Run 18 moved the job masks mid-die, but the select and the OR of the
+key-generation flags still stand about 180 um south of the busy counts, so
+change 1 cannot close on this layout either (review row 38).
+
+The rewired gates leave remap47401 and rebuffer18019 without a load, and
+remap47400 drives only remap47401. These cells stay in place, as a
+metal-only change requires.
+issue_shared and shared_pending are found over a sample of the 128 queue
+registers, as keygen_pending is over its 64, so that match is no proof. The
+equivalence check of the B0 netlist and B0's sign-off were not run on this
+layout.
