@@ -7,7 +7,7 @@ kex_engine: Integration Notes
 ==============================
 
 kex_engine is a hard block with one flat level, built with three field lanes.
-Its core is 395.4 um by 197.6 um (layout run 15), and the die adds 2.16 um on
+Its core is 395.4 um by 197.6 um (layout run 18), and the die adds 2.16 um on
 each side. The outline is not frozen yet. The core
 size rests on the SRAMs' LEF views and is an estimate until real macros
 replace them (kex_engine: Specification, section 12.1). The block sits between
@@ -118,20 +118,20 @@ built-in self-test. Shift runs at 200 MHz on both clocks.
 There are 16 chains, scan_in[i] to scan_out[i], of SDFH flops, which invert.
 Each scan_out is driven by a buffer, so a chain of odd length inverts its data
 and a chain of even length does not. The lengths follow the netlist. The table
-gives them for layout run 15. They are restated from the stitched netlist of
+gives them for layout run 18. They are restated from the stitched netlist of
 the revision that is handed off.
 
-.. table:: Scan chains, layout run 15
+.. table:: Scan chains, layout run 18
 
-   ========  ========  ============  =========================
-   Chain     Clock     Flops         Inverting
-   ========  ========  ============  =========================
-   0 to 13   clk_core  1,368         no
-   14        clk_core  1,369         yes
-   15        clk_fab   98            no
-   ========  ========  ============  =========================
+   =====================================  ========  ============  =========================
+   Chain                                  Clock     Flops         Inverting
+   =====================================  ========  ============  =========================
+   0, 3, 6, 9, 12                         clk_core  1,367         yes
+   1, 2, 4, 5, 7, 8, 10, 11, 13, 14       clk_core  1,368         no
+   15                                     clk_fab   98            no
+   =====================================  ========  ============  =========================
 
-check-scan shifts a pattern through every chain of the final netlist of run 15
+check-scan shifts a pattern through every chain of the final netlist of run 18
 in simulation, and every chain delivers it.
 
 8 Hand-off views

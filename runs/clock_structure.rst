@@ -219,3 +219,52 @@ and a sixth of the M6 tracks, which the lane channels cannot spare. The grid
 was put back, and the drop limit stays open. A grid that meets the budget
 must win the M5 and rail shares with less of M5, for example by feeding the
 M2 rails from M5 at the channels' edges only, or by straps on M3.
+
+7 Whole sign-off run on run 18
+==============================
+
+A whole ``signoff run`` with ``--record`` was made on layout run 18, in CI's
+clean checkout of commit 'Clock trunk nets named apart from their buffers;
+the scheduler's job masks and slot pointer placed mid-die' (eight jobs, about
+88 minutes). The checkout stands outside the project's shared
+folder, so the lock check had nothing to compare there; it passes in the
+project's own checkout. The lines of the checks that did not pass are below,
+with the pending text cut off.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 66 pins over; worst g_lane[0]...accumulator_carry[124]/SE
+                0.3831 ns (at most 0.32)
+           fail slew/func/FF: 16 pins over; worst ... 0.3405 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.001513 ns (at least 0), scan_in[14] to
+                g_lane[2]...product_carry[69]/SI; 1 of 45299 endpoints miss
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 7.2039 % (at most 3), 50.4 mV at clock_trim_g_lane_2_u_gate_u_icg_1
+                (391.635, 99.63)
+           fail drop/VSS: 7.1739 % (at most 3), 50.2 mV at clkbuf_leaf_264__04772_ (392.04, 87.48)
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   SIGNOFF OPEN kex_engine (not signed off): 23 passed; open: mutants, ir, slack, electrical;
+           not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Structure, size, design, bench, coverage, crossings, equivalence, the RTL
+check, LVS, power, the grid, parasitics, corners, gate-level simulation,
+DRC (no class beyond a stock block's), macros, exceptions, constraints, the
+SDC and sign-off's clocks check, port skew included, passed. Hold is met in
+both modes at SS and FF. The one setup miss is a scan input's path into a
+lane 2 flop's scan input, which the scan ports' 40% budget times at the
+functional period.
+
+check-clocks with the sign-off parasitics of this run:
+
+.. code-block:: text
+
+   FAIL  func/SS/clk_core/skew: 89.4 ps over the registers, limit 30.0 ps
+   pass  func/SS/clk_core/sram_offset: 26 SRAMs 62.1 to 138.9 ps ahead of the register mean
+   FAIL  func/FF/clk_core/skew: 63.7 ps over the registers, limit 30.0 ps
+   pass  func/FF/clk_core/sram_offset: 26 SRAMs 18.8 to 96.3 ps ahead of the register mean
+   pass  func/SS/clk_fab/skew: 1.6 ps over the registers, limit 30.0 ps
+
+Shift mode reads the same figures.

@@ -8,78 +8,86 @@ hashes the transcript with SHA-384, derives the traffic keys with HKDF and
 installs them into the NIC's connection table over a 512-bit port. A host
 programs it over AHB-Lite. It is one flat block in ASAP7, clocked at 1.35 GHz.
 
-![kex_engine after placement, three lanes, units coloured](runs/placed_run15.png)
+![kex_engine after placement, three lanes, units coloured](runs/placed_run18.png)
 
-The picture shows layout run 15 of runs/runs.rst after placement, with the
+The picture shows layout run 18 of runs/runs.rst after placement, with the
 power grid hidden and each unit's cells in its own colour: the nonce and
 transcript bank columns, the hash unit and the handshake control in the west,
 the three lane tiles (each a full-height column of four banks beside its
-channel) with the scheduler strip between lanes 0 and 1, and install staging
-at the east edge. The routed layout of the same run is in
-runs/routed_run15.png.
+channel) with the scheduler strip between lanes 0 and 1, where the staging
+registers that cross the die also stand, and install staging at the east
+edge. The routed layout of the same run is in runs/routed_run18.png.
 
-**The design is not signed off.** The units were revised to about a third of
-their first size, and LANES is 3. The last layout, run 15, routes with no
-router violation but misses setup by 78.1 ps on extracted parasitics, on
-paths that cross the die in one cycle. No whole sign-off run has been made
-on the three-lane design; the last one, on the one-lane layout of run 11,
-is in runs/signoff.rst. signoff/pending lists each miss with its figure.
+**The design is not signed off.** LANES is 3. Layout run 18 routes with no
+router violation and meets setup and hold on the flow's extracted parasitics.
+The whole sign-off run on it ended in SIGNOFF OPEN (23 checks passed, none
+failed outside the pending list), with setup missed by
+1.5 ps on one scan input path, slew over on 66 pins, 7.2% of static drop
+against 3%, the mutant draw at 83.3% against 85%, and the clock skew budget
+missed (89.4 ps against 30 ps). signoff/pending lists each miss with its
+figure.
 
 ## Targets and results
 
 The table gives the specification's targets against the measured figures of
-layout run 15 (runs/runs.rst, runs/three_lane_layout.rst), made by the flow
-of commit 'Install port registers moved beside the east pins after
-placement' at eight threads, and of the bench and synthesis of that commit's
-RTL.
+layout run 18 (runs/runs.rst, runs/clock_structure.rst), which is CI's clean
+checkout of commit 'Clock trunk nets named apart from their buffers; the
+scheduler's job masks and slot pointer placed mid-die' at eight threads, and
+of the whole sign-off run on that layout (runs/clock_structure.rst, section
+7). Revision B0 has been cut only as a trial (runs/b0_trial.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity: four synthesize to 121,438 cells | runs/cell_budget.rst |
 | SRAM macros | 30 at four lanes | 26 at three lanes | floorplan |
-| Synthesized cells | at most about 110,000 for sign-off | 100,474 | synthesis, run 15 |
-| Placed cells | about 84,000 | 115,685 after placement, 134,480 after routing and repair, taps and fill excluded | layout run 15 |
-| Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload, commit 'Bench: a late session that runs alone in its context at the end' |
-| Setup, clk_core 740.7 ps at SS | met | -63.3 ps on 121 of 45,305 endpoints, outputs -28.8 ps (sign-off); -78.1 ps in the flow after repair; +12.5 ps after placement | sign-off's slack check and layout run 15 |
-| Hold at SS and FF, both modes | met | met | sign-off's slack check, run 15 |
-| Slew, capacitance | Liberty and SDC limits | slew over on 86 pins at SS, worst 590 ps against 320 | sign-off's electrical check, run 15 |
-| Router violations | 0 | 0 | layout run 15 |
-| Starting utilization | 57% | 57.0% | check-floorplan, run 15 |
-| Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | check-floorplan, run 15 |
-| SLVT share | at most 28% | 6.6% | check-floorplan, run 15 |
-| Spare cells | about 2%, a group within 15 um | 3,000 cells, 2.6%, every cell within 15 um | check-floorplan, run 15 |
-| Scan chains | 16, none crossing domains | 15 on clk_core (1,368 to 1,369 flops), 1 on clk_fab (98), all flushed | check-floorplan and check-scan, run 15 |
-| Equivalence | the final netlist equal to the RTL | equal | equiv-final, run 15 |
-| Bench, coverage, mutants | sign-off's bars | bench and coverage pass; mutants 25 of 30 (83.3%, bar 85%) and 18 of 20 | sign-off's source checks on commit 'Bench: a late session that runs alone in its context at the end' |
-| Static IR drop | 3% a rail | not measured at three lanes (one lane: VSS 5.6%) | runs/signoff.rst |
-| Port skew (sign-off's clocks check) | within 5% of the period | not measured at three lanes (one lane: 42.7 ps against 37.0) | runs/signoff.rst |
-| Clock skew budget | 30 ps | 96.4 ps at SS, 89.5 ps at FF, both modes | check-clocks on run 15 with sign-off's parasitics |
-| SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 44 to 341 ps ahead at SS, 4 to 201 ps at FF | check-clocks on run 15 |
+| Synthesized cells | at most about 110,000 for sign-off | 100,474 | synthesis, run 18 |
+| Placed cells | about 84,000 | 117,106 after placement, 126,305 after routing and repair, taps and fill excluded | layout run 18 |
+| Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload |
+| Setup, clk_core 740.7 ps at SS | met | -1.5 ps on 1 of 45,299 endpoints, a scan input's path (sign-off); +7.6 ps in the flow after repair | sign-off's slack check and layout run 18 |
+| Hold at SS and FF, both modes | met | met | sign-off's slack check, run 18 |
+| Slew, capacitance | Liberty and SDC limits | slew over on 66 pins at SS (16 at FF), worst 383 ps against 320 | sign-off's electrical check, run 18 |
+| Router violations | 0 | 0 | layout run 18 |
+| DRC and LVS | no class beyond a stock block's; met | both pass | sign-off's drc and lvs checks, run 18 |
+| Starting utilization | 57% | 57.0% | check-floorplan, run 18 |
+| Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | check-floorplan, run 18 |
+| SLVT share | at most 28% | 7.0% | check-floorplan, run 18 |
+| Spare cells | about 2%, a group within 15 um | 2,964 cells, 2.5%, every cell within 15 um | check-floorplan, run 18 |
+| Scan chains | 16, none crossing domains | 15 on clk_core (1,367 to 1,368 flops), 1 on clk_fab (98), all flushed | check-floorplan and check-scan, run 18 |
+| Equivalence | the final netlist equal to the RTL | equal | equiv-final and sign-off's equiv and rtl checks, run 18 |
+| Bench, coverage, mutants | sign-off's bars | bench and coverage pass; mutants 25 of 30 (83.3%, bar 85%) | sign-off, run 18 |
+| Static IR drop | 3% a rail | VDD 7.20%, VSS 7.17% | sign-off's ir check, run 18 |
+| Port skew | within sign-off's clocks check | passes | sign-off's clocks check, run 18 |
+| Clock skew budget | 30 ps | 89.4 ps at SS, 63.7 ps at FF, both modes | check-clocks on run 18 with sign-off's parasitics |
+| SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 62 to 139 ps ahead at SS, 19 to 96 ps at FF | check-clocks on run 18 |
+| Revision B0, each change | at most 30 spare gates | 15 gates (change 1); 9 gates and a spare flop (change 2) | ECO trial on run 18, runs/b0_trial.rst |
+| Revision B0, base layers | no change below M1 | 35 layers below M1 equal | ECO trial on run 18 |
+| Revision B0, timing | A0's targets | setup -430.0 ps through change 1 on the flow's extraction | ECO trial on run 18 |
 
 ## RTL freeze
 
-The freeze of the one-lane RTL was lifted for the revision of the units and
-the return to several lanes (runs/cell_budget.rst). The revised RTL is not
-frozen yet, because the setup misses of layout run 15 lie on paths that
-cross the die in one cycle and need register stages, and the outline will
-join the locked limits when it is frozen.
+The RTL and the bench are frozen again at commit 'Bench: a late session that
+runs alone in its context at the end', at three lanes. Revision B0 changes
+them only through the patches in eco/. The outline for the locked limits is
+a core of 395.44 x 197.64 um and a die of 399.76 x 201.96 um.
 
 ## Status
 
 Closed: the specification, the review table and the integration notes
 (doc/), two Murphi protocol models, the reference model, the whole RTL at
-full size and three lanes, twelve unit benches, the top-level bench with
-nine runs at three lanes (and at two and four with make bench BENCH_LANES=N),
+full size and three lanes, twelve unit benches, the top-level bench with ten
+runs at three lanes (and at two and four with make bench BENCH_LANES=N),
 constraints for the modes func and shift, and a flow that takes the design
 to GDS with scan, spare cells, the M7 track reservation, the power grid, a
-repair stage on extracted parasitics and the hand-off views (GDS, LEF,
-Liberty for SS, FF and TT, netlist, SPEF and SDC).
+clock tree built from the data flow, a repair stage on extracted parasitics
+and the hand-off views (GDS, LEF, Liberty for SS, FF and TT, netlist, SPEF
+and SDC). Revision B0's RTL and bench patches, its twelve bench runs, its
+metal-only ECO stage and its check of the layers below M1.
 
-Open: the items of signoff/pending (setup and slew on the three-lane
-layout, the mutant draw, the lane and macro counts, the placed cell count,
-the clock skew budget, and the static IR drop and port skew, which are not
-yet measured at three lanes), a whole sign-off run of the three-lane design,
-and the metal-only respin (revision B0).
+Open: the items of signoff/pending (setup, slew, static IR drop, the mutant
+draw, the lane and macro counts, the placed cell count and the clock skew
+budget), and for revision B0 the timing of change 1, whose select stands
+far from the busy counts, the equivalence proof of the B0 netlist, B0's
+sign-off, and release 1.0.
 
 ## Building and testing
 
@@ -97,6 +105,8 @@ part of the repository.
 | `make synth`, `make place`, `make route`, `make eco`, `make finish` | the flow up to a stage |
 | `make gds`, `make views` | the GDS, and the LEF, Liberty, netlist, SPEF and SDC views |
 | `make congestion` | the open global router's congestion map and overflow of the clock tree stage |
+| `make b0-bench` | revision B0's RTL and bench patches applied to copies, and B0's twelve bench runs |
+| `make b0-layout`, `make b0-gds`, `make b0-xor` | revision B0's metal-only ECO on A0's final database, its GDS, and the comparison of every layer below M1 with A0's |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off (`SIGNOFF_ARGS` passes options such as `-j 4 --record`) and the project's own checks (`make checks`) |
 
 CI runs `.ci/run`, which installs what it uses and runs `make test`.
@@ -111,4 +121,6 @@ CI runs `.ci/run`, which installs what it uses and runs `make test`.
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of layout runs and a record of each run that decided
   something, among them the cells by module before and after the revision
-  (cell_budget.rst) and the three-lane layouts (three_lane_layout.rst)
+  (cell_budget.rst), the three-lane layouts (three_lane_layout.rst), the
+  clock tree and the power grid trials (clock_structure.rst) and the first
+  ECO trials of revision B0 (b0_trial.rst)
