@@ -524,8 +524,15 @@ channel. The floorplan stops with an error below 36 um, the width that holds
 a lane's cells and a fifth more at the placement density of 0.62.
 
 Only the lanes are fenced. The other units are placed freely outside the
-tiles, so the scheduler spreads between the strip, where its lane starts
-leave, and the install banks, whose read data it loads directly.
+tiles, with three groups of registers placed by the flow after the first
+global placement. The install port's registers stand beside the east pins.
+The registers half way along the paths between the west zone and install
+staging (the staged keys, the handshake control's staging requests and read
+returns), the scheduler's start words, job masks and slot pointer, and the
+core reset's synchronizer stand in the middle of the die, by the scheduler
+strip, so that each half of a path across the die has its own cycle. The
+other cells are then placed again around them, since their input logic would
+otherwise stay where the first placement put it.
 
 12.3 Macro placement
 --------------------
@@ -693,22 +700,23 @@ has 740.7 - 22.2 - 30 - 50 - 73 - 50 = 515 ps, the last 50 ps being the SRAM's
 input setup.
 
 The flow's own timing at SS is listed below. The flow reads the SRAMs'
-typical view at both corners, so these figures are estimates, and none has
-been judged by sign-off.
+typical view at both corners, so these figures are estimates.
 
 .. table:: Flow timing at SS, three lanes
 
    ===================  ===========  ===========
    Stage                Layout run   Setup slack
    ===================  ===========  ===========
-   placement            15           +12.5 ps
-   clock tree           15           -86.9 ps
-   global routing       15           -160.2 ps
-   repair (extracted)   15           -78.1 ps
+   placement            18           +8.2 ps
+   clock tree           18           -51.1 ps
+   repair (extracted)   18           +7.6 ps
    ===================  ===========  ===========
 
-The misses of run 15 lie on paths that cross the die in one cycle
-(Run record: first layouts at three lanes, section 5).
+Sign-off's slack check on the same layout misses by 1.5 ps on one scan
+input path and meets hold in both modes at SS and FF (Run record: sign-off of
+run 15 and the clock tree, section 7). The registers of the paths that cross
+the die in one cycle stand in the middle of the die, so that each half of
+such a path has a cycle (section 12).
 
 15.2 Interfaces
 ---------------
