@@ -40,7 +40,7 @@ of the whole sign-off run on that layout (runs/clock_structure.rst, section
 |---|---|---|---|
 | Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity: four synthesize to 121,438 cells | runs/cell_budget.rst |
 | SRAM macros | 30 at four lanes | 26 at three lanes | floorplan |
-| Synthesized cells | at most about 110,000 for sign-off | 100,474 | synthesis, run 18 |
+| Synthesized cells | at most about 110,000 for sign-off | 100,448 | sign-off's size check, run 18 |
 | Placed cells | about 84,000 | 117,106 after placement, 126,305 after routing and repair, taps and fill excluded | layout run 18 |
 | Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload |
 | Setup, clk_core 740.7 ps at SS | met | -1.5 ps on 1 of 45,299 endpoints, a scan input's path (sign-off); +7.6 ps in the flow after repair | sign-off's slack check and layout run 18 |
