@@ -207,7 +207,7 @@ proc branch_root_input {inst} {
 }
 
 # Trim buffers stand in a chain in front of a branch root, beside it. The
-# chain is lengthened or shortened at the root's end to count buffers.
+# chain grows at the root's end to count buffers.
 proc set_trim {root count} {
   global clock_trim_buffer
   set block  [ord::get_db_block]
@@ -218,23 +218,8 @@ proc set_trim {root count} {
   foreach held [list $inst $source] {
     $held setDoNotTouch 0
   }
-  for {set index 0} {$index < $present} {incr index} {
-    set buffer [$block findInst clock_trim_[trim_prefix $root]_$index]
-    $buffer setDoNotTouch 0
-    [[$buffer findITerm A] getNet] setDoNotTouch 0
-    [[$buffer findITerm Y] getNet] setDoNotTouch 0
-  }
   $input disconnect
   lappend ::trim_touched [$source getName]
-
-  for {set index $present} {$index > $count} {incr index -1} {
-    set buffer [$block findInst clock_trim_[trim_prefix $root]_[expr {$index - 1}]]
-    set output [[$buffer findITerm Y] getNet]
-    set source [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    lappend ::trim_touched [$source getName]
-  }
 
   set master [[ord::get_db] findMaster $clock_trim_buffer]
   lassign [$inst getLocation] x y
@@ -247,16 +232,12 @@ proc set_trim {root count} {
     [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $output setDoNotTouch 1
     set source $output
   }
   $input connect $source
-
   $inst setDoNotTouch 1
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [$block findInst clock_trim_[trim_prefix $root]_$index]
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm Y] getNet] setDoNotTouch 1
-  }
 }
 
 # Trim buffers added to every branch to bring it to the latest branch's
