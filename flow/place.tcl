@@ -66,43 +66,38 @@ global_placement -density $place_density -timing_driven -routability_driven
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# Moves the registers that match to column x and returns them
 proc pin_column {patterns x label} {
   global block
-  set pinned 0
+  set pinned {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         lassign [$inst getLocation] old_x y
         $inst setLocation $x $y
-        incr pinned
+        lappend pinned $inst
         break
       }
     }
   }
-  puts "place: $pinned $label"
-  if {$pinned == 0} {
+  puts "place: [llength $pinned] $label"
+  if {[llength $pinned] == 0} {
     error "place: no register found for $label"
   }
+  return $pinned
 }
 
-pin_column $east_pinned [expr {[$core xMax] - round($east_zone_width / 2 * $dbu)}] \
-  "install port registers moved beside the east pins"
-pin_column $middle_pinned [expr {([$core xMin] + [$core xMax]) / 2}] \
-  "staging registers moved to the middle of the die"
+set held [pin_column $east_pinned [expr {[$core xMax] - round($east_zone_width / 2 * $dbu)}] \
+  "install port registers moved beside the east pins"]
+lappend held {*}[pin_column $middle_pinned [expr {([$core xMin] + [$core xMax]) / 2}] \
+  "staging registers moved to the middle of the die"]
 
 # The moved registers' input logic stays where the first placement put it,
 # half a die away (run 16: install_ready reached its register through two
 # long hops, -170 ps). The moved registers are held while the rest is
 # placed again from where it stands.
-set held {}
-foreach inst [$block getInsts] {
-  foreach pattern [concat $east_pinned $middle_pinned] {
-    if {[string match $pattern [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-      break
-    }
-  }
+foreach inst $held {
+  $inst setPlacementStatus FIRM
 }
 global_placement -incremental -density $place_density -timing_driven -routability_driven
 foreach inst $held {
