@@ -228,6 +228,55 @@ proc describe {candidates} {
   }] ", "]
 }
 
+# Nets that carry the OR of a group of registers, with the group's patterns
+proc or_nets {registers} {
+  set tables [set_patterns $registers]
+  set any 0
+  foreach table $tables {
+    set any [expr {$any | $table}]
+  }
+  return [list $tables [matching_nets $any]]
+}
+
+# Loads outside the valued cone. Nets that carry one variable alone, nets
+# listed in skip and tied nets are passed by.
+proc outside_loads {tables skip_name} {
+  global value_of mask
+  upvar $skip_name skip
+  array set single_bit {}
+  foreach table $tables {
+    set single_bit($table) 1
+    set single_bit([expr {$mask ^ $table}]) 1
+  }
+  set block [ord::get_db_block]
+  set found {}
+  foreach id [array names value_of] {
+    if {[info exists single_bit($value_of($id))] || [info exists skip($id)]} {
+      continue
+    }
+    set net [odb::dbNet_getNet $block $id]
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inside 0
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [info exists value_of([[$output getNet] getId])]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend found [list $net $load]
+      }
+    }
+  }
+  return $found
+}
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
@@ -501,52 +550,8 @@ set change 1
 # it alone is found by its values, and each gate that reads it outside the
 # OR tree takes keygen_pending & (some lane at 12 or fewer) instead.
 set keygen_wait [find_registers {u_session_scheduler\.keygen_wait\[[0-9]+\]}]
-set tables [set_patterns $keygen_wait]
-set any_waiting 0
-foreach table $tables {
-  set any_waiting [expr {$any_waiting | $table}]
-}
-set pending [matching_nets $any_waiting]
+lassign [or_nets $keygen_wait] tables pending
 note "keygen_pending over [llength $keygen_wait] keygen_wait registers: [describe $pending]"
-
-# Loads outside the valued cone. Nets that carry one variable alone, nets
-# listed in skip and tied nets are passed by.
-proc outside_loads {tables skip_name} {
-  global value_of mask
-  upvar $skip_name skip
-  array set single_bit {}
-  foreach table $tables {
-    set single_bit($table) 1
-    set single_bit([expr {$mask ^ $table}]) 1
-  }
-  set block [ord::get_db_block]
-  set found {}
-  foreach id [array names value_of] {
-    if {[info exists single_bit($value_of($id))] || [info exists skip($id)]} {
-      continue
-    }
-    set net [odb::dbNet_getNet $block $id]
-    set driver [driver_of $net]
-    if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set inside 0
-      foreach output [[$load getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [info exists value_of([[$output getNet] getId])]} {
-          set inside 1
-        }
-      }
-      if {!$inside} {
-        lappend found [list $net $load]
-      }
-    }
-  }
-  return $found
-}
 
 # Copies of a single keygen_wait bit feed its own next state and the
 # issue candidate, and are passed by.
@@ -575,12 +580,7 @@ if {[llength $shared_parts] > 0} {
   note "[$net getName], a part of the keygen_wait OR, is read outside it by [[$load getInst] getName]"
 
   set shared_wait [find_registers {u_session_scheduler\.shared_wait\[[0-9]+\]}]
-  set tables [set_patterns $shared_wait]
-  set any_shared 0
-  foreach table $tables {
-    set any_shared [expr {$any_shared | $table}]
-  }
-  set shared [matching_nets $any_shared]
+  lassign [or_nets $shared_wait] tables shared
   if {[llength $shared] == 0} {
     error "eco_b0: no net carries shared_pending"
   }
