@@ -120,11 +120,11 @@
 +  endtask
 +
 +  // One replayed ClientHello released delay clk_core cycles after a
-+  // reference edge, against one access started lead clk_fab cycles after
++  // reference edge, against one access started offset clk_fab cycles after
 +  // it: a read of REPLAY_COUNT (kind 0) or of STATUS (kind 1), or a write of
 +  // 1 to STATUS[10] (kind 2). seen tells whether the read showed the replay,
 +  // or for the write whether the flag was left set.
-+  task automatic replay_probe(input int kind, input int delay, input int lead, output bit seen);
++  task automatic replay_probe(input int kind, input int delay, input int offset, output bit seen);
 +    int          index;
 +    int          response;
 +    logic [31:0] count;
@@ -142,7 +142,7 @@
 +        release_packets(index + 1);
 +      end
 +      begin
-+        repeat (lead) @(posedge clk_fab);
++        repeat (offset) @(posedge clk_fab);
 +        if (kind == 2) ahb_transfer(1'b1, REG_STATUS, 32'h0000_0400, 3'd2, value, response);
 +        else           ahb_transfer(1'b0, kind == 0 ? REG_REPLAY : REG_STATUS, 32'h0, 3'd2, value, response);
 +        if (response != RESP_OKAY)
@@ -168,7 +168,7 @@
 +  endfunction
 +
 +  // A read and a write started alike are performed in the same clk_core
-+  // cycle. The lead at which a read of REPLAY_COUNT first sees a replay
++  // cycle. The offset at which a read of REPLAY_COUNT first sees a replay
 +  // released at the reference edge is found first. The release is then
 +  // stepped one cycle at a time across the access, and at each step the
 +  // flag must read as the count does, and a clearing write must leave the
@@ -177,7 +177,7 @@
 +  task automatic replay_w1c_sweep(input bit flag);
 +    int low;
 +    int high;
-+    int lead;
++    int offset;
 +    int switches;
 +    bit seen;
 +    bit counted [$];
@@ -191,24 +191,24 @@
 +    replay_probe(0, 0, high, seen);
 +    if (!seen) fail($sformatf("a read %0d clk_fab cycles after the release did not see the replay", high));
 +    while (high - low > 1) begin
-+      lead = (low + high) / 2;
-+      replay_probe(0, 0, lead, seen);
-+      if (seen) high = lead;
-+      else      low = lead;
++      offset = (low + high) / 2;
++      replay_probe(0, 0, offset, seen);
++      if (seen) high = offset;
++      else      low = offset;
 +    end
 +
 +    // Two more clk_fab cycles put the replay near the middle of the steps
-+    lead = high + 2;
++    offset = high + 2;
 +    for (int delay = 0; delay < 12; delay++) begin
-+      replay_probe(0, delay, lead, seen);
++      replay_probe(0, delay, offset, seen);
 +      counted.push_back(seen);
-+      replay_probe(1, delay, lead, seen);
++      replay_probe(1, delay, offset, seen);
 +      flagged.push_back(seen);
-+      replay_probe(2, delay, lead, seen);
++      replay_probe(2, delay, offset, seen);
 +      kept.push_back(seen);
 +    end
 +    note($sformatf("replay against an access %0d clk_fab cycles on, release delays 0 to 11: count read %0s, flag read %0s, flag after W1C %0s",
-+                   lead, bits_of(counted), bits_of(flagged), bits_of(kept)));
++                   offset, bits_of(counted), bits_of(flagged), bits_of(kept)));
 +
 +    switches = 0;
 +    for (int delay = 1; delay < 12; delay++)
