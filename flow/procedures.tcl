@@ -223,6 +223,7 @@ proc set_trim {root count} {
 
   set master [[ord::get_db] findMaster $clock_trim_buffer]
   lassign [$inst getLocation] x y
+  set added {}
   for {set index $present} {$index < $count} {incr index} {
     set name   clock_trim_[trim_prefix $root]_$index
     set buffer [odb::dbInst_create $block $master $name]
@@ -232,12 +233,13 @@ proc set_trim {root count} {
     [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
-    $output setDoNotTouch 1
+    lappend added $buffer $output
     set source $output
   }
   $input connect $source
-  $inst setDoNotTouch 1
+  foreach held [concat $inst $added] {
+    $held setDoNotTouch 1
+  }
 }
 
 # Trim buffers added to every branch to bring it to the latest branch's
