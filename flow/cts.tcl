@@ -320,12 +320,12 @@ dict for {root mean} [branch_means] {
 
 # SRAM offsets after the balance
 set register_mean [expr {[tcl::mathop::+ {*}[dict values [branch_means]]] / double([dict size [branch_means]])}]
-set leads {}
+set sram_ahead {}
 foreach inst $sram_buffers {
-  lappend leads [expr {$register_mean - [pin_arrival $inst clk]}]
+  lappend sram_ahead [expr {$register_mean - [pin_arrival $inst clk]}]
 }
 puts [format "cts: SRAM clocks %.1f to %.1f ps ahead of the branches' mean" \
-  [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  [tcl::mathfunc::min {*}$sram_ahead] [tcl::mathfunc::max {*}$sram_ahead]]
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
