@@ -8,8 +8,24 @@ source $flow_dir/procedures.tcl
 
 set_thread_count $::env(THREADS)
 open_stage 3_place
-
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fences end with placement
+# ----------------------------------------------------------------------------
+
+# The tree builder and repair legalize their new cells as they go, and keep
+# them out of every fence whose group they are not in (run 18: each leaf
+# buffer of lane 0 stood in the 12 um gap east of its fence, up to 80 um
+# from its registers). The lanes' groups are dissolved here, so that only
+# the fences' outlines stay.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
@@ -236,6 +252,69 @@ clock_tree_synthesis \
   -balance_levels \
   {*}$cts_args
 
+# ----------------------------------------------------------------------------
+# Tree buffers beside their loads
+# ----------------------------------------------------------------------------
+
+# The tree builder puts a buffer where its branch point falls and then moves
+# it to the nearest legal place, which can be across a bank column from its
+# loads (run 19: leaves of lane 0 stood 37 um west of their registers, 30 ps
+# after the others). From the leaves up, a tree buffer farther than
+# leaf_reach from the centre of its loads moves there, or beside the macro
+# that covers it, so that each level follows the one below it.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    dict set tree_buffers [$inst getName] $inst
+  }
+}
+set level {}
+set pending [dict keys $tree_buffers]
+while {[llength $pending] > 0} {
+  set next {}
+  foreach name $pending {
+    set inst [dict get $tree_buffers $name]
+    set deepest -1
+    set known 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [[$iterm getInst] getName]
+      if {$load eq $name || ![dict exists $tree_buffers $load]} {
+        continue
+      }
+      if {![dict exists $level $load]} {
+        set known 0
+        break
+      }
+      set deepest [expr {max($deepest, [dict get $level $load])}]
+    }
+    if {$known} {
+      dict set level $name [expr {$deepest + 1}]
+    } else {
+      lappend next $name
+    }
+  }
+  if {[llength $next] == [llength $pending]} {
+    error "cts: the tree buffers' levels do not resolve"
+  }
+  set pending $next
+}
+set moved 0
+foreach entry [lsort -integer -index 1 [lmap {name depth} $level {list $name $depth}]] {
+  set inst  [dict get $tree_buffers [lindex $entry 0]]
+  set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [sink_centroid $loads] centre_x centre_y
+  lassign [$inst getLocation] x y
+  if {hypot($x - $centre_x, $y - $centre_y) > $leaf_reach * $dbu} {
+    place_clock_cell $inst $centre_x $centre_y
+    incr moved
+  }
+}
+puts "cts: $moved of [dict size $level] tree buffers moved beside their loads"
+detailed_placement
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
@@ -336,14 +415,10 @@ puts [format "cts: SRAM clocks %.1f to %.1f ps ahead of the branches' mean" \
 set_dont_touch [get_nets -quiet {clknet_* sram_clock_* clock_*}]
 set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_* clock_*}]
 
-# Tree buffers inside a fence join its group before repair, which
-# legalizes as it goes.
-join_fences
 detailed_placement
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-join_fences
 detailed_placement
 check_placement -verbose
 

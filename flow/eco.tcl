@@ -106,7 +106,6 @@ set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_* clock_*}]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-join_fences
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -74,7 +74,7 @@ proc join_fences {} {
   set block [ord::get_db_block]
   set fences {}
   foreach region [$block getRegions] {
-    if {[$region getRegionType] ne "EXCLUSIVE"} {
+    if {[llength [$region getGroups]] == 0} {
       continue
     }
     set box [lindex [$region getBoundaries] 0]
@@ -248,8 +248,18 @@ proc set_trim {root count} {
 # large on one branch would otherwise pull the others back with it. Prints
 # each branch and returns the number of branches changed.
 proc balance_branches {label steps default} {
-  set means  [branch_means]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set means    [branch_means]
+  set latest   [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+
+  # Branches within one trim step of each other stay as they are. Trims
+  # added there only trade places between branches from one routed round
+  # to the next (run 20: the spread read 19, 20 and 24 ps in rounds 2 to 4,
+  # while the insertion grew by 25 ps).
+  if {$latest - $earliest < $default} {
+    puts [format "%s: branch means within %.1f ps, under one trim step" $label [expr {$latest - $earliest}]]
+    return 0
+  }
   set changed 0
   dict for {root mean} $means {
     set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $default}]

@@ -198,6 +198,7 @@ set pin_buffer_offset 2.5
 set cts_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer    BUFx16f_ASAP7_75t_L
 set cts_sink_cluster   20
+set leaf_reach         10.0
 set clock_gate_cell    ICGx5_ASAP7_75t_L
 set sram_tap_buffer    BUFx8_ASAP7_75t_L
 
