@@ -32,12 +32,13 @@ dict for {layer adjustment} $grt_adjustment {
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # Slew and capacitance first, so that setup repair sizes the buffers that
-# this adds on long nets.
+# this adds on long nets. The margins cover what detailed routing and
+# extraction add to the global router's estimate (run 19: 32 pins up to
+# 21% over the slew limit at sign-off, with no margin here).
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-join_fences
 detailed_placement
 check_placement -verbose
 

@@ -214,6 +214,10 @@ set clock_centre_reach 60.0
 
 set grt_adjustment  {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.1 M7 0.15}
 
+# Slew and capacitance held in hand at global routing, in percent
+set route_slew_margin 20
+set route_cap_margin  10
+
 # Repair on extracted parasitics of the routed design, in ps
 set eco_setup_margin 15.0
 set eco_hold_margin  5.0
