@@ -17,9 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Each M8 strap lies over an M6 strap of its own net. M9 carries nothing
 # but power, so its straps are as dense as the wide-metal spacing allows,
-# and the bumps feed them directly. M8 stays sparse: straps on the pitch of
-# M6 put 5 times as many via landings on M7 and metal over its wires, and
-# cost 80 ps of clock insertion and 25 ps of setup (layout run 10).
+# and the bumps feed them directly. M8 straps on every third M6 strap of
+# their net feed the M6 straps between them through M5 over at most 8 um.
+# On the pitch of M6 they put metal over most of M7 and cost 80 ps of clock
+# insertion and 25 ps of setup (layout run 10); on every fifth, the M5 and
+# M6 path read 6.7% of drop with the rest (run 18).
 set m6_offset 1.0
 set m8_offset [expr {$m6_offset + $m6_width / 2 - $m8_width / 2 + $m6_pitch}]
 set m9_offset 1.0
@@ -30,6 +32,45 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
   -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset 0.3
+# Install port strip
+# The rows between the east staging banks and the core's edge hold the
+# install port's registers and their clock buffers, the densest current of
+# the block, on rail stubs that the banks cut short. The strip gets straps
+# of both nets in turn every strip_strap_step, clear of the main straps
+# (run 18: 45 mV there against 20 mV elsewhere).
+set core_right [expr {$core_x + $core_width}]
+set strip_left $core_x
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_right [expr {[[$inst getBBox] xMax] / double($dbu) + $macro_halo}]
+    if {$macro_right > $strip_left && $macro_right < $core_right - 1.0} {
+      set strip_left $macro_right
+    }
+  }
+}
+set main_straps {}
+for {set x [expr {$core_x + 0.3}]} {$x < $core_right} {set x [expr {$x + $m5_pitch / 2}]} {
+  lappend main_straps $x
+}
+set strip_nets {VDD VSS}
+set strip_straps 0
+for {set x [expr {$strip_left + $m5_width}]} {$x < $core_right - $m5_width} {set x [expr {$x + $strip_strap_step}]} {
+  set clear 1
+  foreach main $main_straps {
+    if {abs($main - $x) < 0.4} {
+      set clear 0
+    }
+  }
+  if {!$clear} {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
+    -offset [expr {$x - $m5_width / 2 - $core_x}] -number_of_straps 1 \
+    -nets [lindex $strip_nets [expr {$strip_straps % 2}]]
+  incr strip_straps
+}
+puts "pdn: $strip_straps M5 straps in the install port strip from x $strip_left"
+
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch \
   -spacing [expr {$m6_pitch / 2 - $m6_width}] -offset $m6_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
@@ -114,14 +155,18 @@ foreach net_name {VDD VSS} {
 # Bumps and checks
 # ----------------------------------------------------------------------------
 
-# The bumps of both nets stand in columns 50 um apart, centred on the core,
-# power bumps on rows 50 um apart and ground bumps on the rows between. Each
-# 16 um pad feeds the M9 straps of its net that it covers, at points 3 um
-# apart along them. The list of feed points is the IR check's.
+# The bumps of both nets stand in columns 50 um apart, power bumps on rows
+# 50 um apart and ground bumps on the rows between. The rows are centred as
+# one set, so that each net has a row within 37 um of the north and south
+# edges. The last column stands bump_east_margin inside the east edge, over
+# the install port strip, and the west edge, where the current is lowest,
+# takes the rest of the spare width. Each 16 um pad feeds the M9 straps of
+# its net that it covers, at points 3 um apart along them. The list of feed
+# points is the IR check's.
 set columns [expr {int($core_width / $bump_pitch) + 1}]
 set rows    [expr {int($core_height / $bump_pitch) + 1}]
-set first_x [expr {$core_x + ($core_width - ($columns - 1) * $bump_pitch) / 2}]
-set first_y [expr {$core_y + ($core_height - ($rows - 1) * $bump_pitch) / 2}]
+set first_x [expr {$core_x + $core_width - $bump_east_margin - ($columns - 1) * $bump_pitch}]
+set first_y [expr {$core_y + ($core_height - ($rows - 0.5) * $bump_pitch) / 2}]
 set feed_reach [expr {floor(($bump_pad - $m9_width) / 2 / $bump_feed_step) * $bump_feed_step}]
 
 set bump_file [open $build_dir/bumps.csv w]

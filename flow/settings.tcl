@@ -144,12 +144,14 @@ set m6_width         0.160
 set m6_pitch         5.4
 set m7_landing_pitch 0.768
 set m8_width         1.6
-set m8_pitch         27.0
+set m8_pitch         16.2
 set m9_width         1.6
 set m9_pitch         5.4
 set bump_pitch       50.0
 set bump_pad         16.0
 set bump_feed_step   3.0
+set bump_east_margin 12.7
+set strip_strap_step 0.9
 
 # The kit gives M8 and M9 no resistance; the values are the extraction rules'.
 set m8_resistance 8.4e-3
