@@ -67,13 +67,16 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # Moves the registers that match to column x and returns them
-proc pin_column {patterns x label} {
+proc pin_column {patterns x label {column_y ""}} {
   global block
   set pinned {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         lassign [$inst getLocation] old_x y
+        if {$column_y ne ""} {
+          set y $column_y
+        }
         $inst setLocation $x $y
         lappend pinned $inst
         break
@@ -91,6 +94,31 @@ set held [pin_column $east_pinned [expr {[$core xMax] - round($east_zone_width /
   "install port registers moved beside the east pins"]
 lappend held {*}[pin_column $middle_pinned [expr {([$core xMin] + [$core xMax]) / 2}] \
   "staging registers moved to the middle of the die"]
+
+# Moves the registers that match to the centre of the anchor registers
+proc pin_beside {patterns anchors label} {
+  global block
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    foreach pattern $anchors {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        break
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "place: no anchor register found for $label"
+  }
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  return [pin_column $patterns $centre_x $label $centre_y]
+}
+
+lappend held {*}[pin_beside $issue_pinned $issue_anchor "busy counts moved beside the job masks"]
 
 # The moved registers' input logic stays where the first placement put it,
 # half a die away (run 16: install_ready reached its register through two
@@ -373,6 +401,19 @@ foreach chain $chains {
   }
   set flops [concat [lrange $flops 0 [expr {$tail - 1}]] [lrange $flops [expr {$tail + 1}] end] [list [lindex $flops $tail]]]
 
+  # A clk_core chain's scan ports move along the south edge to its first
+  # and last flops. Under the west zone, the east chains' scan inputs ran
+  # 250 um to their first flops and missed the port budget (run 18: -1.5 ps
+  # at scan_in[14]).
+  if {$chain_index < $scan_chains_core} {
+    set die_bottom [expr {[[$block getDieArea] yMin] / double($dbu)}]
+    foreach {port flop} [list scan_in [lindex $flops 0] scan_out [lindex $flops end]] {
+      set flop_x [expr {[lindex [$flop getLocation] 0] / double($dbu)}]
+      place_pin -pin_name "$port\[$chain_index\]" -layer $pin_layer_vertical \
+        -location [list $flop_x $die_bottom] -force_to_die_boundary
+    }
+  }
+
   # The scan input was unconnected when the ports got their buffers, so it
   # gets one now, at its pin, to drive the way to the chain's first flop.
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
@@ -420,6 +461,8 @@ foreach chain $chains {
   if {$input ne ""} {
     $input disconnect
     $input connect $previous
+    set pin_box [$scan_out getBBox]
+    $driver setLocation [$pin_box xMin] [$core yMin]
   } else {
     if {$driver ne ""} {
       foreach iterm [$driver getITerms] {

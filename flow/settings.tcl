@@ -117,7 +117,21 @@ set middle_pinned {
   u_session_scheduler.scan_slot*
 }
 
-# Port sides. The south ports stand under the west zone.
+# The lanes' busy counts, which revision B0 compares ahead of the issue
+# select, moved beside the job masks that the select reads. A metal-only
+# change cannot move them later, and run 18 left them 180 um apart (B0 then
+# missed setup by 430 ps).
+set issue_pinned {
+  u_session_scheduler.busy_count*
+}
+set issue_anchor {
+  u_session_scheduler.keygen_wait*
+  u_session_scheduler.shared_wait*
+}
+
+# Port sides. The south ports stand under the west zone, except the scan
+# ports of the clk_core chains, which the stitching moves along the south
+# edge beside their chains.
 set pin_sides {
   left   {s_axis_* m_axis_*}
   right  {install_*}

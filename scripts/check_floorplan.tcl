@@ -172,8 +172,29 @@ foreach region [$block getRegions] {
   }
 }
 set lanes [lsort -integer [array names fence]]
-verdict lanes/fences [expr {[llength $lanes] >= 1 && [$block getRegions] ne "" && \
-  [[lindex [$block getRegions] 0] getRegionType] eq "EXCLUSIVE"}] "exclusive fences for lanes $lanes"
+
+# Every member of a lane's group must stand inside its fence.
+set members 0
+set outside {}
+foreach region [$block getRegions] {
+  if {![regexp {^lane_([0-9]+)$} [$region getName] -> lane]} {
+    continue
+  }
+  set box $fence($lane)
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || \
+          [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+        lappend outside [$inst getName]
+      }
+    }
+  }
+}
+verdict lanes/fences [expr {[llength $lanes] >= 1 && $members > 0 && [llength $outside] == 0}] \
+  [expr {[llength $outside] ? "[llength $outside] fence members outside their fence: [join [lrange $outside 0 2] {, }]" : \
+    "fences for lanes $lanes, all $members members inside"}]
 
 # A lane's banks, by name, and the channel that they face: from the pin
 # edges of its MY banks, or the fence's west edge, to those of its R0 banks,
@@ -488,16 +509,21 @@ foreach bterm [$block getBTerms] {
 verdict pins/sides [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? "[llength $wrong] pins off their side, such as [lindex $wrong 0]" : "every pin on its side"}]
 
+# The clk_core chains' scan ports stand below their chains instead.
 set bad {}
 foreach pattern [dict get $pin_sides bottom] {
   foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [[$bterm getBBox] xMax] > $lane_x0} {
-      lappend bad [$bterm getName]
+    set name [$bterm getName]
+    if {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> kind chain] && $chain < $scan_chains_core} {
+      continue
+    }
+    if {[string match $pattern $name] && [[$bterm getBBox] xMax] > $lane_x0} {
+      lappend bad $name
     }
   }
 }
 verdict pins/south_zone [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? "[llength $bad] south ports east of the west zone, such as [lindex $bad 0]" : "south ports under the west zone"}]
+  [expr {[llength $bad] ? "[llength $bad] south ports east of the west zone, such as [lindex $bad 0]" : "south ports under the west zone, the clk_core chains' scan ports below their chains"}]
 
 # clk_core enters under the scheduler strip, between the fences of lanes 0
 # and 1, or under the middle of a single lane.
