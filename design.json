@@ -66,6 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=latency",
       "+test=contexts",
       "+test=late_session",
       "+test=replay",

@@ -17,8 +17,8 @@ reviewed in the same way, from the requirements and the revised sections
 alone (section 4). Clock-gate enables held on the free-running clock have not
 had such a review.
 
-The bench run names are those of the top-level testbench, whose ten runs
-pass at three lanes. The unit benches are named after
+The bench run names are those of the top-level testbench, whose eleven
+runs pass at three lanes. The unit benches are named after
 their module and pass in two-state simulation on the current RTL, as the test
 command runs them. ahb_bridge_tb also passes at one lane at three clock
 phases, and field_lane_tb with 16 jobs at once. A status of "not yet run"

@@ -224,6 +224,45 @@ takes about 165,400 cycles of clk_core divided by LANES, within the
 specification's bound of 180,000 cycles divided by LANES: 60,000 at the
 default three lanes.
 
+3.6 Latency
+-----------
+
+On an idle engine a handshake takes a fixed number of cycles. The engine is
+constant pattern, so the count is the same for every private key, nonce and
+client public key. The figures below hold for the first ClientHello after a
+core reset, under the following conditions.
+
+- The beats of the ClientHello are offered back to back, with s_axis_tvalid
+  at 1 from its first beat to its last.
+- An entropy word is offered in every cycle (entropy_valid at 1).
+- m_axis_tready and install_ready are held at 1, so the ServerHello header
+  and the install record move on the edge at which their valid first reads 1.
+
+Cycles are rising edges of clk_core, counted from the edge at which the
+ClientHello beat named in the table moves. The scheduler's slot pointer steps
+once a cycle from the core reset, and each job waits for it to reach the
+session's slot. This adds a wait of w cycles, from 0 to 63, to the ServerHello
+and the install record. With n the number of edges from the second clk_core
+edge after rst_core_n rises to the edge that takes the last ClientHello beat,
+w is (20 - n) mod 64.
+
+The latencies are given in the table below.
+
+.. table:: Idle-engine latency
+
+   ============================  ======================  ===============
+   Event                         Counted from            clk_core cycles
+   ============================  ======================  ===============
+   last ClientHello beat moves   first ClientHello beat  35
+   first ServerHello beat moves  last ClientHello beat   89,779 + w
+   install record moves          last ClientHello beat   92,337 + w
+   ============================  ======================  ===============
+
+The figures were measured by the bench run latency on the frozen RTL, and
+are the same at two, three and four lanes. The run checks them for two
+handshakes with different keys and nonces, one with w at 0 and one with w at
+63.
+
 4 Registers
 ===========
 
