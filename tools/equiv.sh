@@ -5,7 +5,9 @@
 
 # Usage: tools/equiv.sh NETLIST STAGES WORK_DIR, from the project's root.
 # EQUIV_REMOVED_PORTS names outputs left out of both designs, such as the
-# scan outputs of a stitched netlist.
+# scan outputs of a stitched netlist. EQUIV_REGISTER_NAMES lists
+# INSTANCE=REGISTER pairs, a flop of the netlist and the RTL register that
+# it holds (u_register_file.replay_flag), such as a spare flop of an ECO.
 
 set -euo pipefail
 
@@ -120,6 +122,54 @@ else
     }
   ' "$netlist" > "$work/in/net.v"
 fi
+
+# Flops named by register
+# Registers pair by their synthesized names, which the stages record. A
+# spare flop that holds a new register has a name of the layout's own, and
+# without the register's name the search finds no pairing at all and gives
+# no answer. The name only guides the search, since registers stay free.
+register_names=(${EQUIV_REGISTER_NAMES:-})
+for pair in "${register_names[@]}"; do
+  instance=${pair%%=*}
+  register=${pair#*=}
+  synthesized=$(awk -F '\t' -v register="$register" '
+    $2 == "kept" {
+      name = $3
+      gsub("/", ".", name)
+      if (index(name, register "$") == 1) {
+        print name
+      }
+    }
+  ' "$stages/ladder.txt")
+  if [ "$(echo "$synthesized" | wc -w)" -ne 1 ]; then
+    echo "equiv.sh: register $register is not one kept register of $stages/ladder.txt" >&2
+    exit 4
+  fi
+  awk -v instance="$instance" -v synthesized="$synthesized" '
+    BEGIN {
+      name = "\\" synthesized " "
+    }
+    index($0, name) {
+      taken = 1
+    }
+    $2 == instance && $3 ~ /^\(/ {
+      start = index($0, " " instance " ")
+      $0 = substr($0, 1, start) name substr($0, start + length(instance) + 2)
+      renamed++
+    }
+    {
+      print
+    }
+    END {
+      if (renamed != 1 || taken) {
+        print "equiv.sh: " instance " is not one instance of the netlist, or " name "is taken" > "/dev/stderr"
+        exit 1
+      }
+    }
+  ' "$work/in/net.v" > "$work/in/named.v" || exit 4
+  mv "$work/in/named.v" "$work/in/net.v"
+  echo "equiv.sh: $instance holds $register, named $synthesized"
+done
 
 # An x in the reference may take any value where the RTL leaves values open.
 golden_x=free

@@ -50,6 +50,9 @@ EQUIV         = eqcheck --threads $(THREADS)
 # $(call EQUIV_RUN,netlist,synthesis stages,work folder,log)
 EQUIV_RUN = bash tools/equiv.sh $(1) $(2) $(3) > $(4) 2>&1
 
+# $(call EQUIV_VERDICT,log): the checker's verdict line
+EQUIV_VERDICT = grep -h 'Verdict: ' $(1)
+
 # ----------------------------------------------------------------------------
 # Simulation checks
 # ----------------------------------------------------------------------------
