@@ -132,7 +132,7 @@ $(FINAL_NETLIST): $(BUILD_DIR)/6_final.odb scripts/final_netlist.tcl
 equiv-final: $(EQUIV_FINAL_NETLIST)
 	@EQUIV_REMOVED_PORTS=scan_out \
 	  $(call EQUIV_RUN,$(EQUIV_FINAL_NETLIST),$(BUILD_DIR)/synth_stages,$(BUILD_DIR)/equiv_final,$(LOG_DIR)/equiv_final.log); \
-	  status=$$?; grep -h 'Verdict: ' $(LOG_DIR)/equiv_final.log; exit $$status
+	  status=$$?; $(call EQUIV_VERDICT,$(LOG_DIR)/equiv_final.log); exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout

@@ -14,7 +14,7 @@ A0_FINAL        = $(BUILD_DIR)/6_final
 LAYER_MAP      ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-.PHONY: b0-layout b0-netlist b0-gds b0-xor b0-equiv
+.PHONY: b0-layout b0-netlist b0-gds b0-xor b0-synth b0-equiv
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -69,10 +69,44 @@ b0-gds: $(B0_DIR)/6_final.gds
 b0-xor: $(B0_DIR)/6_final.gds
 	$(KLAYOUT_PYTHON) scripts/gds_xor.py --layer-map $(LAYER_MAP) --threads $(THREADS) $(A0_FINAL).gds $<
 
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Synthesis of the patched RTL, for its inner stages. These lead the
+# equivalence checker from the patched RTL to B0's logic, where A0's stages
+# lead only to A0's. The netlist itself is not used.
+B0_SYNTH_DIR = $(B0_DIR)/synth
+
+$(B0_DIR)/stamps/synth: $(B0_DIR)/stamps/rtl $(B0_DIR)/rtl/files.f $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_VERSION) $(PLATFORM_DIR))
+
+$(B0_SYNTH_DIR)/1_synth.v: $(B0_DIR)/stamps/synth
+	@mkdir -p $(B0_SYNTH_DIR)/logs
+	BUILD_DIR=$(B0_SYNTH_DIR) RTL_LIST=$(B0_DIR)/rtl/files.f $(call SYNTH_RUN,$(B0_SYNTH_DIR)/logs/1_synth.log)
+
+b0-synth: $(B0_SYNTH_DIR)/1_synth.v
+
+$(B0_DIR)/eco_b0.rpt: $(B0_DIR)/6_final.odb
+	@test -f $@
+
 # B0's netlist against the patched RTL, with scan held off, as equiv-final
-# does for A0. Synthesis of A0 gives the stage hints.
-b0-equiv: $(B0_DIR)/6_final.v $(B0_DIR)/rtl/files.f
+# does for A0. Each register that B0 adds is listed with the ECO stage's
+# name for its spare flop, and the flop is found in the stage's report. The
+# checker is then told which RTL register each such flop holds.
+B0_EQUIV_NETLIST ?= $(B0_DIR)/6_final.v
+B0_NEW_REGISTERS  = u_register_file.replay_flag:replay_flag
+
+b0-equiv: $(B0_EQUIV_NETLIST) $(B0_DIR)/eco_b0.rpt $(B0_DIR)/rtl/files.f $(B0_SYNTH_DIR)/1_synth.v
 	@mkdir -p $(B0_LOG_DIR)
-	@EQUIV_REMOVED_PORTS=scan_out RTL_LIST=$(B0_DIR)/rtl/files.f \
-	  $(call EQUIV_RUN,$<,$(BUILD_DIR)/synth_stages,$(B0_DIR)/equiv,$(B0_LOG_DIR)/equiv.log) \
-	  && echo "b0-equiv: pass" || { echo "b0-equiv: FAIL, see $(B0_LOG_DIR)/equiv.log"; exit 1; }
+	@names=; for pair in $(B0_NEW_REGISTERS); do \
+	  spare=$$(sed -n "s/^change [0-9]*: \([^ ]*\) [^ ]* $${pair#*:},.*/\1/p" $(B0_DIR)/eco_b0.rpt); \
+	  if [ $$(echo $$spare | wc -w) -ne 1 ]; then \
+	    echo "b0-equiv: FAIL, no single spare flop named $${pair#*:} in $(B0_DIR)/eco_b0.rpt"; exit 1; fi; \
+	  names="$$names $$spare=$${pair%%:*}"; \
+	done; \
+	EQUIV_REMOVED_PORTS=scan_out EQUIV_REGISTER_NAMES="$$names" RTL_LIST=$(B0_DIR)/rtl/files.f \
+	  $(call EQUIV_RUN,$<,$(B0_SYNTH_DIR)/synth_stages,$(B0_DIR)/equiv,$(B0_LOG_DIR)/equiv.log); \
+	  status=$$?; $(call EQUIV_VERDICT,$(B0_LOG_DIR)/equiv.log); \
+	  if [ $$status -eq 0 ]; then echo "b0-equiv: pass"; \
+	  else echo "b0-equiv: FAIL, exit $$status, see $(B0_LOG_DIR)/equiv.log"; exit 1; fi
