@@ -231,11 +231,24 @@ test:
 ci:
 	bash .ci/run
 
-# The whole design from a clean checkout to GDS, then every sign-off check
-# and the project's own checks.
-# SIGNOFF_ARGS passes options such as -j 4 or --record.
+# Both revisions from a clean checkout to GDS, then every sign-off check of
+# A0 and of B0, each into its own folder, and the project's own checks.
+# SIGNOFF_ARGS passes options such as -j 4 or --record to both runs.
+# B0 is built by a second make after A0's final database exists, since its
+# layout starts from it. A0 is still signed off when B0 cannot be built.
+# make -n runs every recipe line that names $(MAKE), so the sign-off runs
+# stand on lines of their own and pass their result on in a file.
+SIGNOFF_FAILED = $(LOG_DIR)/signoff_failed
+
 signoff: $(BUILD_DIR)/6_final.gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) checks || status=1; exit $$status
+	@mkdir -p $(LOG_DIR)
+	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory b0-gds b0-netlist b0-design || echo "B0 not built" >> $(SIGNOFF_FAILED)
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || echo "A0 sign-off" >> $(SIGNOFF_FAILED)
+	@if grep -qs 'B0 not built' $(SIGNOFF_FAILED); then echo "FAIL B0 was not built and not signed off" >&2; \
+	  else signoff run $(B0_SIGNOFF_CONFIG) --out $(B0_SIGNOFF_DIR) $(SIGNOFF_ARGS) || echo "B0 sign-off" >> $(SIGNOFF_FAILED); fi
+	@$(MAKE) checks || echo "project checks" >> $(SIGNOFF_FAILED)
+	@if [ -f $(SIGNOFF_FAILED) ]; then echo "FAIL signoff:" $$(paste -sd, $(SIGNOFF_FAILED)) >&2; exit 1; fi
 
 # IR feed points for sign-off, from the bump list that the power grid writes
 BUMP_SOURCES = signoff/$(TOP).bumps.toml
@@ -279,38 +292,122 @@ clean:
 # ----------------------------------------------------------------------------
 
 # Liberty and SPEF come one corner a session. The SDC of each mode is
-# written with the SS parasitics in place.
+# written with the SS parasitics in place. Revision B0's views come from the
+# same script in eco/views.mk.
 VIEW_DIR     = $(BUILD_DIR)/views
 VIEW_CORNERS = SS FF TT
 VIEW_MODES   = func shift
 VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl
-VIEW_FILES   = $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v \
-               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib $(VIEW_DIR)/$(TOP)_$(corner).spef) \
-               $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_NAMES   = $(TOP).lef $(TOP).v $(TOP)_pg.v \
+               $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
+VIEW_FILES   = $(addprefix $(VIEW_DIR)/,$(VIEW_NAMES))
+VIEW_PATHS   = VIEW_DATABASE=$(BUILD_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR)
 
-.PHONY: views check-lef
+.PHONY: views check-lef handoff handoff-a0
 
 views: $(VIEW_FILES) check-lef
 
 $(VIEW_DIR)/$(TOP).lef: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(LOG_DIR)
-	VIEW_KIND=abstract $(call PNR_RUN,$(LOG_DIR)/views_abstract.log,flow/views.tcl)
+	VIEW_KIND=abstract $(VIEW_PATHS) $(call PNR_RUN,$(LOG_DIR)/views_abstract.log,flow/views.tcl)
 
 $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v &: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(LOG_DIR)
-	VIEW_KIND=netlist $(call PNR_RUN,$(LOG_DIR)/views_netlist.log,flow/views.tcl)
+	VIEW_KIND=netlist $(VIEW_PATHS) $(call PNR_RUN,$(LOG_DIR)/views_netlist.log,flow/views.tcl)
 
 $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(LOG_DIR)
-	VIEW_KIND=timing VIEW_CORNER=$* $(call PNR_RUN,$(LOG_DIR)/views_$*.log,flow/views.tcl)
+	VIEW_KIND=timing VIEW_CORNER=$* $(VIEW_PATHS) $(call PNR_RUN,$(LOG_DIR)/views_$*.log,flow/views.tcl)
 
 $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_SS.spef $(VIEW_SCRIPTS) $(SDC_FILES)
 	@mkdir -p $(LOG_DIR)
-	VIEW_KIND=constraints VIEW_CORNER=SS VIEW_MODE=$* $(call PNR_RUN,$(LOG_DIR)/views_$*.log,flow/views.tcl)
+	VIEW_KIND=constraints VIEW_CORNER=SS VIEW_MODE=$* $(VIEW_PATHS) $(call PNR_RUN,$(LOG_DIR)/views_$*.log,flow/views.tcl)
 
 # The NIC's M7 tracks open and the block's own blocked, in the LEF
 check-lef: $(VIEW_DIR)/$(TOP).lef
 	@tclsh scripts/check_lef_tracks.tcl $<
+
+# ----------------------------------------------------------------------------
+# Hand-off folders
+# ----------------------------------------------------------------------------
+
+# One folder a revision, with the views, the DEF, the GDS and the reports of
+# the revision's last whole sign-off run. Sign-off is never run from here.
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_NAMES   = $(VIEW_NAMES) $(TOP).def $(TOP).gds
+SIGNOFF_DIR     = build/signoff/$(TOP)
+SIGNOFF_REPORTS = report.json timing/*/*/*.rpt drc/violations.txt routing/violations.txt
+A0_HANDOFF      = $(HANDOFF_DIR)/A0
+
+# Reports are taken only from a whole run on the DEF and GDS that are handed
+# off. Sign-off records the hash of each input it read, which the check
+# below compares with the copies.
+define HANDOFF_CHECK_SCRIPT
+import hashlib
+import json
+import os
+import sys
+
+revision, folder, top = sys.argv[1:]
+with open(os.path.join(folder, 'signoff', 'report.json')) as source:
+    report = json.load(source)
+
+def digest(path):
+    checksum = hashlib.sha256()
+    with open(path, 'rb') as source:
+        for block in iter(lambda: source.read(1 << 24), b''):
+            checksum.update(block)
+    return checksum.hexdigest()
+
+verdict = report.get('verdict', 'missing')
+if verdict not in ('PASS', 'OPEN', 'FAIL') or report.get('not_run'):
+    sys.exit(f'FAIL {revision}: the sign-off report is not of a whole run (verdict {verdict}, '
+             f'{len(report.get("not_run", []))} checks not run)')
+
+signed = set(report.get('inputs', {}).values())
+stale = [name for name in (top + '.def', top + '.gds') if digest(os.path.join(folder, name)) not in signed]
+if stale:
+    sys.exit(f'FAIL {revision}: the sign-off report was not made on the handed-off {" and ".join(stale)}')
+
+statuses = {}
+for name, check in report.get('checks', {}).items():
+    statuses.setdefault(check.get('status', 'missing'), []).append(name)
+summary = [f'{len(statuses.pop("pass", []))} passed']
+summary += [f'{status} {", ".join(names)}' for status, names in sorted(statuses.items())]
+print(f'handoff {revision}: SIGNOFF {verdict}, checks {"; ".join(summary)}')
+endef
+export HANDOFF_CHECK_SCRIPT
+
+# $(call handoff_reports,revision,sign-off folder,hand-off folder)
+define handoff_reports
+	@rm -rf $(3)/signoff
+	@mkdir -p $(3)/signoff
+	@test -f $(2)/report.json || { echo "FAIL $(1): $(2)/report.json does not exist, run make signoff" >&2; exit 1; }
+	@cp $(2)/report.json $(3)/signoff
+	@$(PYTHON) -c "$$HANDOFF_CHECK_SCRIPT" $(1) $(3) $(TOP)
+	@cd $(2) && cp --parents $(SIGNOFF_REPORTS) $(abspath $(3))/signoff
+	@cd $(3) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff $(1): $(words $(HANDOFF_NAMES)) files and $$(find $(3)/signoff -type f | wc -l) sign-off reports in $(3)"
+endef
+
+# Revision B0's folder comes from eco/views.mk.
+handoff: handoff-a0 handoff-b0
+
+handoff-a0: $(addprefix $(A0_HANDOFF)/,$(HANDOFF_NAMES)) check-lef
+	$(call handoff_reports,A0,$(SIGNOFF_DIR),$(A0_HANDOFF))
+
+$(A0_HANDOFF)/%: $(VIEW_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(A0_HANDOFF)/$(TOP).def: $(BUILD_DIR)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(A0_HANDOFF)/$(TOP).gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Placement picture
@@ -353,7 +450,8 @@ $(BUILD_DIR)/congestion.png $(BUILD_DIR)/congestion.txt &: $(CONGESTION_DEF) flo
 # ----------------------------------------------------------------------------
 
 # Patched sources, bench and design description, then the metal-only layout
-# on A0's final database and its checks. These come last, since they use the
-# variables above.
+# on A0's final database, its checks, its views and its hand-off folder.
+# These come last, since they use the variables above.
 include eco/b0.mk
 include eco/layout.mk
+include eco/views.mk

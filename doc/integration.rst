@@ -137,33 +137,182 @@ in simulation, and every chain delivers it.
 8 Hand-off views
 ================
 
-The views below are built from a clean checkout by ``make gds`` and
-``make views``, into the build folder's views/ directory, for revision A0.
-Revision B0 will get the same set. Each Liberty model and SPEF file is
-written in a session of its own with only its corner's libraries loaded, so
-no corner's delays leak into another's model. The models are written from
-the functional mode's constraints without the port driving cells, so that a
-driver's delay is not counted into every arc, and they carry the block's 5%
-derates (10% on the SRAMs), so a top level must not derate them again. The
-model leaves out the path exceptions between clk_core and clk_fab, which
-makes those arcs tighter than the block. Figures that rest on the SRAMs'
-typical-only views are estimates. The extraction rules have one model, so
-the three SPEF files hold the same parasitics. The SRAM cells of the GDS are
-empty, because the kit's fakeram models have no layout.
+The block is handed off in two revisions, A0 and B0. ``make handoff`` gathers
+each revision's views into a folder of its own in the build folder,
+handoff/A0 and handoff/B0, once ``make signoff`` has built both revisions from
+a clean checkout and signed them off. The two folders hold the same files
+under the same names. The figures in this section come from layout run 18 as
+CI's clean checkout of commit 'Clock trim chains: the new trim buffers and
+nets are held from changes only once the chain stands' rebuilt it (the DEF
+has the hash that run 18's whole sign-off recorded), from B0 cut on that
+layout by ``make b0-layout``, and from the views of both made by
+``make views`` and ``make b0-views``.
 
-.. table:: Hand-off views
+8.1 Revisions
+-------------
 
-   ===========================  ===============  ============================================
-   View                         Make target      Content
-   ===========================  ===============  ============================================
-   GDS                          ``gds``          merged layout of the block
-   LEF                          ``views``        abstract with pins and obstructions, every
-                                                 reserved M7 track open and the block's own
-                                                 M7 tracks blocked (``make check-lef``)
-   Liberty, SS, FF and TT       ``views``        timing model of the block's ports, mode func
-   netlist                      ``views``        routed Verilog netlist, with and without
-                                                 supply pins
-   SPEF, SS, FF and TT          ``views``        parasitics of the routed block
-   SDC, func and shift          ``views``        constraints of both modes as read on the
-                                                 final layout at SS
-   ===========================  ===============  ============================================
+Revision B0 is revision A0 with the two changes of kex_engine: Interface,
+section 7, the issue order and the replay flag. They are wired in metal into
+spare cells that A0 already placed, tied and clocked, on A0's final database.
+Every instance, master, place, clock net and pin, the outline and the layers
+below M1 stay as in A0, so both revisions have one LEF, and B0 fits a chip
+floorplan made for A0 without change. The table compares the two revisions.
+
+.. table:: A0 and B0 on layout run 18
+
+   ===============================  =======================  ==========================================
+   Item                             A0                       B0
+   ===============================  =======================  ==========================================
+   Function                         as kex_engine:           the same, with the issue order and the
+                                    Interface gives it       replay flag of its section 7
+   Spare cells used                 none                     15 gates for the issue order, 9 gates
+                                                             and a flop for the replay flag
+   Nets routed again                none                     61, with no router violation
+   Placement, clock tree and pins   as built                 unchanged
+   Outline and layers below M1      as built                 unchanged
+   LEF                              as built                 equal to A0's, byte for byte
+   clk_core minimum period, SS      733.2 ps                 1,171.0 ps
+   clk_core minimum period, TT      562.9 ps                 807.3 ps
+   clk_core minimum period, FF      539.1 ps                 607.8 ps
+   Other arcs of the models         as built                 within 1 ps of A0's at SS and FF, and
+                                                             within 7 ps at TT
+   ===============================  =======================  ==========================================
+
+The minimum periods are those of the timing models (section 8.3). B0 misses
+clk_core's period of 740.7 ps at SS and TT on this layout, on the paths
+through the issue order change (Run record: first ECO trials of revision B0,
+section 5). That the placement, clock tree, pins, outline and layers below M1
+are unchanged is sign-off's frozen check of B0, which passed all 5 of its
+items when run alone, not as part of a whole sign-off run.
+
+8.2 Files
+---------
+
+Each folder holds the files below. The rules named for each revision write
+them in the build folder, and ``make handoff`` copies them.
+
+.. table:: Hand-off files
+
+   ==================================  ========================================  ============  ============
+   File                                Content                                   A0            B0
+   ==================================  ========================================  ============  ============
+   kex_engine.v, kex_engine_pg.v       routed netlist, without and with supply   ``views``     ``b0-views``
+                                       ports
+   kex_engine.def                      final layout                              ``finish``    ``b0-layout``
+   kex_engine.gds                      merged layout, SRAM cells empty           ``gds``       ``b0-gds``
+   kex_engine.lef                      abstract (section 8.5)                    ``views``     ``b0-views``
+   kex_engine_SS.lib, _TT, _FF         timing model of mode func, one a corner   ``views``     ``b0-views``
+   kex_engine_SS.spef, _TT, _FF        parasitics of the routed block            ``views``     ``b0-views``
+   kex_engine_func.sdc, _shift.sdc     constraints of each mode, as read on the  ``views``     ``b0-views``
+                                       final layout with the SS parasitics
+   signoff/report.json                 verdict, figures and every check's items  ``signoff``   ``signoff``
+                                       of the revision's whole sign-off run
+   signoff/timing/MODE/CORNER/\*.rpt   setup, hold, slew, capacitance, fanout,   ``signoff``   ``signoff``
+                                       skew, period and pulse width reports
+   signoff/drc/violations.txt          places of the DRC markers                 ``signoff``   ``signoff``
+   signoff/routing/violations.txt      places of the routing check's markers     ``signoff``   ``signoff``
+   SHA256SUMS                          hash of every other file in the folder    ``handoff``   ``handoff``
+   ==================================  ========================================  ============  ============
+
+The SRAM cells of the GDS are empty, because the kit's SRAM models have no
+layout.
+
+``make handoff`` never runs sign-off. It takes A0's reports from
+build/signoff/kex_engine and B0's from build/signoff/kex_engine_b0, where
+``make signoff`` writes them, and fails if a report is missing, comes from a
+partial run, or records other hashes for the DEF and GDS than those of the
+files handed off. It also fails if B0's LEF differs from A0's or if either
+LEF fails ``make check-lef`` (``make b0-check-lef`` for B0). On the layouts
+named above, ``make handoff`` copied the views of both revisions and stopped
+at the reports, because no whole sign-off run has read those same DEF and
+GDS files.
+
+8.3 Timing models
+-----------------
+
+Each Liberty model is written in a session of its own with only its corner's
+libraries loaded, so no corner's delays enter another's model. A model is
+read at the chip's matching corner in place of the block. It holds the
+checks of each input and the arcs of each output against the clock of the
+port's budget (section 1), the clock tree delays from clk_core
+and clk_fab to the registers, the minimum period and pulse width of both
+clocks, and the pin capacitances and limits. It is written in mode func
+without the ports' driving cells, so that a driver's delay is counted once,
+at the chip. scan_en and test_mode are held at 0 in that mode and have no
+arcs, nor have the inputs that the block ignores and the outputs that it
+ties. Shift mode is timed at the chip on the netlist with the SPEF and
+kex_engine_shift.sdc.
+
+The models are written with the block's derates in force, 5% on cell and net
+delays (0.95 early, 1.05 late) and 10% on the SRAM cells, and with the
+clocks' uncertainties. The writer folds these into the checks of the model,
+not into its delay arcs, as the table shows.
+
+.. table:: Derates and uncertainty in the models
+
+   ===========================================  ===========  =====================
+   Model content                                Derate held  Uncertainty held
+   ===========================================  ===========  =====================
+   Setup and hold checks of the inputs          yes          no
+   Minimum period of clk_core and clk_fab       yes          yes (setup)
+   Minimum pulse width of clk_core and clk_fab  yes          no
+   Clock to output arcs                         no           no
+   Clock tree delays, minimum and maximum       no           no
+   ===========================================  ===========  =====================
+
+A chip must therefore derate the model's delay arcs as it derates its own
+cells, and must not derate its checks again. The table was found by writing
+A0's SS model of run 18 twice more in one session, once with the derates
+removed and once with the uncertainties at 0 as well. The output and clock
+tree tables came out unchanged. Without the derates, the setup check of
+entropy_valid at the smallest slews fell from -117.8 ps to -160.7 ps, its
+hold check from 379.9 ps to 343.3 ps, and clk_core's minimum period from
+733.2 ps to 690.2 ps. Without the uncertainties that period fell to 668.0 ps,
+and the input checks did not move.
+
+The extraction rules have one model, so the three SPEF files hold the same
+parasitics. The SDC files set each port's delay from a register's clock pin,
+the one at the mean clock arrival, so they fit only the netlist of their own
+revision (B0's name other registers than A0's). Figures that rest on the
+SRAMs' typical-only views are estimates. The models have not been compared
+with flat timing of the netlist at a chip.
+
+8.4 Clock crossings at the chip
+-------------------------------
+
+No arc of a model crosses between clk_core and clk_fab. Every port with an
+arc is related to its budget's clock alone, in all six models. The crossings
+lie inside the block, under two exceptions of the block's constraints: a
+maximum delay of one clk_core period (740.7 ps) without clock latency from
+either clock to the other, and no hold check between them. The block's
+sign-off times them. The model writer warns that it leaves out exceptions
+that name an end point, which these two do, but no arc of the model depends
+on them.
+
+A chip that times the block with its models applies nothing for the
+crossings, and its clocks at clk_core and clk_fab may be related or not. A chip that times the block flat, on the netlist and SPEF, must carry
+both exceptions for the paths between the block's own registers, as the SDC
+files give them. Written from clock to clock, as in the block, they would
+also relax the chip's own paths between the same two clocks, so the chip
+restricts them to the block's instance (for example to its registers' data
+pins). If the chip declares the two clocks asynchronous, the crossings inside
+the block go untimed there, and rest on the block's sign-off alone. The reset
+inputs rst_core_n and rst_fab_n are asynchronous, with a maximum delay of one
+period of their own clock and no hold check.
+
+8.5 Abstract and power
+----------------------
+
+The LEF shows every layer that the block uses as an obstruction over the whole
+die, except M7, where only the block's own tracks are blocked, over the full
+height at wire width. The reserved tracks of section 3 are left open.
+``make check-lef`` and ``make b0-check-lef`` read the LEF and check both. On
+run 18, 2,082 reserved tracks are open, none is covered by an obstruction or
+a pin, and all 4,164 of the block's own tracks are blocked. B0's rerouted
+nets add 128 M7 shapes to A0's 174,349, all on the block's own tracks, so the
+same LEF serves B0.
+
+VDD and VSS are pins of the LEF and carry the block's mesh from M1 to M9. The
+chip connects to them only on the M9 straps, through the bumps of section 4,
+and section 3 gives the layers that it may route over the block. The netlist
+with supply ports (kex_engine_pg.v) gives VDD and VSS as ports of the block.

@@ -12,6 +12,9 @@ if {$kind ni {abstract netlist constraints timing}} {
   error "views: unknown VIEW_KIND $kind"
 }
 set view_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
 file mkdir $view_dir
 
 # ----------------------------------------------------------------------------
@@ -35,7 +38,12 @@ if {$kind in {constraints timing}} {
   }
 }
 
-read_db $build_dir/6_final.odb
+# A0's final layout unless another revision's database is given
+set database $build_dir/6_final.odb
+if {[info exists ::env(VIEW_DATABASE)]} {
+  set database $::env(VIEW_DATABASE)
+}
+read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
