@@ -28,7 +28,7 @@ SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 export BUILD_DIR PLATFORM_DIR THREADS RTL_LIST SDC_FLOW SDC_FUNC SDC_SHIFT SIGNOFF_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: placement-picture all model bench synth equiv floorplan place cts route eco route_results finish gds early test ci signoff checks check-floorplan check-clocks check-bumps bump-sources clean FORCE
+.PHONY: placement-picture all model bench synth equiv floorplan place cts route eco route_results finish gds early test ci signoff checks check-floorplan check-final check-clocks check-bumps bump-sources clean FORCE
 
 all: route
 
@@ -260,7 +260,7 @@ check-bumps: $(BUILD_DIR)/2_floorplan.odb
 	@$(PYTHON) scripts/bump_sources.py $(BUILD_DIR)/bumps.csv $(BUMP_SOURCES) --check
 
 # The project's own checks on the layout
-CHECKS ?= check-floorplan check-bumps check-clocks check-reset check-scan
+CHECKS ?= check-floorplan check-final check-bumps check-clocks check-reset check-scan
 
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
@@ -270,6 +270,14 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	@mkdir -p $(LOG_DIR)
 	@$(call PNR_RUN,$(LOG_DIR)/check_floorplan.log,scripts/check_floorplan.tcl); status=$$?; \
 	  grep -E '^(pass|FAIL) |passed, ' $(LOG_DIR)/check_floorplan.log; exit $$status
+
+# The same targets on the final layout: SLVT share, spares, chains, pins and
+# the M7 reservation after the tree, repair and routing
+check-final: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(LOG_DIR)
+	@CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_STAGE=final \
+	  $(call PNR_RUN,$(LOG_DIR)/check_final.log,scripts/check_floorplan.tcl); status=$$?; \
+	  grep -E '^(pass|FAIL|skip) |passed, ' $(LOG_DIR)/check_final.log; exit $$status
 
 # Skew, insertion delay and SRAM offset on the final layout, one mode and
 # corner a session, with the parasitics of the last sign-off run

@@ -117,6 +117,11 @@ elif [ ! -f "$BUILD_DIR/3_place.odb" ]; then
 else
   step check_floorplan make check-floorplan
 fi
+if [ -f "$BUILD_DIR/6_final.odb" ]; then
+  step check_final make check-final
+else
+  skip check_final "the design was not finished"
+fi
 
 # IR feed points of the sign-off configuration against the power grid's bumps
 if [ -f "$BUILD_DIR/bumps.csv" ]; then
