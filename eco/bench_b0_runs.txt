@@ -2,9 +2,11 @@
 # bench_b0_runs.txt : bench runs of revision B0, one a line
 # ============================================================================
 +test=workload
++test=latency
 +test=contexts
 +test=late_session
-+test=issue_order
+# Sign-off allows twelve runs, so the directed tests of both changes share one
++test=issue_order +test_next=replay_flag
 +test=replay
 +test=burst
 +test=malformed
@@ -12,4 +14,3 @@
 +test=registers
 +test=resets
 +test=random_start
-+test=replay_flag

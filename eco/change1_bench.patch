@@ -1,5 +1,5 @@
 # ============================================================================
-# change1_bench.patch : bench run of the revision B0 issue order
+# change1_bench.patch : B0 issue order bench run, and two-test runs
 # ============================================================================
 
 --- a/tb/kex_engine_tb.sv
@@ -12,7 +12,16 @@
  
    localparam int MAX_BEATS   = 16384;
    localparam int MAX_PACKETS = 2048;
-@@ -392,6 +393,8 @@
+@@ -183,6 +184,8 @@
+   longint core_cycle;
+   longint fab_cycle;
+   longint watchdog_cycles;
++  longint earlier_cycles;
++  int     earlier_errors;
+   bit     armed;
+   bit     require_complete;
+   int     lanes;
+@@ -392,6 +395,8 @@
        end else if (packet_cancelled[index]) begin
          fail($sformatf("output for session tag 0x%04h after a core reset cleared it", data[31:16]));
          out_ignored = 1'b1;
@@ -21,7 +30,7 @@
        end else if (out_type == TYPE_SERVER_HELLO) begin
          if (!flags_of(index)[F_SERVER_HELLO] || packet_server_hello[index]) begin
            fail($sformatf("unexpected ServerHello for packet %0d (tag 0x%04h), expected reason 0x%02h",
-@@ -478,7 +481,7 @@
+@@ -478,7 +483,7 @@
      int index;
      logic [511:0] expected;
      index = lookup_tag(install_data[487:472], "install record");
@@ -30,7 +39,31 @@
      expected = record_of(index);
      if (packet_cancelled[index]) begin
        fail($sformatf("install record for packet %0d after a core reset cleared it", index));
-@@ -1340,6 +1343,258 @@
+@@ -1124,7 +1129,7 @@
+     return missing;
+   endfunction
+ 
+-  function automatic void finish_run();
++  function automatic void close_test();
+     int missing;
+     missing = missing_outputs();
+     if (missing != 0) begin
+@@ -1132,8 +1137,12 @@
+     end
+     $display("SUMMARY [%0s] core cycles %0d, packets sent %0d of %0d, ServerHellos %0d, installs %0d, rejects %0d/%0d/%0d (replay/malformed/zero), errors %0d",
+              test_name, core_cycle, sent_packets, packet_count, seen_server_hellos, seen_installs,
+-             seen_replays, seen_malformed, seen_zero, errors);
+-    $display("FIGURE cycles %0d", core_cycle);
++             seen_replays, seen_malformed, seen_zero, errors - earlier_errors);
++  endfunction
++
++  function automatic void finish_run();
++    close_test();
++    $display("FIGURE cycles %0d", earlier_cycles + core_cycle);
+     if (errors == 0) $display("BENCH PASS");
+     else             $display("BENCH FAIL");
+     $finish;
+@@ -1430,6 +1439,258 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -289,7 +322,24 @@
    // replay: recent nonce, zero fingerprint, repeated replay
    // --------------------------------------------------------------------------
  
-@@ -2068,6 +2323,7 @@
+@@ -2145,19 +2406,16 @@
+                  expected_reasons(REASON_MALFORMED, 0, packet_count), 0, "random start");
+   endtask
+ 
+-  initial begin : main
+-    $assertoff;
+-    init_state();
+-    test_name = "workload";
+-    seed = 1;
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
+-    void'($urandom(seed));
++  // --------------------------------------------------------------------------
++  // Run: one test, or two with +test_next
++  // --------------------------------------------------------------------------
+ 
++  task automatic run_test();
+     case (test_name)
        "workload":     run_workload();
        "contexts":     run_contexts();
        "late_session": run_late_session();
@@ -297,3 +347,50 @@
        "replay":       run_replay();
        "burst":        run_burst();
        "malformed":    run_malformed();
+@@ -2170,6 +2428,46 @@
+         fail($sformatf("unknown test %0s", test_name));
+       end
+     endcase
++  endtask
++
++  // The second test starts as it would alone: both resets are held as at
++  // power-up and the bench state is cleared, but errors and cycles carry
++  // over, so that the run passes only when both tests do. The first test
++  // must leave no thread of its own running.
++  task automatic next_test(input string name);
++    close_test();
++    $assertoff;
++    @(negedge clk_core);
++    earlier_cycles += core_cycle;
++    earlier_errors = errors;
++    init_state();
++    errors = earlier_errors;
++    tag_index.delete();
++    install_cycles.delete();
++    test_name = name;
++    void'($urandom(seed));
++  endtask
++
++  initial begin : main
++    string second_test;
++
++    $assertoff;
++    init_state();
++    test_name = "workload";
++    second_test = "";
++    seed = 1;
++    earlier_cycles = 0;
++    earlier_errors = 0;
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("test_next=%s", second_test));
++    void'($value$plusargs("seed=%d", seed));
++    void'($urandom(seed));
++
++    run_test();
++    if (second_test != "") begin
++      next_test(second_test);
++      run_test();
++    end
+     finish_run();
+   end
+ 

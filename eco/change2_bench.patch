@@ -12,7 +12,7 @@
  
    // --------------------------------------------------------------------------
    // Messages and vector files
-@@ -1456,6 +1457,8 @@
+@@ -1807,6 +1808,8 @@
    // --------------------------------------------------------------------------
  
    task automatic run_malformed();
@@ -21,7 +21,7 @@
      require_complete = 1'b0;
      bring_up("malformed", 100_000, 32'h0000_0100);
      out_ready_mode = READY_RANDOM;
-@@ -1466,7 +1469,10 @@
+@@ -1817,7 +1820,10 @@
      wait_required(0, packet_count, "rejects");
      check_counts(expected_reasons(REASON_REPLAY, 0, packet_count),
                   expected_reasons(REASON_MALFORMED, 0, packet_count), 0, "after malformed");
@@ -33,11 +33,10 @@
      check_irq(1'b1, "MALFORMED enabled and set");
  
      // BUSY ignores writes, MALFORMED clears
-@@ -2055,6 +2061,359 @@
-                  expected_reasons(REASON_MALFORMED, 0, packet_count), 0, "random start");
+@@ -2407,6 +2413,359 @@
    endtask
  
-+  // --------------------------------------------------------------------------
+   // --------------------------------------------------------------------------
 +  // replay_flag: STATUS.REPLAY of revision B0
 +  // --------------------------------------------------------------------------
 +
@@ -390,10 +389,11 @@
 +    reset_release_sweep(flag);
 +  endtask
 +
-   initial begin : main
-     $assertoff;
-     init_state();
-@@ -2075,6 +2434,7 @@
++  // --------------------------------------------------------------------------
+   // Run: one test, or two with +test_next
+   // --------------------------------------------------------------------------
+ 
+@@ -2424,6 +2783,7 @@
        "registers":    run_registers();
        "resets":       run_resets();
        "random_start": run_random_start();
