@@ -387,9 +387,10 @@ Each session queues two jobs: a key generation and a shared secret. In each
 issue slot the scheduler takes the lane with the most free contexts (the
 lowest lane on a tie) and starts one job there. Which job it starts is given
 below, where *every lane above 12* means that the registered busy count of
-each lane (the count that LANE_STATUS shows) is 13 or more in the issue cycle.
-This is the same as the least busy lane having more than 12 of its 16
-contexts busy in that cycle.
+each lane (the count that LANE_STATUS shows) was 13 or more in the cycle
+before the issue cycle. This is the same as the least busy lane having had
+more than 12 of its 16 contexts busy in that cycle. The scheduler holds the
+condition in the register lanes_crowded, which the core reset clears.
 
 .. table:: Job chosen in an issue slot
 
@@ -410,7 +411,7 @@ jobs are served by a pointer that steps round the 64 session slots, so a
 waiting job is passed by at most 63 others of its kind. Neither kind waits for
 good. In A0 a shared secret waits only while key generations are queued, and a
 key generation is queued only for a session that holds one of the 64 slots.
-In B0 a key generation waits only while every lane is above 12 and shared
+In B0 a key generation waits only while lanes_crowded is set and shared
 secrets are queued, and at most 64 shared secrets can be queued, since each
 belongs to a slot. The order of jobs is not visible at the ports except
 through the order of outputs, which section 3.4 leaves free, and through

@@ -847,15 +847,21 @@ Change 1 is on the scheduler's issue path. With more than 12 of a lane's 16
 contexts busy, a pending shared secret wins the lane over a new key
 generation:
 
-    issue_shared = shared_pending and (not keygen_pending or every lane's busy_count > 12)
+    lanes_crowded <= every lane's busy_count > 12
+    issue_shared   = shared_pending and (not keygen_pending or lanes_crowded)
 
 The shared secret is chosen only when its queue is not empty. The compare
 reads the registered busy counts that LANE_STATUS shows, because A0's
 registered count of the chosen lane (``chosen_busy``) has no load there and
-synthesis removes it, and a metal-only change can add no register. Because
-the chosen lane is the least busy, every lane above 12 is the same as the
-least busy lane above 12. The change takes a 5-bit compare for each lane, an
-AND over the lanes and an OR into the select, about 17 gates at three lanes.
+synthesis removes it. The result is held in a spare scan flop,
+lanes_crowded, one cycle after the counts show it, so the compare has a
+whole cycle and only two gates stand on A0's issue path. Because the chosen
+lane is the least busy, every lane above 12 is the same as the least busy
+lane above 12. The change takes a 5-bit compare for each lane and an AND
+over the lanes with the reset into the flop, and two gates into the select,
+15 gates and a flop at three lanes. Even those two gates cost more than the
+35 to 47 ps of slack that A0 leaves at the select's inputs (runs/b0_trial.rst,
+section 7).
 
 Change 2 adds a sticky replay-reject flag to STATUS, set by the event that
 counts REPLAY_COUNT and cleared by writing one to its bit, like A0's other

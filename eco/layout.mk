@@ -95,7 +95,7 @@ $(B0_DIR)/eco_b0.rpt: $(B0_DIR)/6_final.odb
 # name for its spare flop, and the flop is found in the stage's report. The
 # checker is then told which RTL register each such flop holds.
 B0_EQUIV_NETLIST ?= $(B0_DIR)/6_final.v
-B0_NEW_REGISTERS  = u_register_file.replay_flag:replay_flag
+B0_NEW_REGISTERS  = u_session_scheduler.lanes_crowded:lanes_crowded u_register_file.replay_flag:replay_flag
 
 b0-equiv: $(B0_EQUIV_NETLIST) $(B0_DIR)/eco_b0.rpt $(B0_DIR)/rtl/files.f $(B0_SYNTH_DIR)/1_synth.v
 	@mkdir -p $(B0_LOG_DIR)

@@ -426,19 +426,77 @@ proc record_spare {inst name point} {
 # A spare gate of the kind near the change, its named pins on the given
 # nets. The other inputs stay tied low. Returns the new output net.
 proc add_gate {kind name connections} {
-  global block change_point
+  global block change_point levels
   set inst [take_spare $kind $change_point]
   record_spare $inst $name $change_point
   set output [odb::dbNet_create $block b0_$name]
+  set depth 0
   foreach {pin net} $connections {
     rewire [$inst findITerm $pin] $net
+    set depth [expr {max($depth, [gate_levels $net])}]
   }
+  set levels([$output getId]) [expr {$depth + 1}]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       rewire $iterm $output
     }
   }
   return $output
+}
+
+# Spare gates between a net and A0's logic
+proc gate_levels {net} {
+  global levels
+  set id [$net getId]
+  return [expr {[info exists levels($id)] ? $levels($id) : 0}]
+}
+
+# Candidates that no other candidate of the same polarity drives through
+# buffers and inverters. A later copy of a signal is then left out.
+proc first_copies {candidates} {
+  set polarity_of [dict create]
+  foreach candidate $candidates {
+    dict set polarity_of [[lindex $candidate 0] getId] [lindex $candidate 1]
+  }
+  set found {}
+  foreach candidate $candidates {
+    lassign $candidate net polarity
+    set copy 0
+    for {set depth 0} {$depth < 8 && !$copy} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+      set copy [expr {[dict exists $polarity_of [$net getId]] && [dict get $polarity_of [$net getId]] eq $polarity}]
+    }
+    if {!$copy} {
+      lappend found $candidate
+    }
+  }
+  return $found
+}
+
+# The candidate that is no buffered or inverted copy of another
+proc first_net {candidates} {
+  set found {}
+  foreach candidate $candidates {
+    set driver [driver_of [lindex $candidate 0]]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      lappend found $candidate
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco_b0: [llength $found] first nets among [describe $candidates]"
+  }
+  return [lindex $found 0]
 }
 
 # A net of the wanted polarity among the candidates, nearest to the change;
@@ -472,22 +530,6 @@ proc literal {name candidates polarity} {
   }
   set other [lindex $candidates 0 0]
   return [add_gate INV ${name}_[expr {$polarity eq "+" ? "high" : "low"}] [list A $other]]
-}
-
-# The candidate that a literal reads, itself or through a spare inverter
-proc literal_source {net candidates} {
-  foreach candidate $candidates {
-    if {[[lindex $candidate 0] getId] == [$net getId]} {
-      return $candidate
-    }
-  }
-  set input [[[[driver_of $net] getInst] findITerm A] getNet]
-  foreach candidate $candidates {
-    if {[[lindex $candidate 0] getId] == [$input getId]} {
-      return $candidate
-    }
-  }
-  error "eco_b0: [$net getName] reads none of its candidates"
 }
 
 # Mean place of instances
@@ -541,14 +583,15 @@ set used_cells [dict create]
 array set touched {}
 
 # ----------------------------------------------------------------------------
-# Change 1: shared secret first when every lane is above 12
+# Change 1: shared secret first when every lane was above 12
 # ----------------------------------------------------------------------------
 
 set change 1
 
-# keygen_pending is the OR of the keygen_wait bits. The net that carries
-# it alone is found by its values, and each gate that reads it outside the
-# OR tree takes keygen_pending & (some lane at 12 or fewer) instead.
+# lanes_crowded, a spare flop, holds every lane above 12 from the cycle
+# before. keygen_pending is the OR of the keygen_wait bits. The net that
+# carries it alone is found by its values, and each gate that reads it
+# outside the OR tree takes keygen_pending & ~lanes_crowded instead.
 set keygen_wait [find_registers {u_session_scheduler\.keygen_wait\[[0-9]+\]}]
 lassign [or_nets $keygen_wait] tables pending
 note "keygen_pending over [llength $keygen_wait] keygen_wait registers: [describe $pending]"
@@ -570,11 +613,10 @@ foreach entry [outside_loads $tables no_skip] {
 }
 
 # Synthesis and repair can share inner nodes of the OR with the select, so
-# that no single net carries keygen_pending to it. The select's own nets are
-# gated then: each gate that reads issue_shared = shared_pending &
-# ~keygen_pending outside the select takes issue_shared | (shared_pending &
-# every lane above 12). Readers of shared_pending alone keep A0's function,
-# which B0 does not change.
+# that no single net carries keygen_pending to it. The nets that carry
+# issue_shared = shared_pending & ~keygen_pending are found then, with
+# their readers outside the select. Readers of shared_pending alone keep
+# A0's function, which B0 does not change.
 if {[llength $shared_parts] > 0} {
   lassign [lindex $shared_parts 0] net load
   note "[$net getName], a part of the keygen_wait OR, is read outside it by [[$load getInst] getName]"
@@ -640,15 +682,30 @@ foreach lane $lanes {
 }
 note "busy counts of lanes $lanes"
 
-# The compare sits beside the busy counts and the gate beside the reader.
-# The issue path crosses the die between them.
-set change_point [centre_of $busy_insts]
-set reader_point [centre_of $reader_insts]
+# rst_state, the reset of the scheduler and the register file: rst &
+# rst_held, where rst = stage2 & ~test_mode
+set core_stage [find_register {u_core_reset\.stage2}]
+set reset_held [find_register {rst_held}]
+lassign [set_patterns [list $core_stage $reset_held port:test_mode]] stage held test
+set reset [matching_nets [expr {$stage & $held & ($mask ^ $test)}]]
+note "rst_state: [llength $reset] nets"
+
+# The flag's flop stands beside the busy counts, so that the wire across
+# the die to the select is driven from the clock edge, and the compare and
+# the late reset need no long wire before the flop's D.
+set compare_point [centre_of $busy_insts]
+set crowded_flop  [take_spare SDFH $compare_point]
+set crowded_low   [[$crowded_flop findITerm QN] getNet]
+set flop_point    [inst_centre $crowded_flop]
+record_spare $crowded_flop lanes_crowded $compare_point
+note "lanes_crowded in [$crowded_flop getName], output [$crowded_low getName]"
+
+set change_point $compare_point
 
 # A count of 13 or more on five bits: bit 4, or bits 3 and 2 with bit 1 or
 # bit 0. Each lane gives below = not (bits 3, 2 and 1 or 0), and the lane
 # is at 12 or fewer when bit 4 is low and below is high.
-set lane_terms {}
+set free_terms {}
 foreach lane $lanes {
   foreach bit {0 1 2 3 4} {
     set low($bit) [literal busy_count_${lane}_$bit [list [register_output [dict get $busy $lane $bit]]] -]
@@ -656,57 +713,111 @@ foreach lane $lanes {
   set upper [add_gate NOR2 lane${lane}_bits_3_2 [list A $low(3) B $low(2)]]
   set lower [add_gate NAND2 lane${lane}_bits_1_0 [list A $low(1) B $low(0)]]
   set below [add_gate NAND2 lane${lane}_below_13 [list A $upper B $lower]]
-  lappend lane_terms $low(4) $below
+  lappend free_terms [list $low(4) $below]
 }
 
-# Some lane at 12 or fewer: an AND-OR chain over the lanes
-lassign $lane_terms first_high first_below
-if {[llength $lanes] == 1} {
-  set some_lane_free [add_gate AO22 some_lane_free [list A1 $first_high A2 $first_below]]
-} else {
-  set some_lane_free [add_gate AO22 some_lane_free_1 [concat [list A1 $first_high A2 $first_below] \
-    [list B1 [lindex $lane_terms 2] B2 [lindex $lane_terms 3]]]]
-  for {set index 2} {$index < [llength $lanes]} {incr index} {
-    set some_lane_free [add_gate AO22 some_lane_free_$index [list A1 [lindex $lane_terms [expr {2 * $index}]] \
-      A2 [lindex $lane_terms [expr {2 * $index + 1}]] B1 $some_lane_free B2 $some_lane_free]]
+# The flag's next state: no lane at 12 or fewer and no reset. AOI22s take
+# the lane terms and the reset two at a time, and AO22s with their B inputs
+# left tied low AND the results.
+set reset_high [literal rst_state $reset +]
+lappend free_terms [list $reset_high $reset_high]
+set parts {}
+foreach {first second} $free_terms {
+  if {$second eq ""} {
+    lappend parts [add_gate NAND2 none_free_[llength $parts] [list A [lindex $first 0] B [lindex $first 1]]]
+  } else {
+    lappend parts [add_gate AOI22 none_free_[llength $parts] [list A1 [lindex $first 0] A2 [lindex $first 1] \
+      B1 [lindex $second 0] B2 [lindex $second 1]]]
+  }
+}
+set joins 0
+while {[llength $parts] > 1} {
+  set joined {}
+  foreach {first second} $parts {
+    if {$second eq ""} {
+      lappend joined $first
+    } else {
+      lappend joined [add_gate AO22 none_free_and_[incr joins] [list A1 $first A2 $second]]
+    }
+  }
+  set parts $joined
+}
+set crowded_next [lindex $parts 0]
+rewire [$crowded_flop findITerm D] $crowded_next
+set rewired [list [list [$crowded_flop findITerm D] + flag]]
+
+# The flag's true output, driven across the die from beside the flop
+if {[info exists issue]} {
+  set change_point $flop_point
+  set crowded_high [add_gate INV lanes_crowded_high [list A $crowded_low]]
+}
+
+# issue_shared | (shared_pending & lanes_crowded), an AO22, replaces
+# issue_shared on every load of the net that first carries it, so that
+# A0's buffered and inverted copies carry B0's function. The select also
+# reads a copy inverted from that net, and those pins take the complement
+# from an AOI22 of their own instead, which saves A0's inverter on the
+# select's tightest path. Both gates read shared_pending itself, which
+# arrives only a little before issue_shared.
+if {[info exists issue]} {
+  lassign [first_net $issue] issue_net issue_polarity
+  if {$issue_polarity ne "+"} {
+    error "eco_b0: the net that first carries issue_shared, [$issue_net getName], is inverted"
+  }
+  set issue_loads {}
+  foreach iterm [$issue_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend issue_loads $iterm
+    }
+  }
+  set direct_insts [lmap iterm $issue_loads {$iterm getInst}]
+  set direct_cells [lmap inst $direct_insts {$inst getName}]
+  set change_point [centre_of $direct_insts]
+  set connections [list A1 [literal shared_pending [first_copies $shared] +] A2 $crowded_high \
+    B1 $issue_net B2 $issue_net]
+  set issue_b0 [add_gate AO22 issue_shared_b0 $connections]
+  foreach iterm $issue_loads {
+    rewire $iterm $issue_b0
+    lappend rewired [list $iterm + issue]
+  }
+  foreach reader $readers {
+    lassign $reader load polarity kind
+    if {$kind eq "issue" && $polarity eq "-" && [[$load getInst] getName] in $direct_cells} {
+      if {![info exists issue_b0_low]} {
+        set issue_b0_low [add_gate AOI22 issue_shared_b0_low $connections]
+      }
+      rewire $load $issue_b0_low
+      lappend rewired [list $load - issue]
+    }
   }
 }
 
-set change_point $reader_point
-
-# keygen_pending held back while every lane is above 12. An AO22 with its
-# B inputs left tied low serves as the AND. issue_shared is let through also
-# when every lane is above 12 and a shared secret waits.
+# keygen_pending, where it is read alone, is held back while the flag is
+# set. An AO22 with its B inputs left tied low serves as the AND.
+set change_point [centre_of $reader_insts]
 foreach reader $readers {
   lassign $reader load polarity kind
-  if {![info exists gated($kind$polarity)]} {
-    if {![info exists high($kind)]} {
-      set signal [expr {$kind eq "pending" ? "keygen_pending" : "issue_shared"}]
-      set high($kind) [literal $signal [set $kind] +]
-      set source($kind) [literal_source $high($kind) [set $kind]]
+  if {$kind ne "pending"} {
+    continue
+  }
+  if {![info exists gated(pending$polarity)]} {
+    if {![info exists keygen_high]} {
+      set keygen_high [literal keygen_pending [first_copies $pending] +]
     }
-    if {$kind eq "pending"} {
-      if {$polarity eq "+"} {
-        set gated(pending+) [add_gate AO22 keygen_pending_gated [list A1 $high(pending) A2 $some_lane_free]]
-      } else {
-        set gated(pending-) [add_gate NAND2 keygen_pending_gated_low [list A $high(pending) B $some_lane_free]]
-      }
+    if {$polarity eq "+"} {
+      set gated(pending+) [add_gate AO22 keygen_pending_gated [list A1 $keygen_high A2 $crowded_low]]
     } else {
-      if {![info exists shared_crowded]} {
-        set shared_low [literal shared_pending $shared -]
-        set source(shared) [literal_source $shared_low $shared]
-        set shared_crowded [add_gate NOR2 shared_when_crowded [list A $shared_low B $some_lane_free]]
-      }
-      set connections [list A1 $shared_crowded A2 $shared_crowded B1 $high(issue) B2 $high(issue)]
-      if {$polarity eq "+"} {
-        set gated(issue+) [add_gate AO22 issue_shared_b0 $connections]
-      } else {
-        set gated(issue-) [add_gate AOI22 issue_shared_b0_low $connections]
-      }
+      set gated(pending-) [add_gate NAND2 keygen_pending_gated_low [list A $keygen_high B $crowded_low]]
     }
   }
-  rewire $load $gated($kind$polarity)
+  rewire $load $gated(pending$polarity)
+  lappend rewired [list $load $polarity pending]
 }
+
+# Spare gates on each side of the flop
+set reader_levels [lmap entry [lrange $rewired 1 end] {gate_levels [[lindex $entry 0] getNet]}]
+note "change 1: [gate_levels $crowded_next] spare gate levels from the busy counts to the flop's D,\
+  [tcl::mathfunc::max {*}$reader_levels] from its output to A0's logic"
 
 # ----------------------------------------------------------------------------
 # Change 2: sticky replay flag in STATUS[10]
@@ -714,8 +825,6 @@ foreach reader $readers {
 
 set change 2
 
-set core_stage  [find_register {u_core_reset\.stage2}]
-set reset_held  [find_register {rst_held}]
 set request     [find_register {u_ahb_bridge\.u_sync_req\.stage2}]
 set acknowledge [find_register {u_ahb_bridge\.ack_toggle}]
 set write       [find_register {u_ahb_bridge\.req_write}]
@@ -728,11 +837,6 @@ set address {}
 for {set bit 0} {$bit < 10} {incr bit} {
   lappend address [find_register "u_ahb_bridge\\.req_addr\\\[$bit\\\]"]
 }
-
-# The register file's reset: rst & rst_held, where rst = stage2 & ~test_mode
-lassign [set_patterns [list $core_stage $reset_held port:test_mode]] stage held test
-set reset [matching_nets [expr {$stage & $held & ($mask ^ $test)}]]
-note "register file reset: [llength $reset] nets"
 
 # reg_valid = (request ^ acknowledge) & ~rst
 lassign [set_patterns [list $request $acknowledge $core_stage port:test_mode]] pending_request acknowledged stage test
@@ -856,37 +960,55 @@ proc count_at_most {bits limit} {
   return $any
 }
 
-# Change 1: keygen_pending & (some lane at 12 or fewer) where keygen_pending
-# is read, and issue_shared | (shared_pending & every lane above 12) where
-# issue_shared is read. The A0 nets that the new gates read are variables.
+# Change 1: the flag's next state, ~rst_state & every lane above 12, over
+# every count of every lane
 set variables {}
 foreach lane $lanes {
   foreach bit {0 1 2 3 4} {
     lappend variables [dict get $busy $lane $bit]
   }
 }
-foreach reader $readers {
-  lassign $reader load polarity kind
-  set inputs [list $source($kind)]
+set tables [set_patterns [concat $variables [list $core_stage $reset_held port:test_mode]]]
+lassign [lrange $tables end-2 end] stage held test
+set crowded_value [expr {$mask ^ ($stage & $held & ($mask ^ $test))}]
+for {set first 0} {$first < [llength $variables]} {incr first 5} {
+  set crowded_value [expr {$crowded_value & ($mask ^ [count_at_most [lrange $tables $first [expr {$first + 4}]] 12])}]
+}
+check_logic "lanes_crowded input" $crowded_next $crowded_value
+
+# shared_pending & (~keygen_pending | lanes_crowded) where issue_shared is
+# read, and keygen_pending & ~lanes_crowded where keygen_pending is read,
+# at every rewired input and every reader. The variables are the flop and
+# the first A0 net of each signal, whose copies follow from it.
+array set checked {}
+foreach entry [concat [lrange $rewired 1 end] $readers] {
+  lassign $entry load polarity kind
+  set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+  if {[info exists checked($pin)]} {
+    continue
+  }
+  set checked($pin) 1
   if {$kind eq "issue"} {
-    lappend inputs $source(shared)
-  }
-  set tables [set_patterns [concat $variables [lmap input $inputs {format net:%s [[lindex $input 0] getName]}]]]
-  set some_free 0
-  for {set first 0} {$first < 5 * [llength $lanes]} {incr first 5} {
-    set some_free [expr {$some_free | [count_at_most [lrange $tables $first [expr {$first + 4}]] 12]}]
-  }
-  set input_high {}
-  foreach input $inputs table [lrange $tables [llength $variables] end] {
-    lappend input_high [expr {[lindex $input 1] eq "+" ? $table : $mask ^ $table}]
-  }
-  if {$kind eq "pending"} {
-    set gated_high [expr {[lindex $input_high 0] & $some_free}]
+    lassign [first_net $issue] issue_net issue_polarity
+    lassign [first_net $shared] shared_net shared_polarity
+    lassign [set_patterns [list $crowded_flop net:[$issue_net getName] net:[$shared_net getName]]] \
+      crowded_value issue_value shared_value
+    if {$issue_polarity eq "-"} {
+      set issue_value [expr {$mask ^ $issue_value}]
+    }
+    if {$shared_polarity eq "-"} {
+      set shared_value [expr {$mask ^ $shared_value}]
+    }
+    set gated_high [expr {$issue_value | ($shared_value & $crowded_value)}]
   } else {
-    lassign $input_high issue_high shared_high
-    set gated_high [expr {$issue_high | ($shared_high & ($mask ^ $some_free))}]
+    lassign [first_net $pending] keygen_net keygen_polarity
+    lassign [set_patterns [list $crowded_flop net:[$keygen_net getName]]] crowded_value keygen_value
+    if {$keygen_polarity eq "-"} {
+      set keygen_value [expr {$mask ^ $keygen_value}]
+    }
+    set gated_high [expr {$keygen_value & ($mask ^ $crowded_value)}]
   }
-  check_logic "[expr {$kind eq "pending" ? "keygen_pending" : "issue_shared"}] at [[$load getInst] getName]" \
+  check_logic "[expr {$kind eq "issue" ? "issue_shared" : "keygen_pending"}] at $pin" \
     [$load getNet] [expr {$polarity eq "+" ? $gated_high : $mask ^ $gated_high}]
 }
 
@@ -989,11 +1111,13 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Paths through the changes
-foreach reader $readers {
-  set pin [get_pins [format %s/%s [[[lindex $reader 0] getInst] getName] [[[lindex $reader 0] getMTerm] getName]]]
+foreach entry [concat [lrange $rewired 1 end] $readers] {
+  set iterm [lindex $entry 0]
+  set pin [get_pins [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]]]
   report_checks -through $pin -path_delay max -digits 1
 }
-foreach inst [list $flag $irq $read_data] {
+report_checks -from [get_pins [$crowded_flop getName]/CLK] -path_delay max -digits 1
+foreach inst [list $crowded_flop $flag $irq $read_data] {
   report_checks -to [get_pins [$inst getName]/D] -path_delay max -digits 1
   report_checks -to [get_pins [$inst getName]/D] -path_delay min -digits 1
 }

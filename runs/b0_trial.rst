@@ -155,3 +155,94 @@ issue_shared and shared_pending are found over a sample of the 128 queue
 registers, as keygen_pending is over its 64, so that match is no proof. The
 equivalence check of the B0 netlist and B0's sign-off were not run on this
 layout.
+
+
+6 Directed tests in one run
+===========================
+
+With the latency run, A0's bench has eleven runs, and B0's list of A0's runs
+and its two directed runs came to thirteen, one more than sign-off accepts.
+issue_order and replay_flag now share one run, ``+test=issue_order
++test_next=replay_flag``. After issue_order the bench counts its missing
+outputs as at the end of any run, holds both resets low as at power-up,
+clears its own state and starts replay_flag. Errors and core cycles carry
+over, so the run ends in BENCH PASS only when both tests pass. replay_flag
+runs even after issue_order has failed, so that one run shows both results.
+
+``make b0-bench`` passed all twelve runs. In the shared run, issue_order
+ended at core cycle 1,283,453 and replay_flag at 44,380 with the same sweep
+patterns, as each does when run alone. Sign-off's design and bench checks of
+B0 (signoff/kex_engine_b0.toml with ``--only design,bench``) passed 14 of 14
+and 16 of 16 items, with 12 runs against a limit of 12.
+
+The shared run was also made to fail. In two of the B0 rows below, one
+expectation was inverted in a copy of the bench, not in the patches. The
+table gives the errors that each test reported.
+
+.. table:: Shared run against a failing test
+
+   ===========================================  ===========  ===========  ==========
+   RTL and bench                                issue_order  replay_flag  Result
+   ===========================================  ===========  ===========  ==========
+   A0                                           1            55           BENCH FAIL
+   A0 with ``+revision=A0``                     0            0            BENCH PASS
+   B0, issue_order's probe order inverted       7            0            BENCH FAIL
+   B0, one STATUS.REPLAY expectation inverted   0            1            BENCH FAIL
+   B0                                           0            0            BENCH PASS
+   ===========================================  ===========  ===========  ==========
+
+The twelve runs took 97 s and 106 s in two runs of sign-off's bench check,
+against the 40 s that sign-off advises for its gate-level and mutant checks,
+and issue_order alone takes about 35 s of that. The shared run was not
+simulated with the four-state simulator.
+
+
+7 Change 1 through a registered flag, on run 21
+===============================================
+
+On layout run 21, with the busy counts beside the job masks, the ECO of
+section 5 still missed setup by 356.5 ps (TNS -48.5 ns). The path ran from
+busy_count[1][3] through six levels of spare x1 gates, 630 ps in all, into
+the select, which A0's own path from the 64-input OR of keygen_wait reaches
+at 804 ps with 35 to 47 ps of slack.
+
+Change 1 now registers its decision. The compare of every lane's busy count
+feeds a spare scan flop, lanes_crowded, so it has a whole cycle, and the
+flop's output joins the select through two gates. The RTL patch, the
+interface (section 7.1) and the ECO stage changed with it, and the flop is
+found by query beside the busy counts, on a clk_core leaf and in a chain,
+like the replay flag's. The stage was run with ``make b0-layout b0-netlist
+b0-equiv`` on a copy of run 21 at four threads.
+
+.. table:: ECO of B0 on run 21 with the registered flag
+
+   ========  ======  =====  ============================================
+   Change    Gates   Flops  Levels
+   ========  ======  =====  ============================================
+   1         15      1      4 from the busy counts to the flop's D, 2
+                            from the flop into A0's logic
+   2         9       1      as in section 5
+   ========  ======  =====  ============================================
+
+The flag's own paths pass: +139.5 ps of setup and +54.3 ps of hold at the
+flop's D, and +49.0 ps from its output to the select. B0's worst setup is
+-30.4 ps (TNS -393.6 ps over 37 endpoints), and hold stays at +5.1 ps. The
+misses are A0's own issue paths, which now pass the spare gate that merges
+the flag: the select's inputs read -30.4, -12.6 and -8.4 ps, where A0 left
+60.0, 43.8 and 46.8 ps. The nearest spare AO22 or AOI22 stands 9 to 12 um
+from the select and is an x1 RVT cell, which costs 40 to 70 ps with its wire
+and slows A0's drivers by another 10 to 15 ps with its load. Six ways of
+merging the flag were tried, from -59.5 ps to the -30.4 ps kept.
+
+The function check matched every rewired input and reader over all its
+patterns, and two miswired copies (a busy count bit swapped, and the flop's
+inverted output fed to the select) stopped at that check. ``make b0-equiv``
+proved the B0 netlist equivalent to the patched RTL, with spare_203_10
+paired with lanes_crowded and spare_128_10 with the replay flag. The B0
+bench passed all its runs. Its probes stand about 250 cycles apart, so it
+passes with or without the register, and only the equivalence proof holds
+the one-cycle delay.
+
+Change 1 cannot close by metal alone on these layouts. A0 must leave more
+slack at the select's inputs, or place a spare group with a faster AO22
+beside the select, before B0 is cut for sign-off.
