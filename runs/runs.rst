@@ -43,6 +43,12 @@ records, not here.
         registers mid-die
    17   denser M5 and M6 straps      route     n/a      n/a        n/a         4,143     162     395 x 198       clock_structure.rst
    18   job masks mid-die (CI)       eco       +7.6     0          +5.1        n/a       0       395 x 198       clock_structure.rst
+   19   grid, scan ports, busy       eco       +14.5    0          +9.5        210       0       395 x 198       closure.rst
+        counts, groups dissolved
+   20   leaves moved, slew margins   eco       -3.6     -3.6       +9.0        151       0       395 x 198       closure.rst
+   21   tree moved from the leaves   eco       +15.0    0          +5.1        240       0       395 x 198       closure.rst
+        up, balance stop
+   22   run 21's flow (CI)           eco       +15.5    0          +5.1        187       0       395 x 198       closure.rst
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 16's figures are those of its last step (runs/clock_structure.rst), and

@@ -1,0 +1,248 @@
+.. ============================================================================
+.. closure.rst : layout runs 19 to 22, grid, tree and closure
+.. ============================================================================
+
+=====================================================
+Run record: power grid, clock tree and runs 19 to 22
+=====================================================
+
+1 Layout run 19
+===============
+
+Run 19 took the flow of commit 'Clock tree stage: the SRAM offsets' list
+named for what it holds' (layout run 18) with four changes, each aimed at a
+miss of run 18's whole sign-off:
+
+- The power grid of section 4, for the IR drop of 7.20% and 7.17%.
+- The scan ports of the 15 clk_core chains moved along the south edge to
+  their chains' first and last flops, for the 1.5 ps setup miss at
+  scan_in[14], whose first flop stood 250 um from the port.
+- The lanes' busy counts placed beside the scheduler's job masks, for
+  revision B0's issue order (runs/b0_trial.rst, section 5).
+- The lanes' groups dissolved when the clock tree stage opens, for the
+  clock tree (section 2).
+
+The stages ran at eight threads from run 18's synthesis. Placement read
++29.8 ps, the clock tree stage +8.1 ps, and the repair stage +14.5 ps with
+hold at +9.5 ps. Global routing kept 210 tracks of overflow and detailed
+routing ended with no violation.
+
+Sign-off's slack, electrical and IR checks were run alone on run 19 (four
+jobs). Setup and hold were met at SS and FF in both modes. The IR drop
+passed. Slew was over on 32 pins.
+
+.. code-block:: text
+
+   pass  drop/VDD: 2.7261 % (at most 3), 19.1 mV at u_install_stage.g_bank[1].u_sram.u_macro
+   pass  drop/VSS: 2.8764 % (at most 3), 20.1 mV at clkbuf_4_0__f__04773_ (211.626, 2.7)
+   fail  slew/func/SS: 32 pins over; worst u_install_stage._2358_/A 0.3865 ns (at most 0.32)
+   figures: period_ns=0.7407 setup_slack_ns=0.012453 hold_slack_ns=0.009403
+
+check-clocks on sign-off's parasitics of run 19 read 57.0 ps of skew over
+the registers at SS and 50.9 ps at FF, against 89.4 and 63.7 ps on run 18.
+At FF one SRAM stood 1.5 ps after the register mean, where the specification
+wants every SRAM ahead of it.
+
+2 Why the lanes' leaves stood outside the lanes
+===============================================
+
+On run 18, all 217 leaf buffers of lane 0's clock gate stood in the 12 um
+gap between the fences of lanes 0 and 1, and none inside a fence. The tree
+builder and repair legalize their new cells as they go, and they kept every
+cell that was not in a lane's group out of that lane's exclusive fence. The
+flow's join step, which adds cells inside a fence to its group, came too late
+to catch them. A first attempt at run 19 made the fences inclusive after
+global placement, which changed nothing, since the legalizer keeps
+non-members out of any fence; it was stopped after its clock tree stage,
+which read -32.1 ps. The same stage with the groups removed put the leaves
+inside the lanes and read +8.9 ps, so the clock tree stage now dissolves the
+lanes' groups and keeps the fences as outlines (layout run 19 and later).
+
+Even without groups, the builder left leaf buffers far from their registers.
+It places a buffer where its branch point falls, and a point over a bank
+column goes to the nearest legal place, which could be on the far side of
+the column. The table gives the distance from each leaf buffer to the centre
+of its registers after the clock tree stage.
+
+.. table:: Leaf buffer to the centre of its registers, 1,244 leaves
+
+   ===========================================  ========  ========  ========  =============
+   Clock tree stage                             Median    90%       Largest   Over 10 um
+   ===========================================  ========  ========  ========  =============
+   run 19, groups dissolved                     18.1 um   47.4 um   83.1 um   728
+   run 20, leaves moved                         0.3 um    3.9 um    28.2 um   6
+   ===========================================  ========  ========  ========  =============
+
+3 Runs 20 and 21
+================
+
+Run 20 moved each leaf buffer farther than 10 um from its registers to their
+centre. Its leaves' parents stayed where the builder had put them, so the
+nets above the moved leaves grew, and lane 0's south leaves came out 40 ps
+after the rest on the flow's extraction. The routed branch balance then added
+trims in each of its four rounds, because the latest branch changed from
+round to round, and the branch means rose from 414 ps to 490 ps. The repair
+stage ended at -3.6 ps, and the skew read 74.9 ps on the flow's extraction.
+
+Run 21 moves the tree buffers from the leaves up, each to the centre of its
+loads, and the branch balance stops once the branch means lie within one trim
+step (25 ps). The balance made one round, which left the means within
+18.6 ps. The repair stage ended at +15.0 ps with hold at +5.1 ps, with no
+router violation, and the skew read 38.7 ps on the flow's extraction, at an
+insertion of 417 to 456 ps. Most registers fell within 420 to 450 ps; the
+spread within each branch was 25 to 30 ps, which is now the larger part of
+the skew.
+
+A trial on run 19's placement set the tree builder's skew bound to 12 ps in
+place of 25 ps (tools/tools.mk). It read 42.7 ps against 46.7 ps for the same
+flow with 25 ps, which is within the spread between runs (38.7 ps on run 21
+with the same placement), so the bound stays at 25 ps.
+
+.. table:: Runs 19 to 21, flow's figures at SS
+
+   ====  ===========================================  =======  =======  =========================
+   Run   Change                                       Setup    Hold     Skew, flow's extraction
+   ====  ===========================================  =======  =======  =========================
+   19    grid, scan ports, busy counts, groups        +14.5    +9.5     54.2 ps
+         dissolved
+   20    leaves moved, slew margins at global          -3.6    +9.0     74.9 ps
+         routing
+   21    tree buffers moved from the leaves up,       +15.0    +5.1     38.7 ps
+         balance stops within a trim step
+   ====  ===========================================  =======  =======  =========================
+
+4 Power grid trials
+===================
+
+The grid was redesigned on run 18's routed database with the flow's own
+analysis, as in runs/clock_structure.rst, section 6: the grid was removed,
+built again by the power grid script with the settings of each trial, and
+analysed with the bump points as sources at an activity of 0.1. Each trial
+took about 20 seconds. The figures are the worst drop in mV.
+
+.. table:: Grid trials on run 18's database, flow's analysis
+
+   ======  ============================================================  ======  ======
+   Trial   Settings                                                      VDD     VSS
+   ======  ============================================================  ======  ======
+   base    run 18's grid                                                 46.8    44.9
+   e1      one extra M5 pair in the install port strip                   30.6    36.4
+   e2      M6 straps 0.288 um                                            40.8    37.3
+   e3      M5 straps 0.216 um                                            37.2    34.0
+   f2      rows centred, strip pair, M5 0.216 um                         22.2    29.1
+   f3      as f2, five strip straps                                      21.1    27.1
+   f5      as f3 with three strip straps, columns 10 um east             22.0    23.0
+   f8      as f5, M8 on 5.4 um                                           8.4     9.0
+   f9      as f5, M8 on 16.2 um                                          14.4    13.0
+   f11     as f9 with M5 0.12 um                                         18.5    16.9
+   f14     as f11, bumps in a checkerboard                               18.0    17.1
+   f16     as f11, M6 0.288 um                                           17.0    15.3
+   ======  ============================================================  ======  ======
+
+Over most of the die the drop was 10 to 20 mV. In the install port strip, the
+rows between the east staging banks and the core edge, it rose to 45 mV. The
+strip holds the install port's registers and their leaf buffers on rail stubs
+that the banks cut short, and its rails reached only one M5 strap of each
+net. With M8, M9 and the layers under them made ideal in turn, the strip's
+drop came mostly from M6 and from M8 and M9, which feed it from the last bump
+column 23 um west of it.
+
+M8 on the M6 pitch (f8) gave the lowest drop, but run 10 had shown that it
+covers most of M7 with metal and cost 80 ps of clock insertion. M8 on every
+third M6 strap (f9, f11) keeps a fifth of M7 under M8. An earlier trial with
+M8 on 13.5 um had seemed to show that M8 density does not matter; 13.5 um is
+not an odd multiple of 5.4 um, so it had left VSS without a single M6 to M8
+stack. Wider M5 straps (e3, f9) take M5 tracks that the lanes need, since run
+17 did not route with denser M5, and f11 was taken. The checkerboard of f14
+changed nothing and was not taken.
+
+The flow's analysis of f11 on run 18's database read 18.5 mV and 16.9 mV.
+Built into run 19, it read 16.1 mV and 16.8 mV in the flow and 19.1 mV and
+20.1 mV at sign-off. Specification section 15.3 gives the share of each layer.
+
+5 Layout run 22
+===============
+
+Run 22 is CI's clean checkout of commit 'Hand-off views of both revisions,
+hand-off folders, and make signoff on A0 and B0', the flow of run 21 with
+the balance stop also in the clock tree stage. .ci/run passed 17 of 17. The
+repair stage read +15.5 ps with hold at +5.1 ps, no router violation, and
+187 tracks of global-route overflow before detailed routing. The clock tree
+stage's trial of section 3 with the 25 ps bound gave the same figures. The
+skew read 46.7 ps on the flow's extraction, at an insertion of 390 to 437 ps.
+
+6 Whole sign-off run on run 22
+==============================
+
+A whole ``signoff run`` with ``--record`` was made on layout run 22, in a
+checkout of the same commit beside the project's other folders (six jobs,
+about 110 minutes). A first attempt stopped its power and IR checks when the
+disk filled and was started again. The run ended in SIGNOFF OPEN with 27
+checks passed and nothing failed outside the pending list. The lock check
+passed. The lines of the checks named in the table below are these, with
+the pending text cut off.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 31 pins over; worst g_lane[0]...operand_a[17]/SE 0.3657 ns (at most 0.32)
+           fail slew/func/FF: 17 pins over; worst g_lane[0]...operand_a[17]/SE 0.3373 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF OPEN kex_engine (not signed off): 27 passed; open: electrical;
+           not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures of the checks are given in the table below, against run 18's
+whole sign-off run (runs/clock_structure.rst, section 7).
+
+.. table:: Whole sign-off runs 18 and 22
+
+   ==================================  ===========================  ===========================
+   Item                                Run 18                       Run 22
+   ==================================  ===========================  ===========================
+   setup at SS, func                   -1.5 ps, 1 endpoint          +19.4 ps
+   hold at FF                          met                          +2.7 ps
+   slew over the limit, SS             66 pins, worst 383 ps        31 pins, worst 366 ps
+   IR drop, VDD and VSS                7.20% and 7.17%              2.63% and 2.66%
+   mutants, all and control            25 of 30, passed             27 of 30 and 19 of 20
+   power                               181.5 mW                     178.0 mW
+   verdict                             OPEN: mutants, ir, slack,    OPEN: electrical
+                                       electrical
+   ==================================  ===========================  ===========================
+
+check-clocks on the sign-off parasitics of this run:
+
+.. code-block:: text
+
+   FAIL  func/SS/clk_core/skew: 50.9 ps over the registers, limit 30.0 ps
+   pass  func/SS/clk_core/sram_offset: 26 SRAMs 63.3 to 124.7 ps ahead of the register mean
+   FAIL  func/FF/clk_core/skew: 52.3 ps over the registers, limit 30.0 ps
+   pass  func/FF/clk_core/sram_offset: 26 SRAMs 18.3 to 84.4 ps ahead of the register mean
+
+Shift mode reads the same figures. clk_fab's skew is 2.3 ps at SS.
+
+7 What is left
+==============
+
+Seventeen of the 31 slew misses are the scan enable pins of lane 0's
+add-subtract and multiplier registers. They hang on one net of 17 loads
+whose driver, a buffer from the placement stage's repair, stands at the
+west edge of lane 0's fence, 136 um of wire from them. The lanes' groups
+still keep other cells out of the fences while the placement stage repairs,
+as they kept the tree buffers out before run 19, so the next run should
+dissolve the groups right after global placement. The other misses are
+inputs of repair buffers on long nets.
+
+The clock skew is the spread inside each branch, 25 to 30 ps once routed,
+and the branch means, which the 25 ps trim steps set only to within a step.
+A finer trim, or a balance of the subtrees inside each branch after
+routing, is the next step; a tighter bound for the tree builder gave nothing
+(section 3).
+
+Revision B0 misses setup by 30.4 ps through change 1 on run 21
+(runs/b0_trial.rst, section 7). A0 must leave more slack at the issue
+select's inputs, or place a faster spare beside it.
