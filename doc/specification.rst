@@ -643,12 +643,27 @@ and 1 and the middle zone), and one spine buffer on each side for the far
 roots (the hash unit and the west zone, lane 2 and the east zone). The tree
 builder builds only the branches below the roots, and clk_fab's small tree.
 
+The builder places a buffer where its branch point falls and moves it to the
+nearest legal place, which can be across a bank column from its loads. The
+flow therefore moves every tree buffer, from the leaves up, to the centre of
+its loads when it stands more than 10 um from it, so that the median leaf
+buffer stands 0.3 um from the centre of its registers (18 um before, layout
+runs 19 and 20).
+
 The branches are balanced by design rather than by the builder. A chain of
 trim buffers (BUFx4 in LVT) stands in front of each root, and its length
 brings the branch's mean register arrival to that of the latest branch. The
 chains are set after the tree is built, on estimated wires, and set again
 after routing on extracted parasitics, where a trim buffer adds 25 to 55 ps
-depending on what it drives. Each branch takes the step that was seen on it.
+depending on what it drives. Each branch takes the step that was seen on it,
+and no trim is added once the branch means lie within one step, since later
+rounds only traded places between branches.
+
+On layout run 22 the skew over the registers is 50.9 ps at SS and 52.3 ps at
+FF on sign-off's parasitics, at 385 to 435 ps of insertion, against the 30 ps
+of the clock budget. Most of it is the spread inside each branch once routed,
+25 to 30 ps, and the rest the branch means, which the trims set to within one
+step.
 
 Each SRAM has a BUFx8 beside its clock pin, fed from the net of its own
 branch's root, so the SRAM clock is about one branch depth (50 to 100 ps)
@@ -728,14 +743,14 @@ typical view at both corners, so these figures are estimates.
    ===================  ===========  ===========
    Stage                Layout run   Setup slack
    ===================  ===========  ===========
-   placement            18           +8.2 ps
-   clock tree           18           -51.1 ps
-   repair (extracted)   18           +7.6 ps
+   placement            22           +29.8 ps
+   clock tree           22           +8.1 ps
+   repair (extracted)   22           +15.5 ps
    ===================  ===========  ===========
 
-Sign-off's slack check on the same layout misses by 1.5 ps on one scan
-input path and meets hold in both modes at SS and FF (Run record: sign-off of
-run 15 and the clock tree, section 7). The registers of the paths that cross
+Sign-off's slack check on the same layout meets setup and hold in both
+modes at SS and FF (Run record: power grid, clock tree and runs 19 to 22,
+section 6). The registers of the paths that cross
 the die in one cycle stand in the middle of the die, so that each half of
 such a path has a cycle (section 12).
 
