@@ -73,9 +73,9 @@ b0-xor: $(B0_DIR)/6_final.gds
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# Synthesis of the patched RTL, for its inner stages. These lead the
+# Synthesis of the patched RTL, for its inner stages. These guide the
 # equivalence checker from the patched RTL to B0's logic, where A0's stages
-# lead only to A0's. The netlist itself is not used.
+# reach only A0's. The netlist itself is not used.
 B0_SYNTH_DIR = $(B0_DIR)/synth
 
 $(B0_DIR)/stamps/synth: $(B0_DIR)/stamps/rtl $(B0_DIR)/rtl/files.f $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE

@@ -64,7 +64,7 @@ timeout 300 bash -c "$RESET_SIM_COMMAND" > "$RESET_DIR/run.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 
-# The testbench's own reports, then the design's assertions in brief
+# The testbench's own reports, then the design's assertions
 grep -E '^(known|answer|resets|CONTROL|FIGURE)|^ERROR: tb/' "$RESET_DIR/run.log"
 assertions=$(grep '^ERROR' "$RESET_DIR/run.log" | grep -c -v '^ERROR: tb/')
 if [ "$assertions" -gt 0 ]; then
