@@ -345,21 +345,29 @@ findings are listed below.
    |     |                                          |          | well as the default 3.                 |                                          | survives at two lanes and  |
    |     |                                          |          |                                        |                                          | fails at four.             |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 38  | Found in the ECO trial of revision B0 on | high     | None in A0 yet. A metal-only change    | Timing of the ECO stage on A0's final    | Open.                      |
-   |     | layout run 15: change 1 reads the lanes' |          | cannot move cells, so A0 must place    | database                                 |                            |
-   |     | busy counts in the scheduler strip and   |          | the issue select beside the busy       |                                          |                            |
-   |     | drives the issue select, whose gates     |          | counts, with spare groups there,       |                                          |                            |
-   |     | stand about 200 um away in the south-    |          | before B0 is cut.                      |                                          |                            |
+   | 38  | Found in the ECO trial of revision B0 on | high     | A0 places the busy counts beside the   | Timing of the ECO stage on A0's final    | Open: -356.5 ps without    |
+   |     | layout run 15: change 1 reads the lanes' |          | job masks that the select reads (run   | database                                 | the flop, -30.4 ps with it |
+   |     | busy counts in the scheduler strip and   |          | 19), and B0 holds the decision in a    |                                          | (run 21); A0 must leave    |
+   |     | drives the issue select, whose gates     |          | spare flop, lanes_crowded, so that two |                                          | more slack at the select.  |
+   |     | stand about 200 um away in the south-    |          | gates stand on A0's issue path.        |                                          |                            |
    |     | west, so the new term crosses the die    |          |                                        |                                          |                            |
    |     | through x1 spare gates and setup misses  |          |                                        |                                          |                            |
    |     | by 417.5 ps.                             |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 511 ps, skew     |
-   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | 62.3 ps against 30 ps:     |
-   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | open.                      |
+   | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 385 to 435 ps,   |
+   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | skew 50.9 ps against 30 ps |
+   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | (run 22): open.            |
    |     | gate inputs to nets up to 148 um away,   |          | on their branch's root net and trim    |                                          |                            |
    |     | so upper clock nets ran across the die   |          | chains in front of the roots.          |                                          |                            |
    |     | and insertion reached 665 ps.            |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 40  | Found on run 18's layout: the lanes'     | high     | The clock tree stage dissolves the     | check-clocks, and the leaf distances in  | Leaves fixed (median 0.3   |
+   |     | exclusive fences kept every cell outside |          | lanes' groups, and moves each tree     | the run record of runs 19 to 22          | um). Repair buffers of the |
+   |     | a lane's group out of the lane, so the   |          | buffer, from the leaves up, to the     |                                          | placement stage still      |
+   |     | tree builder, which legalizes its        |          | centre of its loads.                   |                                          | stand outside the fences:  |
+   |     | buffers as it goes, put all 217 leaf     |          |                                        |                                          | 17 slew misses, open.      |
+   |     | buffers of lane 0 in the gap east of its |          |                                        |                                          |                            |
+   |     | fence, up to 80 um from their registers. |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 
 

@@ -875,8 +875,8 @@ lane is the least busy, every lane above 12 is the same as the least busy
 lane above 12. The change takes a 5-bit compare for each lane and an AND
 over the lanes with the reset into the flop, and two gates into the select,
 15 gates and a flop at three lanes. Even those two gates cost more than the
-35 to 47 ps of slack that A0 leaves at the select's inputs (runs/b0_trial.rst,
-section 7).
+35 to 47 ps of slack that A0 leaves at the select's inputs (Run record:
+first ECO trials of revision B0, section 7).
 
 Change 2 adds a sticky replay-reject flag to STATUS, set by the event that
 counts REPLAY_COUNT and cleared by writing one to its bit, like A0's other
