@@ -310,27 +310,42 @@ VIEW_NAMES   = $(TOP).lef $(TOP).v $(TOP)_pg.v \
                $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
                $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
 VIEW_FILES   = $(addprefix $(VIEW_DIR)/,$(VIEW_NAMES))
-VIEW_PATHS   = VIEW_DATABASE=$(BUILD_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR)
 
 .PHONY: views check-lef handoff handoff-a0
 
 views: $(VIEW_FILES) check-lef
 
-$(VIEW_DIR)/$(TOP).lef: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS)
-	@mkdir -p $(LOG_DIR)
-	VIEW_KIND=abstract $(VIEW_PATHS) $(call PNR_RUN,$(LOG_DIR)/views_abstract.log,flow/views.tcl)
+# The views of one revision and the copies of its hand-off folder.
+# $(call revision_rules,view folder,layout folder,log folder,hand-off folder)
+define revision_rules
+$(1)/$(TOP).lef: $(2)/6_final.odb $$(VIEW_SCRIPTS)
+	@mkdir -p $(3)
+	VIEW_KIND=abstract VIEW_DATABASE=$(2)/6_final.odb VIEW_DIR=$(1) $$(call PNR_RUN,$(3)/views_abstract.log,flow/views.tcl)
 
-$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_pg.v &: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS)
-	@mkdir -p $(LOG_DIR)
-	VIEW_KIND=netlist $(VIEW_PATHS) $(call PNR_RUN,$(LOG_DIR)/views_netlist.log,flow/views.tcl)
+$(1)/$(TOP).v $(1)/$(TOP)_pg.v &: $(2)/6_final.odb $$(VIEW_SCRIPTS)
+	@mkdir -p $(3)
+	VIEW_KIND=netlist VIEW_DATABASE=$(2)/6_final.odb VIEW_DIR=$(1) $$(call PNR_RUN,$(3)/views_netlist.log,flow/views.tcl)
 
-$(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/6_final.odb $(VIEW_SCRIPTS) $(SDC_FILES)
-	@mkdir -p $(LOG_DIR)
-	VIEW_KIND=timing VIEW_CORNER=$* $(VIEW_PATHS) $(call PNR_RUN,$(LOG_DIR)/views_$*.log,flow/views.tcl)
+$(1)/$(TOP)_%.lib $(1)/$(TOP)_%.spef: $(2)/6_final.odb $$(VIEW_SCRIPTS) $$(SDC_FILES)
+	@mkdir -p $(3)
+	VIEW_KIND=timing VIEW_CORNER=$$* VIEW_DATABASE=$(2)/6_final.odb VIEW_DIR=$(1) $$(call PNR_RUN,$(3)/views_$$*.log,flow/views.tcl)
 
-$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/$(TOP)_SS.spef $(VIEW_SCRIPTS) $(SDC_FILES)
-	@mkdir -p $(LOG_DIR)
-	VIEW_KIND=constraints VIEW_CORNER=SS VIEW_MODE=$* $(VIEW_PATHS) $(call PNR_RUN,$(LOG_DIR)/views_$*.log,flow/views.tcl)
+$(1)/$(TOP)_%.sdc: $(1)/$(TOP)_SS.spef $$(VIEW_SCRIPTS) $$(SDC_FILES)
+	@mkdir -p $(3)
+	VIEW_KIND=constraints VIEW_CORNER=SS VIEW_MODE=$$* VIEW_DATABASE=$(2)/6_final.odb VIEW_DIR=$(1) $$(call PNR_RUN,$(3)/views_$$*.log,flow/views.tcl)
+
+$(4)/%: $(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(4)/$(TOP).def: $(2)/6_final.def
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(4)/$(TOP).gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
 
 # The NIC's M7 tracks open and the block's own blocked, in the LEF
 check-lef: $(VIEW_DIR)/$(TOP).lef
@@ -405,17 +420,7 @@ handoff: handoff-a0 handoff-b0
 handoff-a0: $(addprefix $(A0_HANDOFF)/,$(HANDOFF_NAMES)) check-lef
 	$(call handoff_reports,A0,$(SIGNOFF_DIR),$(A0_HANDOFF))
 
-$(A0_HANDOFF)/%: $(VIEW_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(A0_HANDOFF)/$(TOP).def: $(BUILD_DIR)/6_final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(A0_HANDOFF)/$(TOP).gds: $(BUILD_DIR)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(eval $(call revision_rules,$(VIEW_DIR),$(BUILD_DIR),$(LOG_DIR),$(A0_HANDOFF)))
 
 # ----------------------------------------------------------------------------
 # Placement picture

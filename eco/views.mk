@@ -10,7 +10,6 @@ endif
 
 B0_VIEW_DIR       = $(B0_DIR)/views
 B0_VIEW_FILES     = $(addprefix $(B0_VIEW_DIR)/,$(VIEW_NAMES))
-B0_VIEW_PATHS     = VIEW_DATABASE=$(B0_DIR)/6_final.odb VIEW_DIR=$(B0_VIEW_DIR)
 B0_SIGNOFF_CONFIG = signoff/$(TOP)_b0.toml
 B0_SIGNOFF_DIR    = build/signoff/$(TOP)_b0
 B0_HANDOFF        = $(HANDOFF_DIR)/B0
@@ -21,24 +20,8 @@ B0_HANDOFF        = $(HANDOFF_DIR)/B0
 # Views
 # ----------------------------------------------------------------------------
 
-# As A0's, from B0's final database
+# As A0's, from B0's final database, by the Makefile's revision rules
 b0-views: $(B0_VIEW_FILES) b0-check-lef
-
-$(B0_VIEW_DIR)/$(TOP).lef: $(B0_DIR)/6_final.odb $(VIEW_SCRIPTS)
-	@mkdir -p $(B0_LOG_DIR)
-	VIEW_KIND=abstract $(B0_VIEW_PATHS) $(call PNR_RUN,$(B0_LOG_DIR)/views_abstract.log,flow/views.tcl)
-
-$(B0_VIEW_DIR)/$(TOP).v $(B0_VIEW_DIR)/$(TOP)_pg.v &: $(B0_DIR)/6_final.odb $(VIEW_SCRIPTS)
-	@mkdir -p $(B0_LOG_DIR)
-	VIEW_KIND=netlist $(B0_VIEW_PATHS) $(call PNR_RUN,$(B0_LOG_DIR)/views_netlist.log,flow/views.tcl)
-
-$(B0_VIEW_DIR)/$(TOP)_%.lib $(B0_VIEW_DIR)/$(TOP)_%.spef: $(B0_DIR)/6_final.odb $(VIEW_SCRIPTS) $(SDC_FILES)
-	@mkdir -p $(B0_LOG_DIR)
-	VIEW_KIND=timing VIEW_CORNER=$* $(B0_VIEW_PATHS) $(call PNR_RUN,$(B0_LOG_DIR)/views_$*.log,flow/views.tcl)
-
-$(B0_VIEW_DIR)/$(TOP)_%.sdc: $(B0_VIEW_DIR)/$(TOP)_SS.spef $(VIEW_SCRIPTS) $(SDC_FILES)
-	@mkdir -p $(B0_LOG_DIR)
-	VIEW_KIND=constraints VIEW_CORNER=SS VIEW_MODE=$* $(B0_VIEW_PATHS) $(call PNR_RUN,$(B0_LOG_DIR)/views_$*.log,flow/views.tcl)
 
 b0-check-lef: $(B0_VIEW_DIR)/$(TOP).lef
 	@tclsh scripts/check_lef_tracks.tcl $<
@@ -54,14 +37,4 @@ handoff-b0: $(addprefix $(B0_HANDOFF)/,$(HANDOFF_NAMES)) b0-check-lef $(VIEW_DIR
 	  || { echo "FAIL B0: $(B0_VIEW_DIR)/$(TOP).lef differs from A0's $(VIEW_DIR)/$(TOP).lef" >&2; exit 1; }
 	$(call handoff_reports,B0,$(B0_SIGNOFF_DIR),$(B0_HANDOFF))
 
-$(B0_HANDOFF)/%: $(B0_VIEW_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(B0_HANDOFF)/$(TOP).def: $(B0_DIR)/6_final.def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(B0_HANDOFF)/$(TOP).gds: $(B0_DIR)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(eval $(call revision_rules,$(B0_VIEW_DIR),$(B0_DIR),$(B0_LOG_DIR),$(B0_HANDOFF)))
