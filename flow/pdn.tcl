@@ -22,6 +22,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # On the pitch of M6 they put metal over most of M7 and cost 80 ps of clock
 # insertion and 25 ps of setup (layout run 10); on every fifth, the M5 and
 # M6 path read 6.7% of drop with the rest (run 18).
+set m5_offset 0.3
 set m6_offset 1.0
 set m8_offset [expr {$m6_offset + $m6_width / 2 - $m8_width / 2 + $m6_pitch}]
 set m9_offset 1.0
@@ -31,7 +32,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
-  -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset 0.3
+  -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset $m5_offset
 # Install port strip
 # The rows between the east staging banks and the core's edge hold the
 # install port's registers and their clock buffers, the densest current of
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 set main_straps {}
-for {set x [expr {$core_x + 0.3}]} {$x < $core_right} {set x [expr {$x + $m5_pitch / 2}]} {
+for {set x [expr {$core_x + $m5_offset}]} {$x < $core_right} {set x [expr {$x + $m5_pitch / 2}]} {
   lappend main_straps $x
 }
 set strip_nets {VDD VSS}

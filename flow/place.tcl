@@ -66,22 +66,30 @@ global_placement -density $place_density -timing_driven -routability_driven
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Moves the registers that match to column x and returns them
-proc pin_column {patterns x label {column_y ""}} {
+# The instances whose names match one of the patterns
+proc matching_instances {patterns} {
   global block
-  set pinned {}
+  set found {}
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        lassign [$inst getLocation] old_x y
-        if {$column_y ne ""} {
-          set y $column_y
-        }
-        $inst setLocation $x $y
-        lappend pinned $inst
+        lappend found $inst
         break
       }
     }
+  }
+  return $found
+}
+
+# Moves the registers that match to column x and returns them
+proc pin_column {patterns x label {column_y ""}} {
+  set pinned [matching_instances $patterns]
+  foreach inst $pinned {
+    lassign [$inst getLocation] old_x y
+    if {$column_y ne ""} {
+      set y $column_y
+    }
+    $inst setLocation $x $y
   }
   puts "place: [llength $pinned] $label"
   if {[llength $pinned] == 0} {
@@ -97,25 +105,18 @@ lappend held {*}[pin_column $middle_pinned [expr {([$core xMin] + [$core xMax]) 
 
 # Moves the registers that match to the centre of the anchor registers
 proc pin_beside {patterns anchors label} {
-  global block
-  set xs {}
-  set ys {}
-  foreach inst [$block getInsts] {
-    foreach pattern $anchors {
-      if {[string match $pattern [$inst getName]]} {
-        lassign [$inst getLocation] x y
-        lappend xs $x
-        lappend ys $y
-        break
-      }
-    }
+  set sum_x 0
+  set sum_y 0
+  set found [matching_instances $anchors]
+  foreach inst $found {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  if {[llength $xs] == 0} {
+  if {[llength $found] == 0} {
     error "place: no anchor register found for $label"
   }
-  set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  return [pin_column $patterns $centre_x $label $centre_y]
+  return [pin_column $patterns [expr {$sum_x / [llength $found]}] $label [expr {$sum_y / [llength $found]}]]
 }
 
 lappend held {*}[pin_beside $issue_pinned $issue_anchor "busy counts moved beside the job masks"]
