@@ -34,9 +34,11 @@ layout run 22 (runs/runs.rst, runs/closure.rst), which is CI's clean checkout
 of commit 'Hand-off views of both revisions, hand-off folders, and make
 signoff on A0 and B0' at eight threads, and of the whole sign-off run on that
 layout, made with ``--record`` at six jobs in a checkout of the same commit
-(runs/closure.rst, section 6). Revision B0's figures come from its ECO on
-layout run 21, whose flow differs from run 22's only in the clock tree
-stage's balance (runs/b0_trial.rst, section 7).
+(runs/closure.rst, section 6). Revision B0's figures come from its ECO
+stage of commit 'B0 change 1: the crowding decision held in a spare scan
+flop, lanes_crowded' on layout run 21, whose flow differs from run 22's only
+in the clock tree stage's balance (runs/b0_trial.rst, section 7); its base
+layer figure is from run 18 (runs/b0_trial.rst, section 5).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
