@@ -275,7 +275,7 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 # the M7 reservation after the tree, repair and routing
 check-final: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(LOG_DIR)
-	@CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_STAGE=final \
+	@CHECK_DB=$(BUILD_DIR)/6_final.odb \
 	  $(call PNR_RUN,$(LOG_DIR)/check_final.log,scripts/check_floorplan.tcl); status=$$?; \
 	  grep -E '^(pass|FAIL|skip) |passed, ' $(LOG_DIR)/check_final.log; exit $$status
 

@@ -537,12 +537,15 @@ cannot move them later. The other cells are then placed again around them,
 since their input logic would otherwise stay where the first placement put
 it.
 
-The fences hold the lanes' cells only through placement. The clock tree
-stage dissolves the lanes' groups and keeps the fences as outlines, because
-the tree builder and repair legalize their new cells as they go and keep
-them out of a fence whose group they are not in. With the groups kept, every
-leaf buffer of lane 0 stood in the 12 um gap east of its fence (layout run
-18).
+The fences hold the lanes' cells only through global placement. The groups
+are then dissolved and the fences stay as outlines, because repair, the
+tree builder and the legalizer keep every new cell out of a fence whose
+group it is not in. With the groups kept, every leaf buffer of lane 0 stood
+in the 12 um gap east of its fence (layout run 18), and 306 scan enable
+buffers stood more than 20 um from their registers, most at a fence's edge
+(layout run 22). Legalization then moves a few hundred lane cells by up to
+about 7 um past their tile's edge, and the floorplan check holds every lane
+cell to within the scheduler strip's width of its tile.
 
 12.3 Macro placement
 --------------------
@@ -695,6 +698,12 @@ lane zone, and a grid of 20 um kept off the macros elsewhere. Layout run 3
 places 202 groups, 20 of them in the lane channel and 13 on the centre lines,
 2,424 cells or 2.2% of the placed cells. The floorplan and scan check found
 every cell within 15 um of a group in layout run 2.
+
+One more group, the respin group, holds faster cells for revision B0's change
+to the issue select (section 16): two AO22x2, an AOI22x1, a NAND2x2 and an
+INVx3, all LVT. It stands at the median place of the cells between the
+key-generation queue and the issue registers, which the flow finds by
+tracing the netlist from keygen_wait forward and from start_session back.
 
 15 Budgets
 ==========

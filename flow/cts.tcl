@@ -9,23 +9,6 @@ source $flow_dir/procedures.tcl
 set_thread_count $::env(THREADS)
 open_stage 3_place
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Fences end with placement
-# ----------------------------------------------------------------------------
-
-# The tree builder and repair legalize their new cells as they go, and keep
-# them out of every fence whose group they are not in (run 18: each leaf
-# buffer of lane 0 stood in the 12 um gap east of its fence, up to 80 um
-# from its registers). The lanes' groups are dissolved here, so that only
-# the fences' outlines stay.
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-}
-
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
@@ -417,8 +400,10 @@ set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_* clock_*}]
 
 detailed_placement
 
+respin_margin on
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+respin_margin off
 detailed_placement
 check_placement -verbose
 

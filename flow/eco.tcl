@@ -97,24 +97,33 @@ for {set pass 1} {$pass <= $branch_balance_passes} {incr pass} {
 set_dont_touch [get_nets -quiet {clknet_* sram_clock_* clock_*}]
 set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_* clock_*}]
 
-# Setup and hold alone are repaired here. Slew repair on the routed design
-# put buffers on the long nets across the die that cost the start words
-# 130 ps, which setup repair did not win back (run 16: -25.4 ps before the
-# repair, -158.6 ps after it with slew repair first, -96.3 ps with it
-# between two setup repairs, -23.3 ps without it). Slew is repaired at
-# global routing, and what routing adds is left to the electrical check.
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-route_changes $report_dir/eco_drc.rpt
+# Slew is repaired at global routing with a margin, and what routing adds
+# on the longest nets is repaired here on the extracted wires, with no
+# margin, so that only the nets over the limit are touched (run 22: 46 pins
+# on 25 nets, each with two to three times its span in wire). Buffers that
+# repair adds are placed on estimated wires, so a round can leave a new
+# miss on the nets it made, and the rounds go on while misses remain.
+# Run 16 repaired slew here with no margin at global routing, and the
+# buffers that it put on long nets across the die cost the start words
+# 130 ps.
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design
+  respin_margin on
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  respin_margin off
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  route_changes $report_dir/eco_drc.rpt
+  extract_and_report 5_eco_$round
 
-# ----------------------------------------------------------------------------
-# Timing after the repair
-# ----------------------------------------------------------------------------
-
-extract_and_report 5_eco
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco: round $round leaves $slew_misses pins over the slew limit"
+  if {$slew_misses == 0} {
+    break
+  }
+}
 
 save_stage 5_eco

@@ -66,21 +66,6 @@ global_placement -density $place_density -timing_driven -routability_driven
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# The instances whose names match one of the patterns
-proc matching_instances {patterns} {
-  global block
-  set found {}
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
-
 # Moves the registers that match to column x and returns them
 proc pin_column {patterns x label {column_y ""}} {
   set pinned [matching_instances $patterns]
@@ -133,13 +118,24 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
+# The lanes' groups end with global placement, and only the fences'
+# outlines stay. Buffers that repair adds join no group, and the legalizer
+# kept them out of every fence (run 22: 306 of the scan enable buffers
+# stood over 20 um from their registers, most at a fence's edge, and one
+# reached its 17 registers through 136 um of wire round the lane's banks).
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+
 # Every port gets a buffer of its own, so that the outside sees one known
 # load or driver.
 buffer_ports
 
 estimate_parasitics -placement
 repair_design
-join_fences
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -157,7 +153,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Two columns in each lane channel, with the lane's group
+# Two columns in each lane channel
 set sites {}
 set pitch [expr {round($spare_pitch * $dbu)}]
 set column_step [expr {round(($spare_pitch * 0.75) * $dbu)}]
@@ -183,11 +179,10 @@ foreach region $lane_regions {
       }
     }
   }
-  set group [lindex [$region getGroups] 0]
   foreach share {0.25 0.75} {
     set x [expr {round($west + $share * ($east - $west))}]
     for {set y [expr {$fy0 + $column_step / 2}]} {$y < $fy1} {incr y $column_step} {
-      lappend sites [list $x $y $group]
+      lappend sites [list $x $y]
     }
   }
 }
@@ -205,11 +200,11 @@ set cross_y_max [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 3}]]
 set cross_x [expr {($cross_x_min + $cross_x_max) / 2}]
 set cross_y [expr {($cross_y_min + $cross_y_max) / 2}]
 for {set y [expr {$cross_y_min + $pitch / 2}]} {$y < $cross_y_max} {incr y $pitch} {
-  lappend sites [list $cross_x $y NULL]
+  lappend sites [list $cross_x $y]
 }
 for {set x [expr {$cross_x_min + $pitch / 2}]} {$x < $cross_x_max} {incr x $pitch} {
   if {abs($x - $cross_x) > $pitch / 2} {
-    lappend sites [list $x $cross_y NULL]
+    lappend sites [list $x $cross_y]
   }
 }
 set cross_sites [expr {[llength $sites] - $lane_sites}]
@@ -229,10 +224,33 @@ set keep_off [expr {round(2 * $dbu)}]
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     if {![inside $x $y $macro_boxes $keep_off] && ![inside $x $y $lane_boxes 0]} {
-      lappend sites [list $x $y NULL]
+      lappend sites [list $x $y]
     }
   }
 }
+
+# The respin group stands at the median place of the cells between the
+# job queues and the issue registers, which is the issue select.
+set from_queue [lindex [logic_cone [matching_instances $respin_from_registers] forward 12] 0]
+set to_issue   [lindex [logic_cone [matching_instances $respin_to_registers] backward 16] 0]
+set select_x {}
+set select_y {}
+dict for {id inst} $from_queue {
+  if {[dict exists $to_issue $id]} {
+    lassign [$inst getLocation] x y
+    lappend select_x $x
+    lappend select_y $y
+  }
+}
+if {[llength $select_x] == 0} {
+  error "place: no cell between $respin_from_registers and $respin_to_registers"
+}
+set middle [expr {[llength $select_x] / 2}]
+set respin_x [lindex [lsort -integer $select_x] $middle]
+set respin_y [lindex [lsort -integer $select_y] $middle]
+lappend sites [list $respin_x $respin_y $respin_spare_cells]
+puts [format "place: respin group at %.1f %.1f um, the median of %d select cells" \
+  [expr {$respin_x / double($dbu)}] [expr {$respin_y / double($dbu)}] [llength $select_x]]
 
 # Sites for cells that are still out of reach. Groups are centred on their
 # site, and 2 um are kept for legalization and later repair.
@@ -250,10 +268,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend cells [list [expr {$x + [$master getWidth] / 2}] $y [$inst getGroup]]
+  lappend cells [list [expr {$x + [$master getWidth] / 2}] $y]
 }
 foreach cell [lsort -integer -index 0 [lsort -integer -index 1 $cells]] {
-  lassign $cell x y group
+  lassign $cell x y
   set bx [expr {$x / $bucket}]
   set by [expr {$y / $bucket}]
   set covered 0
@@ -272,7 +290,7 @@ foreach cell [lsort -integer -index 0 [lsort -integer -index 1 $cells]] {
     }
   }
   if {!$covered} {
-    lappend sites [list $x $y $group]
+    lappend sites [list $x $y]
     lappend near_sites($bx,$by) [list $x $y]
   }
 }
@@ -295,7 +313,10 @@ foreach inst [$block getInsts] {
 set tie_master [$db findMaster [lindex $tie_lo 0]]
 set index 0
 foreach site $sites {
-  lassign $site x y group
+  lassign $site x y site_cells
+  if {$site_cells eq ""} {
+    set site_cells $spare_cells
+  }
   set tie [odb::dbInst_create $block $tie_master spare_${index}_tie]
   set tie_net [odb::dbNet_create $block spare_${index}_low]
   [$tie findITerm [lindex $tie_lo 1]] connect $tie_net
@@ -312,7 +333,7 @@ foreach site $sites {
   }
 
   set slot 0
-  foreach cell_name $spare_cells {
+  foreach cell_name $site_cells {
     set cell [odb::dbInst_create $block [$db findMaster $cell_name] spare_${index}_$slot]
     foreach iterm [$cell getITerms] {
       if {![$iterm isInputSignal]} {
@@ -341,9 +362,6 @@ foreach site $sites {
   foreach member $members {
     $member setLocation [expr {$x + $offset}] $y
     $member setPlacementStatus PLACED
-    if {$group ne "NULL"} {
-      $group addInst $member
-    }
     incr offset [[$member getMaster] getWidth]
   }
   incr index
@@ -488,14 +506,14 @@ global_connect
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-join_fences
 detailed_placement
 
 unset_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+respin_margin on
 repair_timing -setup -setup_margin $setup_margin
-join_fences
+respin_margin off
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -64,38 +64,88 @@ proc save_stage {name} {
 }
 
 # ----------------------------------------------------------------------------
-# Fences
+# Netlist queries
 # ----------------------------------------------------------------------------
 
-# Buffers added by repair and by the tree join no group, and the legalizer
-# would push them out of an exclusive fence. Each one that overlaps a fence
-# is added to its group before legalization.
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set fences {}
-  foreach region [$block getRegions] {
-    if {[llength [$region getGroups]] == 0} {
-      continue
-    }
-    set box [lindex [$region getBoundaries] 0]
-    lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach fence $fences {
-      lassign $fence x0 y0 x1 y1 group
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        $group addInst $inst
-        incr joined
+# The instances whose names match one of the patterns
+proc matching_instances {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
         break
       }
     }
   }
-  puts "join_fences: $joined cells added to fence groups"
+  return $found
+}
+
+# The combinational cells of the registers' cone, forward from their
+# outputs or back from their data inputs, to the given depth, and the
+# registers and macros where the cone ends, as two dicts by id
+proc logic_cone {registers direction depth} {
+  set seen [dict create]
+  set ends [dict create]
+  set front $registers
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI} || \
+            ($direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal])} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {($direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]) || \
+              [dict exists $seen [$cell getId]]} {
+            continue
+          }
+          if {[$cell findITerm CLK] ne "NULL" || [[$cell getMaster] isBlock]} {
+            if {[[$other getMTerm] getName] ni {CLK SE SI}} {
+              dict set ends [$cell getId] $cell
+            }
+            continue
+          }
+          dict set seen [$cell getId] $cell
+          lappend next $cell
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $seen $ends]
+}
+
+# ----------------------------------------------------------------------------
+# Respin margin
+# ----------------------------------------------------------------------------
+
+# Revision B0 puts a spare gate into the scheduler's issue select (run 22:
+# -48.7 ps through an x1 spare). Repair therefore leaves the registers that
+# the job queues feed respin_setup_margin more setup slack than the rest,
+# by a larger uncertainty at their clock pins while it runs. The
+# constraints are not changed, and every report gives the plain slack.
+proc respin_margin {state} {
+  global respin_from_registers respin_setup_margin
+  lassign [logic_cone [matching_instances $respin_from_registers] forward 32] cells ends
+  set pins {}
+  dict for {id inst} $ends {
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "respin_margin: no register is fed from $respin_from_registers"
+  }
+  if {$state eq "on"} {
+    set_clock_uncertainty -setup [expr {$::core_setup_uncertainty + $respin_setup_margin}] $pins
+    puts "respin_margin: [llength $pins] registers fed from the job queues"
+  } else {
+    unset_clock_uncertainty -setup $pins
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -37,8 +37,10 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 # 21% over the slew limit at sign-off, with no margin here).
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+respin_margin on
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+respin_margin off
 detailed_placement
 check_placement -verbose
 

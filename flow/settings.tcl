@@ -192,6 +192,16 @@ set spare_cells {
   AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 }
 
+# Revision B0's change 1 at the scheduler's issue select: a group of faster
+# spares between the job queues and the issue registers, and a setup
+# margin, in ps, that repair leaves at the registers that the queues feed
+set respin_from_registers {u_session_scheduler.keygen_wait* u_session_scheduler.shared_wait*}
+set respin_to_registers   u_session_scheduler.start_session*
+set respin_spare_cells {
+  AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L INVx3_ASAP7_75t_L
+}
+set respin_setup_margin 60.0
+
 # Scan
 set scan_chains_core 15
 set scan_chains_fab  1
@@ -237,6 +247,7 @@ set route_cap_margin  10
 # Repair on extracted parasitics of the routed design, in ps
 set eco_setup_margin 15.0
 set eco_hold_margin  5.0
+set eco_repair_rounds 4
 
 # Rounds of clock branch balance on the routed design
 set branch_balance_passes 4

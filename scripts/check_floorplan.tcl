@@ -12,10 +12,6 @@ if {[info exists ::env(CHECK_DB)]} {
   set placed_db $::env(CHECK_DB)
 }
 
-# On the final layout the lanes' groups no longer exist, since the clock
-# tree stage dissolves them, so the fence items are read on the placed
-# design alone.
-set final_layout [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 
 set passed 0
 set failed 0
@@ -178,32 +174,11 @@ foreach region [$block getRegions] {
 }
 set lanes [lsort -integer [array names fence]]
 
-# Every member of a lane's group must stand inside its fence.
-set members 0
-set outside {}
-foreach region [$block getRegions] {
-  if {![regexp {^lane_([0-9]+)$} [$region getName] -> lane]} {
-    continue
-  }
-  set box $fence($lane)
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      incr members
-      set cell [$inst getBBox]
-      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || \
-          [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
-        lappend outside [$inst getName]
-      }
-    }
-  }
-}
-if {$final_layout} {
-  puts "skip  lanes/fences: read on the placed design, since the lanes' groups end with placement"
-} else {
-  verdict lanes/fences [expr {[llength $lanes] >= 1 && $members > 0 && [llength $outside] == 0}] \
-    [expr {[llength $outside] ? "[llength $outside] fence members outside their fence: [join [lrange $outside 0 2] {, }]" : \
-      "fences for lanes $lanes, all $members members inside"}]
-}
+# The lanes' groups end with global placement, so that repair buffers can
+# stand beside their loads. Only the fences' outlines stay, and the lane
+# cells are held to them by name below.
+verdict lanes/fences [expr {[llength $lanes] >= 1 && [llength [$block getGroups]] == 0}] \
+  "fence outlines for lanes $lanes, [llength [$block getGroups]] groups left"
 
 # A lane's banks, by name, and the channel that they face: from the pin
 # edges of its MY banks, or the fence's west edge, to those of its R0 banks,
@@ -362,26 +337,48 @@ if {[llength $lanes] > 1} {
   puts "skip  zones/scheduler: a single lane tile leaves no strip between lanes"
 }
 
-# Buffers that repair adds on a lane's nets may stand outside its tile.
+# The fences end with global placement, so legalization and repair may move
+# a lane cell a little past its tile's edge, and into the next tile where
+# two tiles abut. No lane cell may stand farther from its own tile than the
+# width of the scheduler strip, the widest gap between neighbouring tiles.
+# Buffers that repair adds on a lane's nets are not counted.
+set strip_width 0
+foreach first $lanes {
+  set next_gap ""
+  foreach second $lanes {
+    set gap [expr {[$fence($second) xMin] - [$fence($first) xMax]}]
+    if {$first != $second && $gap >= 0 && ($next_gap eq "" || $gap < $next_gap)} {
+      set next_gap $gap
+    }
+  }
+  if {$next_gap ne "" && $next_gap > $strip_width} {
+    set strip_width $next_gap
+  }
+}
 set outside 0
-set example ""
+set farthest 0
+set strays {}
 foreach inst $cells {
   if {![regexp $lane_pattern [$inst getName] -> lane] || ![info exists fence($lane)] || [is_repeater $inst]} {
     continue
   }
-  set box $fence($lane)
   lassign [$inst getLocation] x y
-  if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
-    incr outside
-    set example [$inst getName]
+  set box $fence($lane)
+  set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax], [$box yMin] - $y, $y - [$box yMax])}]
+  if {$distance == 0} {
+    continue
+  }
+  incr outside
+  set farthest [expr {max($farthest, $distance)}]
+  set stray [expr {$distance > $strip_width}]
+  if {$stray} {
+    lappend strays [$inst getName]
   }
 }
-if {$final_layout} {
-  puts "skip  lanes/cells: read on the placed design, since legalization after the clock tree may move a lane cell past its tile's edge"
-} else {
-  verdict lanes/cells [expr {$outside == 0}] \
-    [expr {$outside ? "$outside lane cells outside their tile, such as $example" : "lane cells inside their tiles"}]
-}
+verdict lanes/cells [expr {[llength $strays] == 0}] \
+  [format "%d lane cells past their tile's edge, at most %.1f um, against a %.1f um strip; %d past the strip%s" \
+    $outside [expr {$farthest / double($dbu)}] [expr {$strip_width / double($dbu)}] [llength $strays] \
+    [expr {[llength $strays] ? ", such as [lindex $strays 0]" : ""}]]
 
 # ----------------------------------------------------------------------------
 # Keep-outs
