@@ -699,11 +699,13 @@ places 202 groups, 20 of them in the lane channel and 13 on the centre lines,
 2,424 cells or 2.2% of the placed cells. The floorplan and scan check found
 every cell within 15 um of a group in layout run 2.
 
-One more group, the respin group, holds faster cells for revision B0's change
-to the issue select (section 16): two AO22x2, an AOI22x1, a NAND2x2 and an
-INVx3, all LVT. It stands at the median place of the cells between the
-key-generation queue and the issue registers, which the flow finds by
-tracing the netlist from keygen_wait forward and from start_session back.
+Three more groups, the respin groups, hold faster cells for revision B0
+(section 16): two AO22x2, an AOI22x1, a NAND2x2 and an INVx3, all LVT. The
+first stands at the median place of the cells between the job queues and
+the issue registers, which the flow finds by tracing the netlist from the
+keygen_wait and shared_wait registers forward and from start_session back.
+The others stand beside the STATUS read data register of bit 10 and the
+interrupt register.
 
 15 Budgets
 ==========
@@ -883,9 +885,18 @@ whole cycle and only two gates stand on A0's issue path. Because the chosen
 lane is the least busy, every lane above 12 is the same as the least busy
 lane above 12. The change takes a 5-bit compare for each lane and an AND
 over the lanes with the reset into the flop, and two gates into the select,
-15 gates and a flop at three lanes. Even those two gates cost more than the
-35 to 47 ps of slack that A0 leaves at the select's inputs (Run record:
-first ECO trials of revision B0, section 7).
+15 gates and a flop at three lanes. With x1 RVT spares, even those two gates
+cost more than the 35 to 47 ps of slack that A0 had left at the select's
+inputs (Run record: first ECO trials of revision B0, section 7).
+
+A0 is therefore laid out for B0. Respin groups of faster LVT spares
+(section 14) stand at the issue select and beside the STATUS read data and
+interrupt registers, where change 2 joins A0's paths, and the ECO takes
+their cells for the gates on A0's paths. Repair in every layout stage
+leaves 60 ps more setup slack at the registers that the job queues feed
+and at those two, by a larger clock uncertainty at their clock pins while
+it runs. The constraints and every timing report keep the specification's
+uncertainty.
 
 Change 2 adds a sticky replay-reject flag to STATUS, set by the event that
 counts REPLAY_COUNT and cleared by writing one to its bit, like A0's other

@@ -252,6 +252,17 @@ lappend sites [list $respin_x $respin_y $respin_spare_cells]
 puts [format "place: respin group at %.1f %.1f um, the median of %d select cells" \
   [expr {$respin_x / double($dbu)}] [expr {$respin_y / double($dbu)}] [llength $select_x]]
 
+# And one beside each register where change 2 joins A0's paths
+set beside [matching_instances $respin_beside_registers]
+if {[llength $beside] != [llength $respin_beside_registers]} {
+  error "place: [llength $beside] registers match $respin_beside_registers"
+}
+foreach inst $beside {
+  lassign [$inst getLocation] x y
+  lappend sites [list $x $y $respin_spare_cells]
+  puts "place: respin group beside [$inst getName]"
+}
+
 # Sites for cells that are still out of reach. Groups are centred on their
 # site, and 2 um are kept for legalization and later repair.
 set reach  [expr {($spare_reach - 2.0) * $dbu}]

@@ -123,14 +123,19 @@ proc logic_cone {registers direction depth} {
 # Respin margin
 # ----------------------------------------------------------------------------
 
-# Revision B0 puts a spare gate into the scheduler's issue select (run 22:
-# -48.7 ps through an x1 spare). Repair therefore leaves the registers that
-# the job queues feed respin_setup_margin more setup slack than the rest,
-# by a larger uncertainty at their clock pins while it runs. The
-# constraints are not changed, and every report gives the plain slack.
+# Revision B0 puts spare gates into the scheduler's issue select (run 22:
+# -48.7 ps through an x1 spare) and in front of the STATUS[10] read data and
+# interrupt registers (run 24: -14.5 ps). Repair therefore leaves the
+# registers that the job queues feed, and those two, respin_setup_margin
+# more setup slack than the rest, by a larger uncertainty at their clock
+# pins while it runs. The constraints are not changed, and every report
+# gives the plain slack.
 proc respin_margin {state} {
-  global respin_from_registers respin_setup_margin
+  global respin_from_registers respin_beside_registers respin_setup_margin
   lassign [logic_cone [matching_instances $respin_from_registers] forward 32] cells ends
+  foreach inst [matching_instances $respin_beside_registers] {
+    dict set ends [$inst getId] $inst
+  }
   set pins {}
   dict for {id inst} $ends {
     if {[$inst findITerm CLK] ne "NULL"} {
@@ -142,7 +147,7 @@ proc respin_margin {state} {
   }
   if {$state eq "on"} {
     set_clock_uncertainty -setup [expr {$::core_setup_uncertainty + $respin_setup_margin}] $pins
-    puts "respin_margin: [llength $pins] registers fed from the job queues"
+    puts "respin_margin: [llength $pins] registers"
   } else {
     unset_clock_uncertainty -setup $pins
   }

@@ -55,10 +55,30 @@ save_stage 5_global
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
-  -output_drc $report_dir/route_drc.rpt \
-  -verbose 1
+# The router stops once its count of violations no longer falls, and a
+# further call goes on from its wires (run 25: 44 violations left after the
+# first call, none after the second).
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+for {set call 1} {$call <= $route_calls} {incr call} {
+  detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $report_dir/route_drc.rpt \
+    -verbose 1
+  set violations [route_violations $report_dir/route_drc.rpt]
+  puts "route: call $call leaves $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
 
 save_stage 5_route

@@ -192,11 +192,13 @@ set spare_cells {
   AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 }
 
-# Revision B0's change 1 at the scheduler's issue select: a group of faster
-# spares between the job queues and the issue registers, and a setup
-# margin, in ps, that repair leaves at the registers that the queues feed
-set respin_from_registers {u_session_scheduler.keygen_wait* u_session_scheduler.shared_wait*}
-set respin_to_registers   u_session_scheduler.start_session*
+# Revision B0's changes: groups of faster spares at the issue select,
+# between the job queues and the issue registers, and beside the STATUS[10]
+# read data and interrupt registers, and a setup margin, in ps, that repair
+# leaves at the registers that the queues feed and at those two
+set respin_from_registers   {u_session_scheduler.keygen_wait* u_session_scheduler.shared_wait*}
+set respin_to_registers     u_session_scheduler.start_session*
+set respin_beside_registers {u_ahb_bridge.resp_data*10* u_register_file.irq$*}
 set respin_spare_cells {
   AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L INVx3_ASAP7_75t_L
 }
@@ -243,6 +245,9 @@ set grt_adjustment  {M2 0.3 M3 0.15 M4 0.15 M5 0.15 M6 0.1 M7 0.15}
 # Slew and capacitance held in hand at global routing, in percent
 set route_slew_margin 20
 set route_cap_margin  10
+
+# Calls of the detailed router while violations are left
+set route_calls 3
 
 # Repair on extracted parasitics of the routed design, in ps
 set eco_setup_margin 15.0
