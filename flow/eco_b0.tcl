@@ -371,9 +371,11 @@ dict for {kind spares} $free_spares {
 }
 note "$passed_flops free spare flops passed by, on a gated clock or out of a chain"
 
-# Nearest free spare
-proc take_spare {kind point} {
-  global free_spares
+# Nearest free spare. On A0's paths the faster spares of the respin groups
+# are taken first, where one is within reach, since an x1 RVT gate in the
+# issue select cost B0 48.7 ps on layout run 22.
+proc take_spare {kind point {fast 0}} {
+  global free_spares spare_reach dbu
   lassign $point x y
   set best -1
   set best_distance 1e30
@@ -381,6 +383,9 @@ proc take_spare {kind point} {
   foreach spare [dict get $free_spares $kind] {
     incr index
     set distance [expr {abs([lindex $spare 1] - $x) + abs([lindex $spare 2] - $y)}]
+    if {$fast && [string match *_R [[[lindex $spare 0] getMaster] getName]]} {
+      set distance [expr {$distance + $spare_reach * $dbu}]
+    }
     if {$distance < $best_distance} {
       set best $index
       set best_distance $distance
@@ -424,10 +429,11 @@ proc record_spare {inst name point} {
 }
 
 # A spare gate of the kind near the change, its named pins on the given
-# nets. The other inputs stay tied low. Returns the new output net.
-proc add_gate {kind name connections} {
+# nets, a faster one if asked. The other inputs stay tied low. Returns the
+# new output net.
+proc add_gate {kind name connections {fast 0}} {
   global block change_point levels
-  set inst [take_spare $kind $change_point]
+  set inst [take_spare $kind $change_point $fast]
   record_spare $inst $name $change_point
   set output [odb::dbNet_create $block b0_$name]
   set depth 0
@@ -484,8 +490,8 @@ proc first_copies {candidates} {
   return $found
 }
 
-# The candidate that is no buffered or inverted copy of another
-proc first_net {candidates} {
+# The candidates that are no buffered or inverted copy of another
+proc first_nets {candidates} {
   set found {}
   foreach candidate $candidates {
     set driver [driver_of [lindex $candidate 0]]
@@ -493,6 +499,12 @@ proc first_net {candidates} {
       lappend found $candidate
     }
   }
+  return $found
+}
+
+# The one candidate that is no buffered or inverted copy of another
+proc first_net {candidates} {
+  set found [first_nets $candidates]
   if {[llength $found] != 1} {
     error "eco_b0: [llength $found] first nets among [describe $candidates]"
   }
@@ -758,16 +770,23 @@ if {[info exists issue]} {
 # reads a copy inverted from that net, and those pins take the complement
 # from an AOI22 of their own instead, which saves A0's inverter on the
 # select's tightest path. Both gates read shared_pending itself, which
-# arrives only a little before issue_shared.
+# arrives only a little before issue_shared. Repair can also compute
+# issue_shared or its complement again in gates of their own (run 23: two
+# AND3s and a NAND3 of the same inputs), and the loads of each such net
+# take the AO22 or the AOI22 as well.
 if {[info exists issue]} {
-  lassign [first_net $issue] issue_net issue_polarity
-  if {$issue_polarity ne "+"} {
-    error "eco_b0: the net that first carries issue_shared, [$issue_net getName], is inverted"
+  set issue_firsts [first_nets $issue]
+  set true_firsts [lsearch -all -inline -index 1 $issue_firsts +]
+  if {[llength $true_firsts] == 0} {
+    error "eco_b0: no first net of issue_shared among [describe $issue] is true"
   }
+  set issue_net [lindex $true_firsts 0 0]
   set issue_loads {}
-  foreach iterm [$issue_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend issue_loads $iterm
+  foreach entry $true_firsts {
+    foreach iterm [[lindex $entry 0] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend issue_loads $iterm
+      }
     }
   }
   set direct_insts [lmap iterm $issue_loads {$iterm getInst}]
@@ -775,7 +794,7 @@ if {[info exists issue]} {
   set change_point [centre_of $direct_insts]
   set connections [list A1 [literal shared_pending [first_copies $shared] +] A2 $crowded_high \
     B1 $issue_net B2 $issue_net]
-  set issue_b0 [add_gate AO22 issue_shared_b0 $connections]
+  set issue_b0 [add_gate AO22 issue_shared_b0 $connections 1]
   foreach iterm $issue_loads {
     rewire $iterm $issue_b0
     lappend rewired [list $iterm + issue]
@@ -784,10 +803,27 @@ if {[info exists issue]} {
     lassign $reader load polarity kind
     if {$kind eq "issue" && $polarity eq "-" && [[$load getInst] getName] in $direct_cells} {
       if {![info exists issue_b0_low]} {
-        set issue_b0_low [add_gate AOI22 issue_shared_b0_low $connections]
+        set issue_b0_low [add_gate AOI22 issue_shared_b0_low $connections 1]
       }
       rewire $load $issue_b0_low
       lappend rewired [list $load - issue]
+    }
+  }
+  foreach entry [lsearch -all -inline -index 1 $issue_firsts -] {
+    set complement_net [lindex $entry 0]
+    set complement_loads {}
+    foreach iterm [$complement_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend complement_loads $iterm
+      }
+    }
+    if {![info exists issue_b0_low]} {
+      set change_point [centre_of [lmap iterm $complement_loads {$iterm getInst}]]
+      set issue_b0_low [add_gate AOI22 issue_shared_b0_low $connections 1]
+    }
+    foreach iterm $complement_loads {
+      rewire $iterm $issue_b0_low
+      lappend rewired [list $iterm - issue]
     }
   }
 }
@@ -805,9 +841,9 @@ foreach reader $readers {
       set keygen_high [literal keygen_pending [first_copies $pending] +]
     }
     if {$polarity eq "+"} {
-      set gated(pending+) [add_gate AO22 keygen_pending_gated [list A1 $keygen_high A2 $crowded_low]]
+      set gated(pending+) [add_gate AO22 keygen_pending_gated [list A1 $keygen_high A2 $crowded_low] 1]
     } else {
-      set gated(pending-) [add_gate NAND2 keygen_pending_gated_low [list A $keygen_high B $crowded_low]]
+      set gated(pending-) [add_gate NAND2 keygen_pending_gated_low [list A $keygen_high B $crowded_low] 1]
     }
   }
   rewire $load $gated(pending$polarity)
@@ -882,14 +918,14 @@ rewire [$flag findITerm D] $flag_next
 
 # STATUS[10] read data
 set flag_read [add_gate NOR2 replay_flag_read [list A $address_low B $flag_low]]
-set read_next [add_gate AO22 read_data_10_next [list A1 $flag_read A2 $flag_read B1 $read_input B2 $read_input]]
+set read_next [add_gate AO22 read_data_10_next [list A1 $flag_read A2 $flag_read B1 $read_input B2 $read_input] 1]
 rewire [$read_data findITerm D] $read_next
 
 # Interrupt register input
 set flag_raised [add_gate NOR2 replay_flag_enabled [list \
   A [literal irq_enable_10 [list [register_output $enable_10]] -] B $flag_low]]
 set irq_next [add_gate AO22 irq_next [list \
-  A1 $flag_raised A2 [literal reset $reset -] B1 $irq_input B2 $irq_input]]
+  A1 $flag_raised A2 [literal reset $reset -] B1 $irq_input B2 $irq_input] 1]
 rewire [$irq findITerm D] $irq_next
 
 # ----------------------------------------------------------------------------
@@ -989,13 +1025,9 @@ foreach entry [concat [lrange $rewired 1 end] $readers] {
   }
   set checked($pin) 1
   if {$kind eq "issue"} {
-    lassign [first_net $issue] issue_net issue_polarity
     lassign [first_net $shared] shared_net shared_polarity
     lassign [set_patterns [list $crowded_flop net:[$issue_net getName] net:[$shared_net getName]]] \
       crowded_value issue_value shared_value
-    if {$issue_polarity eq "-"} {
-      set issue_value [expr {$mask ^ $issue_value}]
-    }
     if {$shared_polarity eq "-"} {
       set shared_value [expr {$mask ^ $shared_value}]
     }
