@@ -118,20 +118,20 @@ built-in self-test. Shift runs at 200 MHz on both clocks.
 There are 16 chains, scan_in[i] to scan_out[i], of SDFH flops, which invert.
 Each scan_out is driven by a buffer, so a chain of odd length inverts its data
 and a chain of even length does not. The lengths follow the netlist. The table
-gives them for layout run 18. They are restated from the stitched netlist of
+gives them for layout run 26. They are restated from the stitched netlist of
 the revision that is handed off.
 
-.. table:: Scan chains, layout run 18
+.. table:: Scan chains, layout run 26
 
    =====================================  ========  ============  =========================
    Chain                                  Clock     Flops         Inverting
    =====================================  ========  ============  =========================
-   0, 3, 6, 9, 12                         clk_core  1,367         yes
-   1, 2, 4, 5, 7, 8, 10, 11, 13, 14       clk_core  1,368         no
+   0                                      clk_core  1,367         yes
+   1 to 14                                clk_core  1,368         no
    15                                     clk_fab   98            no
    =====================================  ========  ============  =========================
 
-check-scan shifts a pattern through every chain of the final netlist of run 18
+check-scan shifts a pattern through every chain of the final netlist of run 26
 in simulation, and every chain delivers it.
 
 8 Hand-off views
@@ -141,12 +141,11 @@ The block is handed off in two revisions, A0 and B0. ``make handoff`` gathers
 each revision's views into a folder of its own in the build folder,
 handoff/A0 and handoff/B0, once ``make signoff`` has built both revisions from
 a clean checkout and signed them off. The two folders hold the same files
-under the same names. The figures in this section come from layout run 18 as
-CI's clean checkout of commit 'Clock trim chains: the new trim buffers and
-nets are held from changes only once the chain stands' rebuilt it (the DEF
-has the hash that run 18's whole sign-off recorded), from B0 cut on that
-layout by ``make b0-layout``, and from the views of both made by
-``make views`` and ``make b0-views``.
+under the same names. The figures in this section come from layout run 26,
+CI's clean checkout of commit 'B0 ECO: every net that repair made to carry
+issue_shared, and the respin groups' faster spares on A0's paths', from B0
+cut on that layout by ``make signoff``, and from the views of both made by
+``make views`` and ``make b0-views`` in the same checkout.
 
 8.1 Revisions
 -------------
@@ -158,32 +157,37 @@ Every instance, master, place, clock net and pin, the outline and the layers
 below M1 stay as in A0, so both revisions have one LEF, and B0 fits a chip
 floorplan made for A0 without change. The table compares the two revisions.
 
-.. table:: A0 and B0 on layout run 18
+.. table:: A0 and B0 on layout run 26
 
    ===============================  =======================  ==========================================
    Item                             A0                       B0
    ===============================  =======================  ==========================================
    Function                         as kex_engine:           the same, with the issue order and the
                                     Interface gives it       replay flag of its section 7
-   Spare cells used                 none                     15 gates for the issue order, 9 gates
-                                                             and a flop for the replay flag
-   Nets routed again                none                     61, with no router violation
+   Spare cells used                 none                     15 gates and a flop for the issue
+                                                             order, 9 gates and a flop for the
+                                                             replay flag
+   Nets routed again                none                     62, with no router violation
    Placement, clock tree and pins   as built                 unchanged
    Outline and layers below M1      as built                 unchanged
    LEF                              as built                 equal to A0's, byte for byte
-   clk_core minimum period, SS      733.2 ps                 1,171.0 ps
-   clk_core minimum period, TT      562.9 ps                 807.3 ps
-   clk_core minimum period, FF      539.1 ps                 607.8 ps
-   Other arcs of the models         as built                 within 1 ps of A0's at SS and FF, and
-                                                             within 7 ps at TT
+   clk_core minimum period, SS      725.2 ps                 741.4 ps
+   clk_core minimum period, TT      587.4 ps                 587.4 ps
+   clk_core minimum period, FF      561.8 ps                 561.8 ps
+   Other arcs of the models         as built                 within 3.0 ps of A0's at SS, 2.3 ps
+                                                             at TT and 1.8 ps at FF, largest on
+                                                             clk_fab's output arcs
    ===============================  =======================  ==========================================
 
-The minimum periods are those of the timing models (section 8.3). B0 misses
-clk_core's period of 740.7 ps at SS and TT on this layout, on the paths
-through the issue order change (Run record: first ECO trials of revision B0,
-section 5). That the placement, clock tree, pins, outline and layers below M1
-are unchanged is sign-off's frozen check of B0, which passed all 5 of its
-items when run alone, not as part of a whole sign-off run.
+The minimum periods are those of the timing models (section 8.3), on the
+flow's extraction. B0's SS model is 0.7 ps over clk_core's period of 740.7 ps
+on a path from a busy count, whose output the issue order change loads with
+a spare gate, to the scheduler's context_found register. On sign-off's SS
+parasitics the same path in A0 reads 6.9 ps better than on the flow's, so
+sign-off's own figure for B0 is the one that counts (section 8.2). That the
+placement, clock tree, pins, outline and layers below M1 are unchanged is
+sign-off's frozen check of B0, and ``make b0-xor`` found the 35 layers below
+M1 equal.
 
 8.2 Files
 ---------
@@ -307,9 +311,9 @@ The LEF shows every layer that the block uses as an obstruction over the whole
 die, except M7, where only the block's own tracks are blocked, over the full
 height at wire width. The reserved tracks of section 3 are left open.
 ``make check-lef`` and ``make b0-check-lef`` read the LEF and check both. On
-run 18, 2,082 reserved tracks are open, none is covered by an obstruction or
-a pin, and all 4,164 of the block's own tracks are blocked. B0's rerouted
-nets add 128 M7 shapes to A0's 174,349, all on the block's own tracks, so the
+run 26, 2,082 reserved tracks are open, none is covered by an obstruction or
+a pin, and all 4,164 of the block's own tracks are blocked. B0's ECO routes
+under the same M7 blockages as A0, and B0's LEF is byte-equal to A0's, so the
 same LEF serves B0.
 
 VDD and VSS are pins of the LEF and carry the block's mesh from M1 to M9. The

@@ -225,7 +225,89 @@ check-clocks on the sign-off parasitics of this run:
 
 Shift mode reads the same figures. clk_fab's skew is 2.3 ps at SS.
 
-7 What is left
+7 Layout runs 23 to 25
+======================
+
+Run 23 made three changes, each from a cause read on run 22.
+
+The lanes' groups now end right after global placement. On run 22, 306 of
+the 773 buffers that drive only scan enable pins stood more than 20 um from
+the middle of their loads, most of them at a fence's edge, because the
+legalizer kept every buffer that joins no group out of the fences. One of
+them, west of lane 0's bank column, reached its 17 registers through 136 um
+of wire round the banks, which gave the 17 scan enable misses at sign-off.
+With the groups gone before repair, 17 such buffers stand that far (run 23's
+placed design). Legalization then moves lane cells past their tile's edge,
+222 to 229 of them by at most 4.8 to 6.5 um, and the floorplan check now
+holds every lane cell to within the 12 um scheduler strip of its tile, on
+the placed and the final layout. It was seen to fail with one lane register
+moved 20 um further out.
+
+The routed repair stage now repairs slew on the extracted wires, in rounds
+that each reroute only what they touched. Run 22's 46 pins over the limit on
+the flow's extraction lay on nets with two to three times their span in
+wire, round the bank columns, which the estimates at global routing do not
+see. A first trial on run 22's routed database with one round left 12 pins,
+on the new buffers' own nets, and four rounds left 2, at equal setup and
+hold.
+
+The third change prepares revision B0 (section 8).
+
+.. table:: Layout runs 22 to 25, flow's extraction after the repair stage
+
+   ============================  =========  =========  =========  ==========  ==========
+   Item                          Run 22     Run 23     Run 24     Run 25      Unit
+   ============================  =========  =========  =========  ==========  ==========
+   setup, worst                  +15.5      +17.9      +15.1      +15.5       ps
+   hold, worst                   +5.1       +9.6       +9.9       +9.8        ps
+   pins over the slew limit      46         0          1          0
+   global-route overflow         187        243        52         339         tracks
+   router violations             0          0          0          0
+   placed cells                  116,362    116,412    115,991    116,136
+   SLVT at placement             10.0%      9.1%       8.3%       7.2%
+   B0 setup on the flow's        -48.7      -47.1,     -14.5      +0.4        ps
+   extraction                               -9.5
+   ============================  =========  =========  =========  ==========  ==========
+
+Run 25's first detailed routing call left 44 violations, with end-of-line
+spacing on M4 and M6 scattered over the die, and stopped because the count
+no longer fell. A second call from its wires left none, so the route stage
+now calls the router up to three times while violations are left.
+
+8 Revision B0 on the new layouts
+================================
+
+B0's change 1 missed setup by 48.7 ps on run 22. The merging spare, an x1
+RVT AO22 beside the select, took 68 ps and slowed A0's driver. Three things
+changed in A0:
+
+- A respin group of faster LVT spares stands at the issue select. The flow
+  finds the select as the cells between the job queues' registers and the
+  start_session registers, 151 to 283 cells, and takes their median place.
+- The ECO takes the nearest faster spare first for the gates that join A0's
+  paths. On run 23 this moved the merge from the x1 RVT AO22 to an x2 LVT
+  one and B0 from -47.1 to -9.5 ps.
+- Repair in every stage leaves 60 ps more setup slack at the registers that
+  the job queues feed, 152 of them in the scheduler, by a larger
+  uncertainty at their clock pins while it runs. Reports keep the
+  specification's uncertainty. On run 23 the margin was first set at the
+  issue registers by name only, and the worst B0 path then ended at
+  stage_valid, which the list missed, so the registers are now found by
+  tracing the netlist.
+
+On run 24 change 1 passed, and the only miss was change 2's read data of
+STATUS[10], -14.5 ps, from the busy counts mid-die through an x1 RVT AO22
+in front of the bridge's response register. Run 25 adds respin groups
+beside that register and the interrupt register, with the same margin. B0
+on run 25 meets setup on the flow's extraction at +0.4 ps with hold at
++9.8 ps; change 1's paths through the merge gates keep 32 ps or more.
+
+The ECO stage also had to learn that repair can compute issue_shared more
+than once. On run 23 two AND3s computed it from the same three inputs and a
+NAND3 its complement, and the stage, which expected one such net, stopped.
+The loads of every such net now take the AO22 or the AOI22.
+
+9 What is left
 ==============
 
 Seventeen of the 31 slew misses are the scan enable pins of lane 0's

@@ -49,6 +49,13 @@ records, not here.
    21   tree moved from the leaves   eco       +15.0    0          +5.1        240       0       395 x 198       closure.rst
         up, balance stop
    22   run 21's flow (CI)           eco       +15.5    0          +5.1        187       0       395 x 198       closure.rst
+   23   groups end at global         eco       +17.9    0          +9.6        243       0       395 x 198       closure.rst
+        placement, slew rounds,
+        respin group
+   24   respin margin at the         eco       +15.1    0          +9.9        52        0       395 x 198       closure.rst
+        queues' registers
+   25   respin groups for change 2,  eco       +15.5    0          +9.8        339       0       395 x 198       closure.rst
+        second router call
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 16's figures are those of its last step (runs/clock_structure.rst), and
