@@ -98,17 +98,18 @@ set_dont_touch [get_nets -quiet {clknet_* sram_clock_* clock_*}]
 set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_* clock_*}]
 
 # Slew is repaired at global routing with a margin, and what routing adds
-# on the longest nets is repaired here on the extracted wires, with no
-# margin, so that only the nets over the limit are touched (run 22: 46 pins
-# on 25 nets, each with two to three times its span in wire). Buffers that
-# repair adds are placed on estimated wires, so a round can leave a new
-# miss on the nets it made, and the rounds go on while misses remain.
-# Run 16 repaired slew here with no margin at global routing, and the
-# buffers that it put on long nets across the die cost the start words
-# 130 ps.
+# on the longest nets is repaired here on the extracted wires (run 22: 46
+# pins on 25 nets, each with two to three times its span in wire). The small
+# margin here covers sign-off's extraction, which read one such net 5% above
+# the flow's (run 26: 328.8 ps against 313.1 ps), and touches only the few
+# nets near the limit. Buffers that repair adds are placed on estimated
+# wires, so a round can leave a new miss on the nets it made, and the rounds
+# go on while misses remain on the flow's extraction. Run 16 repaired slew here with no margin at
+# global routing, and the buffers that it put on long nets across the die
+# cost the start words 130 ps.
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   respin_margin on
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin

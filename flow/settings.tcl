@@ -254,6 +254,9 @@ set eco_setup_margin 15.0
 set eco_hold_margin  5.0
 set eco_repair_rounds 4
 
+# Slew held in hand by the routed repair stage, in percent
+set eco_slew_margin 10
+
 # Rounds of clock branch balance on the routed design
 set branch_balance_passes 4
 
