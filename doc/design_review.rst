@@ -345,29 +345,29 @@ findings are listed below.
    |     |                                          |          | well as the default 3.                 |                                          | survives at two lanes and  |
    |     |                                          |          |                                        |                                          | fails at four.             |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 38  | Found in the ECO trial of revision B0 on | high     | A0 places the busy counts beside the   | Timing of the ECO stage on A0's final    | Open: -356.5 ps without    |
-   |     | layout run 15: change 1 reads the lanes' |          | job masks that the select reads (run   | database                                 | the flop, -30.4 ps with it |
-   |     | busy counts in the scheduler strip and   |          | 19), and B0 holds the decision in a    |                                          | (run 21); A0 must leave    |
-   |     | drives the issue select, whose gates     |          | spare flop, lanes_crowded, so that two |                                          | more slack at the select.  |
-   |     | stand about 200 um away in the south-    |          | gates stand on A0's issue path.        |                                          |                            |
-   |     | west, so the new term crosses the die    |          |                                        |                                          |                            |
-   |     | through x1 spare gates and setup misses  |          |                                        |                                          |                            |
+   | 38  | Found in the ECO trial of revision B0 on | high     | A0 places the busy counts beside the   | Timing of the ECO stage on A0's final    | Respin groups of faster    |
+   |     | layout run 15: change 1 reads the lanes' |          | job masks that the select reads (run   | database                                 | spares and a 60 ps repair  |
+   |     | busy counts in the scheduler strip and   |          | 19), and B0 holds the decision in a    |                                          | margin where B0 joins A0's |
+   |     | drives the issue select, whose gates     |          | spare flop, lanes_crowded, so that two |                                          | paths (runs 23 to 25):     |
+   |     | stand about 200 um away in the south-    |          | gates stand on A0's issue path.        |                                          | -0.6 ps on run 26 on the   |
+   |     | west, so the new term crosses the die    |          |                                        |                                          | flow's extraction; B0's    |
+   |     | through x1 spare gates and setup misses  |          |                                        |                                          | sign-off not run: open.    |
    |     | by 417.5 ps.                             |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 385 to 435 ps,   |
-   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | skew 50.9 ps against 30 ps |
-   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | (run 22): open.            |
+   | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 376 to 425 ps,   |
+   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | skew 48.5 ps against 30 ps |
+   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | (run 26): open.            |
    |     | gate inputs to nets up to 148 um away,   |          | on their branch's root net and trim    |                                          |                            |
    |     | so upper clock nets ran across the die   |          | chains in front of the roots.          |                                          |                            |
    |     | and insertion reached 665 ps.            |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 40  | Found on run 18's layout: the lanes'     | high     | The clock tree stage dissolves the     | check-clocks, and the leaf distances in  | Leaves fixed (median 0.3   |
-   |     | exclusive fences kept every cell outside |          | lanes' groups, and moves each tree     | the run record of runs 19 to 22          | um). Repair buffers of the |
-   |     | a lane's group out of the lane, so the   |          | buffer, from the leaves up, to the     |                                          | placement stage still      |
-   |     | tree builder, which legalizes its        |          | centre of its loads.                   |                                          | stand outside the fences:  |
-   |     | buffers as it goes, put all 217 leaf     |          |                                        |                                          | 17 slew misses, open.      |
-   |     | buffers of lane 0 in the gap east of its |          |                                        |                                          |                            |
-   |     | fence, up to 80 um from their registers. |          |                                        |                                          |                            |
+   | 40  | Found on run 18's layout: the lanes'     | high     | The lanes' groups end with global      | check-clocks, and the leaf distances in  | Leaves fixed (median 0.3   |
+   |     | exclusive fences kept every cell outside |          | placement (run 23), and the clock tree | the run record of runs 19 to 22          | um). Scan enable buffers   |
+   |     | a lane's group out of the lane, so the   |          | stage moves each tree buffer, from the |                                          | beside their loads: 1 slew |
+   |     | tree builder, which legalizes its        |          | leaves up, to the centre of its loads. |                                          | miss left on run 26, of    |
+   |     | buffers as it goes, put all 217 leaf     |          |                                        |                                          | another cause              |
+   |     | buffers of lane 0 in the gap east of its |          |                                        |                                          | (runs/closure.rst, section |
+   |     | fence, up to 80 um from their registers. |          |                                        |                                          | 9).                        |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 
 

@@ -908,7 +908,7 @@ The RTL changes are patches that the build applies to a copy of the RTL. The
 ECO maps them onto spares in A0's database and reroutes only the touched nets.
 B0 has its own sign-off configuration with A0's limits and a frozen table, is
 proved equivalent to the patched RTL, and shows no GDS change below M1.
-Revision B0 has not been built yet, and neither revision is signed off.
+Neither revision is signed off yet.
 
 17 Protocol models
 ==================

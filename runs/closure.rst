@@ -307,24 +307,90 @@ than once. On run 23 two AND3s computed it from the same three inputs and a
 NAND3 its complement, and the stage, which expected one such net, stopped.
 The loads of every such net now take the AO22 or the AOI22.
 
-9 What is left
-==============
+9 Layout run 26 and its whole sign-off run
+==========================================
 
-Seventeen of the 31 slew misses are the scan enable pins of lane 0's
-add-subtract and multiplier registers. They hang on one net of 17 loads
-whose driver, a buffer from the placement stage's repair, stands at the
-west edge of lane 0's fence, 136 um of wire from them. The lanes' groups
-still keep other cells out of the fences while the placement stage repairs,
-as they kept the tree buffers out before run 19, so the next run should
-dissolve the groups right after global placement. The other misses are
-inputs of repair buffers on long nets.
+Run 26 is CI's clean checkout of commit 'B0 ECO: every net that repair made
+to carry issue_shared, and the respin groups' faster spares on A0's paths',
+the flow of run 25 with the second router call in the route stage. .ci/run
+passed 18 of 18. The route stage's first call left 44 violations and the
+second none, and the repair stage read +15.5 ps of setup and +9.8 ps of
+hold with no pin over the slew limit on the flow's extraction.
+
+``make signoff`` with ``-j 6 --record`` was started in a checkout of the
+same commit beside the project's other folders. It cut B0 first, then ran
+A0's whole sign-off, which took 128 minutes. B0's sign-off was stopped after
+its lock check, because the electrical miss below asked for a new A0 layout
+and B0 must be signed off on the A0 that ships. The lines of the checks in
+the table below are these, with the pending text cut off.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 4442 s
+           fail slew/func/SS: 1 pins over; worst rebuffer21356/A 0.3283 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst rebuffer21356/A 0.3283 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 4451 s
+   PASS  clocks       16 of 16 items passed, 6662 s
+   PASS  mutants      2 of 2 items passed, 6764 s
+   PASS  ir           2 of 2 items passed, 6804 s
+   PASS  routing      6 of 6 items passed, 7689 s
+   SIGNOFF OPEN kex_engine (not signed off): 27 passed; open: electrical;
+           not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Whole sign-off runs 22 and 26
+
+   ==================================  ===========================  ===========================
+   Item                                Run 22                       Run 26
+   ==================================  ===========================  ===========================
+   setup at SS, func                   +19.4 ps                     +19.5 ps
+   hold at FF                          +2.7 ps                      +9.8 ps
+   slew over the limit, SS             31 pins, worst 366 ps        1 pin, 328.8 ps
+   slew over the limit, FF             17 pins                      none
+   IR drop, VDD and VSS                2.63% and 2.66%              2.62% and 2.66%
+   mutants, all and control            27 of 30 and 19 of 20        27 of 30 and 19 of 20
+   power                               178.0 mW                     176.0 mW
+   port skew, clk_core at SS           passed                       22.7 ps, limit 37.0 ps
+   verdict                             OPEN: electrical             OPEN: electrical
+   ==================================  ===========================  ===========================
+
+The one pin left is the input of an inverter at the end of a 77 um hop in
+install staging, driven by an x2 inverter through 33 fF of wire. The flow's
+extraction read it at 313.1 ps, under the limit, so the repair stage's
+rounds, which repaired only what the flow's extraction put over the limit,
+left it. Sign-off's extraction read the net's wire 4% heavier.
+
+10 Layout run 27
+================
+
+The routed repair stage now keeps a 10% slew margin in its rounds. Tried on
+run 26's routed database, the first round took 28 nets instead of the few
+over the limit. After three rounds no pin was over the limit on the flow's
+extraction, and rebuffer21356/A had fallen to 233.5 ps, with setup and hold
+unchanged at +15.5 ps and +9.8 ps.
+
+Run 27 is CI's clean checkout of commit 'Routed repair: a 10% slew margin in
+the rounds on extracted wires'. .ci/run passed 18 of 18, with +15.5 ps of
+setup, +9.8 ps of hold and no router violation. Its whole sign-off run was
+started at once, and section 11 says how far it came.
+
+11 What is left
+===============
+
+A0's only open sign-off item on run 26 is the one slew pin, which run 27's
+flow repairs on the flow's extraction. Whether sign-off agrees is for run
+27's whole sign-off run to show (section 10).
 
 The clock skew is the spread inside each branch, 25 to 30 ps once routed,
 and the branch means, which the 25 ps trim steps set only to within a step.
-A finer trim, or a balance of the subtrees inside each branch after
-routing, is the next step; a tighter bound for the tree builder gave nothing
-(section 3).
+On run 26 it reads 48.5 ps at SS with sign-off's parasitics. A finer trim,
+or a balance of the subtrees inside each branch after routing, is the next
+step; a tighter bound for the tree builder gave nothing (section 3), and the
+router's own tree balance, tried on run 25's routed database with and
+without timing, changed no cell.
 
-Revision B0 misses setup by 30.4 ps through change 1 on run 21
-(runs/b0_trial.rst, section 7). A0 must leave more slack at the issue
-select's inputs, or place a faster spare beside it.
+Revision B0 on run 26 reads -0.6 ps on the flow's extraction, on a path from
+a busy count, which change 1 now also loads with a spare gate, to the
+scheduler's context_found register. That path reads 6.9 ps better on
+sign-off's parasitics than on the flow's in A0, so B0's sign-off may pass
+it, but the margin is thin. Adding the busy counts to the registers whose
+readers get the respin margin is the next step if it does not.

@@ -37,8 +37,9 @@ Those rows were then removed, so the same layout now gives OPEN.
    mutants, goals    pass      handshake_cycles x lanes 167,849
    corners,          pass
    parasitics
-   sdc, constrained, pass
-   exceptions
+   sdc               pass
+   constrained       pass
+   exceptions        pass
    drc               pass      on 123 of 612 windows, SRAMs as black boxes
    slack             open      setup met everywhere (+14.6 ps at SS); hold -1.8 ps at FF on one
                                scan path, multiplier operand to add-subtract scan input

@@ -39,8 +39,8 @@ records, not here.
    13   SRAM input registers         eco       -379.0   -46,775    +5.8        1,301     0       389 x 195       three_lane_layout.rst
    14   register fences              route     n/a      n/a        n/a         failed    n/a     395 x 198       three_lane_layout.rst
    15   install port registers east  eco       -78.1    -2,920     +6.6        102       0       395 x 198       three_lane_layout.rst
-   16   designed clock tree, staging eco       -19.6    -337       +5.0        83        0       395 x 198       clock_structure.rst
-        registers mid-die
+   16   designed clock tree,         eco       -19.6    -337       +5.0        83        0       395 x 198       clock_structure.rst
+        staging registers mid-die
    17   denser M5 and M6 straps      route     n/a      n/a        n/a         4,143     162     395 x 198       clock_structure.rst
    18   job masks mid-die (CI)       eco       +7.6     0          +5.1        n/a       0       395 x 198       clock_structure.rst
    19   grid, scan ports, busy       eco       +14.5    0          +9.5        210       0       395 x 198       closure.rst
@@ -56,6 +56,9 @@ records, not here.
         queues' registers
    25   respin groups for change 2,  eco       +15.5    0          +9.8        339       0       395 x 198       closure.rst
         second router call
+   26   run 25's flow (CI)           eco       +15.5    0          +9.8        339       0       395 x 198       closure.rst
+   27   slew margin in the repair    eco       +15.5    0          +9.8        339       0       395 x 198       closure.rst
+        stage (CI)
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 16's figures are those of its last step (runs/clock_structure.rst), and

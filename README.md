@@ -8,67 +8,69 @@ hashes the transcript with SHA-384, derives the traffic keys with HKDF and
 installs them into the NIC's connection table over a 512-bit port. A host
 programs it over AHB-Lite. It is one flat block in ASAP7, clocked at 1.35 GHz.
 
-![kex_engine after placement, three lanes, units coloured](runs/placed_run22.png)
+![kex_engine after placement, three lanes, units coloured](runs/placed_run26.png)
 
-The picture shows layout run 22 of runs/runs.rst after placement, with the
+The picture shows layout run 26 of runs/runs.rst after placement, with the
 power grid hidden and each unit's cells in its own colour: the nonce and
 transcript bank columns, the hash unit and the handshake control in the west,
 the three lane tiles (each a full-height column of four banks beside its
 channel) with the scheduler strip between lanes 0 and 1, where the staging
 registers that cross the die also stand, and install staging at the east
-edge. The routed layout of the same run is in runs/routed_run22.png.
+edge. The routed layout of the same run is in runs/routed_run26.png.
 
-**The design is not signed off.** LANES is 3. Layout run 22 routes with no
-router violation. Its whole sign-off run ended in SIGNOFF OPEN, with nothing
-failed outside the pending list: setup and hold are met at SS and FF in both
-modes, the static IR drop is within 3% on both rails, and the mutant draw
-passes. Open are slew on 31 pins (sign-off's electrical check) and the
-project's clock skew budget (50.9 ps against 30 ps). Revision B0 is cut by
-the ECO stage on these layouts but misses setup by 30.4 ps through change 1,
-and is not signed off. signoff/pending lists each miss with its figure.
+**The design is not signed off.** LANES is 3. Layout run 26 routes with no
+router violation. Its whole sign-off run ended in SIGNOFF OPEN, with 27
+checks passed and one open: sign-off's electrical check found one pin 8.8 ps
+over the slew limit. Setup and hold are met at SS and FF in both modes, the
+static IR drop is within 3% on both rails, and the mutant draw passes. The
+flow of the last commit (layout run 27) repairs that pin, and run 27's whole
+sign-off run has not ended. The project's clock skew budget is also open
+(48.5 ps against 30 ps). Revision B0 is cut by the ECO stage on these layouts
+and reads -0.6 ps of setup on run 26 on the flow's extraction; its whole
+sign-off has not been run. signoff/pending lists each miss with its figure.
 
 ## Targets and results
 
 The table gives the specification's targets against the measured figures of
-layout run 22 (runs/runs.rst, runs/closure.rst), which is CI's clean checkout
-of commit 'Hand-off views of both revisions, hand-off folders, and make
-signoff on A0 and B0' at eight threads, and of the whole sign-off run on that
-layout, made with ``--record`` at six jobs in a checkout of the same commit
-(runs/closure.rst, section 6). Revision B0's figures come from its ECO
-stage of commit 'B0 change 1: the crowding decision held in a spare scan
-flop, lanes_crowded' on layout run 21, whose flow differs from run 22's only
-in the clock tree stage's balance (runs/b0_trial.rst, section 7); its base
-layer figure is from run 18 (runs/b0_trial.rst, section 5).
+layout run 26 (runs/runs.rst, runs/closure.rst), which is CI's clean checkout
+of commit 'B0 ECO: every net that repair made to carry issue_shared, and the
+respin groups' faster spares on A0's paths' at eight threads, and of the
+whole sign-off run on that layout, made with `--record` at six jobs in a
+checkout of the same commit (runs/closure.rst, section 9). The last commit,
+'Routed repair: a 10% slew margin in the rounds on extracted wires', changes
+only the routed repair stage; its figures are those of layout run 27, CI's
+clean checkout of that commit. Revision B0's figures come from B0 cut on run
+26 by `make signoff` in the same checkout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity: four synthesize to 121,438 cells | runs/cell_budget.rst |
 | SRAM macros | 30 at four lanes | 26 at three lanes | floorplan |
-| Synthesized cells | at most about 110,000 for sign-off | 100,448 | sign-off's size check, run 22 |
-| Placed cells | about 84,000 | 116,632 after placement, 123,160 after routing and repair, taps and fill excluded | layout run 22 |
+| Synthesized cells | at most about 110,000 for sign-off | 100,448 | sign-off's size check, run 26 |
+| Placed cells | about 84,000 | 116,136 after placement, 120,917 after routing and repair, taps and fill excluded | layout run 26 |
 | Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload |
 | Idle-engine latency | as kex_engine: Interface, section 3.6 | met exactly | bench run latency |
-| Setup, clk_core 740.7 ps at SS | met | +19.4 ps at SS, both modes; +15.5 ps in the flow after repair | sign-off's slack check, run 22 |
-| Hold at SS and FF, both modes | met | +20.2 ps at SS, +2.7 ps at FF | sign-off's slack check, run 22 |
-| Slew, capacitance | Liberty and SDC limits | slew over on 31 pins at SS (17 at FF), worst 366 ps against 320, on lane 0's scan enable pins | sign-off's electrical check, run 22 |
-| Router violations | 0 | 0 | layout run 22 |
-| DRC and LVS | no class beyond a stock block's; met | both pass | sign-off's drc and lvs checks, run 22 |
-| Starting utilization | 57% | 57.0% | check-floorplan, run 22 |
-| Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | check-floorplan, run 22 |
-| SLVT share | at most 28% | 10.0% after placement, 16.4% on the final layout | check-floorplan and check-final, run 22 |
-| Spare cells | about 2%, a group within 15 um | 2,988 cells, 2.4% of the final cells, every cell within 15 um | check-final, run 22 |
-| Scan chains | 16, none crossing domains | 15 on clk_core (1,367 to 1,368 flops), 1 on clk_fab (98), all flushed | check-final and check-scan, run 22 |
-| Equivalence | the final netlist equal to the RTL | equal | equiv-final and sign-off's equiv and rtl checks, run 22 |
-| Bench, coverage, mutants | sign-off's bars | bench and coverage pass; mutants 27 of 30 (90%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) | sign-off, run 22 |
-| Static IR drop | 3% a rail | VDD 2.63%, VSS 2.66% | sign-off's ir check, run 22 |
-| Port skew | within sign-off's clocks check | passes | sign-off's clocks check, run 22 |
-| Clock skew budget | 30 ps | 50.9 ps at SS, 52.3 ps at FF, both modes | check-clocks on run 22 with sign-off's parasitics |
-| SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 63 to 125 ps ahead at SS, 18 to 84 ps at FF | check-clocks on run 22 |
-| Revision B0, each change | at most 30 spare gates | 15 gates and a spare flop (change 1); 9 gates and a spare flop (change 2) | B0 ECO on run 21, runs/b0_trial.rst |
-| Revision B0, equivalence | B0 netlist equal to the patched RTL | equal (registers free, scan held off) | make b0-equiv on run 21 |
-| Revision B0, base layers | no change below M1 | 35 layers below M1 equal | B0 ECO on run 18; not repeated on run 21 |
-| Revision B0, timing | A0's targets | setup -30.4 ps on A0's issue path through change 1, hold met, on the flow's extraction | B0 ECO on run 21 |
-| Revision B0, sign-off | SIGNOFF PASS | not run as a whole; design and bench checks pass | sign-off's design and bench checks of B0 |
+| Setup, clk_core 740.7 ps at SS | met | +19.5 ps at SS, both modes; +15.5 ps in the flow after repair (runs 26 and 27) | sign-off's slack check, run 26 |
+| Hold at SS and FF, both modes | met | +24.7 ps at SS, +9.8 ps at FF | sign-off's slack check, run 26 |
+| Slew, capacitance | Liberty and SDC limits | slew over on 1 pin at SS (none at FF), 328.8 ps against 320; capacitance met. Run 27: no pin over on the flow's extraction, that pin at 233.5 ps | sign-off's electrical check, run 26; flow, run 27 |
+| Router violations | 0 | 0 | layout runs 26 and 27 |
+| DRC and LVS | no class beyond a stock block's; met | both pass | sign-off's drc and lvs checks, run 26 |
+| Starting utilization | 57% | 57.0% | check-floorplan, run 26 |
+| Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | check-floorplan, run 26 |
+| SLVT share | at most 28% | 7.2% after placement, 9.4% on the final layout | check-floorplan and check-final, run 26 |
+| Spare cells | about 2%, a group within 15 um | 3,003 cells, 2.5% of the final cells, every cell within 15 um | check-final, run 26 |
+| Scan chains | 16, none crossing domains | 15 on clk_core (1,367 to 1,368 flops), 1 on clk_fab (98), all flushed | check-final and check-scan, run 26 |
+| Equivalence | the final netlist equal to the RTL | equal | equiv-final and sign-off's equiv and rtl checks, run 26 |
+| Bench, coverage, mutants | sign-off's bars | bench and coverage pass; mutants 27 of 30 (90%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) | sign-off, run 26 |
+| Static IR drop | 3% a rail | VDD 2.62%, VSS 2.66% | sign-off's ir check, run 26 |
+| Port skew | within sign-off's clocks check | passes, 22.7 ps at SS against 37.0 ps | sign-off's clocks check, run 26 |
+| Clock skew budget | 30 ps | 48.5 ps at SS, 51.3 ps at FF, both modes | check-clocks on run 26 with sign-off's parasitics |
+| SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 46 to 118 ps ahead at SS, 6 to 77 ps at FF | check-clocks on run 26 |
+| Revision B0, each change | at most 30 spare gates | 15 gates and a spare flop (change 1); 9 gates and a spare flop (change 2) | B0 ECO on run 26 |
+| Revision B0, equivalence | B0 netlist equal to the patched RTL | equal (registers free, scan held off) | make b0-equiv on run 26 |
+| Revision B0, base layers | no change below M1 | 35 layers below M1 equal | make b0-xor on run 26 |
+| Revision B0, timing | A0's targets | setup -0.6 ps and hold +9.8 ps on the flow's extraction; the SS model's minimum period 741.4 ps against 740.7 ps | B0 ECO and `make b0-views` on run 26 |
+| Revision B0, sign-off | SIGNOFF PASS | not run as a whole; stopped after its lock check on run 26 | runs/closure.rst, section 9 |
 
 ## RTL freeze
 
@@ -87,14 +89,16 @@ flow that takes the design to GDS with scan, spare cells, the M7 track
 reservation, a power grid sized from its drop budget, a clock tree built
 from the data flow, a repair stage on extracted parasitics and the hand-off
 views of both revisions. Setup, hold, static IR drop and the mutant draw are
-met at sign-off on layout run 22. Revision B0's RTL and bench patches, its
+met at sign-off on layout run 26. Revision B0's RTL and bench patches, its
 twelve bench runs, its metal-only ECO stage, its equivalence proof and its
-check of the layers below M1.
+check of the layers below M1, all on run 26. A0 is laid out for B0, with
+respin groups of faster spares and a setup margin where B0's changes join
+A0's paths.
 
-Open: the items of signoff/pending (slew, the lane and macro counts, the
-placed cell count and the clock skew budget). For revision B0, setup through
-change 1, which needs more slack at A0's issue select or a faster spare
-beside it, B0's whole sign-off, and release 1.0.
+Open: the items of signoff/pending (the one slew pin of run 26, the lane
+and macro counts, the placed cell count and the clock skew budget), the
+whole sign-off run of layout run 27, revision B0's setup (-0.6 ps on the
+flow's extraction on run 26) and whole sign-off, and release 1.0.
 
 ## Building and testing
 
@@ -132,6 +136,7 @@ CI runs `.ci/run`, which installs what it uses and runs `make test`.
 - runs/: the table of layout runs and a record of each run that decided
   something, among them the cells by module before and after the revision
   (cell_budget.rst), the three-lane layouts (three_lane_layout.rst), the
-  clock tree and the first power grid trials (clock_structure.rst), the grid
-  and tree work of runs 19 to 22 with run 22's whole sign-off (closure.rst)
+  clock tree and the first power grid trials (clock_structure.rst), the grid,
+  tree, slew and respin work of runs 19 to 27 with the whole sign-off runs of
+  runs 22 and 26 (closure.rst)
   and the ECO trials of revision B0 (b0_trial.rst)
