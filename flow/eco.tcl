@@ -103,10 +103,9 @@ set_dont_touch [get_cells -quiet {clkbuf_* sram_clock_buffer_* clock_*}]
 # margin here covers sign-off's extraction, which read one such net 5% above
 # the flow's (run 26: 328.8 ps against 313.1 ps), and touches only the few
 # nets near the limit. Buffers that repair adds are placed on estimated
-# wires, so a round can leave a new miss on the nets it made, and the rounds
-# go on while misses remain on the flow's extraction. Run 16 repaired slew here with no margin at
-# global routing, and the buffers that it put on long nets across the die
-# cost the start words 130 ps.
+# wires, so a round can leave a new miss on the nets it made. Run 16
+# repaired slew here with no margin at global routing, and the buffers that
+# it put on long nets across the die cost the start words 130 ps.
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
@@ -120,9 +119,16 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   route_changes $report_dir/eco_drc.rpt
   extract_and_report 5_eco_$round
 
+  # Slew buffers are placed on estimated wires and can cost setup that the
+  # round's own repair does not see (run 28: +15.0 ps after the first
+  # round, -45.5 ps after the second), so the rounds go on until slew,
+  # setup and hold are all met.
   set slew_misses [sta::max_slew_violation_count]
-  puts "eco: round $round leaves $slew_misses pins over the slew limit"
-  if {$slew_misses == 0} {
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack  [sta::worst_slack -min]
+  puts [format "eco: round %d leaves %d pins over the slew limit, setup %.1f ps, hold %.1f ps" \
+    $round $slew_misses $setup_slack $hold_slack]
+  if {$slew_misses == 0 && $setup_slack >= 0 && $hold_slack >= 0} {
     break
   }
 }
