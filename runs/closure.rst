@@ -373,12 +373,37 @@ the rounds on extracted wires'. .ci/run passed 18 of 18, with +15.5 ps of
 setup, +9.8 ps of hold and no router violation. Its whole sign-off run was
 started at once, and section 11 says how far it came.
 
-11 What is left
+11 Trial run 28: the busy counts' readers in the respin margin
+==============================================================
+
+B0 reads -0.6 ps on run 26 and +0.2 ps on run 27 on the flow's extraction.
+The worst B0 path runs from a busy count, whose output change 1 loads with a
+spare gate, to the scheduler's context_found register, which the respin
+margin did not cover. Trial run 28 added the busy counts to the registers
+whose readers get the margin (175 registers instead of 154), on the flow of
+run 27 at six threads, in a scratch copy of the scripts that was not
+committed.
+
+The trial showed a weakness of the routed repair stage instead. After the
+first round setup read +15.0 ps, after the second -45.5 ps, and the stage
+stopped after the third at -24.4 ps because slew was met. The rounds now go
+on until slew, setup and hold are all met. On run 28's routed database the
+fourth round read +15.0 ps again, but left one pin 11.9 ps over the slew
+limit, and four more rounds did not move it: the pin is the input of a
+buffer east of lane 0's west bank column whose driver stands west of it,
+with 40 fF of wire for a 37 um span. Repair places its buffers on estimated
+wires that cross the bank columns, and the router takes such nets round
+them. B0 was not cut on run 28.
+
+12 What is left
 ===============
 
 A0's only open sign-off item on run 26 is the one slew pin, which run 27's
 flow repairs on the flow's extraction. Whether sign-off agrees is for run
-27's whole sign-off run to show (section 10).
+27's whole sign-off run to show (section 10). Repair buffers placed across a
+bank column from their loads are the cause of every slew miss since run 22;
+placing them by the routed path, or keeping repair off the bank columns'
+far side, would remove the cause rather than repair its nets (section 11).
 
 The clock skew is the spread inside each branch, 25 to 30 ps once routed,
 and the branch means, which the 25 ps trim steps set only to within a step.
@@ -393,4 +418,5 @@ a busy count, which change 1 now also loads with a spare gate, to the
 scheduler's context_found register. That path reads 6.9 ps better on
 sign-off's parasitics than on the flow's in A0, so B0's sign-off may pass
 it, but the margin is thin. Adding the busy counts to the registers whose
-readers get the respin margin is the next step if it does not.
+readers get the respin margin was tried (section 11) and awaits a layout
+that meets timing with it.
