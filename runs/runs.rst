@@ -59,7 +59,7 @@ records, not here.
    26   run 25's flow (CI)           eco       +15.5    0          +9.8        339       0       395 x 198       closure.rst
    27   slew margin in the repair    eco       +15.5    0          +9.8        339       0       395 x 198       closure.rst
         stage (CI)
-   28   trial: busy counts in the    eco       -24.4    n/a        +9.5        26        0       395 x 198       closure.rst
+   28   trial: busy counts in the    eco       -24.4    -24.4      +9.5        26        0       395 x 198       closure.rst
         respin margin, six threads
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
