@@ -370,8 +370,26 @@ unchanged at +15.5 ps and +9.8 ps.
 
 Run 27 is CI's clean checkout of commit 'Routed repair: a 10% slew margin in
 the rounds on extracted wires'. .ci/run passed 18 of 18, with +15.5 ps of
-setup, +9.8 ps of hold and no router violation. Its whole sign-off run was
-started at once, and section 11 says how far it came.
+setup, +9.8 ps of hold and no router violation. CI's clean checkout of the
+next commit, which lets the repair rounds go on while setup or hold fail,
+gave a final DEF byte-equal to run 27's, since run 27 meets all three after
+its third round.
+
+A whole sign-off run of run 27, with ``--record`` at six jobs in a checkout
+of the same commit, found no pin over the slew or capacitance limits at SS,
+TT or FF, in either mode. Its electrical check still ended in FAIL, with 13
+of 14 items passed, because the pending row of the run 26 miss no longer
+covered a failing item:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 4979 s
+           fail pending/*: nothing fails under the pending row kex_engine:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 4990 s
+
+The row is removed. When this record was written, the run's drc, clocks,
+mutants, ir and routing checks had not ended, and every other check had
+passed.
 
 11 Trial run 28: the busy counts' readers in the respin margin
 ==============================================================

@@ -23,11 +23,15 @@ router violation. Its whole sign-off run ended in SIGNOFF OPEN, with 27
 checks passed and one open: sign-off's electrical check found one pin 8.8 ps
 over the slew limit. Setup and hold are met at SS and FF in both modes, the
 static IR drop is within 3% on both rails, and the mutant draw passes. The
-flow of the last commit (layout run 27) repairs that pin, and run 27's whole
-sign-off run has not ended. The project's clock skew budget is also open
-(48.5 ps against 30 ps). Revision B0 is cut by the ECO stage on these layouts
-and reads -0.6 ps of setup on run 26 on the flow's extraction; its whole
-sign-off has not been run. signoff/pending lists each miss with its figure.
+flow of the last commits repairs that pin: on layout run 27, whose final DEF
+CI rebuilds byte for byte from the last commit, sign-off found every slew and
+capacitance limit met, and its electrical check failed only on the pending
+row of run 26's miss, which no longer covered a failing item and is now
+removed. That run had not ended when this was written; its remaining checks were still running (runs/closure.rst, section 10). The project's clock skew
+budget is open (48.4 ps against 30 ps). Revision B0 is cut by the ECO stage
+on these layouts and reads -0.6 ps (run 26) and +0.2 ps (run 27) of setup on
+the flow's extraction; its whole sign-off has not been run.
+signoff/pending lists each miss with its figure.
 
 ## Targets and results
 
@@ -47,12 +51,12 @@ clean checkout of that commit. Revision B0's figures come from B0 cut on run
 | Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity: four synthesize to 121,438 cells | runs/cell_budget.rst |
 | SRAM macros | 30 at four lanes | 26 at three lanes | floorplan |
 | Synthesized cells | at most about 110,000 for sign-off | 100,448 | sign-off's size check, run 26 |
-| Placed cells | about 84,000 | 116,136 after placement, 120,917 after routing and repair, taps and fill excluded | layout run 26 |
+| Placed cells | about 84,000 | 116,136 after placement, 120,917 after routing and repair on run 26 (120,939 on run 27), taps and fill excluded | layout runs 26 and 27 |
 | Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload |
 | Idle-engine latency | as kex_engine: Interface, section 3.6 | met exactly | bench run latency |
 | Setup, clk_core 740.7 ps at SS | met | +19.5 ps at SS, both modes; +15.5 ps in the flow after repair (runs 26 and 27) | sign-off's slack check, run 26 |
 | Hold at SS and FF, both modes | met | +24.7 ps at SS, +9.8 ps at FF | sign-off's slack check, run 26 |
-| Slew, capacitance | Liberty and SDC limits | slew over on 1 pin at SS (none at FF), 328.8 ps against 320; capacitance met. Run 27: no pin over on the flow's extraction, that pin at 233.5 ps | sign-off's electrical check, run 26; flow, run 27 |
+| Slew, capacitance | Liberty and SDC limits | run 26: slew over on 1 pin at SS (none at FF), 328.8 ps against 320; run 27: every slew and capacitance limit met at SS, TT and FF | sign-off's electrical check, runs 26 and 27 |
 | Router violations | 0 | 0 | layout runs 26 and 27 |
 | DRC and LVS | no class beyond a stock block's; met | both pass | sign-off's drc and lvs checks, run 26 |
 | Starting utilization | 57% | 57.0% | check-floorplan, run 26 |
@@ -64,12 +68,12 @@ clean checkout of that commit. Revision B0's figures come from B0 cut on run
 | Bench, coverage, mutants | sign-off's bars | bench and coverage pass; mutants 27 of 30 (90%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) | sign-off, run 26 |
 | Static IR drop | 3% a rail | VDD 2.62%, VSS 2.66% | sign-off's ir check, run 26 |
 | Port skew | within sign-off's clocks check | passes, 22.7 ps at SS against 37.0 ps | sign-off's clocks check, run 26 |
-| Clock skew budget | 30 ps | 48.5 ps at SS, 51.3 ps at FF, both modes | check-clocks on run 26 with sign-off's parasitics |
+| Clock skew budget | 30 ps | 48.5 ps at SS, 51.3 ps at FF, both modes (run 27: 48.4 and 51.3 ps) | check-clocks on runs 26 and 27 with sign-off's parasitics |
 | SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 46 to 118 ps ahead at SS, 6 to 77 ps at FF | check-clocks on run 26 |
 | Revision B0, each change | at most 30 spare gates | 15 gates and a spare flop (change 1); 9 gates and a spare flop (change 2) | B0 ECO on run 26 |
-| Revision B0, equivalence | B0 netlist equal to the patched RTL | equal (registers free, scan held off) | make b0-equiv on run 26 |
-| Revision B0, base layers | no change below M1 | 35 layers below M1 equal | make b0-xor on run 26 |
-| Revision B0, timing | A0's targets | setup -0.6 ps and hold +9.8 ps on the flow's extraction; the SS model's minimum period 741.4 ps against 740.7 ps | B0 ECO and `make b0-views` on run 26 |
+| Revision B0, equivalence | B0 netlist equal to the patched RTL | equal (registers free, scan held off) | make b0-equiv on runs 26 and 27 |
+| Revision B0, base layers | no change below M1 | 35 layers below M1 equal | make b0-xor on runs 26 and 27 |
+| Revision B0, timing | A0's targets | setup -0.6 ps (run 26) and +0.2 ps (run 27), hold +9.8 ps, on the flow's extraction; run 26's SS model has a minimum period of 741.4 ps against 740.7 ps | B0 ECO on runs 26 and 27, `make b0-views` on run 26 |
 | Revision B0, sign-off | SIGNOFF PASS | not run as a whole; stopped after its lock check on run 26 | runs/closure.rst, section 9 |
 
 ## RTL freeze
@@ -95,10 +99,10 @@ check of the layers below M1, all on run 26. A0 is laid out for B0, with
 respin groups of faster spares and a setup margin where B0's changes join
 A0's paths.
 
-Open: the items of signoff/pending (the one slew pin of run 26, the lane
-and macro counts, the placed cell count and the clock skew budget), the
-whole sign-off run of layout run 27, revision B0's setup (-0.6 ps on the
-flow's extraction on run 26) and whole sign-off, and release 1.0.
+Open: the items of signoff/pending (the lane and macro counts, the placed
+cell count and the clock skew budget), a whole sign-off run of the last
+commit's layout that ends in SIGNOFF PASS, revision B0's setup margin (+0.2
+ps on the flow's extraction on run 27) and whole sign-off, and release 1.0.
 
 ## Building and testing
 
