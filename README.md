@@ -19,19 +19,20 @@ registers that cross the die also stand, and install staging at the east
 edge. The routed layout of the same run is in runs/routed_run26.png.
 
 **The design is not signed off.** LANES is 3. Layout run 26 routes with no
-router violation. Its whole sign-off run ended in SIGNOFF OPEN, with 27
-checks passed and one open: sign-off's electrical check found one pin 8.8 ps
-over the slew limit. Setup and hold are met at SS and FF in both modes, the
-static IR drop is within 3% on both rails, and the mutant draw passes. The
-flow of the last commits repairs that pin: on layout run 27, whose final DEF
-CI rebuilds byte for byte from the last commit, sign-off found every slew and
-capacitance limit met, and its electrical check failed only on the pending
-row of run 26's miss, which no longer covered a failing item and is now
-removed. That run had not ended when this was written; its remaining checks were still running (runs/closure.rst, section 10). The project's clock skew
-budget is open (48.4 ps against 30 ps). Revision B0 is cut by the ECO stage
-on these layouts and reads -0.6 ps (run 26) and +0.2 ps (run 27) of setup on
-the flow's extraction; its whole sign-off has not been run.
-signoff/pending lists each miss with its figure.
+router violation. Its whole sign-off run ended in SIGNOFF OPEN, with 27 checks
+passed and one open: sign-off's electrical check found one pin 8.8 ps over the
+slew limit. Setup and hold are met at SS and FF in both modes, the static IR
+drop is within 3% on both rails, and the mutant draw passes. The flow of the
+last commits repairs that pin: on layout run 27, whose final DEF CI rebuilds
+byte for byte from the last commit, sign-off found every slew and capacitance
+limit met, and its electrical check failed only on the pending row of run 26's
+miss, which no longer covered a failing item and is now removed. That run had
+not ended when this was written; its remaining checks were still running
+(runs/closure.rst, section 10). The project's clock skew budget is open (48.4
+ps against 30 ps). Revision B0 is cut by the ECO stage on these layouts and
+reads -0.6 ps (run 26) and +0.2 ps (run 27) of setup on the flow's extraction;
+its whole sign-off has not been run. signoff/pending lists each miss with its
+figure.
 
 ## Targets and results
 
@@ -40,11 +41,13 @@ layout run 26 (runs/runs.rst, runs/closure.rst), which is CI's clean checkout
 of commit 'B0 ECO: every net that repair made to carry issue_shared, and the
 respin groups' faster spares on A0's paths' at eight threads, and of the
 whole sign-off run on that layout, made with `--record` at six jobs in a
-checkout of the same commit (runs/closure.rst, section 9). The last commit,
-'Routed repair: a 10% slew margin in the rounds on extracted wires', changes
-only the routed repair stage; its figures are those of layout run 27, CI's
-clean checkout of that commit. Revision B0's figures come from B0 cut on run
-26 by `make signoff` in the same checkout.
+checkout of the same commit (runs/closure.rst, section 9). The two flow
+commits after it, 'Routed repair: a 10% slew margin in the rounds on
+extracted wires' and 'Routed repair: the rounds go on until slew, setup and
+hold are all met', change only the routed repair stage. Their figures are
+those of layout run 27, CI's clean checkout of the first, whose final DEF
+CI's checkout of the second rebuilds byte for byte. Revision B0's figures
+come from B0 cut on runs 26 and 27 by the ECO stage in the same checkouts.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
