@@ -416,9 +416,10 @@ them. B0 was not cut on run 28.
 12 What is left
 ===============
 
-A0's only open sign-off item on run 26 is the one slew pin, which run 27's
-flow repairs on the flow's extraction. Whether sign-off agrees is for run
-27's whole sign-off run to show (section 10). Repair buffers placed across a
+A0's only open sign-off item on run 26 was the one slew pin, which run
+27's flow repairs, and sign-off's electrical check of run 27 met every limit
+(section 10). A whole sign-off run of run 27's layout, with the pending row
+removed, has yet to end in SIGNOFF PASS. Repair buffers placed across a
 bank column from their loads are the cause of every slew miss since run 22;
 placing them by the routed path, or keeping repair off the bank columns'
 far side, would remove the cause rather than repair its nets (section 11).
