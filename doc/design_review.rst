@@ -355,19 +355,19 @@ findings are listed below.
    |     | by 417.5 ps.                             |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 376 to 425 ps,   |
-   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | skew 48.5 ps against 30 ps |
-   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | (run 26): open.            |
+   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | skew 48.4 ps against 30 ps |
+   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | (run 27): open.            |
    |     | gate inputs to nets up to 148 um away,   |          | on their branch's root net and trim    |                                          |                            |
    |     | so upper clock nets ran across the die   |          | chains in front of the roots.          |                                          |                            |
    |     | and insertion reached 665 ps.            |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 40  | Found on run 18's layout: the lanes'     | high     | The lanes' groups end with global      | check-clocks, and the leaf distances in  | Leaves fixed (median 0.3   |
    |     | exclusive fences kept every cell outside |          | placement (run 23), and the clock tree | the run record of runs 19 to 22          | um). Scan enable buffers   |
-   |     | a lane's group out of the lane, so the   |          | stage moves each tree buffer, from the |                                          | beside their loads: 1 slew |
-   |     | tree builder, which legalizes its        |          | leaves up, to the centre of its loads. |                                          | miss left on run 26, of    |
-   |     | buffers as it goes, put all 217 leaf     |          |                                        |                                          | another cause              |
-   |     | buffers of lane 0 in the gap east of its |          |                                        |                                          | (runs/closure.rst, section |
-   |     | fence, up to 80 um from their registers. |          |                                        |                                          | 9).                        |
+   |     | a lane's group out of the lane, so the   |          | stage moves each tree buffer, from the |                                          | beside their loads. No     |
+   |     | tree builder, which legalizes its        |          | leaves up, to the centre of its loads. |                                          | slew miss at sign-off on   |
+   |     | buffers as it goes, put all 217 leaf     |          |                                        |                                          | run 27 (runs/closure.rst,  |
+   |     | buffers of lane 0 in the gap east of its |          |                                        |                                          | section 10).               |
+   |     | fence, up to 80 um from their registers. |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 
 
