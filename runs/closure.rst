@@ -387,9 +387,9 @@ covered a failing item:
            fail pending/*: nothing fails under the pending row kex_engine:electrical: remove the row
    PASS  slack        36 of 36 items passed, 4990 s
 
-The row is removed. When this record was written, the run's drc, clocks,
-mutants, ir and routing checks had not ended, and every other check had
-passed.
+The row is removed. Every other check that ended passed, drc, clocks,
+mutants and ir among them. The routing check had not ended when this record
+was written, after 7,322 s of the run, and the run was stopped with it.
 
 11 Trial run 28: the busy counts' readers in the respin margin
 ==============================================================

@@ -26,13 +26,13 @@ drop is within 3% on both rails, and the mutant draw passes. The flow of the
 last commits repairs that pin: on layout run 27, whose final DEF CI rebuilds
 byte for byte from the last commit, sign-off found every slew and capacitance
 limit met, and its electrical check failed only on the pending row of run 26's
-miss, which no longer covered a failing item and is now removed. That run had
-not ended when this was written; its remaining checks were still running
-(runs/closure.rst, section 10). The project's clock skew budget is open (48.4
-ps against 30 ps). Revision B0 is cut by the ECO stage on these layouts and
-reads -0.6 ps (run 26) and +0.2 ps (run 27) of setup on the flow's extraction;
-its whole sign-off has not been run. signoff/pending lists each miss with its
-figure.
+miss, which no longer covered a failing item and is now removed. Every other
+check of that run that ended passed, drc, clocks, mutants and IR drop among
+them; its routing check had not ended when this was written (runs/closure.rst,
+section 10). The project's clock skew budget is open (48.4 ps against 30 ps).
+Revision B0 is cut by the ECO stage on these layouts and reads -0.6 ps (run
+26) and +0.2 ps (run 27) of setup on the flow's extraction; its whole sign-off
+has not been run. signoff/pending lists each miss with its figure.
 
 ## Targets and results
 
