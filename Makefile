@@ -232,7 +232,8 @@ ci:
 	bash .ci/run
 
 # Both revisions from a clean checkout to GDS, then every sign-off check of
-# A0 and of B0, each into its own folder, and the project's own checks.
+# A0 and of B0, each into its own folder, the project's own checks and B0's
+# checks against A0 and the patched RTL.
 # SIGNOFF_ARGS passes options such as -j 4 or --record to both runs.
 # B0 is built by a second make after A0's final database exists, since its
 # layout starts from it. A0 is still signed off when B0 cannot be built.
@@ -248,6 +249,8 @@ signoff: $(BUILD_DIR)/6_final.gds
 	@if grep -qs 'B0 not built' $(SIGNOFF_FAILED); then echo "FAIL B0 was not built and not signed off" >&2; \
 	  else signoff run $(B0_SIGNOFF_CONFIG) --out $(B0_SIGNOFF_DIR) $(SIGNOFF_ARGS) || echo "B0 sign-off" >> $(SIGNOFF_FAILED); fi
 	@$(MAKE) checks || echo "project checks" >> $(SIGNOFF_FAILED)
+	@if ! grep -qs 'B0 not built' $(SIGNOFF_FAILED); then \
+	  $(MAKE) --no-print-directory b0-checks || echo "B0 checks" >> $(SIGNOFF_FAILED); fi
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "FAIL signoff:" $$(paste -sd, $(SIGNOFF_FAILED)) >&2; exit 1; fi
 
 # IR feed points for sign-off, from the bump list that the power grid writes

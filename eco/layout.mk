@@ -14,7 +14,7 @@ A0_FINAL        = $(BUILD_DIR)/6_final
 LAYER_MAP      ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-.PHONY: b0-layout b0-netlist b0-gds b0-xor b0-synth b0-equiv
+.PHONY: b0-layout b0-netlist b0-gds b0-xor b0-scan b0-final b0-checks b0-synth b0-equiv
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -68,6 +68,22 @@ b0-gds: $(B0_DIR)/6_final.gds
 # from here either, and the check fails if it is missing.
 b0-xor: $(B0_DIR)/6_final.gds
 	$(KLAYOUT_PYTHON) scripts/gds_xor.py --layer-map $(LAYER_MAP) --threads $(THREADS) $(A0_FINAL).gds $<
+
+# B0's netlist flushed through every chain. The chain table is read from
+# A0's final database, whose chains the ECO keeps, so a chain that B0's
+# wiring broke fails the flush.
+b0-scan: $(B0_DIR)/6_final.v
+	@$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$< SCAN_DIR=$(B0_DIR)/sims/scan
+
+# The final layout targets on B0's database, spare cells and chains among
+# them, as check-final reads them on A0's
+b0-final: $(B0_DIR)/6_final.odb
+	@mkdir -p $(B0_LOG_DIR)
+	@CHECK_DB=$< $(call PNR_RUN,$(B0_LOG_DIR)/check_final.log,scripts/check_floorplan.tcl); status=$$?; \
+	  grep -E '^(pass|FAIL|skip) |passed, ' $(B0_LOG_DIR)/check_final.log; exit $$status
+
+b0-checks:
+	@status=0; for check in b0-xor b0-equiv b0-scan b0-final; do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence

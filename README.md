@@ -126,9 +126,11 @@ part of the repository.
 | `make b0-bench` | revision B0's RTL and bench patches applied to copies, and B0's twelve bench runs |
 | `make b0-layout`, `make b0-gds`, `make b0-xor` | revision B0's metal-only ECO on A0's final database, its GDS, and the comparison of every layer below M1 with A0's |
 | `make b0-equiv` | the proof of B0's netlist against the patched RTL, with stages from a synthesis of the patched RTL (`make b0-synth`) |
+| `make b0-scan`, `make b0-final` | B0's netlist flushed through every chain, and the final layout targets (spare cells and chains among them) read on B0's database |
+| `make b0-checks` | b0-xor, b0-equiv, b0-scan and b0-final |
 | `make b0-views` | revision B0's views, from B0's final database |
 | `make handoff` | each revision's views, DEF, GDS and sign-off reports, one folder a revision (handoff/A0 and handoff/B0 in the build folder) |
-| `make signoff` | both revisions from a clean checkout to GDS, B0 through its metal-only ECO, then the whole sign-off of A0 and of B0 (`SIGNOFF_ARGS` passes options such as `-j 4 --record` to both) and the project's own checks (`make checks`) |
+| `make signoff` | both revisions from a clean checkout to GDS, B0 through its metal-only ECO, then the whole sign-off of A0 and of B0 (`SIGNOFF_ARGS` passes options such as `-j 4 --record` to both), the project's own checks (`make checks`) and B0's (`make b0-checks`) |
 
 CI runs `.ci/run`, which installs what it uses and runs `make test`.
 
