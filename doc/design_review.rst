@@ -349,10 +349,10 @@ findings are listed below.
    |     | layout run 15: change 1 reads the lanes' |          | job masks that the select reads (run   | database                                 | spares and a 60 ps repair  |
    |     | busy counts in the scheduler strip and   |          | 19), and B0 holds the decision in a    |                                          | margin where B0 joins A0's |
    |     | drives the issue select, whose gates     |          | spare flop, lanes_crowded, so that two |                                          | paths (runs 23 to 25):     |
-   |     | stand about 200 um away in the south-    |          | gates stand on A0's issue path.        |                                          | -0.6 ps on run 26 on the   |
-   |     | west, so the new term crosses the die    |          |                                        |                                          | flow's extraction; B0's    |
-   |     | through x1 spare gates and setup misses  |          |                                        |                                          | sign-off not run: open.    |
-   |     | by 417.5 ps.                             |          |                                        |                                          |                            |
+   |     | stand about 200 um away in the south-    |          | gates stand on A0's issue path.        |                                          | +11.0 ps at sign-off on    |
+   |     | west, so the new term crosses the die    |          |                                        |                                          | run 27 (+0.2 ps on the     |
+   |     | through x1 spare gates and setup misses  |          |                                        |                                          | flow's extraction). B0     |
+   |     | by 417.5 ps.                             |          |                                        |                                          | signed off: closed.        |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 376 to 425 ps,   |
    |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | skew 48.4 ps against 30 ps |

@@ -118,10 +118,10 @@ built-in self-test. Shift runs at 200 MHz on both clocks.
 There are 16 chains, scan_in[i] to scan_out[i], of SDFH flops, which invert.
 Each scan_out is driven by a buffer, so a chain of odd length inverts its data
 and a chain of even length does not. The lengths follow the netlist. The table
-gives them for layout run 26. They are restated from the stitched netlist of
+gives them for layout run 27. They are restated from the stitched netlist of
 the revision that is handed off.
 
-.. table:: Scan chains, layout run 26
+.. table:: Scan chains, layout run 27
 
    =====================================  ========  ============  =========================
    Chain                                  Clock     Flops         Inverting
@@ -131,8 +131,8 @@ the revision that is handed off.
    15                                     clk_fab   98            no
    =====================================  ========  ============  =========================
 
-check-scan shifts a pattern through every chain of the final netlist of run 26
-in simulation, and every chain delivers it.
+check-scan shifts a pattern through every chain of run 27's final netlist in
+simulation, and b0-scan through B0's, and every chain delivers it in both.
 
 8 Hand-off views
 ================
@@ -141,11 +141,10 @@ The block is handed off in two revisions, A0 and B0. ``make handoff`` gathers
 each revision's views into a folder of its own in the build folder,
 handoff/A0 and handoff/B0, once ``make signoff`` has built both revisions from
 a clean checkout and signed them off. The two folders hold the same files
-under the same names. The figures in this section come from layout run 26,
-CI's clean checkout of commit 'B0 ECO: every net that repair made to carry
-issue_shared, and the respin groups' faster spares on A0's paths', from B0
-cut on that layout by ``make signoff``, and from the views of both made by
-``make views`` and ``make b0-views`` in the same checkout.
+under the same names. The figures in this section come from layout run 27,
+from B0 cut on it, and from the views of both made by ``make views`` and
+``make b0-views`` in the checkout of the ``make signoff`` run that signed
+off both revisions (runs/closure.rst, section 13).
 
 8.1 Revisions
 -------------
@@ -157,7 +156,7 @@ Every instance, master, place, clock net and pin, the outline and the layers
 below M1 stay as in A0, so both revisions have one LEF, and B0 fits a chip
 floorplan made for A0 without change. The table compares the two revisions.
 
-.. table:: A0 and B0 on layout run 26
+.. table:: A0 and B0 on layout run 27
 
    ===============================  =======================  ==========================================
    Item                             A0                       B0
@@ -171,23 +170,24 @@ floorplan made for A0 without change. The table compares the two revisions.
    Placement, clock tree and pins   as built                 unchanged
    Outline and layers below M1      as built                 unchanged
    LEF                              as built                 equal to A0's, byte for byte
-   clk_core minimum period, SS      725.2 ps                 741.4 ps
-   clk_core minimum period, TT      587.4 ps                 587.4 ps
-   clk_core minimum period, FF      561.8 ps                 561.8 ps
+   clk_core minimum period, SS      725.2 ps                 740.6 ps
+   clk_core minimum period, TT      584.8 ps                 584.8 ps
+   clk_core minimum period, FF      559.2 ps                 559.2 ps
    Other arcs of the models         as built                 within 3.0 ps of A0's at SS, 2.3 ps
                                                              at TT and 1.8 ps at FF, largest on
                                                              clk_fab's output arcs
    ===============================  =======================  ==========================================
 
 The minimum periods are those of the timing models (section 8.3), on the
-flow's extraction. B0's SS model is 0.7 ps over clk_core's period of 740.7 ps
-on a path from a busy count, whose output the issue order change loads with
-a spare gate, to the scheduler's context_found register. On sign-off's SS
-parasitics the same path in A0 reads 6.9 ps better than on the flow's, so
-sign-off's own figure for B0 is the one that counts (section 8.2). That the
-placement, clock tree, pins, outline and layers below M1 are unchanged is
-sign-off's frozen check of B0, and ``make b0-xor`` found the 35 layers below
-M1 equal.
+flow's extraction. B0's SS model is 0.2 ps inside clk_core's period of
+740.7 ps, on a path from a busy count, whose output the issue order change
+loads with a spare gate, to the scheduler's context_found register.
+Sign-off's SS parasitics read the same path at +11.0 ps of slack, and
+sign-off's figure is the one that counts. Two output tables of B0's SS model
+were written at other load points than A0's, and agree with A0's within
+0.1 ps where they share one. That the placement, clock tree, pins, outline
+and layers below M1 are unchanged is sign-off's frozen check of B0, and
+``make b0-xor`` found the 35 layers below M1 equal.
 
 8.2 Files
 ---------
@@ -311,7 +311,7 @@ The LEF shows every layer that the block uses as an obstruction over the whole
 die, except M7, where only the block's own tracks are blocked, over the full
 height at wire width. The reserved tracks of section 3 are left open.
 ``make check-lef`` and ``make b0-check-lef`` read the LEF and check both. On
-run 26, 2,082 reserved tracks are open, none is covered by an obstruction or
+run 27, 2,082 reserved tracks are open, none is covered by an obstruction or
 a pin, and all 4,164 of the block's own tracks are blocked. B0's ECO routes
 under the same M7 blockages as A0, and B0's LEF is byte-equal to A0's, so the
 same LEF serves B0.

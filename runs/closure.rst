@@ -1,9 +1,9 @@
 .. ============================================================================
-.. closure.rst : layout runs 19 to 22, grid, tree and closure
+.. closure.rst : layout runs 19 to 28, grid, tree and sign-off
 .. ============================================================================
 
 =====================================================
-Run record: power grid, clock tree and runs 19 to 22
+Run record: power grid, clock tree and runs 19 to 28
 =====================================================
 
 1 Layout run 19
@@ -413,8 +413,8 @@ with 40 fF of wire for a 37 um span. Repair places its buffers on estimated
 wires that cross the bank columns, and the router takes such nets round
 them. B0 was not cut on run 28.
 
-12 What is left
-===============
+12 What was left after trial run 28
+===================================
 
 A0's only open sign-off item on run 26 was the one slew pin, which run
 27's flow repairs, and sign-off's electrical check of run 27 met every limit
@@ -439,3 +439,108 @@ sign-off's parasitics than on the flow's in A0, so B0's sign-off may pass
 it, but the margin is thin. Adding the busy counts to the registers whose
 readers get the respin margin was tried (section 11) and awaits a layout
 that meets timing with it.
+
+13 Whole sign-off of layout run 27, revisions A0 and B0
+========================================================
+
+``make signoff`` with ``-j 6 --record`` ran in CI's clean checkout of commit
+'Routed repair: the rounds go on until slew, setup and hold are all met',
+brought up to commit 'Run 27's sign-off: every check that ended passed,
+apart from the removed pending row; routing had not ended'. The commits
+between them change only documents, runs/ and signoff/pending, so the make
+rebuilt no stage of the flow. The final DEF is run 27's, byte for byte. The
+make cut B0 on it, signed off A0 and then B0, and ran the project's checks.
+
+A0's whole run took 139 minutes and ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 4522 s
+   PASS  slack        36 of 36 items passed, 4537 s
+   PASS  drc          3 of 3 items passed, 6391 s
+   PASS  clocks       16 of 16 items passed, 7079 s
+   PASS  mutants      2 of 2 items passed, 7350 s
+   PASS  ir           2 of 2 items passed, 7486 s
+   PASS  routing      6 of 6 items passed, 8349 s
+   SIGNOFF PASS kex_engine: 28 passed; not applicable: frozen, antenna,
+           rebuilt, levels, faults, record
+
+B0's whole run followed and took 177 minutes, slower than A0's because
+partial runs of B0's configuration shared the machine for its first hour.
+It ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 656 s
+   PASS  slack        36 of 36 items passed, 4652 s
+   PASS  drc          3 of 3 items passed, 9749 s
+   PASS  routing      6 of 6 items passed, 9862 s
+   SIGNOFF PASS kex_engine_b0: 29 passed; not applicable: antenna, rebuilt,
+           levels, faults, record
+
+The frozen check found no change to the placement, base layers, clock tree,
+pins or outline. It counts 92 nets whose wiring changed, where the ECO stage
+routed 62 again, because the router also moved wires of nets beside them.
+B0's worst slew pin is an input of one of change 1's spare AOI22 gates.
+
+The sign-off figures of both revisions are given in the table below.
+
+.. table:: Whole sign-off runs of layout run 27
+
+   ==================================  ===========================  ===========================
+   Item                                A0                           B0
+   ==================================  ===========================  ===========================
+   setup at SS, func                   +20.0 ps                     +11.0 ps
+   worst setup path                    s_axis_tvalid to a stream    a busy count to the
+                                       register                     scheduler's context_found
+   hold at SS and at FF                +24.7 ps and +9.8 ps         +24.7 ps and +9.8 ps
+   worst slew, SS                      279.2 ps, limit 320 ps       307.4 ps, limit 320 ps
+   IR drop, VDD and VSS                2.62% and 2.66%              2.62% and 2.66%
+   mutants, all and control            27 of 30 and 19 of 20        27 of 30 and 18 of 20
+   power, TT, workload                 176.0 mW                     176.0 mW
+   port skew, clk_core at SS           22.6 ps, limit 37.0 ps       22.6 ps, limit 37.0 ps
+   verdict                             PASS                         PASS
+   ==================================  ===========================  ===========================
+
+B0's setup path is the one that the flow's extraction read at +0.2 ps
+(section 11). Sign-off's parasitics read it 10.8 ps better, as they read
+the same path in A0 6.9 ps better on run 26.
+
+Sign-off's rtl check passes on both revisions with a note that 5 of 65,894
+compare points, the lane load counters of the scheduler, rest on 20,000
+random cycles rather than on a proof. The project's own proofs of the final
+netlists against the RTL (``make equiv-final`` for A0 and ``make b0-equiv``
+for B0) leave no point unproved.
+
+The project's checks that ``make signoff`` runs after the two sign-off runs
+gave these results:
+
+.. code-block:: text
+
+   FAIL  func/SS/clk_core/skew: 48.4 ps over the registers, limit 30.0 ps
+   pass  func/SS/clk_core/sram_offset: 26 SRAMs 46.2 to 118.1 ps ahead of the register mean
+   FAIL  func/FF/clk_core/skew: 51.3 ps over the registers, limit 30.0 ps
+   pass  func/FF/clk_core/sram_offset: 26 SRAMs 6.0 to 77.2 ps ahead of the register mean
+   FAIL signoff: project checks
+
+check-floorplan, check-final, check-bumps, check-reset and check-scan
+passed, and check-clocks failed only on the clk_core skew, at 48.4 ps at SS
+and 51.3 ps at FF in both modes, as on run 27's earlier reading. The make
+of this run predates ``make b0-checks``. Run by hand on the same B0, in a
+checkout of the commit that adds them to ``make signoff``, b0-xor found
+the 35 layers below M1 equal, b0-equiv proved B0's netlist equal to the
+patched RTL, b0-scan flushed all 16 chains of B0's netlist and b0-final
+passed 30 of 30 layout targets.
+
+14 What is left
+===============
+
+Both revisions are signed off. Three targets of the specification stay
+open in signoff/pending, each with its best figure: LANES at 3 against the
+4 planned (26 SRAM macros against 30), 120,939 cells in the final layout
+against about 84,000, and the clock skew budget at 48.4 ps against 30 ps.
+The skew row lists three attempts. What limits the skew is the spread
+inside each branch, 25 to 30 ps once routed, and the branch means, which
+the 25 ps trim steps set only to within a step. A finer trim, or a balance
+of the subtrees inside each branch after routing, would be the next
+attempt, and any such change needs a new layout and both sign-off runs.

@@ -10,78 +10,78 @@ programs it over AHB-Lite. It is one flat block in ASAP7, clocked at 1.35 GHz.
 
 ![kex_engine after placement, three lanes, units coloured](runs/placed_run26.png)
 
-The picture shows layout run 26 of runs/runs.rst after placement, with the
-power grid hidden and each unit's cells in its own colour: the nonce and
-transcript bank columns, the hash unit and the handshake control in the west,
-the three lane tiles (each a full-height column of four banks beside its
-channel) with the scheduler strip between lanes 0 and 1, where the staging
-registers that cross the die also stand, and install staging at the east
-edge. The routed layout of the same run is in runs/routed_run26.png.
+The picture shows the placement of layout runs 26 and 27, which share it,
+with the power grid hidden and each unit's cells in its own colour: the
+nonce and transcript bank columns, the hash unit and the handshake control
+in the west, the three lane tiles (each a full-height column of four banks
+beside its channel) with the scheduler strip between lanes 0 and 1, and
+install staging at the east edge. The routed layout of run 27 is in
+runs/routed_run27.png.
 
-**The design is not signed off.** LANES is 3. Layout run 26 routes with no
-router violation. Its whole sign-off run ended in SIGNOFF OPEN, with 27 checks
-passed and one open: sign-off's electrical check found one pin 8.8 ps over the
-slew limit. Setup and hold are met at SS and FF in both modes, the static IR
-drop is within 3% on both rails, and the mutant draw passes. The flow of the
-last commits repairs that pin: on layout run 27, whose final DEF CI rebuilds
-byte for byte from the last commit, sign-off found every slew and capacitance
-limit met, and its electrical check failed only on the pending row of run 26's
-miss, which no longer covered a failing item and is now removed. Every other
-check of that run that ended passed, drc, clocks, mutants and IR drop among
-them; its routing check had not ended when this was written (runs/closure.rst,
-section 10). The project's clock skew budget is open (48.4 ps against 30 ps).
-Revision B0 is cut by the ECO stage on these layouts and reads -0.6 ps (run
-26) and +0.2 ps (run 27) of setup on the flow's extraction; its whole sign-off
-has not been run. signoff/pending lists each miss with its figure.
+This is release 1.0. Revision A0 is signed off: its whole sign-off run on
+layout run 27 ended in **SIGNOFF PASS**. Revision B0, cut from A0's final
+database by the metal-only ECO stage, is signed off too: its whole sign-off
+run on the same layout ended in **SIGNOFF PASS**, with the frozen check
+holding its cells, places, clock tree, pins, outline and base layers to
+A0's. Three targets of the specification are not met and stand in signoff/pending with their best
+figures: LANES is 3 against the 4 planned, so the block has 26 SRAM macros
+against 30; the final layout has 120,939 cells against about 84,000; and the
+project's clock skew budget of 30 ps is missed at 48.4 ps (SS) and 51.3 ps
+(FF). Because of the skew, the project's check-clocks fails, and with it
+`make signoff` ends in FAIL after both sign-off runs have passed.
 
 ## Targets and results
 
-The table gives the specification's targets against the measured figures of
-layout run 26 (runs/runs.rst, runs/closure.rst), which is CI's clean checkout
-of commit 'B0 ECO: every net that repair made to carry issue_shared, and the
-respin groups' faster spares on A0's paths' at eight threads, and of the
-whole sign-off run on that layout, made with `--record` at six jobs in a
-checkout of the same commit (runs/closure.rst, section 9). The two flow
-commits after it, 'Routed repair: a 10% slew margin in the rounds on
-extracted wires' and 'Routed repair: the rounds go on until slew, setup and
-hold are all met', change only the routed repair stage. Their figures are
-those of layout run 27, CI's clean checkout of the first, whose final DEF
-CI's checkout of the second rebuilds byte for byte. Revision B0's figures
-come from B0 cut on runs 26 and 27 by the ECO stage in the same checkouts.
+The table gives the specification's targets against the figures of layout
+run 27 (runs/runs.rst) and of one `make signoff` run on it with `-j 6
+--record`, which signed off A0 and B0 in turn (runs/closure.rst, section
+13). Run 27's final DEF is rebuilt byte for byte by CI's clean checkout of
+commit 'Routed repair: the rounds go on until slew, setup and hold are all
+met', the last commit that changes the flow. The make ran in that checkout,
+brought up to commit 'Run 27's sign-off: every check that ended passed,
+apart from the removed pending row; routing had not ended', whose later
+commits change only documents and runs/, and so rebuilt no stage. B0's own
+checks (`make b0-checks`) were run on the same B0 in a checkout of commit
+'B0 checks: B0's netlist flushed through every chain and the final layout
+targets read on B0's database; make signoff runs them with the XOR and the
+proof', which adds them to `make signoff`.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity: four synthesize to 121,438 cells | runs/cell_budget.rst |
-| SRAM macros | 30 at four lanes | 26 at three lanes | floorplan |
-| Synthesized cells | at most about 110,000 for sign-off | 100,448 | sign-off's size check, run 26 |
-| Placed cells | about 84,000 | 116,136 after placement, 120,917 after routing and repair on run 26 (120,939 on run 27), taps and fill excluded | layout runs 26 and 27 |
-| Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | bench run workload |
-| Idle-engine latency | as kex_engine: Interface, section 3.6 | met exactly | bench run latency |
-| Setup, clk_core 740.7 ps at SS | met | +19.5 ps at SS, both modes; +15.5 ps in the flow after repair (runs 26 and 27) | sign-off's slack check, run 26 |
-| Hold at SS and FF, both modes | met | +24.7 ps at SS, +9.8 ps at FF | sign-off's slack check, run 26 |
-| Slew, capacitance | Liberty and SDC limits | run 26: slew over on 1 pin at SS (none at FF), 328.8 ps against 320; run 27: every slew and capacitance limit met at SS, TT and FF | sign-off's electrical check, runs 26 and 27 |
-| Router violations | 0 | 0 | layout runs 26 and 27 |
-| DRC and LVS | no class beyond a stock block's; met | both pass | sign-off's drc and lvs checks, run 26 |
-| Starting utilization | 57% | 57.0% | check-floorplan, run 26 |
-| Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | check-floorplan, run 26 |
-| SLVT share | at most 28% | 7.2% after placement, 9.4% on the final layout | check-floorplan and check-final, run 26 |
-| Spare cells | about 2%, a group within 15 um | 3,003 cells, 2.5% of the final cells, every cell within 15 um | check-final, run 26 |
-| Scan chains | 16, none crossing domains | 15 on clk_core (1,367 to 1,368 flops), 1 on clk_fab (98), all flushed | check-final and check-scan, run 26 |
-| Equivalence | the final netlist equal to the RTL | equal | equiv-final and sign-off's equiv and rtl checks, run 26 |
-| Bench, coverage, mutants | sign-off's bars | bench and coverage pass; mutants 27 of 30 (90%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) | sign-off, run 26 |
-| Static IR drop | 3% a rail | VDD 2.62%, VSS 2.66% | sign-off's ir check, run 26 |
-| Port skew | within sign-off's clocks check | passes, 22.7 ps at SS against 37.0 ps | sign-off's clocks check, run 26 |
-| Clock skew budget | 30 ps | 48.5 ps at SS, 51.3 ps at FF, both modes (run 27: 48.4 and 51.3 ps) | check-clocks on runs 26 and 27 with sign-off's parasitics |
-| SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 46 to 118 ps ahead at SS, 6 to 77 ps at FF | check-clocks on run 26 |
-| Revision B0, each change | at most 30 spare gates | 15 gates and a spare flop (change 1); 9 gates and a spare flop (change 2) | B0 ECO on run 26 |
-| Revision B0, equivalence | B0 netlist equal to the patched RTL | equal (registers free, scan held off) | make b0-equiv on runs 26 and 27 |
-| Revision B0, base layers | no change below M1 | 35 layers below M1 equal | make b0-xor on runs 26 and 27 |
-| Revision B0, timing | A0's targets | setup -0.6 ps (run 26) and +0.2 ps (run 27), hold +9.8 ps, on the flow's extraction; run 26's SS model has a minimum period of 741.4 ps against 740.7 ps | B0 ECO on runs 26 and 27, `make b0-views` on run 26 |
-| Revision B0, sign-off | SIGNOFF PASS | not run as a whole; stopped after its lock check on run 26 | runs/closure.rst, section 9 |
+| Target | Specification | A0 | B0 | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | PASS, 29 checks passed | sign-off, both configurations |
+| Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity (open) | 3 | runs/cell_budget.rst |
+| SRAM macros | 30 at four lanes | 26 at three lanes (open) | 26 | floorplan |
+| Synthesized cells | at most about 110,000 for sign-off | 100,448 | 121,212 in B0's final netlist, which its configuration names | sign-off's size check |
+| Cells of the final layout | about 84,000 | 116,136 after placement, 120,939 final, taps and fill excluded (open) | 120,939, 26 of them spares now in use | check-final, b0-final |
+| Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | 55,716 x 3 = 167,148 | sign-off's goals check, bench run workload |
+| Setup, clk_core 740.7 ps at SS | met in func and shift | +20.0 ps | +11.0 ps | sign-off's slack check |
+| Hold at SS and FF | met in func and shift | +24.7 ps at SS, +9.8 ps at FF | +24.7 ps at SS, +9.8 ps at FF | sign-off's slack check |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 279.2 ps against 320 ps | met; worst slew 307.4 ps against 320 ps | sign-off's electrical check |
+| Router violations | 0 | 0 | 0, with 62 nets routed again | route and ECO stages |
+| Routing, DRC and LVS | no class of error beyond a stock block's | routing, drc and lvs pass | routing, drc and lvs pass | sign-off |
+| Starting utilization | 57% | 57.0% | frozen | check-floorplan |
+| Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | frozen | check-floorplan, sign-off's frozen check |
+| SLVT share | at most 28% | 7.2% after placement, 9.4% final | 9.4% | check-floorplan, check-final, b0-final |
+| Spare cells | about 2%, a group within 15 um | 3,003 cells, 2.5%, every cell within 15 um | 26 used, 2,977 left, every cell within 15 um | check-final, b0-final, B0 ECO report |
+| Scan chains | 16, none crossing domains | 15 on clk_core (1,367 to 1,368 flops), 1 on clk_fab (98), all flushed | the same, flushed in B0's netlist | check-scan, b0-scan |
+| Equivalence | the final netlist equal to the RTL | equal | equal to the patched RTL | equiv-final, b0-equiv, sign-off's equiv and rtl checks |
+| Bench, coverage, mutants | sign-off's bars | pass; mutants 27 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%) | pass; mutants 27 of 30 and 18 of 20 in control logic, drawn on the patched RTL | sign-off |
+| Static IR drop | 3% a rail | VDD 2.62%, VSS 2.66% | VDD 2.62%, VSS 2.66% | sign-off's ir check |
+| Port skew | within sign-off's clocks check | 22.6 ps at SS against 37.0 ps | 22.6 ps at SS against 37.0 ps | sign-off's clocks check |
+| Clock skew budget | 30 ps | 48.4 ps at SS, 51.3 ps at FF, both modes (open) | the same tree | check-clocks with sign-off's parasitics |
+| SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 46.2 to 118.1 ps ahead at SS, 6.0 to 77.2 ps at FF | the same tree | check-clocks with sign-off's parasitics |
+| Power, TT, workload | no limit | 176.0 mW | 176.0 mW | sign-off's power check |
+| Spare gates of each change | at most 30 | none used | 15 gates and a flop (change 1), 9 gates and a flop (change 2) | B0 ECO report |
+| Layers below M1 | no change from A0 | | 35 layers equal | b0-xor |
+| clk_core minimum period of the SS, TT and FF models | for information | 725.2, 584.8 and 559.2 ps | 740.6, 584.8 and 559.2 ps | `make views`, `make b0-views`, on the flow's extraction |
+
+Sign-off's rtl check passes on both revisions, but 5 of its 65,894 compare
+points (the scheduler's lane load counters) rest on 20,000 random cycles and
+not on a proof. The project's proofs of both final netlists cover them.
 
 ## RTL freeze
 
-The RTL and the bench are frozen again at commit 'Bench: a late session that
+The RTL and the bench are frozen at commit 'Bench: a late session that
 runs alone in its context at the end', at three lanes. Revision B0 changes
 them only through the patches in eco/. The outline for the locked limits is
 a core of 395.44 x 197.64 um and a die of 399.76 x 201.96 um.
@@ -94,18 +94,14 @@ full size and three lanes, twelve unit benches, the top-level bench with
 eleven runs at three lanes, constraints for the modes func and shift, and a
 flow that takes the design to GDS with scan, spare cells, the M7 track
 reservation, a power grid sized from its drop budget, a clock tree built
-from the data flow, a repair stage on extracted parasitics and the hand-off
-views of both revisions. Setup, hold, static IR drop and the mutant draw are
-met at sign-off on layout run 26. Revision B0's RTL and bench patches, its
-twelve bench runs, its metal-only ECO stage, its equivalence proof and its
-check of the layers below M1, all on run 26. A0 is laid out for B0, with
-respin groups of faster spares and a setup margin where B0's changes join
-A0's paths.
+from the data flow and a repair stage on extracted parasitics. A0's
+sign-off. Revision B0's RTL and bench patches, its twelve bench runs, its
+metal-only ECO stage, its equivalence proof, its check of the layers below
+M1, its scan flush and layout checks, its sign-off and the hand-off
+views and folders of both revisions (`make handoff`).
 
-Open: the items of signoff/pending (the lane and macro counts, the placed
-cell count and the clock skew budget), a whole sign-off run of the last
-commit's layout that ends in SIGNOFF PASS, revision B0's setup margin (+0.2
-ps on the flow's extraction on run 27) and whole sign-off, and release 1.0.
+Open, in signoff/pending: the lane and macro counts, the cell count of the
+final layout and the clock skew budget, each with what limits it.
 
 ## Building and testing
 
@@ -146,6 +142,6 @@ CI runs `.ci/run`, which installs what it uses and runs `make test`.
   something, among them the cells by module before and after the revision
   (cell_budget.rst), the three-lane layouts (three_lane_layout.rst), the
   clock tree and the first power grid trials (clock_structure.rst), the grid,
-  tree, slew and respin work of runs 19 to 27 with the whole sign-off runs of
-  runs 22 and 26 (closure.rst)
+  tree, slew and respin work of runs 19 to 28 with the whole sign-off runs of
+  runs 22, 26 and 27 (closure.rst)
   and the ECO trials of revision B0 (b0_trial.rst)
