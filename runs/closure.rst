@@ -465,9 +465,10 @@ A0's whole run took 139 minutes and ended in SIGNOFF PASS:
    SIGNOFF PASS kex_engine: 28 passed; not applicable: frozen, antenna,
            rebuilt, levels, faults, record
 
-B0's whole run followed and took 177 minutes, slower than A0's because
-partial runs of B0's configuration shared the machine for its first hour.
-It ended in SIGNOFF PASS:
+B0's whole run followed and took 177 minutes. Partial runs of B0's
+configuration, each with its own output folder, shared the machine with
+A0's whole run and with the first hour of B0's. B0's run ended in SIGNOFF
+PASS:
 
 .. code-block:: text
 
