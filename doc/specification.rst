@@ -152,8 +152,8 @@ and join the wide rows late, so the upper bits pass two full adders and one
 half adder. A first digit replaces the accumulator, so the select sits at the
 end of the loop.
 
-There is one set of operand registers. A is held for the digits, and B
-shifts by a digit on every cycle. The sequencer issues the next multiply's
+There is one set of operand registers. A is held for the digits on a clock
+gate of its own (section 9.2), and B shifts by a digit on every cycle. The sequencer issues the next multiply's
 bank read so that its operands arrive in the cycle of the current multiply's
 last digit at the earliest. After the last digit, the bits above 2^255 are
 folded while the two low rows are added, and the next cycle adds the two into
@@ -230,8 +230,9 @@ start is taken. The lane writes x1, x3, the key, x2 = 1, z2 = 0 and z3 = 1 by
 six load operations straight from its start ports, with bit 255 of the point
 cleared and a point at or above p reduced on the way in. It raises
 start_ready two cycles after its last load is granted. The output operation
-reads the result word into the 256-bit result register, which is held until
-the handshake control takes it, and the context is freed then.
+reads the result word into the 256-bit result register, which is held on its
+own clock gate until the handshake control takes it, and the context is
+freed then.
 
 The ladder is constant pattern. The scalar bit of each step is read from the
 k word at a fixed address, and the swap is a data select. No secret selects
@@ -247,7 +248,7 @@ with a job in the chosen mask, so no session waits for more than 63 others of
 its kind. In each issue slot the scheduler picks the lane with the most free
 contexts (the lowest index on a tie) and starts one job there, with k, and u
 for a shared secret, read from the staging slot into two 256-bit start
-registers that hold until the lane takes the start. Revision A0 issues a key
+registers that hold, each on a clock gate, until the lane takes the start. Revision A0 issues a key
 generation whenever that mask is not empty. The choice is one named two-way
 select (``issue_shared``), so that change 1 of the respin (section 16) is a
 compare of the lanes' registered busy counts and a few gates in front of it.
@@ -272,7 +273,8 @@ cycles a block (FIPS 180-4, section 6.4). It serves SHA-384 (FIPS 180-4,
 section 6.5) for the transcript and HMAC-SHA-384 for HKDF (RFC 5869, section
 2), one job at a time. The round keeps the eight working words and the
 16-word message schedule window in registers, and nothing else that a bank
-holds. In the first cycle of a round, T1 = (h + K + W) + Ch + Sigma1 is
+holds. Each of the two groups runs on a clock gate that opens in the cycles
+in which it moves. In the first cycle of a round, T1 = (h + K + W) + Ch + Sigma1 is
 registered in carry-save form and T2 = Sigma0 + Maj is registered. In the
 second, the new a is T1 + T2 and the new e is T1 + d. h + K + W is formed a
 cycle ahead, and the K table is read through a registered one-hot decode of
@@ -395,13 +397,54 @@ The enable is also forced while the core reset is asserted, and the held copy
 resets to 1, so that the reset reaches the gated registers. In shift mode
 scan_en opens every gate through its test enable.
 
+Wide register groups that load together also run on a gate of their own, so
+that they need no hold multiplexer (Run record: area recovery). Each such
+register gate is a ``clock_gate`` inside the unit that owns the registers. A
+register gate of a lane or of the hash unit stands beside the unit gate on
+the free-running clk_core, not behind it, and its enable is the load
+condition that the RTL wrote before as an ``if`` ANDed with the unit gate's
+enable, so the registers load in exactly the cycles in which they loaded
+behind the unit gate. A gate nested behind another is not used, because the
+tree builder balances no gated branch against the registers of the branch
+that holds it. A register gate may hold only registers without a reset. The
+table lists the register gates.
+
+.. table:: Register clock gates
+
+   ====================  ========================================  =====  ====================================
+   Module                Registers                                 Bits   Enable
+   ====================  ========================================  =====  ====================================
+   field_multiplier      multiplicand, operand_tag                 263    load_valid and the lane's enable
+   field_lane            result_data, result_context,              267    output_load and the lane's enable
+                         result_session, result_kind
+   sha512_round          working words a to h                      512    second or shift, and the hash
+                                                                          unit's enable
+   sha512_round          message schedule window                   1,024  first or fill, and the hash
+                                                                          unit's enable
+   session_scheduler     start_scalar                              256    scalar read returned
+   session_scheduler     start_point                               256    scalar or point read returned
+   ====================  ========================================  =====  ====================================
+
+Every register gate is a branch root of clk_core, as the unit gates are
+(section 13). Its enable comes from registers at the leaves of other
+branches, which arrive one subtree depth (about 150 ps) after the gate's
+clock, so the enable path has the period less that depth and the gate's
+setup, about 380 ps at SS after uncertainty and derate for a register and an
+AND. Every register gate has its test enable on scan_en as the unit gates
+do, so field_lane, field_multiplier, hash_unit, sha512_round and
+session_scheduler take scan_en, and the lane and hash units also clk_core and
+their gate's enable, as inputs. Gates were not put on the per-context state
+of the sequencer, whose groups are 20 bits or fewer: synthesis with inferred
+gates saved about 20 cells for each of the 16 gates that a lane would need.
+
 10 Resets
 =========
 
 Each reset enters its own domain through a ``reset_sync`` of two flops, so
 that both its assertion and its release act on a clock edge. Functional
 registers reset synchronously and scan flops have no asynchronous reset. The
-clock gates pass the clock during the core reset (section 9.2).
+unit gates pass the clock during the core reset (section 9.2). Register gates
+do not, and hold only registers without a reset.
 
 The plan gated the handshake outputs asynchronously with the reset. That was
 replaced by the synchronized assertion, because outputs that change at any
@@ -636,7 +679,8 @@ generated by the power grid stage).
 
 clk_core enters at the south edge under the scheduler strip, between lanes 0
 and 1. Its tree follows the data flow: one branch for each lane's clock gate,
-one for the hash unit's gate, and one for each zone of ungated registers
+one for the hash unit's gate, one for each of the scheduler's two register
+gates, and one for each zone of ungated registers
 (west of the lanes, between them, and east of them). The branch roots are
 placed cells. Each clock gate stands at the centroid of its registers, and
 each zone buffer at the centroid of its zone's registers. A trunk of placed
@@ -957,7 +1001,8 @@ decision and a zero S are free choices, a ClientHello arrives as one step, and
 lane choice, entropy order, salt writes and clk_fab are not modelled. One core
 reset is allowed, because the state after it equals the start state. The
 reset is taken to act on all clk_core units on the same edge, which rests on
-the clock-gate rule of section 9.2.
+the unit-gate rule of section 9.2, since register gates hold no register
+with a reset.
 
 The nonce filter model has a ring of 4 entries in 2 banks of 2 rows (entry
 ``i`` in bank ``i[0]``, row ``i[1]``) in place of 1,024 entries in 4 banks of
@@ -1026,7 +1071,8 @@ Writing the models fixed these points, which the sections above state:
 * Writing K into the hash unit and S into staging never waits for a port or
   for a job. The model takes both as always possible, and the RTL may delay
   them only for a bank access.
-* Each clock gate passes the clock during its unit's reset.
+* Each unit gate passes the clock during its unit's reset. Register gates
+  hold no register with a reset.
 
 18 Verification
 ===============

@@ -6,6 +6,9 @@ module field_lane (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_mode,
+  input  logic         free_clk,
+  input  logic         clock_enable,
+  input  logic         scan_en,
 
   input  logic         start_valid,
   output logic         start_ready,
@@ -362,6 +365,9 @@ module field_lane (
   ) u_multiplier (
     .clk              (clk),
     .rst              (rst),
+    .free_clk         (free_clk),
+    .clock_enable     (clock_enable),
+    .scan_en          (scan_en),
     .load_valid       (multiplier_load),
     .load_short       (data_operation == OPERATION_A24),
     .load_tag         ({data_context, data_target}),
@@ -410,13 +416,21 @@ module field_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      result_data    <= operand_a;
-      result_context <= data_context;
-      result_session <= job_session[data_context];
-      result_kind    <= job_kind[data_context];
-    end
+  // The result register runs on a gate of its own beside the lane's gate
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (free_clk),
+    .enable      (output_load && clock_enable),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_data    <= operand_a;
+    result_context <= data_context;
+    result_session <= job_session[data_context];
+    result_kind    <= job_kind[data_context];
   end
 
   // start_valid opens the lane's clock gate at the top

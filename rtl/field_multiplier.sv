@@ -7,6 +7,9 @@ module field_multiplier #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 free_clk,
+  input  logic                 clock_enable,
+  input  logic                 scan_en,
 
   input  logic                 load_valid,
   input  logic                 load_short,
@@ -74,11 +77,21 @@ module field_multiplier #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid) begin
-      multiplicand <= load_a[254:0];
-      operand_tag  <= load_tag;
-    end
+  // A and its tag need no hold multiplexer on a gate of their own. The gate
+  // stands beside the lane's gate on the free-running clock, because the tree
+  // builder does not balance a gate nested inside another gate's branch.
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (free_clk),
+    .enable      (load_valid && clock_enable),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    multiplicand <= load_a[254:0];
+    operand_tag  <= load_tag;
   end
 
   // Digits leave B from the top, most significant first

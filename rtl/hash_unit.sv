@@ -5,6 +5,9 @@
 module hash_unit (
   input  logic         clk,
   input  logic         rst,
+  input  logic         free_clk,
+  input  logic         clock_enable,
+  input  logic         scan_en,
   input  logic         test_mode,
 
   input  logic         tw_valid,
@@ -942,9 +945,12 @@ module hash_unit (
   logic [63:0]  engine_h;
 
   sha512_round u_round (
-    .clk     (clk),
-    .rst     (rst),
-    .fill    (engine_stage3[3]),
+    .clk          (clk),
+    .rst          (rst),
+    .free_clk     (free_clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .fill         (engine_stage3[3]),
     .shift   (engine_stage3[2]),
     .add     (engine_stage3[1]),
     .word    (feed_word),

@@ -7,6 +7,7 @@ module session_scheduler #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 job_valid,
   output logic                 job_ready,
@@ -298,13 +299,36 @@ module session_scheduler #(
 
   // The lane loads straight from these two registers until it takes the
   // start, so they hold from the read until then.
-  always_ff @(posedge clk) begin
-    if (issue_state == WAIT_SCALAR && stage_read_valid) begin
-      start_scalar <= stage_read_data;
-      start_point  <= 256'd9;
-    end else if (issue_state == WAIT_POINT && stage_read_valid) begin
-      start_point <= stage_read_data;
-    end
+  // Each word runs on a gate of its own, so that neither needs a hold
+  // multiplexer. A key generation's point is the base point 9.
+  logic scalar_load;
+  logic point_load;
+  logic scalar_clk;
+  logic point_clk;
+
+  assign scalar_load = issue_state == WAIT_SCALAR && stage_read_valid;
+  assign point_load  = scalar_load || (issue_state == WAIT_POINT && stage_read_valid);
+
+  clock_gate u_scalar_gate (
+    .clk         (clk),
+    .enable      (scalar_load),
+    .test_enable (scan_en),
+    .gclk        (scalar_clk)
+  );
+
+  clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (point_load),
+    .test_enable (scan_en),
+    .gclk        (point_clk)
+  );
+
+  always_ff @(posedge scalar_clk) begin
+    start_scalar <= stage_read_data;
+  end
+
+  always_ff @(posedge point_clk) begin
+    start_point <= scalar_load ? 256'd9 : stage_read_data;
   end
 
   // --------------------------------------------------------------------------

@@ -5,6 +5,9 @@
 module sha512_round (
   input  logic         clk,
   input  logic         rst,
+  input  logic         free_clk,
+  input  logic         clock_enable,
+  input  logic         scan_en,
   input  logic         fill,
   input  logic         shift,
   input  logic         add,
@@ -267,22 +270,26 @@ module sha512_round (
 
   // Working variables. Eight shifts with word 7 first load a chaining value,
   // or with add set add it to the working variables.
-  always_ff @(posedge clk) begin
-    if (second) begin
-      a <= a_total;
-      e <= e_total;
-    end else if (shift) begin
-      a <= e_total;
-      e <= d;
-    end
-    if (second || shift) begin
-      b <= a;
-      c <= b;
-      d <= c;
-      f <= e;
-      g <= f;
-      h <= g;
-    end
+  // The working words and the schedule window each run on a gate beside the
+  // hash unit's gate, so that they need no hold multiplexers
+  logic words_clk;
+
+  clock_gate u_words_gate (
+    .clk         (free_clk),
+    .enable      ((second || shift) && clock_enable),
+    .test_enable (scan_en),
+    .gclk        (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    a <= second ? a_total : e_total;
+    e <= second ? e_total : d;
+    b <= a;
+    c <= b;
+    d <= c;
+    f <= e;
+    g <= f;
+    h <= g;
   end
 
   // Message schedule. A block is filled with words 0 to 15. The window moves
@@ -311,13 +318,20 @@ module sha512_round (
     word_carry <= majority(w_sum1, w_carry1, w_in3) << 1;
   end
 
-  always_ff @(posedge clk) begin
-    if (first || fill) begin
-      for (int i = 0; i < 15; i++) begin
-        schedule[i] <= schedule[i+1];
-      end
-      schedule[15] <= fill ? word : word_sum + word_carry;
+  logic schedule_clk;
+
+  clock_gate u_schedule_gate (
+    .clk         (free_clk),
+    .enable      ((first || fill) && clock_enable),
+    .test_enable (scan_en),
+    .gclk        (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
+    for (int i = 0; i < 15; i++) begin
+      schedule[i] <= schedule[i+1];
     end
+    schedule[15] <= fill ? word : word_sum + word_carry;
   end
 
   assign state   = {g, f, e, d, c, b, a};

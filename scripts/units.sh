@@ -13,6 +13,11 @@ mkdir -p "$build"
 passed=0
 failed=0
 
+# Units with register clock gates take the bench's model of the gate cell
+gate_model=${BUILD_DIR:-build/kex_engine}/bench/cell_models.sv
+make --no-print-directory "$gate_model" > /dev/null || exit 1
+gates="$gate_model rtl/clock_gate.sv"
+
 # unit NAME TOP 'PLUSARGS' FILE... builds one bench and runs it once.
 unit() {
   local name=$1 top=$2 plusargs=$3
@@ -38,21 +43,26 @@ unit() {
 }
 
 # Field lane
+# shellcheck disable=SC2086
 unit field_multiplier field_multiplier_tb '' \
-  rtl/field_multiplier.sv tb/unit/field_multiplier_tb.sv
+  $gates rtl/field_multiplier.sv tb/unit/field_multiplier_tb.sv
+# shellcheck disable=SC2086
 unit field_lane field_lane_tb '+jobs=2 +concurrent=2' \
-  -f tb/unit/field_lane_files.f
+  $gates -f tb/unit/field_lane_files.f
 
 # A lone job has no other context to hide its own result latency, so only
 # this run sees a dependence limit set one too high.
+# shellcheck disable=SC2086
 unit field_lane_single field_lane_tb '+jobs=1 +concurrent=1' \
-  -f tb/unit/field_lane_files.f
+  $gates -f tb/unit/field_lane_files.f
 
 # Hash unit
+# shellcheck disable=SC2086
 unit sha512_round sha512_round_tb '' \
-  rtl/sha512_round.sv tb/unit/sha512_round_tb.sv
+  $gates rtl/sha512_round.sv tb/unit/sha512_round_tb.sv
+# shellcheck disable=SC2086
 unit hash_unit hash_unit_tb '+seed=1' \
-  rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fakeram7_64x256.sv rtl/sram_256x64.sv rtl/sram_64x256.sv \
+  $gates rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fakeram7_64x256.sv rtl/sram_256x64.sv rtl/sram_64x256.sv \
   rtl/sha512_round.sv rtl/hkdf_ctrl.sv rtl/hash_unit.sv tb/unit/hash_unit_tb.sv
 
 # Register interface
@@ -74,8 +84,9 @@ unit entropy_fifo control_entropy_fifo_tb '' \
   rtl/entropy_fifo.sv tb/unit/control_entropy_fifo_tb.sv
 unit install_stage control_install_stage_tb '' \
   rtl/macro_models/fakeram7_128x64.sv rtl/sram_128x64.sv rtl/install_stage.sv tb/unit/control_install_stage_tb.sv
+# shellcheck disable=SC2086
 unit session_scheduler control_session_scheduler_tb '' \
-  rtl/priority_encoder.sv rtl/session_scheduler.sv tb/unit/control_session_scheduler_tb.sv
+  $gates rtl/priority_encoder.sv rtl/session_scheduler.sv tb/unit/control_session_scheduler_tb.sv
 
 # Top-level bench at two lanes, where the lane choice shows. The workload
 # run must report the lane count asked for, or the override did not act.

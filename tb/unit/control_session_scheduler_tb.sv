@@ -13,6 +13,7 @@ module control_session_scheduler_tb;
 
   logic                clk = 1'b0;
   logic                rst = 1'b1;
+  logic                scan_en = 1'b0;
   logic                job_valid = 1'b0;
   logic                job_ready;
   logic [5:0]          job_session = '0;

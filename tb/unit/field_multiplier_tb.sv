@@ -29,6 +29,9 @@ module field_multiplier_tb;
   field_multiplier u_multiplier (
     .clk              (clk),
     .rst              (rst),
+    .free_clk         (clk),
+    .clock_enable     (1'b1),
+    .scan_en          (1'b0),
     .load_valid       (load_valid),
     .load_short       (load_short),
     .load_tag         (load_tag),

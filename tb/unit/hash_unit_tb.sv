@@ -85,9 +85,13 @@ module hash_unit_tb;
     active_held <= rst | active | tw_valid | kw_valid | sh_valid | th_valid | kd_valid;
   end
 
+  logic unit_enable;
+
+  assign unit_enable = rst | tw_valid | kw_valid | sh_valid | th_valid | kd_valid | active_held;
+
   always_latch begin
     if (!clk) begin
-      gate_enable = rst | tw_valid | kw_valid | sh_valid | th_valid | kd_valid | active_held;
+      gate_enable = unit_enable;
     end
   end
 
@@ -97,6 +101,9 @@ module hash_unit_tb;
     .clk             (gated_clk),
     .rst             (rst),
     .test_mode       (1'b0),
+    .free_clk        (clk),
+    .clock_enable    (unit_enable),
+    .scan_en         (1'b0),
     .tw_valid        (tw_valid),
     .tw_ready        (tw_ready),
     .tw_session      (tw_session),

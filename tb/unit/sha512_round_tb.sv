@@ -28,8 +28,11 @@ module sha512_round_tb;
   logic [447:0] state;
 
   sha512_round dut (
-    .clk   (clk),
-    .rst   (rst),
+    .clk          (clk),
+    .rst          (rst),
+    .free_clk     (clk),
+    .clock_enable (1'b1),
+    .scan_en      (1'b0),
     .fill  (fill),
     .shift (shift),
     .add   (add),
