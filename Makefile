@@ -308,7 +308,7 @@ clean:
 VIEW_DIR     = $(BUILD_DIR)/views
 VIEW_CORNERS = SS FF TT
 VIEW_MODES   = func shift
-VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl flow/procedures.tcl
 VIEW_NAMES   = $(TOP).lef $(TOP).v $(TOP)_pg.v \
                $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
                $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
@@ -455,7 +455,7 @@ CONGESTION_DEF ?= $(BUILD_DIR)/4_cts.def
 
 congestion: $(BUILD_DIR)/congestion.png
 
-$(BUILD_DIR)/congestion.png $(BUILD_DIR)/congestion.txt &: $(CONGESTION_DEF) flow/congestion_picture.tcl flow/settings.tcl $(SDC_FILES)
+$(BUILD_DIR)/congestion.png $(BUILD_DIR)/congestion.txt &: $(CONGESTION_DEF) flow/congestion_picture.tcl flow/settings.tcl flow/procedures.tcl $(SDC_FILES)
 	@mkdir -p $(LOG_DIR)
 	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(CONGESTION_DEF) \
 	  openroad -threads $(THREADS) -no_splash -exit flow/congestion_picture.tcl > $(LOG_DIR)/congestion.log 2>&1

@@ -273,12 +273,14 @@ findings are listed below.
    |     | still holds the previous total when the  |          | accumulator.                           | to back, with a24)                       | field_multiplier_tb        |
    |     | next first digit arrives.                |          |                                        |                                          | passes.                    |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 24  | The one-cycle final fold with the        | medium   | The add-subtract is two stages (one    | Placed timing at SS of the next layout   | Open: layout run 15 ends   |
-   |     | 257-bit carry-propagate addition, the    |          | stage missed by 164 ps in synthesis).  | run                                      | at -24.8 ps on the fold    |
-   |     | one-cycle add-subtract and the reduction |          | After layout run 12 missed by 94 ps on |                                          | stage and -37.4 ps on the  |
-   |     | do not close at SS within the SLVT       |          | the multiplier's total, the fold and   |                                          | digit register, among      |
-   |     | share.                                   |          | the addition have a stage each, and a  |                                          | larger misses elsewhere.   |
-   |     |                                          |          | multiply takes 39 cycles.              |                                          |                            |
+   | 24  | The one-cycle final fold with the        | medium   | The add-subtract is two stages (one    | Placed timing at SS of the next layout   | Met at SS in the sign-off  |
+   |     | 257-bit carry-propagate addition, the    |          | stage missed by 164 ps in synthesis).  | run                                      | runs of layout run 27      |
+   |     | one-cycle add-subtract and the reduction |          | After layout run 12 missed by 94 ps on |                                          | (release 1.0), which       |
+   |     | do not close at SS within the SLVT       |          | the multiplier's total, the fold and   |                                          | signed off A0 and B0. A0's |
+   |     | share.                                   |          | the addition have a stage each, and a  |                                          | worst setup is +20.0 ps,   |
+   |     |                                          |          | multiply takes 39 cycles.              |                                          | on a stream port path, so  |
+   |     |                                          |          |                                        |                                          | the fold and add-subtract  |
+   |     |                                          |          |                                        |                                          | stages keep at least that. |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 25  | The key is loaded unclamped, so RFC 7748 | low      | The handshake control clamps k as it   | workload and unit benches with the RFC   | Fixed in the design.       |
    |     | vector 1 gives a different result.       |          | is drawn (section 2).                  | 7748 vectors                             | Benches pass.              |
@@ -292,10 +294,13 @@ findings are listed below.
    |     | set, hash working words), and scan shift |          | scan belongs to the chip's test        |                                          |                            |
    |     | unloads them.                            |          | security.                              |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 28  | In A0 nothing reads chosen_busy, so      | medium   | B0 compares every lane's registered    | Gate count of the respin's ECO           | Open, for the respin.      |
-   |     | synthesis removes it, and change 1 would |          | busy count with 12, which equals the   |                                          |                            |
-   |     | need a 5-bit multiplexer of spare gates. |          | chosen lane's compare because the      |                                          |                            |
-   |     |                                          |          | least busy lane is chosen.             |                                          |                            |
+   | 28  | In A0 nothing reads chosen_busy, so      | medium   | B0 compares every lane's registered    | Gate count of the respin's ECO           | Closed. Change 1 takes 15  |
+   |     | synthesis removes it, and change 1 would |          | busy count with 12, which equals the   |                                          | spare gates and 1 spare    |
+   |     | need a 5-bit multiplexer of spare gates. |          | chosen lane's compare because the      |                                          | flop (lanes_crowded),      |
+   |     |                                          |          | least busy lane is chosen.             |                                          | within the specification's |
+   |     |                                          |          |                                        |                                          | 30, and B0 is signed off   |
+   |     |                                          |          |                                        |                                          | on layout run 27 (release  |
+   |     |                                          |          |                                        |                                          | 1.0).                      |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 29  | HKDF's bank time is understated, because | low      | The figures are taken from the unit's  | hash_unit_tb cycle bounds                | Fixed in the               |
    |     | the chaining value is read again for the |          | testbench: 2,034 cycles a derivation,  |                                          | specification.             |
@@ -319,20 +324,26 @@ findings are listed below.
    |     | told apart.                              |          | colour (make placement-picture),       |                                          |                            |
    |     |                                          |          | beside the routed one.                 |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 33  | Found on the landed design: placed and   | medium   | The placement target keeps 5% of the   | Placed timing of each layout run (runs/) | Open: layout run 15 placed |
-   |     | synthesized figures move by about 40 ps  |          | period (37 ps). Synthesis's own        |                                          | at +12.5 ps and ends at    |
-   |     | with small netlist changes, so a         |          | estimate is read with the same margin. |                                          | -78.1 ps after routing and |
-   |     | placement that just meets the clock can  |          |                                        |                                          | repair (Run record: first  |
-   |     | miss later.                              |          |                                        |                                          | layouts at three lanes).   |
+   | 33  | Found on the landed design: placed and   | medium   | The placement target keeps 5% of the   | Placed timing of each layout run (runs/) | Layout run 27 placed at    |
+   |     | synthesized figures move by about 40 ps  |          | period (37 ps). Synthesis's own        |                                          | +15.3 ps, short of the 37  |
+   |     | with small netlist changes, so a         |          | estimate is read with the same margin. |                                          | ps target. Routing and     |
+   |     | placement that just meets the clock can  |          |                                        |                                          | repair still ended at      |
+   |     | miss later.                              |          |                                        |                                          | +15.5 ps, and A0's         |
+   |     |                                          |          |                                        |                                          | sign-off read +20.0 ps     |
+   |     |                                          |          |                                        |                                          | (release 1.0). Closed on   |
+   |     |                                          |          |                                        |                                          | the routed result.         |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 34  | Found on the landed design: the AHB-Lite | low      | One shared bench file holds them for   | make bench, check-reset, check-scan      | Fixed.                     |
    |     | master tasks and clocks were written     |          | the top-level, reset and scan benches. |                                          |                            |
    |     | three times in the benches.              |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 35  | Found on the landed design: the clock    | low      | None yet: the shared procedure loads   | check-clocks                             | Open.                      |
-   |     | check reads the cell Liberty with a loop |          | both corners and a database, and the   |                                          |                            |
-   |     | of its own instead of a shared           |          | check needs one corner and a DEF; a    |                                          |                            |
-   |     | procedure.                               |          | shared one-corner procedure is needed. |                                          |                            |
+   | 35  | Found on the landed design: the clock    | low      | One shared procedure reads the cell    | check-clocks                             | Fixed. check-clocks reads  |
+   |     | check reads the cell Liberty with a loop |          | and macro Liberty of one corner, into  |                                          | the same figures on layout |
+   |     | of its own instead of a shared           |          | a named analysis corner where one is   |                                          | run 27 as before the       |
+   |     | procedure.                               |          | given. The clock check, the views, the |                                          | change (skew 48.4 ps at SS |
+   |     |                                          |          | congestion picture and the stages'     |                                          | and 51.3 ps at FF, SRAMs   |
+   |     |                                          |          | opening use it.                        |                                          | 46.2 to 118.1 ps early at  |
+   |     |                                          |          |                                        |                                          | SS).                       |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 36  | Found on the landed design: the input    | low      | The lane and the hash unit no longer   | make bench, hash_unit_tb with the gate   | Fixed.                     |
    |     | valids were ORed twice into the clock-   |          | put their input valids into active;    | model                                    |                            |

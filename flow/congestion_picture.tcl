@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/procedures.tcl
 
 set picture_file  $build_dir/congestion.png
 set summary_file  $build_dir/congestion.txt
@@ -16,17 +17,7 @@ set hot_level     90.0
 # ----------------------------------------------------------------------------
 
 # Slow libraries and constraints, by which the router tells clock nets
-set slow_tag [dict get $corner_tags slow]
-foreach {vt suffix} $vt_flavours {
-  foreach group $lib_groups {
-    foreach file [glob $lib_dir/asap7sc7p5t_[string map [list * ${vt}_$slow_tag] $group]] {
-      read_liberty $file
-    }
-  }
-}
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
-}
+read_corner_liberty [dict get $corner_tags slow]
 
 read_lef $tech_lef
 foreach lef $cell_lefs {

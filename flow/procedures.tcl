@@ -3,27 +3,41 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Liberty of one corner
+# ----------------------------------------------------------------------------
+
+# Cell and macro Liberty of one corner, by its file tag (SS, FF or TT).
+# Stages that define corners pass -corner. The cells come first, since the
+# first file sets the units (ps).
+proc read_corner_liberty {tag args} {
+  global lib_dir lib_groups vt_flavours macro_masters
+  if {[llength $args] != 0 && ([llength $args] != 2 || [lindex $args 0] ne "-corner")} {
+    error "read_corner_liberty: expected a tag and -corner NAME, got $tag $args"
+  }
+  foreach {vt suffix} $vt_flavours {
+    foreach group $lib_groups {
+      foreach file [glob $lib_dir/asap7sc7p5t_[string map [list * ${vt}_$tag] $group]] {
+        read_liberty {*}$args $file
+      }
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty {*}$args $lib_dir/$master.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Open a stage
 # ----------------------------------------------------------------------------
 
 proc open_stage {previous} {
-  global lib_dir lib_groups vt_flavours corner_tags macro_masters
+  global corner_tags macro_masters
   global build_dir platform dont_use_cells m8_resistance m9_resistance
   global tech_lef cell_lefs lef_dir top_name
 
   define_corners {*}[dict keys $corner_tags]
   dict for {corner tag} $corner_tags {
-    foreach {vt suffix} $vt_flavours {
-      foreach group $lib_groups {
-        set pattern [string map [list * ${vt}_${tag}] $group]
-        foreach file [glob $lib_dir/asap7sc7p5t_$pattern] {
-          read_liberty -corner $corner $file
-        }
-      }
-    }
-    foreach master $macro_masters {
-      read_liberty -corner $corner $lib_dir/$master.lib
-    }
+    read_corner_liberty $tag -corner $corner
   }
 
   if {$previous eq "1_synth"} {

@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/procedures.tcl
 
 set_thread_count $::env(THREADS)
 
@@ -23,19 +24,9 @@ file mkdir $view_dir
 
 # Each corner's model is written in a session of its own, with only that
 # corner's Liberty loaded, so that no delay of another corner can enter it.
-# The cells come first, since the first file sets the units (ps).
 if {$kind in {constraints timing}} {
   set corner $::env(VIEW_CORNER)
-  foreach {vt suffix} $vt_flavours {
-    foreach group $lib_groups {
-      foreach file [glob $lib_dir/asap7sc7p5t_[string map [list * ${vt}_${corner}] $group]] {
-        read_liberty $file
-      }
-    }
-  }
-  foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
-  }
+  read_corner_liberty $corner
 }
 
 # A0's final layout unless another revision's database is given

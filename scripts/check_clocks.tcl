@@ -7,6 +7,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]/../flow
 source $flow_dir/settings.tcl
+source $flow_dir/procedures.tcl
 
 set mode       $::env(CHECK_MODE)
 set corner     $::env(CHECK_CORNER)
@@ -42,21 +43,13 @@ foreach needed [list $layout $spef] {
 # Design at one corner
 # ----------------------------------------------------------------------------
 
-# The cells' Liberty comes first, since the first file sets the units (ps).
-foreach {vt suffix} $vt_flavours {
-  foreach group $lib_groups {
-    foreach file [glob $lib_dir/asap7sc7p5t_[string map [list * ${vt}_${corner}] $group]] {
-      read_liberty $file
-    }
-  }
-}
+read_corner_liberty $corner
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
 foreach master $macro_masters {
   read_lef $lef_dir/$master.lef
-  read_liberty $lib_dir/$master.lib
 }
 read_def $layout
 
