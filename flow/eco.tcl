@@ -133,4 +133,43 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   }
 }
 
+# Nets still over the slew limit after the rounds are routed again from
+# scratch. The incremental router keeps a detour that it once took round the
+# channel beside the banks (run 30: 15 um of M2 jogs in front of an 87 um
+# crossing, 328 ps at the far buffer), and a fresh route of the net takes
+# the upper layers at once.
+if {$slew_misses > 0} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set rerouted {}
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      error "eco: slew violator $inst_name not found"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[lsearch -exact $rerouted $net] < 0} {
+      lappend rerouted $net
+    }
+  }
+  if {[llength $rerouted] != $slew_misses} {
+    puts "eco: [llength $rerouted] nets for $slew_misses pins over the slew limit"
+  }
+  global_route -start_incremental
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  route_changes $report_dir/eco_drc.rpt
+  extract_and_report 5_eco_reroute
+  puts [format "eco: %d nets routed again leave %d pins over the slew limit, setup %.1f ps, hold %.1f ps" \
+    [llength $rerouted] [sta::max_slew_violation_count] [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
 save_stage 5_eco

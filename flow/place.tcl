@@ -106,6 +106,27 @@ proc pin_beside {patterns anchors label} {
 
 lappend held {*}[pin_beside $issue_pinned $issue_anchor "busy counts moved beside the job masks"]
 
+# The gates that the core reset's synchronizer drives go with it. Left to
+# the placer, the reset gate follows the west half's many reset loads, and
+# the east port's gating then runs back across the die (run 29:
+# install_valid -0.2 ps, after +55.1 ps on run 27).
+set reset_gates {}
+foreach flop [matching_instances $reset_sync_outputs] {
+  lassign [$flop getLocation] x y
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isInputSignal] && [$gate findITerm CLK] eq "NULL"} {
+      $gate setLocation $x $y
+      lappend reset_gates $gate
+    }
+  }
+}
+if {[llength $reset_gates] == 0} {
+  error "place: no gate found behind $reset_sync_outputs"
+}
+puts "place: [llength $reset_gates] reset gates moved beside their synchronizer"
+lappend held {*}$reset_gates
+
 # The moved registers' input logic stays where the first placement put it,
 # half a die away (run 16: install_ready reached its register through two
 # long hops, -170 ps). The moved registers are held while the rest is
@@ -384,8 +405,12 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # Chains are cut by domain, then by location: clk_core flops into vertical
-# strips of equal count, each run north on its west half and back south on
-# its east half, so that both ends lie near the south pins.
+# strips of equal count. A strip runs north and south in turn through an even
+# number of columns about scan_column_width wide, so that both ends lie near
+# the south pins and no hop is wider than a column. Run 29 ran each strip
+# north on its west half and south on its east half, which joined flops on
+# both sides of the banks between two lanes: 460 hops of 30 to 90 um, whose
+# slew buffers stood on the far side of the banks.
 set domain_flops(clk_core) {}
 set domain_flops(clk_fab)  {}
 set unchained 0
@@ -405,20 +430,49 @@ if {$unchained > 0} {
   error "place: $unchained scan flops have no clock from a port"
 }
 
+proc scan_columns {members width} {
+  set low  [lindex $members 0 0]
+  set high [lindex $members end 0]
+  set count [expr {2 * max(1, round(($high - $low) / (2.0 * $width)))}]
+  set step [expr {max(1.0, double($high - $low + 1) / $count)}]
+  set columns [lrepeat $count {}]
+  foreach entry $members {
+    set index [expr {min($count - 1, int(([lindex $entry 0] - $low) / $step))}]
+    lset columns $index [concat [lindex $columns $index] [list $entry]]
+  }
+  return $columns
+}
+
 set chains {}
 set core_list [lsort -integer -index 0 $domain_flops(clk_core)]
 set count [llength $core_list]
+set column_width [expr {round($scan_column_width * $dbu)}]
 for {set strip 0} {$strip < $scan_chains_core} {incr strip} {
   set first [expr {$strip * $count / $scan_chains_core}]
   set last  [expr {($strip + 1) * $count / $scan_chains_core - 1}]
-  set members [lrange $core_list $first $last]
-  set half [expr {[llength $members] / 2}]
-  set north [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 1 [lrange $members $half end]]
-  lappend chains [concat $north $south]
+  set chain {}
+  set north 1
+  foreach column [scan_columns [lrange $core_list $first $last] $column_width] {
+    if {$north} {
+      lappend chain {*}[lsort -integer -index 1 $column]
+    } else {
+      lappend chain {*}[lsort -integer -decreasing -index 1 $column]
+    }
+    set north [expr {!$north}]
+  }
+  lappend chains $chain
 }
 set fab_list [lsort -integer -index 1 $domain_flops(clk_fab)]
 lappend chains $fab_list
+
+proc pin_clear {x taken spacing} {
+  foreach other $taken {
+    if {abs($other - $x) < $spacing} {
+      return 0
+    }
+  }
+  return 1
+}
 
 set chain_index 0
 foreach chain $chains {
@@ -435,12 +489,32 @@ foreach chain $chains {
   # and last flops. Under the west zone, the east chains' scan inputs ran
   # 250 um to their first flops and missed the port budget (run 18: -1.5 ps
   # at scan_in[14]).
+  # A port keeps scan_pin_spacing from every other south pin, which
+  # place_pin does not check (run 30: scan_in[3] on an AHB pin).
   if {$chain_index < $scan_chains_core} {
     set die_bottom [expr {[[$block getDieArea] yMin] / double($dbu)}]
     foreach {port flop} [list scan_in [lindex $flops 0] scan_out [lindex $flops end]] {
-      set flop_x [expr {[lindex [$flop getLocation] 0] / double($dbu)}]
-      place_pin -pin_name "$port\[$chain_index\]" -layer $pin_layer_vertical \
-        -location [list $flop_x $die_bottom] -force_to_die_boundary
+      set name "$port\[$chain_index\]"
+      set taken {}
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq $name} {
+          continue
+        }
+        foreach bpin [$bterm getBPins] {
+          set box [$bpin getBBox]
+          if {[$box yMin] == [[$block getDieArea] yMin]} {
+            lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          }
+        }
+      }
+      set pin_x [expr {[lindex [$flop getLocation] 0] / double($dbu)}]
+      set step 1
+      while {![pin_clear $pin_x $taken $scan_pin_spacing]} {
+        set pin_x [expr {$pin_x + ($step % 2 ? 1 : -1) * $step * $scan_pin_spacing / 2.0}]
+        incr step
+      }
+      place_pin -pin_name $name -layer $pin_layer_vertical \
+        -location [list $pin_x $die_bottom] -force_to_die_boundary
     }
   }
 

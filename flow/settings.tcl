@@ -117,6 +117,9 @@ set middle_pinned {
   u_session_scheduler.scan_slot*
 }
 
+# The core reset synchronizer's last stage, whose gates stay beside it
+set reset_sync_outputs {u_core_reset.stage2*}
+
 # The lanes' busy counts, which revision B0 compares ahead of the issue
 # select, moved beside the job masks that the select reads. A metal-only
 # change cannot move them later, and run 18 left them 180 um apart (B0 then
@@ -206,6 +209,12 @@ set respin_setup_margin 60.0
 
 # Scan
 set scan_chains_core 15
+
+# Width of the columns that a scan strip runs through, in um
+set scan_column_width 10.0
+
+# Least distance of a scan port from the other south pins, in um
+set scan_pin_spacing 1.0
 set scan_chains_fab  1
 set scan_swap {
   DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_
