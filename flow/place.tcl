@@ -332,15 +332,40 @@ puts "place: [llength $sites] spare groups, $lane_sites in lane channels, $cross
 # Spare cells
 # ----------------------------------------------------------------------------
 
+# A spare flop takes the clock of the nearest register on clk_core itself or
+# behind a unit gate, which the core reset holds open. Behind a register
+# gate, which opens only when its group loads, a spare flop keeps its value
+# through a reset, and sign-off's equivalence check could not decide the
+# next state of 47 such spares (run 31).
+set unit_gate_ids {}
+foreach gate [matching_instances $unit_gates] {
+  dict set unit_gate_ids [$gate getId] 1
+}
+if {[dict size $unit_gate_ids] == 0} {
+  error "place: no unit gate matches $unit_gates"
+}
 set core_flops {}
+set behind_register_gates 0
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$inst findITerm SE] ne "NULL"} {
-    if {[clock_root $clock] eq "clk_core"} {
-      lappend core_flops [concat [$inst getLocation] [list [$clock getNet]]]
+  if {$clock eq "NULL" || [$inst findITerm SE] eq "NULL" || [clock_root $clock] ne "clk_core"} {
+    continue
+  }
+  set register_gate 0
+  foreach driver [[$clock getNet] getITerms] {
+    set gate [$driver getInst]
+    if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]
+        && ![dict exists $unit_gate_ids [$gate getId]]} {
+      set register_gate 1
     }
   }
+  if {$register_gate} {
+    incr behind_register_gates
+  } else {
+    lappend core_flops [concat [$inst getLocation] [list [$clock getNet]]]
+  }
 }
+puts "place: spare flops clocked like [llength $core_flops] registers, not like $behind_register_gates behind register gates"
 
 set tie_master [$db findMaster [lindex $tie_lo 0]]
 set index 0

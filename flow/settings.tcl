@@ -117,6 +117,10 @@ set middle_pinned {
   u_session_scheduler.scan_slot*
 }
 
+# The unit gates of the lanes and the hash unit, which the core reset holds
+# open. The other clock gates are register gates.
+set unit_gates {g_lane*.u_gate.u_icg u_hash_gate.u_icg}
+
 # The core reset synchronizer's last stage, whose gates stay beside it
 set reset_sync_outputs {u_core_reset.stage2*}
 
