@@ -284,6 +284,27 @@ foreach inst $beside {
   puts "place: respin group beside [$inst getName]"
 }
 
+# And one at the lanes' busy counts for change 1's compare. Taken from a
+# group 12 to 14 um away, the compare loaded a busy count's output with
+# 3.4 fF and cost B0 36 ps on the count's path to context_found (run 32:
+# -0.9 ps on the flow's extraction).
+set compare_registers [matching_instances $respin_compare_registers]
+if {[llength $compare_registers] == 0} {
+  error "place: no register matches $respin_compare_registers"
+}
+set sum_x 0
+set sum_y 0
+foreach inst $compare_registers {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set compare_x [expr {$sum_x / [llength $compare_registers]}]
+set compare_y [expr {$sum_y / [llength $compare_registers]}]
+lappend sites [list $compare_x $compare_y $respin_compare_cells]
+puts [format "place: respin group at %.1f %.1f um, beside %d busy count registers" \
+  [expr {$compare_x / double($dbu)}] [expr {$compare_y / double($dbu)}] [llength $compare_registers]]
+
 # Sites for cells that are still out of reach. Groups are centred on their
 # site, and 2 um are kept for legalization and later repair.
 set reach  [expr {($spare_reach - 2.0) * $dbu}]

@@ -211,6 +211,16 @@ set respin_spare_cells {
 }
 set respin_setup_margin 60.0
 
+# Change 1's compare of the lanes' busy counts: three gates a lane and the
+# flag's flop, in a group beside the counts
+set respin_compare_registers u_session_scheduler.busy_count*
+set respin_compare_cells {
+  NOR2x1_ASAP7_75t_L  NOR2x1_ASAP7_75t_L  NOR2x1_ASAP7_75t_L
+  NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+  NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+  SDFHx1_ASAP7_75t_R
+}
+
 # Scan
 set scan_chains_core 15
 
