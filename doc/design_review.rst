@@ -387,3 +387,91 @@ cycles, the accumulator bound below 2^264 and the final total below 3p, the
 ten-row loop in five full-adder levels, the SRAM read path into the operand
 registers, the round-robin bound of 63 waits in the scheduler, and the hash
 unit's and nonce filter's share of a handshake.
+
+5 Review of the register clock gates
+====================================
+
+The area recovery put ten wide register groups on clock gates of their own
+(kex_engine: Specification, section 9.2; Run record: area recovery). A
+reviewer who had no part in it read the revised sections of the
+specification and the requirements alone, worked cases through them, and
+reported the three findings below. Rows 41 and 43 were fixed in the
+specification before the RTL changed. The reviewer also found sound that
+each enable gives exactly the old loads, that the result register's full
+flag keeps its reset, that the gated groups hold only data behind reset
+valids, the clock-gating hold and setup margins, scan shift and capture, and
+that neither respin change touches a gated enable.
+
+.. table:: Findings on the register clock gates
+
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | No. | Failing case                             | Severity | Fix                                    | Covered by                               | Status                     |
+   +=====+==========================================+==========+========================================+==========================================+============================+
+   | 41  | A register gate nested behind the lane   | high     | Every register gate stands beside its  | Branch means of each layout run after    | Fixed in the design.       |
+   |     | or hash unit gate: the tree builder      |          | unit gate on the free-running          | the tree and after routing (runs/);      | Layout run 30: the ten     |
+   |     | builds the gate's own branch apart and   |          | clk_core, as a branch root of its own  | sign-off setup and hold in both modes;   | register gates are branch  |
+   |     | balances no gated branch against the     |          | with a trim chain, and its enable is   | equivalence of the synthesized netlist   | roots, and after routing   |
+   |     | registers of the branch that holds it,   |          | the load condition ANDed with the unit | with the RTL                             | all branch means lie       |
+   |     | so the 530 gated registers of a lane and |          | gate's enable, so the registers load   |                                          | within 24.0 ps, under one  |
+   |     | the round's 1,536 arrive a gate delay    |          | in the same cycles as behind the unit  |                                          | trim step.                 |
+   |     | and a subtree (about 150 ps) after the   |          | gate (kex_engine: Specification,       |                                          |                            |
+   |     | rest of their unit, against the 30 ps    |          | section 9.2).                          |                                          |                            |
+   |     | skew budget.                             |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 42  | A spare flop whose nearest clock leaf is | medium   | Spare flops take their clock only from | Sign-off's equiv check of A0; B0's ECO   | Fixed in the flow. On      |
+   |     | behind a register gate (the scheduler's  |          | registers on clk_core or behind a unit | report and B0's equivalence with the     | layout run 31, 78 spare    |
+   |     | start words stand in the scheduler       |          | gate, which the core reset holds open  | patched RTL                              | flops hung on register     |
+   |     | strip, beside change 1's flop) clocks    |          | (placement stage), and the respin's    |                                          | gates, sign-off's equiv    |
+   |     | only when its gate opens and keeps its   |          | ECO passes over any spare flop behind  |                                          | check left 47 of them      |
+   |     | value through a core reset, so B0's      |          | a gate.                                |                                          | undecided, and B0's proof  |
+   |     | patched logic on it is not equal to the  |          |                                        |                                          | ended without an answer.   |
+   |     | patched RTL, and the frozen tree cannot  |          |                                        |                                          | On layout run 32 every     |
+   |     | move it.                                 |          |                                        |                                          | spare flop is on clk_core  |
+   |     |                                          |          |                                        |                                          | (138) or behind a lane or  |
+   |     |                                          |          |                                        |                                          | hash unit gate (330), and  |
+   |     |                                          |          |                                        |                                          | sign-off's equiv check     |
+   |     |                                          |          |                                        |                                          | passed 6 of 6 items.       |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 43  | Sections 10 and 17 said that every clock | low      | The text says unit gates, and section  | kex_engine: Specification, sections 9.2, | Fixed in the               |
+   |     | gate passes the clock during the core    |          | 9.2 allows only registers without a    | 10 and 17; bench runs resets and         | specification. The bench   |
+   |     | reset, which the register gates do not.  |          | reset behind a register gate.          | random_start; four-state reset           | runs pass; check-reset not |
+   |     | A register with a reset added behind a   |          |                                        | simulation (check-reset)                 | yet run on the revision.   |
+   |     | register gate would never reset.         |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+
+
+6 Findings on release 1.0
+=========================
+
+The review of release 1.0 found the rows below on the signed-off design.
+
+.. table:: Findings on release 1.0
+
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | No. | Failing case                             | Severity | Fix                                    | Covered by                               | Status                     |
+   +=====+==========================================+==========+========================================+==========================================+============================+
+   | 44  | Release 1.0: a lane synthesizes to       | high     | Area recovery by cause with the        | Synthesis by module and kind before and  | Open: 89,406 cells at      |
+   |     | 23,680 cells against 13,000, and four    |          | function unchanged: register clock     | after each change (Run record: area      | three lanes and a lane at  |
+   |     | lanes to above the 110,000 cells that    |          | gates on ten wide groups and synthesis | recovery); the top-level and unit        | 21,014 (target 19,000);    |
+   |     | sign-off runs in one level. Flop         |          | at high effort; the other causes       | benches, mutants and equivalence; the    | 117,120 at four lanes      |
+   |     | inverters and hold multiplexers are 21%  |          | measured and recorded.                 | four-lane synthesis                      | (target 105,000).          |
+   |     | of the block.                            |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 45  | Rows 24, 28 and 33 read 'Open' with the  | low      | Each status is brought to its final    | This table; check-clocks on layout run   | Fixed.                     |
+   |     | figures of runs 12 to 15 after both      |          | run, and one procedure reads a         | 27 before and after                      |                            |
+   |     | revisions were signed off, and check-    |          | corner's Liberty (row 35).             |                                          |                            |
+   |     | clocks read the Liberty with a loop of   |          |                                        |                                          |                            |
+   |     | its own.                                 |          |                                        |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 46  | B0's setup margin rests on sign-off's    | medium   | A group of change 1's compare gates    | The ECO stage's timing on the flow's     | Layout run 33: +2.2 ps on  |
+   |     | extraction: +11.0 ps there, +0.2 ps on   |          | and the flag's flop beside the busy    | extraction; B0's sign-off                | the flow's extraction      |
+   |     | the flow's, at a busy count's path to    |          | counts, so that the compare loads a    |                                          | (-0.9 ps on run 32 without |
+   |     | context_found.                           |          | count's output with a short wire.      |                                          | the group). The path still |
+   |     |                                          |          |                                        |                                          | loses 71 ps to the clock,  |
+   |     |                                          |          |                                        |                                          | whose busy count leaves    |
+   |     |                                          |          |                                        |                                          | arrive after               |
+   |     |                                          |          |                                        |                                          | context_found's. B0's      |
+   |     |                                          |          |                                        |                                          | sign-off of release 1.1    |
+   |     |                                          |          |                                        |                                          | not yet run.               |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+

@@ -79,47 +79,51 @@ be overtaken by the install record, which the session model showed
 
 All units are built at full size. SRAMs, clock gates and synchronizers are used
 only through the wrappers listed in kex_engine: Unit Interfaces, section 2.
-The table gives the macros of each unit, its budget and the cells synthesized
-at SS before and after the revision of the units (Run record: where the cells
-go at four lanes).
+The plan gave each unit a budget, from about 14,000 placed cells a lane and
+28,000 outside the lanes. The planned size of each unit is now the measured
+one: the table gives the cells of the netlist that layout runs 29 to 33 were
+built from, synthesized at SS at three lanes, beside release 1.0's netlist counted
+the same way (Run record: area recovery).
 
 .. table:: Units
 
    ===================  ================================  ===================================  ========  ===========  ===========
-   Unit                 Modules                           Macros                               Budget    Before       Synthesized
+   Unit                 Modules                           Macros                               Budget    Release 1.0  Planned
    ===================  ================================  ===================================  ========  ===========  ===========
-   field lane, x LANES  field_lane, field_multiplier,     4 x fakeram7_64x256 (operand banks)  13,000    38,136 each  23,052 each
+   field lane, x LANES  field_lane, field_multiplier,     4 x fakeram7_64x256 (operand banks)  13,000    23,680 each  21,014 each
                         field_addsub, ladder_sequencer
-   hash unit            hash_unit, sha512_round,          4 x fakeram_256x64 (transcript),     9,000     29,434       11,355
+   hash unit            hash_unit, sha512_round,          4 x fakeram_256x64 (transcript),     9,000     12,121       10,152
                         hkdf_ctrl                         2 x fakeram7_64x256 (hash state)
-   scheduler            session_scheduler                 none                                 3,000     5,295        2,177
-   control, streams     handshake_ctrl, stream_rx,        none                                 5,500     17,738       3,733
+   scheduler            session_scheduler                 none                                 3,000     2,281        1,838
+   control, streams     handshake_ctrl, stream_rx,        none                                 5,500     5,609        5,778
                         stream_tx, entropy_fifo
-   nonce filter         nonce_filter                      4 x fakeram_256x64 (fingerprints)    2,000     2,173        1,098
-   install staging      install_stage                     4 x fakeram7_128x64                  2,500     2,321        1,637
-   register interface   ahb_bridge, register_file         none                                 2,000     1,955        2,010
-   top level            kex_engine                        none                                 500       3,330        3,404
-   block, LANES = 3                                       26 macros                            63,500    176,654      94,567
-   block, LANES = 4                                       30 macros                            76,500    214,790      121,438
+   nonce filter         nonce_filter                      4 x fakeram_256x64 (fingerprints)    2,000     1,179        1,115
+   install staging      install_stage                     4 x fakeram7_128x64                  2,500     2,613        2,615
+   register interface   ahb_bridge, register_file         none                                 2,000     2,064        1,918
+   top level            kex_engine                        none                                 500       3,540        2,947
+   block, LANES = 3                                       26 macros                            63,500    100,448      89,406
+   block, LANES = 4                                       30 macros                            76,500    n/a          117,120
    ===================  ================================  ===================================  ========  ===========  ===========
 
-Registers decide the size in this kit. Every flop is a DFFHQNx1, whose output
-is inverted, so a register that keeps its RTL polarity costs an inverter as
-well, and one with a load enable an AO32 hold multiplexer too. The revision
-therefore removed registers that copied bank or port data, pipeline stages
-that the clock did not need, queues of session numbers and the HMAC states
-held in registers, and let datapath registers that are read only behind a
-valid load on every cycle. The budgets come from about 14,000 placed cells a
-lane and 28,000 outside the lanes. The units outside the lanes came within 4%
-of theirs. A lane came to 23,052 cells, 77% above its budget, because the
-one-cycle accumulate-and-fold loop with its registered digit product needs
-about 1,860 registers and 2,300 full and half adders in the multiplier alone.
+Registers decide the size in this kit. Every flop has only an inverted
+output, so a register that keeps its RTL polarity costs an inverter as well,
+and one with a load enable a hold multiplexer too, unless it runs on a clock
+gate of its own (section 9.2). The first revision removed registers that
+copied bank or port data, pipeline stages that the clock did not need, queues
+of session numbers and the HMAC states held in registers. The second put the
+wide groups that load together on register gates and synthesizes at high
+effort, which took 11,042 cells off. A lane stays at 21,014 cells, because
+the one-cycle accumulate-and-fold loop with its registered digit product
+needs about 2,100 registers and 2,600 full and half adders in the multiplier
+alone. Layout run 33 holds 104,672 cells after placement and 114,230 after
+routing and repair, counted by check-final without taps, fill and tie cells,
+against the plan's estimate of about 84,000.
 
 3.2 Lane count
 --------------
 
 Sign-off runs on this machine up to about 110,000 synthesized cells in one
-level on ASAP7. Four lanes synthesize to 121,438 cells and three to 94,567, so
+level on ASAP7. Four lanes synthesize to 117,120 cells and three to 89,406, so
 LANES is 3, the largest count in the accepted range of 2 to 5 that fits. The
 block then has 26 SRAM macros: 12 lane banks, 6 in the hash unit, 4 in the
 nonce filter and 4 in install staging.
@@ -127,7 +131,7 @@ nonce filter and 4 in install staging.
 The throughput bound scales with the lane count, since handshake cycles times
 LANES must not exceed 180,000, which is 60,000 cycles a handshake at three
 lanes (section 15.4). The plan's four lanes and 30 macros are not met, and
-are listed as a miss. The placed cell count is given with the layout runs.
+are listed as a miss.
 
 4 Field lane
 ============
@@ -679,8 +683,8 @@ generated by the power grid stage).
 
 clk_core enters at the south edge under the scheduler strip, between lanes 0
 and 1. Its tree follows the data flow: one branch for each lane's clock gate,
-one for the hash unit's gate, one for each of the scheduler's two register
-gates, and one for each zone of ungated registers
+one for the hash unit's gate, one for each of the ten register gates
+(section 9.2), and one for each zone of ungated registers
 (west of the lanes, between them, and east of them). The branch roots are
 placed cells. Each clock gate stands at the centroid of its registers, and
 each zone buffer at the centroid of its zone's registers. A trunk of placed
@@ -731,8 +735,10 @@ from registers on the ungated tree (section 9.2).
 
 Spare cells are about 2% of instances. A group holds twelve cells: two NAND2,
 two NOR2, two inverters, AOI22, OAI22, AO22 (the mux), XOR2 and two SDFH
-flops. The flops sit on the nearest clk_core leaf and in the nearest chain.
-Inputs are tied and the gates are dont_touch.
+flops. The flops take the clock of the nearest register on clk_core or behind
+a unit gate, never a register gate, which would not pass the clock during the
+core reset, and sit in the nearest chain. Inputs are tied and the gates are
+dont_touch.
 
 Each standard cell must have a group within 15 um. A square grid of pitch g
 leaves a worst distance of g / 1.414, so a 21 um grid meets 15 um on open
@@ -743,13 +749,16 @@ places 202 groups, 20 of them in the lane channel and 13 on the centre lines,
 2,424 cells or 2.2% of the placed cells. The floorplan and scan check found
 every cell within 15 um of a group in layout run 2.
 
-Three more groups, the respin groups, hold faster cells for revision B0
+More groups, the respin groups, hold faster cells for revision B0
 (section 16): two AO22x2, an AOI22x1, a NAND2x2 and an INVx3, all LVT. The
 first stands at the median place of the cells between the job queues and
 the issue registers, which the flow finds by tracing the netlist from the
 keygen_wait and shared_wait registers forward and from start_session back.
 The others stand beside the STATUS read data register of bit 10 and the
-interrupt register.
+interrupt register. A fourth group of three NOR2, six NAND2 (LVT) and an SDFH
+flop stands beside the lanes' busy count registers for change 1's compare,
+so that its taps load each count's output with a short wire (Run record:
+layout of the recovered netlist, section 6).
 
 15 Budgets
 ==========

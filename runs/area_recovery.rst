@@ -137,3 +137,81 @@ cells. The inverters come from the kit's cells and the register polarity.
 - Ten gates through the wrapper, on the register groups of 256 bits and more
   that load together (kex_engine: Specification, section 9.2), save 6,204
   cells, 83% of that bound, with 10 gates in place of 343. Taken.
+
+3 The revision
+==============
+
+The revision takes synthesis at high effort (commit 'Synthesis at high
+effort') and the ten register gates (commit 'Register clock gates'). The
+table gives each module of release 1.0 and of the revision at three lanes,
+and the revision at four lanes, from the same script. Lane rows are for one
+lane.
+
+.. table:: Cells by module, release 1.0 and the revision
+
+   ==================  ========  =========  ========  =========  ========  ========
+   Module              1.0       1.0        Revision  Revision   Revision  Budget
+                       cells     registers  cells     hold       cells at
+                                                      multiplex  4 lanes
+   ==================  ========  =========  ========  =========  ========  ========
+   field_multiplier    12,041    2,145      10,572    4          10,974    7,500
+   field_addsub        3,306     802        3,101     0          3,271     2,000
+   ladder_sequencer    2,702     527        2,612     364        2,490     1,800
+   field_lane's own    5,631     718        4,729     113        5,815     1,700
+   **one lane**        23,680    4,192      21,014    481        22,550    13,000
+   sha512_round        8,400     2,012      6,670     6          7,125     6,000
+   hash_unit's own     3,721     546        3,482     36         3,507     3,000
+   handshake_ctrl      4,835     1,440      4,985     467        4,858     4,000
+   session_scheduler   2,281     705        1,838     154        1,913     3,000
+   install_stage       2,613     1,519      2,615     41         2,609     2,500
+   nonce_filter        1,179     377        1,115     104        1,103     2,000
+   register_file       1,410     492        1,255     456        1,352     1,300
+   others              4,968     452        4,403     424        4,453     2,700
+   **block**           100,448   20,119     89,406    3,133      117,120   63,500
+   ==================  ========  =========  ========  =========  ========  ========
+
+The registers are the same 20,119 at three lanes (24,325 at four). The
+synthesized netlist at three lanes is proved equal to the RTL by the
+equivalence checker, and the top-level bench passes its eleven runs with the
+workload figure of release 1.0 (55,716 cycles a handshake). The worst setup
+estimate is -168.1 ps on h + K + W of sha512_round, the path of release 1.0's
+-120.9 ps, whose select (running) drives 128 bits before any repair. Layout
+run 28 gives the placed figure.
+
+At four lanes a lane comes to 22,550 cells, 1,536 more than at three. Synthesis
+builds the longer paths of the larger die with more area, most of it in the
+lane's own bank paths (5,815 against 4,729). The block budget is that of three
+lanes.
+
+4 Targets
+=========
+
+The issue's targets are not met, and the table gives the best figure.
+
+.. table:: Area targets
+
+   ======================================  =========  ===========  ========
+   Target                                  Limit      Best figure  Status
+   ======================================  =========  ===========  ========
+   cells of a lane                         19,000     21,014       missed
+   block at LANES = 4                      105,000    117,120      missed
+   ======================================  =========  ===========  ========
+
+What limits both is the register count and the kit's flop. A lane holds
+4,192 registers, each a flop and in most cases an inverter, 7,000 cells
+before any logic, and the multiplier's one-cycle loop needs 2,627 adders and
+2,040 gates of partial products. Three causes were left:
+
+- Radix-4 recoding of the digit halves the partial-product rows, but its
+  digits are signed. The accumulator folds the upper bits of each carry-save
+  row by itself, which is exact only while every row is a non-negative
+  number below 2^264; signed rows wrap modulo 2^264 and the fold then adds
+  19 times a wrong upper part. An unsigned radix-4 form needs 3A, a 257-bit
+  adder in front of the rows, which costs about as much as it saves.
+- The lane's bank paths (4,729 cells against 1,700) are the two four-way bank
+  selects of 256 bits, the three-way write select, the load path and the key
+  bit select. They shrink only with a different bank organization.
+- The 14,405 flop inverters would go with a flop that has a true output and a
+  scan twin, which the kit does not have, or with registers that store the
+  complement, which the register pairing of sign-off and the equivalence
+  checker does not take.

@@ -61,6 +61,16 @@ records, not here.
         stage (CI)
    28   trial: busy counts in the    eco       -24.4    -24.4      +9.5        26        0       395 x 198       closure.rst
         respin margin, six threads
+   29   recovered netlist, register  eco       -0.2     -0.2       +10.4       65        0       392 x 196       recovered_layout.rst
+        gates
+   30   scan columns, reset gate     eco       +8.9     0          +9.7        28        0       392 x 196       recovered_layout.rst
+        beside its synchronizer
+   31   run 30, nets over the slew   eco       +8.7     0          +9.7        28        0       392 x 196       recovered_layout.rst
+        limit routed again
+   32   spare flops off register     eco       +15.2    0          +5.9        16        0       392 x 196       recovered_layout.rst
+        gates
+   33   change 1's compare group     eco       +15.0    0          +6.1        20        0       392 x 196       recovered_layout.rst
+        beside the busy counts
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 16's figures are those of its last step (runs/clock_structure.rst), and

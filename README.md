@@ -8,27 +8,36 @@ hashes the transcript with SHA-384, derives the traffic keys with HKDF and
 installs them into the NIC's connection table over a 512-bit port. A host
 programs it over AHB-Lite. It is one flat block in ASAP7, clocked at 1.35 GHz.
 
-![kex_engine after placement, three lanes, units coloured](runs/placed_run26.png)
+![kex_engine after placement, three lanes, units coloured](runs/placed_run33.png)
 
-The picture shows the placement of layout runs 26 and 27, which share it,
-with the power grid hidden and each unit's cells in its own colour: the
-nonce and transcript bank columns, the hash unit and the handshake control
-in the west, the three lane tiles (each a full-height column of four banks
-beside its channel) with the scheduler strip between lanes 0 and 1, and
-install staging at the east edge. The routed layout of run 27 is in
-runs/routed_run27.png.
+The picture shows the placement of layout run 33 with the power grid hidden
+and each unit's cells in its own colour: the nonce and transcript bank
+columns, the hash unit and the handshake control in the west, the three lane
+tiles (each a full-height column of four banks beside its channel) with the
+scheduler strip between lanes 0 and 1, and install staging at the east edge.
+The routed layout is in runs/routed_run33.png.
 
-This is release 1.0. Revision A0 is signed off: its whole sign-off run on
-layout run 27 ended in **SIGNOFF PASS**. Revision B0, cut from A0's final
-database by the metal-only ECO stage, is signed off too: its whole sign-off
-run on the same layout ended in **SIGNOFF PASS**, with the frozen check
-holding its cells, places, clock tree, pins, outline and base layers to
-A0's. Three targets of the specification are not met and stand in signoff/pending with their best
+Release 1.0 (commit 'Release 1.0: A0 and B0 signed off on layout run 27') is
+the signed-off release, and its design stays buildable from that commit.
+Revisions A0 and B0 of release 1.0 both ended their whole sign-off runs in
+**SIGNOFF PASS** on layout run 27, B0 with the frozen check holding its
+cells, places, clock tree, pins, outline and base layers to A0's.
+
+Release 1.1 is in progress. It recovers area with the function unchanged:
+ten wide register groups load through clock gates instead of hold
+multiplexers, and synthesis runs at high effort, which takes the synthesized
+netlist from 100,448 to 89,406 cells at three lanes (runs/area_recovery.rst).
+The RTL is frozen again for it, and layout run 33 lays it out in a die 1.8%
+smaller (runs/recovered_layout.rst). Neither revision of release 1.1 is
+signed off yet: B0 has been cut on run 33 and checked, but neither has had
+its whole sign-off run.
+
+Three targets of the specification stand in signoff/pending with their best
 figures: LANES is 3 against the 4 planned, so the block has 26 SRAM macros
-against 30; the final layout has 120,939 cells against about 84,000; and the
-project's clock skew budget of 30 ps is missed at 48.4 ps (SS) and 51.3 ps
-(FF). Because of the skew, the project's check-clocks fails, and with it
-`make signoff` ends in FAIL after both sign-off runs have passed.
+against 30, and four lanes still synthesize above sign-off's capacity; and
+the project's clock skew budget of 30 ps is missed. Because of the skew, the
+project's check-clocks fails, and with it `make signoff` ends in FAIL after
+the sign-off runs.
 
 ## Targets and results
 
@@ -81,10 +90,19 @@ not on a proof. The project's proofs of both final netlists cover them.
 
 ## RTL freeze
 
-The RTL and the bench are frozen at commit 'Bench: a late session that
-runs alone in its context at the end', at three lanes. Revision B0 changes
-them only through the patches in eco/. The outline for the locked limits is
-a core of 395.44 x 197.64 um and a die of 399.76 x 201.96 um.
+Release 1.0's RTL and bench were frozen at commit 'Bench: a late session
+that runs alone in its context at the end', at three lanes, with a core of
+395.44 x 197.64 um and a die of 399.76 x 201.96 um.
+
+The RTL is frozen again at commit 'Register clock gates: ten wide register
+groups load through the clock_gate wrapper instead of hold multiplexers',
+because the area recovery of release 1.1 changed it. The top-level bench is
+unchanged, and the unit benches changed only where the ports of their units
+did. The outline follows from the new cell area at the same 57%: a core of
+391.50 x 196.02 um and a die of 395.82 x 200.34 um (79,298 um2, against the
+specification's goal of at most 80,736 um2). Revision B0 changes the RTL and
+the bench only through the patches in eco/, which apply to the new RTL as
+they are.
 
 ## Status
 
@@ -94,14 +112,16 @@ full size and three lanes, twelve unit benches, the top-level bench with
 eleven runs at three lanes, constraints for the modes func and shift, and a
 flow that takes the design to GDS with scan, spare cells, the M7 track
 reservation, a power grid sized from its drop budget, a clock tree built
-from the data flow and a repair stage on extracted parasitics. A0's
-sign-off. Revision B0's RTL and bench patches, its twelve bench runs, its
-metal-only ECO stage, its equivalence proof, its check of the layers below
-M1, its scan flush and layout checks, its sign-off and the hand-off
-views and folders of both revisions (`make handoff`).
+from the data flow and a repair stage on extracted parasitics. Release 1.0:
+the sign-off of A0 and B0 and the hand-off views and folders of both
+revisions (`make handoff`). For release 1.1: the area recovery record, the
+revised RTL with its review, the layout of the recovered netlist and B0's
+ECO on it.
 
-Open, in signoff/pending: the lane and macro counts, the cell count of the
-final layout and the clock skew budget, each with what limits it.
+Open: release 1.1's sign-off of B0, `make signoff` from a clean checkout,
+its hand-off views and the release commit, and the four-lane placement
+trial. In signoff/pending: the lane and macro counts and the clock skew
+budget, each with what limits it.
 
 ## Building and testing
 
@@ -140,7 +160,9 @@ CI runs `.ci/run`, which installs what it uses and runs `make test`.
 - doc/design_review.rst: the review findings and what covers each
 - runs/: the table of layout runs and a record of each run that decided
   something, among them the cells by module before and after the revision
-  (cell_budget.rst), the three-lane layouts (three_lane_layout.rst), the
+  (cell_budget.rst), the cells by kind and the area recovery of release 1.1
+  (area_recovery.rst), the layout of the recovered netlist
+  (recovered_layout.rst), the three-lane layouts (three_lane_layout.rst), the
   clock tree and the first power grid trials (clock_structure.rst), the grid,
   tree, slew and respin work of runs 19 to 28 with the whole sign-off runs of
   runs 22, 26 and 27 (closure.rst)
