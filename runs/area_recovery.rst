@@ -176,7 +176,8 @@ equivalence checker, and the top-level bench passes its eleven runs with the
 workload figure of release 1.0 (55,716 cycles a handshake). The worst setup
 estimate is -168.1 ps on h + K + W of sha512_round, the path of release 1.0's
 -120.9 ps, whose select (running) drives 128 bits before any repair. Layout
-run 28 gives the placed figure.
+runs 29 to 33 placed it at +10.1 to +15.9 ps (Run record: layout of the
+recovered netlist).
 
 At four lanes a lane comes to 22,550 cells, 1,536 more than at three. Synthesis
 builds the longer paths of the larger die with more area, most of it in the

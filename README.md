@@ -115,12 +115,11 @@ reservation, a power grid sized from its drop budget, a clock tree built
 from the data flow and a repair stage on extracted parasitics. Release 1.0:
 the sign-off of A0 and B0 and the hand-off views and folders of both
 revisions (`make handoff`). For release 1.1: the area recovery record, the
-revised RTL with its review, the layout of the recovered netlist and B0's
-ECO on it.
+revised RTL with its review, the layout of the recovered netlist, B0's
+ECO on it and the four-lane trial.
 
 Open: release 1.1's sign-off of B0, `make signoff` from a clean checkout,
-its hand-off views and the release commit, and the four-lane placement
-trial. In signoff/pending: the lane and macro counts and the clock skew
+its hand-off views and the release commit. In signoff/pending: the lane and macro counts and the clock skew
 budget, each with what limits it.
 
 ## Building and testing
@@ -162,7 +161,8 @@ CI runs `.ci/run`, which installs what it uses and runs `make test`.
   something, among them the cells by module before and after the revision
   (cell_budget.rst), the cells by kind and the area recovery of release 1.1
   (area_recovery.rst), the layout of the recovered netlist
-  (recovered_layout.rst), the three-lane layouts (three_lane_layout.rst), the
+  (recovered_layout.rst), the four-lane synthesis and placement trial
+  (four_lane_trial.rst), the three-lane layouts (three_lane_layout.rst), the
   clock tree and the first power grid trials (clock_structure.rst), the grid,
   tree, slew and respin work of runs 19 to 28 with the whole sign-off runs of
   runs 22, 26 and 27 (closure.rst)
