@@ -419,18 +419,17 @@ that neither respin change touches a gated enable.
    |     | skew budget.                             |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 42  | A spare flop whose nearest clock leaf is | medium   | Spare flops take their clock only from | Sign-off's equiv check of A0; B0's ECO   | Fixed in the flow. On      |
-   |     | behind a register gate (the scheduler's  |          | registers on clk_core or behind a unit | report and B0's equivalence with the     | layout run 31, 78 spare    |
-   |     | start words stand in the scheduler       |          | gate, which the core reset holds open  | patched RTL                              | flops hung on register     |
-   |     | strip, beside change 1's flop) clocks    |          | (placement stage), and the respin's    |                                          | gates, sign-off's equiv    |
-   |     | only when its gate opens and keeps its   |          | ECO passes over any spare flop behind  |                                          | check left 47 of them      |
-   |     | value through a core reset, so B0's      |          | a gate.                                |                                          | undecided, and B0's proof  |
-   |     | patched logic on it is not equal to the  |          |                                        |                                          | ended without an answer.   |
-   |     | patched RTL, and the frozen tree cannot  |          |                                        |                                          | On layout run 32 every     |
-   |     | move it.                                 |          |                                        |                                          | spare flop is on clk_core  |
-   |     |                                          |          |                                        |                                          | (138) or behind a lane or  |
-   |     |                                          |          |                                        |                                          | hash unit gate (330), and  |
-   |     |                                          |          |                                        |                                          | sign-off's equiv check     |
-   |     |                                          |          |                                        |                                          | passed 6 of 6 items.       |
+   |     | behind a register gate (the scheduler's  |          | registers on clk_core or behind a unit | report (free spare flops passed over on  | layout run 31, 78 spare    |
+   |     | start words stand in the scheduler       |          | gate, which the core reset holds open  | a gated clock)                           | flops hung on register     |
+   |     | strip, beside change 1's flop) clocks    |          | (placement stage), and the respin's    |                                          | gates, and sign-off's      |
+   |     | only when its gate opens and keeps its   |          | ECO passes over any spare flop behind  |                                          | equiv check left 47 of     |
+   |     | value through a core reset, and the      |          | a gate.                                |                                          | them undecided. On layout  |
+   |     | frozen tree cannot move it.              |          |                                        |                                          | run 32 every spare flop is |
+   |     |                                          |          |                                        |                                          | on clk_core (138) or       |
+   |     |                                          |          |                                        |                                          | behind a lane or hash unit |
+   |     |                                          |          |                                        |                                          | gate (330), and sign-off's |
+   |     |                                          |          |                                        |                                          | equiv check passed 6 of 6  |
+   |     |                                          |          |                                        |                                          | items, as on run 33.       |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 43  | Sections 10 and 17 said that every clock | low      | The text says unit gates, and section  | kex_engine: Specification, sections 9.2, | Fixed in the               |
    |     | gate passes the clock during the core    |          | 9.2 allows only registers without a    | 10 and 17; bench runs resets and         | specification. The bench   |
@@ -471,7 +470,11 @@ The review of release 1.0 found the rows below on the signed-off design.
    |     |                                          |          |                                        |                                          | whose busy count leaves    |
    |     |                                          |          |                                        |                                          | arrive after               |
    |     |                                          |          |                                        |                                          | context_found's. B0's      |
-   |     |                                          |          |                                        |                                          | sign-off of release 1.1    |
-   |     |                                          |          |                                        |                                          | not yet run.               |
+   |     |                                          |          |                                        |                                          | proof against the patched  |
+   |     |                                          |          |                                        |                                          | RTL (b0-equiv) ended       |
+   |     |                                          |          |                                        |                                          | without an answer on run   |
+   |     |                                          |          |                                        |                                          | 33, and B0's sign-off of   |
+   |     |                                          |          |                                        |                                          | release 1.1 is not yet     |
+   |     |                                          |          |                                        |                                          | run.                       |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 

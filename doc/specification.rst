@@ -710,9 +710,9 @@ depending on what it drives. Each branch takes the step that was seen on it,
 and no trim is added once the branch means lie within one step, since later
 rounds only traded places between branches.
 
-On layout run 22 the skew over the registers is 50.9 ps at SS and 52.3 ps at
-FF on sign-off's parasitics, at 385 to 435 ps of insertion, against the 30 ps
-of the clock budget. Most of it is the spread inside each branch once routed,
+On layout run 33 the skew over the registers is 37.6 ps at SS and 42.8 ps at
+FF on sign-off's parasitics, at 363 to 401 ps of insertion at SS, against the
+30 ps of the clock budget (50.9 and 52.3 ps on layout run 22). Most of it is the spread inside each branch once routed,
 25 to 30 ps, and the rest the branch means, which the trims set to within one
 step.
 

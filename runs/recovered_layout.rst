@@ -111,8 +111,7 @@ The placement stage gave each spare flop the clock of the nearest clk_core
 register, and 78 of them hung on register gates. A register gate opens only
 when its group loads, so such a flop keeps its value through a core reset,
 unlike a flop on clk_core or behind a unit gate, which the reset holds open.
-B0's proof on run 31 also ended without an answer (no relation between the
-registers found). Spare flops now take their clock only from registers on
+Spare flops now take their clock only from registers on
 clk_core or behind a unit gate: on run 32, 138 are on clk_core and 330
 behind the lane and hash unit gates, and none behind a register gate.
 
@@ -127,10 +126,81 @@ the flop 21.6 ps and the inverter behind it 12.3 ps. Run 33 places a group of
 three NOR2, six NAND2 and a scan flop beside the 15 busy count registers.
 The ECO takes the whole compare and the flag's flop from it, 0.7 to 3.7 um
 from the counts, and B0 reads +2.2 ps. Its worst path is now busy_count[0][4]
-to context_found, which loses 71 ps to the clock: the busy counts' leaves
-arrive at 416.6 ps and context_found's at 345.6 ps.
+to context_found, launched at 416.6 ps and captured at 345.6 ps. About 38 ps
+of the 71 ps between them is the 5% derate on both sides of a 383 ps tree,
+and the rest the skew between the two registers.
 
-7 Results
+7 B0 on run 33
+==============
+
+B0's ECO on run 33 uses 13 spare gates and a flop for change 1 and 9 gates
+and a flop for change 2, routes 60 nets and leaves no router violation. Its
+checks on B0's database:
+
+.. table:: B0 checks on run 33
+
+   ============  ==================================================================
+   Check         Result
+   ============  ==================================================================
+   b0-xor        pass, 35 layers below M1 equal
+   b0-scan       pass, 16 chains flushed in B0's netlist
+   b0-final      pass, 30 of 30 layout targets
+   b0-equiv      FAIL: the proof ended without an answer (INCONCLUSIVE, exit 2)
+   ============  ==================================================================
+
+The equivalence checker found no relation between the registers of B0's
+netlist and of the patched RTL: random runs made paired registers differ
+without a difference at a port, and the four reset-gated port valids
+(entropy_ready, install_valid, m_axis_tvalid, s_axis_tready) head its list
+of 1,101 differing points. Neither a synthesis of the patched RTL that
+follows A0's choices (synthesize -like) nor a job that names the resets
+(rst_core_n and rst_fab_n held low for 8 cycles, 1,500 s) gave an answer.
+A0's own proof on run 33 passes (equiv-final, and sign-off's equiv check),
+and release 1.0's B0 proof passed with the same script, so the cause lies in
+what B0 adds to the recovered layout and is not found yet.
+
+8 Sign-off of A0 on run 33
+==========================
+
+A whole sign-off run of A0 on layout run 33 (`signoff run
+signoff/kex_engine.toml -j 10 --record`, from commit 'Spares: a group for
+change 1's compare beside the lanes' busy counts', with documents changed
+after it) ended in SIGNOFF PASS in 79 minutes:
+
+::
+
+   PASS  slack        36 of 36 items passed, 2571 s
+   PASS  electrical   13 of 13 items passed, 2559 s
+   PASS  ir           2 of 2 items passed, 3935 s
+   PASS  mutants      2 of 2 items passed, 3260 s
+   PASS  drc          3 of 3 items passed, 2895 s
+   PASS  lvs          7 of 7 items passed, 1462 s
+   SIGNOFF PASS kex_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: A0 sign-off, release 1.0 against release 1.1
+
+   ==============================  ============================  ============================
+   Figure                          Release 1.0 (run 27)          Release 1.1 (run 33)
+   ==============================  ============================  ============================
+   setup at SS, func               +20.0 ps                      +15.9 ps
+   hold at SS and FF               +24.7 ps, +9.8 ps             +25.9 ps, +3.8 ps
+   worst slew                      279.2 ps                      305.2 ps (limit 320)
+   IR drop VDD, VSS                2.62%, 2.66%                  2.62%, 2.62%
+   port skew at SS                 22.6 ps                       16.5 ps (limit 37.0)
+   power, TT workload              176.0 mW                      172.7 mW
+   mutants caught, all, control    27 of 30, 19 of 20            27 of 30, 18 of 20
+   ==============================  ============================  ============================
+
+The worst setup path runs inside the add-subtract (operand_b[39] to
+stage1_sum[199] of lane 2), and the worst hold, +3.8 ps at FF, is a scan
+path from start_scalar[235] to return_data[237]'s scan input. The
+project's check-clocks reads the skew over the registers on sign-off's
+parasitics at 37.6 ps at SS and 42.8 ps at FF (48.4 and 51.3 ps on run 27),
+at 363 to 401 ps of insertion at SS, against its budget of 30 ps. Five
+mutants survive the locked top-level bench and are listed in
+signoff/pending.
+
+9 Results
 =========
 
 The table gives each run on the flow's extraction at SS.

@@ -2,20 +2,20 @@ name,figure,value
 kex_engine,bench_cycles,340645
 kex_engine,bench_handshake_cycles,55716
 kex_engine,bench_lanes,3
-kex_engine,cell_area_um2,17764.1
-kex_engine,core_area_um2,78155.2
-kex_engine,die_area_um2,80735.9
+kex_engine,cell_area_um2,17325.8
+kex_engine,core_area_um2,76741.8
+kex_engine,die_area_um2,79298.6
 kex_engine,excepted_endpoints,1866
 kex_engine,exceptions,12
 kex_engine,handshake_cycles_lanes,167148
-kex_engine,hold_slack_ns,0.009816
+kex_engine,hold_slack_ns,0.003848
 kex_engine,max_delays_ns,7.7407
 kex_engine,period_ns,0.7407
-kex_engine,power_mw,176.002
-kex_engine,setup_slack_ns,0.01997
-kex_engine,synth_cells,100448
-kex_engine,timed_endpoints,91794
-kex_engine,wire_length_um,1.76935e+06
+kex_engine,power_mw,172.741
+kex_engine,setup_slack_ns,0.01586
+kex_engine,synth_cells,89406
+kex_engine,timed_endpoints,91756
+kex_engine,wire_length_um,1.69624e+06
 kex_engine_b0,bench_cycles,340645
 kex_engine_b0,bench_handshake_cycles,55716
 kex_engine_b0,bench_lanes,3

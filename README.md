@@ -28,18 +28,45 @@ ten wide register groups load through clock gates instead of hold
 multiplexers, and synthesis runs at high effort, which takes the synthesized
 netlist from 100,448 to 89,406 cells at three lanes (runs/area_recovery.rst).
 The RTL is frozen again for it, and layout run 33 lays it out in a die 1.8%
-smaller (runs/recovered_layout.rst). Neither revision of release 1.1 is
-signed off yet: B0 has been cut on run 33 and checked, but neither has had
-its whole sign-off run.
+smaller (runs/recovered_layout.rst). A0 of release 1.1 is signed off: its
+whole sign-off run on layout run 33 ended in **SIGNOFF PASS**. B0_STATUS
 
-Three targets of the specification stand in signoff/pending with their best
+Two targets of the specification stand in signoff/pending with their best
 figures: LANES is 3 against the 4 planned, so the block has 26 SRAM macros
 against 30, and four lanes still synthesize above sign-off's capacity; and
-the project's clock skew budget of 30 ps is missed. Because of the skew, the
+the project's clock skew budget of 30 ps is missed. Five mutants that the
+locked top-level bench does not catch are listed there too. Because of the skew, the
 project's check-clocks fails, and with it `make signoff` ends in FAIL after
 the sign-off runs.
 
-## Targets and results
+## Release 1.0 and release 1.1
+
+The table gives the main figures of both releases side by side. Release 1.0
+is layout run 27 (commit 'Release 1.0: A0 and B0 signed off on layout run
+27'). Release 1.1 is layout run 33 (commit 'Spares: a group for change 1's
+compare beside the lanes' busy counts'), with sign-off's figures from its
+whole runs (runs/recovered_layout.rst, section 8). Slack, power and IR drop
+are sign-off's; skew is the project's check-clocks on sign-off's
+parasitics; cells are counted by check-final without taps, fill and tie
+cells.
+
+| Figure | Specification | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | B0_VERDICT |
+| Synthesized cells | at most about 110,000 | 100,448 | 121,212, B0's routed netlist, which its configuration names | 89,406 | B0_SYNTH |
+| Cells after placement | about 84,000 planned at four lanes | 116,136 | frozen | 104,672 | frozen |
+| Cells of the final layout | about 84,000 planned at four lanes | 120,939 | 120,939 | 114,230 | 114,230 |
+| Core area | at 57% starting utilization | 395.44 x 197.64 um, 78,155 um2 | frozen | 391.50 x 196.02 um, 76,742 um2 | frozen |
+| Die area | at most 80,736 um2 | 80,736 um2 | frozen | 79,299 um2 | frozen |
+| Setup at SS | met | +20.0 ps | +11.0 ps | +15.9 ps | B0_SETUP |
+| Hold at SS and FF | met | +24.7 ps, +9.8 ps | +24.7 ps, +9.8 ps | +25.9 ps, +3.8 ps | B0_HOLD |
+| B0 setup on the flow's extraction | met | | +0.2 ps | | +2.2 ps |
+| Static IR drop, VDD and VSS | at most 3% a rail | 2.62%, 2.66% | 2.62%, 2.66% | 2.62%, 2.62% | B0_IR |
+| Clock skew over the registers, SS and FF | 30 ps | 48.4 ps, 51.3 ps (open) | the same tree | 37.6 ps, 42.8 ps (open) | the same tree |
+| Power, TT workload | no limit | 176.0 mW | 176.0 mW | 172.7 mW | B0_POWER |
+| Spare gates of each change | at most 30 | | 15 and a flop, 9 and a flop | | 13 and a flop, 9 and a flop |
+
+## Targets and results of release 1.0
 
 The table gives the specification's targets against the figures of layout
 run 27 (runs/runs.rst) and of one `make signoff` run on it with `-j 6
