@@ -442,7 +442,8 @@ that neither respin change touches a gated enable.
 6 Findings on release 1.0
 =========================
 
-The review of release 1.0 found the rows below on the signed-off design.
+The review of release 1.0 found rows 44 to 46 on the signed-off design, and
+B0's sign-off of release 1.1 found row 47.
 
 .. table:: Findings on release 1.0
 
@@ -465,16 +466,25 @@ The review of release 1.0 found the rows below on the signed-off design.
    | 46  | B0's setup margin rests on sign-off's    | medium   | A group of change 1's compare gates    | The ECO stage's timing on the flow's     | Layout run 33: +2.2 ps on  |
    |     | extraction: +11.0 ps there, +0.2 ps on   |          | and the flag's flop beside the busy    | extraction; B0's sign-off                | the flow's extraction      |
    |     | the flow's, at a busy count's path to    |          | counts, so that the compare loads a    |                                          | (-0.9 ps on run 32 without |
-   |     | context_found.                           |          | count's output with a short wire.      |                                          | the group). The path still |
-   |     |                                          |          |                                        |                                          | loses 71 ps to the clock,  |
-   |     |                                          |          |                                        |                                          | whose busy count leaves    |
-   |     |                                          |          |                                        |                                          | arrive after               |
-   |     |                                          |          |                                        |                                          | context_found's. B0's      |
-   |     |                                          |          |                                        |                                          | proof against the patched  |
-   |     |                                          |          |                                        |                                          | RTL (b0-equiv) ended       |
-   |     |                                          |          |                                        |                                          | without an answer on run   |
-   |     |                                          |          |                                        |                                          | 33, and B0's sign-off of   |
-   |     |                                          |          |                                        |                                          | release 1.1 is not yet     |
-   |     |                                          |          |                                        |                                          | run.                       |
+   |     | context_found.                           |          | count's output with a short wire.      |                                          | the group), and B0's sign- |
+   |     |                                          |          |                                        |                                          | off passed slack. The path |
+   |     |                                          |          |                                        |                                          | is launched 71 ps after    |
+   |     |                                          |          |                                        |                                          | its capture clock, about   |
+   |     |                                          |          |                                        |                                          | 38 ps of it the derate. B0 |
+   |     |                                          |          |                                        |                                          | of release 1.1 is not      |
+   |     |                                          |          |                                        |                                          | signed off: its rtl and    |
+   |     |                                          |          |                                        |                                          | gatesim checks fail on the |
+   |     |                                          |          |                                        |                                          | scheduler's issue logic    |
+   |     |                                          |          |                                        |                                          | (Run record: layout of the |
+   |     |                                          |          |                                        |                                          | recovered netlist, section |
+   |     |                                          |          |                                        |                                          | 9).                        |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 47  | B0 on the recovered netlist: the ECO     | high     | None yet. The stage must find the nets | B0's sign-off (rtl and gatesim checks);  | Open. Layout run 33: 85    |
+   |     | feeds keygen_pending AND NOT             |          | that carry issue_shared, or check each | b0-equiv                                 | registers of the scheduler |
+   |     | lanes_crowded to every reader of the     |          | rewired reader's whole function        |                                          | differ from the patched    |
+   |     | keygen_wait OR, which is exact only for  |          | against the patched RTL, before it     |                                          | RTL, and the contexts and  |
+   |     | readers that use it through              |          | rewires.                               |                                          | issue_order runs fail on   |
+   |     | issue_shared. B0's scheduler then issues |          |                                        |                                          | B0's netlist.              |
+   |     | jobs otherwise than the patched RTL.     |          |                                        |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 

@@ -200,8 +200,47 @@ at 363 to 401 ps of insertion at SS, against its budget of 30 ps. Five
 mutants survive the locked top-level bench and are listed in
 signoff/pending.
 
-9 Results
-=========
+9 Sign-off of B0 on run 33
+==========================
+
+A whole sign-off run of B0 on layout run 33 (`signoff run
+signoff/kex_engine_b0.toml -j 12 --record`) ended in SIGNOFF FAIL kex_engine_b0
+after 27 checks passed. Every layout check passed: frozen (5 of 5, 67 nets
+rerouted), setup +15.9 ps at SS, hold +25.9 ps at SS and +3.9 ps at FF,
+worst slew 309.2 ps, IR drop 2.62% on each rail, 172.7 mW. The mutants check
+passed at 27 of 30 and 18 of 20 on the patched RTL. But B0's netlist does
+not do what the patched RTL does:
+
+::
+
+   FAIL  gatesim      20 of 24 items passed, 4319 s
+           fail final/test=contexts: ... every session in its multiplies: 41 of 42 jobs busy after 40000 cycles
+           fail final/test=issue_order,test_next=replay_flag: ... probe 0 chose at 10 busy, jobs on lanes 0 and 1,
+                key generation expected on lane 0; busy by lane 11 11 10
+   FAIL  rtl          5 of 6 items passed, 4358 s
+           fail registers: 85 of 20386 registers' next states differ from the RTL: u_session_scheduler.issue_lane[0],
+                u_session_scheduler.issue_lane[1], u_session_scheduler.issue_lane[2], u_session_scheduler.issue_state[0],
+                u_session_scheduler.keygen_wait[0] and 80 more
+
+The registers that differ are the scheduler's issue registers and job
+masks, behind change 1's select. The ECO stage takes every reader of the
+net that carries keygen_pending (the OR of the 64 keygen_wait registers)
+outside the OR, and feeds it keygen_pending AND NOT lanes_crowded. That is
+exact only where a reader uses keygen_pending as the RTL does, through
+issue_shared, and the stage checks only each rewired input against B0's
+expression, which passed. The likely cause, not yet traced in the netlist,
+is that synthesis of the recovered RTL also uses keygen_pending elsewhere
+with the fact that no keygen_wait bit is set when it is low. A candidate
+formed as keygen_pending ? keygen_wait[slot] : (shared_pending ?
+shared_wait[slot] : 0), for example, loses the waiting key generation when
+the gated term is low and no shared secret waits. Release 1.0's B0 passed
+the same checks, and the
+project's own b0-equiv gave no answer on run 33 (section 7). The stage must
+find the nets that carry issue_shared, or check each rewired reader's whole
+function, before B0 can be cut on the recovered netlist.
+
+10 Results
+==========
 
 The table gives each run on the flow's extraction at SS.
 

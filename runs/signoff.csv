@@ -19,17 +19,17 @@ kex_engine,wire_length_um,1.69624e+06
 kex_engine_b0,bench_cycles,340645
 kex_engine_b0,bench_handshake_cycles,55716
 kex_engine_b0,bench_lanes,3
-kex_engine_b0,cell_area_um2,17764.1
-kex_engine_b0,core_area_um2,78155.2
-kex_engine_b0,die_area_um2,80735.9
+kex_engine_b0,cell_area_um2,17325.8
+kex_engine_b0,core_area_um2,76741.8
+kex_engine_b0,die_area_um2,79298.6
 kex_engine_b0,excepted_endpoints,1870
 kex_engine_b0,exceptions,12
 kex_engine_b0,handshake_cycles_lanes,167148
-kex_engine_b0,hold_slack_ns,0.009805
+kex_engine_b0,hold_slack_ns,0.003897
 kex_engine_b0,max_delays_ns,7.7407
 kex_engine_b0,period_ns,0.7407
-kex_engine_b0,power_mw,176.003
-kex_engine_b0,setup_slack_ns,0.010982
-kex_engine_b0,synth_cells,121212
-kex_engine_b0,timed_endpoints,91798
-kex_engine_b0,wire_length_um,1.77007e+06
+kex_engine_b0,power_mw,172.741
+kex_engine_b0,setup_slack_ns,0.01586
+kex_engine_b0,synth_cells,114489
+kex_engine_b0,timed_endpoints,91760
+kex_engine_b0,wire_length_um,1.69668e+06

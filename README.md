@@ -29,15 +29,20 @@ multiplexers, and synthesis runs at high effort, which takes the synthesized
 netlist from 100,448 to 89,406 cells at three lanes (runs/area_recovery.rst).
 The RTL is frozen again for it, and layout run 33 lays it out in a die 1.8%
 smaller (runs/recovered_layout.rst). A0 of release 1.1 is signed off: its
-whole sign-off run on layout run 33 ended in **SIGNOFF PASS**. B0_STATUS
+whole sign-off run on layout run 33 ended in **SIGNOFF PASS**. B0 of release
+1.1, cut from it by the metal-only ECO stage, is **not signed off**: its whole
+sign-off run passed every layout check, the frozen check included, but its
+netlist's scheduler does not issue jobs as the patched RTL does (the rtl and
+gatesim checks fail), because the ECO's rewiring of change 1 does not fit
+the recovered netlist (runs/recovered_layout.rst, section 9).
 
 Two targets of the specification stand in signoff/pending with their best
 figures: LANES is 3 against the 4 planned, so the block has 26 SRAM macros
 against 30, and four lanes still synthesize above sign-off's capacity; and
 the project's clock skew budget of 30 ps is missed. Five mutants that the
-locked top-level bench does not catch are listed there too. Because of the skew, the
-project's check-clocks fails, and with it `make signoff` ends in FAIL after
-the sign-off runs.
+locked top-level bench does not catch are listed there too. Because of the
+skew, the project's check-clocks fails, and with it `make signoff` ends in
+FAIL after the sign-off runs.
 
 ## Release 1.0 and release 1.1
 
@@ -52,18 +57,18 @@ cells.
 
 | Figure | Specification | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | B0_VERDICT |
-| Synthesized cells | at most about 110,000 | 100,448 | 121,212, B0's routed netlist, which its configuration names | 89,406 | B0_SYNTH |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | FAIL: rtl and gatesim (scheduler's issue logic) |
+| Synthesized cells | at most about 110,000 | 100,448 | 121,212, B0's routed netlist, which its configuration names | 89,406 | 114,489, B0's routed netlist |
 | Cells after placement | about 84,000 planned at four lanes | 116,136 | frozen | 104,672 | frozen |
 | Cells of the final layout | about 84,000 planned at four lanes | 120,939 | 120,939 | 114,230 | 114,230 |
 | Core area | at 57% starting utilization | 395.44 x 197.64 um, 78,155 um2 | frozen | 391.50 x 196.02 um, 76,742 um2 | frozen |
 | Die area | at most 80,736 um2 | 80,736 um2 | frozen | 79,299 um2 | frozen |
-| Setup at SS | met | +20.0 ps | +11.0 ps | +15.9 ps | B0_SETUP |
-| Hold at SS and FF | met | +24.7 ps, +9.8 ps | +24.7 ps, +9.8 ps | +25.9 ps, +3.8 ps | B0_HOLD |
+| Setup at SS | met | +20.0 ps | +11.0 ps | +15.9 ps | +15.9 ps |
+| Hold at SS and FF | met | +24.7 ps, +9.8 ps | +24.7 ps, +9.8 ps | +25.9 ps, +3.8 ps | +25.9 ps, +3.9 ps |
 | B0 setup on the flow's extraction | met | | +0.2 ps | | +2.2 ps |
-| Static IR drop, VDD and VSS | at most 3% a rail | 2.62%, 2.66% | 2.62%, 2.66% | 2.62%, 2.62% | B0_IR |
+| Static IR drop, VDD and VSS | at most 3% a rail | 2.62%, 2.66% | 2.62%, 2.66% | 2.62%, 2.62% | 2.62%, 2.62% |
 | Clock skew over the registers, SS and FF | 30 ps | 48.4 ps, 51.3 ps (open) | the same tree | 37.6 ps, 42.8 ps (open) | the same tree |
-| Power, TT workload | no limit | 176.0 mW | 176.0 mW | 172.7 mW | B0_POWER |
+| Power, TT workload | no limit | 176.0 mW | 176.0 mW | 172.7 mW | 172.7 mW |
 | Spare gates of each change | at most 30 | | 15 and a flop, 9 and a flop | | 13 and a flop, 9 and a flop |
 
 ## Targets and results of release 1.0
@@ -142,12 +147,14 @@ reservation, a power grid sized from its drop budget, a clock tree built
 from the data flow and a repair stage on extracted parasitics. Release 1.0:
 the sign-off of A0 and B0 and the hand-off views and folders of both
 revisions (`make handoff`). For release 1.1: the area recovery record, the
-revised RTL with its review, the layout of the recovered netlist, B0's
-ECO on it and the four-lane trial.
+revised RTL with its review, the layout of the recovered netlist and A0's
+sign-off on it, and the four-lane trial.
 
-Open: release 1.1's sign-off of B0, `make signoff` from a clean checkout,
-its hand-off views and the release commit. In signoff/pending: the lane and macro counts and the clock skew
-budget, each with what limits it.
+Open: B0 of release 1.1, whose ECO stage must rewire change 1 so that the
+recovered netlist's scheduler follows the patched RTL, then `make signoff`
+from a clean checkout, the hand-off views and the release commit. In
+signoff/pending: the lane and macro counts and the clock skew budget, each
+with what limits it, and the mutants that survive the locked bench.
 
 ## Building and testing
 
