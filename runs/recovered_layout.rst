@@ -237,7 +237,8 @@ the gated term is low and no shared secret waits. Release 1.0's B0 passed
 the same checks, and the
 project's own b0-equiv gave no answer on run 33 (section 7). The stage must
 find the nets that carry issue_shared, or check each rewired reader's whole
-function, before B0 can be cut on the recovered netlist.
+function, before B0 can be cut on the recovered netlist. runs/signoff.csv
+now holds the figures that both runs recorded, B0's from this failed run.
 
 10 Results
 ==========
