@@ -154,7 +154,8 @@ Open: B0 of release 1.1, whose ECO stage must rewire change 1 so that the
 recovered netlist's scheduler follows the patched RTL, then `make signoff`
 from a clean checkout, the hand-off views and the release commit. In
 signoff/pending: the lane and macro counts and the clock skew budget, each
-with what limits it, and the mutants that survive the locked bench.
+with what limits it, the mutants that survive the locked bench, and B0's
+failing rtl and gatesim checks and proof on layout run 33.
 
 ## Building and testing
 
