@@ -82,7 +82,8 @@ module ahb_bridge (
     FAB_LAUNCH,
     FAB_WAIT,
     FAB_ERROR_FIRST,
-    FAB_ERROR_SECOND
+    FAB_ERROR_SECOND,
+    FAB_HOLD
   } fab_state_t;
 
   fab_state_t  fab_state;
@@ -94,14 +95,38 @@ module ahb_bridge (
 
   assign accept  = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign pending = req_toggle ^ ack_fab;
-  assign launch  = (fab_state == FAB_LAUNCH) & ~pending & ~rst_fab;
+  assign launch  = ((fab_state == FAB_LAUNCH) | (fab_state == FAB_HOLD)) & ~pending & ~rst_fab;
 
   assign ahb_hreadyout = (fab_state == FAB_IDLE) | (fab_state == FAB_ERROR_SECOND);
   assign ahb_hresp     = (fab_state == FAB_ERROR_FIRST) | (fab_state == FAB_ERROR_SECOND);
 
+  // rst_fab stays high for two clk_fab edges after rst_fab_n rises, and a
+  // manager may start a transfer in that time. An address phase is therefore
+  // taken during the reset too and held in FAB_HOLD until the reset has
+  // ended. A transfer already under way when the reset asserts is ended,
+  // apart from an ERROR response, which runs its second cycle.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
-      fab_state <= FAB_IDLE;
+      case (fab_state)
+        FAB_IDLE, FAB_ERROR_SECOND: begin
+          if (accept && ahb_hsize == 3'd2) begin
+            fab_state <= FAB_HOLD;
+          end else if (accept) begin
+            fab_state <= FAB_ERROR_FIRST;
+          end else begin
+            fab_state <= FAB_IDLE;
+          end
+        end
+        FAB_HOLD: begin
+          fab_state <= FAB_HOLD;
+        end
+        FAB_ERROR_FIRST: begin
+          fab_state <= FAB_ERROR_SECOND;
+        end
+        default: begin
+          fab_state <= FAB_IDLE;
+        end
+      endcase
     end else begin
       case (fab_state)
         FAB_IDLE, FAB_ERROR_SECOND: begin
@@ -113,7 +138,7 @@ module ahb_bridge (
             fab_state <= FAB_IDLE;
           end
         end
-        FAB_LAUNCH: begin
+        FAB_LAUNCH, FAB_HOLD: begin
           if (!pending) begin
             fab_state <= FAB_WAIT;
           end
@@ -157,11 +182,23 @@ module ahb_bridge (
   // --------------------------------------------------------------------------
 
   // The request is left alone by a fab reset on its own, because the core
-  // may be sampling it. It is cleared only while both resets are seen, as
-  // at power-up. If the core reset has just ended, the cleared toggle can
-  // still launch one access, which is then a read of ID and has no effect.
+  // may be acting on it. core_reset_fab lags the core's reset by up to two
+  // clk_fab edges, so the registers are cleared only once both resets have
+  // been seen at four edges in a row. The core was then still in reset well
+  // after the last launch, and has dropped that request unperformed. A core
+  // reset that ends within those two edges can still see the cleared toggle
+  // as a request, which is then a read of ID and has no effect.
+  logic [2:0] both_reset_history;
+  logic       request_clear;
+
+  assign request_clear = rst_fab & core_reset_fab & (&both_reset_history);
+
   always_ff @(posedge clk_fab) begin
-    if (rst_fab && core_reset_fab) begin
+    both_reset_history <= {both_reset_history[1:0], rst_fab & core_reset_fab};
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (request_clear) begin
       req_toggle <= 1'b0;
       req_addr   <= '0;
       req_write  <= 1'b0;

@@ -24,6 +24,15 @@ module ahb_bridge_tb;
   localparam realtime PHASE_STEP      = 247.0;
   localparam int      PHASES          = 3;
   localparam int      SWEEP_LEAD      = 3;
+  localparam realtime RELEASE_FIRST   = 100.0;
+  localparam realtime RELEASE_STEP    = 100.0;
+  localparam realtime RELEASE_LAST    = 1900.0;
+  localparam int      REQUEST_LEAD    = 10;
+  localparam realtime REQUEST_STEP    = 25.0;
+  localparam realtime CORE_RESET_LOW  = 12000.0;
+  localparam realtime CORE_RESET_END  = 3000.0;
+  localparam realtime FAB_RESET_GAP   = 300.0;
+  localparam int      FAB_RESET_LOW   = 9;
   localparam realtime WATCHDOG        = 1_000_000_000.0;
 
   // --------------------------------------------------------------------------
@@ -41,6 +50,7 @@ module ahb_bridge_tb;
   localparam logic [11:0] ADDR_LANE_STATUS0    = 12'h020;
   localparam logic [11:0] ADDR_LANE_STATUS1    = 12'h024;
   localparam logic [11:0] ADDR_HKDF_SALT0      = 12'h030;
+  localparam logic [11:0] ADDR_HKDF_SALT2      = 12'h038;
 
   localparam logic [31:0] ID_VALUE = {8'h01, 8'd64, 8'd16, 8'(LANES)};
 
@@ -291,8 +301,12 @@ module ahb_bridge_tb;
 
   bit      x_check;
   bit      fab_reset_seen;
+  bit      released_transfer;
   realtime irq_change_time;
 
+  // A transfer taken after rst_fab_n has risen is served, and its wait
+  // states can fall in the last cycles of the synchronized reset. Only a
+  // transfer taken while rst_fab_n is low must see idle outputs.
   always @(posedge clk_fab) begin
     if (x_check && $isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) begin
       fail("X on ahb_hreadyout, ahb_hresp or ahb_irq");
@@ -300,7 +314,12 @@ module ahb_bridge_tb;
     if (fab_reset_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       fail("bus outputs not idle after a fab reset edge");
     end
-    fab_reset_seen = (rst_fab === 1'b1);
+    if (rst_fab_n !== 1'b1) begin
+      released_transfer = 1'b0;
+    end else if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
+      released_transfer = 1'b1;
+    end
+    fab_reset_seen = (rst_fab === 1'b1) && !released_transfer;
   end
 
   always @(posedge clk_core) begin
@@ -341,16 +360,19 @@ module ahb_bridge_tb;
     ahb_htrans = 2'b00;
   endtask
 
-  // Starts at a cycle start and returns at the start of the last cycle of
-  // the data phase, so that the next call overlaps its address phase.
-  task automatic ahb_access(
+  // Drives the address phase at once and returns at the start of the last
+  // cycle of the data phase. With reset_ends clear the manager is not reset
+  // together with the bridge, and keeps its transfer through rst_fab.
+  task automatic ahb_transfer(
+    input  bit          reset_ends,
     input  logic        write,
     input  logic [11:0] addr,
     input  logic [2:0]  size,
     input  logic        sequential,
     input  logic [31:0] wdata,
     output result_t     result,
-    output logic [31:0] rdata
+    output logic [31:0] rdata,
+    output int          waits
   );
     access_key_t key;
     int          performed_before;
@@ -358,9 +380,9 @@ module ahb_bridge_tb;
     bit          error_first;
     int          performed_now;
 
-    fab_align();
     key   = access_key(write, addr[11:2], wdata);
     rdata = '0;
+    waits = 0;
 
     // Address phase
     ahb_hsel      = 1'b1;
@@ -373,7 +395,7 @@ module ahb_bridge_tb;
     ahb_hmastlock = 1'($urandom());
     accepted      = 1'b0;
     while (!accepted) begin
-      if (rst_fab !== 1'b0) begin
+      if (reset_ends && rst_fab !== 1'b0) begin
         bus_idle();
         result = RESULT_ABORTED;
         return;
@@ -391,7 +413,7 @@ module ahb_bridge_tb;
     ahb_hwdata  = wdata;
     error_first = 1'b0;
     forever begin
-      if (rst_fab !== 1'b0) begin
+      if (reset_ends && rst_fab !== 1'b0) begin
         result = RESULT_ABORTED;
         return;
       end
@@ -402,6 +424,7 @@ module ahb_bridge_tb;
         break;
       end
       error_first = ahb_hresp;
+      waits++;
       fab_cycle();
     end
     if (ahb_hresp && !error_first) begin
@@ -427,6 +450,21 @@ module ahb_bridge_tb;
     end else if (performed_now != 0 && performed_time[key] > last_core_reset) begin
       fail($sformatf("ERROR at 0x%03h after the access was performed", addr));
     end
+  endtask
+
+  // Starts at a cycle start, so that it overlaps the previous data phase
+  task automatic ahb_access(
+    input  logic        write,
+    input  logic [11:0] addr,
+    input  logic [2:0]  size,
+    input  logic        sequential,
+    input  logic [31:0] wdata,
+    output result_t     result,
+    output logic [31:0] rdata
+  );
+    int waits;
+    fab_align();
+    ahb_transfer(1'b1, write, addr, size, sequential, wdata, result, rdata, waits);
   endtask
 
   task automatic write_reg(input logic [11:0] addr, input logic [31:0] data);
@@ -1014,6 +1052,210 @@ module ahb_bridge_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Transfer right after a fab reset
+  // --------------------------------------------------------------------------
+
+  // The manager is out of reset once rst_fab_n has risen, while the bridge's
+  // synchronized reset is still high for two more clk_fab edges. Edge 1 is
+  // the first clk_fab edge after the rise, and its address phase is driven
+  // at the rise itself.
+  task automatic release_case(input logic write, input realtime rise_offset,
+                              input int sample_edge, output bit missed);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    access_key_t key;
+    int          errors_before;
+    int          strobes_before;
+    int          performed_before;
+    result_t     result;
+    logic [31:0] rdata;
+    int          waits;
+    string       direction;
+    string       what;
+
+    errors_before = errors;
+    direction     = "read";
+    if (write) begin
+      direction = "write";
+    end
+    old_value     = next_data();
+    data          = next_data();
+    expected      = write ? data : old_value;
+    key           = access_key(write, ADDR_HKDF_SALT2[11:2], data);
+    what          = $sformatf("%s sampled at edge %0d, rst_fab_n rising %0.0f ps after an edge",
+                              direction, sample_edge, rise_offset);
+    write_reg(ADDR_HKDF_SALT2, old_value);
+
+    // Fab reset alone, for its minimum
+    @(posedge clk_fab);
+    #(rise_offset);
+    assert_reset(RESET_FAB);
+
+    // Address phase sampled at the chosen edge
+    strobes_before   = strobe_count;
+    performed_before = performed_of(key);
+    repeat (sample_edge - 1) begin
+      fab_cycle();
+    end
+    ahb_transfer(1'b0, write, ADDR_HKDF_SALT2, 3'd2, 1'b0, data, result, rdata, waits);
+
+    if (result != RESULT_OKAY || waits < 1) begin
+      fail($sformatf("%s: %s after %0d wait states, expected OKAY after at least one", what,
+                     result == RESULT_OKAY ? "OKAY" : result.name(), waits));
+    end
+    if (performed_of(key) - performed_before != 1 || strobe_count - strobes_before != 1) begin
+      fail($sformatf("%s: performed %0d times, %0d accesses reached the core", what,
+                     performed_of(key) - performed_before, strobe_count - strobes_before));
+    end
+    if (!write && rdata !== old_value) begin
+      fail($sformatf("%s: returned 0x%08h, the register holds 0x%08h", what, rdata, old_value));
+    end
+
+    // Read back once the bench's own manager is out of reset too
+    fab_cycle();
+    while (rst_fab !== 1'b0) begin
+      fab_cycle();
+    end
+    readback_salt(2, expected, what);
+    missed = (errors != errors_before);
+  endtask
+
+  task automatic test_fab_reset_release();
+    int cases;
+    int misses;
+    bit missed;
+
+    cases  = 0;
+    misses = 0;
+    for (realtime offset = RELEASE_FIRST; offset <= RELEASE_LAST; offset += RELEASE_STEP) begin
+      for (int sample_edge = 1; sample_edge <= 3; sample_edge++) begin
+        release_case(1'b1, offset, sample_edge, missed);
+        misses += missed;
+        release_case(1'b0, offset, sample_edge, missed);
+        misses += missed;
+        cases += 2;
+      end
+    end
+    $display("fab reset release: %0d cases, %0d missed", cases, misses);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Request in flight across both resets
+  // --------------------------------------------------------------------------
+
+  realtime core_edge_time;
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+  end
+
+  // Time from a reference to the next rising clk_core edge, taken from any
+  // earlier edge of the same grid
+  function automatic realtime core_phase(input realtime core_edge, input realtime reference);
+    realtime since;
+    since = core_edge - reference;
+    return since - core_period * $floor(since / core_period);
+  endfunction
+
+  // The core reset ends just before the fab reset starts. Between them the
+  // bridge takes a write, with its synchronized fab reset still low, and
+  // launches it at the launch edge. The core then serves the request while
+  // the fab half is in reset and still sees the core reset, two clk_fab
+  // edges late.
+  task automatic request_case(input realtime phase, input logic [31:0] data, output bit missed);
+    realtime     launch_edge;
+    realtime     shift;
+    realtime     phase_error;
+    access_key_t key;
+    int          errors_before;
+    int          strobes_before;
+    int          performed_before;
+    result_t     result;
+    logic [31:0] rdata;
+    string       what;
+
+    errors_before = errors;
+    key           = access_key(1'b1, ADDR_HKDF_SALT0[11:2], data);
+    what          = $sformatf("clk_core rising %0.0f ps after the launch edge", phase);
+
+    // Preset, cleared again by the core reset
+    write_reg(ADDR_HKDF_SALT0, ~data);
+
+    // clk_core phase against the launch edge
+    @(posedge clk_fab);
+    launch_edge = $realtime + REQUEST_LEAD * FAB_PERIOD;
+    @(posedge clk_core);
+    shift = phase - core_phase($realtime, launch_edge);
+    if (shift < 0.0) begin
+      shift += core_period;
+    end
+    core_shift       = shift;
+    strobes_before   = strobe_count;
+    performed_before = performed_of(key);
+
+    // Resets, and the write one edge ahead of its launch
+    fork
+      begin
+        #(launch_edge - CORE_RESET_END - CORE_RESET_LOW - $realtime);
+        rst_core_n = 1'b0;
+        #(CORE_RESET_LOW);
+        rst_core_n = 1'b1;
+        #(FAB_RESET_GAP);
+        rst_fab_n = 1'b0;
+        #(FAB_RESET_LOW * FAB_PERIOD);
+        rst_fab_n = 1'b1;
+      end
+      begin
+        #(launch_edge - 2.0 * FAB_PERIOD + FAB_DRIVE - $realtime);
+        ahb_access(1'b1, ADDR_HKDF_SALT0, 3'd2, 1'b0, data, result, rdata);
+      end
+    join
+    wait (rst_fab === 1'b0 && rst_core === 1'b0);
+    fab_cycle();
+    repeat (4) begin
+      fab_cycle();
+    end
+
+    // A case that did not form is a failure too
+    phase_error = core_phase(core_edge_time, launch_edge) - phase;
+    if (phase_error > core_period / 2.0) begin
+      phase_error -= core_period;
+    end else if (phase_error < -core_period / 2.0) begin
+      phase_error += core_period;
+    end
+    if (phase_error > 1.0 || phase_error < -1.0) begin
+      fail($sformatf("%s: clk_core phase missed by %0.1f ps", what, phase_error));
+    end
+    if (result != RESULT_ABORTED || !launched.exists(key)) begin
+      fail($sformatf("%s: write not in flight at the fab reset (%s, launched %0b)", what,
+                     result.name(), launched.exists(key)));
+    end
+
+    if (performed_of(key) - performed_before != 1 || strobe_count - strobes_before != 1) begin
+      fail($sformatf("%s: write performed %0d times, %0d accesses reached the core", what,
+                     performed_of(key) - performed_before, strobe_count - strobes_before));
+    end
+    readback_salt(0, data, what);
+    missed = (errors != errors_before);
+  endtask
+
+  task automatic test_request_across_resets();
+    int cases;
+    int misses;
+    bit missed;
+
+    cases  = 0;
+    misses = 0;
+    for (realtime phase = 0.0; phase < core_period; phase += REQUEST_STEP) begin
+      request_case(phase, 32'hDEAD_BEEF + cases, missed);
+      misses += missed;
+      cases++;
+    end
+    $display("request across both resets: %0d clk_core phases, %0d missed", cases, misses);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -1034,10 +1276,12 @@ module ahb_bridge_tb;
     x_check           = 1'b0;
     core_reset_done   = 1'b0;
     fab_reset_seen    = 1'b0;
+    released_transfer = 1'b0;
     sweep_waited      = 0;
     last_core_reset   = 0.0;
     irq_change_time   = 0.0;
     fab_edge_time     = 0.0;
+    core_edge_time    = 0.0;
     event_replay      = 1'b0;
     event_malformed   = 1'b0;
     event_zero_secret = 1'b0;
@@ -1102,6 +1346,10 @@ module ahb_bridge_tb;
     test_reset_sweep(RESET_BOTH, PHASES, SWEEP_END, serial);
     check_reg(ADDR_ID, ID_VALUE);
     check_reg(ADDR_CONTROL, 32'h0);
+
+    test_fab_reset_release();
+    test_request_across_resets();
+    check_reg(ADDR_ID, ID_VALUE);
 
     fab_cycle();
     repeat (10) begin
