@@ -56,7 +56,8 @@ chapter 5, Slave Response Signaling).
 
 clk_core and clk_fab are asynchronous to each other, at the periods of
 kex_engine: Specification, section 9.1. Both must run whenever either reset is
-asserted, because both resets act on clock edges.
+asserted, because both resets act on clock edges. Either clock may stop while
+neither reset is asserted. A register access then waits until both run.
 
 After power-up both resets are held low together for the length given in
 kex_engine: Interface, section 5, and may then be released in either order.
@@ -105,7 +106,8 @@ without waiting for install_ready, and holds the record until it moves.
 ahb_irq is a level output in clk_fab, driven from a register. It is high while
 any enabled sticky STATUS flag is set, as kex_engine: Interface, section 4,
 gives it, and goes to the NIC's interrupt controller in the clk_fab domain.
-Revision B0 adds a flag that drives the same output.
+ahb_irq is not reset by rst_fab_n and keeps following the flags. Revision B0
+adds a flag that drives the same output.
 
 7 Test mode and scan
 ====================

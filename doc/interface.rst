@@ -71,9 +71,10 @@ data unchanged until the word moves. kex_engine never waits for m_axis_tready
 or install_ready before raising valid.
 
 Each port has one word of buffering. s_axis_tready is low while an accepted
-beat waits, so s_axis takes at most one beat every three cycles, and
-entropy_ready takes at most one word every two cycles. m_axis_tvalid can be
-low for a few cycles between the beats of a packet, as AXI4-Stream allows.
+beat waits, so s_axis takes at most one beat every three cycles up to beat 9 of
+a packet, and one every two cycles from beat 10 on. entropy_ready takes at most
+one word every two cycles. m_axis_tvalid can be low for a few cycles between
+the beats of a packet, as AXI4-Stream allows.
 
 2 Messages
 ==========
@@ -179,6 +180,11 @@ shared secret this is after the ServerHello and the Reject have both been sent
 and both scalar multiplies have ended, so that no later result can reach a
 new session in the same slot.
 
+MALFORMED_COUNT, REPLAY_COUNT and their STATUS flags change after the
+ClientHello's last beat and before its Reject moves, STATUS.ZERO_SECRET before
+its Reject moves, and INSTALL_COUNT at the second clk_core edge after the
+record moves.
+
 3.2 Replay check
 ----------------
 
@@ -242,9 +248,9 @@ Cycles are rising edges of clk_core, counted from the edge at which the
 ClientHello beat named in the table moves. The scheduler's slot pointer steps
 once a cycle from the core reset, and each job waits for it to reach the
 session's slot. This adds a wait of w cycles, from 0 to 63, to the ServerHello
-and the install record. With n the number of edges from the second clk_core
-edge after rst_core_n rises to the edge that takes the last ClientHello beat,
-w is (20 - n) mod 64.
+and the install record. With n the number of the clk_core edge that takes the
+last ClientHello beat less that of the second edge after rst_core_n rises, w is
+(20 - n) mod 64.
 
 The latencies are given in the table below.
 
@@ -259,7 +265,7 @@ The latencies are given in the table below.
    ============================  ======================  ===============
 
 The figures were measured by the bench run latency on the frozen RTL, and
-are the same at two, three and four lanes. The run checks them for two
+are the same at every lane count from two to five. The run checks them for two
 handshakes with different keys and nonces, one with w at 0 and one with w at
 63.
 
@@ -282,8 +288,7 @@ clear).
    0x004    CONTROL           RW      0x0000_0000   [0] ENABLE: accept ClientHellos
    0x008    STATUS            RO/W1C  0x0000_0000   [0] BUSY (RO): a slot is in use;
                                                     [8] MALFORMED (W1C); [9] ZERO_SECRET (W1C);
-                                                    [10] REPLAY (W1C, revision B0 only, 0 in A0);
-                                                    other bits read 0
+                                                    [10] REPLAY (W1C, revision B0 only, 0 in A0)
    0x00C    IRQ_ENABLE        RW      0x0000_0000   [15:8] interrupt enables for STATUS[15:8]
    0x010    REPLAY_COUNT      RO      0             replayed ClientHellos rejected, wraps
    0x014    MALFORMED_COUNT   RO      0             malformed ClientHellos rejected, wraps
@@ -297,27 +302,28 @@ clear).
    0x05C    HKDF_SALT11       RW      0             salt bytes 44 to 47
    =======  ================  ======  ============  ===============================================
 
-Fields of absent lanes read 0. In revision B0, STATUS.REPLAY is set by the
-same event that counts REPLAY_COUNT. A sticky STATUS flag is set by its event and
-cleared by writing 1 to its bit. When the event and the clearing write fall in
-the same clk_core cycle, the flag stays set. ahb_irq is high while any STATUS
-bit from 8 to 15 is set together with its IRQ_ENABLE bit, and follows a change
-of those bits within four clk_fab cycles.
+Bits that the map does not list read 0 and ignore writes. Fields of absent
+lanes read 0. In revision B0, STATUS.REPLAY is set by the same event that
+counts REPLAY_COUNT. A sticky STATUS flag is set by its event and cleared by
+writing 1 to its bit. When the event and the clearing write fall in the same
+clk_core cycle, the flag stays set. ahb_irq is high while any STATUS bit from 8
+to 15 is set together with its IRQ_ENABLE bit, and follows a change of those
+bits within four clk_fab cycles.
 
-A salt or CONTROL write takes effect for sessions whose HKDF starts after the
-write has completed on the bus. Writing the salt while sessions are in flight
-is allowed, and which salt such a session uses is free.
+A salt write takes effect for sessions whose HKDF starts after the write has
+completed on the bus. Writing the salt while sessions are in flight is allowed,
+and which salt such a session uses is free.
 
 4.1 Bus transfers
 -----------------
 
-Every register access crosses into clk_core. A transfer is taken when
-ahb_hsel, ahb_hready and ahb_htrans[1] are 1. Its data phase holds
-ahb_hreadyout low until the core has answered, which is four to five clk_fab
-cycles. An ERROR response takes two cycles, as AHB-Lite requires: ahb_hresp is
-1 with ahb_hreadyout low, then with ahb_hreadyout high. IDLE and BUSY transfers
-get a zero-wait OKAY. Bursts are served beat by beat. ahb_hburst, ahb_hprot and
-ahb_hmastlock are ignored.
+Every register access crosses into clk_core. A transfer is taken when ahb_hsel,
+ahb_hready and ahb_htrans[1] are 1. At the rated clocks the data phase of a
+word access holds ahb_hreadyout low for four to five clk_fab cycles, until the
+core has answered. An ERROR response takes two cycles, as AHB-Lite requires:
+ahb_hresp is 1 with ahb_hreadyout low, then with ahb_hreadyout high. IDLE and
+BUSY transfers get a zero-wait OKAY. Bursts are served beat by beat.
+ahb_hburst, ahb_hprot and ahb_hmastlock are ignored.
 
 5 Resets
 ========
@@ -325,6 +331,8 @@ ahb_hmastlock are ignored.
 Both resets are asynchronous inputs, active low, and each enters its own clock
 domain through a two-flop synchronizer, so that both its assertion and its
 release act on a clock edge. Both clocks must run while a reset is asserted.
+Either clock may stop while neither reset is asserted. A register access then
+waits until both run.
 
 .. table:: Minimum reset lengths
 
@@ -357,10 +365,33 @@ reset state. clk_fab state is not changed.
 5.2 Register interface reset
 ----------------------------
 
-rst_fab_n ends the transfer on the AHB side and returns the bus outputs to
-ahb_hreadyout = 1, ahb_hresp = 0. An access that had already been passed to the
-core completes there once, with its own address and data, and its response is
-dropped. The next access waits until it has. No clk_core state is changed.
+At the third clk_fab edge after rst_fab_n falls, the transfer under way on the
+AHB side is ended and the bus outputs return to ahb_hreadyout = 1 and
+ahb_hresp = 0. The one exception is an ERROR response whose first cycle is
+under way, which runs its second cycle first.
+
+A manager may start a transfer in the first cycle after rst_fab_n rises, while
+the synchronized reset is still asserted for two more clk_fab edges. A word
+access whose address phase is taken while the synchronized reset is asserted
+is held with ahb_hreadyout low until the reset has ended, and is then performed
+with its usual wait states. Any other size gets the two-cycle ERROR response
+as usual. Every address phase from the first clk_fab edge after rst_fab_n
+rises is therefore served.
+
+An access that had already been passed to the core completes there once, with
+its own address and data, and its response is dropped. The next access waits
+until it has. No clk_core state is changed.
+
+The request toggle, address and write data, which carry an access to the core,
+are cleared only when both resets have been seen together at four clk_fab
+edges in a row, as after power-up. The core reset reaches clk_fab through a
+two-flop synchronizer and lags by up to two clk_fab edges. A shorter overlap
+does not clear them, so a fab reset that starts just after a core reset has
+ended leaves an access passed to the core intact. A core reset that ends
+within the last two of those four edges can see the cleared request as one
+read of word 0 (ID), which has no effect.
+
+ahb_irq is not reset by rst_fab_n and keeps following the flags.
 
 6 Test mode
 ===========

@@ -477,11 +477,14 @@ keep their contents, which the cleared counts and slot states make unreachable.
 The bridge's clk_fab half sees the core reset through its synchronizer and
 ends an access in flight with ERROR.
 
-A fab reset alone returns the bus outputs to their idle values. It does not
-clear the request toggle, the address or the write data, so an access already
-passed to the core completes there once with its own address and data.
-Clearing them would let the core act on a toggle edge with cleared or changed
-data and write a wrong value into a register.
+A fab reset alone returns the bus outputs to their idle values. The request
+toggle, the address and the write data are cleared only when both resets have
+been seen together at four clk_fab edges in a row, so an access already passed
+to the core completes there once with its own address and data. Clearing them
+earlier would let the core act on a toggle edge with cleared or changed data
+and write a wrong value into a register. The core reset reaches clk_fab up to
+two edges late, so a shorter overlap leaves them intact, as when a fab reset
+starts just after a core reset has ended.
 
 11 Modes and scan
 =================
