@@ -244,7 +244,7 @@ SIGNOFF_FAILED = $(LOG_DIR)/signoff_failed
 signoff: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory b0-gds b0-netlist b0-design || echo "B0 not built" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory b0-gds b0-netlist b0-synth b0-design || echo "B0 not built" >> $(SIGNOFF_FAILED)
 	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || echo "A0 sign-off" >> $(SIGNOFF_FAILED)
 	@if grep -qs 'B0 not built' $(SIGNOFF_FAILED); then echo "FAIL B0 was not built and not signed off" >&2; \
 	  else signoff run $(B0_SIGNOFF_CONFIG) --out $(B0_SIGNOFF_DIR) $(SIGNOFF_ARGS) || echo "B0 sign-off" >> $(SIGNOFF_FAILED); fi

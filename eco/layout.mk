@@ -89,9 +89,9 @@ b0-checks:
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# Synthesis of the patched RTL, for its inner stages. These guide the
-# equivalence checker from the patched RTL to B0's logic, where A0's stages
-# reach only A0's. The netlist itself is not used.
+# Synthesis of the patched RTL. Its inner stages guide the equivalence
+# checker from the patched RTL to B0's logic, where A0's stages reach only
+# A0's, and sign-off proves B0's final netlist against its netlist.
 B0_SYNTH_DIR = $(B0_DIR)/synth
 
 $(B0_DIR)/stamps/synth: $(B0_DIR)/stamps/rtl $(B0_DIR)/rtl/files.f $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk FORCE

@@ -511,6 +511,31 @@ proc first_net {candidates} {
   return [lindex $found 0]
 }
 
+# A net driven by an inverter from the given net, or from a buffered copy
+# of it
+proc inverted_copy {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach load [[lindex $copies $index] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[[$load getInst] getMaster] getName]
+      set output [[$load getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {[string match INV* $master]} {
+        return [$output getNet]
+      }
+      if {[string match BUF* $master]} {
+        lappend copies [$output getNet]
+      }
+    }
+  }
+  return ""
+}
+
 # A net of the wanted polarity among the candidates, nearest to the change;
 # a spare inverter where only the other polarity exists.
 proc literal {name candidates polarity} {
@@ -601,83 +626,144 @@ array set touched {}
 set change 1
 
 # lanes_crowded, a spare flop, holds every lane above 12 from the cycle
-# before. keygen_pending is the OR of the keygen_wait bits. The net that
-# carries it alone is found by its values, and each gate that reads it
-# outside the OR tree takes keygen_pending & ~lanes_crowded instead.
+# before, and while it and shared_pending are both set a waiting shared
+# secret goes first. The issue logic reads the key-generation queue as
+# keygen_pending and keygen_wait[scan_slot], and synthesis is free to use
+# the one as a bound on the other: no keygen_wait bit is set while
+# keygen_pending is low. Both are therefore replaced together, at every gate
+# outside the queue that reads them, by their values with the queue empty
+# whenever lanes_crowded & shared_pending. The issue logic then sees A0's
+# case of an empty key-generation queue and issues the shared secret.
 set keygen_wait [find_registers {u_session_scheduler\.keygen_wait\[[0-9]+\]}]
-lassign [or_nets $keygen_wait] tables pending
-note "keygen_pending over [llength $keygen_wait] keygen_wait registers: [describe $pending]"
-
-# Copies of a single keygen_wait bit feed its own next state and the
-# issue candidate, and are passed by.
+set scan_slot   [find_registers {u_session_scheduler\.scan_slot\[[0-9]+\]}]
+set tables [set_patterns [concat $keygen_wait $scan_slot]]
+set keygen_tables [lrange $tables 0 [llength $keygen_wait]-1]
+set slot_tables   [lrange $tables [llength $keygen_wait] end]
+spread_values
 array set no_skip {}
-set pending_ids [lmap candidate $pending {[lindex $candidate 0] getId}]
-set readers {}
-set shared_parts {}
-foreach entry [outside_loads $tables no_skip] {
-  lassign $entry net load
-  set index [lsearch $pending_ids [$net getId]]
-  if {$index < 0} {
-    lappend shared_parts $entry
-  } else {
-    lappend readers [list $load [lindex $pending $index 1] pending]
-  }
+set frontier [outside_loads $tables no_skip]
+array set full_value [array get value_of]
+
+# keygen_pending and keygen_wait[scan_slot] over the patterns
+set any_waiting 0
+foreach table $keygen_tables {
+  set any_waiting [expr {$any_waiting | $table}]
 }
-
-# Synthesis and repair can share inner nodes of the OR with the select, so
-# that no single net carries keygen_pending to it. The nets that carry
-# issue_shared = shared_pending & ~keygen_pending are found then, with
-# their readers outside the select. Readers of shared_pending alone keep
-# A0's function, which B0 does not change.
-if {[llength $shared_parts] > 0} {
-  lassign [lindex $shared_parts 0] net load
-  note "[$net getName], a part of the keygen_wait OR, is read outside it by [[$load getInst] getName]"
-
-  set shared_wait [find_registers {u_session_scheduler\.shared_wait\[[0-9]+\]}]
-  lassign [or_nets $shared_wait] tables shared
-  if {[llength $shared] == 0} {
-    error "eco_b0: no net carries shared_pending"
+set waiting_at_slot 0
+for {set pattern 0} {$pattern < $pattern_count} {incr pattern} {
+  set slot 0
+  foreach inst $scan_slot table $slot_tables {
+    regexp {scan_slot\[([0-9]+)\]} [plain_name [$inst getName]] -> bit
+    set slot [expr {$slot | ((($table >> $pattern) & 1) << $bit)}]
   }
-  note "shared_pending over [llength $shared_wait] shared_wait registers: [describe $shared]"
-  array set shared_only {}
-  foreach id [array names value_of] {
-    set shared_only($id) 1
-  }
-
-  set tables [set_patterns [concat $keygen_wait $shared_wait]]
-  set any_waiting 0
-  set any_shared 0
-  foreach table [lrange $tables 0 [llength $keygen_wait]-1] {
-    set any_waiting [expr {$any_waiting | $table}]
-  }
-  foreach table [lrange $tables [llength $keygen_wait] end] {
-    set any_shared [expr {$any_shared | $table}]
-  }
-  set issue [matching_nets [expr {$any_shared & ($mask ^ $any_waiting)}]]
-  if {[llength $issue] == 0} {
-    error "eco_b0: no net carries issue_shared"
-  }
-  note "issue_shared over both queues, $pattern_count patterns: [describe $issue]"
-
-  set issue_ids [lmap candidate $issue {[lindex $candidate 0] getId}]
-  set readers {}
-  foreach entry [outside_loads $tables shared_only] {
-    lassign $entry net load
-    set id [$net getId]
-    if {[set index [lsearch $issue_ids $id]] >= 0} {
-      lappend readers [list $load [lindex $issue $index 1] issue]
-    } elseif {[set index [lsearch $pending_ids $id]] >= 0} {
-      lappend readers [list $load [lindex $pending $index 1] pending]
-    } else {
-      error "eco_b0: [$net getName], over the keygen_wait bits, is read outside the issue select by [[$load getInst] getName]"
+  foreach inst $keygen_wait table $keygen_tables {
+    regexp {keygen_wait\[([0-9]+)\]} [plain_name [$inst getName]] -> index
+    if {$index == $slot && (($table >> $pattern) & 1)} {
+      set waiting_at_slot [expr {$waiting_at_slot | (1 << $pattern)}]
     }
   }
 }
-if {[llength $readers] == 0} {
+set pending [matching_nets $any_waiting]
+set at_slot [matching_nets $waiting_at_slot]
+note "keygen_pending over [llength $keygen_wait] keygen_wait registers: [describe $pending]"
+note "keygen_wait\[scan_slot\]: [describe $at_slot]"
+
+# The same cone with the queue empty. A net read outside that keeps its
+# values is a decode of scan_slot alone and is passed by.
+array unset value_of
+foreach inst [concat $keygen_wait $scan_slot] table [concat [lmap table $keygen_tables {expr 0}] $slot_tables] {
+  lassign [register_output $inst] net polarity
+  set value_of([$net getId]) [expr {$polarity eq "+" ? $table : $mask ^ $table}]
+}
+spread_values
+
+set readers {}
+foreach entry $frontier {
+  lassign $entry net load
+  set id [$net getId]
+  if {$value_of($id) == $full_value($id)} {
+    continue
+  }
+  if {$value_of($id) != 0 && $value_of($id) != $mask} {
+    error "eco_b0: [$net getName], read by [[$load getInst] getName], is not constant with the key-generation queue empty"
+  }
+  if {$full_value($id) == $any_waiting} {
+    lappend readers [list $load + pending $net]
+  } elseif {$full_value($id) == ($mask ^ $any_waiting)} {
+    lappend readers [list $load - pending $net]
+  } elseif {$full_value($id) == $waiting_at_slot} {
+    lappend readers [list $load + slot $net]
+  } elseif {$full_value($id) == ($mask ^ $waiting_at_slot)} {
+    lappend readers [list $load - slot $net]
+  } else {
+    error "eco_b0: [$net getName], over the keygen_wait bits, is read outside the issue select by [[$load getInst] getName]"
+  }
+}
+if {[lsearch -index 2 $readers pending] < 0} {
   error "eco_b0: keygen_pending has no reader"
 }
 set reader_insts [lmap reader $readers {[lindex $reader 0] getInst}]
 note "readers: [join [lmap reader $readers {format "%s/%s (%s %s)" [[[lindex $reader 0] getInst] getName] [[[lindex $reader 0] getMTerm] getName] [lindex $reader 2] [lindex $reader 1]}] {, }]"
+
+# shared_pending as the OR of nets that each carry the OR of a group of
+# shared_wait bits, fewest first, since synthesis may leave no net that
+# carries it whole. The patterns with one bit set give each net's group.
+set shared_wait [find_registers {u_session_scheduler\.shared_wait\[[0-9]+\]}]
+if {[llength $shared_wait] <= 20} {
+  error "eco_b0: [llength $shared_wait] shared_wait registers, where the groups are read from patterns with one bit set"
+}
+set tables [set_patterns $shared_wait]
+spread_values
+set groups {}
+foreach id [array names value_of] {
+  set value $value_of($id)
+  set polarity [expr {$value & 1 ? "-" : "+"}]
+  set high [expr {$polarity eq "-" ? $mask ^ $value : $value}]
+  set group {}
+  set any 0
+  for {set index 0} {$index < [llength $tables]} {incr index} {
+    if {($high >> ($index + 1)) & 1} {
+      lappend group $index
+      set any [expr {$any | [lindex $tables $index]}]
+    }
+  }
+  if {[llength $group] > 1 && $any == $high} {
+    lappend groups [list [odb::dbNet_getNet $block $id] $polarity $group]
+  }
+}
+set shared_parts {}
+set missing {}
+for {set index 0} {$index < [llength $tables]} {incr index} {
+  lappend missing $index
+}
+while {[llength $missing] > 0} {
+  set best ""
+  set best_count 0
+  foreach candidate [first_nets $groups] {
+    set count 0
+    foreach index [lindex $candidate 2] {
+      if {$index in $missing} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best $candidate
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    error "eco_b0: no net carries shared_wait bits $missing in a group"
+  }
+  lappend shared_parts [lrange $best 0 1]
+  set remaining {}
+  foreach index $missing {
+    if {$index ni [lindex $best 2]} {
+      lappend remaining $index
+    }
+  }
+  set missing $remaining
+}
+note "shared_pending from [llength $shared_parts] nets: [describe $shared_parts]"
 
 # Busy counts by lane and bit
 set busy_insts [find_registers {u_session_scheduler\.busy_count\[[0-9]+\]\[[0-9]+\]}]
@@ -758,96 +844,61 @@ set crowded_next [lindex $parts 0]
 rewire [$crowded_flop findITerm D] $crowded_next
 set rewired [list [list [$crowded_flop findITerm D] + flag]]
 
-# The flag's true output, driven across the die from beside the flop
-if {[info exists issue]} {
-  set change_point $flop_point
-  set crowded_high [add_gate INV lanes_crowded_high [list A $crowded_low]]
-}
-
-# issue_shared | (shared_pending & lanes_crowded), an AO22, replaces
-# issue_shared on every load of the net that first carries it, so that
-# A0's buffered and inverted copies carry B0's function. The select also
-# reads a copy inverted from that net, and those pins take the complement
-# from an AOI22 of their own instead, which saves A0's inverter on the
-# select's tightest path. Both gates read shared_pending itself, which
-# arrives only a little before issue_shared. Repair can also compute
-# issue_shared or its complement again in gates of their own (run 23: two
-# AND3s and a NAND3 of the same inputs), and the loads of each such net
-# take the AO22 or the AOI22 as well.
-if {[info exists issue]} {
-  set issue_firsts [first_nets $issue]
-  set true_firsts [lsearch -all -inline -index 1 $issue_firsts +]
-  if {[llength $true_firsts] == 0} {
-    error "eco_b0: no first net of issue_shared among [describe $issue] is true"
-  }
-  set issue_net [lindex $true_firsts 0 0]
-  set issue_loads {}
-  foreach entry $true_firsts {
-    foreach iterm [[lindex $entry 0] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend issue_loads $iterm
-      }
-    }
-  }
-  set direct_insts [lmap iterm $issue_loads {$iterm getInst}]
-  set direct_cells [lmap inst $direct_insts {$inst getName}]
-  set change_point [centre_of $direct_insts]
-  set connections [list A1 [literal shared_pending [first_copies $shared] +] A2 $crowded_high \
-    B1 $issue_net B2 $issue_net]
-  set issue_b0 [add_gate AO22 issue_shared_b0 $connections 1]
-  foreach iterm $issue_loads {
-    rewire $iterm $issue_b0
-    lappend rewired [list $iterm + issue]
-  }
-  foreach reader $readers {
-    lassign $reader load polarity kind
-    if {$kind eq "issue" && $polarity eq "-" && [[$load getInst] getName] in $direct_cells} {
-      if {![info exists issue_b0_low]} {
-        set issue_b0_low [add_gate AOI22 issue_shared_b0_low $connections 1]
-      }
-      rewire $load $issue_b0_low
-      lappend rewired [list $load - issue]
-    }
-  }
-  foreach entry [lsearch -all -inline -index 1 $issue_firsts -] {
-    set complement_net [lindex $entry 0]
-    set complement_loads {}
-    foreach iterm [$complement_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend complement_loads $iterm
-      }
-    }
-    if {![info exists issue_b0_low]} {
-      set change_point [centre_of [lmap iterm $complement_loads {$iterm getInst}]]
-      set issue_b0_low [add_gate AOI22 issue_shared_b0_low $connections 1]
-    }
-    foreach iterm $complement_loads {
-      rewire $iterm $issue_b0_low
-      lappend rewired [list $iterm - issue]
-    }
-  }
-}
-
-# keygen_pending, where it is read alone, is held back while the flag is
-# set. An AO22 with its B inputs left tied low serves as the AND.
+# keep_view = ~(lanes_crowded & shared_pending) = ~lanes_crowded |
+# ~shared_pending, beside the readers. Where shared_pending comes in one or
+# two complemented parts, an AO22 forms it from them and the flop's QN.
+# Otherwise the parts go through an OR tree of NAND2s and NOR2s, with an
+# inverter to even out a mixed pair, and a NAND2 with the flop's true output.
 set change_point [centre_of $reader_insts]
-foreach reader $readers {
-  lassign $reader load polarity kind
-  if {$kind ne "pending"} {
-    continue
-  }
-  if {![info exists gated(pending$polarity)]} {
-    if {![info exists keygen_high]} {
-      set keygen_high [literal keygen_pending [first_copies $pending] +]
+if {[llength $shared_parts] <= 2 && [lsearch -index 1 $shared_parts +] < 0} {
+  set first  [lindex $shared_parts 0 0]
+  set second [lindex $shared_parts end 0]
+  set keep_view [add_gate AO22 keygen_queue_shown [list A1 $first A2 $second B1 $crowded_low B2 $crowded_low] 1]
+} else {
+  set terms $shared_parts
+  set joins 0
+  while {[llength $terms] > 1} {
+    lassign [lindex $terms 0] first first_polarity
+    lassign [lindex $terms 1] second second_polarity
+    if {$first_polarity ne $second_polarity} {
+      set second [add_gate INV shared_pending_part_[incr joins] [list A $second]]
     }
-    if {$polarity eq "+"} {
-      set gated(pending+) [add_gate AO22 keygen_pending_gated [list A1 $keygen_high A2 $crowded_low] 1]
+    if {$first_polarity eq "-"} {
+      set joined [list [add_gate NAND2 shared_pending_[incr joins] [list A $first B $second] 1] +]
     } else {
-      set gated(pending-) [add_gate NAND2 keygen_pending_gated_low [list A $keygen_high B $crowded_low] 1]
+      set joined [list [add_gate NOR2 shared_pending_[incr joins] [list A $first B $second] 1] -]
+    }
+    set terms [concat [list $joined] [lrange $terms 2 end]]
+  }
+  lassign [lindex $terms 0] shared_high shared_polarity
+  if {$shared_polarity eq "-"} {
+    set shared_high [add_gate INV shared_pending [list A $shared_high] 1]
+  }
+  set crowded_high [add_gate INV lanes_crowded_high [list A $crowded_low]]
+  set keep_view [add_gate NAND2 keygen_queue_shown [list A $crowded_high B $shared_high] 1]
+}
+
+# Each reader takes the net that it reads in A0 with keep_view applied: a
+# true net through an AO22 with its B inputs left tied low, a complement
+# through a NAND2 of its inverted copy, or of a spare inverter where A0 has
+# no such copy.
+foreach reader $readers {
+  lassign $reader load polarity kind net
+  set key [$net getId]
+  if {![info exists masked($key)]} {
+    set name [expr {$kind eq "pending" ? "keygen_pending" : "keygen_wait_at_slot"}]
+    if {$polarity eq "+"} {
+      set masked($key) [add_gate AO22 ${name}_b0 [list A1 $net A2 $keep_view] 1]
+    } else {
+      set high [inverted_copy $net]
+      if {$high eq ""} {
+        set high [add_gate INV ${name}_high [list A $net]]
+      }
+      set masked($key) [add_gate NAND2 ${name}_b0_low [list A $high B $keep_view] 1]
     }
   }
-  rewire $load $gated(pending$polarity)
-  lappend rewired [list $load $polarity pending]
+  rewire $load $masked($key)
+  lappend rewired [list $load $polarity $kind $net]
 }
 
 # Spare gates on each side of the flop
@@ -1012,37 +1063,31 @@ for {set first 0} {$first < [llength $variables]} {incr first 5} {
 }
 check_logic "lanes_crowded input" $crowded_next $crowded_value
 
-# shared_pending & (~keygen_pending | lanes_crowded) where issue_shared is
-# read, and keygen_pending & ~lanes_crowded where keygen_pending is read,
-# at every rewired input and every reader. The variables are the flop and
-# the first A0 net of each signal, whose copies follow from it.
-array set checked {}
-foreach entry [concat [lrange $rewired 1 end] $readers] {
-  lassign $entry load polarity kind
+# Each rewired input: its signal & ~(lanes_crowded & shared_pending), or the
+# complement. The variables are the flop, the net that the input read in
+# A0, and the parts of shared_pending.
+foreach entry [lrange $rewired 1 end] {
+  lassign $entry load polarity kind signal_net
+  set signal_polarity $polarity
+  set variables [list $crowded_flop net:[$signal_net getName]]
+  foreach part $shared_parts {
+    lappend variables net:[[lindex $part 0] getName]
+  }
+  set tables [set_patterns $variables]
+  lassign $tables crowded_value signal_value
+  if {$signal_polarity eq "-"} {
+    set signal_value [expr {$mask ^ $signal_value}]
+  }
+  set shared_value 0
+  foreach part $shared_parts table [lrange $tables 2 end] {
+    set shared_value [expr {$shared_value | ([lindex $part 1] eq "-" ? $mask ^ $table : $table)}]
+  }
+  set masked_high [expr {$signal_value & ($mask ^ ($crowded_value & $shared_value))}]
   set pin [[$load getInst] getName]/[[$load getMTerm] getName]
-  if {[info exists checked($pin)]} {
-    continue
-  }
-  set checked($pin) 1
-  if {$kind eq "issue"} {
-    lassign [first_net $shared] shared_net shared_polarity
-    lassign [set_patterns [list $crowded_flop net:[$issue_net getName] net:[$shared_net getName]]] \
-      crowded_value issue_value shared_value
-    if {$shared_polarity eq "-"} {
-      set shared_value [expr {$mask ^ $shared_value}]
-    }
-    set gated_high [expr {$issue_value | ($shared_value & $crowded_value)}]
-  } else {
-    lassign [first_net $pending] keygen_net keygen_polarity
-    lassign [set_patterns [list $crowded_flop net:[$keygen_net getName]]] crowded_value keygen_value
-    if {$keygen_polarity eq "-"} {
-      set keygen_value [expr {$mask ^ $keygen_value}]
-    }
-    set gated_high [expr {$keygen_value & ($mask ^ $crowded_value)}]
-  }
-  check_logic "[expr {$kind eq "issue" ? "issue_shared" : "keygen_pending"}] at $pin" \
-    [$load getNet] [expr {$polarity eq "+" ? $gated_high : $mask ^ $gated_high}]
+  check_logic "[expr {$kind eq "pending" ? "keygen_pending" : "keygen_wait\[scan_slot\]"}] at $pin" \
+    [$load getNet] [expr {$polarity eq "+" ? $masked_high : $mask ^ $masked_high}]
 }
+
 
 # Change 2: the flag's next state, with rst_core = stage2 & ~test_mode
 set tables [set_patterns [concat [list $replay $flag $write $wdata_10 $request $acknowledge $core_stage $reset_held port:test_mode] $address]]
@@ -1143,7 +1188,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Paths through the changes
-foreach entry [concat [lrange $rewired 1 end] $readers] {
+foreach entry [lrange $rewired 1 end] {
   set iterm [lindex $entry 0]
   set pin [get_pins [format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]]]
   report_checks -through $pin -path_delay max -digits 1

@@ -12,8 +12,10 @@ patience = 3
 [vars]
 build = "build/kex_engine"
 
+# synth is the synthesis of the patched RTL, so that equiv proves the
+# ECO's netlist against B0's own logic, and size counts that synthesis.
 [files]
-synth = "$build/b0/6_final.v"
+synth = "$build/b0/synth/1_synth.v"
 def   = "$build/b0/6_final.def"
 gds   = "$build/b0/6_final.gds"
 
