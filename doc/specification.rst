@@ -940,10 +940,20 @@ lanes_crowded, one cycle after the counts show it, so the compare has a
 whole cycle and only two gates stand on A0's issue path. Because the chosen
 lane is the least busy, every lane above 12 is the same as the least busy
 lane above 12. The change takes a 5-bit compare for each lane and an AND
-over the lanes with the reset into the flop, and two gates into the select,
-15 gates and a flop at three lanes. With x1 RVT spares, even those two gates
-cost more than the 35 to 47 ps of slack that A0 had left at the select's
-inputs (Run record: first ECO trials of revision B0, section 7).
+over the lanes with the reset into the flop.
+
+Synthesis reads the key-generation queue in the issue logic as
+keygen_pending and keygen_wait[scan_slot], and uses each as a bound on the
+other, so keygen_pending cannot be changed alone. While lanes_crowded and
+shared_pending are both set, the ECO gives every gate outside the queue
+that reads either signal its value with the queue empty. The issue logic
+then sees A0's case of no key generation waiting and issues the shared
+secret, which is B0's choice. shared_pending is formed from the nets that
+carry the OR of groups of shared_wait bits. At three lanes this takes 16
+gates and a flop, with two gate levels on A0's issue path. With x1 RVT
+spares, even two gates there cost more than the 35 to 47 ps of slack that A0 had
+left at the select's inputs (Run record: first ECO trials of revision B0,
+section 7).
 
 A0 is therefore laid out for B0. Respin groups of faster LVT spares
 (section 14) stand at the issue select and beside the STATUS read data and
@@ -963,8 +973,8 @@ in clk_core.
 The RTL changes are patches that the build applies to a copy of the RTL. The
 ECO maps them onto spares in A0's database and reroutes only the touched nets.
 B0 has its own sign-off configuration with A0's limits and a frozen table, is
-proved equivalent to the patched RTL, and shows no GDS change below M1.
-Neither revision is signed off yet.
+proved equivalent to the patched RTL and to its synthesis, and shows no GDS
+change below M1.
 
 17 Protocol models
 ==================
