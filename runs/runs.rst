@@ -71,6 +71,8 @@ records, not here.
         gates
    33   change 1's compare group     eco       +15.0    0          +6.1        20        0       392 x 196       recovered_layout.rst
         beside the busy counts
+   34   register bridge resets       eco       +15.0    0          +6.3        26        0       392 x 196       reset_and_b0_fixes.rst
+        mended
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 16's figures are those of its last step (runs/clock_structure.rst), and
