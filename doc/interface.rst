@@ -373,10 +373,12 @@ under way, which runs its second cycle first.
 A manager may start a transfer in the first cycle after rst_fab_n rises, while
 the synchronized reset is still asserted for two more clk_fab edges. A word
 access whose address phase is taken while the synchronized reset is asserted
-is held with ahb_hreadyout low until the reset has ended, and is then performed
-with its usual wait states. Any other size gets the two-cycle ERROR response
-as usual. Every address phase from the first clk_fab edge after rst_fab_n
-rises is therefore served.
+is held with ahb_hreadyout low for up to two clk_fab edges. If the reset has
+ended by then, the access is performed with its usual wait states, so every
+address phase from the first clk_fab edge after rst_fab_n rises is served.
+Otherwise the access was started while rst_fab_n was low, and it ends with
+the two-cycle ERROR response and has no effect. Any other size gets the
+two-cycle ERROR response as usual.
 
 An access that had already been passed to the core completes there once, with
 its own address and data, and its response is dropped. The next access waits

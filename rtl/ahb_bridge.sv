@@ -83,7 +83,8 @@ module ahb_bridge (
     FAB_WAIT,
     FAB_ERROR_FIRST,
     FAB_ERROR_SECOND,
-    FAB_HOLD
+    FAB_HOLD_FIRST,
+    FAB_HOLD_SECOND
   } fab_state_t;
 
   fab_state_t  fab_state;
@@ -95,30 +96,37 @@ module ahb_bridge (
 
   assign accept  = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign pending = req_toggle ^ ack_fab;
-  assign launch  = ((fab_state == FAB_LAUNCH) | (fab_state == FAB_HOLD)) & ~pending & ~rst_fab;
+  assign launch  = ((fab_state == FAB_LAUNCH) | (fab_state == FAB_HOLD_FIRST) | (fab_state == FAB_HOLD_SECOND))
+                 & ~pending & ~rst_fab;
 
   assign ahb_hreadyout = (fab_state == FAB_IDLE) | (fab_state == FAB_ERROR_SECOND);
   assign ahb_hresp     = (fab_state == FAB_ERROR_FIRST) | (fab_state == FAB_ERROR_SECOND);
 
   // rst_fab stays high for two clk_fab edges after rst_fab_n rises, and a
   // manager may start a transfer in that time. An address phase is therefore
-  // taken during the reset too and held in FAB_HOLD until the reset has
-  // ended. A transfer already under way when the reset asserts is ended,
-  // apart from an ERROR response, which runs its second cycle.
+  // taken during the reset too and held until the reset has ended, for two
+  // edges at most. One still held then was started while rst_fab_n was low
+  // and ends with ERROR, and so does a hold state that the flops power up
+  // in, so that no stray access is launched after the reset. A transfer
+  // already under way when the reset asserts is ended, apart from an ERROR
+  // response, which runs its second cycle.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       case (fab_state)
         FAB_IDLE, FAB_ERROR_SECOND: begin
           if (accept && ahb_hsize == 3'd2) begin
-            fab_state <= FAB_HOLD;
+            fab_state <= FAB_HOLD_FIRST;
           end else if (accept) begin
             fab_state <= FAB_ERROR_FIRST;
           end else begin
             fab_state <= FAB_IDLE;
           end
         end
-        FAB_HOLD: begin
-          fab_state <= FAB_HOLD;
+        FAB_HOLD_FIRST: begin
+          fab_state <= FAB_HOLD_SECOND;
+        end
+        FAB_HOLD_SECOND: begin
+          fab_state <= FAB_ERROR_FIRST;
         end
         FAB_ERROR_FIRST: begin
           fab_state <= FAB_ERROR_SECOND;
@@ -138,7 +146,7 @@ module ahb_bridge (
             fab_state <= FAB_IDLE;
           end
         end
-        FAB_LAUNCH, FAB_HOLD: begin
+        FAB_LAUNCH, FAB_HOLD_FIRST, FAB_HOLD_SECOND: begin
           if (!pending) begin
             fab_state <= FAB_WAIT;
           end

@@ -33,6 +33,8 @@ module ahb_bridge_tb;
   localparam realtime CORE_RESET_END  = 3000.0;
   localparam realtime FAB_RESET_GAP   = 300.0;
   localparam int      FAB_RESET_LOW   = 9;
+  localparam int      POWER_UP_FILLS  = 6;
+  localparam int      POWER_UP_WATCH  = 12;
   localparam realtime WATCHDOG        = 1_000_000_000.0;
 
   // --------------------------------------------------------------------------
@@ -301,25 +303,29 @@ module ahb_bridge_tb;
 
   bit      x_check;
   bit      fab_reset_seen;
-  bit      released_transfer;
+  bit      reset_transfer;
+  bit      state_deposited;
   realtime irq_change_time;
 
-  // A transfer taken after rst_fab_n has risen is served, and its wait
-  // states can fall in the last cycles of the synchronized reset. Only a
-  // transfer taken while rst_fab_n is low must see idle outputs.
+  // A transfer taken while the synchronized reset is high is held, then
+  // served or answered with ERROR, and its wait states can fall in the
+  // last cycles of the reset. Its own tests judge it. Without one the
+  // outputs must be idle. A deposited power-up state is judged only once
+  // the reset has ended.
   always @(posedge clk_fab) begin
     if (x_check && $isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) begin
       fail("X on ahb_hreadyout, ahb_hresp or ahb_irq");
     end
-    if (fab_reset_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    if (fab_reset_seen && !state_deposited &&
+        (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
       fail("bus outputs not idle after a fab reset edge");
     end
-    if (rst_fab_n !== 1'b1) begin
-      released_transfer = 1'b0;
+    if (rst_fab !== 1'b1) begin
+      reset_transfer = 1'b0;
     end else if (ahb_hsel && ahb_hready && ahb_htrans[1]) begin
-      released_transfer = 1'b1;
+      reset_transfer = 1'b1;
     end
-    fab_reset_seen = (rst_fab === 1'b1) && !released_transfer;
+    fab_reset_seen = (rst_fab === 1'b1) && !reset_transfer;
   end
 
   always @(posedge clk_core) begin
@@ -1256,6 +1262,222 @@ module ahb_bridge_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Power-up from any bridge state
+  // --------------------------------------------------------------------------
+
+  // Every clk_fab register of the bridge is filled at random, with the fab
+  // state set to the value under test. Addresses are drawn from the
+  // register map, so that a stray write would show in a register.
+  task automatic deposit_bridge_state(input logic [2:0] state);
+    u_bridge.fab_state                = type(u_bridge.fab_state)'(state);
+    u_bridge.access_addr              = 10'($urandom_range(23));
+    u_bridge.access_write             = 1'($urandom());
+    u_bridge.req_toggle               = 1'($urandom());
+    u_bridge.req_addr                 = 10'($urandom_range(23));
+    u_bridge.req_write                = 1'($urandom());
+    u_bridge.req_wdata                = $urandom();
+    u_bridge.both_reset_history       = 3'($urandom());
+    u_bridge.ahb_hrdata               = $urandom();
+    u_bridge.u_sync_ack.stage1        = 1'($urandom());
+    u_bridge.u_sync_ack.stage2        = 1'($urandom());
+    u_bridge.u_sync_core_reset.stage1 = 1'($urandom());
+    u_bridge.u_sync_core_reset.stage2 = 1'($urandom());
+    u_bridge.u_sync_irq.stage1        = 1'($urandom());
+    u_bridge.u_sync_irq.stage2        = 1'($urandom());
+    ahb_hwdata                        = $urandom();
+  endtask
+
+  // Strobes with the scoreboard off, counted once the core reset has ended
+  int unjudged_strobes;
+
+  always @(posedge clk_core) begin
+    if (!core_reset_done && reg_valid === 1'b1 && rst_core === 1'b0) begin
+      unjudged_strobes++;
+    end
+  end
+
+  // The state is deposited either as the resets fall, ahead of their
+  // synchronizers, or once both synchronized resets are high, as when the
+  // synchronizer flops power up asserted. The minimum reset length counts
+  // from the deposit, because after a shorter overlap the cleared request
+  // may reach the core as a read of ID (kex_engine: Interface, section
+  // 5.2). Strobes before the end of the reset are not judged, because the
+  // core reset clears their effect.
+  task automatic power_up_case(input logic [2:0] state, input bit at_fall, input int fill,
+                               output bit missed);
+    int          errors_before;
+    int          strobes_before;
+    int          busy_cycles;
+    result_t     result;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    string       moment;
+    string       what;
+
+    errors_before = errors;
+    moment        = "in the synchronized resets";
+    if (at_fall) begin
+      moment = "as the resets fall";
+    end
+    what          = $sformatf("power-up from fab state %0d, fill %0d, deposited %s", state, fill,
+                              moment);
+
+    // Both resets together for their minimum
+    fab_align();
+    core_reset_done = 1'b0;
+    state_deposited = 1'b1;
+    rst_core_n      = 1'b0;
+    rst_fab_n       = 1'b0;
+    while (!at_fall && (rst_fab !== 1'b1 || rst_core !== 1'b1)) begin
+      fab_cycle();
+    end
+    deposit_bridge_state(state);
+    repeat (8) begin
+      fab_cycle();
+    end
+    rst_core_n     = 1'b1;
+    rst_fab_n      = 1'b1;
+    strobes_before = unjudged_strobes;
+
+    // Idle bus and no access at the core from the end of the reset on
+    wait (rst_fab === 1'b0 && rst_core === 1'b0);
+    state_deposited = 1'b0;
+    #(1.0);
+    busy_cycles = 0;
+    repeat (POWER_UP_WATCH) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_irq !== 1'b0) begin
+        busy_cycles++;
+      end
+      fab_cycle();
+    end
+    if (busy_cycles != 0) begin
+      fail($sformatf("%s: bus outputs not idle in %0d of the first %0d cycles after the reset",
+                     what, busy_cycles, POWER_UP_WATCH));
+    end
+    if (unjudged_strobes != strobes_before) begin
+      fail($sformatf("%s: %0d accesses reached the core with none driven", what,
+                     unjudged_strobes - strobes_before));
+    end
+    core_reset_done = 1'b1;
+
+    // Every register at its reset value
+    for (int offset = 0; offset < 12'h060; offset += 4) begin
+      expected = (offset == 0) ? ID_VALUE : 32'h0;
+      ahb_access(1'b0, 12'(offset), 3'd2, 1'b0, $urandom(), result, rdata);
+      if (result != RESULT_OKAY || rdata !== expected) begin
+        fail($sformatf("%s: read 0x%03h gave %s 0x%08h, reset value 0x%08h", what, offset,
+                       result.name(), rdata, expected));
+      end
+    end
+    missed = (errors != errors_before);
+  endtask
+
+  task automatic test_power_up_state();
+    int cases;
+    int misses;
+    bit missed;
+
+    cases  = 0;
+    misses = 0;
+    for (int state = 0; state < 8; state++) begin
+      for (int fill = 0; fill < POWER_UP_FILLS; fill++) begin
+        power_up_case(3'(state), fill % 2 == 0, fill, missed);
+        misses += missed;
+        cases++;
+      end
+    end
+    $display("power-up from any bridge state: %0d cases, %0d missed", cases, misses);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Access started during a fab reset
+  // --------------------------------------------------------------------------
+
+  // The manager is not reset by rst_fab_n and takes an address phase while
+  // rst_fab_n is low, a number of clk_fab cycles before it rises. The
+  // access is held for two edges at most, then ends with the two-cycle
+  // ERROR response and has no effect.
+  task automatic early_case(input logic write, input int lead, output bit missed);
+    logic [31:0] old_value;
+    logic [31:0] data;
+    int          errors_before;
+    int          strobes_before;
+    result_t     result;
+    logic [31:0] rdata;
+    int          waits;
+    string       direction;
+    string       what;
+
+    errors_before = errors;
+    direction     = "read";
+    if (write) begin
+      direction = "write";
+    end
+    old_value     = next_data();
+    data          = next_data();
+    what          = $sformatf("%s, rst_fab_n rising %0.1f clk_fab cycles after its address phase",
+                              direction, lead - 0.5);
+    write_reg(ADDR_HKDF_SALT2, old_value);
+
+    // Address phase once the synchronized reset is high
+    fab_align();
+    rst_fab_n = 1'b0;
+    while (rst_fab !== 1'b1) begin
+      fab_cycle();
+    end
+    strobes_before = strobe_count;
+
+    // The address phase is sampled at the next edge, and rst_fab_n rises
+    // half a cycle before the edge that ends the lead
+    fork
+      begin
+        #((lead + 0.5) * FAB_PERIOD - FAB_DRIVE);
+        rst_fab_n = 1'b1;
+      end
+      ahb_transfer(1'b0, write, ADDR_HKDF_SALT2, 3'd2, 1'b0, data, result, rdata, waits);
+    join
+
+    if (result != RESULT_ERROR) begin
+      fail($sformatf("%s: answered %s, expected ERROR", what, result.name()));
+    end else if (waits > 3) begin
+      fail($sformatf("%s: held for %0d cycles before the ERROR, more than two", what,
+                     waits - 1));
+    end
+
+    // No effect, also once the reset has ended
+    fab_cycle();
+    while (rst_fab !== 1'b0) begin
+      fab_cycle();
+    end
+    repeat (8) begin
+      fab_cycle();
+    end
+    if (strobe_count != strobes_before) begin
+      fail($sformatf("%s: %0d accesses reached the core", what, strobe_count - strobes_before));
+    end
+    readback_salt(2, old_value, what);
+    missed = (errors != errors_before);
+  endtask
+
+  task automatic test_access_in_fab_reset();
+    int cases;
+    int misses;
+    bit missed;
+    int leads [4] = '{1, 2, 3, 5};
+
+    cases  = 0;
+    misses = 0;
+    foreach (leads[index]) begin
+      early_case(1'b1, leads[index], missed);
+      misses += missed;
+      early_case(1'b0, leads[index], missed);
+      misses += missed;
+      cases += 2;
+    end
+    $display("access started in a fab reset: %0d cases, %0d missed", cases, misses);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -1271,12 +1493,14 @@ module ahb_bridge_tb;
 
     errors            = 0;
     strobe_count      = 0;
+    unjudged_strobes  = 0;
     data_serial       = 32'h8000_0000;
     serial            = 0;
     x_check           = 1'b0;
     core_reset_done   = 1'b0;
     fab_reset_seen    = 1'b0;
-    released_transfer = 1'b0;
+    reset_transfer    = 1'b0;
+    state_deposited   = 1'b0;
     sweep_waited      = 0;
     last_core_reset   = 0.0;
     irq_change_time   = 0.0;
@@ -1349,6 +1573,8 @@ module ahb_bridge_tb;
 
     test_fab_reset_release();
     test_request_across_resets();
+    test_power_up_state();
+    test_access_in_fab_reset();
     check_reg(ADDR_ID, ID_VALUE);
 
     fab_cycle();
