@@ -207,18 +207,22 @@ set respin_from_registers   {u_session_scheduler.keygen_wait* u_session_schedule
 set respin_to_registers     u_session_scheduler.start_session*
 set respin_beside_registers {u_ahb_bridge.resp_data*10* u_register_file.irq$*}
 set respin_spare_cells {
-  AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L INVx3_ASAP7_75t_L
+  AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_L
+  AO22x2_ASAP7_75t_L AO22x2_ASAP7_75t_L AOI22x1_ASAP7_75t_L NAND2x2_ASAP7_75t_L
+  NAND2x2_ASAP7_75t_L INVx3_ASAP7_75t_L  INVx3_ASAP7_75t_L
 }
 set respin_setup_margin 60.0
 
-# Change 1's compare of the lanes' busy counts: three gates a lane and the
-# flag's flop, in a group beside the counts
+# Change 1's compare of the lanes' busy counts: three gates a lane, the AND
+# over the lanes and the reset, the flag's flop and the inverter that
+# drives its output to the select, in a group beside the counts
 set respin_compare_registers u_session_scheduler.busy_count*
 set respin_compare_cells {
   NOR2x1_ASAP7_75t_L  NOR2x1_ASAP7_75t_L  NOR2x1_ASAP7_75t_L
   NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
   NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
-  SDFHx1_ASAP7_75t_R
+  AOI22x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L AO22x2_ASAP7_75t_L
+  INVx3_ASAP7_75t_L   SDFHx1_ASAP7_75t_R
 }
 
 # Scan
