@@ -511,31 +511,6 @@ proc first_net {candidates} {
   return [lindex $found 0]
 }
 
-# A net driven by an inverter from the given net, or from a buffered copy
-# of it
-proc inverted_copy {net} {
-  set copies [list $net]
-  for {set index 0} {$index < [llength $copies]} {incr index} {
-    foreach load [[lindex $copies $index] getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      set master [[[$load getInst] getMaster] getName]
-      set output [[$load getInst] findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {[string match INV* $master]} {
-        return [$output getNet]
-      }
-      if {[string match BUF* $master]} {
-        lappend copies [$output getNet]
-      }
-    }
-  }
-  return ""
-}
-
 # A net of the wanted polarity among the candidates, nearest to the change;
 # a spare inverter where only the other polarity exists.
 proc literal {name candidates polarity} {
@@ -628,12 +603,14 @@ set change 1
 # lanes_crowded, a spare flop, holds every lane above 12 from the cycle
 # before, and while it and shared_pending are both set a waiting shared
 # secret goes first. The issue logic reads the key-generation queue as
-# keygen_pending and keygen_wait[scan_slot], and synthesis is free to use
-# the one as a bound on the other: no keygen_wait bit is set while
-# keygen_pending is low. Both are therefore replaced together, at every gate
-# outside the queue that reads them, by their values with the queue empty
-# whenever lanes_crowded & shared_pending. The issue logic then sees A0's
-# case of an empty key-generation queue and issues the shared secret.
+# keygen_pending and keygen_wait[scan_slot], which synthesis and repair may
+# split into ORs of groups of its bits, and synthesis is free to use one as
+# a bound on another: no keygen_wait bit is set while keygen_pending is low.
+# Every such net is therefore replaced, at every gate outside the queue that
+# reads it, by its value with the queue empty whenever lanes_crowded &
+# shared_pending. The issue logic then sees A0's case of an empty
+# key-generation queue and issues the shared secret. The queue's own next
+# state reads its bits alone and is left as it is.
 set keygen_wait [find_registers {u_session_scheduler\.keygen_wait\[[0-9]+\]}]
 set scan_slot   [find_registers {u_session_scheduler\.scan_slot\[[0-9]+\]}]
 set tables [set_patterns [concat $keygen_wait $scan_slot]]
@@ -684,23 +661,24 @@ foreach entry $frontier {
   if {$value_of($id) == $full_value($id)} {
     continue
   }
-  if {$value_of($id) != 0 && $value_of($id) != $mask} {
+  if {$value_of($id) == 0} {
+    set polarity +
+  } elseif {$value_of($id) == $mask} {
+    set polarity -
+  } else {
     error "eco_b0: [$net getName], read by [[$load getInst] getName], is not constant with the key-generation queue empty"
   }
-  if {$full_value($id) == $any_waiting} {
-    lappend readers [list $load + pending $net]
-  } elseif {$full_value($id) == ($mask ^ $any_waiting)} {
-    lappend readers [list $load - pending $net]
-  } elseif {$full_value($id) == $waiting_at_slot} {
-    lappend readers [list $load + slot $net]
-  } elseif {$full_value($id) == ($mask ^ $waiting_at_slot)} {
-    lappend readers [list $load - slot $net]
+  if {$full_value($id) == $any_waiting || $full_value($id) == ($mask ^ $any_waiting)} {
+    set kind pending
+  } elseif {$full_value($id) == $waiting_at_slot || $full_value($id) == ($mask ^ $waiting_at_slot)} {
+    set kind slot
   } else {
-    error "eco_b0: [$net getName], over the keygen_wait bits, is read outside the issue select by [[$load getInst] getName]"
+    set kind group
   }
+  lappend readers [list $load $polarity $kind $net]
 }
-if {[lsearch -index 2 $readers pending] < 0} {
-  error "eco_b0: keygen_pending has no reader"
+if {[llength $readers] == 0} {
+  error "eco_b0: the key-generation queue has no reader outside it"
 }
 set reader_insts [lmap reader $readers {[lindex $reader 0] getInst}]
 note "readers: [join [lmap reader $readers {format "%s/%s (%s %s)" [[[lindex $reader 0] getInst] getName] [[[lindex $reader 0] getMTerm] getName] [lindex $reader 2] [lindex $reader 1]}] {, }]"
@@ -788,9 +766,11 @@ lassign [set_patterns [list $core_stage $reset_held port:test_mode]] stage held 
 set reset [matching_nets [expr {$stage & $held & ($mask ^ $test)}]]
 note "rst_state: [llength $reset] nets"
 
-# The flag's flop stands beside the busy counts, so that the wire across
-# the die to the select is driven from the clock edge, and the compare and
-# the late reset need no long wire before the flop's D.
+# The flag's flop stands beside the busy counts, so that the compare and the
+# late reset need no long wire before the flop's D. A fast inverter of the
+# compare group beside it drives the flag to the readers, which can stand
+# far away (117 um on run 35, where the flop's own output took 257 ps over
+# that wire).
 set compare_point [centre_of $busy_insts]
 set crowded_flop  [take_spare SDFH $compare_point]
 set crowded_low   [[$crowded_flop findITerm QN] getNet]
@@ -844,57 +824,67 @@ set crowded_next [lindex $parts 0]
 rewire [$crowded_flop findITerm D] $crowded_next
 set rewired [list [list [$crowded_flop findITerm D] + flag]]
 
-# keep_view = ~(lanes_crowded & shared_pending) = ~lanes_crowded |
-# ~shared_pending, beside the readers. Where shared_pending comes in one or
-# two complemented parts, an AO22 forms it from them and the flop's QN.
-# Otherwise the parts go through an OR tree of NAND2s and NOR2s, with an
-# inverter to even out a mixed pair, and a NAND2 with the flop's true output.
+# The flag's true output, driven across the die from beside the flop
+set change_point $flop_point
+set crowded_high [add_gate INV lanes_crowded_high [list A $crowded_low] 1]
 set change_point [centre_of $reader_insts]
-if {[llength $shared_parts] <= 2 && [lsearch -index 1 $shared_parts +] < 0} {
-  set first  [lindex $shared_parts 0 0]
-  set second [lindex $shared_parts end 0]
-  set keep_view [add_gate AO22 keygen_queue_shown [list A1 $first A2 $second B1 $crowded_low B2 $crowded_low] 1]
+
+# shared_pending beside the readers, from its parts: a NAND2 where they are
+# two complemented nets, else an OR tree of NAND2s and NOR2s, with an
+# inverter to even out a mixed pair or the last polarity. keep_view below
+# needs it only where the parts are not one or two complemented nets.
+set parts_complemented [expr {[llength $shared_parts] <= 2 && [lsearch -index 1 $shared_parts +] < 0}]
+if {$parts_complemented && [lsearch -index 1 $readers -] < 0} {
+  set terms {}
 } else {
   set terms $shared_parts
-  set joins 0
-  while {[llength $terms] > 1} {
-    lassign [lindex $terms 0] first first_polarity
-    lassign [lindex $terms 1] second second_polarity
-    if {$first_polarity ne $second_polarity} {
-      set second [add_gate INV shared_pending_part_[incr joins] [list A $second]]
-    }
-    if {$first_polarity eq "-"} {
-      set joined [list [add_gate NAND2 shared_pending_[incr joins] [list A $first B $second] 1] +]
-    } else {
-      set joined [list [add_gate NOR2 shared_pending_[incr joins] [list A $first B $second] 1] -]
-    }
-    set terms [concat [list $joined] [lrange $terms 2 end]]
+}
+set joins 0
+while {[llength $terms] > 1} {
+  lassign [lindex $terms 0] first first_polarity
+  lassign [lindex $terms 1] second second_polarity
+  if {$first_polarity ne $second_polarity} {
+    set second [add_gate INV shared_pending_part_[incr joins] [list A $second]]
   }
+  if {$first_polarity eq "-"} {
+    set joined [list [add_gate NAND2 shared_pending_[incr joins] [list A $first B $second] 1] +]
+  } else {
+    set joined [list [add_gate NOR2 shared_pending_[incr joins] [list A $first B $second] 1] -]
+  }
+  set terms [concat [list $joined] [lrange $terms 2 end]]
+}
+if {[llength $terms] == 1} {
   lassign [lindex $terms 0] shared_high shared_polarity
   if {$shared_polarity eq "-"} {
     set shared_high [add_gate INV shared_pending [list A $shared_high] 1]
   }
-  set crowded_high [add_gate INV lanes_crowded_high [list A $crowded_low]]
-  set keep_view [add_gate NAND2 keygen_queue_shown [list A $crowded_high B $shared_high] 1]
 }
 
-# Each reader takes the net that it reads in A0 with keep_view applied: a
-# true net through an AO22 with its B inputs left tied low, a complement
-# through a NAND2 of its inverted copy, or of a spare inverter where A0 has
-# no such copy.
-foreach reader $readers {
+# Each reader takes the net that it reads in A0 with the queue shown empty
+# while lanes_crowded & shared_pending, from an AO22: a net that is 1 with
+# the queue empty ORed with lanes_crowded & shared_pending, and one that is
+# 0 ANDed with keep_view, their complement. keep_view is an AO22 of the
+# complemented parts of shared_pending and the flag's complement, inverted
+# again beside the readers, where the parts are one or two complemented
+# nets, and else a NAND2.
+foreach reader [lsort -index 1 $readers] {
   lassign $reader load polarity kind net
   set key [$net getId]
   if {![info exists masked($key)]} {
-    set name [expr {$kind eq "pending" ? "keygen_pending" : "keygen_wait_at_slot"}]
+    set name ${kind}_[incr masked_count($kind)]
     if {$polarity eq "+"} {
+      if {![info exists keep_view]} {
+        if {$parts_complemented} {
+          set crowded_near [add_gate INV lanes_crowded_low [list A $crowded_high] 1]
+          set keep_view [add_gate AO22 keygen_queue_shown [list A1 [lindex $shared_parts 0 0] \
+            A2 [lindex $shared_parts end 0] B1 $crowded_near B2 $crowded_near] 1]
+        } else {
+          set keep_view [add_gate NAND2 keygen_queue_shown [list A $crowded_high B $shared_high] 1]
+        }
+      }
       set masked($key) [add_gate AO22 ${name}_b0 [list A1 $net A2 $keep_view] 1]
     } else {
-      set high [inverted_copy $net]
-      if {$high eq ""} {
-        set high [add_gate INV ${name}_high [list A $net]]
-      }
-      set masked($key) [add_gate NAND2 ${name}_b0_low [list A $high B $keep_view] 1]
+      set masked($key) [add_gate AO22 ${name}_b0_low [list A1 $net A2 $net B1 $crowded_high B2 $shared_high] 1]
     }
   }
   rewire $load $masked($key)
@@ -1063,31 +1053,30 @@ for {set first 0} {$first < [llength $variables]} {incr first 5} {
 }
 check_logic "lanes_crowded input" $crowded_next $crowded_value
 
-# Each rewired input: its signal & ~(lanes_crowded & shared_pending), or the
-# complement. The variables are the flop, the net that the input read in
-# A0, and the parts of shared_pending.
+# Each rewired input: the net that it read in A0, with 0 or 1 in its place
+# while lanes_crowded & shared_pending, over every pattern of the flop, that
+# net and the parts of shared_pending.
 foreach entry [lrange $rewired 1 end] {
   lassign $entry load polarity kind signal_net
-  set signal_polarity $polarity
   set variables [list $crowded_flop net:[$signal_net getName]]
   foreach part $shared_parts {
     lappend variables net:[[lindex $part 0] getName]
   }
   set tables [set_patterns $variables]
   lassign $tables crowded_value signal_value
-  if {$signal_polarity eq "-"} {
-    set signal_value [expr {$mask ^ $signal_value}]
-  }
   set shared_value 0
   foreach part $shared_parts table [lrange $tables 2 end] {
     set shared_value [expr {$shared_value | ([lindex $part 1] eq "-" ? $mask ^ $table : $table)}]
   }
-  set masked_high [expr {$signal_value & ($mask ^ ($crowded_value & $shared_value))}]
+  set shown_empty [expr {$crowded_value & $shared_value}]
+  if {$polarity eq "+"} {
+    set expected [expr {$signal_value & ($mask ^ $shown_empty)}]
+  } else {
+    set expected [expr {$signal_value | $shown_empty}]
+  }
   set pin [[$load getInst] getName]/[[$load getMTerm] getName]
-  check_logic "[expr {$kind eq "pending" ? "keygen_pending" : "keygen_wait\[scan_slot\]"}] at $pin" \
-    [$load getNet] [expr {$polarity eq "+" ? $masked_high : $mask ^ $masked_high}]
+  check_logic "[$signal_net getName] ($kind) at $pin" [$load getNet] $expected
 }
-
 
 # Change 2: the flag's next state, with rst_core = stage2 & ~test_mode
 set tables [set_patterns [concat [list $replay $flag $write $wdata_10 $request $acknowledge $core_stage $reset_held port:test_mode] $address]]
