@@ -645,6 +645,37 @@ estimate_parasitics -placement
 respin_margin on
 repair_timing -setup -setup_margin $setup_margin
 respin_margin off
+
+# Lane cells back into their tiles
+# With the fences gone, repair and legalization can pull a lane cell out of
+# its tile (run 36: a lane 0 flop whose D logic synthesis shares with the
+# other two lanes stood 28 um into the next tile). Every lane cell but a
+# repeater that stands outside its tile goes to the nearest place inside,
+# and the legalizer then finds it a site there.
+foreach region $lane_regions {
+  regexp {([0-9]+)$} [$region getName] -> lane
+  set tile($lane) [lindex [$region getBoundaries] 0]
+}
+set returned 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+    continue
+  }
+  if {![regexp $lane_pattern [$inst getName] -> lane] || ![info exists tile($lane)]} {
+    continue
+  }
+  set box $tile($lane)
+  lassign [$inst getLocation] x y
+  set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+  set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+  if {$inside_x != $x || $inside_y != $y} {
+    $inst setLocation $inside_x $inside_y
+    incr returned
+  }
+}
+puts "place: $returned lane cells put back into their tiles"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
