@@ -753,15 +753,17 @@ places 202 groups, 20 of them in the lane channel and 13 on the centre lines,
 every cell within 15 um of a group in layout run 2.
 
 More groups, the respin groups, hold faster cells for revision B0
-(section 16): two AO22x2, an AOI22x1, a NAND2x2 and an INVx3, all LVT. The
+(section 16): six AO22x2, an AOI22x1, two NAND2x2 and two INVx3, all LVT. The
 first stands at the median place of the cells between the job queues and
 the issue registers, which the flow finds by tracing the netlist from the
 keygen_wait and shared_wait registers forward and from start_session back.
 The others stand beside the STATUS read data register of bit 10 and the
-interrupt register. A fourth group of three NOR2, six NAND2 (LVT) and an SDFH
-flop stands beside the lanes' busy count registers for change 1's compare,
-so that its taps load each count's output with a short wire (Run record:
-layout of the recovered netlist, section 6).
+interrupt register. A fourth group of three NOR2, six NAND2, two AOI22x1,
+an AO22x2 and an INVx3 (LVT) and an SDFH flop stands beside the lanes' busy
+count registers for change 1's compare, so that its taps load each count's
+output with a short wire, and its inverter drives the flag to the select
+(Run record: layout of the recovered netlist, section 6; Run record:
+register bridge resets, B0's issue logic, layout runs 34 to 37).
 
 15 Budgets
 ==========
@@ -943,22 +945,25 @@ lane above 12. The change takes a 5-bit compare for each lane and an AND
 over the lanes with the reset into the flop.
 
 Synthesis reads the key-generation queue in the issue logic as
-keygen_pending and keygen_wait[scan_slot], and uses each as a bound on the
-other, so keygen_pending cannot be changed alone. While lanes_crowded and
+keygen_pending and keygen_wait[scan_slot], which repair may split into ORs
+of groups of its bits, and uses each as a bound on the others, so
+keygen_pending cannot be changed alone. While lanes_crowded and
 shared_pending are both set, the ECO gives every gate outside the queue
-that reads either signal its value with the queue empty. The issue logic
-then sees A0's case of no key generation waiting and issues the shared
-secret, which is B0's choice. shared_pending is formed from the nets that
-carry the OR of groups of shared_wait bits. At three lanes this takes 16
-gates and a flop, with two gate levels on A0's issue path. With x1 RVT
-spares, even two gates there cost more than the 35 to 47 ps of slack that A0 had
-left at the select's inputs (Run record: first ECO trials of revision B0,
-section 7).
+that reads such a net its value with the queue empty. The issue logic then
+sees A0's case of no key generation waiting and issues the shared secret,
+which is B0's choice. shared_pending is formed from the nets that carry the
+OR of groups of shared_wait bits. At three lanes this takes 19 gates and a
+flop, with two gates between shared_pending and A0's logic. With x1 RVT
+spares, even two gates there cost more than the 35 to 47 ps of slack that
+A0 had left at the select's inputs (Run record: first ECO trials of
+revision B0, section 7).
 
-A0 is therefore laid out for B0. Respin groups of faster LVT spares
+A0 is therefore laid out for B0. Respin groups of eleven faster LVT spares
 (section 14) stand at the issue select and beside the STATUS read data and
 interrupt registers, where change 2 joins A0's paths, and the ECO takes
-their cells for the gates on A0's paths. Repair in every layout stage
+their cells for the gates on A0's paths. A group beside the lanes' busy
+counts holds the compare, the flag's flop and an inverter that drives the
+flag to the select. Repair in every layout stage
 leaves 60 ps more setup slack at the registers that the job queues feed
 and at those two, by a larger clock uncertainty at their clock pins while
 it runs. The constraints and every timing report keep the specification's

@@ -71,8 +71,13 @@ records, not here.
         gates
    33   change 1's compare group     eco       +15.0    0          +6.1        20        0       392 x 196       recovered_layout.rst
         beside the busy counts
-   34   register bridge resets       eco       +15.0    0          +6.3        26        0       392 x 196       reset_and_b0_fixes.rst
-        mended
+   34   register bridge resets,      eco       +15.0    0          +6.3        26        0       392 x 196       reset_and_b0_fixes.rst
+        first mend
+   35   second bridge mend           eco       +15.2    0          +9.5        n/a       0       392 x 196       reset_and_b0_fixes.rst
+   36   eleven fast spares at the    eco       +15.2    0          +5.2        114       0       392 x 196       reset_and_b0_fixes.rst
+        select
+   37   lane cells back in their     eco       +15.0    0          +10.3       137       0       392 x 196       reset_and_b0_fixes.rst
+        tiles
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 16's figures are those of its last step (runs/clock_structure.rst), and
@@ -115,3 +120,5 @@ refused the router's 57 violations. Run 13's overflow is the global
 router's count after repair; its detailed routing ended clean. Run 14's
 global routing stopped after a degenerate clock tree, so its later figures
 do not exist.
+
+Run 35's overflow was not read before run 36 replaced its logs.
