@@ -439,13 +439,15 @@ that neither respin change touches a gated enable.
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 
 
-6 Findings on release 1.0
-=========================
+6 Findings on releases 1.0 and 1.1
+==================================
 
 The review of release 1.0 found rows 44 to 46 on the signed-off design, and
-B0's sign-off of release 1.1 found row 47.
+B0's sign-off of release 1.1 found row 47. A check of the register bridge
+against the AHB-Lite reset rules found rows 48 and 49, and a reading of B0's
+sign-off configuration row 50.
 
-.. table:: Findings on release 1.0
+.. table:: Findings on releases 1.0 and 1.1
 
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | No. | Failing case                             | Severity | Fix                                    | Covered by                               | Status                     |
@@ -479,12 +481,43 @@ B0's sign-off of release 1.1 found row 47.
    |     |                                          |          |                                        |                                          | recovered netlist, section |
    |     |                                          |          |                                        |                                          | 9).                        |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 47  | B0 on the recovered netlist: the ECO     | high     | None yet. The stage must find the nets | B0's sign-off (rtl and gatesim checks);  | Open. Layout run 33: 85    |
-   |     | feeds keygen_pending AND NOT             |          | that carry issue_shared, or check each | b0-equiv                                 | registers of the scheduler |
-   |     | lanes_crowded to every reader of the     |          | rewired reader's whole function        |                                          | differ from the patched    |
-   |     | keygen_wait OR, which is exact only for  |          | against the patched RTL, before it     |                                          | RTL, and the contexts and  |
-   |     | readers that use it through              |          | rewires.                               |                                          | issue_order runs fail on   |
-   |     | issue_shared. B0's scheduler then issues |          |                                        |                                          | B0's netlist.              |
-   |     | jobs otherwise than the patched RTL.     |          |                                        |                                          |                            |
+   | 47  | B0 on the recovered netlist: the ECO fed | high     | The ECO stage finds every net at the   | Sign-off's equiv against the synthesis   | Fixed in the flow. Layout  |
+   |     | keygen_pending AND NOT lanes_crowded to  |          | edge of the keygen_wait cone that is   | of the patched RTL (row 50); B0's        | run 37: sign-off's equiv   |
+   |     | every reader of the keygen_wait OR.      |          | read outside it, stops unless each is  | sign-off (rtl and gatesim checks);       | of B0 against the          |
+   |     | Synthesis also reads                     |          | constant with the queue empty, and     | b0-equiv                                 | synthesis of the patched   |
+   |     | keygen_wait[scan_slot] beside it and     |          | shows those readers the queue empty    |                                          | RTL passes 6 of 6 items    |
+   |     | uses the one as a bound on the other, so |          | while lanes_crowded and shared_pending |                                          | and b0-equiv passes; in    |
+   |     | with the flag set and no shared secret   |          | are set.                               |                                          | B0's whole sign-off run    |
+   |     | waiting a key generation was never       |          |                                        |                                          | every item of rtl and      |
+   |     | issued.                                  |          |                                        |                                          | gatesim passes, and both   |
+   |     |                                          |          |                                        |                                          | checks end FAIL only on    |
+   |     |                                          |          |                                        |                                          | the pending rows of run    |
+   |     |                                          |          |                                        |                                          | 33's miss, which are now   |
+   |     |                                          |          |                                        |                                          | removed.                   |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 48  | An AHB-Lite manager starts a transfer in | high     | An address phase taken while the       | The register bridge's unit bench: an     | Fixed in the RTL. The unit |
+   |     | the first cycle after rst_fab_n rises,   |          | synchronized reset is high waits in    | access in the first three clk_fab edges  | bench's tests miss 76 of   |
+   |     | while the bridge's synchronized reset is |          | one of two hold states with            | after the release (114 cases), power-up  | 114, 5 of 48 and 8 of 8    |
+   |     | still high for two clk_fab edges. The    |          | ahb_hreadyout low and launches once    | from every fab state (48), an access     | cases on the earlier       |
+   |     | state machine stays idle, the data phase |          | the reset has ended. One still held    | started in the reset (8)                 | bridges and none on this   |
+   |     | ends OKAY at once and the write is lost  |          | after both ends with ERROR, so a hold  |                                          | one. A0's whole sign-off   |
+   |     | (a salt word written right after reset). |          | state that the flops power up in       |                                          | on layout run 37 passes.   |
+   |     |                                          |          | launches nothing (kex_engine:          |                                          |                            |
+   |     |                                          |          | Interface, section 5.2).               |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 49  | A fab reset starts just after a core     | high     | The request registers are cleared only | The register bridge's unit bench: a      | Fixed in the RTL. The unit |
+   |     | reset ends. core_reset_fab still shows   |          | when both resets were seen at four     | write across a core reset's end and a    | bench's test misses 19 of  |
+   |     | the core reset, so the request registers |          | clk_fab edges in a row, so the core    | fab reset's start at 30 clk_core phases  | 30 clk_core phases on the  |
+   |     | are cleared while the core is about to   |          | was in reset well after the last       |                                          | old bridge and none on the |
+   |     | perform a launched write, which then     |          | launch (kex_engine: Specification,     |                                          | new one.                   |
+   |     | reads word 0 instead.                    |          | section 10).                           |                                          |                            |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 50  | B0's sign-off configuration named B0's   | medium   | files.synth of B0 is the synthesis of  | Sign-off's equiv check of B0             | Fixed in the               |
+   |     | routed netlist as its synthesized        |          | the patched RTL, which make signoff    |                                          | configuration. B0's equiv  |
+   |     | netlist, so sign-off's equiv check       |          | builds.                                |                                          | fails on run 33's rewiring |
+   |     | compared the netlist with itself and     |          |                                        |                                          | (86 scheduler registers)   |
+   |     | passed on layout run 33 while 85         |          |                                        |                                          | and on a faulty first mend |
+   |     | registers differed from the patched RTL. |          |                                        |                                          | (76), and passes on run    |
+   |     |                                          |          |                                        |                                          | 37.                        |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 
