@@ -242,3 +242,50 @@ the IR feed points were written again (`make bump-sources`), after CI's
 check-bumps had failed on the old list. B0's ECO on run 37 routed 67 nets
 again with no router violation, and its instances, masters, places and
 clock nets equal A0's.
+
+6 Sign-off of release 1.1
+=========================
+
+One `make signoff SIGNOFF_ARGS="-j 12 --record"` ran in a clean checkout
+of commit 'Placement: lane cells that repair left outside their tile go
+back into it before the last legalization', with an empty build folder and
+an empty HOME, in 204 minutes. It rebuilt run 37's final DEF of A0 and of
+B0 byte for byte. The checkout did not stand beside the lock folder, so
+the lock check had nothing to compare there; `signoff lock` passes in the
+project.
+
+::
+
+   SIGNOFF PASS kex_engine: 27 passed; not applicable: lock, frozen, antenna,
+                rebuilt, levels, faults, record
+   FAIL  rtl          7 of 8 items passed, 1577 s
+           fail pending/*: nothing fails under the pending row kex_engine_b0:rtl: remove the row
+   FAIL  gatesim      24 of 25 items passed, 3474 s
+           fail pending/*: nothing fails under the pending row kex_engine_b0:gatesim: remove the row
+   SIGNOFF FAIL kex_engine_b0 (not signed off): 26 passed; failed: gatesim, rtl
+
+Every other item of B0 passed, frozen 5 of 5 among them. The two rows,
+with b0_equiv, were then removed from signoff/pending. B0 is therefore not
+signed off yet, and a whole sign-off run of B0 without the rows is the next
+step. The project's checks passed but for check-clocks, and B0's checks
+(b0-xor 35 layers equal, b0-equiv, b0-scan, b0-final 30 of 30) passed.
+
+.. table:: Sign-off figures of layout run 37 (timing, power and drop are estimates on the SRAMs' typical views)
+
+   ================================  ==================  ==================
+   Figure                            A0                  B0
+   ================================  ==================  ==================
+   synthesized cells (size check)    89,761              90,188
+   setup at SS                       +20.0 ps            +19.3 ps
+   hold at SS and FF                 +23.6 ps, +10.1 ps  +23.6 ps, +10.1 ps
+   worst slew                        302.2 ps            302.2 ps
+   IR drop, VDD and VSS              2.60%, 2.62%        2.60%, 2.62%
+   port skew, clk_core               16.4 ps             16.4 ps
+   power, TT workload                171.2 mW            171.2 mW
+   mutants, all and control          27 of 30, 18 of 20  27 of 30, 18 of 20
+   ================================  ==================  ==================
+
+check-clocks on sign-off's parasitics gives a clk_core skew of 34.4 ps at
+SS and 46.0 ps at FF against 30 ps, and at FF the SRAMs are -7.5 to 68.2 ps
+ahead of the registers' mean, so one SRAM is late. Both stand in
+signoff/pending. runs/signoff.csv holds the figures of both runs.

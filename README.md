@@ -8,68 +8,69 @@ hashes the transcript with SHA-384, derives the traffic keys with HKDF and
 installs them into the NIC's connection table over a 512-bit port. A host
 programs it over AHB-Lite. It is one flat block in ASAP7, clocked at 1.35 GHz.
 
-![kex_engine after placement, three lanes, units coloured](runs/placed_run33.png)
+![kex_engine after placement, three lanes, units coloured](runs/placed_run37.png)
 
-The picture shows the placement of layout run 33 with the power grid hidden
+The picture shows the placement of layout run 37 with the power grid hidden
 and each unit's cells in its own colour: the nonce and transcript bank
 columns, the hash unit and the handshake control in the west, the three lane
 tiles (each a full-height column of four banks beside its channel) with the
 scheduler strip between lanes 0 and 1, and install staging at the east edge.
-The routed layout is in runs/routed_run33.png.
+The routed layout is in runs/routed_run37.png.
 
-Release 1.0 (commit 'Release 1.0: A0 and B0 signed off on layout run 27') is
-the signed-off release, and its design stays buildable from that commit.
-Revisions A0 and B0 of release 1.0 both ended their whole sign-off runs in
-**SIGNOFF PASS** on layout run 27, B0 with the frozen check holding its
-cells, places, clock tree, pins, outline and base layers to A0's.
+Release 1.0 (commit 'Release 1.0: A0 and B0 signed off on layout run 27')
+was signed off on layout run 27, and its design stays buildable from that
+commit.
 
-Release 1.1 is in progress. It recovers area with the function unchanged:
-ten wide register groups load through clock gates instead of hold
-multiplexers, and synthesis runs at high effort, which takes the synthesized
-netlist from 100,448 to 89,406 cells at three lanes (runs/area_recovery.rst).
-The RTL is frozen again for it, and layout run 33 lays it out in a die 1.8%
-smaller (runs/recovered_layout.rst). A0 of release 1.1 is signed off: its
-whole sign-off run on layout run 33 ended in **SIGNOFF PASS**. B0 of release
-1.1, cut from it by the metal-only ECO stage, is **not signed off**: its whole
-sign-off run passed every layout check, the frozen check included, but its
-netlist's scheduler does not issue jobs as the patched RTL does (the rtl and
-gatesim checks fail), because the ECO's rewiring of change 1 does not fit
-the recovered netlist (runs/recovered_layout.rst, section 9).
+Release 1.1 recovers area with the function unchanged: ten wide register
+groups load through clock gates instead of hold multiplexers, and synthesis
+runs at high effort (runs/area_recovery.rst). It also mends two reset faults
+of the register bridge that lost register writes, and B0's ECO stage, whose
+change 1 did not follow the patched RTL on the recovered netlist
+(runs/reset_and_b0_fixes.rst). Layout run 37 lays out its RTL: 89,969
+synthesized cells at three lanes in a die of 79,331 um2. A0 of release 1.1 is signed off: its whole sign-off run, in one `make signoff` from a clean checkout, ended in **SIGNOFF PASS**. B0 of release 1.1 is **not signed off yet**: in the same `make signoff` every item of every check passed, the frozen check and the proof against the synthesis of the patched RTL included, but the run ended in SIGNOFF FAIL because the rtl and gatesim checks still had the pending rows of run 33's miss, which no longer covered a failing item. The rows are now removed, and a whole sign-off run of B0 with them removed is the next step (runs/reset_and_b0_fixes.rst, section 6).
 
 Two targets of the specification stand in signoff/pending with their best
 figures: LANES is 3 against the 4 planned, so the block has 26 SRAM macros
 against 30, and four lanes still synthesize above sign-off's capacity; and
-the project's clock skew budget of 30 ps is missed. Five mutants that the
-locked top-level bench does not catch are listed there too. Because of the
-skew, the project's check-clocks fails, and with it `make signoff` ends in
-FAIL after the sign-off runs.
+the project's clock skew budget of 30 ps is missed. At FF one SRAM is also
+clocked 7.5 ps after the registers' mean, where the plan has every SRAM
+early. Five mutants that the locked top-level bench does not catch are
+listed there too. Because of the skew and the SRAM offset, the project's
+check-clocks fails, and with it `make signoff` ends in FAIL after the
+sign-off runs.
+
+The SRAM macros have only typical timing and power views, which every
+corner reads. The timing, power and IR drop figures in the tables below
+rest on them, so they are estimates and are marked so, as in the
+specification and the integration notes.
 
 ## Release 1.0 and release 1.1
 
 The table gives the main figures of both releases side by side. Release 1.0
 is layout run 27 (commit 'Release 1.0: A0 and B0 signed off on layout run
-27'). Release 1.1 is layout run 33 (commit 'Spares: a group for change 1's
-compare beside the lanes' busy counts'), with sign-off's figures from its
-whole runs (runs/recovered_layout.rst, section 8). Slack, power and IR drop
-are sign-off's; skew is the project's check-clocks on sign-off's
-parasitics; cells are counted by check-final without taps, fill and tie
-cells.
+27'). Release 1.1 is layout run 37, with sign-off's figures from the whole
+runs of one `make signoff` from a clean checkout of commit 'Placement: lane
+cells that repair left outside their tile go back into it before the last
+legalization' (runs/reset_and_b0_fixes.rst, section 6). Slack, power and IR
+drop are sign-off's, and estimates; skew is the project's check-clocks on
+sign-off's parasitics; cells are counted by check-final without taps, fill
+and tie cells.
 
 | Figure | Specification | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | FAIL: rtl and gatesim (scheduler's issue logic) |
-| Synthesized cells | at most about 110,000 | 100,448 | 121,212, B0's routed netlist, which its configuration names | 89,406 | 114,489, B0's routed netlist |
-| Cells after placement | about 84,000 planned at four lanes | 116,136 | frozen | 104,672 | frozen |
-| Cells of the final layout | about 84,000 planned at four lanes | 120,939 | 120,939 | 114,230 | 114,230 |
-| Core area | at 57% starting utilization | 395.44 x 197.64 um, 78,155 um2 | frozen | 391.50 x 196.02 um, 76,742 um2 | frozen |
-| Die area | at most 80,736 um2 | 80,736 um2 | frozen | 79,299 um2 | frozen |
-| Setup at SS | met | +20.0 ps | +11.0 ps | +15.9 ps | +15.9 ps |
-| Hold at SS and FF | met | +24.7 ps, +9.8 ps | +24.7 ps, +9.8 ps | +25.9 ps, +3.8 ps | +25.9 ps, +3.9 ps |
-| B0 setup on the flow's extraction | met | | +0.2 ps | | +2.2 ps |
-| Static IR drop, VDD and VSS | at most 3% a rail | 2.62%, 2.66% | 2.62%, 2.66% | 2.62%, 2.62% | 2.62%, 2.62% |
-| Clock skew over the registers, SS and FF | 30 ps | 48.4 ps, 51.3 ps (open) | the same tree | 37.6 ps, 42.8 ps (open) | the same tree |
-| Power, TT workload | no limit | 176.0 mW | 176.0 mW | 172.7 mW | 172.7 mW |
-| Spare gates of each change | at most 30 | | 15 and a flop, 9 and a flop | | 13 and a flop, 9 and a flop |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS, 27 checks passed | FAIL, 26 checks passed; rtl and gatesim failed only on pending rows that no longer covered a failing item (removed since) |
+| Synthesized cells (sign-off's size check) | at most 126,000 | 100,448 | 121,212, B0's routed netlist, which its configuration then named | 89,761 | 90,188, the synthesis of the patched RTL |
+| Cells after placement | about 84,000 planned at four lanes | 116,136 | frozen | 104,742 | frozen |
+| Cells of the final layout | about 84,000 planned at four lanes | 120,939 | 120,939 | 114,485 | 114,485 |
+| Core area | at 57% starting utilization | 395.44 x 197.64 um, 78,155 um2 | frozen | 391.66 x 196.02 um, 76,773 um2 | frozen |
+| Die area | at most 80,736 um2 | 80,736 um2 | frozen | 79,331 um2 | frozen |
+| Setup at SS (estimate) | met | +20.0 ps | +11.0 ps | +20.0 ps | +19.3 ps |
+| Hold at SS and FF (estimate) | met | +24.7 ps, +9.8 ps | +24.7 ps, +9.8 ps | +23.6 ps, +10.1 ps | +23.6 ps, +10.1 ps |
+| B0 setup on the flow's extraction (estimate) | met | | +0.2 ps | | +15.1 ps |
+| Static IR drop, VDD and VSS (estimate) | at most 3% a rail | 2.62%, 2.66% | 2.62%, 2.66% | 2.60%, 2.62% | 2.60%, 2.62% |
+| Clock skew over the registers, SS and FF | 30 ps | 48.4 ps, 51.3 ps (open) | the same tree | 34.4 ps, 46.0 ps (open) | the same tree |
+| Power, TT workload (estimate) | no limit | 176.0 mW | 176.0 mW | 171.2 mW | 171.2 mW |
+| Spare gates of each change | at most 30 | | 15 and a flop, 9 and a flop | | 19 and a flop, 9 and a flop |
 
 ## Targets and results of release 1.0
 
@@ -95,8 +96,8 @@ proof', which adds them to `make signoff`.
 | Synthesized cells | at most about 110,000 for sign-off | 100,448 | 121,212 in B0's final netlist, which its configuration names | sign-off's size check |
 | Cells of the final layout | about 84,000 | 116,136 after placement, 120,939 final, taps and fill excluded (open) | 120,939, 26 of them spares now in use | check-final, b0-final |
 | Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | 55,716 x 3 = 167,148 | sign-off's goals check, bench run workload |
-| Setup, clk_core 740.7 ps at SS | met in func and shift | +20.0 ps | +11.0 ps | sign-off's slack check |
-| Hold at SS and FF | met in func and shift | +24.7 ps at SS, +9.8 ps at FF | +24.7 ps at SS, +9.8 ps at FF | sign-off's slack check |
+| Setup, clk_core 740.7 ps at SS (estimate) | met in func and shift | +20.0 ps | +11.0 ps | sign-off's slack check |
+| Hold at SS and FF (estimate) | met in func and shift | +24.7 ps at SS, +9.8 ps at FF | +24.7 ps at SS, +9.8 ps at FF | sign-off's slack check |
 | Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 279.2 ps against 320 ps | met; worst slew 307.4 ps against 320 ps | sign-off's electrical check |
 | Router violations | 0 | 0 | 0, with 62 nets routed again | route and ECO stages |
 | Routing, DRC and LVS | no class of error beyond a stock block's | routing, drc and lvs pass | routing, drc and lvs pass | sign-off |
@@ -107,14 +108,14 @@ proof', which adds them to `make signoff`.
 | Scan chains | 16, none crossing domains | 15 on clk_core (1,367 to 1,368 flops), 1 on clk_fab (98), all flushed | the same, flushed in B0's netlist | check-scan, b0-scan |
 | Equivalence | the final netlist equal to the RTL | equal | equal to the patched RTL | equiv-final, b0-equiv, sign-off's equiv and rtl checks |
 | Bench, coverage, mutants | sign-off's bars | pass; mutants 27 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%) | pass; mutants 27 of 30 and 18 of 20 in control logic, drawn on the patched RTL | sign-off |
-| Static IR drop | 3% a rail | VDD 2.62%, VSS 2.66% | VDD 2.62%, VSS 2.66% | sign-off's ir check |
-| Port skew | within sign-off's clocks check | 22.6 ps at SS against 37.0 ps | 22.6 ps at SS against 37.0 ps | sign-off's clocks check |
+| Static IR drop (estimate) | 3% a rail | VDD 2.62%, VSS 2.66% | VDD 2.62%, VSS 2.66% | sign-off's ir check |
+| Port skew (estimate) | within sign-off's clocks check | 22.6 ps at SS against 37.0 ps | 22.6 ps at SS against 37.0 ps | sign-off's clocks check |
 | Clock skew budget | 30 ps | 48.4 ps at SS, 51.3 ps at FF, both modes (open) | the same tree | check-clocks with sign-off's parasitics |
-| SRAM clocks ahead of the registers | every SRAM early | 26 SRAMs 46.2 to 118.1 ps ahead at SS, 6.0 to 77.2 ps at FF | the same tree | check-clocks with sign-off's parasitics |
-| Power, TT, workload | no limit | 176.0 mW | 176.0 mW | sign-off's power check |
+| SRAM clocks ahead of the registers (estimate) | every SRAM early | 26 SRAMs 46.2 to 118.1 ps ahead at SS, 6.0 to 77.2 ps at FF | the same tree | check-clocks with sign-off's parasitics |
+| Power, TT, workload (estimate) | no limit | 176.0 mW | 176.0 mW | sign-off's power check |
 | Spare gates of each change | at most 30 | none used | 15 gates and a flop (change 1), 9 gates and a flop (change 2) | B0 ECO report |
 | Layers below M1 | no change from A0 | | 35 layers equal | b0-xor |
-| clk_core minimum period of the SS, TT and FF models | for information | 725.2, 584.8 and 559.2 ps | 740.6, 584.8 and 559.2 ps | `make views`, `make b0-views`, on the flow's extraction |
+| clk_core minimum period of the SS, TT and FF models (estimate) | for information | 725.2, 584.8 and 559.2 ps | 740.6, 584.8 and 559.2 ps | `make views`, `make b0-views`, on the flow's extraction |
 
 Sign-off's rtl check passes on both revisions, but 5 of its 65,894 compare
 points (the scheduler's lane load counters) rest on 20,000 random cycles and
@@ -126,15 +127,17 @@ Release 1.0's RTL and bench were frozen at commit 'Bench: a late session
 that runs alone in its context at the end', at three lanes, with a core of
 395.44 x 197.64 um and a die of 399.76 x 201.96 um.
 
-The RTL is frozen again at commit 'Register clock gates: ten wide register
-groups load through the clock_gate wrapper instead of hold multiplexers',
-because the area recovery of release 1.1 changed it. The top-level bench is
-unchanged, and the unit benches changed only where the ports of their units
-did. The outline follows from the new cell area at the same 57%: a core of
-391.50 x 196.02 um and a die of 395.82 x 200.34 um (79,298 um2, against the
-specification's goal of at most 80,736 um2). Revision B0 changes the RTL and
-the bench only through the patches in eco/, which apply to the new RTL as
-they are.
+Release 1.1's RTL is frozen at commit 'Register bridge: an access held in
+the fab reset ends with ERROR after two edges, so no hold state outlives
+the reset'. It holds the area recovery (commit 'Register clock gates: ten
+wide register groups load through the clock_gate wrapper instead of hold
+multiplexers') and the mend of the register bridge's two reset faults. The
+top-level bench is unchanged, and the unit benches changed only where the
+ports of their units did, and for the bridge's new tests. The outline
+follows from the cell area at the same 57%: a core of 391.66 x 196.02 um
+and a die of 395.98 x 200.34 um (79,331 um2, against the specification's
+goal of at most 80,736 um2). Revision B0 changes the RTL and the bench only
+through the patches in eco/, which apply to the new RTL as they are.
 
 ## Status
 
@@ -146,16 +149,13 @@ flow that takes the design to GDS with scan, spare cells, the M7 track
 reservation, a power grid sized from its drop budget, a clock tree built
 from the data flow and a repair stage on extracted parasitics. Release 1.0:
 the sign-off of A0 and B0 and the hand-off views and folders of both
-revisions (`make handoff`). For release 1.1: the area recovery record, the
-revised RTL with its review, the layout of the recovered netlist and A0's
-sign-off on it, and the four-lane trial.
+revisions (`make handoff`). Release 1.1: the area recovery, the mend of the
+register bridge's reset faults, B0's ECO on the recovered netlist, layout
+run 37 and A0's sign-off on it (SIGNOFF PASS). B0's whole sign-off run passed every item and the project's B0 checks (base layers, proof, chains, final targets) pass.
 
-Open: B0 of release 1.1, whose ECO stage must rewire change 1 so that the
-recovered netlist's scheduler follows the patched RTL, then `make signoff`
-from a clean checkout, the hand-off views and the release commit. In
-signoff/pending: the lane and macro counts and the clock skew budget, each
-with what limits it, the mutants that survive the locked bench, and B0's
-failing rtl and gatesim checks and proof on layout run 33.
+Open: a whole sign-off run of B0 without the removed pending rows, then the hand-off views of release 1.1 and its release commit. The project's check-clocks fails on the clock skew budget and, at FF, on one SRAM clocked 7.5 ps after the registers' mean. In signoff/pending: the lane and macro counts, the clock skew budget and
+the SRAM clock offset at FF, each with what limits it, and the mutants that
+survive the locked bench.
 
 ## Building and testing
 
@@ -196,7 +196,8 @@ CI runs `.ci/run`, which installs what it uses and runs `make test`.
   something, among them the cells by module before and after the revision
   (cell_budget.rst), the cells by kind and the area recovery of release 1.1
   (area_recovery.rst), the layout of the recovered netlist
-  (recovered_layout.rst), the four-lane synthesis and placement trial
+  (recovered_layout.rst), the register bridge's reset faults, B0's issue
+  logic and layout runs 34 to 37 (reset_and_b0_fixes.rst), the four-lane synthesis and placement trial
   (four_lane_trial.rst), the three-lane layouts (three_lane_layout.rst), the
   clock tree and the first power grid trials (clock_structure.rst), the grid,
   tree, slew and respin work of runs 19 to 28 with the whole sign-off runs of
