@@ -1397,7 +1397,7 @@ module ahb_bridge_tb;
   // rst_fab_n is low, a number of clk_fab cycles before it rises. The
   // access is held for two edges at most, then ends with the two-cycle
   // ERROR response and has no effect.
-  task automatic early_case(input logic write, input int lead, output bit missed);
+  task automatic early_case(input logic write, input int release_edges, output bit missed);
     logic [31:0] old_value;
     logic [31:0] data;
     int          errors_before;
@@ -1416,7 +1416,7 @@ module ahb_bridge_tb;
     old_value     = next_data();
     data          = next_data();
     what          = $sformatf("%s, rst_fab_n rising %0.1f clk_fab cycles after its address phase",
-                              direction, lead - 0.5);
+                              direction, release_edges - 0.5);
     write_reg(ADDR_HKDF_SALT2, old_value);
 
     // Address phase once the synchronized reset is high
@@ -1428,10 +1428,10 @@ module ahb_bridge_tb;
     strobes_before = strobe_count;
 
     // The address phase is sampled at the next edge, and rst_fab_n rises
-    // half a cycle before the edge that ends the lead
+    // half a cycle before the last of release_edges edges
     fork
       begin
-        #((lead + 0.5) * FAB_PERIOD - FAB_DRIVE);
+        #((release_edges + 0.5) * FAB_PERIOD - FAB_DRIVE);
         rst_fab_n = 1'b1;
       end
       ahb_transfer(1'b0, write, ADDR_HKDF_SALT2, 3'd2, 1'b0, data, result, rdata, waits);
@@ -1463,14 +1463,14 @@ module ahb_bridge_tb;
     int cases;
     int misses;
     bit missed;
-    int leads [4] = '{1, 2, 3, 5};
+    int release_delays [4] = '{1, 2, 3, 5};
 
     cases  = 0;
     misses = 0;
-    foreach (leads[index]) begin
-      early_case(1'b1, leads[index], missed);
+    foreach (release_delays[index]) begin
+      early_case(1'b1, release_delays[index], missed);
       misses += missed;
-      early_case(1'b0, leads[index], missed);
+      early_case(1'b0, release_delays[index], missed);
       misses += missed;
       cases += 2;
     end
