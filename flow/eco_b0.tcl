@@ -228,16 +228,6 @@ proc describe {candidates} {
   }] ", "]
 }
 
-# Nets that carry the OR of a group of registers, with the group's patterns
-proc or_nets {registers} {
-  set tables [set_patterns $registers]
-  set any 0
-  foreach table $tables {
-    set any [expr {$any | $table}]
-  }
-  return [list $tables [matching_nets $any]]
-}
-
 # Loads outside the valued cone. Nets that carry one variable alone, nets
 # listed in skip and tied nets are passed by.
 proc outside_loads {tables skip_name} {
@@ -457,39 +447,6 @@ proc gate_levels {net} {
   return [expr {[info exists levels($id)] ? $levels($id) : 0}]
 }
 
-# Candidates that no other candidate of the same polarity drives through
-# buffers and inverters. A later copy of a signal is then left out.
-proc first_copies {candidates} {
-  set polarity_of [dict create]
-  foreach candidate $candidates {
-    dict set polarity_of [[lindex $candidate 0] getId] [lindex $candidate 1]
-  }
-  set found {}
-  foreach candidate $candidates {
-    lassign $candidate net polarity
-    set copy 0
-    for {set depth 0} {$depth < 8 && !$copy} {incr depth} {
-      set driver [driver_of $net]
-      if {$driver eq ""} {
-        break
-      }
-      set master [[[$driver getInst] getMaster] getName]
-      if {![string match BUF* $master] && ![string match INV* $master]} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-      if {$net eq "NULL"} {
-        break
-      }
-      set copy [expr {[dict exists $polarity_of [$net getId]] && [dict get $polarity_of [$net getId]] eq $polarity}]
-    }
-    if {!$copy} {
-      lappend found $candidate
-    }
-  }
-  return $found
-}
-
 # The candidates that are no buffered or inverted copy of another
 proc first_nets {candidates} {
   set found {}
@@ -500,15 +457,6 @@ proc first_nets {candidates} {
     }
   }
   return $found
-}
-
-# The one candidate that is no buffered or inverted copy of another
-proc first_net {candidates} {
-  set found [first_nets $candidates]
-  if {[llength $found] != 1} {
-    error "eco_b0: [llength $found] first nets among [describe $candidates]"
-  }
-  return [lindex $found 0]
 }
 
 # A net of the wanted polarity among the candidates, nearest to the change;
