@@ -27,7 +27,15 @@ runs at high effort (runs/area_recovery.rst). It also mends two reset faults
 of the register bridge that lost register writes, and B0's ECO stage, whose
 change 1 did not follow the patched RTL on the recovered netlist
 (runs/reset_and_b0_fixes.rst). Layout run 37 lays out its RTL: 89,969
-synthesized cells at three lanes in a die of 79,331 um2. A0 of release 1.1 is signed off: its whole sign-off run, in one `make signoff` from a clean checkout, ended in **SIGNOFF PASS**. B0 of release 1.1 is **not signed off yet**: in the same `make signoff` every item of every check passed, the frozen check and the proof against the synthesis of the patched RTL included, but the run ended in SIGNOFF FAIL because the rtl and gatesim checks still had the pending rows of run 33's miss, which no longer covered a failing item. The rows are now removed, and a whole sign-off run of B0 with them removed is the next step (runs/reset_and_b0_fixes.rst, section 6).
+synthesized cells at three lanes in a die of 79,331 um2. A0 of release 1.1
+is signed off: its whole sign-off run, in one `make signoff` from a clean
+checkout, ended in **SIGNOFF PASS**. B0 of release 1.1 is **not signed off
+yet**: in the same `make signoff` every item of every check passed, the
+frozen check and the proof against the synthesis of the patched RTL
+included, but the run ended in SIGNOFF FAIL because the rtl and gatesim
+checks still had the pending rows of run 33's miss, which no longer covered
+a failing item. The rows are now removed, and a whole sign-off run of B0
+with them removed is the next step (runs/reset_and_b0_fixes.rst, section 6).
 
 Two targets of the specification stand in signoff/pending with their best
 figures: LANES is 3 against the 4 planned, so the block has 26 SRAM macros
@@ -59,7 +67,7 @@ and tie cells.
 | Figure | Specification | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS, 27 checks passed | FAIL, 26 checks passed; rtl and gatesim failed only on pending rows that no longer covered a failing item (removed since) |
-| Synthesized cells (sign-off's size check) | at most 126,000 | 100,448 | 121,212, B0's routed netlist, which its configuration then named | 89,761 | 90,188, the synthesis of the patched RTL |
+| Synthesized cells | at most 126,000 (sign-off's size bar) | 100,448 | 121,212, B0's routed netlist, which its configuration then named | 89,761, sign-off's size check | 90,188, the synthesis of the patched RTL, sign-off's size check |
 | Cells after placement | about 84,000 planned at four lanes | 116,136 | frozen | 104,742 | frozen |
 | Cells of the final layout | about 84,000 planned at four lanes | 120,939 | 120,939 | 114,485 | 114,485 |
 | Core area | at 57% starting utilization | 395.44 x 197.64 um, 78,155 um2 | frozen | 391.66 x 196.02 um, 76,773 um2 | frozen |
