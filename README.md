@@ -26,8 +26,9 @@ groups load through clock gates instead of hold multiplexers, and synthesis
 runs at high effort (runs/area_recovery.rst). It also mends two reset faults
 of the register bridge that lost register writes, and B0's ECO stage, whose
 change 1 did not follow the patched RTL on the recovered netlist
-(runs/reset_and_b0_fixes.rst). Layout run 37 lays out its RTL: 89,969
-synthesized cells at three lanes in a die of 79,331 um2. A0 of release 1.1
+(runs/reset_and_b0_fixes.rst). Layout run 37 lays out its RTL: 89,761
+synthesized cells at three lanes (sign-off's count, buffers and ties aside)
+in a die of 79,331 um2. A0 of release 1.1
 is signed off: its whole sign-off run, in one `make signoff` from a clean
 checkout, ended in **SIGNOFF PASS**. B0 of release 1.1 is **not signed off
 yet**: in the same `make signoff` every item of every check passed, the
