@@ -83,7 +83,10 @@ The plan gave each unit a budget, from about 14,000 placed cells a lane and
 28,000 outside the lanes. The planned size of each unit is now the measured
 one: the table gives the cells of the netlist that layout runs 29 to 33 were
 built from, synthesized at SS at three lanes, beside release 1.0's netlist counted
-the same way (Run record: area recovery).
+the same way (Run record: area recovery). Release 1.1's netlist, which layout
+run 37 was built from and which holds the register bridge's reset mend,
+counts 89,943 cells the same way: 63,583 in the three lanes, 1,937 in the
+register interface and 24,423 in the other units and the top level.
 
 .. table:: Units
 
@@ -115,7 +118,7 @@ wide groups that load together on register gates and synthesizes at high
 effort, which took 11,042 cells off. A lane stays at 21,014 cells, because
 the one-cycle accumulate-and-fold loop with its registered digit product
 needs about 2,100 registers and 2,600 full and half adders in the multiplier
-alone. Layout run 33 holds 104,672 cells after placement and 114,230 after
+alone. Layout run 37 holds 104,742 cells after placement and 114,485 after
 routing and repair, counted by check-final without taps, fill and tie cells,
 against the plan's estimate of about 84,000.
 
@@ -529,10 +532,10 @@ stand in for real SRAMs, so their areas and the core size below are estimates.
    all               26       30                                     28,848 um2
    ================  =======  =======  ================  ==========  ===========
 
-The three-lane netlist has 14,303 um2 of cells with flops counted as scan
-twins. The core is (14,303 + 28,848) / 0.57 = 75,703 um2, which on rows of
-0.27 um and sites of 0.054 um gives 388.9 um by 194.7 um. The floorplan
-repeats this from each netlist.
+The three-lane netlist of layout run 37 has 14,915 um2 of cells with flops
+counted as scan twins. The core is (14,915 + 28,848) / 0.57 = 76,777 um2,
+which on rows of 0.27 um and sites of 0.054 um gives 391.66 um by 196.02 um.
+The floorplan repeats this from each netlist.
 
 12.2 Zones
 ----------
@@ -556,7 +559,7 @@ sizes at three lanes (layout run 12).
    east              25 um wide       install staging banks and the install output register
    ================  ===============  ===========================================================
 
-The core is 194.7 um high, which holds one column of four lane banks
+The core is about 195 um high, which holds one column of four lane banks
 (4 x 46.8 um and three gaps of 1 um). Each lane tile is therefore one
 full-height bank column beside its channel, fenced over the core height. Two
 tiles in a row of a 2 x 2 array, as the plan had them, need a 96.6 um tile
@@ -713,9 +716,10 @@ depending on what it drives. Each branch takes the step that was seen on it,
 and no trim is added once the branch means lie within one step, since later
 rounds only traded places between branches.
 
-On layout run 33 the skew over the registers is 37.6 ps at SS and 42.8 ps at
-FF on sign-off's parasitics, at 363 to 401 ps of insertion at SS, against the
-30 ps of the clock budget (50.9 and 52.3 ps on layout run 22). Most of it is the spread inside each branch once routed,
+On layout run 37 the skew over the registers is 34.4 ps at SS and 46.0 ps at
+FF on sign-off's parasitics, at 396 to 430 ps of insertion at SS, against the
+30 ps of the clock budget (50.9 and 52.3 ps on layout run 22). Most of it is
+the spread inside each branch once routed,
 25 to 30 ps, and the rest the branch means, which the trims set to within one
 step.
 
@@ -727,7 +731,10 @@ the SRAM's edge, and the write path has the setup margin for it (section
 15.1). The tap's wire loads the root's net, which every register of the
 branch shares, so it moves the whole branch alike and the balance takes it
 in. A tap deeper in a branch slowed only part of a lane, by up to 100 ps at
-one level once routed (layout run 16).
+one level once routed (layout run 16). On layout run 37 the SRAMs are clocked
+5.3 to 100.6 ps ahead of the registers' mean at SS and -7.5 to 68.2 ps at FF,
+so one SRAM is 7.5 ps late at FF. Sign-off's hold passes there, and the
+offset stands open in signoff/pending.
 
 In the layout each gate is an ICGx5 in LVT. The RTL's ICGx2 could not drive
 the root of a subtree of several thousand registers. The gates' enables come
