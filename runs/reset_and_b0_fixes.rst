@@ -289,3 +289,63 @@ check-clocks on sign-off's parasitics gives a clk_core skew of 34.4 ps at
 SS and 46.0 ps at FF against 30 ps, and at FF the SRAMs are -7.5 to 68.2 ps
 ahead of the registers' mean, so one SRAM is late. Both stand in
 signoff/pending. runs/signoff.csv holds the figures of both runs.
+
+7 Whole sign-off of both revisions without the stale rows
+==========================================================
+
+With the rows of section 6 removed, one more ``make signoff
+SIGNOFF_ARGS="-j 12 --record"`` ran in a clean checkout of commit 'README:
+the synthesized cell count of release 1.1 is sign-off's, as in its table',
+with an empty build folder and an empty HOME, in 183 minutes. The commits
+after the run of section 6 change no stage's input, and the run rebuilt
+run 37's final DEF of A0 and of B0 byte for byte. As before, the checkout
+did not stand beside the lock folder, so the lock check was not applicable
+there. Both sign-off runs passed::
+
+   SIGNOFF PASS kex_engine: 27 passed; not applicable: lock, frozen, antenna,
+                rebuilt, levels, faults, record
+   PASS  rtl          7 of 7 items passed, 1382 s
+   PASS  gatesim      24 of 24 items passed, 3238 s
+   PASS  frozen       5 of 5 items passed, 537 s
+   SIGNOFF PASS kex_engine_b0: 28 passed; not applicable: lock, antenna,
+                rebuilt, levels, faults, record
+
+B0's equiv check proved the final netlist against the synthesis of the
+patched RTL (20,377 of 20,377 registers), and its rtl check proved 20,372
+registers against the patched RTL, with the other five, the scheduler's
+lane load counters, left to its random runs (0 differences in 64 runs of
+20,000 cycles), as on A0. B0's checks passed: b0-xor found the 35 layers
+below M1 equal, b0-equiv ended EQUIVALENT, b0-scan flushed all 16 chains
+and b0-final passed 30 of 30 items. The ECO report gives 19 gates and a flop
+for change 1 and 9 gates and a flop for change 2, and sign-off's frozen
+check reads 88 rerouted nets against A0, where the ECO stage counts 67 nets
+that it routed again. The difference between the two counts was not traced.
+
+The project's checks passed but for check-clocks, whose figures did not
+move, so ``make signoff`` ended in FAIL. The lines below are of mode func;
+shift gives the same figures.
+
+::
+
+   FAIL  func/SS/clk_core/skew: 34.4 ps over the registers, limit 30.0 ps
+   FAIL  func/FF/clk_core/skew: 46.0 ps over the registers, limit 30.0 ps
+   FAIL  func/FF/clk_core/sram_offset: 26 SRAMs -7.5 to 68.2 ps ahead of the register mean
+
+.. table:: Sign-off figures of layout run 37, second run (timing, power and drop are estimates on the SRAMs' typical views)
+
+   ================================  ==================  ==================
+   Figure                            A0                  B0
+   ================================  ==================  ==================
+   verdict                           SIGNOFF PASS        SIGNOFF PASS
+   synthesized cells (size check)    89,761              90,188
+   setup at SS                       +20.0 ps            +19.3 ps
+   hold at SS and FF                 +23.6 ps, +10.1 ps  +23.6 ps, +10.1 ps
+   worst slew                        302.2 ps            302.2 ps
+   IR drop, VDD and VSS              2.60%, 2.62%        2.60%, 2.62%
+   port skew, clk_core               16.4 ps             16.4 ps
+   power, TT workload                171.2 mW            171.2 mW
+   mutants, all and control          27 of 30, 18 of 20  27 of 30, 18 of 20
+   ================================  ==================  ==================
+
+Every figure equals that of section 6. runs/signoff.csv, which the run
+writes, came out unchanged.
