@@ -468,32 +468,32 @@ sign-off configuration row 50.
    | 46  | B0's setup margin rests on sign-off's    | medium   | A group of change 1's compare gates    | The ECO stage's timing on the flow's     | Layout run 33: +2.2 ps on  |
    |     | extraction: +11.0 ps there, +0.2 ps on   |          | and the flag's flop beside the busy    | extraction; B0's sign-off                | the flow's extraction      |
    |     | the flow's, at a busy count's path to    |          | counts, so that the compare loads a    |                                          | (-0.9 ps on run 32 without |
-   |     | context_found.                           |          | count's output with a short wire.      |                                          | the group), and B0's sign- |
-   |     |                                          |          |                                        |                                          | off passed slack. The path |
-   |     |                                          |          |                                        |                                          | is launched 71 ps after    |
-   |     |                                          |          |                                        |                                          | its capture clock, about   |
-   |     |                                          |          |                                        |                                          | 38 ps of it the derate. B0 |
-   |     |                                          |          |                                        |                                          | of release 1.1 is not      |
-   |     |                                          |          |                                        |                                          | signed off: its rtl and    |
-   |     |                                          |          |                                        |                                          | gatesim checks fail on the |
-   |     |                                          |          |                                        |                                          | scheduler's issue logic    |
-   |     |                                          |          |                                        |                                          | (Run record: layout of the |
-   |     |                                          |          |                                        |                                          | recovered netlist, section |
-   |     |                                          |          |                                        |                                          | 9).                        |
+   |     | context_found.                           |          | count's output with a short wire.      |                                          | the group), and B0's       |
+   |     |                                          |          |                                        |                                          | sign-off passed slack. The |
+   |     |                                          |          |                                        |                                          | path is launched 71 ps     |
+   |     |                                          |          |                                        |                                          | after its capture clock,   |
+   |     |                                          |          |                                        |                                          | about 38 ps of it the      |
+   |     |                                          |          |                                        |                                          | derate. Layout run 37:     |
+   |     |                                          |          |                                        |                                          | +15.1 ps on the flow's     |
+   |     |                                          |          |                                        |                                          | extraction and +19.3 ps in |
+   |     |                                          |          |                                        |                                          | B0's sign-off, which ends  |
+   |     |                                          |          |                                        |                                          | in SIGNOFF PASS (Run       |
+   |     |                                          |          |                                        |                                          | record: register bridge    |
+   |     |                                          |          |                                        |                                          | resets, B0's issue logic,  |
+   |     |                                          |          |                                        |                                          | layout runs 34 to 37,      |
+   |     |                                          |          |                                        |                                          | section 7).                |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 47  | B0 on the recovered netlist: the ECO fed | high     | The ECO stage finds every net at the   | Sign-off's equiv against the synthesis   | Fixed in the flow. Layout  |
    |     | keygen_pending AND NOT lanes_crowded to  |          | edge of the keygen_wait cone that is   | of the patched RTL (row 50); B0's        | run 37: sign-off's equiv   |
    |     | every reader of the keygen_wait OR.      |          | read outside it, stops unless each is  | sign-off (rtl and gatesim checks);       | of B0 against the          |
    |     | Synthesis also reads                     |          | constant with the queue empty, and     | b0-equiv                                 | synthesis of the patched   |
    |     | keygen_wait[scan_slot] beside it and     |          | shows those readers the queue empty    |                                          | RTL passes 6 of 6 items    |
-   |     | uses the one as a bound on the other, so |          | while lanes_crowded and shared_pending |                                          | and b0-equiv passes; in    |
-   |     | with the flag set and no shared secret   |          | are set.                               |                                          | B0's whole sign-off run    |
-   |     | waiting a key generation was never       |          |                                        |                                          | every item of rtl and      |
-   |     | issued.                                  |          |                                        |                                          | gatesim passes, and both   |
-   |     |                                          |          |                                        |                                          | checks end FAIL only on    |
-   |     |                                          |          |                                        |                                          | the pending rows of run    |
-   |     |                                          |          |                                        |                                          | 33's miss, which are now   |
-   |     |                                          |          |                                        |                                          | removed.                   |
+   |     | uses the one as a bound on the other, so |          | while lanes_crowded and shared_pending |                                          | and b0-equiv passes. B0's  |
+   |     | with the flag set and no shared secret   |          | are set.                               |                                          | whole sign-off run without |
+   |     | waiting a key generation was never       |          |                                        |                                          | run 33's pending rows ends |
+   |     | issued.                                  |          |                                        |                                          | in SIGNOFF PASS, rtl 7 of  |
+   |     |                                          |          |                                        |                                          | 7 and gatesim 24 of 24     |
+   |     |                                          |          |                                        |                                          | items among its checks.    |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 48  | An AHB-Lite manager starts a transfer in | high     | An address phase taken while the       | The register bridge's unit bench: an     | Fixed in the RTL. The unit |
    |     | the first cycle after rst_fab_n rises,   |          | synchronized reset is high waits in    | access in the first three clk_fab edges  | bench's tests miss 76 of   |
