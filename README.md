@@ -17,124 +17,85 @@ tiles (each a full-height column of four banks beside its channel) with the
 scheduler strip between lanes 0 and 1, and install staging at the east edge.
 The routed layout is in runs/routed_run37.png.
 
-Release 1.0 (commit 'Release 1.0: A0 and B0 signed off on layout run 27')
-was signed off on layout run 27, and its design stays buildable from that
-commit.
+## Release 1.1
 
-Release 1.1 recovers area with the function unchanged: ten wide register
-groups load through clock gates instead of hold multiplexers, and synthesis
-runs at high effort (runs/area_recovery.rst). It also mends two reset faults
-of the register bridge that lost register writes, and B0's ECO stage, whose
-change 1 did not follow the patched RTL on the recovered netlist
-(runs/reset_and_b0_fixes.rst). Layout run 37 lays out its RTL: 89,761
-synthesized cells at three lanes (sign-off's count, buffers and ties aside)
-in a die of 79,331 um2. A0 of release 1.1
-is signed off: its whole sign-off run, in one `make signoff` from a clean
-checkout, ended in **SIGNOFF PASS**. B0 of release 1.1 is **not signed off
-yet**: in the same `make signoff` every item of every check passed, the
-frozen check and the proof against the synthesis of the patched RTL
-included, but the run ended in SIGNOFF FAIL because the rtl and gatesim
-checks still had the pending rows of run 33's miss, which no longer covered
-a failing item. The rows are now removed, and a whole sign-off run of B0
-with them removed is the next step (runs/reset_and_b0_fixes.rst, section 6).
+Release 1.1 is layout run 37, with revision B0 cut on it by the metal-only
+ECO. One `make signoff` from a clean checkout of commit 'README: the
+synthesized cell count of release 1.1 is sign-off's, as in its table'
+rebuilt run 37 and B0, and sign-off ended in **SIGNOFF PASS** for A0 (27
+checks passed) and for B0 (28 checks passed). B0's own checks passed too
+(runs/reset_and_b0_fixes.rst, section 7). The design is still **not signed
+off**, because the project's check-clocks fails in the same run, on the
+clock skew budget and on one SRAM's clock offset at FF, so `make signoff`
+ends in FAIL. The hand-off folders of both revisions were filled from that
+run (`make handoff`, kex_engine: Integration Notes, section 8).
 
-Two targets of the specification stand in signoff/pending with their best
-figures: LANES is 3 against the 4 planned, so the block has 26 SRAM macros
-against 30, and four lanes still synthesize above sign-off's capacity; and
-the project's clock skew budget of 30 ps is missed. At FF one SRAM is also
-clocked 7.5 ps after the registers' mean, where the plan has every SRAM
-early. Five mutants that the locked top-level bench does not catch are
-listed there too. Because of the skew and the SRAM offset, the project's
-check-clocks fails, and with it `make signoff` ends in FAIL after the
-sign-off runs.
+Against release 1.0 (commit 'Release 1.0: A0 and B0 signed off on layout
+run 27', which still builds it), release 1.1 recovers area with the function
+unchanged: ten wide register groups load through clock gates instead of
+hold multiplexers, and synthesis runs at high effort (runs/area_recovery.rst).
+It also mends two reset faults of the register bridge that lost register
+writes, and B0's ECO stage, whose change 1 did not follow the patched RTL on
+the recovered netlist (runs/reset_and_b0_fixes.rst).
+
+Some targets stand open in signoff/pending with their best figures: LANES
+is 3 against the 4 planned, so the block has 26 SRAM macros against 30, and
+four lanes still synthesize above sign-off's capacity; the clock skew budget
+of 30 ps is missed; at FF one SRAM is clocked 7.5 ps after the registers'
+mean, where the plan has every SRAM early; and five mutants survive the
+locked top-level bench.
 
 The SRAM macros have only typical timing and power views, which every
-corner reads. The timing, power and IR drop figures in the tables below
-rest on them, so they are estimates and are marked so, as in the
-specification and the integration notes.
+corner reads. The timing, power and IR drop figures below rest on them, so
+they are estimates.
 
-## Release 1.0 and release 1.1
-
-The table gives the main figures of both releases side by side. Release 1.0
-is layout run 27 (commit 'Release 1.0: A0 and B0 signed off on layout run
-27'). Release 1.1 is layout run 37, with sign-off's figures from the whole
-runs of one `make signoff` from a clean checkout of commit 'Placement: lane
-cells that repair left outside their tile go back into it before the last
-legalization' (runs/reset_and_b0_fixes.rst, section 6). Slack, power and IR
-drop are sign-off's, and estimates; skew is the project's check-clocks on
-sign-off's parasitics; cells are counted by check-final without taps, fill
-and tie cells.
-
-| Figure | Specification | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS, 27 checks passed | FAIL, 26 checks passed; rtl and gatesim failed only on pending rows that no longer covered a failing item (removed since) |
-| Synthesized cells | at most 126,000 (sign-off's size bar) | 100,448 | 121,212, B0's routed netlist, which its configuration then named | 89,761, sign-off's size check | 90,188, the synthesis of the patched RTL, sign-off's size check |
-| Cells after placement | about 84,000 planned at four lanes | 116,136 | frozen | 104,742 | frozen |
-| Cells of the final layout | about 84,000 planned at four lanes | 120,939 | 120,939 | 114,485 | 114,485 |
-| Core area | at 57% starting utilization | 395.44 x 197.64 um, 78,155 um2 | frozen | 391.66 x 196.02 um, 76,773 um2 | frozen |
-| Die area | at most 80,736 um2 | 80,736 um2 | frozen | 79,331 um2 | frozen |
-| Setup at SS (estimate) | met | +20.0 ps | +11.0 ps | +20.0 ps | +19.3 ps |
-| Hold at SS and FF (estimate) | met | +24.7 ps, +9.8 ps | +24.7 ps, +9.8 ps | +23.6 ps, +10.1 ps | +23.6 ps, +10.1 ps |
-| B0 setup on the flow's extraction (estimate) | met | | +0.2 ps | | +15.1 ps |
-| Static IR drop, VDD and VSS (estimate) | at most 3% a rail | 2.62%, 2.66% | 2.62%, 2.66% | 2.60%, 2.62% | 2.60%, 2.62% |
-| Clock skew over the registers, SS and FF | 30 ps | 48.4 ps, 51.3 ps (open) | the same tree | 34.4 ps, 46.0 ps (open) | the same tree |
-| Power, TT workload (estimate) | no limit | 176.0 mW | 176.0 mW | 171.2 mW | 171.2 mW |
-| Spare gates of each change | at most 30 | | 15 and a flop, 9 and a flop | | 19 and a flop, 9 and a flop |
-
-## Targets and results of release 1.0
+## Targets and results
 
 The table gives the specification's targets against the figures of layout
-run 27 (runs/runs.rst) and of one `make signoff` run on it with `-j 6
---record`, which signed off A0 and B0 in turn (runs/closure.rst, section
-13). Run 27's final DEF is rebuilt byte for byte by CI's clean checkout of
-commit 'Routed repair: the rounds go on until slew, setup and hold are all
-met', the last commit that changes the flow. The make ran in that checkout,
-brought up to commit 'Run 27's sign-off: every check that ended passed,
-apart from the removed pending row; routing had not ended', whose later
-commits change only documents and runs/, and so rebuilt no stage. B0's own
-checks (`make b0-checks`) were run on the same B0 in a checkout of commit
-'B0 checks: B0's netlist flushed through every chain and the final layout
-targets read on B0's database; make signoff runs them with the XOR and the
-proof', which adds them to `make signoff`.
+run 37 (runs/runs.rst) and of the `make signoff` run named above. Cells are
+counted by check-final and b0-final without taps, fill and tie cells.
 
 | Target | Specification | A0 | B0 | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks passed | PASS, 29 checks passed | sign-off, both configurations |
-| Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity (open) | 3 | runs/cell_budget.rst |
+| Sign-off | SIGNOFF PASS and the project's checks | PASS, 27 checks passed; check-clocks fails (open) | PASS, 28 checks passed; b0-checks pass | sign-off, both configurations, `make checks`, `make b0-checks` |
+| Multiplier lanes | 4 planned, 2 to 5 accepted | 3, the most that fit sign-off's capacity (open) | 3 | runs/area_recovery.rst |
 | SRAM macros | 30 at four lanes | 26 at three lanes (open) | 26 | floorplan |
-| Synthesized cells | at most about 110,000 for sign-off | 100,448 | 121,212 in B0's final netlist, which its configuration names | sign-off's size check |
-| Cells of the final layout | about 84,000 | 116,136 after placement, 120,939 final, taps and fill excluded (open) | 120,939, 26 of them spares now in use | check-final, b0-final |
+| Synthesized cells | at most 126,000 (sign-off's size bar) | 89,761 | 90,188, the synthesis of the patched RTL | sign-off's size check, buffers and ties aside |
+| Cells of the final layout | about 84,000 | 104,742 after placement, 114,485 final (open) | 114,485, 30 of them spares now in use | check-final, b0-final |
 | Handshake throughput | cycles x lanes at most 180,000 | 55,716 x 3 = 167,148 | 55,716 x 3 = 167,148 | sign-off's goals check, bench run workload |
-| Setup, clk_core 740.7 ps at SS (estimate) | met in func and shift | +20.0 ps | +11.0 ps | sign-off's slack check |
-| Hold at SS and FF (estimate) | met in func and shift | +24.7 ps at SS, +9.8 ps at FF | +24.7 ps at SS, +9.8 ps at FF | sign-off's slack check |
-| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 279.2 ps against 320 ps | met; worst slew 307.4 ps against 320 ps | sign-off's electrical check |
-| Router violations | 0 | 0 | 0, with 62 nets routed again | route and ECO stages |
+| Setup, clk_core 740.7 ps at SS (estimate) | met in func and shift | +20.0 ps | +19.3 ps | sign-off's slack check |
+| Hold at SS and FF (estimate) | met in func and shift | +23.6 ps at SS, +10.1 ps at FF | +23.6 ps at SS, +10.1 ps at FF | sign-off's slack check |
+| Slew, capacitance, fanout | Liberty and SDC limits | met; worst slew 302.2 ps against 320 ps | met; worst slew 302.2 ps against 320 ps | sign-off's electrical check |
+| Router violations | 0 | 0 | 0, with 67 nets routed again | route and ECO stages |
 | Routing, DRC and LVS | no class of error beyond a stock block's | routing, drc and lvs pass | routing, drc and lvs pass | sign-off |
 | Starting utilization | 57% | 57.0% | frozen | check-floorplan |
-| Outline | 1:2 | core 395.4 x 197.6 um (2.001), die 399.8 x 202.0 um | frozen | check-floorplan, sign-off's frozen check |
-| SLVT share | at most 28% | 7.2% after placement, 9.4% final | 9.4% | check-floorplan, check-final, b0-final |
-| Spare cells | about 2%, a group within 15 um | 3,003 cells, 2.5%, every cell within 15 um | 26 used, 2,977 left, every cell within 15 um | check-final, b0-final, B0 ECO report |
-| Scan chains | 16, none crossing domains | 15 on clk_core (1,367 to 1,368 flops), 1 on clk_fab (98), all flushed | the same, flushed in B0's netlist | check-scan, b0-scan |
-| Equivalence | the final netlist equal to the RTL | equal | equal to the patched RTL | equiv-final, b0-equiv, sign-off's equiv and rtl checks |
-| Bench, coverage, mutants | sign-off's bars | pass; mutants 27 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%) | pass; mutants 27 of 30 and 18 of 20 in control logic, drawn on the patched RTL | sign-off |
-| Static IR drop (estimate) | 3% a rail | VDD 2.62%, VSS 2.66% | VDD 2.62%, VSS 2.66% | sign-off's ir check |
-| Port skew (estimate) | within sign-off's clocks check | 22.6 ps at SS against 37.0 ps | 22.6 ps at SS against 37.0 ps | sign-off's clocks check |
-| Clock skew budget | 30 ps | 48.4 ps at SS, 51.3 ps at FF, both modes (open) | the same tree | check-clocks with sign-off's parasitics |
-| SRAM clocks ahead of the registers (estimate) | every SRAM early | 26 SRAMs 46.2 to 118.1 ps ahead at SS, 6.0 to 77.2 ps at FF | the same tree | check-clocks with sign-off's parasitics |
-| Power, TT, workload (estimate) | no limit | 176.0 mW | 176.0 mW | sign-off's power check |
-| Spare gates of each change | at most 30 | none used | 15 gates and a flop (change 1), 9 gates and a flop (change 2) | B0 ECO report |
+| Outline | 1:2 | core 391.66 x 196.02 um (1.998), die 395.98 x 200.34 um (79,331 um2) | frozen | check-floorplan, sign-off's frozen check |
+| SLVT share | at most 28% | 9.4% after placement, 9.7% final | 9.7% | check-floorplan, check-final, b0-final |
+| Spare cells | about 2%, a group within 15 um | 2,843 cells, 2.5%, every cell within 15 um | 30 used, 2,813 left, every cell within 15 um | check-final, b0-final |
+| Scan chains | 16, none crossing domains | 15 on clk_core (1,365 to 1,366 flops), 1 on clk_fab (101), all flushed | the same, flushed in B0's netlist | check-scan, b0-scan |
+| Equivalence | the final netlist equal to the RTL | equal | equal to the patched RTL | sign-off's equiv and rtl checks, equiv-final, b0-equiv |
+| Bench, coverage, mutants | sign-off's bars | pass; mutants 27 of 30 (bar 85%) and 18 of 20 in control logic (bar 70%) | pass; mutants 27 of 30 and 18 of 20 in control logic, drawn on the patched RTL | sign-off |
+| Static IR drop (estimate) | 3% a rail | VDD 2.60%, VSS 2.62% | VDD 2.60%, VSS 2.62% | sign-off's ir check |
+| Port skew (estimate) | within sign-off's clocks check | 16.4 ps at FF against 37.0 ps | 16.4 ps at FF against 37.0 ps | sign-off's clocks check |
+| Clock skew budget | 30 ps | 34.4 ps at SS, 46.0 ps at FF, both modes (open) | the same tree | check-clocks with sign-off's parasitics |
+| SRAM clocks ahead of the registers (estimate) | every SRAM early | 5.3 to 100.6 ps at SS, -7.5 to 68.2 ps at FF (open) | the same tree | check-clocks with sign-off's parasitics |
+| Power, TT, workload (estimate) | no limit | 171.2 mW | 171.2 mW | sign-off's power check |
+| Spare gates of each change | at most 30 | none used | 19 gates and a flop (change 1), 9 gates and a flop (change 2) | B0 ECO report |
 | Layers below M1 | no change from A0 | | 35 layers equal | b0-xor |
-| clk_core minimum period of the SS, TT and FF models (estimate) | for information | 725.2, 584.8 and 559.2 ps | 740.6, 584.8 and 559.2 ps | `make views`, `make b0-views`, on the flow's extraction |
+| clk_core minimum period of the SS, TT and FF models (estimate) | for information | 724.8, 582.7 and 551.3 ps | 724.8, 582.7 and 551.3 ps | `make views`, `make b0-views`, on the flow's extraction |
 
-Sign-off's rtl check passes on both revisions, but 5 of its 65,894 compare
-points (the scheduler's lane load counters) rest on 20,000 random cycles and
-not on a proof. The project's proofs of both final netlists cover them.
+Sign-off's rtl check passes on both revisions, but 5 of its 20,377
+registers (the scheduler's lane load counters) rest on its 64 random runs of
+20,000 cycles and not on a proof. The project's proofs of the final netlists
+against the RTL cover them: equiv-final, which CI runs on A0's, and b0-equiv
+on B0's.
+
+Release 1.0's figures are in runs/closure.rst, section 13. Its netlist had
+100,448 synthesized cells in sign-off's record of figures (runs/signoff.csv
+of that release), which counts 89,943 for release 1.1, and its final layout
+120,939 cells.
 
 ## RTL freeze
-
-Release 1.0's RTL and bench were frozen at commit 'Bench: a late session
-that runs alone in its context at the end', at three lanes, with a core of
-395.44 x 197.64 um and a die of 399.76 x 201.96 um.
 
 Release 1.1's RTL is frozen at commit 'Register bridge: an access held in
 the fab reset ends with ERROR after two edges, so no hold state outlives
@@ -147,6 +108,8 @@ follows from the cell area at the same 57%: a core of 391.66 x 196.02 um
 and a die of 395.98 x 200.34 um (79,331 um2, against the specification's
 goal of at most 80,736 um2). Revision B0 changes the RTL and the bench only
 through the patches in eco/, which apply to the new RTL as they are.
+Release 1.0's RTL and bench were frozen at commit 'Bench: a late session
+that runs alone in its context at the end'.
 
 ## Status
 
@@ -156,15 +119,14 @@ full size and three lanes, twelve unit benches, the top-level bench with
 eleven runs at three lanes, constraints for the modes func and shift, and a
 flow that takes the design to GDS with scan, spare cells, the M7 track
 reservation, a power grid sized from its drop budget, a clock tree built
-from the data flow and a repair stage on extracted parasitics. Release 1.0:
-the sign-off of A0 and B0 and the hand-off views and folders of both
-revisions (`make handoff`). Release 1.1: the area recovery, the mend of the
-register bridge's reset faults, B0's ECO on the recovered netlist, layout
-run 37 and A0's sign-off on it (SIGNOFF PASS). B0's whole sign-off run passed every item and the project's B0 checks (base layers, proof, chains, final targets) pass.
+from the data flow and a repair stage on extracted parasitics. Releases 1.0
+and 1.1: sign-off's SIGNOFF PASS for A0 and B0 and the hand-off folders of
+both revisions.
 
-Open: a whole sign-off run of B0 without the removed pending rows, then the hand-off views of release 1.1 and its release commit. The project's check-clocks fails on the clock skew budget and, at FF, on one SRAM clocked 7.5 ps after the registers' mean. In signoff/pending: the lane and macro counts, the clock skew budget and
-the SRAM clock offset at FF, each with what limits it, and the mutants that
-survive the locked bench.
+Open, in signoff/pending with what limits each: the lane and macro counts,
+the clock skew budget, the SRAM clock offset at FF, and the mutants that
+survive the locked bench. The project's check-clocks fails on the skew and
+the offset, so the design is not signed off.
 
 ## Building and testing
 
