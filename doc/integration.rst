@@ -120,20 +120,20 @@ built-in self-test. Shift runs at 200 MHz on both clocks.
 There are 16 chains, scan_in[i] to scan_out[i], of SDFH flops, which invert.
 Each scan_out is driven by a buffer, so a chain of odd length inverts its data
 and a chain of even length does not. The lengths follow the netlist. The table
-gives them for layout run 27. They are restated from the stitched netlist of
+gives them for layout run 37. They are restated from the stitched netlist of
 the revision that is handed off.
 
-.. table:: Scan chains, layout run 27
+.. table:: Scan chains, layout run 37
 
    =====================================  ========  ============  =========================
    Chain                                  Clock     Flops         Inverting
    =====================================  ========  ============  =========================
-   0                                      clk_core  1,367         yes
-   1 to 14                                clk_core  1,368         no
-   15                                     clk_fab   98            no
+   0 and 7                                clk_core  1,365         yes
+   1 to 6 and 8 to 14                     clk_core  1,366         no
+   15                                     clk_fab   101           yes
    =====================================  ========  ============  =========================
 
-check-scan shifts a pattern through every chain of run 27's final netlist in
+check-scan shifts a pattern through every chain of run 37's final netlist in
 simulation, and b0-scan through B0's, and every chain delivers it in both.
 
 8 Hand-off views
@@ -143,10 +143,10 @@ The block is handed off in two revisions, A0 and B0. ``make handoff`` gathers
 each revision's views into a folder of its own in the build folder,
 handoff/A0 and handoff/B0, once ``make signoff`` has built both revisions from
 a clean checkout and signed them off. The two folders hold the same files
-under the same names. The figures in this section come from layout run 27,
+under the same names. The figures in this section come from layout run 37,
 from B0 cut on it, and from the views of both made by ``make views`` and
-``make b0-views`` in the checkout of the ``make signoff`` run that signed
-off both revisions (runs/closure.rst, section 13).
+``make b0-views`` on the databases that the ``make signoff`` run of release
+1.1 built and signed off (runs/reset_and_b0_fixes.rst, section 7).
 
 8.1 Revisions
 -------------
@@ -158,38 +158,38 @@ Every instance, master, place, clock net and pin, the outline and the layers
 below M1 stay as in A0, so both revisions have one LEF, and B0 fits a chip
 floorplan made for A0 without change. The table compares the two revisions.
 
-.. table:: A0 and B0 on layout run 27
+.. table:: A0 and B0 on layout run 37
 
    ===============================  =======================  ==========================================
    Item                             A0                       B0
    ===============================  =======================  ==========================================
    Function                         as kex_engine:           the same, with the issue order and the
                                     Interface gives it       replay flag of its section 7
-   Spare cells used                 none                     15 gates and a flop for the issue
+   Spare cells used                 none                     19 gates and a flop for the issue
                                                              order, 9 gates and a flop for the
                                                              replay flag
-   Nets routed again                none                     62, with no router violation
+   Nets routed again                none                     67, with no router violation
    Placement, clock tree and pins   as built                 unchanged
    Outline and layers below M1      as built                 unchanged
    LEF                              as built                 equal to A0's, byte for byte
-   clk_core minimum period, SS      725.2 ps                 740.6 ps
-   clk_core minimum period, TT      584.8 ps                 584.8 ps
-   clk_core minimum period, FF      559.2 ps                 559.2 ps
-   Other arcs of the models         as built                 within 3.0 ps of A0's at SS, 2.3 ps
-                                                             at TT and 1.8 ps at FF, largest on
-                                                             clk_fab's output arcs
+   clk_core minimum period, SS      724.8 ps                 724.8 ps
+   clk_core minimum period, TT      582.7 ps                 582.7 ps
+   clk_core minimum period, FF      551.3 ps                 551.3 ps
+   scan_out[15] from clk_fab        as built                 up to 24.0 ps slower at SS, 14.4 ps at
+                                                             TT and 9.9 ps at FF
+   Other arcs of the models         as built                 within 2.0 ps of A0's at SS, 1.3 ps
+                                                             at TT and 0.9 ps at FF, largest on
+                                                             the checks of entropy_data
    ===============================  =======================  ==========================================
 
 The minimum periods are those of the timing models (section 8.3), on the
-flow's extraction. B0's SS model is 0.2 ps inside clk_core's period of
-740.7 ps, on a path from a busy count, whose output the issue order change
-loads with a spare gate, to the scheduler's context_found register.
-Sign-off's SS parasitics read the same path at +11.0 ps of slack, and
-sign-off's figure is the one that counts. Two output tables of B0's SS model
-were written at other load points than A0's, and agree with A0's within
-0.1 ps where they share one. That the placement, clock tree, pins, outline
-and layers below M1 are unchanged is sign-off's frozen check of B0, and
-``make b0-xor`` found the 35 layers below M1 equal.
+flow's extraction. The last flop of chain 15, the register bridge's
+req_write, also drives a spare gate of the replay flag's write decode in B0,
+so scan_out[15] is slower there, and B0's model gives its arcs at other
+load points than A0's. scan_out is used only in shift mode, which the chip
+times on the netlist (section 8.3). That the placement, clock tree, pins,
+outline and layers below M1 are unchanged is sign-off's frozen check of B0,
+and ``make b0-xor`` found the 35 layers below M1 equal.
 
 8.2 Files
 ---------
@@ -313,8 +313,8 @@ The LEF shows every layer that the block uses as an obstruction over the whole
 die, except M7, where only the block's own tracks are blocked, over the full
 height at wire width. The reserved tracks of section 3 are left open.
 ``make check-lef`` and ``make b0-check-lef`` read the LEF and check both. On
-run 27, 2,082 reserved tracks are open, none is covered by an obstruction or
-a pin, and all 4,164 of the block's own tracks are blocked. B0's ECO routes
+run 37, 2,063 reserved tracks are open, none is covered by an obstruction or
+a pin, and all 4,124 of the block's own tracks are blocked. B0's ECO routes
 under the same M7 blockages as A0, and B0's LEF is byte-equal to A0's, so the
 same LEF serves B0.
 
