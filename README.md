@@ -40,7 +40,8 @@ the recovered netlist (runs/reset_and_b0_fixes.rst).
 
 Some targets stand open in signoff/pending with their best figures: LANES
 is 3 against the 4 planned, so the block has 26 SRAM macros against 30, and
-four lanes still synthesize above sign-off's capacity; the clock skew budget
+four lanes still synthesize above sign-off's capacity; the final layout
+holds 114,485 cells against about 84,000; the clock skew budget
 of 30 ps is missed; at FF one SRAM is clocked 7.5 ps after the registers'
 mean, where the plan has every SRAM early; and five mutants survive the
 locked top-level bench.
@@ -71,7 +72,7 @@ counted by check-final and b0-final without taps, fill and tie cells.
 | Starting utilization | 57% | 57.0% | frozen | check-floorplan |
 | Outline | 1:2 | core 391.66 x 196.02 um (1.998), die 395.98 x 200.34 um (79,331 um2) | frozen | check-floorplan, sign-off's frozen check |
 | SLVT share | at most 28% | 9.4% after placement, 9.7% final | 9.7% | check-floorplan, check-final, b0-final |
-| Spare cells | about 2%, a group within 15 um | 2,843 cells, 2.5%, every cell within 15 um | 30 used, 2,813 left, every cell within 15 um | check-final, b0-final |
+| Spare cells | about 2%, a group within 15 um | 2,843 cells, 2.5%, every cell within 15 um | 30 used, 2,813 left, every cell within 15 um | check-final, b0-final, B0 ECO report |
 | Scan chains | 16, none crossing domains | 15 on clk_core (1,365 to 1,366 flops), 1 on clk_fab (101), all flushed | the same, flushed in B0's netlist | check-scan, b0-scan |
 | Equivalence | the final netlist equal to the RTL | equal | equal to the patched RTL | sign-off's equiv and rtl checks, equiv-final, b0-equiv |
 | Bench, coverage, mutants | sign-off's bars | pass; mutants 27 of 30 (bar 85%) and 18 of 20 in control logic (bar 70%) | pass; mutants 27 of 30 and 18 of 20 in control logic, drawn on the patched RTL | sign-off |
@@ -124,7 +125,7 @@ and 1.1: sign-off's SIGNOFF PASS for A0 and B0 and the hand-off folders of
 both revisions.
 
 Open, in signoff/pending with what limits each: the lane and macro counts,
-the clock skew budget, the SRAM clock offset at FF, and the mutants that
+the cell count as placed, the clock skew budget, the SRAM clock offset at FF, and the mutants that
 survive the locked bench. The project's check-clocks fails on the skew and
 the offset, so the design is not signed off.
 
