@@ -368,7 +368,11 @@ reset state. clk_fab state is not changed.
 At the third clk_fab edge after rst_fab_n falls, the transfer under way on the
 AHB side is ended and the bus outputs return to ahb_hreadyout = 1 and
 ahb_hresp = 0. The one exception is an ERROR response whose first cycle is
-under way, which runs its second cycle first.
+under way, which runs its second cycle first. A hold state that the bridge
+powers up in, or one whose access still waits for an earlier one when the
+reset asserts, first runs the two-cycle ERROR response, so the outputs are
+then idle from the sixth clk_fab edge. No transfer is ended by it, and the
+power-up reset of 8 clk_fab cycles outlasts it.
 
 A manager may start a transfer in the first cycle after rst_fab_n rises, while
 the synchronized reset is still asserted for two more clk_fab edges. A word
