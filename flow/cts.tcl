@@ -165,8 +165,13 @@ dict for {zone sinks} $zone_sinks {
 
 # The root buffer stands over the pin and drives a centre buffer at the
 # core's middle height. The centre feeds the branch roots within
-# clock_centre_reach of it, and one spine buffer for each side, placed at
-# the mean of the farther roots on that side, feeds those.
+# clock_centre_reach of it, and one spine buffer for each side feeds the
+# farther roots on that side. A spine stands halfway between the centre and
+# its roots' mean, which halves the wire delay of the trunk's long legs.
+# That delay is the same at every corner, so it made the far branches late
+# at FF once the branches were balanced at SS (run 37: 35 ps of wire from
+# the centre to the east spine, and three of the four east branches 11 to
+# 17 ps behind the register mean at FF).
 set pin_box   [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set core_box  [$block getCoreArea]
 set centre_x  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -196,9 +201,10 @@ foreach side {centre west east} {
   if {$side eq "centre"} {
     set feed_net $centre_net
   } else {
-    set mean_x [expr {round([tcl::mathop::+ {*}[lmap root $roots {lindex $root 2}]] / double([llength $roots]))}]
+    set mean_x  [expr {[tcl::mathop::+ {*}[lmap root $roots {lindex $root 2}]] / double([llength $roots])}]
+    set spine_x [expr {round(($centre_x + $mean_x) / 2.0)}]
     set feed_net [clock_net clock_spine_${side}_out]
-    clock_cell $trunk_cell clock_spine_$side $centre_net $feed_net $mean_x $centre_y
+    clock_cell $trunk_cell clock_spine_$side $centre_net $feed_net $spine_x $centre_y
   }
   foreach root $roots {
     lassign $root name iterm
@@ -311,13 +317,9 @@ estimate_parasitics -placement
 # slows no tree net. The buffer takes its clock from the net of its own
 # branch's root, which reaches every register of the branch, so the wire
 # that it adds there delays the whole branch alike. A tap on a deeper net
-# slowed only part of a lane (100 ps at one level in run 16). The SRAMs
-# are then one branch's depth ahead of its registers, and the taps come
-# before the branch balance, which moves each SRAM with its branch.
-proc branch_root_output {inst} {
-  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-  return [[$inst findITerm $pin] getNet]
-}
+# slowed only part of a lane (100 ps at one level in run 16). The branch
+# balance puts its trims between the root and the tree, behind the taps,
+# so each SRAM is ahead of its registers by the branch's depth and trims.
 
 # A gated SRAM belongs to its gate, an ungated one to its zone.
 proc sram_branch {inst former_net} {

@@ -216,8 +216,10 @@ proc pin_arrival {inst pin} {
 # ----------------------------------------------------------------------------
 
 # A branch root is a clock gate or a zone buffer of the clock trunk. The
-# mean clock arrival of each root's registers, in a dict by root name.
-proc branch_means {} {
+# clock arrivals of each root's registers, in a dict by root name, as the
+# least, mean and most of the late arrivals (slow corner) and then of the
+# early ones (fast corner).
+proc branch_spans {} {
   set block [ord::get_db_block]
   array set root_of {}
   set arrivals {}
@@ -226,8 +228,9 @@ proc branch_means {} {
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6 || ![string is double -strict $early] || abs($early) > 1e6} {
       continue
     }
     set net [$iterm getNet]
@@ -260,34 +263,55 @@ proc branch_means {} {
       set root_of($id) $root
     }
     if {$root ne ""} {
-      dict lappend arrivals $root $arrival
+      dict lappend arrivals $root [list $late $early]
     }
   }
-  set means {}
+  set spans {}
   dict for {root values} $arrivals {
-    dict set means $root [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set span {}
+    foreach index {0 1} {
+      set list [lmap value $values {lindex $value $index}]
+      lappend span [tcl::mathfunc::min {*}$list] \
+        [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}] \
+        [tcl::mathfunc::max {*}$list]
+    }
+    dict set spans $root $span
   }
-  return $means
+  return $spans
 }
 
-proc branch_root_input {inst} {
-  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-  return [$inst findITerm $pin]
+proc branch_means {} {
+  return [dict map {root span} [branch_spans] {lindex $span 1}]
 }
 
-# Trim buffers stand in a chain in front of a branch root, beside it. The
-# chain grows at the root's end to count buffers.
+proc branch_root_output {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  return [[$inst findITerm $pin] getNet]
+}
+
+# Trim buffers stand in a chain between a branch root and its tree, beside
+# the root. The SRAM taps stay on the root's own net, ahead of the chain, so
+# an SRAM is early on its registers by the trims as well as by the tree.
+# The chain grows at the tree's end to count buffers.
 proc set_trim {root count} {
   global clock_trim_buffer
-  set block  [ord::get_db_block]
-  set inst   [$block findInst $root]
-  set input  [branch_root_input $inst]
+  set block   [ord::get_db_block]
+  set inst    [$block findInst $root]
   set present [trim_count $root]
-  set source [$input getNet]
-  foreach held [list $inst $source] {
-    $held setDoNotTouch 0
+  set source  [trim_end $root]
+
+  set loads {}
+  foreach iterm [$source getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match sram_clock_buffer_* [$load getName]]} {
+      lappend loads [list $iterm [$load isDoNotTouch]]
+      $load setDoNotTouch 0
+    }
   }
-  $input disconnect
+  $source setDoNotTouch 0
+  foreach load $loads {
+    [lindex $load 0] disconnect
+  }
   lappend ::trim_touched [$source getName]
 
   set master [[ord::get_db] findMaster $clock_trim_buffer]
@@ -305,43 +329,145 @@ proc set_trim {root count} {
     lappend added $buffer $output
     set source $output
   }
-  $input connect $source
+  foreach load $loads {
+    lassign $load iterm held
+    $iterm connect $source
+    [$iterm getInst] setDoNotTouch $held
+  }
   foreach held [concat $inst $added] {
     $held setDoNotTouch 1
   }
 }
 
-# Trim buffers added to every branch to bring it to the latest branch's
-# mean arrival. A trim buffer is taken at the step that steps holds for its
-# branch, else at the default. Chains only grow, because a step read too
-# large on one branch would otherwise pull the others back with it. Prints
-# each branch and returns the number of branches changed.
-proc balance_branches {label steps default} {
-  set means    [branch_means]
-  set latest   [tcl::mathfunc::max {*}[dict values $means]]
-  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+# The larger of the slow and the fast corner's register skew, with extra
+# trim buffers on each branch as given, each adding the branch's step at the
+# slow corner and fast_ratio of it at the fast one.
+proc trimmed_skew {spans extra steps fast_ratio} {
+  set bounds {}
+  dict for {root span} $spans {
+    lassign $span slow_min slow_mean slow_max fast_min fast_mean fast_max
+    set shift [expr {[dict get $extra $root] * [dict get $steps $root]}]
+    lappend bounds [list [expr {$slow_min + $shift}] [expr {$slow_max + $shift}] \
+      [expr {$fast_min + $shift * $fast_ratio}] [expr {$fast_max + $shift * $fast_ratio}]]
+  }
+  set skews {}
+  foreach {low high} {0 1 2 3} {
+    lappend skews [expr {[tcl::mathfunc::max {*}[lmap bound $bounds {lindex $bound $high}]] - [tcl::mathfunc::min {*}[lmap bound $bounds {lindex $bound $low}]]}]
+  }
+  return [tcl::mathfunc::max {*}$skews]
+}
 
-  # Branches within one trim step of each other stay as they are. Trims
-  # added there only trade places between branches from one routed round
-  # to the next (run 20: the spread read 19, 20 and 24 ps in rounds 2 to 4,
-  # while the insertion grew by 25 ps).
-  if {$latest - $earliest < $default} {
-    puts [format "%s: branch means within %.1f ps, under one trim step" $label [expr {$latest - $earliest}]]
+# Trim buffers added to the branches to bring the register skew down at
+# both corners. A trim buffer is taken at the step that steps holds for its
+# branch, else at the default, and at the fast corner at the ratio that the
+# present chains show. The counts start from the best common latest arrival
+# at the slow corner and are then changed one at a time while that lowers
+# the skew. Chains only grow, because a step read too large on one branch
+# would otherwise pull the others back with it. A gain under
+# clock_balance_gain is left, because trims added for it only trade places
+# between branches from one routed round to the next (run 20: the spread
+# read 19, 20 and 24 ps in rounds 2 to 4, while the insertion grew by
+# 25 ps). Prints each branch and returns the number of branches changed.
+proc balance_branches {label steps default} {
+  global clock_balance_gain
+  set spans [branch_spans]
+  set root_steps {}
+  set none {}
+  dict for {root span} $spans {
+    dict set root_steps $root [expr {[dict exists $steps $root] ? [dict get $steps $root] : $default}]
+    dict set none $root 0
+  }
+  set fast_ratio [trim_fast_ratio]
+
+  # Best common latest arrival at the slow corner
+  set best $none
+  set best_skew [trimmed_skew $spans $none $root_steps $fast_ratio]
+  set present_skew $best_skew
+  dict for {root span} $spans {
+    for {set count 0} {$count <= 8} {incr count} {
+      set ceiling [expr {[lindex $span 2] + $count * [dict get $root_steps $root]}]
+      set extra {}
+      dict for {other other_span} $spans {
+        set step [dict get $root_steps $other]
+        dict set extra $other [expr {max(0, int(floor(($ceiling - [lindex $other_span 2]) / $step + 1e-6)))}]
+      }
+      set extra [without_common_trims $extra]
+      set skew [trimmed_skew $spans $extra $root_steps $fast_ratio]
+      if {$skew < $best_skew} {
+        set best $extra
+        set best_skew $skew
+      }
+    }
+  }
+
+  # One branch at a time
+  set improved 1
+  while {$improved} {
+    set improved 0
+    dict for {root count} $best {
+      foreach change {1 -1} {
+        if {$count + $change < 0} {
+          continue
+        }
+        set trial [without_common_trims [dict replace $best $root [expr {$count + $change}]]]
+        set skew [trimmed_skew $spans $trial $root_steps $fast_ratio]
+        if {$skew < $best_skew - 0.5} {
+          set best $trial
+          set best_skew $skew
+          set improved 1
+          break
+        }
+      }
+      if {$improved} {
+        break
+      }
+    }
+  }
+
+  puts [format "%s: register skew %.1f ps at the worse corner, %.1f ps with the trims below (fast step ratio %.2f)" \
+    $label $present_skew $best_skew $fast_ratio]
+  if {$present_skew - $best_skew < $clock_balance_gain} {
+    puts [format "%s: gain under %.1f ps, trims stay as they are" $label $clock_balance_gain]
     return 0
   }
   set changed 0
-  dict for {root mean} $means {
-    set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $default}]
+  dict for {root span} $spans {
+    lassign $span slow_min slow_mean slow_max fast_min fast_mean fast_max
     set present [trim_count $root]
-    set count [expr {$present + int(($latest - $mean) / $step + 0.5)}]
-    puts [format "%s: branch %s mean %.1f ps, %+.1f ps from the latest, trim %d to %d at %.1f ps" \
-      $label $root $mean [expr {$mean - $latest}] $present $count $step]
+    set count [expr {$present + [dict get $best $root]}]
+    puts [format "%s: branch %s slow %.1f / %.1f / %.1f ps, fast %.1f / %.1f / %.1f ps, trim %d to %d at %.1f ps" \
+      $label $root $slow_min $slow_mean $slow_max $fast_min $fast_mean $fast_max $present $count [dict get $root_steps $root]]
     if {$count != $present} {
       set_trim $root $count
       incr changed
     }
   }
   return $changed
+}
+
+# Trims that every branch would get are left out. They move the whole
+# clock, and the small differences between the branches' steps that they
+# would seem to trim are within what one routed round changes.
+proc without_common_trims {extra} {
+  set common [tcl::mathfunc::min {*}[dict values $extra]]
+  return [dict map {root count} $extra {expr {$count - $common}}]
+}
+
+# The fast corner's delay over the slow corner's through the trim chains
+# that stand, or 0.6 before there are any
+proc trim_fast_ratio {} {
+  set slow 0.0
+  set fast 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_trim_* [$inst getName]]} {
+      continue
+    }
+    set input  [get_pins [$inst getName]/A]
+    set output [get_pins [$inst getName]/Y]
+    set slow [expr {$slow + [get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+  }
+  return [expr {$slow > 0.0 ? $fast / $slow : 0.6}]
 }
 
 # The delay that one trim buffer was seen to add to each branch whose chain
@@ -374,22 +500,31 @@ proc trim_prefix {root} {
   return [string trim [regsub -all {[^A-Za-z0-9]+} $root _] _]
 }
 
-proc trim_count {root} {
-  set block [ord::get_db_block]
-  set net   [[branch_root_input [$block findInst $root]] getNet]
-  set count 0
-  while {$net ne "NULL"} {
-    set driver ""
+# The trim chain of a root, from the root's net to the net that drives the
+# tree
+proc trim_chain {root} {
+  set net   [branch_root_output [[ord::get_db_block] findInst $root]]
+  set chain {}
+  while {1} {
+    set next ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clock_trim_* [$load getName]]} {
+        set next $load
       }
     }
-    if {$driver eq "" || ![string match clock_trim_* [$driver getName]]} {
-      break
+    if {$next eq ""} {
+      return [list $chain $net]
     }
-    incr count
-    set net [[$driver findITerm A] getNet]
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
   }
-  return $count
+}
+
+proc trim_count {root} {
+  return [llength [lindex [trim_chain $root] 0]]
+}
+
+proc trim_end {root} {
+  return [lindex [trim_chain $root] 1]
 }

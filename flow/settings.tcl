@@ -261,6 +261,7 @@ set sram_tap_buffer    BUFx8_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trim_buffer  BUFx4_ASAP7_75t_L
 set clock_trim_step    25.0
+set clock_balance_gain 5.0
 set clock_centre_reach 60.0
 
 # ----------------------------------------------------------------------------
