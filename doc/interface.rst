@@ -371,8 +371,9 @@ ahb_hresp = 0. The one exception is an ERROR response whose first cycle is
 under way, which runs its second cycle first. A hold state that the bridge
 powers up in, or one whose access still waits for an earlier one when the
 reset asserts, first runs the two-cycle ERROR response, so the outputs are
-then idle from the sixth clk_fab edge. No transfer is ended by it, and the
-power-up reset of 8 clk_fab cycles outlasts it.
+then idle from the sixth clk_fab edge. A held access ends with that response
+and has no effect. The power-up reset of 8 clk_fab cycles outlasts the
+sequence.
 
 A manager may start a transfer in the first cycle after rst_fab_n rises, while
 the synchronized reset is still asserted for two more clk_fab edges. A word
