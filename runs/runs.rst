@@ -78,6 +78,13 @@ records, not here.
         select
    37   lane cells back in their     eco       +15.0    0          +10.3       137       0       392 x 196       reset_and_b0_fixes.rst
         tiles
+   38a  trial: trims behind the      eco       +15.1    0          +10.3       96        0       392 x 196       clock_offset.rst
+        roots
+   38b  trial: trims for both        eco       +15.4    0          +7.2        114       0       392 x 196       clock_offset.rst
+        corners' skew
+   38c  trial: 38b, via resistance   eco       +15.4    0          +7.2        114       0       392 x 196       clock_offset.rst
+        set for extraction
+   38   spines halfway out           eco       +15.2    0          +9.9        119       0       392 x 196       clock_offset.rst
    ===  ===========================  ========  =======  =========  ==========  ========  ======  ==============  ===========================
 
 Run 16's figures are those of its last step (runs/clock_structure.rst), and
@@ -122,3 +129,6 @@ global routing stopped after a degenerate clock tree, so its later figures
 do not exist.
 
 Run 35's overflow was not read before run 36 replaced its logs.
+
+Trials 38a to 38c and run 38 start from run 37's placement. Trial 38c's
+extracted parasitics are byte-equal to 38b's, so its figures are 38b's.
