@@ -83,10 +83,11 @@ The plan gave each unit a budget, from about 14,000 placed cells a lane and
 28,000 outside the lanes. The planned size of each unit is now the measured
 one: the table gives the cells of the netlist that layout runs 29 to 33 were
 built from, synthesized at SS at three lanes, beside release 1.0's netlist counted
-the same way (Run record: area recovery). Release 1.1's netlist, which layout
-run 37 was built from and which holds the register bridge's reset mend,
-counts 89,943 cells the same way: 63,583 in the three lanes, 1,937 in the
-register interface and 24,423 in the other units and the top level.
+the same way (Run record: area recovery). The netlist of releases 1.1 and
+1.2, which layout runs 37 and 38 were built from and which holds the register
+bridge's reset mend, counts 89,943 cells the same way: 63,583 in the three
+lanes, 1,937 in the register interface and 24,423 in the other units and the
+top level.
 
 .. table:: Units
 
@@ -118,7 +119,7 @@ wide groups that load together on register gates and synthesizes at high
 effort, which took 11,042 cells off. A lane stays at 21,014 cells, because
 the one-cycle accumulate-and-fold loop with its registered digit product
 needs about 2,100 registers and 2,600 full and half adders in the multiplier
-alone. Layout run 37 holds 104,742 cells after placement and 114,485 after
+alone. Layout run 38 holds 104,742 cells after placement and 116,352 after
 routing and repair, counted by check-final without taps, fill and tie cells,
 against the plan's estimate of about 84,000.
 
@@ -532,7 +533,7 @@ stand in for real SRAMs, so their areas and the core size below are estimates.
    all               26       30                                     28,848 um2
    ================  =======  =======  ================  ==========  ===========
 
-The three-lane netlist of layout run 37 has 14,915 um2 of cells with flops
+The three-lane netlist of layout runs 37 and 38 has 14,915 um2 of cells with flops
 counted as scan twins. The core is (14,915 + 28,848) / 0.57 = 76,777 um2,
 which on rows of 0.27 um and sites of 0.054 um gives 391.66 um by 196.02 um.
 The floorplan repeats this from each netlist.
@@ -697,7 +698,10 @@ each zone buffer at the centroid of its zone's registers. A trunk of placed
 BUFx16f cells feeds the roots: a root buffer over the pin, a centre buffer at
 the core's middle height, which feeds the roots within 60 um of it (lanes 0
 and 1 and the middle zone), and one spine buffer on each side for the far
-roots (the hash unit and the west zone, lane 2 and the east zone). The tree
+roots (the hash unit and the west zone, lane 2 and the east zone). A spine
+stands halfway between the centre and the mean of its roots, which halves the
+wire delay of each long leg of the trunk. That delay is the same at every
+corner, while the cells are about twice as fast at FF as at SS. The tree
 builder builds only the branches below the roots, and clk_fab's small tree.
 
 The builder places a buffer where its branch point falls and moves it to the
@@ -708,33 +712,35 @@ buffer stands 0.3 um from the centre of its registers (18 um before, layout
 runs 19 and 20).
 
 The branches are balanced by design rather than by the builder. A chain of
-trim buffers (BUFx4 in LVT) stands in front of each root, and its length
-brings the branch's mean register arrival to that of the latest branch. The
-chains are set after the tree is built, on estimated wires, and set again
-after routing on extracted parasitics, where a trim buffer adds 25 to 55 ps
-depending on what it drives. Each branch takes the step that was seen on it,
-and no trim is added once the branch means lie within one step, since later
-rounds only traded places between branches.
+trim buffers (BUFx4 in LVT) stands between each root and its tree. The chains
+are set after the tree is built, on estimated wires, and set again after
+routing on extracted parasitics, where a trim buffer adds 25 to 55 ps at SS
+depending on what it drives. The balance reads the earliest and the latest
+register of each branch at SS and at FF, and chooses the chain lengths that
+bring the larger of the two skews down. A trim counts at SS with the step
+that was seen on its branch, and at FF with the ratio of FF to SS delay that
+the standing chains show (about 0.5). Chains only grow, a trim that every
+branch would get is left out, and a gain under 5 ps is not taken, since
+later rounds only traded places between branches.
 
-On layout run 37 the skew over the registers is 34.4 ps at SS and 46.0 ps at
-FF on sign-off's parasitics, at 396 to 430 ps of insertion at SS, against the
-30 ps of the clock budget (50.9 and 52.3 ps on layout run 22). Most of it is
-the spread inside each branch once routed,
-25 to 30 ps, and the rest the branch means, which the trims set to within one
-step.
+On layout run 38 the skew over the registers is 33.5 ps at SS and 42.5 ps at
+FF on sign-off's parasitics, at 376 to 410 ps of insertion at SS, against the
+30 ps of the clock budget. Most of it is the spread inside each branch once
+routed, 25 to 30 ps. The rest is the branch means, which the trims set to
+within one step, and which part further at FF, because the branches mix cell
+and wire delay in different shares.
 
 Each SRAM has a BUFx8 beside its clock pin, fed from the net of its own
-branch's root, so the SRAM clock is about one branch depth (50 to 100 ps)
-ahead of the registers. This meets the SRAMs' 50 ps input hold at all
-corners, because data from the register beside the pins then arrives after
-the SRAM's edge, and the write path has the setup margin for it (section
-15.1). The tap's wire loads the root's net, which every register of the
-branch shares, so it moves the whole branch alike and the balance takes it
-in. A tap deeper in a branch slowed only part of a lane, by up to 100 ps at
-one level once routed (layout run 16). On layout run 37 the SRAMs are clocked
-5.3 to 100.6 ps ahead of the registers' mean at SS and -7.5 to 68.2 ps at FF,
-so one SRAM is 7.5 ps late at FF. Sign-off's hold passes there, and the
-offset stands open in signoff/pending.
+branch's root ahead of the trim chain, so the SRAM clock is ahead of the
+branch's registers by the tree's depth and the trims. This meets the SRAMs'
+50 ps input hold at all corners, because data from the register beside the
+pins then arrives after the SRAM's edge, and the write path has the setup
+margin for it (section 15.1). The tap's wire loads the root's net, which
+every register of the branch shares, so it moves the whole branch alike and
+the balance takes it in. A tap deeper in a branch slowed only part of a
+lane, by up to 100 ps at one level once routed (layout run 16). On layout
+run 38 the SRAMs are clocked 87.7 to 177.1 ps ahead of the registers' mean
+at SS and 37.6 to 112.4 ps at FF.
 
 In the layout each gate is an ICGx5 in LVT. The RTL's ICGx2 could not drive
 the root of a subtree of several thousand registers. The gates' enables come
@@ -805,10 +811,11 @@ only where slack needs it, at most 28% of cells in all. Layout run 3 uses
 
 An SRAM read takes 218 ps in the kit's typical-only view, taken as 240 ps with
 a 10% derate. This figure and those that follow from it are estimates until a
-corner view exists. With the SRAM clock 50 ps early, a read path has
+corner view exists. With the SRAM clock at least 50 ps early, a read path has
 740.7 - 22.2 - 30 + 50 - 240 - 24 = 474 ps, so the read data passes only the
-bank select before a register. A write path from the register beside the pins
-has 740.7 - 22.2 - 30 - 50 - 73 - 50 = 515 ps, the last 50 ps being the SRAM's
+bank select before a register. A write path from the register beside the pins,
+with the SRAM clock up to 180 ps early (section 13), has
+740.7 - 22.2 - 30 - 180 - 73 - 50 = 385 ps, the last 50 ps being the SRAM's
 input setup.
 
 The flow's own timing at SS is listed below. The flow reads the SRAMs'
