@@ -365,12 +365,12 @@ findings are listed below.
    |     | through x1 spare gates and setup misses  |          |                                        |                                          | flow's extraction). B0     |
    |     | by 417.5 ps.                             |          |                                        |                                          | signed off: closed.        |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
-   | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 376 to 425 ps,   |
-   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | skew 48.4 ps against 30 ps |
-   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | (run 27): open.            |
-   |     | gate inputs to nets up to 148 um away,   |          | on their branch's root net and trim    |                                          |                            |
-   |     | so upper clock nets ran across the die   |          | chains in front of the roots.          |                                          |                            |
-   |     | and insertion reached 665 ps.            |          |                                        |                                          |                            |
+   | 39  | Found on run 15's layout: the SRAM clock | high     | The clock tree is built from the data  | check-clocks on the final layout         | Insertion 376 to 410 ps at |
+   |     | taps took any tree net whose arrival     |          | flow: a placed trunk, one branch for   |                                          | SS, skew 33.5 ps at SS and |
+   |     | suited them, and the gate balance moved  |          | each gate and register zone, SRAM taps |                                          | 42.5 ps at FF against 30   |
+   |     | gate inputs to nets up to 148 um away,   |          | on their branch's root net and trim    |                                          | ps (run 38, sign-off's     |
+   |     | so upper clock nets ran across the die   |          | chains between the roots and their     |                                          | parasitics): open.         |
+   |     | and insertion reached 665 ps.            |          | trees.                                 |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 40  | Found on run 18's layout: the lanes'     | high     | The lanes' groups end with global      | check-clocks, and the leaf distances in  | Leaves fixed (median 0.3   |
    |     | exclusive fences kept every cell outside |          | placement (run 23), and the clock tree | the run record of runs 19 to 22          | um). Scan enable buffers   |
@@ -444,8 +444,9 @@ that neither respin change touches a gated enable.
 
 The review of release 1.0 found rows 44 to 46 on the signed-off design, and
 B0's sign-off of release 1.1 found row 47. A check of the register bridge
-against the AHB-Lite reset rules found rows 48 and 49, and a reading of B0's
-sign-off configuration row 50.
+against the AHB-Lite reset rules found rows 48 and 49, a reading of B0's
+sign-off configuration row 50, and check-clocks on release 1.1's layout row
+51.
 
 .. table:: Findings on releases 1.0 and 1.1
 
@@ -473,27 +474,26 @@ sign-off configuration row 50.
    |     |                                          |          |                                        |                                          | path is launched 71 ps     |
    |     |                                          |          |                                        |                                          | after its capture clock,   |
    |     |                                          |          |                                        |                                          | about 38 ps of it the      |
-   |     |                                          |          |                                        |                                          | derate. Layout run 37:     |
-   |     |                                          |          |                                        |                                          | +15.1 ps on the flow's     |
-   |     |                                          |          |                                        |                                          | extraction and +19.3 ps in |
-   |     |                                          |          |                                        |                                          | B0's sign-off, which ends  |
+   |     |                                          |          |                                        |                                          | derate. Layout run 38:     |
+   |     |                                          |          |                                        |                                          | +40.6 ps on the path in    |
+   |     |                                          |          |                                        |                                          | B0's sign-off, whose worst |
+   |     |                                          |          |                                        |                                          | setup is +13.1 ps          |
+   |     |                                          |          |                                        |                                          | elsewhere, and which ends  |
    |     |                                          |          |                                        |                                          | in SIGNOFF PASS (Run       |
-   |     |                                          |          |                                        |                                          | record: register bridge    |
-   |     |                                          |          |                                        |                                          | resets, B0's issue logic,  |
-   |     |                                          |          |                                        |                                          | layout runs 34 to 37,      |
-   |     |                                          |          |                                        |                                          | section 7).                |
+   |     |                                          |          |                                        |                                          | record: SRAM clock offset  |
+   |     |                                          |          |                                        |                                          | and clock skew, layout run |
+   |     |                                          |          |                                        |                                          | 38, section 4).            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 47  | B0 on the recovered netlist: the ECO fed | high     | The ECO stage finds every net at the   | Sign-off's equiv against the synthesis   | Fixed in the flow. Layout  |
-   |     | keygen_pending AND NOT lanes_crowded to  |          | edge of the keygen_wait cone that is   | of the patched RTL (row 50); B0's        | run 37: sign-off's equiv   |
+   |     | keygen_pending AND NOT lanes_crowded to  |          | edge of the keygen_wait cone that is   | of the patched RTL (row 50); B0's        | run 38: sign-off's equiv   |
    |     | every reader of the keygen_wait OR.      |          | read outside it, stops unless each is  | sign-off (rtl and gatesim checks);       | of B0 against the          |
    |     | Synthesis also reads                     |          | constant with the queue empty, and     | b0-equiv                                 | synthesis of the patched   |
    |     | keygen_wait[scan_slot] beside it and     |          | shows those readers the queue empty    |                                          | RTL passes 6 of 6 items    |
    |     | uses the one as a bound on the other, so |          | while lanes_crowded and shared_pending |                                          | and b0-equiv passes. B0's  |
-   |     | with the flag set and no shared secret   |          | are set.                               |                                          | whole sign-off run without |
-   |     | waiting a key generation was never       |          |                                        |                                          | run 33's pending rows ends |
-   |     | issued.                                  |          |                                        |                                          | in SIGNOFF PASS, rtl 7 of  |
-   |     |                                          |          |                                        |                                          | 7 and gatesim 24 of 24     |
-   |     |                                          |          |                                        |                                          | items among its checks.    |
+   |     | with the flag set and no shared secret   |          | are set.                               |                                          | whole sign-off ends in     |
+   |     | waiting a key generation was never       |          |                                        |                                          | SIGNOFF PASS, rtl 7 of 7   |
+   |     | issued.                                  |          |                                        |                                          | and gatesim 24 of 24 items |
+   |     |                                          |          |                                        |                                          | among its checks.          |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
    | 48  | An AHB-Lite manager starts a transfer in | high     | An address phase taken while the       | The register bridge's unit bench: an     | Fixed in the RTL. The unit |
    |     | the first cycle after rst_fab_n rises,   |          | synchronized reset is high waits in    | access in the first three clk_fab edges  | bench's tests miss 76 of   |
@@ -501,7 +501,7 @@ sign-off configuration row 50.
    |     | still high for two clk_fab edges. The    |          | ahb_hreadyout low and launches once    | from every fab state (48), an access     | cases on the earlier       |
    |     | state machine stays idle, the data phase |          | the reset has ended. One still held    | started in the reset (8)                 | bridges and none on this   |
    |     | ends OKAY at once and the write is lost  |          | after both ends with ERROR, so a hold  |                                          | one. A0's whole sign-off   |
-   |     | (a salt word written right after reset). |          | state that the flops power up in       |                                          | on layout run 37 passes.   |
+   |     | (a salt word written right after reset). |          | state that the flops power up in       |                                          | on layout run 38 passes.   |
    |     |                                          |          | launches nothing (kex_engine:          |                                          |                            |
    |     |                                          |          | Interface, section 5.2).               |                                          |                            |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
@@ -517,7 +517,18 @@ sign-off configuration row 50.
    |     | netlist, so sign-off's equiv check       |          | builds.                                |                                          | fails on run 33's rewiring |
    |     | compared the netlist with itself and     |          |                                        |                                          | (86 scheduler registers)   |
    |     | passed on layout run 33 while 85         |          |                                        |                                          | and on a faulty first mend |
-   |     | registers differed from the patched RTL. |          |                                        |                                          | (76), and passes on run    |
-   |     |                                          |          |                                        |                                          | 37.                        |
+   |     | registers differed from the patched RTL. |          |                                        |                                          | (76), and passes on runs   |
+   |     |                                          |          |                                        |                                          | 37 and 38.                 |
+   +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
+   | 51  | Release 1.1, layout run 37: at FF four   | medium   | The trim chains stand between each     | check-clocks with sign-off's parasitics, | Fixed in the flow. Layout  |
+   |     | of the hash unit's six SRAMs were        |          | root and its tree, with the SRAM taps  | SRAM offset and skew items               | run 38: SRAMs 87.7 to      |
+   |     | clocked 3.0 to 7.5 ps after the clk_core |          | ahead of them. The balance reads the   |                                          | 177.1 ps early at SS and   |
+   |     | registers' mean. Their taps hung on the  |          | earliest and latest register of every  |                                          | 37.6 to 112.4 ps at FF;    |
+   |     | hash gate's output by about 120 um of    |          | branch at SS and FF, and the trunk's   |                                          | skew 33.5 ps at SS and     |
+   |     | unbuffered wire (35 ps at every corner), |          | spines stand halfway out (kex_engine:  |                                          | 42.5 ps at FF, open        |
+   |     | and the trims stood ahead of the roots,  |          | Specification, section 13).            |                                          | against 30 ps (row 39; Run |
+   |     | so an SRAM led its registers only by its |          |                                        |                                          | record: SRAM clock offset  |
+   |     | branch's tree (70 ps at FF). The skew at |          |                                        |                                          | and clock skew, layout run |
+   |     | FF rose to 46.0 ps.                      |          |                                        |                                          | 38).                       |
    +-----+------------------------------------------+----------+----------------------------------------+------------------------------------------+----------------------------+
 
