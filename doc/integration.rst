@@ -7,8 +7,8 @@ kex_engine: Integration Notes
 ==============================
 
 kex_engine is a hard block with one flat level, built with three field lanes.
-Its core is 395.4 um by 197.6 um (layout run 18), and the die adds 2.16 um on
-each side. The outline is not frozen yet. The core
+Its core is 391.66 um by 196.02 um (releases 1.1 and 1.2), and the die adds
+2.16 um on each side, 395.98 um by 200.34 um. B0 keeps A0's outline. The core
 size rests on the SRAMs' LEF views and is an estimate until real macros
 replace them (kex_engine: Specification, section 12.1). The block sits between
 the packet engine on its west side and the path to the connection table on
@@ -120,10 +120,10 @@ built-in self-test. Shift runs at 200 MHz on both clocks.
 There are 16 chains, scan_in[i] to scan_out[i], of SDFH flops, which invert.
 Each scan_out is driven by a buffer, so a chain of odd length inverts its data
 and a chain of even length does not. The lengths follow the netlist. The table
-gives them for layout run 37. They are restated from the stitched netlist of
+gives them for layout run 38. They are restated from the stitched netlist of
 the revision that is handed off.
 
-.. table:: Scan chains, layout run 37
+.. table:: Scan chains, layout run 38
 
    =====================================  ========  ============  =========================
    Chain                                  Clock     Flops         Inverting
@@ -133,7 +133,7 @@ the revision that is handed off.
    15                                     clk_fab   101           yes
    =====================================  ========  ============  =========================
 
-check-scan shifts a pattern through every chain of run 37's final netlist in
+check-scan shifts a pattern through every chain of run 38's final netlist in
 simulation, and b0-scan through B0's, and every chain delivers it in both.
 
 8 Hand-off views
@@ -143,10 +143,11 @@ The block is handed off in two revisions, A0 and B0. ``make handoff`` gathers
 each revision's views into a folder of its own in the build folder,
 handoff/A0 and handoff/B0, once ``make signoff`` has built both revisions from
 a clean checkout and signed them off. The two folders hold the same files
-under the same names. The figures in this section come from layout run 37,
+under the same names. The figures in this section come from layout run 38,
 from B0 cut on it, and from the views of both made by ``make views`` and
 ``make b0-views`` on the databases that the ``make signoff`` run of release
-1.1 built and signed off (runs/reset_and_b0_fixes.rst, section 7).
+1.2 built and signed off (Run record: SRAM clock offset and clock skew,
+layout run 38, section 4).
 
 8.1 Revisions
 -------------
@@ -158,7 +159,7 @@ Every instance, master, place, clock net and pin, the outline and the layers
 below M1 stay as in A0, so both revisions have one LEF, and B0 fits a chip
 floorplan made for A0 without change. The table compares the two revisions.
 
-.. table:: A0 and B0 on layout run 37
+.. table:: A0 and B0 on layout run 38
 
    ===============================  =======================  ==========================================
    Item                             A0                       B0
@@ -172,24 +173,27 @@ floorplan made for A0 without change. The table compares the two revisions.
    Placement, clock tree and pins   as built                 unchanged
    Outline and layers below M1      as built                 unchanged
    LEF                              as built                 equal to A0's, byte for byte
-   clk_core minimum period, SS      724.8 ps                 724.8 ps
-   clk_core minimum period, TT      582.7 ps                 582.7 ps
-   clk_core minimum period, FF      551.3 ps                 551.3 ps
-   scan_out[15] from clk_fab        as built                 up to 24.0 ps slower at SS, 14.4 ps at
-                                                             TT and 9.9 ps at FF
-   Other arcs of the models         as built                 within 2.0 ps of A0's at SS, 1.3 ps
-                                                             at TT and 0.9 ps at FF, largest on
-                                                             the checks of entropy_data
+   clk_core minimum period, SS      725.6 ps                 726.9 ps
+   clk_core minimum period, TT      595.1 ps                 595.1 ps
+   clk_core minimum period, FF      565.1 ps                 565.1 ps
+   scan_out[15] from clk_fab        as built                 up to 17.5 ps slower at SS, 11.6 ps at
+                                                             TT and 8.5 ps at FF
+   ahb_hwdata[8] setup and hold     as built                 within 6.7 ps of A0's at SS, 4.0 ps
+                                                             at TT and 2.9 ps at FF
+   Other arcs of the models         as built                 within 1.3 ps of A0's at SS, 0.7 ps
+                                                             at TT and 0.6 ps at FF
    ===============================  =======================  ==========================================
 
 The minimum periods are those of the timing models (section 8.3), on the
-flow's extraction. The last flop of chain 15, the register bridge's
-req_write, also drives a spare gate of the replay flag's write decode in B0,
-so scan_out[15] is slower there, and B0's model gives its arcs at other
-load points than A0's. scan_out is used only in shift mode, which the chip
-times on the netlist (section 8.3). That the placement, clock tree, pins,
-outline and layers below M1 are unchanged is sign-off's frozen check of B0,
-and ``make b0-xor`` found the 35 layers below M1 equal.
+flow's extraction. The last flop of chain 15, the register bridge's req_write,
+also drives a spare gate of the replay flag's write decode in B0, so
+scan_out[15] is slower there, and B0's model gives its arcs at other load
+points than A0's. Why B0's checks of ahb_hwdata[8] differ was not traced. The
+model figures come from a comparison of the Liberty tables at equal index
+points, made outside the project's scripts. scan_out is used only in shift
+mode, which the chip times on the netlist (section 8.3). That the placement,
+clock tree, pins, outline and layers below M1 are unchanged is sign-off's
+frozen check of B0, and ``make b0-xor`` found the 35 layers below M1 equal.
 
 8.2 Files
 ---------
@@ -313,7 +317,7 @@ The LEF shows every layer that the block uses as an obstruction over the whole
 die, except M7, where only the block's own tracks are blocked, over the full
 height at wire width. The reserved tracks of section 3 are left open.
 ``make check-lef`` and ``make b0-check-lef`` read the LEF and check both. On
-run 37, 2,063 reserved tracks are open, none is covered by an obstruction or
+run 38, 2,063 reserved tracks are open, none is covered by an obstruction or
 a pin, and all 4,124 of the block's own tracks are blocked. B0's ECO routes
 under the same M7 blockages as A0, and B0's LEF is byte-equal to A0's, so the
 same LEF serves B0.
