@@ -38,8 +38,9 @@ branch's register mean of 253.5 ps and the clock's of 248.5 ps.
 
 The wire from the gate to the tap takes 35 ps at every corner, and the tap
 buffer, with a 115 ps input slew, another 34 ps. The branch's tree below the
-gate is mostly cells and takes 70 ps at FF against 121 ps at SS. The SRAMs
-were 5.3 ps early at SS and 7.5 ps late at FF.
+gate is mostly cells and takes 70 ps at FF against 121 ps at SS. The
+least early SRAM was thus 5.3 ps ahead of the register mean at SS, and at FF
+four of the six hash SRAMs were 3.0 to 7.5 ps behind it.
 
 The FF skew has a similar cause. The centre buffer of the trunk drove the
 east spine over 148 um of wire, 35.3 ps at FF on sign-off's parasitics, and
@@ -125,7 +126,18 @@ at SS and 42.5 ps at FF, in func and shift), which stay open in
 signoff/pending; its SRAM offset and clk_fab items passed, and so did
 check-floorplan, check-final, check-bumps, check-reset and check-scan. B0's
 checks passed: b0-xor (35 layers below M1 equal), b0-equiv, b0-scan and
-b0-final. The figures below are A0's from that run. B0's setup at SS and
+b0-final. check-clocks printed, in mode func (shift printed the same)::
+
+   func SS clk_core: 20488 registers, insertion 376.1 / 396.9 / 409.6 ps (least, mean, most), worst clock pin slew 40.5 ps
+   FAIL  func/SS/clk_core/skew: 33.5 ps over the registers, limit 30.0 ps
+   pass  func/SS/clk_core/sram_offset: 26 SRAMs 87.7 to 177.1 ps ahead of the register mean
+   pass  func/SS/clk_fab/skew: 1.9 ps over the registers, limit 30.0 ps
+   func FF clk_core: 20488 registers, insertion 218.8 / 238.9 / 261.3 ps (least, mean, most), worst clock pin slew 25.8 ps
+   FAIL  func/FF/clk_core/skew: 42.5 ps over the registers, limit 30.0 ps
+   pass  func/FF/clk_core/sram_offset: 26 SRAMs 37.6 to 112.4 ps ahead of the register mean
+   pass  func/FF/clk_fab/skew: 1.7 ps over the registers, limit 30.0 ps
+
+The figures below are A0's from that run. B0's setup at SS and
 its hold equal them, and its other slacks lie within 3.2 ps of A0's.
 
 .. table:: Sign-off figures of run 38 (paths that touch an SRAM are estimates)
