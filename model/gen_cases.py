@@ -10,7 +10,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kex_model  # noqa: E402
 
-OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "bench")
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+OUT_DIR = os.path.join(CASES_DIR, "bench")
+SLOT_DIR = os.path.join(CASES_DIR, "slot_release")
 SCRIPT = "model/gen_cases.py"
 
 # ----------------------------------------------------------------------------
@@ -71,6 +73,9 @@ class Scenario:
     def use_salt_b(self):
         self.salt_b_active = True
         self.model.set_salt(self.salt_b)
+        self.pending_flags |= FLAG_BARRIER
+
+    def barrier(self):
         self.pending_flags |= FLAG_BARRIER
 
     def core_reset(self):
@@ -244,6 +249,27 @@ def burst(positions, total):
     return scenario
 
 
+def slot_release(handshakes):
+    scenario = Scenario("slot_release", 606, handshakes)
+    nonces = []
+    for _ in range(handshakes):
+        nonce = scenario.nonce()
+        nonces.append(nonce)
+        scenario.add(scenario.hello(nonce))
+
+    # Once the handshakes have ended, new sessions take every other slot and
+    # hold it, since they get no entropy, and a replay of each handshake
+    # follows. The model still draws their words.
+    fresh = 64 - handshakes
+    scenario.model.entropy += [scenario.rng.getrandbits(64) for _ in range(8 * fresh)]
+    scenario.barrier()
+    for _ in range(fresh):
+        scenario.add(scenario.hello())
+    for nonce in nonces:
+        scenario.add(scenario.hello(nonce))
+    return scenario
+
+
 def malformed():
     scenario = Scenario("malformed", 404, 8)
     for beats in malformed_set(scenario):
@@ -357,6 +383,11 @@ def main():
         total += len(scenario.packets)
         print("%-14s %4d packets" % (scenario.name, len(scenario.packets)))
     print("%d packets written to %s" % (total, os.path.relpath(OUT_DIR)))
+
+    os.makedirs(SLOT_DIR, exist_ok=True)
+    scenario = slot_release(handshakes=2)
+    scenario.write(SLOT_DIR)
+    print("%-14s %4d packets written to %s" % (scenario.name, len(scenario.packets), os.path.relpath(SLOT_DIR)))
     return 0
 
 

@@ -88,6 +88,12 @@ unit install_stage control_install_stage_tb '' \
 unit session_scheduler control_session_scheduler_tb '' \
   $gates rtl/priority_encoder.sv rtl/session_scheduler.sv tb/unit/control_session_scheduler_tb.sv
 
+# Top level: slots taken again once their sessions have ended
+rtl_files=$(sed -e 's|//.*||' -e 's|#.*||' rtl/files.f)
+# shellcheck disable=SC2086
+unit slot_release slot_release_tb '' \
+  "$gate_model" rtl/macro_models/*.sv $rtl_files tb/bench_host.sv tb/slot_release_tb.sv
+
 # Top-level bench at two lanes, where the lane choice shows. The workload
 # run must report the lane count asked for, or the override did not act.
 lanes=2
