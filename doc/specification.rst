@@ -1143,7 +1143,12 @@ once and requires every output within 90,000 cycles for each job on the
 fullest lane, half the specification's bound. The late_session run starts
 thirteen sessions at once and a fourteenth when they are about three
 quarters through, so that its jobs take the next free contexts and run alone
-after the others end. Cases
+after the others end. A second top-level bench, which the test command
+runs, ends two handshakes by their install records and then sends 62 new
+ClientHellos, which hold their slots while entropy is held, and a replay of
+each handshake. All 66 must be taken and each replay must get its own
+Reject, so a slot that is not released when its session ends shows at the
+ports. Cases
 that need far more cycles than the top-level bench allows, such as a replay
 after exactly 1,023 and 1,024 other nonces, run in the twelve unit benches,
 which the test command runs and which pass. The test

@@ -120,7 +120,8 @@ session that runs alone in its context at the end'.
 Closed: the specification, the review table and the integration notes
 (doc/), two Murphi protocol models, the reference model, the whole RTL at
 full size and three lanes, twelve unit benches, the top-level bench with
-eleven runs at three lanes, constraints for the modes func and shift, and a
+eleven runs at three lanes and a second top-level bench for the release of
+session slots, constraints for the modes func and shift, and a
 flow that takes the design to GDS with scan, spare cells, the M7 track
 reservation, a power grid sized from its drop budget, a clock tree built
 from the data flow and a repair stage on extracted parasitics. Releases 1.0,
@@ -141,7 +142,7 @@ part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks and the unit benches beside the flow at full size through the finish stage, the early sign-off run, equivalence of the synthesized and the final netlists, and the floorplan checks on the placed and final layouts, and the bump, reset and scan checks |
+| `make test` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the unit benches and the slot-release bench beside the flow at full size through the finish stage, the early sign-off run, equivalence of the synthesized and the final netlists, and the floorplan checks on the placed and final layouts, and the bump, reset and scan checks |
 | `make bench` | every bench run on the RTL in Verilator (`BENCH_LANES=N` at another lane count) |
 | `make placement-picture` | the placement picture with each unit's cells in its own colour |
 | `make model` | the Murphi protocol models (outside CI) |
