@@ -73,14 +73,15 @@ class Scenario:
     def use_salt_b(self):
         self.salt_b_active = True
         self.model.set_salt(self.salt_b)
-        self.pending_flags |= FLAG_BARRIER
+        self.barrier()
 
     def barrier(self):
         self.pending_flags |= FLAG_BARRIER
 
     def core_reset(self):
         self.model.core_reset()
-        self.pending_flags |= FLAG_BARRIER | FLAG_CORE_RESET
+        self.barrier()
+        self.pending_flags |= FLAG_CORE_RESET
 
     def add(self, beats, cut=0):
         outcome = self.model.hello(beats)
@@ -257,9 +258,9 @@ def slot_release(handshakes):
         nonces.append(nonce)
         scenario.add(scenario.hello(nonce))
 
-    # Once the handshakes have ended, new sessions take every other slot and
-    # hold it, since they get no entropy, and a replay of each handshake
-    # follows. The model still draws their words.
+    # Once the handshakes have ended, new sessions take all but one slot for
+    # each handshake and hold them, since they get no entropy, and a replay
+    # of each handshake follows. The model still draws their words.
     fresh = 64 - handshakes
     scenario.model.entropy += [scenario.rng.getrandbits(64) for _ in range(8 * fresh)]
     scenario.barrier()

@@ -342,12 +342,21 @@ module slot_release_tb;
     $readmemh({CASE, "_hello.hex"}, hello_mem, 0, beat_count - 1);
     $readmemh({CASE, "_expect.hex"}, expect_mem, 0, packet_count - 1);
     $readmemh({CASE, "_entropy.hex"}, entropy_mem, 0, int'(setup_mem[26]) - 1);
-    for (int index = 0; index < packet_count; index++) begin
-      tag_index[int'(expect_mem[index][31:16])] = index;
-      packet_reject[index] = 1'b0;
-    end
     handshakes = 0;
-    while (handshakes < packet_count && !flags_of(handshakes)[F_BARRIER]) handshakes++;
+    if (beat_count == 0 || beat_count > MAX_BEATS || packet_count > MAX_PACKETS || int'(setup_mem[26]) > MAX_WORDS) begin
+      fail("vector files are missing or too large");
+    end else begin
+      for (int index = 0; index < packet_count; index++) begin
+        tag_index[int'(expect_mem[index][31:16])] = index;
+        packet_reject[index] = 1'b0;
+      end
+
+      // Two replays must meet in one slot for a lost release to show
+      while (handshakes < packet_count && !flags_of(handshakes)[F_BARRIER]) handshakes++;
+      if (handshakes < 2 || handshakes == packet_count)
+        fail($sformatf("vectors hold %0d handshakes before the refill, at least 2 are needed", handshakes));
+    end
+    if (errors != 0) finish_run();
 
     // Power-up and configuration
     @(posedge clk_fab);
